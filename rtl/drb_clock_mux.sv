@@ -1,0 +1,13 @@
+// Scan clock multiplexer
+
+module drb_clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // Select the scan clock in test mode
+  assign clk_out = test_mode ? clk_scan : clk_func;
+
+endmodule
