@@ -7,6 +7,7 @@ SHELL := /bin/bash
 LEVEL ?= drb_subch
 BUILD := build/flow/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+override RTL_FILES := $(strip $(RTL_FILES))
 SDC ?= sdc/$(LEVEL)_func.sdc
 SETTINGS := flow/$(LEVEL).tcl
 
@@ -36,6 +37,7 @@ endef
 $(BUILD)/synth.key: FORCE
 	@test -f $(SETTINGS) || { echo "no settings for level $(LEVEL)"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	@test -f $(SDC) || { echo "no constraints $(SDC)"; exit 1; }
 	$(call content_key,$(SYNTH_SCRIPT) flow/platform.tcl $(RTL_FILES) $(SDC),Design,$(THREADS))
 
 $(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE

@@ -36,7 +36,6 @@ set rc_script $platform_dir/setRC.tcl
 
 # Bar cells without a scan twin and the kit's barred sizes
 # The asynchronous-reset flop stays allowed, because the reset synchronizers need it and are
-# kept off the scan chains. Synthesis also leaves scan flops and clock gates to the flow and
-# the RTL.
+# kept off the scan chains. Synthesis also leaves scan flops to the flow.
 set barred_cells {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
-set synthesis_barred_cells [concat $barred_cells {SDF* ICG*}]
+set synthesis_barred_cells [concat $barred_cells {SDF*}]

@@ -249,7 +249,7 @@ foreach chain $chains {
   $out_port connect $net
 
   puts $report [format "%-5d %-10s %6d %-14s %-14s %s" $index $clock [llength $order] \
-    [$in_port getName] [$out_port getName] [[lindex $order end] getName]]
+    [$in_port getName] [$out_port getName] [string map {\\ {}} [[lindex $order end] getName]]]
   puts "Chain $index: $clock, [llength $order] flops"
   incr index
 }
