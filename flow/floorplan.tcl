@@ -79,125 +79,127 @@ source $tracks_script
 # Place taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
-# Find pin tracks clear of the straps
-# Pins on the north and south edges take the vertical pin layer and skip the tracks under the
-# M5 straps that the power grid puts at its own pitch, so no pin shorts to a strap.
+# Find an edge's pin tracks clear of the straps
+# Pins skip the tracks under the straps that the power grid lays on their layer at its own
+# pitch, so no pin shorts to a strap.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set pin_layer [[$db getTech] findLayer $pin_layer_north_south]
-set pin_grid [$block findTrackGrid $pin_layer]
-set strap_left [expr {double([$core xMin]) / $dbu + [dict get $strap_m5 -offset] - [dict get $strap_m5 -width] / 2}]
-set strap_span [expr {2 * [dict get $strap_m5 -width] + [dict get $strap_m5 -spacing]}]
-set strap_pitch [dict get $strap_m5 -pitch]
-set strap_clearance [expr {2.0 * [$pin_layer getWidth] / $dbu}]
-set pin_tracks {}
-foreach x_dbu [$pin_grid getGridX] {
-  set x [expr {double($x_dbu) / $dbu}]
-  if {$x < [$core xMin] / double($dbu) || $x > [$core xMax] / double($dbu)} {
-    continue
+proc edge_tracks {edge layer_name} {
+  global db block core dbu straps
+  set layer [[$db getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$edge in {north south}} {
+    set positions [$grid getGridX]
+    set low [$core xMin]
+    set high [$core xMax]
+  } else {
+    set positions [$grid getGridY]
+    set low [$core yMin]
+    set high [$core yMax]
   }
-  set phase [expr {fmod($x - $strap_left + 100 * $strap_pitch, $strap_pitch)}]
-  if {$phase < $strap_span + $strap_clearance || $phase > $strap_pitch - $strap_clearance} {
-    continue
-  }
-  lappend pin_tracks $x
-}
-
-# Order ports by name and bit
-proc port_order {block patterns} {
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
+  set clearance [expr {2.0 * [$layer getWidth] / $dbu}]
+  set tracks {}
+  foreach position $positions {
+    if {$position < $low || $position > $high} {
       continue
     }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend ports $name
-        break
+    set at [expr {double($position) / $dbu}]
+    if {[dict exists $straps $layer_name]} {
+      set strap [dict get $straps $layer_name]
+      set first [expr {double($low) / $dbu + [dict get $strap -offset] - [dict get $strap -width] / 2}]
+      set span [expr {2 * [dict get $strap -width] + [dict get $strap -spacing]}]
+      set pitch [dict get $strap -pitch]
+      set phase [expr {fmod($at - $first + 100 * $pitch, $pitch)}]
+      if {$phase < $span + $clearance || $phase > $pitch - $clearance} {
+        continue
       }
     }
+    lappend tracks $at
   }
-  return [lsort -command compare_ports $ports]
+  return $tracks
 }
-proc compare_ports {a b} {
-  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $a -> base_a bit_a
-  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $b -> base_b bit_b
-  set order [string compare $base_a $base_b]
-  if {$order != 0 || $bit_a eq "" || $bit_b eq ""} {
-    return $order
+
+# Expand an edge's plan into ports
+# Each item is a port, a bus range such as name[79:0] or name[0:79], or a glob over ports. A
+# range gives its bits in the order written, and a glob in rising bit order.
+proc bit_of {name} {
+  if {[regexp {\[([0-9]+)\]$} $name -> bit]} {
+    return $bit
   }
-  return [expr {$bit_a - $bit_b}]
+  return -1
+}
+proc expand_plan {items ports_left} {
+  upvar $ports_left left
+  set sequence {}
+  foreach item $items {
+    if {$item in $left} {
+      set names [list $item]
+    } elseif {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $item -> base from to]} {
+      set step [expr {$from <= $to ? 1 : -1}]
+      set names {}
+      for {set bit $from} {$bit != $to + $step} {incr bit $step} {
+        lappend names "$base\[$bit\]"
+      }
+    } else {
+      set names [lsort -command {apply {{a b} {
+        set order [string compare [regsub {\[[0-9]+\]$} $a {}] [regsub {\[[0-9]+\]$} $b {}]]
+        expr {$order != 0 ? $order : [bit_of $a] - [bit_of $b]}
+      }}} [lsearch -all -inline -glob $left $item]]
+    }
+    foreach name $names {
+      set index [lsearch -exact $left $name]
+      if {$index < 0} {
+        error "pin plan item $item names $name, which is no unplaced port"
+      }
+      set left [lreplace $left $index $index]
+      lappend sequence $name
+    }
+  }
+  return $sequence
 }
 
 # Spread a sequence of ports evenly over the free tracks of one edge
-proc place_edge {ports tracks layer y size} {
+proc place_edge {edge ports layer_name} {
+  global db die dbu pin_length
+  set tracks [edge_tracks $edge $layer_name]
   set count [llength $ports]
   set free [llength $tracks]
   if {$free < 2 * $count} {
-    error "$count pins need [expr {2 * $count}] free tracks, the edge has $free"
+    error "$count pins need [expr {2 * $count}] free tracks on the $edge edge, which has $free"
+  }
+  set width [expr {double([[[$db getTech] findLayer $layer_name] getWidth]) / $dbu}]
+  switch $edge {
+    south {set across [expr {double([$die yMin]) / $dbu + $pin_length / 2}]}
+    north {set across [expr {double([$die yMax]) / $dbu - $pin_length / 2}]}
+    west {set across [expr {double([$die xMin]) / $dbu + $pin_length / 2}]}
+    east {set across [expr {double([$die xMax]) / $dbu - $pin_length / 2}]}
   }
   for {set i 0} {$i < $count} {incr i} {
-    set index [expr {int(($i + 0.5) * $free / $count)}]
-    place_pin -pin_name [lindex $ports $i] -layer $layer \
-      -location [list [lindex $tracks $index] $y] -pin_size $size
+    set along [lindex $tracks [expr {int(($i + 0.5) * $free / $count)}]]
+    if {$edge in {north south}} {
+      place_pin -pin_name [lindex $ports $i] -layer $layer_name -location [list $along $across] \
+        -pin_size [list $width $pin_length]
+    } else {
+      place_pin -pin_name [lindex $ports $i] -layer $layer_name -location [list $across $along] \
+        -pin_size [list $pin_length $width]
+    }
   }
+  puts "Placed $count pins on the $edge edge on $layer_name"
 }
 
-# Sort ports to the edges
-set south_set [port_order $block $south_ports]
-set north_set {}
-foreach name [port_order $block *] {
-  if {$name ni $south_set} {
-    lappend north_set $name
+# Place the pins by the level's plan
+set ports_left {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports_left [$bterm getName]
   }
 }
-
-# Lay out the south edge
-# Each DFI phase goes with its valid bit ahead of its data, and the read clock and reset sit
-# in the middle of the edge.
-set south_sequence {}
-set phases [llength [port_order $block dfi_rddata_valid*]]
-set data_bits [expr {[llength [port_order $block dfi_rddata*]] - $phases}]
-set phase_bits [expr {$data_bits / $phases}]
-for {set phase 0} {$phase < $phases} {incr phase} {
-  lappend south_sequence "dfi_rddata_valid\[$phase\]"
-  for {set bit [expr {$phase * $phase_bits}]} {$bit < ($phase + 1) * $phase_bits} {incr bit} {
-    lappend south_sequence "dfi_rddata\[$bit\]"
-  }
+foreach {edge layer_name items} $pin_plan {
+  place_edge $edge [expand_plan $items ports_left] $layer_name
 }
-set middle [expr {[llength $south_sequence] / 2}]
-set south_sequence [linsert $south_sequence $middle rd_rst_n rd_clk]
-if {[lsort $south_sequence] ne [lsort $south_set]} {
-  error "south edge sequence does not cover the south ports"
+if {[llength $ports_left] > 0} {
+  error "ports without a place in the pin plan: [lrange $ports_left 0 9]"
 }
-
-# Lay out the north edge
-# Control ports go west, the line data follows in bit order with the core clock in the middle
-# of the edge, and scan and test ports go east toward the top's scan fan-out.
-set east_group [port_order $block {scan_* test_mode}]
-set data_group [port_order $block {line_data*}]
-set west_group {}
-foreach name $north_set {
-  if {$name ni $east_group && $name ni $data_group && $name ne "core_clk"} {
-    lappend west_group $name
-  }
-}
-set north_sequence [concat $west_group $data_group $east_group]
-set middle [expr {[llength $north_sequence] / 2}]
-set north_sequence [linsert $north_sequence $middle core_clk]
-if {[lsort $north_sequence] ne [lsort $north_set]} {
-  error "north edge sequence does not cover the north ports"
-}
-
-# Place the pins
-set pin_width [expr {double([$pin_layer getWidth]) / $dbu}]
-set pin_size [list $pin_width $pin_length]
-place_edge $south_sequence $pin_tracks $pin_layer_north_south \
-  [expr {double([$die yMin]) / $dbu + $pin_length / 2}] $pin_size
-place_edge $north_sequence $pin_tracks $pin_layer_north_south \
-  [expr {double([$die yMax]) / $dbu - $pin_length / 2}] $pin_size
-puts "Placed [llength $south_sequence] pins on the south edge and [llength $north_sequence] on the north edge"
 
 # Report utilization with taps
 set taps 0

@@ -18,8 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 {*}$strap_m5
-add_pdn_stripe -grid core -layer M6 {*}$strap_m6
+foreach {layer options} $straps {
+  add_pdn_stripe -grid core -layer $layer {*}$options
+}
 
 # Connect the layers
 add_pdn_connect -grid core -layers {M1 M2}
