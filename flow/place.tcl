@@ -21,6 +21,9 @@ source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $barred_cells
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # Place globally
 global_placement -timing_driven -density $place_density -random_seed $::env(FLOW_SEED)
 
@@ -31,8 +34,9 @@ source flow/scan_stitch.tcl
 # The port is held by case analysis in the functional constraints, so buffer_ports passes it
 # over. A buffer of its own at the pin lets repair build the scan enable a tree.
 set enable_pin [[[$block findBTerm $scan_enable_port] getBPins] getBBox]
-set root_x [expr {([$enable_pin xMin] + [$enable_pin xMax]) / 2.0 / $dbu}]
-set root_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]
+set core [$block getCoreArea]
+set root_x [expr {min(max([$enable_pin xCenter], [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+set root_y [expr {min(max([$enable_pin yCenter], [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
 insert_buffer -buffer_cell $scan_enable_buffer -net $scan_enable_port -location [list $root_x $root_y] \
   -buffer_name scan_enable_root -net_name scan_enable_tree
 
