@@ -18,9 +18,52 @@ module drb_return_port (
   output logic [639:0] ret_data
 );
 
-  assign ret_valid = 1'b0;
-  assign ret_late = 1'b0;
-  assign ret_tag = '0;
-  assign ret_data = '0;
+  localparam int BANKS = 5;
+
+  logic line_go;
+  logic data_enable;
+
+  assign line_go = release_go & ~release_late;
+
+  // Load a line, then clear it in the following cycle
+  assign data_enable = line_go | ret_valid | ~rst_n;
+
+  // Register valid, late and tag
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ret_valid <= 1'b0;
+      ret_late <= 1'b0;
+      ret_tag <= '0;
+    end else begin
+      ret_valid <= line_go;
+      ret_late <= release_go & release_late;
+      ret_tag <= release_go ? release_tag : 16'd0;
+    end
+  end
+
+  // Register the line data under its own clock gates
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    logic         data_clk;
+    logic [127:0] data_q;
+
+    drb_clock_gate u_data_gate (
+      .clk         (core_clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (!rst_n) begin
+        data_q <= '0;
+      end else if (line_go) begin
+        data_q <= release_data[128*k +: 128];
+      end else begin
+        data_q <= '0;
+      end
+    end
+
+    assign ret_data[128*k +: 128] = data_q;
+  end
 
 endmodule
