@@ -1,0 +1,11 @@
+tests/unit/drb_sync_metastable.sv
+rtl/drb_reset_sync.sv
+rtl/drb_clock_gate.sv
+rtl/drb_clock_mux.sv
+rtl/drb_dfi_capture.sv
+rtl/drb_stamp_sync.sv
+rtl/drb_elastic_buffer.sv
+rtl/drb_line_assembler.sv
+rtl/drb_issue_queue.sv
+rtl/drb_subch.sv
+tests/unit/drb_subch_tb.sv
