@@ -69,18 +69,20 @@ module drb_slot_ctrl #(
   // comparison reads registers loaded one edge before the decision.
   localparam logic [15:0] DECISION_LEAD = 16'(ACCEPT_DELAY + 5);
 
-  // Input registers
+  // Input registers. Lines and lost reports share one slot port, because the
+  // partition never sends both in one cycle; if it did, the lost report is
+  // counted as an issue error and dropped.
   logic        acc_valid_q;
   logic [15:0] acc_tag_q;
   logic [15:0] now_q;
   logic        iss_valid_q;
   logic [7:0]  iss_slot_q;
   logic        iss_flush_q;
-  logic        line_valid_q;
-  logic [7:0]  line_slot_q;
+  logic        report_valid_q;
+  logic        report_lost_q;
+  logic [7:0]  report_slot_q;
   logic [15:0] line_stamp_q;
-  logic        lost_valid_q;
-  logic [7:0]  lost_slot_q;
+  logic        lost_dropped_q;
   logic        queue_empty_q;
   logic        train_q;
 
@@ -92,11 +94,11 @@ module drb_slot_ctrl #(
       iss_valid_q <= 1'b0;
       iss_slot_q <= '0;
       iss_flush_q <= 1'b0;
-      line_valid_q <= 1'b0;
-      line_slot_q <= '0;
+      report_valid_q <= 1'b0;
+      report_lost_q <= 1'b0;
+      report_slot_q <= '0;
       line_stamp_q <= '0;
-      lost_valid_q <= 1'b0;
-      lost_slot_q <= '0;
+      lost_dropped_q <= 1'b0;
       queue_empty_q <= 1'b0;
       train_q <= 1'b0;
       part_ready <= 1'b0;
@@ -109,11 +111,11 @@ module drb_slot_ctrl #(
       iss_valid_q <= iss_valid;
       iss_slot_q <= iss_slot;
       iss_flush_q <= iss_flush;
-      line_valid_q <= line_valid;
-      line_slot_q <= line_slot;
+      report_valid_q <= line_valid | lost_valid;
+      report_lost_q <= lost_valid & ~line_valid;
+      report_slot_q <= line_valid ? line_slot : lost_slot;
       line_stamp_q <= line_stamp;
-      lost_valid_q <= lost_valid;
-      lost_slot_q <= lost_slot;
+      lost_dropped_q <= line_valid & lost_valid;
       queue_empty_q <= part_queue_empty;
       train_q <= cfg_train;
       part_ready <= part_iss_ready;
@@ -133,6 +135,8 @@ module drb_slot_ctrl #(
   logic [8:0] fetch_ptr_q;
   logic [7:0] release_ptr_q;
   logic [8:0] free_ptr_q;
+  logic [8:0] free_next_q;
+  logic [7:0] free_slot_q;
 
   // Release prefetch and decision
   logic        head_valid_q;
@@ -159,9 +163,10 @@ module drb_slot_ctrl #(
   // Training
   logic [7:0]  train_slot_q [TRAIN_DEPTH];
   logic [15:0] train_stamp_q [TRAIN_DEPTH];
-  logic [1:0]  train_write_q;
-  logic [1:0]  train_read_q;
-  logic [2:0]  train_count_q;
+  logic [2:0]  train_write_q;
+  logic [2:0]  train_read_q;
+  logic        train_empty;
+  logic        train_full;
   logic        train_busy_q;
   logic [15:0] train_line_stamp_q;
   logic        latency_valid_q;
@@ -170,16 +175,17 @@ module drb_slot_ctrl #(
 
   // Per-slot conditions
   logic [SLOTS-1:0] issue_ok;
-  logic [SLOTS-1:0] line_ok;
+  logic [SLOTS-1:0] outstanding;
+  logic [SLOTS-1:0] freeable;
   logic [SLOTS-1:0] accept_hit;
   logic [SLOTS-1:0] issue_hit;
-  logic [SLOTS-1:0] line_hit;
-  logic [SLOTS-1:0] lost_hit;
+  logic [SLOTS-1:0] report_hit;
   logic [SLOTS-1:0] release_hit;
   logic [SLOTS-1:0] free_hit;
   logic [SLOTS-1:0] increment;
-  logic [SLOTS-1:0] line_take;
-  logic [SLOTS-1:0] lost_take;
+  logic [SLOTS-1:0] decrement;
+  logic [SLOTS-1:0] count_up;
+  logic [SLOTS-1:0] count_down;
   logic [SLOTS-1:0] store_done;
   logic [SLOTS-1:0] occupied_d;
   logic [SLOTS-1:0] released_d;
@@ -188,39 +194,46 @@ module drb_slot_ctrl #(
 
   // Shared control
   logic issue_entry;
+  logic line_valid_q;
+  logic lost_valid_q;
   logic due;
   logic free_allowed;
+  logic free_now;
 
   assign issue_entry = iss_valid_q & ~iss_flush_q;
+  assign line_valid_q = report_valid_q & ~report_lost_q;
+  assign lost_valid_q = report_valid_q & report_lost_q;
   assign due = head_valid_q & (reference_q == head_stamp_q);
-  assign free_allowed = (train_count_q == 3'd0) & ~train_busy_q;
+  assign free_allowed = train_empty & ~train_busy_q;
+  assign free_now = free_allowed & freeable[free_ptr_q[7:0]];
 
   // Decode every event to its slot
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       issue_ok[i] = occupied_q[i] & ~released_q[i] & (pending_q[i] != 2'd3);
-      line_ok[i] = pending_q[i] != 2'd0;
+      outstanding[i] = pending_q[i] != 2'd0;
+      freeable[i] = occupied_q[i] & released_q[i] & ~outstanding[i];
       accept_hit[i] = acc_valid_q & (accept_ptr_q[7:0] == 8'(i));
       issue_hit[i] = issue_entry & (iss_slot_q == 8'(i));
-      line_hit[i] = line_valid_q & (line_slot_q == 8'(i));
-      lost_hit[i] = lost_valid_q & (lost_slot_q == 8'(i));
+      report_hit[i] = report_valid_q & (report_slot_q == 8'(i));
       release_hit[i] = due & (release_ptr_q == 8'(i));
-      free_hit[i] = free_allowed & (free_ptr_q[7:0] == 8'(i)) & occupied_q[i] & released_q[i]
-                  & (pending_q[i] == 2'd0);
     end
   end
 
-  // Apply line before lost and issue within one edge
+  // Count issues up and lines or lost reports down
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
+      free_hit[i] = free_pulse & (free_slot_q == 8'(i));
       increment[i] = issue_hit[i] & issue_ok[i];
-      line_take[i] = line_hit[i] & line_ok[i];
-      lost_take[i] = lost_hit[i] & line_ok[i] & ~(line_take[i] & (pending_q[i] == 2'd1));
-      store_done[i] = line_take[i] & ~released_q[i] & (pending_q[i] == 2'd1) & ~increment[i];
+      decrement[i] = report_hit[i] & outstanding[i];
+      count_up[i] = increment[i] & ~decrement[i];
+      count_down[i] = decrement[i] & ~increment[i];
+      store_done[i] = decrement[i] & ~report_lost_q & ~released_q[i] & (pending_q[i] == 2'd1) & ~increment[i];
       occupied_d[i] = accept_hit[i] | (occupied_q[i] & ~free_hit[i]);
       released_d[i] = release_hit[i] | (released_q[i] & ~free_hit[i]);
       stored_d[i] = store_done[i] | (stored_q[i] & ~increment[i] & ~free_hit[i]);
-      pending_d[i] = pending_q[i] + 2'(increment[i]) - 2'(line_take[i]) - 2'(lost_take[i]);
+      pending_d[i][0] = pending_q[i][0] ^ (count_up[i] | count_down[i]);
+      pending_d[i][1] = pending_q[i][1] ^ ((count_up[i] & pending_q[i][0]) | (count_down[i] & ~pending_q[i][0]));
     end
   end
 
@@ -245,16 +258,18 @@ module drb_slot_ctrl #(
 
   // Select the addressed slot's outcome
   logic issue_accepted;
+  logic report_taken;
+  logic report_released;
   logic line_stored;
   logic line_late;
   logic lost_taken;
-  logic free_now;
 
   assign issue_accepted = issue_ok[iss_slot_q];
-  assign line_stored = line_valid_q & line_ok[line_slot_q] & ~released_q[line_slot_q];
-  assign line_late = line_valid_q & line_ok[line_slot_q] & released_q[line_slot_q];
-  assign lost_taken = |lost_take;
-  assign free_now = |free_hit;
+  assign report_taken = outstanding[report_slot_q];
+  assign report_released = released_q[report_slot_q];
+  assign line_stored = line_valid_q & report_taken & ~report_released;
+  assign line_late = line_valid_q & report_taken & report_released;
+  assign lost_taken = lost_valid_q & report_taken;
 
   // Forward issues and report events
   always_ff @(posedge core_clk) begin
@@ -274,8 +289,8 @@ module drb_slot_ctrl #(
       part_iss_drop <= issue_entry & ~issue_accepted;
       part_iss_flush <= iss_valid_q & iss_flush_q;
       issue_error <= (issue_entry & ~issue_accepted)
-                   | (line_valid_q & ~line_stored & ~line_late)
-                   | (lost_valid_q & ~lost_taken);
+                   | (report_valid_q & ~report_taken)
+                   | lost_dropped_q;
       lost <= lost_taken;
       discard <= line_late;
       late_release <= decision_go_q & ~decision_valid_q;
@@ -283,18 +298,25 @@ module drb_slot_ctrl #(
     end
   end
 
-  // Advance the accept and free pointers
+  // Advance the accept and free pointers. The freed slot is cleared one edge
+  // after the pointer passes it, to keep the 256-way fanout out of the cycle
+  // of the free decision. A released slot with nothing pending reacts to no
+  // event in that cycle, and its credit is not yet out.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       accept_ptr_q <= '0;
       free_ptr_q <= '0;
+      free_next_q <= 9'd1;
+      free_slot_q <= '0;
     end else begin
       if (acc_valid_q) begin
         accept_ptr_q <= accept_ptr_q + 9'd1;
       end
       if (free_now) begin
-        free_ptr_q <= free_ptr_q + 9'd1;
+        free_ptr_q <= free_next_q;
+        free_next_q <= free_next_q + 9'd1;
       end
+      free_slot_q <= free_ptr_q[7:0];
     end
   end
 
@@ -307,7 +329,7 @@ module drb_slot_ctrl #(
   assign tag_write = acc_valid_q;
   assign prefetch_count = 2'(head_valid_q) + 2'(next_valid_q) + 2'(fetch_busy_q);
   assign fetch_now = ~tag_write & (fetch_ptr_q != accept_ptr_q) & (prefetch_count < 2'd2);
-  assign train_now = ~tag_write & ~fetch_now & (train_count_q != 3'd0);
+  assign train_now = ~tag_write & ~fetch_now & ~train_empty;
 
   assign tag_ce = tag_write | fetch_now | train_now;
   assign tag_we = tag_write;
@@ -319,7 +341,7 @@ module drb_slot_ctrl #(
     end else if (fetch_now) begin
       tag_addr = fetch_ptr_q[7:0];
     end else begin
-      tag_addr = train_slot_q[train_read_q];
+      tag_addr = train_slot_q[train_read_q[1:0]];
     end
   end
 
@@ -401,7 +423,7 @@ module drb_slot_ctrl #(
       end
       decision_go_q <= due;
       decision_valid_q <= due & stored_q[release_ptr_q];
-      decision_tag_q <= due ? head_tag_q : 16'd0;
+      decision_tag_q <= head_tag_q;
       decision_slot_q <= release_ptr_q;
       relay_go_q <= decision_go_q;
       relay_late_q <= decision_go_q & ~decision_valid_q;
@@ -419,7 +441,7 @@ module drb_slot_ctrl #(
   assign read_now = decision_go_q & decision_valid_q;
   assign store_now = line_stored | held_q;
   assign line_ce = read_now | store_now;
-  assign line_we = store_now & ~read_now;
+  assign line_we = ~read_now;
 
   always_comb begin
     if (read_now) begin
@@ -427,7 +449,7 @@ module drb_slot_ctrl #(
     end else if (held_q) begin
       line_addr = held_slot_q;
     end else begin
-      line_addr = line_slot_q;
+      line_addr = report_slot_q;
     end
   end
 
@@ -437,14 +459,16 @@ module drb_slot_ctrl #(
       held_slot_q <= '0;
     end else begin
       held_q <= line_stored & read_now;
-      held_slot_q <= line_slot_q;
+      held_slot_q <= report_slot_q;
     end
   end
 
   // Queue the arrival stamps that training must measure
   logic train_push;
 
-  assign train_push = cfg_train & (line_stored | line_late) & (train_count_q != 3'(TRAIN_DEPTH));
+  assign train_empty = train_write_q == train_read_q;
+  assign train_full = (train_write_q[1:0] == train_read_q[1:0]) & (train_write_q[2] != train_read_q[2]);
+  assign train_push = cfg_train & (line_stored | line_late) & ~train_full;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -454,17 +478,15 @@ module drb_slot_ctrl #(
       end
       train_write_q <= '0;
       train_read_q <= '0;
-      train_count_q <= '0;
     end else begin
       if (train_push) begin
-        train_slot_q[train_write_q] <= line_slot_q;
-        train_stamp_q[train_write_q] <= line_stamp_q;
-        train_write_q <= train_write_q + 2'd1;
+        train_slot_q[train_write_q[1:0]] <= report_slot_q;
+        train_stamp_q[train_write_q[1:0]] <= line_stamp_q;
+        train_write_q <= train_write_q + 3'd1;
       end
       if (train_now) begin
-        train_read_q <= train_read_q + 2'd1;
+        train_read_q <= train_read_q + 3'd1;
       end
-      train_count_q <= train_count_q + 3'(train_push) - 3'(train_now);
     end
   end
 
@@ -478,7 +500,7 @@ module drb_slot_ctrl #(
       maxlat_q <= '0;
     end else begin
       train_busy_q <= train_now;
-      train_line_stamp_q <= train_stamp_q[train_read_q];
+      train_line_stamp_q <= train_stamp_q[train_read_q[1:0]];
       latency_valid_q <= train_busy_q;
       latency_q <= train_line_stamp_q - tag_rdata[15:0];
       if (cfg_train & ~train_q) begin
@@ -497,9 +519,8 @@ module drb_slot_ctrl #(
   assign idle_d = (accept_ptr_q == free_ptr_q)
                 & ~acc_valid & ~acc_valid_q
                 & ~iss_valid & ~iss_valid_q & ~part_iss_valid
-                & ~line_valid & ~line_valid_q & ~held_q
-                & ~lost_valid & ~lost_valid_q
-                & (train_count_q == 3'd0) & ~train_busy_q & ~latency_valid_q
+                & ~line_valid & ~lost_valid & ~report_valid_q & ~held_q
+                & train_empty & ~train_busy_q & ~latency_valid_q
                 & ~decision_go_q & ~relay_go_q & ~release_go
                 & queue_empty_q;
 

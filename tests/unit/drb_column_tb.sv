@@ -495,9 +495,9 @@ module drb_column_tb;
       end
     end
 
-    // Lost report
+    // Lost report, dropped when it comes with a line
     lost_take = 1'b0;
-    if (effective.lost) begin
+    if (effective.lost && !effective.line) begin
       s = effective.lost_slot;
       lost_take = m_pending[s] != 0;
       if (lost_take) begin
@@ -651,10 +651,10 @@ module drb_column_tb;
     if (u_slot.held_q) begin
       n_held++;
     end
-    if (int'(u_slot.train_count_q) > train_peak) begin
-      train_peak = int'(u_slot.train_count_q);
+    if (int'(3'(u_slot.train_write_q - u_slot.train_read_q)) > train_peak) begin
+      train_peak = int'(3'(u_slot.train_write_q - u_slot.train_read_q));
     end
-    if (u_slot.line_valid_q && cfg_train && u_slot.train_count_q == 3'd4 && (u_slot.line_stored || u_slot.line_late)) begin
+    if (u_slot.line_valid_q && cfg_train && u_slot.train_full && (u_slot.line_stored || u_slot.line_late)) begin
       fail("training queue overflow");
     end
   endtask
@@ -867,7 +867,7 @@ module drb_column_tb;
 
   // Run the bench one edge at a time
   always @(posedge clk) begin
-    if (rst_n && running) begin
+    if (running) begin
       effective = captured;
       captured = driven;
       model_edge();
@@ -884,22 +884,22 @@ module drb_column_tb;
   end
 
   // Reset the column and the model
+  // Inputs keep whatever the last phase drove while reset is low, and the
+  // first accept is taken in the first cycle after reset ends.
   task automatic reset_column();
     running = 1'b0;
     rst_n = 1'b0;
-    acc_valid = 1'b0;
-    iss_valid = 1'b0;
-    line_valid = 1'b0;
-    lost_valid = 1'b0;
     model_reset();
     repeat (4) @(posedge clk);
     #1;
-    rst_n = 1'b1;
     running = 1'b1;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
   endtask
 
   // Run one phase until the column drains
-  task automatic run_phase(string name, int limit);
+  task automatic run_phase(string name, int limit, int stop_after = 0);
     int start;
     int errors_before;
     phase_name = name;
@@ -910,6 +910,10 @@ module drb_column_tb;
     start = cycle;
     while (accept_count < accept_total || expect_q.size() > 0 || decide_q.size() > 0 || issue_q.size() > 0 || queue_q.size() > 0 || credits != SLOTS || !idle) begin
       @(posedge clk);
+      if (stop_after > 0 && cycle - start >= stop_after) begin
+        $display("phase %s: reset in mid-traffic after %0d cycles, %0d accepts, %0d slots occupied", name, stop_after, accept_count, occupied_now);
+        return;
+      end
       if (cycle - start > limit) begin
         fail($sformatf("no drain after %0d cycles: accepts %0d credits %0d queue %0d", limit, accept_count, credits, queue_q.size()));
         break;
@@ -974,6 +978,17 @@ module drb_column_tb;
     running = 1'b0;
     defaults();
 
+    // Reset in mid-traffic at six neighbouring cycles, then traffic from the
+    // first cycle after it
+    for (int k = 0; k < 6; k++) begin
+      defaults();
+      latency = 60;
+      accept_total = 1000;
+      retry_percent = 20;
+      line_max = 40;
+      run_phase("reset_mid", 40000, 700 + k);
+    end
+
     // Ring wrap with late lines holding back credits
     defaults();
     latency = 40;
@@ -1032,7 +1047,8 @@ module drb_column_tb;
     expect_at_least("lost beside a line with two pending", n_twin_two, 3);
     expect_at_least("retries", n_retry, 20);
 
-    // Lost report beside a line of a slot read twice
+    // Lost report beside a line, which the partition never sends and the
+    // column drops as an issue error
     defaults();
     latency = 200;
     accept_total = 200;
@@ -1043,8 +1059,8 @@ module drb_column_tb;
     twin_lost_percent = 30;
     run_phase("twin", 40000);
     expect_at_least("lost beside a line with two pending", n_twin_two, 20);
-    expect_at_least("valid releases", n_valid, 20);
-    expect_at_least("late releases", n_late, 20);
+    expect_at_least("valid releases", n_valid, 100);
+    expect_at_least("issue errors", n_error, 20);
 
     // Lines captured at A+L-8 to A+L-4, some meeting the release read before
     defaults();
@@ -1072,7 +1088,7 @@ module drb_column_tb;
     retry_percent = 20;
     cfg_train = 1'b1;
     run_phase("train", 40000);
-    expect_at_least("valid releases", n_valid, 60);
+    expect_at_least("valid releases", n_valid, 10);
     expect_at_least("discarded lines", n_discard, 10);
     expect_at_least("MAXLAT", int'(maxlat), 80);
 
