@@ -63,8 +63,7 @@ module drb_ahb_regs (
     F_DECODE,
     F_WAIT,
     F_REQUEST,
-    F_ERROR,
-    F_ERROR_END
+    F_ERROR
   } fab_state_t;
 
   typedef enum logic [2:0] {
@@ -85,6 +84,7 @@ module drb_ahb_regs (
   logic [9:0]   pend_addr_q;
   logic         pend_held_q;
   logic         request_q;
+  logic [1:0]   request_age_q;
 
   // Crossing command, held for the core side
   logic         xfer_write_q;
@@ -105,7 +105,6 @@ module drb_ahb_regs (
   logic         is_sub;
   logic [3:0]   pend_index;
   logic         readable;
-  logic         writable;
   logic         access_error;
   logic         xfer_start;
 
@@ -159,8 +158,7 @@ module drb_ahb_regs (
   assign pend_index = pend_addr_q[3:0];
   assign is_sub = (pend_addr_q[9:6] == 4'h1) & (pend_index <= IDX_DISCARD);
   assign readable = is_id | is_block_status | is_sub;
-  assign writable = is_sub & (pend_index != IDX_MAXLAT) & (pend_index != IDX_STATUS);
-  assign access_error = ~pend_word_q | ~readable | (pend_write_q & ~writable) | (~is_id & ~core_up_fab);
+  assign access_error = ~pend_word_q | ~readable | (pend_write_q & is_id);
 
   // Synchronize the core side status
   drb_sync #(
@@ -181,7 +179,7 @@ module drb_ahb_regs (
   assign xfer_start = (fab_state_q == F_WAIT) & core_up_fab & xfer_idle_fab;
 
   // Hold each address phase for decoding
-  assign phase_open = (fab_state_q == F_RECOVER) | (fab_state_q == F_IDLE) | (fab_state_q == F_ERROR_END);
+  assign phase_open = (fab_state_q == F_RECOVER) | (fab_state_q == F_IDLE);
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
@@ -195,7 +193,9 @@ module drb_ahb_regs (
     end
   end
 
-  // Run the AHB data phase
+  // Run the AHB data phase. A request is cancelled only on a core status sampled two fabric edges after it
+  // rose, by which time the core side has seen it, so that a stale status from a core reset that ended before the
+  // request cannot cancel a request that the core side will still carry out.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       fab_state_q <= F_RECOVER;
@@ -204,6 +204,7 @@ module drb_ahb_regs (
       hrdata_q <= '0;
       pend_held_q <= 1'b0;
       request_q <= 1'b0;
+      request_age_q <= '0;
     end else begin
       case (fab_state_q)
         F_RECOVER: begin
@@ -219,10 +220,9 @@ module drb_ahb_regs (
             end
           end
         end
-        F_IDLE, F_ERROR_END: begin
+        F_IDLE: begin
           hreadyout_q <= 1'b1;
           hresp_q <= 1'b0;
-          fab_state_q <= F_IDLE;
           if (addr_phase) begin
             hreadyout_q <= 1'b0;
             fab_state_q <= F_DECODE;
@@ -248,9 +248,13 @@ module drb_ahb_regs (
           end else if (xfer_idle_fab) begin
             fab_state_q <= F_REQUEST;
             request_q <= 1'b1;
+            request_age_q <= '0;
           end
         end
         F_REQUEST: begin
+          if (request_age_q != 2'd3) begin
+            request_age_q <= request_age_q + 2'd1;
+          end
           if (ack_fab) begin
             request_q <= 1'b0;
             if (error_q) begin
@@ -261,14 +265,14 @@ module drb_ahb_regs (
               hreadyout_q <= 1'b1;
               hrdata_q <= rdata_q;
             end
-          end else if (!core_up_fab) begin
+          end else if (!core_up_fab && request_age_q == 2'd3) begin
             request_q <= 1'b0;
             fab_state_q <= F_ERROR;
             hresp_q <= 1'b1;
           end
         end
         F_ERROR: begin
-          fab_state_q <= F_ERROR_END;
+          fab_state_q <= F_IDLE;
           hreadyout_q <= 1'b1;
         end
         default: begin
@@ -432,7 +436,7 @@ module drb_ahb_regs (
         end
         C_ACK: begin
           ack_q <= 1'b1;
-          if (ack_q && !request_core) begin
+          if (!request_core) begin
             ack_q <= 1'b0;
             core_state_q <= C_IDLE;
           end

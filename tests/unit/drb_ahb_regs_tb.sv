@@ -1,0 +1,753 @@
+// AHB register file testbench
+
+`timescale 1ps / 1ps
+
+module drb_ahb_regs_tb;
+
+  localparam logic [31:0] ID_VALUE = 32'h4452_4231;
+
+  typedef struct {
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    int          gap;
+    logic [31:0] rdata;
+    logic        error;
+    int          waits;
+  } transfer_t;
+
+  logic fab_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic fab_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  always #1250 fab_clk = ~fab_clk;
+
+  always begin
+    #471 core_clk = 1'b1;
+    #472 core_clk = 1'b0;
+  end
+
+  // AHB-Lite
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        force_hready = 1'b0;
+
+  // The bus has one subordinate, unless a test forces the ready of another
+  assign ahb_hready = ahb_hreadyout | force_hready;
+
+  // Core side
+  logic [47:0] cfg_latency;
+  logic [3:0]  cfg_train;
+  logic [3:0]  acc_hold;
+  logic [3:0]  sub_idle = '1;
+  logic [35:0] free_count = {4{9'd256}};
+  logic        drain_active = 1'b0;
+  logic [3:0]  flush_active = '0;
+  logic [63:0] maxlat = '0;
+  logic [3:0]  overrun = '0;
+  logic [3:0]  queue_empty = '1;
+  logic [3:0]  ev_issue_error = '0;
+  logic [3:0]  ev_late = '0;
+  logic [3:0]  ev_lost = '0;
+  logic [3:0]  ev_orphan = '0;
+  logic [3:0]  ev_discard = '0;
+
+  drb_ahb_regs u_dut (
+    .fab_clk        (fab_clk),
+    .fab_rst_n      (fab_rst_n),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_latency    (cfg_latency),
+    .cfg_train      (cfg_train),
+    .acc_hold       (acc_hold),
+    .sub_idle       (sub_idle),
+    .free_count     (free_count),
+    .drain_active   (drain_active),
+    .flush_active   (flush_active),
+    .maxlat         (maxlat),
+    .overrun        (overrun),
+    .queue_empty    (queue_empty),
+    .ev_issue_error (ev_issue_error),
+    .ev_late        (ev_late),
+    .ev_lost        (ev_lost),
+    .ev_orphan      (ev_orphan),
+    .ev_discard     (ev_discard)
+  );
+
+  int    errors = 0;
+  int    checks = 0;
+  string phase_name = "reset";
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR %s at %0t ps: %s", phase_name, $time, what);
+  endtask
+
+  // Check the response shape at every fabric edge
+  logic last_hreadyout = 1'b1;
+  logic last_hresp = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n) begin
+      if (ahb_hresp && ahb_hreadyout && !(last_hresp && !last_hreadyout)) begin
+        fail("ERROR response without its first cycle");
+      end
+      if (last_hresp && !last_hreadyout && !(ahb_hresp && ahb_hreadyout)) begin
+        fail("ERROR response without its second cycle");
+      end
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail("unknown response");
+      end
+    end
+    last_hreadyout = ahb_hreadyout;
+    last_hresp = ahb_hresp;
+  end
+
+  // Check that configuration changes only under a hold
+  logic [47:0] last_latency;
+  logic [3:0]  last_train;
+  int          hold_cycles [4];
+  int          config_writes = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        if (cfg_latency[12*s +: 12] !== last_latency[12*s +: 12] || cfg_train[s] !== last_train[s]) begin
+          config_writes++;
+          if (!acc_hold[s] || hold_cycles[s] < 16) begin
+            fail($sformatf("subchannel %0d configuration changed after %0d held cycles", s, hold_cycles[s]));
+          end
+          if (!sub_idle[s]) begin
+            fail($sformatf("subchannel %0d configuration changed while busy", s));
+          end
+        end
+        hold_cycles[s] = acc_hold[s] ? hold_cycles[s] + 1 : 0;
+        if (hold_cycles[s] > 40) begin
+          fail($sformatf("subchannel %0d held for %0d cycles", s, hold_cycles[s]));
+        end
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        hold_cycles[s] = 0;
+      end
+    end
+    last_latency = cfg_latency;
+    last_train = cfg_train;
+  end
+
+  // Check that an event in a counter's clearing cycle is counted
+  int              clear_checks = 0;
+  int              clear_events = 0;
+  logic [4:0][3:0] clear_seen = '0;
+  logic [4:0][3:0] event_seen = '0;
+
+  always @(negedge core_clk) begin
+    for (int k = 0; k < 5; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (core_rst_n && clear_seen[k][s]) begin
+          clear_checks++;
+          clear_events += int'(event_seen[k][s]);
+          if (u_dut.count_q[k][s] != {15'd0, event_seen[k][s]}) begin
+            fail($sformatf("counter %0d of subchannel %0d is %0d after a clear", k, s, u_dut.count_q[k][s]));
+          end
+        end
+      end
+    end
+    clear_seen = u_dut.clear;
+    event_seen = u_dut.event_q;
+  end
+
+  // Run a list of transfers as a pipelined AHB-Lite manager
+  task automatic run_transfers(ref transfer_t list[$]);
+    int next_addr;
+    int in_data;
+    int gap_left;
+    int stall;
+
+    next_addr = 0;
+    in_data = -1;
+    gap_left = (list.size() > 0) ? list[0].gap : 0;
+    stall = 0;
+    while (next_addr < list.size() || in_data >= 0) begin
+      // Drive the address phase and the write data after the edge
+      #100;
+      if (next_addr < list.size() && gap_left == 0) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = list[next_addr].addr;
+        ahb_hwrite = list[next_addr].write;
+        ahb_hsize = list[next_addr].size;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_haddr = 12'hFFF;
+        ahb_hwrite = 1'b0;
+      end
+      if (in_data >= 0) begin
+        ahb_hwdata = list[in_data].wdata;
+      end else begin
+        ahb_hwdata = 32'hDEAD_BEEF;
+      end
+
+      // Sample at the next edge
+      @(posedge fab_clk);
+      if (in_data >= 0) begin
+        if (ahb_hready) begin
+          list[in_data].rdata = ahb_hrdata;
+          list[in_data].error = ahb_hresp;
+          list[in_data].waits = stall;
+          in_data = -1;
+          stall = 0;
+        end else begin
+          stall++;
+          if (stall > 2000) begin
+            fail($sformatf("transfer to %h never completes", list[in_data].addr));
+            list[in_data].error = 1'bx;
+            in_data = -1;
+          end
+        end
+      end
+      if (ahb_hready && ahb_hsel) begin
+        in_data = next_addr;
+        next_addr++;
+        gap_left = (next_addr < list.size()) ? list[next_addr].gap : 0;
+      end else if (gap_left > 0 && in_data < 0) begin
+        gap_left--;
+      end
+    end
+    #100;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  task automatic access(input logic write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size,
+                        output logic [31:0] rdata, output logic error);
+    transfer_t list[$];
+    transfer_t one;
+
+    one.write = write;
+    one.addr = addr;
+    one.wdata = wdata;
+    one.size = size;
+    one.gap = 0;
+    list.push_back(one);
+    run_transfers(list);
+    rdata = list[0].rdata;
+    error = list[0].error;
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input logic error_expected);
+    logic [31:0] rdata;
+    logic        error;
+
+    access(1'b0, addr, 32'h0, 3'b010, rdata, error);
+    checks++;
+    if (error !== error_expected) begin
+      fail($sformatf("read %h: response %b, expected %b", addr, error, error_expected));
+    end else if (!error && rdata !== value) begin
+      fail($sformatf("read %h: %h, expected %h", addr, rdata, value));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] value, input logic error_expected);
+    logic [31:0] rdata;
+    logic        error;
+
+    access(1'b1, addr, value, 3'b010, rdata, error);
+    checks++;
+    if (error !== error_expected) begin
+      fail($sformatf("write %h = %h: response %b, expected %b", addr, value, error, error_expected));
+    end
+  endtask
+
+  task automatic expect_sized(input logic write, input logic [11:0] addr, input logic [2:0] size);
+    logic [31:0] rdata;
+    logic        error;
+
+    access(write, addr, 32'h18, size, rdata, error);
+    checks++;
+    if (error !== 1'b1) begin
+      fail($sformatf("%s %h of size %0d: no ERROR", write ? "write" : "read", addr, size));
+    end
+  endtask
+
+  function automatic logic [11:0] sub_addr(input int s, input int offset);
+    return 12'(256 + 64 * s + offset);
+  endfunction
+
+  task automatic pulse_events(ref logic [3:0] events, input int s, input int n);
+    for (int i = 0; i < n; i++) begin
+      @(negedge core_clk);
+      events[s] = 1'b1;
+      @(negedge core_clk);
+      events[s] = 1'b0;
+    end
+  endtask
+
+  task automatic reset_all();
+    fab_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge fab_clk);
+    #300;
+    core_rst_n = 1'b1;
+    #700;
+    fab_rst_n = 1'b1;
+    repeat (20) @(posedge fab_clk);
+  endtask
+
+  // Reset values, the map and illegal accesses
+  task automatic run_map();
+    phase_name = "map";
+    expect_read(12'h000, ID_VALUE, 1'b0);
+    drain_active = 1'b1;
+    flush_active = 4'b1010;
+    repeat (10) @(posedge core_clk);
+    expect_read(12'h004, 32'h0000_00A2, 1'b0);
+    drain_active = 1'b0;
+    flush_active = 4'b0000;
+    repeat (10) @(posedge core_clk);
+    expect_read(12'h004, 32'h0000_0001, 1'b0);
+    for (int s = 0; s < 4; s++) begin
+      expect_read(sub_addr(s, 'h00), 32'h0, 1'b0);
+      expect_read(sub_addr(s, 'h04), 32'd256, 1'b0);
+      expect_read(sub_addr(s, 'h08), 32'h0, 1'b0);
+      for (int k = 0; k < 5; k++) begin
+        expect_read(sub_addr(s, 'h10 + 4 * k), 32'h0, 1'b0);
+      end
+    end
+
+    // Read status fields
+    for (int s = 0; s < 4; s++) begin
+      maxlat[16*s +: 16] = 16'(1000 * s + 77);
+      free_count[9*s +: 9] = 9'(255 - 50 * s);
+      overrun[s] = s[0];
+      queue_empty[s] = ~s[1];
+      sub_idle[s] = s[0] ^ s[1];
+    end
+    repeat (10) @(posedge core_clk);
+    for (int s = 0; s < 4; s++) begin
+      expect_read(sub_addr(s, 'h08), 32'(1000 * s + 77), 1'b0);
+      expect_read(sub_addr(s, 'h0C), {13'd0, 1'(s[0] ^ s[1]), ~s[1], s[0], 7'd0, 9'(255 - 50 * s)}, 1'b0);
+    end
+    sub_idle = '1;
+    free_count = {4{9'd256}};
+    repeat (10) @(posedge core_clk);
+
+    // Reject unmapped and read-only targets
+    expect_read(12'h008, 32'h0, 1'b1);
+    expect_read(12'h0FC, 32'h0, 1'b1);
+    expect_read(12'h124, 32'h0, 1'b1);
+    expect_read(12'h13C, 32'h0, 1'b1);
+    expect_read(12'h200, 32'h0, 1'b1);
+    expect_read(12'hFFC, 32'h0, 1'b1);
+    expect_write(12'h000, 32'h1, 1'b1);
+    expect_write(12'h004, 32'h1, 1'b1);
+    expect_write(sub_addr(1, 'h08), 32'h1, 1'b1);
+    expect_write(sub_addr(2, 'h0C), 32'h1, 1'b1);
+    expect_write(12'h300, 32'h1, 1'b1);
+    expect_sized(1'b0, sub_addr(0, 'h04), 3'b000);
+    expect_sized(1'b0, sub_addr(0, 'h04), 3'b001);
+    expect_sized(1'b1, sub_addr(0, 'h04), 3'b001);
+    expect_sized(1'b0, 12'h000, 3'b011);
+    expect_sized(1'b0, sub_addr(0, 'h06), 3'b010);
+    expect_sized(1'b1, sub_addr(3, 'h01), 3'b010);
+    expect_read(sub_addr(0, 'h04), 32'd256, 1'b0);
+    $display("phase map: %0d checks, %0d errors", checks, errors);
+  endtask
+
+  // Idle-checked configuration writes
+  task automatic run_config();
+    int writes_before;
+
+    phase_name = "config";
+    writes_before = config_writes;
+    expect_write(sub_addr(2, 'h04), 32'd100, 1'b0);
+    expect_read(sub_addr(2, 'h04), 32'd100, 1'b0);
+    expect_write(sub_addr(2, 'h04), 32'hFFFF_F000 | 32'd24, 1'b0);
+    expect_read(sub_addr(2, 'h04), 32'd24, 1'b0);
+    expect_write(sub_addr(2, 'h04), 32'd23, 1'b1);
+    expect_write(sub_addr(2, 'h04), 32'd0, 1'b1);
+    expect_read(sub_addr(2, 'h04), 32'd24, 1'b0);
+    expect_write(sub_addr(3, 'h04), 32'd4095, 1'b0);
+    expect_read(sub_addr(3, 'h04), 32'd4095, 1'b0);
+    expect_write(sub_addr(0, 'h00), 32'h3, 1'b0);
+    expect_read(sub_addr(0, 'h00), 32'h1, 1'b0);
+    checks++;
+    if (cfg_train !== 4'b0001 || cfg_latency[24 +: 12] !== 12'd24 || cfg_latency[36 +: 12] !== 12'd4095) begin
+      fail($sformatf("configuration outputs %b %h", cfg_train, cfg_latency));
+    end
+
+    // Fail the check on a busy subchannel
+    sub_idle[1] = 1'b0;
+    expect_write(sub_addr(1, 'h00), 32'h1, 1'b1);
+    expect_write(sub_addr(1, 'h04), 32'd300, 1'b1);
+    expect_read(sub_addr(1, 'h00), 32'h0, 1'b0);
+    expect_read(sub_addr(1, 'h04), 32'd256, 1'b0);
+
+    // Let the other subchannels change while one is busy
+    expect_write(sub_addr(0, 'h00), 32'h0, 1'b0);
+    expect_read(sub_addr(0, 'h00), 32'h0, 1'b0);
+    sub_idle[1] = 1'b1;
+    checks++;
+    if (config_writes - writes_before != 5) begin
+      fail($sformatf("%0d configuration changes, expected 5", config_writes - writes_before));
+    end
+    $display("phase config: %0d configuration changes seen under hold", config_writes - writes_before);
+  endtask
+
+  // Pipelined transfers back to back, errors among them
+  task automatic run_pipelined();
+    transfer_t list[$];
+    transfer_t one;
+    logic [31:0] expect_data [8];
+    logic        expect_error [8];
+
+    phase_name = "pipelined";
+    one.size = 3'b010;
+    one.gap = 0;
+    one.write = 1'b1; one.addr = sub_addr(3, 'h04); one.wdata = 32'd500; list.push_back(one);
+    expect_data[0] = 0; expect_error[0] = 1'b0;
+    one.write = 1'b0; one.addr = sub_addr(3, 'h04); one.wdata = 0; list.push_back(one);
+    expect_data[1] = 32'd500; expect_error[1] = 1'b0;
+    one.write = 1'b0; one.addr = 12'h000; list.push_back(one);
+    expect_data[2] = ID_VALUE; expect_error[2] = 1'b0;
+    one.write = 1'b0; one.addr = 12'h0F0; list.push_back(one);
+    expect_data[3] = 0; expect_error[3] = 1'b1;
+    one.write = 1'b1; one.addr = sub_addr(3, 'h04); one.wdata = 32'd10; list.push_back(one);
+    expect_data[4] = 0; expect_error[4] = 1'b1;
+    one.write = 1'b0; one.addr = 12'h000; list.push_back(one);
+    expect_data[5] = ID_VALUE; expect_error[5] = 1'b0;
+    one.write = 1'b0; one.addr = sub_addr(3, 'h04); one.gap = 3; list.push_back(one);
+    expect_data[6] = 32'd500; expect_error[6] = 1'b0;
+    one.write = 1'b1; one.addr = sub_addr(3, 'h00); one.wdata = 1; one.gap = 0; list.push_back(one);
+    expect_data[7] = 0; expect_error[7] = 1'b0;
+    run_transfers(list);
+    for (int i = 0; i < 8; i++) begin
+      checks++;
+      if (list[i].error !== expect_error[i] || (!expect_error[i] && !list[i].write && list[i].rdata !== expect_data[i])) begin
+        fail($sformatf("transfer %0d to %h: %h error %b", i, list[i].addr, list[i].rdata, list[i].error));
+      end
+    end
+    expect_read(sub_addr(3, 'h00), 32'h1, 1'b0);
+    expect_write(sub_addr(3, 'h00), 32'h0, 1'b0);
+    $display("phase pipelined: 8 transfers back to back, waits %0d %0d %0d", list[0].waits, list[1].waits, list[2].waits);
+  endtask
+
+  // Counters count, saturate and clear
+  task automatic run_counters();
+    phase_name = "counters";
+    fork
+      pulse_events(ev_issue_error, 0, 5);
+      pulse_events(ev_late, 1, 37);
+      pulse_events(ev_lost, 2, 12);
+      pulse_events(ev_orphan, 3, 3);
+      pulse_events(ev_discard, 0, 9);
+    join
+    repeat (5) @(posedge core_clk);
+    expect_read(sub_addr(0, 'h10), 32'd5, 1'b0);
+    expect_read(sub_addr(1, 'h14), 32'd37, 1'b0);
+    expect_read(sub_addr(2, 'h18), 32'd12, 1'b0);
+    expect_read(sub_addr(3, 'h1C), 32'd3, 1'b0);
+    expect_read(sub_addr(0, 'h20), 32'd9, 1'b0);
+    expect_read(sub_addr(1, 'h10), 32'd0, 1'b0);
+    expect_write(sub_addr(1, 'h14), 32'h1234, 1'b0);
+    expect_read(sub_addr(1, 'h14), 32'd0, 1'b0);
+    expect_read(sub_addr(0, 'h10), 32'd5, 1'b0);
+
+    // Saturate one counter
+    @(negedge core_clk);
+    ev_lost[3] = 1'b1;
+    repeat (65540) @(negedge core_clk);
+    ev_lost[3] = 1'b0;
+    repeat (5) @(posedge core_clk);
+    expect_read(sub_addr(3, 'h18), 32'h0000_FFFF, 1'b0);
+
+    // Clear while an event is present in every cycle
+    @(negedge core_clk);
+    ev_discard[2] = 1'b1;
+    expect_write(sub_addr(2, 'h20), 32'h0, 1'b0);
+    ev_discard[2] = 1'b0;
+    expect_write(sub_addr(3, 'h18), 32'h0, 1'b0);
+    expect_read(sub_addr(3, 'h18), 32'd0, 1'b0);
+    checks++;
+    if (clear_checks < 3 || clear_events == 0) begin
+      fail($sformatf("%0d clears seen", clear_checks));
+    end
+    $display("phase counters: %0d clears checked, %0d with an event in the same cycle", clear_checks, clear_events);
+  endtask
+
+  // Core reset during accesses and an access right after
+  task automatic run_core_reset();
+    logic [31:0] rdata;
+    logic        error;
+    int          first_ok;
+    int          outcome_error;
+    int          outcome_okay;
+
+    phase_name = "core_reset";
+
+    // Reset the core in the middle of an idle check
+    fork
+      expect_write(sub_addr(1, 'h04), 32'd700, 1'b1);
+      begin
+        wait (acc_hold[1]);
+        repeat (5) @(posedge core_clk);
+        #100;
+        core_rst_n = 1'b0;
+      end
+    join
+    checks++;
+    if (acc_hold !== 4'b0000) begin
+      fail("hold survives the core reset");
+    end
+
+    // Answer ERROR during core reset, except for the ID
+    expect_read(12'h000, ID_VALUE, 1'b0);
+    expect_read(12'h004, 32'h0, 1'b1);
+    expect_read(sub_addr(0, 'h04), 32'h0, 1'b1);
+    expect_write(sub_addr(0, 'h04), 32'd99, 1'b1);
+
+    // Release the core reset during a read's wait
+    fork
+      access(1'b0, sub_addr(0, 'h04), 32'h0, 3'b010, rdata, error);
+      begin
+        #1100;
+        core_rst_n = 1'b1;
+      end
+    join
+    checks++;
+    if (error === 1'b0 && rdata !== 32'd256) begin
+      fail($sformatf("read at the end of core reset gives %h", rdata));
+    end
+
+    // Access from the first fabric cycle after the reset ends until one passes
+    core_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    @(posedge fab_clk);
+    #200;
+    core_rst_n = 1'b1;
+    first_ok = -1;
+    for (int i = 0; i < 20 && first_ok < 0; i++) begin
+      access(1'b0, sub_addr(1, 'h04), 32'h0, 3'b010, rdata, error);
+      if (!error) begin
+        first_ok = i;
+        checks++;
+        if (rdata !== 32'd256) begin
+          fail($sformatf("LATENCY after core reset %0d", rdata));
+        end
+      end
+    end
+    checks++;
+    if (first_ok < 0) begin
+      fail("no access passes after core reset");
+    end
+    expect_read(sub_addr(0, 'h04), 32'd256, 1'b0);
+    $display("phase core_reset: first access after the reset passes at try %0d", first_ok);
+
+    // Reset the core at every phase around a write's request: either ERROR and no change, or OKAY and done
+    outcome_error = 0;
+    outcome_okay = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      fork
+        access(1'b1, sub_addr(0, 'h00), 32'h1, 3'b010, rdata, error);
+        begin
+          @(posedge fab_clk);
+          #(200 + 250 * trial);
+          core_rst_n = 1'b0;
+          repeat (1 + trial % 3) @(posedge core_clk);
+          #100;
+          core_rst_n = 1'b1;
+        end
+      join
+      repeat (10) @(posedge fab_clk);
+      if (error) begin
+        outcome_error++;
+      end else begin
+        outcome_okay++;
+      end
+      expect_read(sub_addr(0, 'h00), {31'd0, ~error}, 1'b0);
+      expect_write(sub_addr(0, 'h00), 32'h0, 1'b0);
+    end
+    checks++;
+    if (outcome_error == 0 || outcome_okay == 0) begin
+      fail("the core reset sweep missed one outcome");
+    end
+    $display("phase core_reset: writes against a short core reset: %0d ERROR and unchanged, %0d OKAY and done", outcome_error, outcome_okay);
+  endtask
+
+  // Fabric reset during a write and a read
+  task automatic run_fab_reset();
+    logic [31:0] rdata;
+    logic        error;
+
+    phase_name = "fab_reset";
+
+    // Reset the fabric side while the core side checks a LATENCY write
+    fork
+      begin
+        fork
+          access(1'b1, sub_addr(2, 'h04), 32'd333, 3'b010, rdata, error);
+        join_none
+        wait (acc_hold[2]);
+        repeat (3) @(posedge core_clk);
+        #50;
+        fab_rst_n = 1'b0;
+        disable fork;
+      end
+    join
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge fab_clk);
+    @(posedge fab_clk);
+    #300;
+    fab_rst_n = 1'b1;
+
+    // Access in the first cycle after the fabric reset ends, and see no ready while the core side still works
+    fork
+      expect_read(sub_addr(2, 'h04), 32'd333, 1'b0);
+      begin
+        checks++;
+        if (!acc_hold[2]) begin
+          fail("the core side finished before the fabric reset ended");
+        end
+        while (acc_hold[2]) begin
+          @(posedge fab_clk);
+          if (ahb_hreadyout) begin
+            fail("ready after a fabric reset while the core side still works");
+          end
+        end
+      end
+    join
+    expect_read(12'h000, ID_VALUE, 1'b0);
+
+    // Reset the fabric side in a read's wait
+    fork
+      begin
+        fork
+          access(1'b0, sub_addr(1, 'h08), 32'h0, 3'b010, rdata, error);
+        join_none
+        @(posedge fab_clk);
+        @(posedge fab_clk);
+        #50;
+        fab_rst_n = 1'b0;
+        disable fork;
+      end
+    join
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge fab_clk);
+    #300;
+    fab_rst_n = 1'b1;
+    expect_write(sub_addr(2, 'h04), 32'd444, 1'b0);
+    expect_read(sub_addr(2, 'h04), 32'd444, 1'b0);
+
+    // Reset the fabric side just after an address phase, before the request
+    fork
+      begin
+        fork
+          access(1'b1, sub_addr(2, 'h04), 32'd555, 3'b010, rdata, error);
+        join_none
+        @(posedge fab_clk);
+        #300;
+        fab_rst_n = 1'b0;
+        disable fork;
+      end
+    join
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge fab_clk);
+    #300;
+    fab_rst_n = 1'b1;
+    expect_read(sub_addr(2, 'h04), 32'd444, 1'b0);
+
+    // Take an address phase that another subordinate's ready lets through during recovery
+    fab_rst_n = 1'b0;
+    @(posedge fab_clk);
+    #300;
+    fab_rst_n = 1'b1;
+    force_hready = 1'b1;
+    #100;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = sub_addr(2, 'h04);
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    @(posedge fab_clk);
+    #100;
+    force_hready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    while (!ahb_hreadyout) begin
+      @(posedge fab_clk);
+    end
+    checks++;
+    if (ahb_hresp || ahb_hrdata !== 32'd444) begin
+      fail($sformatf("read taken during recovery gives %h, error %b", ahb_hrdata, ahb_hresp));
+    end
+    @(posedge fab_clk);
+    expect_read(12'h000, ID_VALUE, 1'b0);
+
+    // Recover from a fabric reset while the core is in reset, and answer the ID
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (3) @(posedge fab_clk);
+    #300;
+    fab_rst_n = 1'b1;
+    expect_read(12'h000, ID_VALUE, 1'b0);
+    expect_read(sub_addr(2, 'h04), 32'd0, 1'b1);
+    core_rst_n = 1'b1;
+    repeat (10) @(posedge fab_clk);
+    expect_read(sub_addr(2, 'h04), 32'd256, 1'b0);
+    $display("phase fab_reset: done");
+  endtask
+
+  initial begin
+    $display("drb_ahb_regs_tb: start");
+    for (int s = 0; s < 4; s++) begin
+      hold_cycles[s] = 0;
+    end
+    reset_all();
+    run_map();
+    run_config();
+    run_pipelined();
+    run_counters();
+    run_core_reset();
+    run_fab_reset();
+    run_config();
+    $display("checked %0d items, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("PASS drb_ahb_regs_tb");
+    end else begin
+      $error("FAIL drb_ahb_regs_tb");
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #400000000;
+    $error("FAIL drb_ahb_regs_tb: watchdog");
+    $finish;
+  end
+
+endmodule
