@@ -7,6 +7,15 @@ module drb_clock_gate (
   output logic gated_clk
 );
 
+`ifdef SYNTHESIS
+  // Use the kit's gate, since synthesis maps no latch
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+`else
   logic enable_latched;
 
   // Latch the enable while the clock is low
@@ -17,5 +26,6 @@ module drb_clock_gate (
   end
 
   assign gated_clk = clk & enable_latched;
+`endif
 
 endmodule
