@@ -62,7 +62,10 @@ module drb_elastic_buffer #(
   logic [WIDTH-1:0]      rd_count_next;
   logic [WIDTH-1:0]      rd_gray;
   logic [DEPTH-1:0]      rd_select;
+  logic                  read_take;
   logic [ENTRY_BITS-1:0] entry_out;
+  logic                  read_enable_gate;
+  logic                  read_clk;
 
   // Advance the write pointer on each completed word
   assign wr_count_next = next_count(wr_count);
@@ -117,7 +120,7 @@ module drb_elastic_buffer #(
   );
 
   // Read one word a cycle while the synced pointer is ahead
-  assign read_valid = read_enable & (wr_ptr_synced != rd_gray);
+  assign read_take = read_enable & (wr_ptr_synced != rd_gray);
   assign rd_count_next = next_count(rd_count);
 
   always_ff @(posedge core_clk) begin
@@ -125,7 +128,7 @@ module drb_elastic_buffer #(
       rd_count <= '0;
       rd_gray <= to_gray('0);
       rd_select <= DEPTH'(1);
-    end else if (read_valid) begin
+    end else if (read_take) begin
       rd_count <= rd_count_next;
       rd_gray <= to_gray(rd_count_next);
       rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
@@ -139,9 +142,35 @@ module drb_elastic_buffer #(
     end
   end
 
-  assign read_first = entry_out[ENTRY_BITS-1];
-  assign read_stamp = entry_out[335:320];
-  assign read_data = entry_out[319:0];
+  // Register the word read, so that only the select lies between the entries and the core clock
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_take;
+    end
+  end
+
+  assign read_enable_gate = read_take | !core_rst_n;
+
+  drb_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_enable_gate),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!core_rst_n) begin
+      read_first <= 1'b0;
+      read_stamp <= '0;
+      read_data <= '0;
+    end else begin
+      read_first <= entry_out[ENTRY_BITS-1];
+      read_stamp <= entry_out[335:320];
+      read_data <= entry_out[319:0];
+    end
+  end
 
   // Flag a writer more than DEPTH words ahead
   assign synced_count = from_gray(wr_ptr_synced);

@@ -34,7 +34,8 @@ module drb_issue_queue #(
   } flush_state_t;
 
   logic [9:0]            queue_entry [ENTRIES];
-  logic [INDEX_BITS-1:0] head_index;
+  logic [INDEX_BITS-1:0] head_following;
+  logic                  count_is_one;
   logic [INDEX_BITS-1:0] tail_index;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
@@ -53,6 +54,7 @@ module drb_issue_queue #(
   logic                  line_pop;
   logic                  flush_pop;
   logic                  pop;
+  logic [9:0]            entry_in;
   logic [9:0]            head;
   logic [7:0]            head_slot;
   logic                  head_drop;
@@ -77,6 +79,7 @@ module drb_issue_queue #(
   // stall, so iss_ready only advises and RESERVE entries stay free for issues in flight.
   assign push = entry_valid & !count[COUNT_BITS-1];
   assign marker_push = push & entry_flush;
+  assign entry_in = {entry_flush, entry_drop, entry_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,15 +87,9 @@ module drb_issue_queue #(
         queue_entry[i] <= '0;
       end
     end else if (push) begin
-      queue_entry[tail_index] <= {entry_flush, entry_drop, entry_slot};
+      queue_entry[tail_index] <= entry_in;
     end
   end
-
-  // Read the head
-  assign head = queue_entry[head_index];
-  assign head_slot = head[7:0];
-  assign head_drop = head[8];
-  assign head_flush = head[9];
 
   // Pop for a line, or for the flush
   assign line_pop = line_load & !queue_empty;
@@ -102,20 +99,36 @@ module drb_issue_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_index <= '0;
+      head_following <= INDEX_BITS'(1);
       tail_index <= '0;
     end else begin
       if (push) begin
         tail_index <= tail_index + 1'b1;
       end
       if (pop) begin
-        head_index <= head_index + 1'b1;
+        head_following <= head_following + 1'b1;
       end
     end
   end
 
+  // Keep the head entry in a register, taking a push straight in when it becomes the head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (push && (queue_empty || (count_is_one && pop))) begin
+      head <= entry_in;
+    end else if (pop) begin
+      head <= queue_entry[head_following];
+    end
+  end
+
+  assign head_slot = head[7:0];
+  assign head_drop = head[8];
+  assign head_flush = head[9];
+
   // Count entries and flush markers
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign count_is_one = count == COUNT_BITS'(1);
   assign marker_count_next = marker_count + COUNT_BITS'(marker_push) - COUNT_BITS'(marker_pop);
 
   always_ff @(posedge clk) begin
