@@ -280,13 +280,25 @@ module drb_subch_tb;
     end
   endfunction
 
+  // Carry iss_ready back over the top's pipeline
+  localparam int READY_DELAY = 3;
+
+  logic [READY_DELAY-1:0] ready_pipe = '0;
+  logic                   ready_seen;
+
+  always @(posedge core_clk) begin
+    ready_pipe <= {ready_pipe[READY_DELAY-2:0], iss_ready};
+  end
+
+  assign ready_seen = ready_pipe[READY_DELAY-1];
+
   // Issue one read, as the scheduler does, and have the PHY answer it
   task automatic issue(input bit drop);
     expect_t item;
     int id;
     @(posedge core_clk);
     #1;
-    while (!iss_ready && !stop_issue) begin
+    while (!ready_seen && !stop_issue) begin
       @(posedge core_clk);
       #1;
     end
@@ -428,7 +440,7 @@ module drb_subch_tb;
           line_lag_max = line_lag > line_lag_max ? line_lag : line_lag_max;
           lag_min = lag < lag_min ? lag : lag_min;
           lag_max = lag > lag_max ? lag : lag_max;
-          if (latency < 3 || latency > 6) begin
+          if (latency < 5 || latency > 7) begin
             $error("capture to line_valid took %0d cycles", latency);
             errors++;
           end
@@ -636,6 +648,19 @@ module drb_subch_tb;
     traffic(200, MODE_FULL, 5);
     wait_quiet();
     expect_drained("full rate");
+
+    // Fill the queue while the PHY holds its data back
+    $display("step: full queue");
+    phy_hold = 1'b1;
+    fork
+      traffic(80, MODE_FULL, 5);
+      begin
+        repeat (400) @(posedge core_clk);
+        phy_hold = 1'b0;
+      end
+    join
+    wait_quiet();
+    expect_drained("full queue");
 
     // Cut traffic with a read clock reset, several times
     for (int i = 0; i < 12; i++) begin
