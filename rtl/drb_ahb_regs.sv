@@ -28,7 +28,7 @@ module drb_ahb_regs (
   input  logic [3:0]  sub_idle,
   input  logic [35:0] free_count,
   input  logic        drain_active,
-  input  logic [3:0]  flush_active,
+  input  logic [3:0]  issue_held,
   input  logic [63:0] maxlat,
   input  logic [3:0]  overrun,
   input  logic [3:0]  queue_empty,
@@ -82,7 +82,8 @@ module drb_ahb_regs (
   logic         pend_write_q;
   logic         pend_word_q;
   logic [9:0]   pend_addr_q;
-  logic         pend_held_q;
+  logic         wdata_due_q;
+  logic [11:0]  pend_wdata_q;
   logic         request_q;
   logic [1:0]   request_age_q;
 
@@ -99,12 +100,13 @@ module drb_ahb_regs (
 
   // Address phase decode
   logic         addr_phase;
-  logic         phase_open;
+  logic         id_read;
   logic         is_id;
   logic         is_block_status;
   logic         is_sub;
   logic [3:0]   pend_index;
   logic         readable;
+  logic         writable;
   logic         access_error;
   logic         xfer_start;
 
@@ -142,7 +144,7 @@ module drb_ahb_regs (
   logic [3:0]       sub_idle_q;
   logic [3:0][8:0]  free_count_q;
   logic             drain_active_q;
-  logic [3:0]       flush_active_q;
+  logic [3:0]       issue_held_q;
   logic [3:0][15:0] maxlat_q;
   logic [3:0]       overrun_q;
   logic [3:0]       queue_empty_q;
@@ -151,14 +153,18 @@ module drb_ahb_regs (
   // Event counters, indexed by counter then subchannel
   logic [4:0][3:0][15:0] count_q;
 
+  // Take an address phase when idle, and answer an ID read at once
+  assign addr_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & (fab_state_q == F_IDLE);
+  assign id_read = (ahb_haddr == 12'h000) & ~ahb_hwrite & (ahb_hsize == 3'b010);
+
   // Decode the held address phase
-  assign addr_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign is_id = pend_addr_q == 10'h000;
   assign is_block_status = pend_addr_q == 10'h001;
   assign pend_index = pend_addr_q[3:0];
   assign is_sub = (pend_addr_q[9:6] == 4'h1) & (pend_index <= IDX_DISCARD);
   assign readable = is_id | is_block_status | is_sub;
-  assign access_error = ~pend_word_q | ~readable | (pend_write_q & is_id);
+  assign writable = is_sub & (pend_index != IDX_MAXLAT) & (pend_index != IDX_STATUS);
+  assign access_error = ~pend_word_q | ~readable | (pend_write_q & ~writable);
 
   // Synchronize the core side status
   drb_sync #(
@@ -178,18 +184,24 @@ module drb_ahb_regs (
   // Start a crossing once the core side has finished the last one
   assign xfer_start = (fab_state_q == F_WAIT) & core_up_fab & xfer_idle_fab;
 
-  // Hold each address phase for decoding
-  assign phase_open = (fab_state_q == F_RECOVER) | (fab_state_q == F_IDLE);
-
+  // Hold each address phase for decoding, and its write data from the end of the first data-phase cycle
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       pend_write_q <= 1'b0;
       pend_word_q <= 1'b0;
       pend_addr_q <= '0;
-    end else if (addr_phase && phase_open) begin
-      pend_write_q <= ahb_hwrite;
-      pend_word_q <= (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
-      pend_addr_q <= ahb_haddr[11:2];
+      wdata_due_q <= 1'b0;
+      pend_wdata_q <= '0;
+    end else begin
+      wdata_due_q <= addr_phase;
+      if (addr_phase) begin
+        pend_write_q <= ahb_hwrite;
+        pend_word_q <= (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
+        pend_addr_q <= ahb_haddr[11:2];
+      end
+      if (wdata_due_q) begin
+        pend_wdata_q <= ahb_hwdata[11:0];
+      end
     end
   end
 
@@ -202,41 +214,31 @@ module drb_ahb_regs (
       hreadyout_q <= 1'b0;
       hresp_q <= 1'b0;
       hrdata_q <= '0;
-      pend_held_q <= 1'b0;
       request_q <= 1'b0;
       request_age_q <= '0;
     end else begin
+      hrdata_q <= '0;
       case (fab_state_q)
         F_RECOVER: begin
-          if (addr_phase) begin
-            pend_held_q <= 1'b1;
-          end
           if (xfer_idle_fab) begin
-            if (addr_phase || pend_held_q) begin
-              fab_state_q <= F_DECODE;
-            end else begin
-              fab_state_q <= F_IDLE;
-              hreadyout_q <= 1'b1;
-            end
+            fab_state_q <= F_IDLE;
+            hreadyout_q <= 1'b1;
           end
         end
         F_IDLE: begin
           hreadyout_q <= 1'b1;
           hresp_q <= 1'b0;
-          if (addr_phase) begin
+          if (addr_phase && id_read) begin
+            hrdata_q <= ID_VALUE;
+          end else if (addr_phase) begin
             hreadyout_q <= 1'b0;
             fab_state_q <= F_DECODE;
           end
         end
         F_DECODE: begin
-          pend_held_q <= 1'b0;
           if (access_error) begin
             fab_state_q <= F_ERROR;
             hresp_q <= 1'b1;
-          end else if (is_id) begin
-            fab_state_q <= F_IDLE;
-            hreadyout_q <= 1'b1;
-            hrdata_q <= ID_VALUE;
           end else begin
             fab_state_q <= F_WAIT;
           end
@@ -288,7 +290,7 @@ module drb_ahb_regs (
     if (xfer_start) begin
       xfer_write_q <= pend_write_q;
       xfer_addr_q <= pend_addr_q;
-      xfer_wdata_q <= ahb_hwdata[11:0];
+      xfer_wdata_q <= pend_wdata_q;
     end
   end
 
@@ -351,8 +353,7 @@ module drb_ahb_regs (
     read_value = '0;
     if (cmd_block) begin
       read_value[0] = ~drain_active_q;
-      read_value[1] = drain_active_q;
-      read_value[7:4] = flush_active_q;
+      read_value[7:4] = issue_held_q;
     end else begin
       case (cmd_index)
         IDX_CTRL: read_value[0] = train_q[cmd_sub];
@@ -405,8 +406,6 @@ module drb_ahb_regs (
             hold_q[cmd_sub] <= 1'b1;
             wait_q <= CHECK_WAIT;
             core_state_q <= C_CHECK;
-          end else if (!cmd_counter) begin
-            error_q <= 1'b1;
           end
         end
         C_CHECK: begin
@@ -462,7 +461,7 @@ module drb_ahb_regs (
       sub_idle_q <= '0;
       free_count_q <= '0;
       drain_active_q <= 1'b1;
-      flush_active_q <= '0;
+      issue_held_q <= '1;
       maxlat_q <= '0;
       overrun_q <= '0;
       queue_empty_q <= '0;
@@ -471,7 +470,7 @@ module drb_ahb_regs (
       sub_idle_q <= sub_idle;
       free_count_q <= free_count;
       drain_active_q <= drain_active;
-      flush_active_q <= flush_active;
+      issue_held_q <= issue_held;
       maxlat_q <= maxlat;
       overrun_q <= overrun;
       queue_empty_q <= queue_empty;

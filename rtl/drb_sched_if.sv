@@ -30,12 +30,16 @@ module drb_sched_if (
   input  logic [3:0]  cfg_train,
   input  logic [3:0]  acc_hold,
   output logic [3:0]  sub_idle,
-  output logic [3:0]  flush_active,
+  output logic [3:0]  issue_held,
   output logic        drain_active
 );
 
   localparam logic [8:0] SLOTS = 9'd256;
   localparam int DRAIN_CYCLES = 4096;
+
+  // A free pulse loaded at edge X is seen in the credits at edge X + FREE_DELAY
+  localparam int FREE_DELAY = 4;
+  localparam int RETURN_STAGES = FREE_DELAY - 2;
 
   // Wait out the issue path and the partition's ready after a flush marker
   localparam int FLUSH_WAIT = 32;
@@ -61,8 +65,8 @@ module drb_sched_if (
   logic [3:0]       iss_flush_q2;
 
   // Returns from the columns
-  logic [3:0]       free_q1;
-  logic [3:0]       free_q2;
+  logic [RETURN_STAGES-1:0][3:0] free_q;
+  logic [3:0]       free_back;
   logic [3:0]       col_ready_q1;
   logic [3:0]       col_ready_q2;
   logic [3:0]       col_idle_q1;
@@ -81,9 +85,11 @@ module drb_sched_if (
   logic [3:0]       rd_run_prev_q;
   logic [3:0]       marker_pending_q;
   logic [3:0][5:0]  flush_wait_q;
+  logic [3:0]       flush_open_q;
+  logic [3:0]       part_started_q;
   logic [3:0][5:0]  issue_busy_q;
   logic [3:0]       sub_idle_q;
-  logic [3:0]       flush_active_q;
+  logic [3:0]       issue_held_q;
 
   // Next-state terms
   logic [3:0]       acc_fire;
@@ -106,17 +112,19 @@ module drb_sched_if (
     .q     (rd_run)
   );
 
+  assign free_back = free_q[RETURN_STAGES-1];
+
   // Decide readiness per subchannel
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       acc_fire[s] = sch_acc_valid[s] & acc_ready_q[s];
-      acc_free_ok[s] = free_q2[s] | (free_exact_q[s] > {8'd0, acc_valid_q0[s]});
+      acc_free_ok[s] = free_back[s] | (free_exact_q[s] > {8'd0, acc_valid_q0[s]});
       acc_space_ok[s] = ~(cfg_train[s] & (acc_valid_q0[s] | acc_valid_q1[s]));
       acc_ok[s] = drain_done_q & ~acc_hold[s] & acc_free_ok[s] & acc_space_ok[s];
 
       iss_fire[s] = sch_iss_valid[s] & iss_ready_q[s];
       rd_fall[s] = rd_run_prev_q[s] & ~rd_run[s];
-      iss_ok[s] = drain_done_q & rd_run[s] & ~marker_pending_q[s] & (flush_wait_q[s] == '0) & col_ready_q2[s];
+      iss_ok[s] = drain_done_q & rd_run[s] & ~marker_pending_q[s] & ~flush_open_q[s] & col_ready_q2[s];
       marker_send[s] = marker_pending_q[s] & ~iss_fire[s];
     end
   end
@@ -205,15 +213,16 @@ module drb_sched_if (
   // Carry column returns west
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      free_q1 <= '0;
-      free_q2 <= '0;
+      free_q <= '0;
       col_ready_q1 <= '0;
       col_ready_q2 <= '0;
       col_idle_q1 <= '0;
       col_idle_q2 <= '0;
     end else begin
-      free_q1 <= col_free;
-      free_q2 <= free_q1;
+      free_q[0] <= col_free;
+      for (int k = 1; k < RETURN_STAGES; k++) begin
+        free_q[k] <= free_q[k-1];
+      end
       col_ready_q1 <= col_ready;
       col_ready_q2 <= col_ready_q1;
       col_idle_q1 <= col_idle;
@@ -228,8 +237,8 @@ module drb_sched_if (
       credit_q <= {4{SLOTS}};
     end else begin
       for (int s = 0; s < 4; s++) begin
-        free_exact_q[s] <= free_exact_q[s] - {8'd0, acc_valid_q0[s]} + {8'd0, free_q2[s]};
-        credit_q[s] <= credit_q[s] - {8'd0, acc_valid_q2[s]} + {8'd0, free_q2[s]};
+        free_exact_q[s] <= free_exact_q[s] - {8'd0, acc_valid_q0[s]} + {8'd0, free_back[s]};
+        credit_q[s] <= credit_q[s] - {8'd0, acc_valid_q2[s]} + {8'd0, free_back[s]};
       end
     end
   end
@@ -253,6 +262,7 @@ module drb_sched_if (
       rd_run_prev_q <= '0;
       marker_pending_q <= '0;
       flush_wait_q <= '0;
+      flush_open_q <= '0;
     end else begin
       rd_run_prev_q <= rd_run;
       for (int s = 0; s < 4; s++) begin
@@ -266,7 +276,21 @@ module drb_sched_if (
         end else if (flush_wait_q[s] != '0) begin
           flush_wait_q[s] <= flush_wait_q[s] - 6'd1;
         end
+        if (marker_send[s]) begin
+          flush_open_q[s] <= 1'b1;
+        end else if (flush_wait_q[s] == '0 && col_ready_q2[s]) begin
+          flush_open_q[s] <= 1'b0;
+        end
       end
+    end
+  end
+
+  // Note when each partition first takes issues after core reset
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      part_started_q <= '0;
+    end else begin
+      part_started_q <= part_started_q | col_ready_q2;
     end
   end
 
@@ -285,16 +309,16 @@ module drb_sched_if (
     end
   end
 
-  // Report idle subchannels and flushes
+  // Report idle subchannels and held issue paths
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sub_idle_q <= '0;
-      flush_active_q <= '0;
+      issue_held_q <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         sub_idle_q[s] <= (free_exact_q[s] == SLOTS) & ~acc_valid_q0[s] & ~iss_valid_q0[s] & (issue_busy_q[s] == '0)
                          & ~marker_pending_q[s] & col_idle_q2[s];
-        flush_active_q[s] <= ~rd_run[s] | marker_pending_q[s] | (flush_wait_q[s] != '0);
+        issue_held_q[s] <= ~part_started_q[s] | ~rd_run[s] | marker_pending_q[s] | flush_open_q[s];
       end
     end
   end
@@ -309,7 +333,7 @@ module drb_sched_if (
   assign col_iss_slot = iss_slot_q2;
   assign col_iss_flush = iss_flush_q2;
   assign sub_idle = sub_idle_q;
-  assign flush_active = flush_active_q;
+  assign issue_held = issue_held_q;
   assign drain_active = ~drain_done_q;
 
 endmodule

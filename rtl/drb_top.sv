@@ -123,12 +123,12 @@ module drb_top (
 
   // Status, at its sources and on its way east
   logic [3:0]            sub_idle;
-  logic [3:0]            flush_active;
+  logic [3:0]            issue_held;
   logic                  drain_active;
   logic [3:0]            sub_idle_east_q;
   logic [35:0]           credit_east_q;
   logic                  drain_active_east_q;
-  logic [3:0]            flush_active_east_q;
+  logic [3:0]            issue_held_east_q;
   logic [3:0][15:0]      maxlat;
   logic [3:0]            issue_error;
   logic [3:0]            late_release;
@@ -255,7 +255,7 @@ module drb_top (
       sub_idle_east_q <= '0;
       credit_east_q <= '0;
       drain_active_east_q <= 1'b1;
-      flush_active_east_q <= '0;
+      issue_held_east_q <= '1;
       maxlat_east_q <= '0;
       issue_error_east_q <= '0;
       late_release_east_q <= '0;
@@ -268,7 +268,7 @@ module drb_top (
       sub_idle_east_q <= sub_idle;
       credit_east_q <= sch_crd_count;
       drain_active_east_q <= drain_active;
-      flush_active_east_q <= flush_active;
+      issue_held_east_q <= issue_held;
       maxlat_east_q <= maxlat;
       issue_error_east_q <= issue_error;
       late_release_east_q <= late_release;
@@ -303,7 +303,7 @@ module drb_top (
     .cfg_train     (cfg_train_west_q),
     .acc_hold      (acc_hold_west_q),
     .sub_idle      (sub_idle),
-    .flush_active  (flush_active),
+    .issue_held    (issue_held),
     .drain_active  (drain_active)
   );
 
@@ -340,7 +340,7 @@ module drb_top (
     .sub_idle       (sub_idle_east_q),
     .free_count     (credit_east_q),
     .drain_active   (drain_active_east_q),
-    .flush_active   (flush_active_east_q),
+    .issue_held     (issue_held_east_q),
     .maxlat         (maxlat_east_q),
     .overrun        (overrun_east_q),
     .queue_empty    (queue_empty_east_q),

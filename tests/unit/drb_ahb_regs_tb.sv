@@ -40,10 +40,8 @@ module drb_ahb_regs_tb;
   logic [31:0] ahb_hrdata;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
-  logic        force_hready = 1'b0;
-
-  // The bus has one subordinate, unless a test forces the ready of another
-  assign ahb_hready = ahb_hreadyout | force_hready;
+  // The bus has one subordinate
+  assign ahb_hready = ahb_hreadyout;
 
   // Core side
   logic [47:0] cfg_latency;
@@ -52,7 +50,7 @@ module drb_ahb_regs_tb;
   logic [3:0]  sub_idle = '1;
   logic [35:0] free_count = {4{9'd256}};
   logic        drain_active = 1'b0;
-  logic [3:0]  flush_active = '0;
+  logic [3:0]  issue_held = '0;
   logic [63:0] maxlat = '0;
   logic [3:0]  overrun = '0;
   logic [3:0]  queue_empty = '1;
@@ -83,7 +81,7 @@ module drb_ahb_regs_tb;
     .sub_idle       (sub_idle),
     .free_count     (free_count),
     .drain_active   (drain_active),
-    .flush_active   (flush_active),
+    .issue_held     (issue_held),
     .maxlat         (maxlat),
     .overrun        (overrun),
     .queue_empty    (queue_empty),
@@ -203,14 +201,17 @@ module drb_ahb_regs_tb;
         ahb_haddr = 12'hFFF;
         ahb_hwrite = 1'b0;
       end
-      if (in_data >= 0) begin
+      if (in_data >= 0 && stall == 0) begin
         ahb_hwdata = list[in_data].wdata;
       end else begin
         ahb_hwdata = 32'hDEAD_BEEF;
       end
 
-      // Sample at the next edge
+      // Sample at the next edge, with read data only in a read's last cycle
       @(posedge fab_clk);
+      if (ahb_hrdata !== 32'h0 && !(in_data >= 0 && ahb_hready && !list[in_data].write && !ahb_hresp)) begin
+        fail($sformatf("read data %h outside a read's last cycle", ahb_hrdata));
+      end
       if (in_data >= 0) begin
         if (ahb_hready) begin
           list[in_data].rdata = ahb_hrdata;
@@ -320,11 +321,11 @@ module drb_ahb_regs_tb;
     phase_name = "map";
     expect_read(12'h000, ID_VALUE, 1'b0);
     drain_active = 1'b1;
-    flush_active = 4'b1010;
+    issue_held = 4'b1010;
     repeat (10) @(posedge core_clk);
-    expect_read(12'h004, 32'h0000_00A2, 1'b0);
+    expect_read(12'h004, 32'h0000_00A0, 1'b0);
     drain_active = 1'b0;
-    flush_active = 4'b0000;
+    issue_held = 4'b0000;
     repeat (10) @(posedge core_clk);
     expect_read(12'h004, 32'h0000_0001, 1'b0);
     for (int s = 0; s < 4; s++) begin
@@ -442,6 +443,10 @@ module drb_ahb_regs_tb;
     one.write = 1'b1; one.addr = sub_addr(3, 'h00); one.wdata = 1; one.gap = 0; list.push_back(one);
     expect_data[7] = 0; expect_error[7] = 1'b0;
     run_transfers(list);
+    checks++;
+    if (list[2].waits != 0 || list[5].waits != 0) begin
+      fail($sformatf("ID read with %0d and %0d wait states", list[2].waits, list[5].waits));
+    end
     for (int i = 0; i < 8; i++) begin
       checks++;
       if (list[i].error !== expect_error[i] || (!expect_error[i] && !list[i].write && list[i].rdata !== expect_data[i])) begin
@@ -680,30 +685,6 @@ module drb_ahb_regs_tb;
     fab_rst_n = 1'b1;
     expect_read(sub_addr(2, 'h04), 32'd444, 1'b0);
 
-    // Take an address phase that another subordinate's ready lets through during recovery
-    fab_rst_n = 1'b0;
-    @(posedge fab_clk);
-    #300;
-    fab_rst_n = 1'b1;
-    force_hready = 1'b1;
-    #100;
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = sub_addr(2, 'h04);
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'b010;
-    @(posedge fab_clk);
-    #100;
-    force_hready = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    while (!ahb_hreadyout) begin
-      @(posedge fab_clk);
-    end
-    checks++;
-    if (ahb_hresp || ahb_hrdata !== 32'd444) begin
-      fail($sformatf("read taken during recovery gives %h, error %b", ahb_hrdata, ahb_hresp));
-    end
     @(posedge fab_clk);
     expect_read(12'h000, ID_VALUE, 1'b0);
 

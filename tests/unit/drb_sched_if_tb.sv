@@ -41,7 +41,7 @@ module drb_sched_if_tb;
   logic [3:0]  cfg_train = '0;
   logic [3:0]  acc_hold = '0;
   logic [3:0]  sub_idle;
-  logic [3:0]  flush_active;
+  logic [3:0]  issue_held;
   logic        drain_active;
 
   drb_sched_if u_dut (
@@ -66,7 +66,7 @@ module drb_sched_if_tb;
     .cfg_train     (cfg_train),
     .acc_hold      (acc_hold),
     .sub_idle      (sub_idle),
-    .flush_active  (flush_active),
+    .issue_held    (issue_held),
     .drain_active  (drain_active)
   );
 
@@ -227,6 +227,9 @@ module drb_sched_if_tb;
 
     // Block issues from the third edge after the synchronizer first samples a read-clock reset
     for (int s = 0; s < 4; s++) begin
+      if (rst_n && !rd_rst_n[s] && rd_fall_edge[s] >= 0 && cycle >= rd_fall_edge[s] + 3 && !issue_held[s]) begin
+        fail($sformatf("subchannel %0d: issue path not reported held in a read-clock reset", s));
+      end
       if (!rd_rst_n[s] && rd_fall_edge[s] >= 0 && edge_next >= rd_fall_edge[s] + 3) begin
         iss_blocked[s] = 1'b1;
       end
