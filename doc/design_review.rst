@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. Rows 1 to 14 come
+from the first review. Rows 15 to 19 come from a second review of the plan as
+fixed after the first. Every fix below is part of the specification
+(:doc:`specification`) and the interface specification (:doc:`interface`).
+Testbench runs are named as ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With L = 600 and a full ring, read 0 is late at 600 and its credit
+       comes back at once. Read 256 takes slot 0, read 0's line arrives at 650
+       and leaves valid as read 256's, and read 256's own line later frees
+       slot 0 a second time (257 credits).
+     - serious
+     - A slot is freed only after its release and after each of its issues
+       has been stored, discarded or reported lost. The free pointer moves in
+       ring order and the credits follow it, so a late line holds back the
+       credits behind it.
+     - Murphi model (late line then reuse, late lines out of ring order),
+       ``+test=late_reuse``
+   * - 2
+     - A write-side full test in the elastic buffer fires in error-free
+       traffic. The pointer round trip is about 6.7 ns, so at one word per
+       1.25 ns the writer sees full at word 4 with DEPTH 4 while one entry is
+       in use. DFI cannot stall, and words are dropped.
+     - serious
+     - No full test on the write side and no read pointer crossing back. The
+       depth is sized by residence, and the reader detects an overrun as a
+       sticky error.
+     - ``+test=burst`` with the read clocks at random phases, the Gray-bus
+       table with one write pointer per buffer
+   * - 3
+     - DEPTH 3 leaves 60 to 220 ps on the forward path and fails with a
+       registered empty flag or any added read stage.
+     - serious
+     - DEPTH 3 is excluded by the residence calculation, and DEPTH is 4 or 5.
+     - specification, Elastic buffer depth, ``+test=burst``
+   * - 4
+     - The throughput figure is undefined under overload. With accepts every
+       2 cycles and lines every 2.65, every release is late after enough lines,
+       and counting late releases gives 2.0 with no data.
+     - serious
+     - The figure is taken over a burst of at least 200 lines from an idle
+       ring, counting valid releases at both ends, and a late release fails
+       the run. L covers the backlog, and the sustained rate is stated as
+       DFI-limited.
+     - ``+test=workload`` (``FIGURE cycles_per_line``, at most 2.0)
+   * - 5
+     - A read-clock reset clears the Gray write pointer from 5 to 0 (three
+       bits) before the core side sees the reset. The reader computes three
+       words, pops a cleared entry and releases a line with a zero half as
+       valid.
+     - serious
+     - A read-clock reset only stops capture. The write pointer and the
+       entries are cleared only under core reset, through the clear handshake
+       (row 18).
+     - ``+test=rst_rd``
+   * - 6
+     - An issue for slot 40 still in the west-to-column pipeline enters the
+       queue after the flush of a read-clock reset. Slot 41's line is tagged
+       40, and every later line is one slot early.
+     - serious
+     - The issue path is cut at one point in ``drb_sched_if``. The issue
+       port's ready falls and a flush marker follows the last issue, and every
+       entry ahead of the marker is reported lost.
+     - Murphi model, ``+test=rst_rd`` with issues in the cycles before and
+       after the cut
+   * - 7
+     - After a core reset alone, the PHY returns reads issued before it. They
+       take new slots and leave valid with old data.
+     - serious
+     - A drain window of 4,096 core cycles follows core reset, with DFI data
+       dropped and both scheduler ports not ready.
+     - ``+test=rst_core`` with reads outstanding and old lines returned in the
+       window
+   * - 8
+     - The limits set ``cells`` at twice the planned sizes (38,000 and
+       34,000), which lets a far larger design pass.
+     - serious as reported
+     - No change. The ceiling is twice the estimate on purpose, because
+       synthesis settings alone move the count by half. The planned sizes stay
+       19,000 and 17,000, every synthesis reports its count against them, and
+       DEPTH is chosen to come nearest.
+     - size report of each synthesis in ``runs/``
+   * - 9
+     - With L too small during training, lines that arrive after their release
+       are discarded unmeasured, and L is set too short.
+     - minor
+     - MAXLAT counts every arriving line, stored or discarded as late.
+     - ``+test=training`` with L below the latency
+   * - 10
+     - An L or TRAIN write races an accept still in the accept pipeline and
+       gets OKAY.
+     - minor
+     - The idle check counts accepts and issues in flight, and accept ready is
+       held low during the check.
+     - ``+test=config``
+   * - 11
+     - An issue of a slot that was never accepted stores into a free slot
+       without error.
+     - minor
+     - Per-slot state. An issue of a free or released slot, or a fourth
+       outstanding issue, is counted and enters the queue as a drop entry. A
+       second or third issue of an unreleased slot is a retry (row 15).
+     - ``+test=errors``
+   * - 12
+     - The return port has 658 pins (valid, late, 16 tag bits, 640 data
+       bits), not 656.
+     - minor
+     - 656 bits of tag and line plus valid and late, 2,632 return pins in the
+       pin plan.
+     - pin-side check in CI
+   * - 13
+     - The late cut-off is unclear. The release read is P cycles before the
+       port, so a line stored at A+L-1 is late.
+     - minor
+     - P = 3 is fixed. The decision at A+L-4 reads the flags, a line is on
+       time when the top sees it by A+L-C, and C is part of the margin K.
+     - ``+test=late_reuse`` with lines in the cycles around the cut-off
+   * - 14
+     - SRAM pin channels of about 11 um get no taps, because the flow skips
+       rows under 14 um, and hold buffers there lie beyond the 30 um tap
+       distance.
+     - minor
+     - Channels of at least 14 um, or taps placed by the floorplan script.
+       The SRAM rows may overhang the partitions.
+     - tap rule of ``signoff run --early``, placement check in CI
+   * - 15
+     - A retried read returns the bad first copy. The re-issue of an
+       unreleased slot counts as an issue error and becomes a drop entry, so
+       the good second copy is discarded.
+     - serious
+     - A re-issue of an unreleased slot with fewer than three issues
+       outstanding is a retry. Every copy is written, the latest wins,
+       and the slot counts as stored only when all its issues have returned.
+     - Murphi model, ``+test=random`` with bad first copies, ``+test=errors``
+       with a fourth issue
+   * - 16
+     - An asynchronous assertion of ``rd_rstN_n`` can split the issue cut.
+       The marker logic samples the reset one cycle before the ready register
+       does, an issue lands behind the marker, and every later tag shifts by
+       one.
+     - serious
+     - The read-clock reset is synchronized on assertion as well as release,
+       and ready and marker both follow one registered signal.
+     - ``+test=rst_rd`` with the assertion at random phases and an issue in
+       each cycle around it
+   * - 17
+     - The margin for L covers one burst, but the backlog carries into the
+       next. A burst of 200 lines, 20 idle cycles and a second burst give late
+       lines.
+     - serious
+     - B bounds the largest backlog over any accept sequence that the
+       scheduler may make, and the scheduler keeps an accept-rate rule (a leaky
+       bucket) that holds it within B.
+     - ``+test=burst`` with the second burst at the bound
+   * - 18
+     - With ``rd_clk`` stopped during core reset, the read side keeps its old
+       write pointer, and when the clock returns the pointer jumps under a
+       reader that is already running.
+     - serious
+     - Clear handshake. The core side starts its reader only after the read
+       side has shown that it was cleared and is running again.
+     - ``+test=rst_core`` with ``rd_clk`` stopped through the reset
+   * - 19
+     - A fabric reset during a register write can corrupt core
+       configuration, because the crossing's registers change while the core
+       side is taking them.
+     - serious
+     - The crossing's address, data and command registers have no reset and
+       stay stable until the core side has finished or cancelled the request.
+       After a fabric reset, ``ahb_hreadyout`` stays low until the core side
+       is idle.
+     - ``+test=rst_fab`` with the reset during a LATENCY write
+
+The first review also checked these points and found them sound: the S and FS
+SRAM orientations against the macros' pin positions, SRAM read timing at
+943 ps, one-cycle store holding, the tag RAM budget with TRAIN at four-cycle
+spacing, 16-bit timestamps with L up to 4,095, cyclic Gray codes over 6, 8 and
+10 states, the 48 scan ports, the uncertainty figures, 302 ps inside the
+scheduler ports, four-cycle accept-to-credit over about 420 um, release to
+port within the four cycles allowed, clock insertion from the planned clock
+pins, the 1% and 2% IR split, and the pin counts per edge.

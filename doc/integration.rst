@@ -1,0 +1,210 @@
+Integration
+===========
+
+``drb_top`` is a hard block of about 520 x 190 um that serves four DDR5
+subchannels. It sits between the memory scheduler, which feeds its west edge,
+and the four PHYs, which feed its south edge. Returned lines leave on the north
+edge, and the AHB-Lite registers and scan ports are on the east edge. This page
+gives what you must provide and keep to when you place it in the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 12 34
+
+   * - Clock
+     - Pin
+     - Source
+     - Period
+     - Notes
+   * - core
+     - ``core_clk``, centre of the north edge
+     - chip clock tree
+     - 943.4 ps
+     - Reaches every core register in 600 ps, partitions included, with 100 ps
+       of skew across the hierarchy. Balance your tree to the pin.
+   * - read
+     - ``rd_clk0`` to ``rd_clk3``, south edge under each partition
+     - PHY of the subchannel
+     - 1,250 ps
+     - DDR5-6400 over 8. Asynchronous to ``core_clk`` and to each other.
+       350 ps insertion inside.
+   * - fabric
+     - ``fab_clk``, east edge
+     - AHB-Lite fabric
+     - 2,500 ps
+     - Asynchronous.
+   * - scan
+     - ``scan_clk``, east edge
+     - tester
+     - 10 ns
+     - Used in shift mode only.
+
+The block's timing assumes these budgets outside it, taken from the mean clock
+arrival at its port registers, except the DFI inputs, which are taken from the
+``rd_clkN`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Interface
+     - Budget outside the block
+   * - scheduler
+     - 613 ps input delay and 613 ps output delay (65% of the core period)
+   * - return ports
+     - 425 ps output delay
+   * - DFI
+     - 500 ps input delay against ``rd_clkN``, minimum 0
+   * - AHB-Lite
+     - 1.25 ns input and output delay
+
+The static IR drop budget of 3% is taken inside the block, 1.0% in each
+partition and 2.0% in the top. The drop of the chip's grid up to the block's
+boundary comes on top of it. The SRAM power figures behind it (3 mW per 256x128
+and 1 mW per 256x32 macro) are estimates.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Minimum low time
+     - Rules
+   * - ``core_rst_n``
+     - 8 cycles of a running ``core_clk``
+     - Asserted asynchronously, released through a synchronizer. A drain
+       window of 4,096 core cycles follows, in which both scheduler ports stay
+       not ready. Every read issued before the reset must return its data, or
+       be dropped by the PHY, before the window ends.
+   * - ``rd_rstN_n``
+     - 8 rising edges of ``core_clk`` and 8 of ``rd_clkN``
+     - Synchronized on both edges. Touches subchannel N only. The PHY must
+       return no data for reads issued before or during its reset.
+   * - ``fab_rst_n``
+     - 8 cycles of a running ``fab_clk``
+     - Asserted asynchronously, released through a synchronizer. Start no
+       transfer to the block until ``ahb_hreadyout`` has risen after the
+       reset.
+
+The resets may be asserted and released in any order. At power-up, assert
+all three and run ``core_clk`` and every ``rd_clkN`` during core reset. A read
+clock that is stopped through core reset is brought in by the clear handshake
+once it runs, and its subchannel takes no issue until then. Keep ``test_mode``
+and ``scan_en`` at 0 in functional operation. Poll BLOCK_STATUS bit 0, or watch
+``sch_acc_ready``, to see when the drain window has ended.
+
+Scheduler
+---------
+
+Your scheduler must keep to these rules for each subchannel. The interface
+specification (:doc:`interface`) gives them cycle by cycle.
+
+- Count your accepts since the end of core reset. The accept count modulo 256
+  is the read's slot.
+- Take at most one accept and one issue every two cycles, four cycles between
+  accepts with TRAIN set. Ready enforces this, and your pick loop can plan on
+  it.
+- Use the credits. The count seen at edge n already excludes every accept up
+  to edge n-4, so subtract your own accepts at edges n-3 to n-1 to know how many
+  accepts you may still make.
+- Report issues in the order in which you send the reads to DRAM. DRAM must
+  return the data of one subchannel in that order.
+- Issue only accepted, unreleased slots, and never in the cycle of the slot's
+  own accept. Any other issue is counted as an error, and its data is
+  discarded.
+- A retry is a second or third issue of an unreleased slot. Send it early
+  enough that its data meets the cut-off, or the first copy is released.
+- Keep the DFI backlog within B. For any two accepts j < k,
+  2.65 x (k - j) - (A_k - A_j) <= B in core cycles, where a refresh pause of R
+  cycles counts as R / 2.65 accepts. B = 130 covers a burst of 200 lines at one
+  per two cycles, and the specification (:doc:`specification`, Latency
+  margin) shows the rule as a leaky bucket.
+- After a read-clock reset, the slots reported lost can be issued again while
+  they are unreleased.
+
+Training
+--------
+
+Train each subchannel after reset, before it carries traffic that must be
+cycle-exact, and again whenever the DRAM timing changes.
+
+1. Stop traffic on the subchannel and wait until its STATUS bit 18 (idle) reads
+   1.
+2. Write 1 to CTRL to set TRAIN. An ERROR response means that the subchannel
+   was not idle, and nothing changed.
+3. Run read traffic that reaches the worst latency of the system, refresh
+   included. The block spaces the accepts four cycles apart, so the traffic
+   builds no backlog.
+4. Stop the traffic, wait for STATUS bit 18 again, and read MAXLAT.
+5. Write 0 to CTRL to clear TRAIN.
+6. Write L = MAXLAT + K + B to LATENCY, with K from the specification (Latency
+   margin) and B the backlog bound of your traffic. L must not exceed 4,095.
+   If it would, shorten the bursts that your scheduler allows, which lowers B.
+
+LATE_COUNT should then stay at 0 in operation. A rising LATE_COUNT means that
+the traffic broke the backlog rule or that the DRAM latency grew beyond the
+training.
+
+Scan
+----
+
+The block has 48 scan chains. Shift runs with ``test_mode`` = 1 and
+``scan_en`` = 1 at ``scan_clk`` of 100 MHz. A clock multiplexer at the root of
+every domain then selects ``scan_clk``, and the reset synchronizers hold their
+outputs released. Functional mode has both inputs at 0. Shift is the only
+timed test mode. In a capture cycle at ``scan_clk``, the paths inside one
+domain are covered by the functional timing, but the paths between domains are
+not timed, so the test program must mask the captures across them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Chains
+     - Ports
+     - Registers
+   * - top
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - top core and fabric domains
+   * - partition N (N = 0 to 3)
+     - ``scan_in[16+8N +: 8]``, ``scan_out[16+8N +: 8]``
+     - partition core and read domains, wired straight to the top's ports
+
+No chain mixes two functional domains, so the chains need no lockup latches.
+Chain lengths are balanced within 10% inside each domain. The reset
+synchronizers' flip-flops are not scanned.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, for the partition
+(``drb_subch``) and the top (``drb_top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout, the top merged with the partitions and the SRAM macros.
+   * - LEF
+     - Abstract with pins, obstructions and the power pins.
+   * - Liberty
+     - Timing views at the slow corner (SS, 0.63 V, 100 C) and the fast corner
+       (FF).
+   * - netlist
+     - Verilog netlist after routing, with the scan chains stitched.
+   * - SPEF
+     - Extracted parasitics at the slow and fast corners.
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes.
+
+The kit's SRAM views are typical only, so timing and power figures that rest
+on them are estimates.

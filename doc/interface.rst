@@ -1,0 +1,1083 @@
+Interface
+=========
+
+``drb_top`` serves four subchannels through four identical sets of ports. For
+each one, you hand reads over on the accept port, tell the block when you issue
+them to DRAM, and receive each line on the return port exactly L core cycles
+after its accept. This page gives what is seen at the ports and registers,
+cycle by cycle, for ``drb_top`` and for the partition ``drb_subch``.
+
+Conventions
+-----------
+
+Core cycles are counted in rising edges of ``core_clk``. A value "seen at edge
+n" is the value that a register samples at edge n. A handshake happens at the
+edge at which valid and ready are both seen high. Valid may rise and fall at
+any edge, and the block samples the tag or slot only at the handshake.
+Subchannel ``s`` (also written N or S in port names) runs from 0 to 3, and its
+W-bit field in a vector such as ``sch_acc_tag`` is ``[W*s +: W]``. A is the
+edge of a read's accept, and L is the subchannel's LATENCY register. The core
+timestamp is a 16-bit counter that starts at 0 when core reset ends and rises by
+one at every core edge, and "the timestamp at edge n" is its value seen at edge
+n.
+
+Every scheduler output, return port output and partition output, apart from
+the scan outputs, comes straight from a register.
+
+Ports of drb_top
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 6 12 9 44
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - north
+     - Core clock, 943.4 ps, at the centre of the edge.
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - Core reset, active low.
+   * - ``sch_acc_valid``
+     - 4
+     - in
+     - core
+     - west
+     - Accept request, one bit per subchannel.
+   * - ``sch_acc_ready``
+     - 4
+     - out
+     - core
+     - west
+     - The subchannel takes an accept at the next edge.
+   * - ``sch_acc_tag``
+     - 64
+     - in
+     - core
+     - west
+     - Tag of the accepted read, 16 bits per subchannel.
+   * - ``sch_iss_valid``
+     - 4
+     - in
+     - core
+     - west
+     - Issue report, one bit per subchannel.
+   * - ``sch_iss_ready``
+     - 4
+     - out
+     - core
+     - west
+     - The subchannel takes an issue at the next edge.
+   * - ``sch_iss_slot``
+     - 32
+     - in
+     - core
+     - west
+     - Slot of the issued read, 8 bits per subchannel.
+   * - ``sch_crd_count``
+     - 36
+     - out
+     - core
+     - west
+     - Free slots, 0 to 256, 9 bits per subchannel.
+   * - ``retS_valid``
+     - 1
+     - out
+     - core
+     - north
+     - A line leaves for subchannel S (S = 0 to 3, four ports).
+   * - ``retS_late``
+     - 1
+     - out
+     - core
+     - north
+     - A release found no stored line.
+   * - ``retS_tag``
+     - 16
+     - out
+     - core
+     - north
+     - Tag of the released read.
+   * - ``retS_data``
+     - 640
+     - out
+     - core
+     - north
+     - The line, zero unless ``retS_valid`` is high.
+   * - ``rd_clkN``
+     - 1
+     - in
+     -
+     - south
+     - Read clock of subchannel N, 1,250 ps, from its PHY, under partition N.
+   * - ``rd_rstN_n``
+     - 1
+     - in
+     - async
+     - south
+     - Read-clock reset of subchannel N, active low.
+   * - ``dfiN_rddata``
+     - 320
+     - in
+     - rd_clkN
+     - south
+     - DFI read data, four phases of 80 bits.
+   * - ``dfiN_rddata_valid``
+     - 4
+     - in
+     - rd_clkN
+     - south
+     - Valid of each DFI phase.
+   * - ``fab_clk``
+     - 1
+     - in
+     -
+     - east
+     - Fabric clock, 2,500 ps.
+   * - ``fab_rst_n``
+     - 1
+     - in
+     - async
+     - east
+     - Fabric reset, active low.
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - fab
+     - east
+     - AHB-Lite select.
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - fab
+     - east
+     - Byte address.
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - fab
+     - east
+     - Transfer type.
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - fab
+     - east
+     - Write when high.
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - fab
+     - east
+     - Transfer size, word (``3'b010``) only.
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - fab
+     - east
+     - Write data.
+   * - ``ahb_hready``
+     - 1
+     - in
+     - fab
+     - east
+     - Bus ready, ends the previous data phase.
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - fab
+     - east
+     - Read data.
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - fab
+     - east
+     - Low for a wait state.
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - fab
+     - east
+     - High for an ERROR response.
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - east
+     - Scan clock, 10 ns, used in shift mode.
+   * - ``scan_en``
+     - 1
+     - in
+     - scan
+     - east
+     - Shift enable.
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - east
+     - Selects ``scan_clk`` at every clock root and holds the resets off.
+   * - ``scan_in``
+     - 48
+     - in
+     - scan
+     - east
+     - Chain inputs. Bits 15:0 feed the top's chains and bits 16+8N+7 to
+       16+8N feed partition N.
+   * - ``scan_out``
+     - 48
+     - out
+     - scan
+     - east
+     - Chain outputs, numbered as ``scan_in``.
+
+Ports of drb_subch
+------------------
+
+The partition's north-edge ports face the top's control band. Every north-edge
+input goes to a register inside the partition, apart from ``ts_gray``, which
+goes to the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 6 9 9 49
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Meaning
+   * - ``rd_clk``
+     - 1
+     - in
+     -
+     - south
+     - Read clock from the PHY.
+   * - ``rd_rst_n``
+     - 1
+     - in
+     - async
+     - south
+     - Read-clock reset, synchronized inside on both edges.
+   * - ``dfi_rddata``
+     - 320
+     - in
+     - rd
+     - south
+     - DFI read data.
+   * - ``dfi_rddata_valid``
+     - 4
+     - in
+     - rd
+     - south
+     - Valid of each DFI phase.
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - north
+     - Core clock.
+   * - ``core_rst_n``
+     - 1
+     - in
+     - core
+     - north
+     - Core reset, a synchronous level from the top's distribution pipeline.
+   * - ``ts_gray``
+     - 16
+     - in
+     - core
+     - north
+     - Core timestamp in Gray code, from the top's launch register.
+   * - ``iss_valid``
+     - 1
+     - in
+     - core
+     - north
+     - A queue entry is presented. The partition takes every entry.
+   * - ``iss_ready``
+     - 1
+     - out
+     - core
+     - north
+     - The partition has room and is not flushing or draining.
+   * - ``iss_slot``
+     - 8
+     - in
+     - core
+     - north
+     - Slot of the entry.
+   * - ``iss_drop``
+     - 1
+     - in
+     - core
+     - north
+     - The entry is a drop entry, whose line is discarded inside.
+   * - ``iss_flush``
+     - 1
+     - in
+     - core
+     - north
+     - The entry is a flush marker, and ``iss_slot`` is ignored.
+   * - ``line_valid``
+     - 1
+     - out
+     - core
+     - north
+     - One-cycle pulse with a tagged line.
+   * - ``line_slot``
+     - 8
+     - out
+     - core
+     - north
+     - Slot of the line.
+   * - ``line_stamp``
+     - 16
+     - out
+     - core
+     - north
+     - Arrival stamp of the line's first word, binary.
+   * - ``line_data``
+     - 640
+     - out
+     - core
+     - north
+     - The line.
+   * - ``lost_valid``
+     - 1
+     - out
+     - core
+     - north
+     - One-cycle pulse reporting a lost entry during a flush.
+   * - ``lost_slot``
+     - 8
+     - out
+     - core
+     - north
+     - Slot of the lost entry.
+   * - ``err_orphan``
+     - 1
+     - out
+     - core
+     - north
+     - One-cycle pulse for a line that found the queue empty.
+   * - ``err_overrun``
+     - 1
+     - out
+     - core
+     - north
+     - Sticky level, the buffer overran since core reset.
+   * - ``queue_empty``
+     - 1
+     - out
+     - core
+     - north
+     - The issue queue holds no entry of any kind.
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - north
+     - Scan clock.
+   * - ``scan_en``
+     - 1
+     - in
+     - scan
+     - north
+     - Shift enable.
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - north
+     - Test mode.
+   * - ``scan_in``
+     - 8
+     - in
+     - scan
+     - north
+     - Chain inputs.
+   * - ``scan_out``
+     - 8
+     - out
+     - scan
+     - north
+     - Chain outputs.
+
+Accept
+------
+
+An accept of subchannel s happens at edge A when ``sch_acc_valid[s]`` and
+``sch_acc_ready[s]`` are seen high together, and the block takes
+``sch_acc_tag[16*s +: 16]`` at that edge. The read's slot is the number of
+accepts of s since core reset ended, modulo 256, so the first accept after a
+reset gets slot 0 and the slots follow in ring order.
+
+``sch_acc_ready[s]`` is seen high at edge n exactly when all of these hold:
+
+- no accept of s happened at edge n-1, and with TRAIN set none at n-3, n-2 or
+  n-1
+- core reset is over and the drain window has ended
+- the count of ``sch_crd_count[9*s +: 9]`` seen at edge n, less the accepts of s
+  at edges n-3 and n-2, is at least 1
+- no write of CTRL or LATENCY of s is being checked (see `Configuration
+  writes`_)
+
+The count ``sch_crd_count[9*s +: 9]`` seen at edge n is
+
+   256 - (accepts of s up to edge n-4) + (slots of s freed up to edge n-F)
+
+so an accept at edge A is reflected at exactly edge A+4, and a slot freed at
+edge X (see `Slot life`_) is reflected at exactly edge X+F. F is fixed by the
+RTL as the localparam ``FREE_DELAY`` of ``drb_sched_if`` and is the same for
+every subchannel. The count is 256 in reset. Your pick loop can take the count
+seen at edge n, subtract its own accepts at edges n-3 to n-1, and know exactly
+how many accepts it may still make.
+
+An accept at edge A is applied to the slot's state at edge A + ACCEPT_DELAY + 1,
+where ``ACCEPT_DELAY`` is a parameter of ``drb_slot_ctrl`` and matches the
+depth of the west-to-column pipeline. The accept timestamp that the tag RAM
+keeps is the core timestamp at edge A + ACCEPT_DELAY.
+
+.. list-table:: One read, at the ports and inside
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Edge
+     - Event
+   * - A
+     - Accept handshake, slot n.
+   * - A+1
+     - ``sch_acc_ready[s]`` seen low.
+   * - A+4
+     - ``sch_crd_count`` seen one lower.
+   * - A + ACCEPT_DELAY + 1
+     - Slot n occupied.
+   * - I (I >= A+1)
+     - Issue handshake for slot n, applied at I + ACCEPT_DELAY + 1.
+   * - V
+     - The top samples ``line_valid`` for slot n at the partition's pin.
+   * - Y = V + C - 5
+     - Slot n's flags updated, line written at Y or Y+1.
+   * - A+L-4
+     - Release decision.
+   * - A+L-3
+     - Release read of the line SRAMs.
+   * - A+L
+     - ``retS_valid`` or ``retS_late`` seen with the tag.
+   * - X (X >= A+L-3)
+     - Free pointer passes slot n.
+   * - X+F
+     - ``sch_crd_count`` seen one higher.
+
+Issue
+-----
+
+An issue of subchannel s happens at edge I when ``sch_iss_valid[s]`` and
+``sch_iss_ready[s]`` are seen high together, and the block takes
+``sch_iss_slot[8*s +: 8]`` at that edge. Issue each read to DRAM in the order in
+which you report its issue, because the partition tags lines in that order.
+
+``sch_iss_ready[s]`` is seen high at edge n exactly when all of these hold:
+
+- no issue of s happened at edge n-1
+- core reset is over and the drain window has ended
+- the read-clock reset of s, as synchronized in ``drb_sched_if``, is not
+  asserted, and no flush of s is outstanding (from the flush marker until the
+  partition has finished the flush)
+- the partition's ``iss_ready``, carried back to the west edge, is high
+
+The partition lowers ``iss_ready`` until its clear handshake has finished after
+core reset, while its queue holds 64 - RESERVE entries or more (``RESERVE``
+is a parameter of ``drb_issue_queue`` that covers the entries still in flight
+when the top sees it low), and during a flush.
+
+An issue at edge I is applied at edge I + ACCEPT_DELAY + 1, the same delay as an
+accept, and it is classified with the slot's state as it stands before that
+edge. An issue at the same edge as its slot's accept therefore finds the slot
+free and is an issue error, while an issue at the next edge finds it occupied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 42 20
+
+   * - Slot state before the issue is applied
+     - Outcome
+     - Queue entry
+   * - occupied, not released, pending 0
+     - normal issue, pending becomes 1
+     - normal
+   * - occupied, not released, pending 1 or 2
+     - retry, pending rises by 1, stored cleared
+     - normal
+   * - free, released, or pending 3
+     - issue error, ISSUE_ERRORS rises by 1, state unchanged
+     - drop
+
+A retry is a second or third issue of an unreleased slot. Every line that comes
+back for the slot is written into it, in issue order, so the latest copy wins.
+The slot counts as stored only when all its issues have come back as lines. If
+you retry because the first copy was bad, the good copy is released, provided
+it arrives by the cut-off. A retry applied after the release decision is an
+issue error, and the release goes ahead as decided.
+
+Arrival
+-------
+
+The PHY drives four DFI phases in each ``rd_clk`` cycle, in time order from
+phase 0 to phase 3. Each valid phase carries two beats of 40 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Position
+   * - phase p (0 to 3)
+     - ``dfi_rddata[80*p +: 80]``, valid ``dfi_rddata_valid[p]``
+   * - beats of the j-th valid phase of a burst (j = 0 to 7)
+     - beat 2j in phase bits 39:0, beat 2j+1 in phase bits 79:40
+   * - one beat
+     - data in bits 31:0, check in bits 39:32
+   * - word w (0 or 1) of a burst
+     - beats 8w to 8w+7, beat 8w+i in word bits ``[40*i +: 40]``
+
+Valid phases are counted in time order, and every eight form one burst of 16
+beats. A burst may start at any phase and span three ``rd_clk`` cycles.
+Counting starts at the first valid phase after the read side leaves reset,
+which is after core reset and its clear handshake or after a read-clock reset.
+A gap inside a burst is a PHY fault and is not detected, so the following
+phases are counted on as if there were no gap.
+
+The first word of each burst carries a 16-bit stamp. It is the core timestamp
+as synchronized into the ``rd_clk`` domain (two stages) and converted to binary
+when the word is captured. The words cross into the core domain through the
+elastic buffer, and the assembler joins a first word and the word after it into
+a line. A word without the first flag where a first word is expected is
+discarded.
+
+.. list-table:: Line layout, on ``line_data`` and ``retS_data``
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Line bits
+     - Contents
+   * - ``[32*b +: 32]``, b = 0 to 15
+     - data bits 31:0 of beat b
+   * - ``[512 + 8*b +: 8]``, b = 0 to 15
+     - check bits 39:32 of beat b
+
+Each line takes the entry at the head of the issue queue and pops it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Head of the queue
+     - Outcome
+   * - normal entry
+     - ``line_valid`` pulses with ``line_slot``, ``line_stamp`` and
+       ``line_data``.
+   * - drop entry
+     - The line is discarded, with no output.
+   * - empty queue
+     - ``err_orphan`` pulses and the line is discarded. The top counts it in
+       ORPHAN_COUNT.
+
+``line_valid`` is a one-cycle pulse and is never high in two consecutive
+cycles, because the DFI delivers at most one line per 2.65 core cycles.
+``line_valid`` and ``lost_valid`` are never high in the same cycle.
+
+Store
+-----
+
+Let V be the edge at which the top samples ``line_valid`` (or ``lost_valid``)
+high at the partition's pin. The top updates the slot's flags at the arrival
+edge Y = V + C - 5, using the state as it stands before Y. C is the cut-off
+constant, fixed by the RTL as the localparam ``CUTOFF`` of ``drb_slot_ctrl``
+(the number of edges from V to Y, plus five).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Slot state before Y
+     - Outcome of a line
+   * - occupied, not released, pending 1 or more
+     - Written into the line SRAMs, pending falls by 1. If pending reaches 0
+       and no issue of the slot is applied at Y, stored is set at Y.
+   * - released, pending 1 or more
+     - Discarded as late, pending falls by 1, DISCARD_COUNT rises by 1.
+   * - pending 0
+     - Discarded, ISSUE_ERRORS rises by 1.
+
+With TRAIN set, the lines of the first two rows also enter MAXLAT.
+
+A stored line is written at edge Y, or at Y+1 if a release read takes edge Y.
+Release reads are at least two cycles apart and lines at least two cycles
+apart, so a store never waits more than one cycle.
+
+The release decision at edge A+L-4 reads the flags as they stand before that
+edge. A line is therefore on time exactly when Y <= A+L-5, which is when
+
+   V <= A + L - C
+
+A line with Y = A+L-4 is still written, because the slot is not yet released
+before that edge, but its release is late. A line with Y >= A+L-3 is discarded
+as late.
+
+A lost report is applied at its own arrival edge Y in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Slot state before Y
+     - Outcome of a lost report
+   * - pending 1 or more
+     - Pending falls by 1, stored stays clear, LOST_COUNT rises by 1.
+   * - pending 0
+     - Ignored, ISSUE_ERRORS rises by 1.
+
+An unreleased slot whose last outstanding issue is reported lost is therefore
+released late, even if an earlier copy was written.
+
+Release
+-------
+
+Releases of a subchannel follow the ring order of its slots, because L does not
+change while a slot is occupied. Each release runs through four register
+stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Step
+   * - A+L-4
+     - The release decision register loads, and the slot's released flag is
+       set. The release is valid if the slot was stored with pending 0 before
+       this edge, and late otherwise.
+   * - A+L-3
+     - Release read of the line SRAMs, for a valid release only (P = 3).
+   * - A+L-2
+     - Read data register.
+   * - A+L-1
+     - Return port register.
+   * - A+L
+     - ``retS_*`` seen by the receiver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - Cycle
+     - ``retS_valid``
+     - ``retS_late``
+     - ``retS_tag``
+     - ``retS_data``
+   * - valid release
+     - 1
+     - 0
+     - tag
+     - line
+   * - late release
+     - 0
+     - 1
+     - tag
+     - 0
+   * - no release
+     - 0
+     - 0
+     - 0
+     - 0
+
+Every release lasts one cycle. Releases of one subchannel are at least two
+cycles apart, four with TRAIN set. Each late release raises LATE_COUNT by 1.
+The tag RAM entry of the next slots to release is read ahead of the decision,
+and L of at least 24 leaves room for the accept to be written and read back in
+time.
+
+Slot life
+---------
+
+Each slot has four flags: occupied, released, stored and pending (0 to 3).
+Accept sets occupied, the release decision sets released, and the free pointer
+clears all four.
+
+The free pointer passes the slot it points at, at edge X, when that slot's flags
+before X show occupied, released and pending 0. It passes at most one slot per
+edge, in ring order. With TRAIN set it also waits until every line that has
+arrived has had its accept timestamp read for MAXLAT. Since released is set at
+edge A+L-4, X is never earlier than A+L-3. The slot is seen as a credit at edge
+X+F.
+
+A slot is freed once its release has passed and each of its issues has come
+back as a line, been discarded or been reported lost. A slot that was never
+issued is freed right after its late release. A late line holds the free
+pointer, and with it the credits of every slot behind it, until the line
+arrives. A slot whose line never arrives and is never reported lost holds the
+subchannel's ring until a read-clock reset of the subchannel reports it lost,
+or until core reset.
+
+Training
+--------
+
+With TRAIN set (CTRL bit 0), the top reads the accept timestamp of every line
+that reaches it for a slot with pending 1 or more, stored or discarded as late,
+and keeps
+
+   MAXLAT = max(MAXLAT, (line_stamp - accept timestamp) mod 2^16)
+
+MAXLAT is cleared when TRAIN changes from 0 to 1 and holds its value when TRAIN
+is cleared. Because of the extra tag RAM reads, accepts are then spaced four
+cycles apart. Latencies must stay below 65,536 cycles to be measured.
+
+You then program L = MAXLAT + K + B, where K is the block's own margin and B
+the backlog bound of your traffic. The specification (:doc:`specification`,
+Latency margin) derives both terms and the rule that keeps the backlog within
+B.
+
+Configuration writes
+--------------------
+
+CTRL and LATENCY of subchannel s can be changed only while s is idle: no
+occupied slot, no accept or issue in flight inside the block, and an empty
+issue queue. When such a write reaches the core domain, the block lowers
+``sch_acc_ready[s]`` until it has checked the condition. If the check passes,
+the register changes and the write completes with OKAY. If it fails, nothing
+changes and the write completes with ERROR. A LATENCY value below 24 gives
+ERROR without a check.
+
+Every accept that the block takes before it lowers ``sch_acc_ready[s]`` for the
+check occupies a slot, so the write ends with ERROR. An issue of s made during
+the write either fails the check or arrives after it, and which of the two is
+free. With no slot occupied, such an issue is an issue error in both cases.
+Writes to one subchannel do not affect the traffic of the others.
+
+Registers
+---------
+
+The registers are 32-bit words on AHB-Lite at ``fab_clk``. Reserved bits read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 16 34
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4452_4231
+     - [31:0] block identifier
+   * - 0x004
+     - BLOCK_STATUS
+     - RO
+     - 0
+     - [0] core ready, [7:4] issue path held, one bit per subchannel
+   * - 0x100 + 0x40*s
+     - CTRL
+     - RW, idle-checked
+     - 0
+     - [0] TRAIN
+   * - 0x104 + 0x40*s
+     - LATENCY
+     - RW, idle-checked
+     - 256
+     - [11:0] L, 24 to 4,095
+   * - 0x108 + 0x40*s
+     - MAXLAT
+     - RO
+     - 0
+     - [15:0] largest latency measured
+   * - 0x10C + 0x40*s
+     - STATUS
+     - RO
+     - 0x0006_0100
+     - [8:0] free slots, [16] overrun, [17] queue empty, [18] idle
+   * - 0x110 + 0x40*s
+     - ISSUE_ERRORS
+     - RO, write clears
+     - 0
+     - [15:0] issue errors and protocol errors
+   * - 0x114 + 0x40*s
+     - LATE_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] late releases
+   * - 0x118 + 0x40*s
+     - LOST_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] lost reports taken
+   * - 0x11C + 0x40*s
+     - ORPHAN_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] lines that found the issue queue empty
+   * - 0x120 + 0x40*s
+     - DISCARD_COUNT
+     - RO, write clears
+     - 0
+     - [15:0] late lines discarded on arrival
+
+BLOCK_STATUS bit 0 is 1 when core reset is over and the drain window has ended.
+Bit 4+s is 1 while the issue port of s is held for its read side, which is
+until the clear handshake has finished, while the read-clock reset is seen,
+and while a flush is outstanding. STATUS gives the free-slot count as on
+``sch_crd_count``, the partition's ``err_overrun`` and ``queue_empty``, and bit
+18, which is 1 when a CTRL or LATENCY write would pass its check. The five
+counters saturate at 0xFFFF, and a write of any value clears one.
+
+After core reset, BLOCK_STATUS bit 0 reads 0 until the drain window ends, and
+bit 4+s reads 1 until the clear handshake of s has finished. The Reset column
+gives what the other registers read after core reset, before any traffic. A
+read returns the register's value at one core edge between the address phase
+and the response.
+
+Transfers
+^^^^^^^^^
+
+The block takes an address phase at a ``fab_clk`` edge at which ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are all high. SEQ transfers are treated as
+NONSEQ. IDLE and BUSY transfers get a zero-wait OKAY. In the data phase,
+``ahb_hreadyout`` is low for each wait state. The block takes ``ahb_hwdata`` at
+the end of the first data-phase cycle. An OKAY response ends with
+``ahb_hreadyout`` high and ``ahb_hresp`` low, and for a read ``ahb_hrdata``
+holds the data in that cycle and is 0 in every other cycle.
+
+An ERROR response takes two cycles after any wait states. In the first,
+``ahb_hresp`` is high and ``ahb_hreadyout`` low, and in the second both are
+high. An access that ends with ERROR changes nothing. These accesses get ERROR:
+
+- a size other than a word, or an address that is not word-aligned
+- an unmapped offset
+- a write to ID, BLOCK_STATUS, MAXLAT or STATUS
+- a LATENCY write below 24, and a CTRL or LATENCY write whose idle check
+  fails
+- any access at 0x004 or above while core reset is asserted
+
+ID and the ERROR responses that need no core register are answered by the
+fabric side, ID with no wait state. Every other access crosses to the core
+domain and back, and its number of wait states depends on the phases of
+``fab_clk`` and ``core_clk``, and for CTRL and LATENCY writes on the idle check.
+Do not rely on a fixed count.
+
+Same-cycle cases
+----------------
+
+Where two requests can meet on one slot, register or SRAM port at one edge,
+the outcome is fixed as follows, unless the table says the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Accept of slot n and the release of the previous read in slot n at the
+       same port edge
+     - Both happen. The port carries the old read's tag and line. The new
+       accept can only follow the free at X >= A+L-3 and the credit at X+F, so
+       its tag RAM write comes after the old entry was read.
+   * - Store and release read of the same slot at one edge
+     - Cannot happen. A valid release needs the flags set by A+L-5, and the
+       write completes by A+L-4. A late release makes no read.
+   * - Store and release read of different slots at one edge
+     - The release read goes first, and the store follows at the next edge.
+   * - Issue applied at the release decision edge A+L-4
+     - The issue sees the slot unreleased and counts as a normal issue or a
+       retry. The decision uses the flags from before the edge, so a stored
+       earlier copy is released as valid, and the retried line is later
+       discarded as late.
+   * - Issue applied after the release decision
+     - Issue error, drop entry.
+   * - Issue at the same port edge as its slot's accept
+     - Issue error, drop entry. The slot stays accepted and unissued.
+   * - Line and issue of the same slot applied at one edge
+     - Pending rises and falls by 1 and stored stays clear, so the release
+       waits for the retried line.
+   * - Line at the arrival edge Y = A+L-4
+     - Written, released late, not counted as a discard. The slot is freed
+       once released.
+   * - Lost report and line for the same slot
+     - Never at one edge. They come in queue order, and each lowers pending by
+       1. Only a line that brings pending to 0 sets stored.
+   * - Free pointer and an issue of the same slot at one edge
+     - The slot is released, so the issue is an issue error. The slot is
+       freed.
+   * - Accept and a freed slot reaching the credit count at one edge
+     - Both count, as the formula for ``sch_crd_count`` gives.
+   * - Accept write, release prefetch and training read on the tag RAM at one
+       edge
+     - Served in that order, one per cycle, each before it is needed. Not seen
+       at the ports beyond the four-cycle accept spacing with TRAIN set.
+   * - CTRL or LATENCY write and an accept
+     - An accept taken before ``sch_acc_ready[s]`` falls for the check makes
+       the write end with ERROR.
+   * - CTRL or LATENCY write and an issue
+     - The order is free, as `Configuration writes`_ describes.
+   * - Counter cleared by a write at the edge an event counts
+     - The clear goes first and the event is counted after it, so the counter
+       reads 1.
+   * - Read of a counter, MAXLAT or STATUS while it changes
+     - The value from one core edge. Which edge is free.
+   * - TRAIN set and a line updating MAXLAT
+     - Cannot happen, because the write needs the subchannel idle.
+   * - Read-clock reset and an issue at one edge
+     - Every issue taken while ``sch_iss_ready[N]`` was seen high lies ahead of
+       the flush marker.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event
+     - What you see
+   * - issue of a free or released slot, or a fourth outstanding issue
+     - ISSUE_ERRORS rises. The line that DRAM returns for it is discarded in
+       the partition.
+   * - line or lost report for a slot with pending 0
+     - ISSUE_ERRORS rises. This cannot happen with a correct partition.
+   * - line with an empty issue queue
+     - ``err_orphan`` pulses and ORPHAN_COUNT rises.
+   * - elastic buffer overrun
+     - STATUS bit 16 is set until core reset. The subchannel's lines are not
+       reliable until then, and you must reset the core.
+   * - line missing at the release decision
+     - ``retS_late`` with the tag, LATE_COUNT rises.
+   * - late line arriving after its release
+     - DISCARD_COUNT rises.
+   * - issued read lost in a read-clock reset
+     - LOST_COUNT rises, and an unreleased slot is released late.
+
+Resets
+------
+
+Core reset
+^^^^^^^^^^
+
+``core_rst_n`` is asserted asynchronously, and the top's reset synchronizer
+passes the assertion at once. The reset then reaches every core register,
+partition registers included, through a distribution pipeline of the same
+depth everywhere, and it ends there two synchronizer stages plus that depth
+after ``core_rst_n`` rises, give or take one edge. Hold ``core_rst_n`` low for
+at least 8 cycles of a running ``core_clk``.
+
+While the reset is seen, ``sch_acc_ready`` and ``sch_iss_ready`` are low,
+``sch_crd_count`` is 256 for every subchannel, and every ``retS_*`` output is 0.
+Every slot, queue entry, buffered word and release in flight is dropped without
+a late or lost report, and the timestamp restarts. Configuration and counters
+take their reset values. ID still answers, and every other AHB access ends
+with ERROR. A transfer handshaken between the assertion and the edge at which
+the reset reaches the port registers is dropped with the rest.
+
+A drain window of 4,096 core cycles follows the end of the reset, because DRAM
+may still return reads that were issued before it. In the window both
+scheduler ports stay not ready, and each partition drops every word it reads
+from its buffer without raising ``err_orphan``. The window is longer than the
+largest L. After it, ``sch_acc_ready[s]`` rises at the next edge, and the first
+accept gets slot 0.
+
+Each partition brings its read side out of reset with a clear handshake, so
+that a stale write pointer never reaches a running reader, even if ``rd_clk``
+was stopped during the reset.
+
+1. During core reset the core side holds its request ``clear_req`` at 0.
+2. The read side synchronizes ``clear_req``. While it sees 0, it holds the
+   write pointer, the entries' valid state and the capture logic in reset, and
+   answers with an acknowledge that says cleared.
+3. After core reset, the core side waits until its synchronized copy of the
+   acknowledge says cleared, then sets ``clear_req`` to 1.
+4. The read side leaves reset and answers running. When the core side sees
+   running, the reader starts and the partition may raise ``iss_ready``.
+
+The core side's copy of the acknowledge resets to the value that means not
+cleared, so a reset value is never taken for an answer. With ``rd_clkN``
+stopped, step 3 waits until the clock runs again, and ``sch_iss_ready[N]`` stays
+low until then. Accepts are not held, and a read that is accepted but never
+issued is released late. If ``rd_rstN_n`` is asserted when core reset ends, no
+flush marker is sent for it, because nothing has been issued.
+
+Read-clock reset
+^^^^^^^^^^^^^^^^
+
+``rd_rstN_n`` is synchronized on both edges by a two-stage ``drb_sync`` in the
+partition's read domain and another in ``drb_sched_if`` in the core domain.
+Hold it low for at least 8 rising edges of ``core_clk`` and 8 of ``rd_clkN``. It
+touches subchannel N only.
+
+In the read domain, while the synchronized reset is seen, no word is written
+into the buffer, a burst in progress is dropped, and burst counting restarts at
+the first valid phase after the release. The write pointer and the entries are
+kept, so the reader never sees a pointer jump.
+
+In the core domain, one register decides the cut. From it,
+``sch_iss_ready[N]`` falls and one flush marker enters the issue pipeline
+behind the last issue, so every issue taken while ``sch_iss_ready[N]`` was seen
+high lies ahead of the marker. When the partition takes the marker, it lowers
+``iss_ready`` and runs its flush:
+
+1. For FLUSH_WAIT cycles (a parameter of ``drb_issue_queue``, at least the
+   longest time from DFI capture to the assembler) it drops every word and
+   line.
+2. It clears the assembler and pops every entry up to and including the
+   marker, one per cycle. Each normal entry is reported on ``lost_valid`` and
+   ``lost_slot``, and drop entries are popped without a report.
+3. It raises ``iss_ready`` again, unless the drain window or the clear
+   handshake still holds it.
+
+Lines that left the partition before it took the marker are stored as usual.
+At the ports you see ``sch_iss_ready[N]`` low until the synchronized reset is
+released and the flush has finished, the lost slots that are not yet released
+leaving on ``retN_late`` at their release edges, LOST_COUNT rising, and the
+credits coming back as the lost slots are freed. ``sch_acc_ready[N]`` and the
+other subchannels are not affected. The PHY must return no data for reads
+issued before or during its reset.
+
+A lost slot that has not been released can be issued again after the flush.
+The issue is a normal one (pending 0 to 1), and if its line arrives by the
+cut-off the release is valid.
+
+Fabric reset
+^^^^^^^^^^^^
+
+``fab_rst_n`` resets the AHB interface and the fabric side of the crossing.
+The crossing's address, data and command registers have no reset and stay
+stable until the core side has finished or cancelled the request, so a write
+cut by the reset is done in full or not at all, and which of the two is free.
+Write the register again after the reset. Configuration, status and traffic in
+the core domain are kept.
+
+From the assertion, ``ahb_hreadyout`` is low, ``ahb_hresp`` and ``ahb_hrdata``
+are 0, and no address phase is taken. After the release, ``ahb_hreadyout``
+stays low until the fabric logic is out of reset and the core side reports its
+handshake idle. Start no transfer to the block before ``ahb_hreadyout`` has
+risen. A transfer whose address phase is taken at the first edge at which it is
+high completes normally.
+
+A transfer in progress when core reset is asserted completes with OKAY or
+ERROR, and which of the two is free. A write that it made is undone by the
+reset.

@@ -1,0 +1,605 @@
+Specification
+=============
+
+Design
+------
+
+Bridport-DRB is a deterministic read-return buffer for DDR5. Refresh, training
+and read retry make DRAM read latency vary from read to read, and that variation
+breaks cycle-exact tester runs and lockstep runs of the server processor. The
+block hides it. Every read that the memory scheduler accepts gets a line slot,
+the line that DRAM returns waits in that slot, and it leaves on the return port
+exactly L core cycles after the accept. A line that has not arrived by then
+leaves as a late return instead, so the port timing never depends on the DRAM.
+You train L for each subchannel and program it over AHB-Lite.
+
+One block serves four DDR5 subchannels (two DIMM channels) of 32 data and 8
+check bits each, and the processor carries six blocks. Each subchannel has a
+partition, ``drb_subch``, that captures the PHY's read data on the PHY's own
+clock and hands complete lines to the core clock. The top, ``drb_top``, holds
+the slots, the SRAMs, the scheduler interface, the return ports and the
+registers. The partition is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 24 12
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+     - Routing
+   * - partition
+     - ``drb_subch``
+     - ``u_subch0`` to ``u_subch3`` in ``drb_top``
+     - 19,000 cells, no macros
+     - M1 to M6
+   * - top
+     - ``drb_top``
+     - one
+     - 17,000 cells of its own, 24 SRAMs
+     - M1 to M7
+
+The ports, registers and cycle-exact behaviour are given in the interface
+specification (:doc:`interface`). This page gives the plan that implements
+them.
+
+Data flow
+---------
+
+A read passes through five events, and subchannel ``s`` handles its reads
+independently of the other three.
+
+1. Accept. The scheduler hands over a 16-bit tag on ``sch_acc_valid[s]`` and
+   ``sch_acc_ready[s]``. The read gets the next slot in ring order, which is the
+   number of accepts since core reset modulo 256, so the scheduler knows the
+   slot without a return path. The top writes the tag and the accept timestamp
+   into the tag RAM at that slot.
+2. Issue. When the scheduler sends the read to DRAM it also hands the slot
+   number over on ``sch_iss_valid[s]`` and ``sch_iss_ready[s]``. The slot enters
+   the partition's in-order issue queue. DRAM returns data in issue order, so
+   the queue's head names the slot of the next line to arrive. A second issue of
+   an unreleased slot is a read retry. An issue of a slot that is free or
+   already released, or a fourth outstanding issue, is an error, and it enters
+   the queue as a drop entry so that the queue stays aligned with the DRAM.
+3. Arrival. The partition captures 320-bit DFI words on ``rd_clk``, finds the
+   16 beats of each burst (a burst may start at any of the four DFI phases) and
+   stamps the first word with the core timestamp, which it receives as a Gray
+   code. The words cross to ``core_clk`` through an elastic buffer. The
+   assembler joins two words into a 640-bit line, with the data bytes in burst
+   order in bits 511:0 and the check bytes, unchanged, in bits 639:512. The
+   line takes the slot at the head of the issue queue.
+4. Store. The top writes the line into its slot in the five line SRAMs. A line
+   whose slot has already been released is discarded.
+5. Release. Three cycles before the port cycle, the top reads the slot's line
+   from the SRAMs (P = 3). At edge A + L, where A is the accept edge,
+   ``retS_valid`` is seen high with the tag and the line. If the line was not
+   stored in time, ``retS_late`` is seen high with the tag instead, and the
+   data is zero.
+
+A slot is freed only after it has been released and every line that was
+issued for it has been stored, discarded or reported lost. A free pointer
+passes over such slots in ring order, and the credits on ``sch_crd_count``
+follow it. A late line therefore holds back the credits of every slot behind
+it until it arrives, and an 8-bit slot number is never given to a new read
+while an old line for it can still arrive.
+
+Each subchannel takes one accept and gives one release at most every two core
+cycles. DFI delivers at most one line every two ``rd_clk`` cycles, which is
+2.65 core cycles, so the block returns a line every two cycles only during a
+burst. Each line of a full-rate burst adds 0.65 cycles of backlog at the DFI,
+and L must cover the largest backlog that the scheduler allows (see
+`Latency margin`_).
+
+Units
+-----
+
+Every unit is one SystemVerilog module in its own file under ``rtl/``. SRAMs,
+clock gates, clock multiplexers, reset synchronizers and synchronizers are
+instantiated only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 50
+
+   * - Unit
+     - Level
+     - Clock
+     - Job
+   * - ``drb_sched_if``
+     - top
+     - core
+     - Port registers at the west edge, accept and issue pipelines of equal
+       depth to the four columns, exact free count and credit registers, drain
+       window counter, read-clock reset synchronizers and flush markers.
+   * - ``drb_slot_ctrl``
+     - top, one per subchannel
+     - core
+     - Slot ring (accept, release and free pointers), slot states, issue
+       classification, tag RAM and line SRAM port scheduling, release timing,
+       late and lost slots, MAXLAT.
+   * - ``drb_line_store``
+     - top, one per subchannel
+     - core
+     - Five ``drb_sram_256x128`` and one ``drb_sram_256x32``, the store holding
+       register and the read data register.
+   * - ``drb_return_port``
+     - top, one per subchannel
+     - core
+     - Return port register under the column's pins on the north edge.
+   * - ``drb_timestamp``
+     - top
+     - core
+     - 16-bit free-running counter, binary to Gray conversion, one Gray launch
+       register at each partition's ``ts_gray`` pins.
+   * - ``drb_ahb_regs``
+     - top
+     - fab and core
+     - AHB-Lite subordinate, register map, request and acknowledge crossing to
+       the core domain, idle check for configuration writes.
+   * - ``drb_dfi_capture``
+     - partition
+     - rd
+     - DFI input registers, phase alignment, word valid and first-word flag.
+   * - ``drb_stamp_sync``
+     - partition
+     - rd
+     - Two-stage synchronizer of ``ts_gray`` and Gray to binary conversion.
+   * - ``drb_elastic_buffer``
+     - partition
+     - rd to core
+     - DEPTH entries of word, stamp and first flag. The write pointer is a
+       cyclic Gray code over 2 x DEPTH states and is synchronized into the core
+       domain. DFI cannot be stalled, so the writer never tests for full and no
+       read pointer crosses back. The reader detects an overrun and raises a
+       sticky error.
+   * - ``drb_line_assembler``
+     - partition
+     - core
+     - Two words to one line, byte order.
+   * - ``drb_issue_queue``
+     - partition
+     - core
+     - 64-entry in-order queue of slots, drop entries and flush markers, line
+       tagging, the flush after a read-clock reset, lost reports.
+   * - wrappers
+     - both
+     - any
+     - ``drb_sram_256x128``, ``drb_sram_256x32``, ``drb_sync``,
+       ``drb_reset_sync``, ``drb_clock_gate``, ``drb_clock_mux``.
+
+Write ``drb_slot_ctrl`` first, because it holds the protocol.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - Instance
+     - Macro
+     - Count
+     - Contents
+   * - line SRAM
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - 5 per subchannel, 20 in all
+     - bits 128k+127 to 128k of each slot's line in macro k, address = slot
+   * - tag RAM
+     - ``fakeram7_256x32`` (8.36 x 42 um)
+     - 1 per subchannel, 4 in all
+     - tag in bits 31:16 and accept timestamp in bits 15:0, address = slot
+
+Both macros are single-port. The five line SRAMs of a subchannel act in
+lockstep. Their port takes one release read at most every two cycles and one
+store at most every two cycles, because lines never leave the partition in
+consecutive cycles. A release read has priority, so a store waits at most one
+cycle in the holding register.
+
+The tag RAM takes the accept writes and the release prefetch reads, at most
+one of each every two cycles, which fills its port. With TRAIN set it also takes
+one read per arriving line, to fetch the accept timestamp. Accepts are then
+spaced four cycles apart, and in any four cycles the port serves one accept
+write, one release read and at most two training reads.
+
+The kit's SRAM model ORs a write into the old contents, so the testbench uses
+the project's own behavioural model of each macro (write replaces, read data one
+edge later, output held while the macro is not enabled). The kit's SRAM views
+are typical only, and every figure that rests on them is an estimate.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 26 24
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+     - Domain
+   * - core
+     - ``core_clk``
+     - 943.4 ps
+     - chip clock tree, pin at the centre of the north edge
+     - top core logic and the partitions' core side
+   * - read
+     - ``rd_clk0`` to ``rd_clk3`` (``rd_clk`` in the partition)
+     - 1,250 ps
+     - PHY of each subchannel, south edge
+     - capture and the buffer's write side
+   * - fabric
+     - ``fab_clk``
+     - 2,500 ps
+     - east edge
+     - AHB-Lite
+   * - scan
+     - ``scan_clk``
+     - 10 ns
+     - east edge
+     - every scanned register in shift mode
+
+The clocks are asynchronous to each other, and the four read clocks are
+asynchronous among themselves. Every signal that crosses goes through
+``drb_sync`` or ``drb_reset_sync``, or travels as a Gray-coded bus with a
+bounded spread, or is held stable while the other side reads it. The buffer's
+entries are stable behind its write pointer, and the AHB crossing registers
+behind their request.
+
+There are two modes. In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In
+``shift`` mode both are 1, and a ``drb_clock_mux`` at the root of each domain
+selects ``scan_clk``. The partition has muxes for ``core_clk`` and ``rd_clk``,
+and the top has them for its core and fabric domains. No chain mixes two
+functional domains, so shift needs no lockup latches. The partition has 8
+chains and the top 16 of its own, balanced within 10% inside each domain. The
+top's ``scan_in`` and ``scan_out`` are 48 bits wide, and each partition's chains
+reach them without passing through a top register.
+
+Every register has a synchronous reset, because ASAP7's scan flip-flops have no
+asynchronous reset. The listed exceptions are these:
+
+- the two flip-flops inside each ``drb_reset_sync``, which assert
+  asynchronously and are not scanned
+- the address, data and command registers of the AHB crossing, which must stay
+  stable through a fabric reset until the core side has finished or cancelled
+  the request
+
+Each reset port is asserted asynchronously. ``core_rst_n`` and ``fab_rst_n``
+enter through a ``drb_reset_sync`` and are released synchronously.
+``rd_rstN_n`` is synchronized on both edges by a ``drb_sync`` in each domain
+that uses it, so that one registered signal decides where the issue path is
+cut. The effects of each reset alone are specified in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Synchronized once in the top and distributed as a pipelined synchronous
+       reset of equal depth to every core register, the partitions'
+       ``core_rst_n`` pins included. Slots, credits, queues, buffers, the
+       timestamp and configuration return to their reset values. A drain window
+       of 4,096 core cycles follows, in which DFI data is dropped and the
+       scheduler ports are not ready. A clear handshake brings each read side
+       out of reset only after the core side.
+   * - ``rd_rstN_n``
+     - Stops capture in partition N and cuts its issue path at one point. Every
+       read issued before the cut whose line has not arrived is reported lost.
+       The buffer's write pointer is kept.
+   * - ``fab_rst_n``
+     - Resets the AHB interface. Configuration and status in the core domain
+       are kept.
+
+Floorplan
+---------
+
+The top is four columns, one per subchannel, and each column follows its data
+from the DFI at the south edge to the return port at the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - south band
+     - The four partitions abut the south edge side by side, each beside its
+       PHY, with channels of 12 um or less between them.
+   * - control band
+     - Above each partition, its ``drb_slot_ctrl``, the store holding
+       register and the tag RAM, which may be turned R90 to lie flat in the
+       band.
+   * - SRAM row
+     - Above the control band, the five line SRAMs of each column.
+   * - output band
+     - Along the north edge, each ``drb_return_port`` under its own column's
+       return pins, which lie on M5 and M7.
+   * - west strip
+     - ``drb_sched_if``. Accept and issue run east along the control band,
+       and free pulses come back west.
+   * - east strip
+     - ``drb_ahb_regs``, the fabric clock tree and the scan port fan-out.
+
+``drb_timestamp``'s counter sits between columns 1 and 2, and each Gray launch
+register sits at its partition's ``ts_gray`` pins.
+
+The partition is a 2:1 rectangle, wide side horizontal, at 58% utilization, with
+the DFI on its south edge and the line, issue and core ports on its north edge.
+About 105 x 53 um is expected, and the first synthesis fixes it. Four
+partitions and three 12 um channels take 456 um of the south edge. A die of
+about 520 x 190 um is expected, which leaves 64 um for the west and east
+strips. The partitions and the SRAM row take 53 + 84 = 137 um of the height,
+which leaves about 50 um for the control band, the output band and the macro
+halos. The outline joins the limits at RTL freeze.
+
+The line SRAMs stand in mirrored pairs, ``S`` on the west and ``FS`` on the
+east, so that the two pin edges face one common channel. With these
+orientations the address, control and write-data pins lie low on the pin edge,
+facing the control band, and the read-data pins lie high, facing the output
+band. Each column has two pairs, and its fifth macro pairs across the column
+boundary with the fifth macro of the neighbouring column (columns 0 and 1,
+columns 2 and 3). Such a channel must be at least 14 um wide, or the
+floorplan script must place its tap cells, because the flow puts no taps in
+rows narrower than 14 um beside a macro and sign-off wants a tap within 30 um.
+The channels also hold the hold buffers on the SRAM inputs. With 14 um channels
+the row needs 10 x 16.72 + 5 x 14 = 237 um per pair of columns, 474 um in all,
+so it may overhang the partitions' width but fits the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - four return ports of 658 pins (valid, late, 16 tag bits, 640 data
+       bits), ``core_clk`` at the centre
+     - 2,633
+   * - west
+     - scheduler ports and ``core_rst_n``
+     - 149
+   * - south
+     - per partition ``rd_clkN``, ``rd_rstN_n``, 320 data and 4 valid bits
+     - 1,304
+   * - east
+     - AHB-Lite (88) and scan (99)
+     - 187
+
+The partition has 326 pins on its south edge and 726 on its north edge.
+
+Clocking
+--------
+
+``core_clk`` enters at the centre of the north edge and reaches every core
+register in 600 ps, partition registers included, with 80 ps of skew inside
+each level and 100 ps across the hierarchy. The partition's own tree runs from
+its north-edge ``core_clk`` pin, and the top's tree delivers ``core_clk`` to the
+four partition pins early by the partition's insertion, so that the sum is
+600 ps everywhere. The partition is the same four times, so its internal spread
+is the same in each, and the skew between registers in two partitions is the
+partition's skew plus the difference of the top's arrivals at their pins. With
+80 ps inside the partition, the top must match its arrivals at the four pins
+within 20 ps.
+
+Each ``rd_clkN`` enters at the south edge directly under its partition, whose
+``rd_clk`` pin lies at the die edge, and reaches every read-side register in
+350 ps with 80 ps of skew. ``fab_clk`` has a small tree in the east strip, also
+within 80 ps. Clock gates (``drb_clock_gate``) are used only on banks of 64
+bits or more that load under one enable, such as the DFI phase registers, and
+the insertion and skew targets include the gated branches.
+
+Port budgets are taken from the mean clock arrival at the port registers,
+except the DFI inputs, which are timed against the ``rd_clk`` pin because the
+PHY launches them with that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Interface
+     - Budget outside
+     - Left inside the block
+   * - scheduler
+     - 613 ps in and out (65%)
+     - 943.4 - 613 - 28.3 = 302 ps, from the pin to the first register and from
+       the last register to the pin, so every scheduler port has a register at
+       the west edge
+   * - return
+     - 425 ps out
+     - 943.4 - 425 - 28.3 = 490 ps from the return port register to the pin
+   * - DFI
+     - 500 ps in, against the pin
+     - 1,250 - 500 - 37.5 + 350 = 1,062 ps to the capture registers, less
+       their setup, because they are clocked 350 ps after the pin
+   * - AHB-Lite
+     - 1.25 ns in and out
+     - 2,500 - 1,250 - 75 = 1,175 ps
+
+The PHY states no minimum delay, so the minimum input delay on the DFI inputs is
+0 and their hold is repaired against the capture clock's insertion at the FF
+corner. Each of the 324 DFI inputs of a partition needs a delay at least equal
+to that insertion, and the partition's area plan keeps room for these
+buffers.
+
+Sizes and margins
+-----------------
+
+Elastic buffer depth
+^^^^^^^^^^^^^^^^^^^^
+
+A word written into the buffer at a ``rd_clk`` edge can stay unread for up to
+700 + 3 x 943 + 2 x 80 = 3,690 ps. That is the write pointer's delay, three
+core cycles for the two synchronizer stages and the read, and the skew of both
+clocks. Its entry is written again
+DEPTH x 1,250 ps later. DEPTH 3 leaves 3,750 - 3,690 = 60 ps and fails with any
+added read stage, so DEPTH is 4 (1,310 ps left) or 5 (2,560 ps left). DEPTH 4
+is planned, and DEPTH is set to 4 or 5 after the first synthesis, whichever
+brings the partition nearest 19,000 cells. The reader is faster than the
+writer, so an overrun only occurs if ``rd_clk`` runs faster than specified.
+
+Gray buses
+^^^^^^^^^^
+
+Eight buses cross on a Gray code: each buffer's write pointer and each
+partition's timestamp copy. Every bit must arrive within 700 ps (a
+``set_max_delay`` that also bounds every other crossing), and the bits of one
+bus within 150 ps of each other. Consecutive codes differ in one bit and are
+launched at least 943 ps apart, so with a spread of 150 ps a receiver never
+sees two changes at once. The 700 ps bound enters the buffer depth above and
+the stamp lag below. The project's own script measures both figures on the
+routed and extracted database at the SS and FF corners.
+
+Power
+^^^^^
+
+The static IR drop limit of 3% per rail is split into 1.0% of the supply inside
+the partition and 2.0% in the top, because the drops of the two levels add. The
+SRAM estimates put 20 x 3 + 4 x 1 = 64 mW into the top's grid, 16 mW in each
+column's SRAM row, so the top's grid is densest over the SRAM rows.
+
+At most 25% of the cells at each level are SLVT. Spend them first on the
+scheduler ports, which have about 300 ps inside, and on the SRAM read paths.
+
+Cell counts
+^^^^^^^^^^^
+
+The planned sizes are 19,000 cells for the partition and 17,000 for the top's
+own logic, about 93,000 placed cells in all with the four partitions. The
+limits' ``cells`` value is a ceiling at twice these sizes (38,000 and 34,000),
+because synthesis settings alone move the count by half. Every synthesis
+reports its count against the planned size. A count that stays far off after
+DEPTH is set changes the planned size here, with its reason.
+
+Latency margin
+^^^^^^^^^^^^^^
+
+You program L for a subchannel as
+
+   L = MAXLAT + K + B
+
+MAXLAT is the largest latency that training measured, from the accept timestamp
+to the stamp of the burst's first word (see :doc:`interface`, Training). K
+covers what MAXLAT does not see, and B covers the DFI backlog that the
+scheduler's traffic can build. L must lie between 24 and 4,095.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Term
+     - Covers
+     - Set by
+   * - ACCEPT_DELAY
+     - The accept timestamp is taken when the accept reaches the slot
+       controller, ACCEPT_DELAY edges after the handshake.
+     - parameter ``ACCEPT_DELAY`` of ``drb_slot_ctrl``
+   * - STAMP_LAG
+     - The stamp lags the core timestamp by the launch pipeline of
+       ``drb_timestamp``, up to 700 ps of wire, up to one ``rd_clk`` cycle
+       until the first synchronizer stage samples it (one more if that stage
+       samples a changing bit), the second stage and the Gray to binary
+       register.
+     - the pipeline depths of ``drb_timestamp`` and ``drb_stamp_sync``,
+       rounded up to whole core cycles
+   * - LINE_LAG
+     - The time from the ``rd_clk`` edge that captures the burst's first word
+       to the edge at which the top samples ``line_valid``. It holds the second
+       word, the capture stages, the crossing (at most 3,690 ps), the
+       assembler and the issue queue's output register.
+     - the pipeline depths of ``drb_dfi_capture``, ``drb_elastic_buffer``,
+       ``drb_line_assembler`` and ``drb_issue_queue``, rounded up
+   * - C
+     - The cut-off, from ``line_valid`` at the top to the release decision.
+     - the arrival path of ``drb_slot_ctrl`` (:doc:`interface`, Store)
+
+K is the sum of the four terms.
+
+B is the backlog bound. For any two accepts j < k of one subchannel, at edges
+A_j and A_k, the scheduler must keep
+
+   2.65 x (k - j) - (A_k - A_j) <= B
+
+in core cycles, where a refresh pause of R cycles that stops the DFI counts as
+R / 2.65 accepts. The line of accept k can arrive no earlier than 2.65 x (k - j)
+cycles after the line of accept j, so the left side is the delay that the DFI
+adds to line k beyond its own latency. In the scheduler the rule is a leaky
+bucket. Keep a backlog b in cycles, and at each accept set
+b = max(0, b + 2.65 - g), where g is the number of cycles since the previous
+accept, and add R at each refresh pause. The scheduler must make no accept
+that would take b above B.
+
+The system's longest full-rate burst is 200 lines at one per two cycles, which
+gives 0.65 x 199 = 129.35 cycles, so B = 130. The bound covers the backlog that
+one burst carries into the next. After such a burst, 20 idle cycles take b back
+only to 129.35 + 2.65 - 22 = 110. A second burst at full rate may then run
+for 31 lines before b would pass 130, and the scheduler must slow down
+there.
+
+Throughput
+^^^^^^^^^^
+
+Within a burst a subchannel takes one accept and gives one valid release every
+2.0 cycles, at both ends, as long as the burst stays within B. The workload run
+measures this as ``FIGURE cycles_per_line``. From an idle, empty ring, every
+subchannel is offered an accept in every cycle for a burst of at least 200
+lines, with DFI at its full rate and L set by the rule above. The figure is the
+worst subchannel's cycles per line over the burst, at the accept end and at the
+return end, counting valid releases only, and it must be 2.0 or less. A late
+release in the window fails the run. Beyond a burst, valid lines are limited by
+the DFI to one per 2.65 cycles.
+
+Verification
+------------
+
+The specification and an untimed SystemVerilog reference model come before the
+RTL. The slot protocol (accept, issue, retry, arrival, store, release, late,
+lost, drop entries and credits) is model-checked in Murphi with two or three
+slots and a two-entry issue queue, and a second model follows the slot
+controller's pipeline cycle by cycle. ``make model`` runs both. Each
+counterexample becomes a testbench case.
+
+The top-level testbench is written from this specification by an engineer
+other than the RTL's author and checks every release cycle against the
+reference model. Its runs are selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Traffic and checks
+   * - workload
+     - Sustained bursts at full rate on all four subchannels. Prints
+       ``FIGURE cycles_per_line`` and gives the activity for power.
+   * - random
+     - Random traffic with the four read clocks at random phases, retries with
+       a bad first copy, refresh pauses.
+   * - training
+     - TRAIN set, L below the latency, MAXLAT against the model.
+   * - errors
+     - Issue errors, a fourth outstanding issue, orphan lines, unmapped and
+       illegal AHB accesses.
+   * - rst_core
+     - Core reset in mid-traffic with reads outstanding, old lines returned in
+       the drain window, ``rd_clk`` stopped through the reset, an access in the
+       first cycle after the window.
+   * - rst_rd
+     - Read-clock reset of one subchannel in mid-burst, asserted at random
+       phases, issues in the cycles around the cut, an issue in the first cycle
+       after.
+   * - rst_fab
+     - Fabric reset during a LATENCY write and during a read, an access in the
+       first cycle after.
+   * - config
+     - CTRL and LATENCY writes in the cycles around an accept and an issue, L
+       at 24 and 4,095, writes below 24.
+   * - late_reuse
+     - L below the latency across a ring wrap, lines around the cut-off, late
+       lines out of ring order, checking data, tags and credits.
+   * - burst
+     - Back-to-back bursts at full DFI rate, a second burst after 20 idle
+       cycles at the backlog bound.
