@@ -41,13 +41,15 @@ module drb_line_store (
   assign hold_enable = line_valid | ~rst_n;
   assign read_enable = read_q | ~rst_n;
 
-  // Hold each line, store it and register what the release reads
+  // Hold each line, store it and register what the release reads. Both
+  // banks hold the complement, because the kit's flops have only an inverted
+  // output and a true bank would need an inverter behind every bit.
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic         hold_clk;
     logic         read_clk;
-    logic [127:0] hold_q;
+    logic [127:0] hold_n_q;
     logic [127:0] sram_data;
-    logic [127:0] read_data_q;
+    logic [127:0] read_data_n_q;
 
     drb_clock_gate u_hold_gate (
       .clk         (core_clk),
@@ -58,9 +60,9 @@ module drb_line_store (
 
     always_ff @(posedge hold_clk) begin
       if (!rst_n) begin
-        hold_q <= '0;
+        hold_n_q <= '1;
       end else begin
-        hold_q <= line_data[128*k +: 128];
+        hold_n_q <= ~line_data[128*k +: 128];
       end
     end
 
@@ -69,7 +71,7 @@ module drb_line_store (
       .ce    (line_ce),
       .we    (line_we),
       .addr  (line_addr),
-      .wdata (hold_q),
+      .wdata (~hold_n_q),
       .rdata (sram_data)
     );
 
@@ -82,13 +84,13 @@ module drb_line_store (
 
     always_ff @(posedge read_clk) begin
       if (!rst_n) begin
-        read_data_q <= '0;
+        read_data_n_q <= '1;
       end else begin
-        read_data_q <= sram_data;
+        read_data_n_q <= ~sram_data;
       end
     end
 
-    assign read_data[128*k +: 128] = read_data_q;
+    assign read_data[128*k +: 128] = ~read_data_n_q;
   end
 
   // Tag memory

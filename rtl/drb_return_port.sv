@@ -41,10 +41,12 @@ module drb_return_port (
     end
   end
 
-  // Register the line data under its own clock gates
+  // Register the line data under its own clock gates. The bank holds the
+  // complement, because the kit's flops have only an inverted output and a
+  // true bank would need an inverter behind every bit.
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic         data_clk;
-    logic [127:0] data_q;
+    logic [127:0] data_n_q;
 
     drb_clock_gate u_data_gate (
       .clk         (core_clk),
@@ -55,15 +57,15 @@ module drb_return_port (
 
     always_ff @(posedge data_clk) begin
       if (!rst_n) begin
-        data_q <= '0;
+        data_n_q <= '1;
       end else if (line_go) begin
-        data_q <= release_data[128*k +: 128];
+        data_n_q <= ~release_data[128*k +: 128];
       end else begin
-        data_q <= '0;
+        data_n_q <= '1;
       end
     end
 
-    assign ret_data[128*k +: 128] = data_q;
+    assign ret_data[128*k +: 128] = ~data_n_q;
   end
 
 endmodule
