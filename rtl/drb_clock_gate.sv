@@ -7,25 +7,12 @@ module drb_clock_gate (
   output logic gated_clk
 );
 
-`ifdef SYNTHESIS
-  // Use the kit's gate, since synthesis maps no latch
+  // Use the kit's gate, since the kit has no latch cell to build one from
   ICGx1_ASAP7_75t_R u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
     .GCLK (gated_clk)
   );
-`else
-  logic enable_latched;
-
-  // Latch the enable while the clock is low
-  always_latch begin
-    if (!clk) begin
-      enable_latched = enable | test_enable;
-    end
-  end
-
-  assign gated_clk = clk & enable_latched;
-`endif
 
 endmodule

@@ -1,4 +1,5 @@
 rtl/drb_clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
 rtl/drb_sram_256x128.sv
 rtl/drb_sram_256x32.sv
 rtl/drb_slot_ctrl.sv

@@ -1,6 +1,7 @@
 rtl/drb_sync.sv
 rtl/drb_reset_sync.sv
 rtl/drb_clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
 rtl/drb_clock_mux.sv
 rtl/drb_dfi_capture.sv
 rtl/drb_stamp_sync.sv
