@@ -157,6 +157,7 @@ module drb_column_tb;
   int    bad_lost_percent;
   int    twin_lost_percent;
   int    issues_fixed;
+  int    cutoff_fixed;
   int    flush_every;
   int    line_mode;
   int    line_min;
@@ -672,6 +673,9 @@ module drb_column_tb;
       // Capture at A+L-6, -8, -5, -7 and -4 in turn, so a line at A+L-8
       // meets the release read of the accept before
       queue_q[index].send_at = origin + latency - 1 + cutoff_order[issue_serial % 5];
+      if (cutoff_fixed != 0) begin
+        queue_q[index].send_at = origin + latency - 1 + cutoff_fixed;
+      end
     end else if (chance(late_percent) || (late_every > 0 && issue_serial % late_every == 0)) begin
       queue_q[index].send_at = cycle + $urandom_range(late_max, late_min);
     end else begin
@@ -944,6 +948,7 @@ module drb_column_tb;
     bad_lost_percent = 0;
     twin_lost_percent = 0;
     issues_fixed = 0;
+    cutoff_fixed = 0;
     flush_every = 0;
     line_mode = LINE_RANDOM;
     line_min = 3;
@@ -1074,6 +1079,18 @@ module drb_column_tb;
     expect_at_least("lines at the cut-off edge", n_at_cutoff, 50);
     expect_at_least("lines one edge past it", n_past_cutoff, 50);
     expect_at_least("held stores", n_held, 10);
+
+    // Every line at the cut-off edge A+L-6 with accepts two cycles apart, so
+    // each store waits behind the release read of the accept before and must
+    // still count as on time
+    defaults();
+    latency = 40;
+    accept_total = 300;
+    line_mode = LINE_CUTOFF;
+    cutoff_fixed = -CUTOFF;
+    run_phase("cutoff_held", 20000);
+    expect_at_least("valid releases", n_valid, 300);
+    expect_at_least("held stores", n_held, 250);
 
     // Training with lines late and on time
     defaults();
