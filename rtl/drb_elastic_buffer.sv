@@ -1,7 +1,7 @@
 // Read data elastic buffer
 
 module drb_elastic_buffer #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic         rd_clk,
   input  logic         rd_rst_n,

@@ -1,7 +1,7 @@
 // Subchannel read return partition
 
 module drb_subch #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic         rd_clk,
   input  logic         rd_rst_n,
