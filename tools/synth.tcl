@@ -11,6 +11,9 @@ read_liberty $slow_libraries
 foreach macro $macro_masters {
   read_liberty $nldm_dir/$macro.lib
 }
+foreach abstract $::env(FLOW_ABSTRACTS) {
+  read_liberty ${abstract}_SS.lib
+}
 read_lef $tech_lef
 read_lef $cell_lefs
 flow_source $rc_script
@@ -22,6 +25,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -per_port
 
+# Keep the level's units apart
+if {[info exists kept_modules]} {
+  set_keep_hierarchy -in_place $kept_modules
+}
+
 # Read design and constraints
 read_rtl -top $design_top {*}$::env(FLOW_RTL)
 link_design $design_top
@@ -30,7 +38,7 @@ read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 # Map and write
 synthesize
 report_results
-write_netlist $build/synth.v
+write_netlist -flat -paths $build/synth.v
 
 # Count cells by threshold voltage and by cell
 set vt_names {R RVT L LVT SL SLVT}

@@ -28,7 +28,8 @@ LEC_CMD = $(LEC) --config
 OPENROAD_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 # Environment of every flow script
-FLOW_ENV = FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_SEED=$(PLACE_SEED)
+FLOW_ENV = FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_SEED=$(PLACE_SEED) \
+  FLOW_ABSTRACTS="$(ABSTRACTS)"
 
 # run_synth: synthesize the level's RTL into $(BUILD)/synth.v
 define run_synth
@@ -36,10 +37,10 @@ define run_synth
 	$(FLOW_ENV) FLOW_RTL="$(RTL_FILES)" $(SYNTH_CMD) 2>&1 | tee $(BUILD)/synth.log
 endef
 
-# run_stage: run the layout stage script flow/$(1).tcl
+# run_stage: run the layout stage script flow/$(1).tcl, with the variables $(2) and the log $(3)
 define run_stage
 	@mkdir -p $(BUILD)
-	$(FLOW_ENV) $(PNR_CMD) -log $(BUILD)/$(1).log flow/$(1).tcl
+	$(FLOW_ENV) $(2) $(PNR_CMD) -log $(BUILD)/$(or $(3),$(1)).log flow/$(1).tcl
 endef
 
 # run_check: run check script $(1) in OpenROAD with the words $(2)
