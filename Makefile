@@ -5,21 +5,33 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 LEVEL ?= drb_subch
-BUILD := build/flow/$(LEVEL)
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_ROOT ?= build/flow
+BUILD := $(FLOW_ROOT)/$(LEVEL)
+
+# Hardened partitions of each level
+# A level reads its partitions' abstracts, a LEF and one Liberty view per corner, written from
+# the partition's placed database. Its RTL files leave the partitions' own top files out.
+PARTITIONS_drb_top := drb_subch
+PARTITIONS := $(PARTITIONS_$(LEVEL))
+ABSTRACTS := $(foreach partition,$(PARTITIONS),$(FLOW_ROOT)/$(partition)/abstract/$(partition))
+ABSTRACT_FROM := place
+
+RTL_FILES ?= $(filter-out $(PARTITIONS:%=rtl/%.sv),$(sort $(wildcard rtl/*.sv)))
 override RTL_FILES := $(strip $(RTL_FILES))
 SDC ?= sdc/$(LEVEL)_func.sdc
+SDC_FILES = $(SDC) $(filter-out $(SDC),$(wildcard sdc/$(LEVEL)_*.sdc))
 SETTINGS := flow/$(LEVEL).tcl
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: synth floorplan pdn scan place abstract partitions check-floorplan check-floorplan-case clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
+abstract: $(BUILD)/abstract/$(LEVEL).lef
 
 # Content keys
 # Each stage runs again only when its key changes. A key holds the hashes of the stage's files,
@@ -34,23 +46,26 @@ define content_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-$(BUILD)/synth.key: FORCE
+$(BUILD)/synth.key: $(ABSTRACTS:%=%_SS.lib) FORCE
 	@test -f $(SETTINGS) || { echo "no settings for level $(LEVEL)"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
 	@test -f $(SDC) || { echo "no constraints $(SDC)"; exit 1; }
-	$(call content_key,$(SYNTH_SCRIPT) flow/platform.tcl $(RTL_FILES) $(SDC),Design,$(THREADS))
+	$(call content_key,$(SYNTH_SCRIPT) flow/platform.tcl $(RTL_FILES) $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib),Design,$(THREADS))
 
-$(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
-	$(call content_key,flow/floorplan.tcl flow/platform.tcl $<,Design Floorplan Pins Power,)
+$(BUILD)/floorplan.key: $(BUILD)/synth.v $(ABSTRACTS:%=%.lef) FORCE
+	$(call content_key,flow/floorplan.tcl flow/macros.tcl flow/platform.tcl $< $(ABSTRACTS:%=%.lef),Design Floorplan Bands Macros Pins Power,)
 
 $(BUILD)/pdn.key: $(BUILD)/floorplan.odb FORCE
-	$(call content_key,flow/pdn.tcl flow/platform.tcl $<,Power,)
+	$(call content_key,flow/pdn.tcl flow/platform.tcl $<,Design Macros Power,)
 
 $(BUILD)/scan.key: $(BUILD)/pdn.odb FORCE
 	$(call content_key,flow/scan_swap.tcl flow/platform.tcl $<,Scan,)
 
-$(BUILD)/place.key: $(BUILD)/scan.odb FORCE
-	$(call content_key,flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $< $(SDC),Design Routing Scan Placement,$(THREADS) $(PLACE_SEED))
+$(BUILD)/place.key: $(BUILD)/scan.odb $(ABSTRACTS:%=%_SS.lib) FORCE
+	$(call content_key,flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib),Design Macros Routing Scan Placement,$(THREADS) $(PLACE_SEED))
+
+$(BUILD)/abstract.key: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
+	$(call content_key,flow/abstract.tcl flow/platform.tcl $< $(SDC_FILES),Design,)
 
 # Stages
 $(BUILD)/synth.v: $(BUILD)/synth.key
@@ -68,6 +83,19 @@ $(BUILD)/scan.odb: $(BUILD)/scan.key
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run_stage,place)
 
+# Write the abstract, one corner a session
+$(BUILD)/abstract/$(LEVEL).lef $(BUILD)/abstract/$(LEVEL)_SS.lib $(BUILD)/abstract/$(LEVEL)_FF.lib &: $(BUILD)/abstract.key
+	$(call run_stage,abstract,FLOW_CORNER=SS FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_SS)
+	$(call run_stage,abstract,FLOW_CORNER=FF FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_FF)
+
+# Bring the partitions' abstracts up to date
+# Each partition is built through its abstract by make at its own level, so the files below are
+# remade whenever that build changes them.
+partitions:
+	@$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory abstract LEVEL=$(partition) &&) true
+
+$(foreach abstract,$(ABSTRACTS),$(abstract).lef $(abstract)_SS.lib $(abstract)_FF.lib): partitions
+
 # Floorplan and scan check
 # The check reads the DEF that placement starts from for the floorplan's utilization, and the
 # placed DEF for everything else.
@@ -75,9 +103,12 @@ check-floorplan: $(BUILD)/place.odb
 	$(call run_check,scripts/check_floorplan.tcl,$(LEVEL) $(BUILD)/scan.def $(BUILD)/place.def)
 
 # Show the check failing on a generated bad layout
+FLOORPLAN_CASE_drb_top := tests/cases/floorplan_bad_top.tcl
+FLOORPLAN_CASE := $(or $(FLOORPLAN_CASE_$(LEVEL)),tests/cases/floorplan_bad.tcl)
+
 check-floorplan-case: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/case
-	$(call run_check,tests/cases/floorplan_bad.tcl,$(BUILD)/scan.def $(BUILD)/place.def $(BUILD)/scan_chains.txt $(BUILD)/case/floorplan.def $(BUILD)/case/place.def $(BUILD)/case/settings.tcl)
+	$(call run_check,$(FLOORPLAN_CASE),$(BUILD)/scan.def $(BUILD)/place.def $(BUILD)/scan_chains.txt $(BUILD)/case/floorplan.def $(BUILD)/case/place.def $(BUILD)/case/settings.tcl)
 	@if $(call run_check,scripts/check_floorplan.tcl,$(LEVEL) $(BUILD)/case/floorplan.def $(BUILD)/case/place.def $(BUILD)/case/settings.tcl); then \
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else \

@@ -12,11 +12,17 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
+foreach abstract $::env(FLOW_ABSTRACTS) {
+  read_lef $abstract.lef
+}
 foreach lib $slow_libraries {
   read_liberty $lib
 }
 foreach macro $macro_masters {
   read_liberty $nldm_dir/$macro.lib
+}
+foreach abstract $::env(FLOW_ABSTRACTS) {
+  read_liberty ${abstract}_SS.lib
 }
 read_verilog $build/synth.v
 link_design $design_top
@@ -40,6 +46,9 @@ set cell_area 0.0
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
   if {[regexp {^DFF(H|L)QNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge size vt]} {
     set master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
     incr swapped
@@ -50,34 +59,46 @@ set tap_master_cell [$db findMaster $tap_master]
 set tap_area [expr {double([$tap_master_cell getWidth]) * [$tap_master_cell getHeight] / $dbu / $dbu}]
 puts [format "Cell area %.1f um2 after the swap of %d flops" $cell_area $swapped]
 
-# Size the die
-# The die is die_aspect times as wide as it is high, with core_margin on every side. The row count
-# is the least at which cells and taps fill no more than core_utilization of the core. Each row
-# gets two end caps and a tap every two tap distances, staggered row by row.
-set rows 1
-while {1} {
-  set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-  set die_width [expr {$die_aspect * $die_height}]
-  set core_width [expr {$die_width - 2 * $core_margin}]
-  set sites [expr {int(floor($core_width / $site_width + 1e-6))}]
-  set core_width [expr {$sites * $site_width}]
-  set core_height [expr {$rows * $row_height}]
-  set taps_per_row [expr {2 + $core_width / (2.0 * $tap_distance)}]
-  set utilization [expr {($cell_area + $rows * $taps_per_row * $tap_area) / ($core_width * $core_height)}]
-  if {$utilization <= $core_utilization} {
-    break
+# Size the die and make rows
+# A level with macro columns takes its die from them. Otherwise the die is die_aspect times as
+# wide as it is high, with core_margin on every side. The row count is the least at which cells
+# and taps fill no more than core_utilization of the core. Each row gets two end caps and a tap
+# every two tap distances, staggered row by row.
+if {[info exists columns]} {
+  source flow/macros.tcl
+} else {
+  set rows 1
+  while {1} {
+    set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+    set die_width [expr {$die_aspect * $die_height}]
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set sites [expr {int(floor($core_width / $site_width + 1e-6))}]
+    set core_width [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
+    set taps_per_row [expr {2 + $core_width / (2.0 * $tap_distance)}]
+    set utilization [expr {($cell_area + $rows * $taps_per_row * $tap_area) / ($core_width * $core_height)}]
+    if {$utilization <= $core_utilization} {
+      break
+    }
+    incr rows
   }
-  incr rows
-}
-puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %d rows of %d sites, planned utilization %.1f%%" \
-  $die_width $die_height $core_width $core_height $rows $sites [expr {100.0 * $utilization}]]
+  puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %d rows of %d sites, planned utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height $rows $sites [expr {100.0 * $utilization}]]
 
-# Make rows and tracks
-initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
-source $tracks_script
+  initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
+  source $tracks_script
+  set pin_spans [dict create]
+}
 
 # Place taps and end caps
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+# Rows are cut around the macros and their halos. The end caps are tap cells too, so every piece
+# of a cut row, however short, has a tap at each end.
+if {[info exists macro_halo]} {
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+} else {
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+}
 
 # Find an edge's pin tracks clear of the straps
 # Pins skip the tracks under the straps that the power grid lays on their layer at its own
@@ -159,61 +180,117 @@ proc expand_plan {items ports_left} {
 }
 
 # Spread a sequence of ports evenly over the free tracks of one edge
-proc place_edge {edge ports layer_name} {
+# With several layers the ports take them in turn, and each layer's share is spread over the
+# span, a range {low high} in microns along the edge, or the whole edge.
+proc place_edge {edge ports layer_names span} {
   global db die dbu pin_length
-  set tracks [edge_tracks $edge $layer_name]
-  set count [llength $ports]
-  set free [llength $tracks]
-  if {$free < 2 * $count} {
-    error "$count pins need [expr {2 * $count}] free tracks on the $edge edge, which has $free"
-  }
-  set width [expr {double([[[$db getTech] findLayer $layer_name] getWidth]) / $dbu}]
-  switch $edge {
-    south {set across [expr {double([$die yMin]) / $dbu + $pin_length / 2}]}
-    north {set across [expr {double([$die yMax]) / $dbu - $pin_length / 2}]}
-    west {set across [expr {double([$die xMin]) / $dbu + $pin_length / 2}]}
-    east {set across [expr {double([$die xMax]) / $dbu - $pin_length / 2}]}
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    set along [lindex $tracks [expr {int(($i + 0.5) * $free / $count)}]]
-    if {$edge in {north south}} {
-      place_pin -pin_name [lindex $ports $i] -layer $layer_name -location [list $along $across] \
-        -pin_size [list $width $pin_length]
-    } else {
-      place_pin -pin_name [lindex $ports $i] -layer $layer_name -location [list $across $along] \
-        -pin_size [list $pin_length $width]
+  set shares [llength $layer_names]
+  foreach layer_name $layer_names {
+    set tracks [edge_tracks $edge $layer_name]
+    if {[llength $span] == 2} {
+      lassign $span low high
+      set tracks [lmap at $tracks {expr {$at >= $low && $at <= $high ? $at : [continue]}}]
     }
+    set share [lmap port $ports {expr {[incr turn] % $shares == [lsearch $layer_names $layer_name] ? $port : [continue]}}]
+    unset turn
+    set count [llength $share]
+    set free [llength $tracks]
+    if {$free < 2 * $count} {
+      error "$count pins need [expr {2 * $count}] free tracks on the $edge edge on $layer_name, which has $free"
+    }
+    set width [expr {double([[[$db getTech] findLayer $layer_name] getWidth]) / $dbu}]
+    switch $edge {
+      south {set across [expr {double([$die yMin]) / $dbu + $pin_length / 2}]}
+      north {set across [expr {double([$die yMax]) / $dbu - $pin_length / 2}]}
+      west {set across [expr {double([$die xMin]) / $dbu + $pin_length / 2}]}
+      east {set across [expr {double([$die xMax]) / $dbu - $pin_length / 2}]}
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set along [lindex $tracks [expr {int(($i + 0.5) * $free / $count)}]]
+      if {$edge in {north south}} {
+        place_pin -pin_name [lindex $share $i] -layer $layer_name -location [list $along $across] \
+          -pin_size [list $width $pin_length]
+      } else {
+        place_pin -pin_name [lindex $share $i] -layer $layer_name -location [list $across $along] \
+          -pin_size [list $pin_length $width]
+      }
+    }
+    puts "Placed $count pins on the $edge edge on $layer_name"
   }
-  puts "Placed $count pins on the $edge edge on $layer_name"
+}
+
+# Place ports on the die edge under the macro pins that they feed
+# Each port takes the shape of the macro pin on its net that touches the same edge, so the two
+# shapes coincide.
+proc place_under {edge ports} {
+  global block die dbu
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    set shape ""
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isBlock]} {
+        continue
+      }
+      set rect [$iterm getBBox]
+      if {($edge eq "south" && [$rect yMin] == [$die yMin]) || ($edge eq "north" && [$rect yMax] == [$die yMax])} {
+        set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set shape [list [[$box getTechLayer] getName] $rect]
+      }
+    }
+    if {$shape eq ""} {
+      error "port $port has no macro pin on the $edge edge"
+    }
+    lassign $shape layer_name rect
+    place_pin -pin_name $port -layer $layer_name \
+      -location [list [expr {([$rect xMin] + [$rect xMax]) / 2.0 / $dbu}] [expr {([$rect yMin] + [$rect yMax]) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double([$rect dx]) / $dbu}] [expr {double([$rect dy]) / $dbu}]]
+  }
+  puts "Placed [llength $ports] pins on the $edge edge under their macro pins"
 }
 
 # Place the pins by the level's plan
+# An edge may name a span of the floorplan (north column2) or ask for the pins under the
+# macros (south under).
 set ports_left {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     lappend ports_left [$bterm getName]
   }
 }
-foreach {edge layer_name items} $pin_plan {
-  place_edge $edge [expand_plan $items ports_left] $layer_name
+foreach {side layer_names items} $pin_plan {
+  lassign $side edge span_name
+  set ports [expand_plan $items ports_left]
+  if {$span_name eq "under"} {
+    place_under $edge $ports
+  } elseif {$span_name ne ""} {
+    place_edge $edge $ports $layer_names [dict get $pin_spans $span_name]
+  } else {
+    place_edge $edge $ports $layer_names {}
+  }
 }
 if {[llength $ports_left] > 0} {
   error "ports without a place in the pin plan: [lrange $ports_left 0 9]"
 }
 
-# Report utilization with taps
+# Report utilization of the rows with taps
+set row_area 0.0
+foreach row [$block getRows] {
+  set row_area [expr {$row_area + [$row getSiteCount] * $site_width * $row_height}]
+}
 set taps 0
 set total_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
   if {[$master getName] eq $tap_master} {
     incr taps
   }
   set total_area [expr {$total_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 puts [format "Taps and end caps: %d, utilization with taps before the swap %.1f%%, after it %.1f%%" \
-  $taps [expr {100.0 * $total_area / ($core_width * $core_height)}] \
-  [expr {100.0 * ($cell_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+  $taps [expr {100.0 * $total_area / $row_area}] [expr {100.0 * ($cell_area + $taps * $tap_area) / $row_area}]]
 
 # Save
 write_db $build/floorplan.odb

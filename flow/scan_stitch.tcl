@@ -128,12 +128,30 @@ while {$assigned > $scan_chains} {
   dict set remainder $best [expr {[dict get $remainder $best] + 1}]
 }
 
+# Read a flop's place as seen from the scan ports' edge
+# The chains are laid out for ports on the north edge. For ports on the east edge the two axes
+# change places, so the same snakes end near the east edge.
+if {![info exists scan_port_edge]} {
+  set scan_port_edge north
+}
+if {$scan_port_edge ni {north east}} {
+  error "scan ports on the $scan_port_edge edge are not supported"
+}
+proc scan_location {inst} {
+  global scan_port_edge
+  lassign [$inst getLocation] x y
+  if {$scan_port_edge eq "east"} {
+    return [list $y $x]
+  }
+  return [list $x $y]
+}
+
 # Order flops along a snake through bands
 proc snake {flops band_height northward} {
   global dbu
   set keyed {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
+    lassign [scan_location $inst] x y
     set band [expr {int(floor(double($y) / $dbu / $band_height))}]
     lappend keyed [list $band $x $inst]
   }
@@ -156,13 +174,14 @@ proc snake {flops band_height northward} {
 
 # Cut each domain into strips and chain each strip
 # Flops are cut by x into strips of equal count. A chain runs south down the west half of its
-# strip and back north up the east half, so both ends lie near the north edge's scan pins.
+# strip and back north up the east half, so both ends lie near the north edge's scan pins (with
+# the axes exchanged, west along the south half and back east, for the east edge).
 set chains {}
 set band_height 2.16
 foreach clock $scan_clocks {
   set flops [lsort -command {apply {{a b} {
-    lassign [$a getLocation] xa ya
-    lassign [$b getLocation] xb yb
+    lassign [scan_location $a] xa ya
+    lassign [scan_location $b] xb yb
     expr {$xa != $xb ? $xa - $xb : $ya - $yb}
   }}} [dict get $domain_flops $clock]]
   set count [dict get $chain_count $clock]

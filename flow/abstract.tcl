@@ -1,0 +1,35 @@
+# Partition abstract
+
+source flow/platform.tcl
+source flow/$::env(FLOW_LEVEL).tcl
+set build $::env(FLOW_BUILD)
+set corner $::env(FLOW_CORNER)
+file mkdir $build/abstract
+
+# Read the placed partition and one corner
+# Each view is written in a session of its own, because with several corners loaded every view
+# takes the slow corner's clock to output, which hides hold misses at the top.
+read_db $::env(FLOW_FROM)
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+
+# Write the physical view
+# Every routing layer up to the partition's top layer is blocked over the whole block, so the top
+# routes over it only on M7. The M6 straps of the grid are the supply pins. Each session writes
+# the same view.
+write_abstract_lef -bloat_occupied_layers $build/abstract/$design_top.lef
+puts "Wrote $build/abstract/$design_top.lef"
+
+# Read constraints without input drivers
+# The view counts the clock port's driving cell into every arc, so the drivers stay out and the
+# top's own drivers stand in their place.
+set ::drb_views 1
+read_sdc $::env(FLOW_SDC)
+source $rc_script
+estimate_parasitics -placement
+
+# Write the timing view
+set view $build/abstract/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner $view
+puts "Wrote $view"

@@ -1,0 +1,109 @@
+# Top level settings
+
+# Design
+# The column units and the edge units keep their borders through synthesis, so that every cell
+# carries its unit's name and the floorplan can size each band from the cells that will stand in it.
+set design_top drb_top
+set planned_cells 17000
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+set kept_modules {drb_slot_ctrl drb_line_store drb_return_port drb_sched_if drb_timestamp drb_ahb_regs}
+
+# Floorplan
+set core_margin 1.08
+set tap_distance 25
+set band_utilization 0.50
+set strip_width 10.0
+
+# Bands
+# Each cell is counted to the band where it will stand, by the first pattern that its name
+# matches. The release read registers of the line store join the output band, and cells of no
+# unit (reset and configuration pipelines) the control band.
+set band_cells {
+  output {u_return_port* u_line_store*.read_data_q* u_line_store*.u_read_gate*}
+  west {u_sched_if*}
+  east {u_ahb_regs*}
+  control {*}
+}
+
+# Macros
+# Each column holds its partition at the south edge, its tag SRAM in the control band and its
+# five line SRAMs in one row above, in bank order from west to east. S (R180) faces the pins east
+# and FS (MX) west, so banks 0 and 1, and banks 2 and 3, share a pin channel, and bank 4 has one
+# of its own. The tag SRAM stands upright under the middle pair of backs, pins west. Turned R90
+# it would fit a lower band, but its M4 supply bars would then run upright under the upright M5
+# straps, which cannot cross them.
+set columns 4
+set macro_halo 2.0
+set partition_channel 12.0
+set sram_channel 14.0
+set line_sram fakeram_256x128
+set line_orients {R180 MX R180 MX R180}
+set tag_sram fakeram7_256x32
+set tag_orient R0
+
+# Pins
+# DFI ports stand on the south edge under the partition pins that they feed. Each return port
+# lies on the north edge over its own column in bit order, with core_clk at the centre between
+# columns 1 and 2. Scheduler ports (west) and AHB and scan ports (east) face the bands where their
+# units stand, below the SRAM row.
+set pin_length 0.192
+set pin_plan {
+  {south under} M5 {rd_clk* rd_rst*_n dfi*}
+  {west bands} {M4 M6} {
+    sch_acc_valid[0] sch_acc_ready[0] sch_acc_tag[0:15] sch_iss_valid[0] sch_iss_ready[0] sch_iss_slot[0:7] sch_crd_count[0:8]
+    sch_acc_valid[1] sch_acc_ready[1] sch_acc_tag[16:31] sch_iss_valid[1] sch_iss_ready[1] sch_iss_slot[8:15] sch_crd_count[9:17]
+    sch_acc_valid[2] sch_acc_ready[2] sch_acc_tag[32:47] sch_iss_valid[2] sch_iss_ready[2] sch_iss_slot[16:23] sch_crd_count[18:26]
+    sch_acc_valid[3] sch_acc_ready[3] sch_acc_tag[48:63] sch_iss_valid[3] sch_iss_ready[3] sch_iss_slot[24:31] sch_crd_count[27:35]
+    core_rst_n
+  }
+  {east bands} {M4 M6} {
+    scan_clk scan_en test_mode scan_in* scan_out*
+    fab_clk fab_rst_n ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready
+    ahb_hrdata* ahb_hreadyout ahb_hresp
+  }
+  {north column0} {M5 M7} {ret0_valid ret0_late ret0_tag* ret0_data*}
+  {north column1} {M5 M7} {ret1_valid ret1_late ret1_tag* ret1_data*}
+  {north centre} M7 {core_clk}
+  {north column2} {M5 M7} {ret2_valid ret2_late ret2_tag* ret2_data*}
+  {north column3} {M5 M7} {ret3_valid ret3_late ret3_tag* ret3_data*}
+}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set grid_pin_layer M7
+set straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+  M7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
+}
+set sram_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
+
+# Scan
+set scan_chains 16
+set scan_clocks {core_clk fab_clk}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_port_edge east
+set scan_enable_port scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set crossing_inputs {rd_rst*_n fab_rst_n core_rst_n}
+
+# Placement
+# The registers of the scheduler and AHB ports and the reset synchronizers stand within
+# port_depth of their edge, which leaves the ports' budgets to the wires outside. Each Gray
+# launch register of the timestamp stands beside its partition's ts_gray pins, so that the copy
+# reaches the partition's synchronizer within its share of the 700 ps bound.
+set place_density 0.60
+set timing_derate 0.05
+set port_registers {sch_* core_rst_n ahb_* fab_rst_n}
+set port_depth 8.0
+set port_logic_levels 1
+set pinned_registers {
+  u_timestamp.gray_q0* u_subch0 ts_gray*
+  u_timestamp.gray_q1* u_subch1 ts_gray*
+  u_timestamp.gray_q2* u_subch2 ts_gray*
+  u_timestamp.gray_q3* u_subch3 ts_gray*
+}
