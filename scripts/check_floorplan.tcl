@@ -26,8 +26,9 @@ set targets [dict create \
       east {fab_clk fab_rst_n ahb_* scan_* test_mode}
       north *} \
     ordered_buses {} \
-    macros {fakeram_256x128 {R180 MX} fakeram7_256x32 {R180 MX R90 MXR90}} \
-    macro_keepout 2.0]]
+    macros {fakeram_256x128 {R180 MX} fakeram7_256x32 {R0 R90} drb_subch {R0}} \
+    macro_keepout 2.0 partition_channel 12.0 centre_pins {core_clk} centre_tolerance 5.0 \
+    column_pins {ret0_* ret1_* ret2_* ret3_*} partition_chains 8]]
 if {![dict exists $targets $level]} {
   error "no targets for level $level"
 }
@@ -74,6 +75,9 @@ foreach lef $cell_lefs {
 }
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
+}
+foreach abstract $::env(FLOW_ABSTRACTS) {
+  read_lef $abstract.lef
 }
 read_def $placed_def
 set db [ord::get_db]
@@ -277,9 +281,120 @@ foreach inst $macros {
 verdict [expr {[llength $bad_macros] == 0}] macros \
   "[llength $macros] macros[expr {[llength $bad_macros] ? ": [lrange $bad_macros 0 4]" : " in planned orientations with clear keep-outs"}]"
 
+# Check each line SRAM's orientation against its bank's plan
+# Banks alternate S and FS so that their pin edges share channels, and a swap inside the set of
+# planned orientations would turn a pin edge to a back.
+if {[info exists line_orients]} {
+  set misoriented {}
+  set line_count 0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $line_sram && [regexp {g_bank\\?\[([0-9]+)} [$inst getName] -> bank]} {
+      incr line_count
+      if {[$inst getOrient] ne [lindex $line_orients $bank]} {
+        lappend misoriented "[$inst getName] ([$inst getOrient], planned [lindex $line_orients $bank])"
+      }
+    }
+  }
+  verdict [expr {$line_count > 0 && [llength $misoriented] == 0}] macros/banks \
+    "$line_count line SRAMs in the orientation of their bank[expr {[llength $misoriented] ? ": [lrange $misoriented 0 3]" : ""}]"
+}
+
+# Check the partitions on the south edge and the channels between them
+if {[dict exists $target partition_channel]} {
+  set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst $macros {expr {[[$inst getMaster] getName] in [lmap abstract $::env(FLOW_ABSTRACTS) {file tail $abstract}] ? $inst : [continue]}}]]
+  set off_edge {}
+  set wide {}
+  set previous ""
+  foreach inst $partitions {
+    if {[[$inst getBBox] yMin] != [$die yMin]} {
+      lappend off_edge "[$inst getName] at [expr {([[$inst getBBox] yMin] - [$die yMin]) / $dbu}] um"
+    }
+    if {$previous ne ""} {
+      set gap [expr {([[$inst getBBox] xMin] - [[$previous getBBox] xMax]) / $dbu}]
+      if {$gap < 0 || $gap > [dict get $target partition_channel]} {
+        lappend wide [format "%s to %s %.3f um" [$previous getName] [$inst getName] $gap]
+      }
+    }
+    set previous $inst
+  }
+  verdict [expr {[llength $partitions] > 0 && [llength $off_edge] == 0}] macros/south_edge \
+    "[llength $partitions] partitions abut the south edge[expr {[llength $off_edge] ? ", not: $off_edge" : ""}]"
+  verdict [expr {[llength $partitions] > 0 && [llength $wide] == 0}] macros/channels \
+    "channels between partitions within [dict get $target partition_channel] um[expr {[llength $wide] ? ", not: $wide" : ""}]"
+
+  # Check that each south port has the shape of the partition pin on its net
+  set unmatched {}
+  set under 0
+  foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[actual_edge $box] ne "south"} {
+      continue
+    }
+    incr under
+    set met 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pin [$iterm getBBox]
+      if {[[$iterm getInst] isBlock] && [$pin xMin] == [$box xMin] && [$pin xMax] == [$box xMax] && \
+          [$pin yMin] == [$box yMin] && [$pin yMax] == [$box yMax]} {
+        set met 1
+      }
+    }
+    if {!$met} {
+      lappend unmatched [$bterm getName]
+    }
+  }
+  verdict [expr {$under > 0 && [llength $unmatched] == 0}] pins/under_partitions \
+    "$under south ports on their partition pins[expr {[llength $unmatched] ? ", not: [lrange $unmatched 0 4]" : ""}]"
+}
+
+# Check ports over their own column and at the centre
+# Column c spans from the west edge of its first line SRAM to that of column c + 1, or to the
+# die's east edge.
+if {[dict exists $target column_pins]} {
+  set column_starts {}
+  set column 0
+  foreach pattern [dict get $target column_pins] {
+    set start ""
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] eq $line_sram && [regexp "^u_line_store$column\\." [$inst getName]]} {
+        set start [expr {$start eq "" ? [[$inst getBBox] xMin] : min($start, [[$inst getBBox] xMin])}]
+      }
+    }
+    lappend column_starts $start
+    incr column
+  }
+  lappend column_starts [$die xMax]
+  set strays {}
+  set column 0
+  foreach pattern [dict get $target column_pins] {
+    set low [lindex $column_starts $column]
+    set high [lindex $column_starts $column+1]
+    dict for {name x} $pin_x {
+      if {[string match $pattern $name] && ($low eq "" || $x < $low || $x > $high)} {
+        lappend strays "$name (column $column)"
+      }
+    }
+    incr column
+  }
+  verdict [expr {[llength $strays] == 0}] pins/columns \
+    "return ports over their own column[expr {[llength $strays] ? ", not: [lrange $strays 0 4]" : ""}]"
+
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set off_centre {}
+  foreach name [dict get $target centre_pins] {
+    if {![dict exists $pin_x $name] || abs([dict get $pin_x $name] - $centre) > [dict get $target centre_tolerance] * $dbu} {
+      lappend off_centre $name
+    }
+  }
+  verdict [expr {[llength $off_centre] == 0}] pins/centre \
+    "[dict get $target centre_pins] within [dict get $target centre_tolerance] um of the north edge's centre[expr {[llength $off_centre] ? ", not: $off_centre" : ""}]"
+}
+
 # Trace clock domains through the clock network
 # A register's domain is the functional clock port that its clock pin reaches back to through
-# buffers, gates and the scan clock multiplexers; scan_clk is left aside.
+# buffers, gates and the scan clock multiplexers; scan_clk is left aside. The trace of a clock
+# gate's enable stops at registers and macros.
 set net_ports [dict create]
 proc is_register {inst} {
   return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
@@ -302,7 +417,7 @@ proc ports_behind {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_register $inst]} {
+    if {[is_register $inst] || [$inst isBlock]} {
       lappend found "register"
       continue
     }
@@ -363,7 +478,8 @@ proc scan_loads {net} {
 
 # Find what drives a flop's data through logic
 # A flop whose data comes from a register of another domain, or from a crossing input, is a
-# synchronizer's first stage.
+# synchronizer's first stage. The check cannot see inside a macro, so a macro's outputs are
+# taken to be registered in the domain of the flops that read them.
 set net_drivers [dict create]
 proc drivers_behind {net} {
   global net_drivers crossing_inputs
@@ -385,6 +501,9 @@ proc drivers_behind {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[$inst isBlock]} {
+      continue
+    }
     if {[is_register $inst]} {
       lappend found [domain_of $inst]
       continue
@@ -476,6 +595,56 @@ verdict [expr {[llength $mixed] == 0}] scan/domains \
   "no chain mixes clock domains[expr {[llength $mixed] ? ": [lrange $mixed 0 3]" : ""}]"
 verdict [expr {[llength $first_stage_ends] == 0}] scan/ends \
   "no chain ends on a synchronizer's first stage[expr {[llength $first_stage_ends] ? ": [lrange $first_stage_ends 0 3]" : ""}]"
+
+# Check the partitions' chains straight through the top
+# Partition N's chain k runs from the top's scan input 16 + 8N + k to the partition's scan input
+# k, and from its scan output k to the top's scan output of the same number, through buffers
+# and pairs of inverters only.
+proc buffered_reach {net {inverted 0}} {
+  set reached {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && !$inverted} {
+      lappend reached [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend reached {*}[buffered_reach [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+    } elseif {!$inverted} {
+      lappend reached "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $reached
+}
+if {[dict exists $target partition_chains]} {
+  set per_partition [dict get $target partition_chains]
+  set broken_through {}
+  set through 0
+  foreach inst $partitions {
+    regexp {[0-9]+} [$inst getName] column
+    for {set k 0} {$k < $per_partition} {incr k} {
+      set index [expr {[dict get $target chains] + $per_partition * $column + $k}]
+      set port [$block findBTerm "$scan_in_port\[$index\]"]
+      if {$port eq "NULL" || [$port getNet] eq "NULL" || \
+          "[$inst getName]/$scan_in_port\[$k\]" ni [buffered_reach [$port getNet]]} {
+        lappend broken_through "$scan_in_port\[$index\] to [$inst getName]"
+      }
+      set output [$inst findITerm "$scan_out_port\[$k\]"]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || \
+          "$scan_out_port\[$index\]" ni [buffered_reach [$output getNet]]} {
+        lappend broken_through "[$inst getName] to $scan_out_port\[$index\]"
+      }
+      incr through
+    }
+  }
+  verdict [expr {$through > 0 && [llength $broken_through] == 0}] scan/partitions \
+    "$through partition chains straight between the top's scan ports[expr {[llength $broken_through] ? ", not: [lrange $broken_through 0 3]" : ""}]"
+}
 
 # Check every scan flop is on a chain
 set loose 0
