@@ -10,8 +10,8 @@
 # further off. That leaves the partition 450 ps for up to 160 um of wire from its north edge to
 # the stamp synchronizer beside the capture logic.
 set_input_delay -clock core_clk 250 [get_ports ts_gray*]
-set_max_delay 700 -ignore_clock_latency -from [get_ports ts_gray*] -to [get_pins -hierarchical {u_stamp.u_stamp_sync.stage_q?0?*/D}]
-set_false_path -hold -from [get_ports ts_gray*] -to [get_pins -hierarchical {u_stamp.u_stamp_sync.stage_q?0?*/D}]
+set_max_delay 700 -ignore_clock_latency -from [get_ports ts_gray*] -to [get_pins -hierarchical {u_stamp.u_stamp_sync.stage_q[0]*/D}]
+set_false_path -hold -from [get_ports ts_gray*] -to [get_pins -hierarchical {u_stamp.u_stamp_sync.stage_q[0]*/D}]
 
 # Bound the read clock reset to its synchronizers
 # rd_rst_n enters the top beside the partition's south edge, so the top's share is 100 ps and

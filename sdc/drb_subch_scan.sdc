@@ -1,4 +1,4 @@
-# Partition scan clock and ports in shift
+# Partition scan clock and scan ports
 
 # Scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -15,14 +15,3 @@ set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 1000 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
-# Budget the functional ports in shift
-# In shift every flop takes its scan input, so these paths only need to settle within the long
-# scan period. Top registers on the scan clock, or the tester through the top, drive and sample
-# them.
-set functional_inputs [get_ports {core_rst_n ts_gray* iss_valid iss_drop iss_flush iss_slot* rd_rst_n dfi_*}]
-set functional_outputs [get_ports {iss_ready line_* lost_* err_* queue_empty}]
-set_input_delay {*}$outside -max 5000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max 5000 $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs

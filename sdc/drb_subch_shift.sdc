@@ -10,3 +10,4 @@ set_case_analysis 0 [get_ports {core_clk rd_clk}]
 source /opt/signoff/sdc.tcl
 source sdc/drb_subch_environment.sdc
 source sdc/drb_subch_scan.sdc
+source sdc/drb_subch_shift_ports.sdc

@@ -59,6 +59,11 @@ modes = ["func"]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [1.0, 5.0]
@@ -70,6 +75,13 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Crossings
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "chain ends on scan_out, which no functional receiver reads while scan_en is 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_buffer.wr_ptr_gray*"]
