@@ -1,0 +1,1441 @@
+// Bridport-DRB top-level testbench
+`timescale 1ns/1ps
+
+module drb_tb;
+  import drb_ref_model_pkg::*;
+  import drb_phy_model_pkg::*;
+  import drb_scheduler_pkg::*;
+
+  localparam real READ_PERIOD_NS = 1.25;
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int RD_CUT_MAX = 8;
+  localparam int RD_RECOVER_MAX = 24;
+  localparam int ISSUE_ROOM = 40;
+  localparam int RD_FLUSH_MAX = 160;
+  localparam logic [31:0] ID_VALUE = 32'h4452_4231;
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] BLOCK_STATUS_ADDRESS = 12'h004;
+  localparam int CTRL_OFFSET = 'h00;
+  localparam int LATENCY_OFFSET = 'h04;
+  localparam int MAXLAT_OFFSET = 'h08;
+  localparam int STATUS_OFFSET = 'h0c;
+  localparam int COUNTER_OFFSET = 'h10;
+
+  // Clocks, resets and scan
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic rd_clk [4];
+  logic rd_rst_n [4];
+  logic fab_clk = 0;
+  logic fab_rst_n = 0;
+  logic scan_clk = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [47:0] scan_in = '0;
+  wire [47:0] scan_out;
+
+  // Scheduler interface
+  logic [3:0] sch_acc_valid = '0;
+  wire [3:0] sch_acc_ready;
+  logic [63:0] sch_acc_tag = '0;
+  logic [3:0] sch_iss_valid = '0;
+  wire [3:0] sch_iss_ready;
+  logic [31:0] sch_iss_slot = '0;
+  wire [35:0] sch_crd_count;
+
+  // Return ports
+  wire ret_valid [4];
+  wire ret_late [4];
+  wire [15:0] ret_tag [4];
+  wire [639:0] ret_data [4];
+
+  // DFI
+  logic [319:0] dfi_rddata [4];
+  logic [3:0] dfi_rddata_valid [4];
+
+  // AHB-Lite
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  drb_top dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .sch_acc_valid     (sch_acc_valid),
+    .sch_acc_ready     (sch_acc_ready),
+    .sch_acc_tag       (sch_acc_tag),
+    .sch_iss_valid     (sch_iss_valid),
+    .sch_iss_ready     (sch_iss_ready),
+    .sch_iss_slot      (sch_iss_slot),
+    .sch_crd_count     (sch_crd_count),
+    .ret0_valid        (ret_valid[0]),
+    .ret0_late         (ret_late[0]),
+    .ret0_tag          (ret_tag[0]),
+    .ret0_data         (ret_data[0]),
+    .ret1_valid        (ret_valid[1]),
+    .ret1_late         (ret_late[1]),
+    .ret1_tag          (ret_tag[1]),
+    .ret1_data         (ret_data[1]),
+    .ret2_valid        (ret_valid[2]),
+    .ret2_late         (ret_late[2]),
+    .ret2_tag          (ret_tag[2]),
+    .ret2_data         (ret_data[2]),
+    .ret3_valid        (ret_valid[3]),
+    .ret3_late         (ret_late[3]),
+    .ret3_tag          (ret_tag[3]),
+    .ret3_data         (ret_data[3]),
+    .rd_clk0           (rd_clk[0]),
+    .rd_rst0_n         (rd_rst_n[0]),
+    .dfi0_rddata       (dfi_rddata[0]),
+    .dfi0_rddata_valid (dfi_rddata_valid[0]),
+    .rd_clk1           (rd_clk[1]),
+    .rd_rst1_n         (rd_rst_n[1]),
+    .dfi1_rddata       (dfi_rddata[1]),
+    .dfi1_rddata_valid (dfi_rddata_valid[1]),
+    .rd_clk2           (rd_clk[2]),
+    .rd_rst2_n         (rd_rst_n[2]),
+    .dfi2_rddata       (dfi_rddata[2]),
+    .dfi2_rddata_valid (dfi_rddata_valid[2]),
+    .rd_clk3           (rd_clk[3]),
+    .rd_rst3_n         (rd_rst_n[3]),
+    .dfi3_rddata       (dfi_rddata[3]),
+    .dfi3_rddata_valid (dfi_rddata_valid[3]),
+    .fab_clk           (fab_clk),
+    .fab_rst_n         (fab_rst_n),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .scan_clk          (scan_clk),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // Bench state
+  string test_name;
+  int unsigned seed;
+  real core_period_ns;
+  real read_half_ns [4];
+  real read_start_ns [4];
+  bit read_clock_stopped [4];
+  real watchdog_ns;
+  bit setup_done = 0;
+  longint cycle = 0;
+  int bench_errors = 0;
+  drb_random random;
+  drb_ref_model model;
+  drb_phy_model phy [4];
+  drb_scheduler scheduler [4];
+
+  bit hold_traffic [4];
+  bit config_write [4];
+  longint config_write_end [4];
+  longint last_issue [4];
+  longint first_ready [4];
+  longint first_issue_ready [4];
+  longint rd_assert_cycle [4];
+  longint rd_release_cycle [4];
+  bit rd_sequence [4];
+  longint rd_last_issue_before [4];
+  longint rd_first_issue_after [4];
+  longint rd_ready_back [4];
+  int accepts_total [4];
+  int issues_total [4];
+  int ahb_phase;
+  int fab_reset_edges;
+  int trace_subchannel = -1;
+
+  // Fail with a message
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("BENCH FAIL: cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  function automatic logic [11:0] register_address(int s, int offset);
+    return 12'(12'h100 + 64 * s + offset);
+  endfunction
+
+  // Core clock from the plusarg, read clocks at the phases chosen by the seed
+  initial begin
+    wait (setup_done);
+    forever begin
+      #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : read_clock
+    initial begin
+      rd_clk[s] = 0;
+      rd_rst_n[s] = 0;
+      dfi_rddata[s] = '0;
+      dfi_rddata_valid[s] = '0;
+      wait (setup_done);
+      #(read_start_ns[s]);
+      forever begin
+        #(read_half_ns[s]);
+        if (!read_clock_stopped[s] || rd_clk[s])
+          rd_clk[s] = ~rd_clk[s];
+      end
+    end
+
+    // Drive DFI from the PHY model
+    always @(posedge rd_clk[s]) begin
+      logic [319:0] data;
+      logic [3:0] valid;
+      if (setup_done) begin
+        phy[s].step(cycle, data, valid);
+        dfi_rddata[s] <= data;
+        dfi_rddata_valid[s] <= valid;
+      end
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
+    end
+  end
+
+  // Check the AHB outputs in the middle of each fabric cycle
+  always @(posedge fab_clk) begin
+    if (setup_done)
+      fab_reset_edges = fab_rst_n ? 0 : fab_reset_edges + 1;
+  end
+
+  always @(negedge fab_clk) begin
+    if (setup_done && cycle > 40) begin
+      if (fab_reset_edges >= 1) begin
+        if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
+          fail($sformatf("AHB outputs in fabric reset: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout, ahb_hresp,
+                         ahb_hrdata));
+      end else begin
+        if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp) || $isunknown(ahb_hrdata))
+          fail("unknown AHB output");
+        else if (ahb_hrdata != 0 && !(ahb_phase == 2 && ahb_hreadyout && !ahb_hresp))
+          fail($sformatf("AHB read data %08h outside an OKAY read response", ahb_hrdata));
+      end
+    end
+  end
+
+  // Core edge: check every port, feed the model, drive the next cycle
+  always @(posedge core_clk) begin
+    if (setup_done) begin
+      bit window;
+      bit active;
+      bit draining;
+      longint drain_end;
+      cycle++;
+      model.tick(cycle);
+      window = model.in_reset_window(cycle);
+      active = !window && cycle > model.core_window_end;
+      draining = model.in_reset(cycle) || cycle < model.drain_end();
+      drain_end = model.drain_end();
+      if (model.core_window_end != NEVER && cycle == model.core_window_end + 1)
+        for (int s = 0; s < 4; s++) begin
+          scheduler[s].reset();
+          first_ready[s] = NEVER;
+          first_issue_ready[s] = NEVER;
+          last_issue[s] = -100;
+        end
+      for (int s = 0; s < 4; s++) begin
+        bit accept_taken;
+        bit issue_taken;
+        int credits;
+        accept_taken = sch_acc_valid[s] && sch_acc_ready[s];
+        issue_taken = sch_iss_valid[s] && sch_iss_ready[s];
+        credits = int'(sch_crd_count[9*s +: 9]);
+        if (config_write[s] && config_write_end[s] != NEVER && cycle > config_write_end[s])
+          config_write[s] = 0;
+
+        // Compare the credits with the model before this edge's handshakes
+        if (active) begin
+          if ($isunknown(sch_acc_ready[s]) || $isunknown(sch_iss_ready[s]) || $isunknown(sch_crd_count[9*s +: 9]))
+            fail($sformatf("subchannel %0d: unknown ready or credit output", s));
+          else
+            model.check_credit(s, cycle, credits);
+        end
+
+        // Check the ready rules
+        if (active && draining) begin
+          if (sch_acc_ready[s] || sch_iss_ready[s])
+            fail($sformatf("subchannel %0d: ready high during core reset or the drain window (ends at edge %0d)", s,
+                           drain_end));
+        end else if (active) begin
+          bit gap_open;
+          bit credit_open;
+          bit expected;
+          if (sch_acc_ready[s] && first_ready[s] == NEVER)
+            first_ready[s] = cycle;
+          if (sch_iss_ready[s] && first_issue_ready[s] == NEVER)
+            first_issue_ready[s] = cycle;
+          if (cycle == drain_end + DRAIN_SLACK && first_ready[s] == NEVER)
+            fail($sformatf("subchannel %0d: accept ready not high %0d edges after the drain window", s, DRAIN_SLACK));
+          if (first_ready[s] != NEVER) begin
+            gap_open = !model.accepted_at(s, cycle - 1);
+            if (model.train[s] && (model.accepted_at(s, cycle - 2) || model.accepted_at(s, cycle - 3)))
+              gap_open = 0;
+            credit_open = credits - int'(model.accepted_at(s, cycle - 3)) - int'(model.accepted_at(s, cycle - 2)) >= 1;
+            expected = gap_open && credit_open;
+            if (sch_acc_ready[s] && !expected)
+              fail($sformatf("subchannel %0d: accept ready high with %0s", s,
+                             gap_open ? "no free slot left" : "an accept too close before"));
+            if (!sch_acc_ready[s] && expected && !config_write[s])
+              fail($sformatf("subchannel %0d: accept ready low with a free slot, credits %0d", s, credits));
+          end
+          if (sch_iss_ready[s] && last_issue[s] == cycle - 1)
+            fail($sformatf("subchannel %0d: issue ready in the cycle after an issue", s));
+          if (rd_sequence[s] && sch_iss_ready[s] && cycle >= rd_assert_cycle[s] + RD_CUT_MAX
+              && (rd_release_cycle[s] == NEVER || cycle <= rd_release_cycle[s]))
+            fail($sformatf("subchannel %0d: issue ready high while its read clock is in reset", s));
+          if (rd_sequence[s] && rd_release_cycle[s] != NEVER && rd_ready_back[s] == NEVER && sch_iss_ready[s])
+            rd_ready_back[s] = cycle;
+          if (rd_sequence[s] && rd_release_cycle[s] != NEVER && rd_ready_back[s] == NEVER
+              && cycle == max2(rd_release_cycle[s] + RD_RECOVER_MAX, rd_assert_cycle[s] + RD_FLUSH_MAX))
+            fail($sformatf("subchannel %0d: issue ready not back %0d edges after the read-clock reset", s, RD_RECOVER_MAX));
+          if (read_clock_stopped[s] && sch_iss_ready[s] && first_issue_ready[s] == cycle)
+            fail($sformatf("subchannel %0d: issue ready high with its read clock stopped since core reset", s));
+          if (first_issue_ready[s] != NEVER && !sch_iss_ready[s] && last_issue[s] != cycle - 1 && !rd_sequence[s]
+              && model.queue_bound(s, cycle) < ISSUE_ROOM)
+            fail($sformatf("subchannel %0d: issue ready low with at most %0d reads in the queue", s,
+                           model.queue_bound(s, cycle)));
+        end
+
+        // Accept and issue handshakes
+        if (accept_taken && active) begin
+          model.accept(s, cycle, sch_acc_tag[16*s +: 16]);
+          if (s == trace_subchannel)
+            note($sformatf("accept %0d tag %04h", model.accepts[s].size() - 1, sch_acc_tag[16*s +: 16]));
+          scheduler[s].accepted(cycle);
+          accepts_total[s]++;
+        end
+        if (issue_taken && active) begin
+          issue_plan_t plan;
+          drb_read read;
+          plan = scheduler[s].issued(cycle);
+          read = model.issue(s, cycle, sch_iss_slot[8*s +: 8], random.line());
+          read.due_cycle = cycle + plan.latency;
+          read.start_phase = plan.start_phase;
+          if (plan.expect_error != (read.kind == ISSUE_ERROR))
+            fail($sformatf("subchannel %0d: issue of slot %0d classified against the plan", s, read.slot));
+          phy[s].push(read);
+          if (s == trace_subchannel)
+            note($sformatf("issue %0d of slot %0d, %s, line %h..., due at %0d", read.id, read.slot, read.kind.name(),
+                           read.line[639:608], read.due_cycle));
+          last_issue[s] = cycle;
+          issues_total[s]++;
+          if (rd_sequence[s]) begin
+            if (rd_release_cycle[s] == NEVER)
+              rd_last_issue_before[s] = cycle;
+            else if (rd_first_issue_after[s] == NEVER)
+              rd_first_issue_after[s] = cycle;
+          end
+        end
+
+        // Compare the return port with the model
+        if (s == trace_subchannel && (ret_valid[s] || ret_late[s]))
+          note($sformatf("release valid %0d late %0d tag %04h data %h...", ret_valid[s], ret_late[s], ret_tag[s],
+                         ret_data[s][639:608]));
+        model.check_port(s, cycle, ret_valid[s], ret_late[s], ret_tag[s], ret_data[s]);
+
+        // Drive the next cycle
+        scheduler[s].decide(cycle, hold_traffic[s]);
+        sch_acc_valid[s] <= scheduler[s].accept_valid;
+        sch_acc_tag[16*s +: 16] <= scheduler[s].accept_valid ? scheduler[s].accept_tag : 16'(random.next());
+        sch_iss_valid[s] <= scheduler[s].issue_valid;
+        sch_iss_slot[8*s +: 8] <= scheduler[s].issue_valid ? scheduler[s].issue_slot : 8'(random.next());
+      end
+      if (model.error_count > 0)
+        while (model.first_errors.size() > 0)
+          fail(model.first_errors.pop_front());
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (setup_done);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run did not finish within %0.0f ns", watchdog_ns));
+    finish_bench();
+  end
+
+  // Wait a number of core cycles
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Subchannel whose CTRL or LATENCY an address names, or -1
+  function automatic int config_subchannel(logic [11:0] address);
+    for (int s = 0; s < 4; s++)
+      if (address == register_address(s, CTRL_OFFSET) || address == register_address(s, LATENCY_OFFSET))
+        return s;
+    return -1;
+  endfunction
+
+  // AHB-Lite transfer, driven 100 ps after each fabric edge; with aligned set the address phase starts at once
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data_out,
+                              input logic [2:0] size, input bit aligned,
+                              output logic [31:0] data_in, output bit response_error, output bit aborted,
+                              output int waits);
+    bit wait_error;
+    int target;
+    aborted = 0;
+    response_error = 0;
+    data_in = '0;
+    waits = 0;
+    target = write ? config_subchannel(address) : -1;
+    if (!aligned) begin
+      @(posedge fab_clk);
+      #(0.1);
+    end
+    if (target >= 0) begin
+      config_write[target] = 1;
+      config_write_end[target] = NEVER;
+    end
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_phase = 1;
+    forever begin
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        aborted = 1;
+        ahb_phase = 0;
+        return;
+      end
+      if (ahb_hreadyout)
+        break;
+    end
+    #(0.1);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? data_out : 32'(random.next());
+    ahb_phase = write ? 3 : 2;
+    wait_error = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        aborted = 1;
+        ahb_phase = 0;
+        return;
+      end
+      if (ahb_hreadyout)
+        break;
+      waits++;
+      wait_error = ahb_hresp;
+    end
+    data_in = ahb_hrdata;
+    response_error = ahb_hresp;
+    ahb_phase = 0;
+    if (target >= 0)
+      config_write_end[target] = cycle + 3;
+    if ($isunknown(ahb_hresp) || !write && !response_error && $isunknown(ahb_hrdata))
+      fail($sformatf("AHB %s of %03h: unknown response", write ? "write" : "read", address));
+    if (response_error && !wait_error)
+      fail($sformatf("AHB %s of %03h: ERROR response without its first cycle", write ? "write" : "read", address));
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value, output bit error_response);
+    bit aborted;
+    int waits;
+    ahb_transfer(0, address, '0, 3'b010, 0, value, error_response, aborted, waits);
+    if (aborted)
+      fail($sformatf("AHB read of %03h cut by a fabric reset", address));
+    if (address == ID_ADDRESS && waits != 0)
+      fail($sformatf("ID read with %0d wait states", waits));
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] value, output bit error_response);
+    logic [31:0] unused;
+    bit aborted;
+    int waits;
+    ahb_transfer(1, address, value, 3'b010, 0, unused, error_response, aborted, waits);
+    if (aborted)
+      fail($sformatf("AHB write of %03h cut by a fabric reset", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] value;
+    bit error_response;
+    register_read(address, value, error_response);
+    if (error_response)
+      fail($sformatf("%s: read of %03h gave ERROR", what, address));
+    else if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: read of %03h gave %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error,
+                              input string what);
+    bit error_response;
+    register_write(address, value, error_response);
+    if (error_response != expect_error)
+      fail($sformatf("%s: write of %08h to %03h gave %s, expected %s", what, value, address,
+                     error_response ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic expect_error_read(input logic [11:0] address, input string what);
+    logic [31:0] value;
+    bit error_response;
+    register_read(address, value, error_response);
+    if (!error_response)
+      fail($sformatf("%s: read of %03h gave OKAY (%08h), expected ERROR", what, address, value));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    bit error_response;
+    register_read(address, value, error_response);
+    if (error_response)
+      fail($sformatf("read of %03h gave ERROR", address));
+  endtask
+
+  // Program L, expecting OKAY
+  task automatic program_latency(int s, int value);
+    expect_write(register_address(s, LATENCY_OFFSET), value, 0, $sformatf("LATENCY of subchannel %0d", s));
+    model.set_latency(s, value);
+    expect_read(register_address(s, LATENCY_OFFSET), value, 32'hffff_ffff, $sformatf("LATENCY of subchannel %0d", s));
+  endtask
+
+  task automatic program_train(int s, bit value);
+    expect_write(register_address(s, CTRL_OFFSET), {31'b0, value}, 0, $sformatf("CTRL of subchannel %0d", s));
+    model.set_train(s, value);
+    expect_read(register_address(s, CTRL_OFFSET), {31'b0, value}, 32'hffff_ffff, $sformatf("CTRL of subchannel %0d", s));
+  endtask
+
+  // Compare every error counter of a subchannel with the model
+  task automatic check_counters(int s, string what);
+    string names [5] = '{"ISSUE_ERRORS", "LATE_COUNT", "LOST_COUNT", "ORPHAN_COUNT", "DISCARD_COUNT"};
+    string line;
+    line = "";
+    for (int i = 0; i < 5; i++) begin
+      logic [31:0] value;
+      drb_counter_range range;
+      read_register(register_address(s, COUNTER_OFFSET + 4 * i), value);
+      range = model.counter(s, i);
+      if (!range.holds(int'(value[15:0])) || value[31:16] != 0)
+        fail($sformatf("%s: subchannel %0d %s is %0d, expected %s", what, s, names[i], value, range.image()));
+      line = {line, $sformatf(" %s %0d", names[i], value[15:0])};
+    end
+    note($sformatf("subchannel %0d counters:%s", s, line));
+  endtask
+
+  // Clear every counter by writing it, then check that it reads zero
+  task automatic clear_counters(int s);
+    for (int i = 0; i < 5; i++) begin
+      logic [31:0] value;
+      read_register(register_address(s, COUNTER_OFFSET + 4 * i), value);
+      expect_write(register_address(s, COUNTER_OFFSET + 4 * i), 32'(random.next()), 0, "counter clear");
+      model.counter_cleared(s, i, int'(value[15:0]));
+      expect_read(register_address(s, COUNTER_OFFSET + 4 * i), 0, 32'hffff_ffff, "counter after clear");
+    end
+  endtask
+
+  // Status of a settled subchannel: all slots free, queue empty, idle
+  task automatic check_idle_status(int s, bit overrun);
+    logic [31:0] value;
+    read_register(register_address(s, STATUS_OFFSET), value);
+    if (value != {13'b0, 1'b1, 1'b1, overrun, 7'b0, 9'd256})
+      fail($sformatf("subchannel %0d STATUS %08h, expected 256 free, overrun %0d, queue empty and idle", s, value,
+                     overrun));
+  endtask
+
+  // Set up traffic on one subchannel
+  task automatic traffic(int s, int count, int percent, int delay_min, int delay_max, int latency_min, int latency_max);
+    scheduler[s].accept_percent = percent;
+    scheduler[s].issue_delay_min = delay_min;
+    scheduler[s].issue_delay_max = delay_max;
+    scheduler[s].latency_min = latency_min;
+    scheduler[s].latency_max = latency_max;
+    scheduler[s].accept_budget = count;
+  endtask
+
+  function automatic bit subchannel_settled(int s);
+    return scheduler[s].idle() && !phy[s].busy() && model.settled(s);
+  endfunction
+
+  // Wait until every subchannel has released its accepts and freed their slots
+  task automatic wait_quiet(int limit, string what);
+    longint start;
+    bit quiet;
+    start = cycle;
+    do begin
+      cycles(1);
+      quiet = 1;
+      for (int s = 0; s < 4; s++)
+        if (!subchannel_settled(s))
+          quiet = 0;
+    end while (!quiet && cycle - start < limit);
+    if (!quiet)
+      for (int s = 0; s < 4; s++)
+        if (!subchannel_settled(s))
+          fail($sformatf("%s: subchannel %0d not settled after %0d cycles (%0d accepts, %0d released, %0d freed, %0d plans)",
+                         what, s, limit, model.accepts[s].size(), model.release_next[s], model.freed[s],
+                         scheduler[s].plans.size()));
+    cycles(8);
+  endtask
+
+  task automatic wait_settled(int s);
+    longint start;
+    start = cycle;
+    while (!subchannel_settled(s) && cycle - start < LATENCY_MAX + 500)
+      cycles(1);
+    if (!model.settled(s))
+      fail($sformatf("subchannel %0d not settled", s));
+    cycles(8);
+  endtask
+
+  function automatic bit drain_over(logic [3:0] issue_mask);
+    for (int s = 0; s < 4; s++)
+      if (first_ready[s] == NEVER || issue_mask[s] && first_issue_ready[s] == NEVER)
+        return 0;
+    return 1;
+  endfunction
+
+  // Wait for the end of the drain window
+  task automatic wait_drain(logic [3:0] issue_mask);
+    longint limit;
+    while (model.core_release_cycle == NEVER)
+      cycles(1);
+    limit = model.drain_end() + DRAIN_SLACK;
+    while (cycle <= limit && !drain_over(issue_mask))
+      cycles(1);
+    if (!drain_over(issue_mask))
+      fail($sformatf("ready not high by edge %0d after the drain window", limit));
+    note($sformatf("drain window over: reset ended at edge %0d, accept ready from edge %0d, issue ready from %0d %0d %0d %0d",
+                   model.core_release_cycle, first_ready[0], first_issue_ready[0], first_issue_ready[1],
+                   first_issue_ready[2], first_issue_ready[3]));
+  endtask
+
+  // Core reset pulse with asynchronous edges
+  task automatic core_reset(int length);
+    #(core_period_ns * random.range(1, 99) / 100.0);
+    core_rst_n = 0;
+    model.core_reset_assert(cycle + 1);
+    cycles(length);
+    #(core_period_ns * random.range(1, 99) / 100.0);
+    core_rst_n = 1;
+    model.core_reset_release(cycle + 1);
+  endtask
+
+  // Reset every domain at the start of a run
+  task automatic start_up();
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    for (int s = 0; s < 4; s++) begin
+      rd_rst_n[s] = 0;
+      phy[s].in_reset = 1;
+    end
+    model.core_reset_assert(0);
+    cycles(24);
+    for (int s = 0; s < 4; s++) begin
+      #(0.1 * random.range(1, 9));
+      rd_rst_n[s] = 1;
+      phy[s].reset_release();
+    end
+    @(posedge fab_clk);
+    #(0.3);
+    fab_rst_n = 1;
+    cycles(16);
+    #(core_period_ns * random.range(1, 99) / 100.0);
+    core_rst_n = 1;
+    model.core_reset_release(cycle + 1);
+    note("core reset released");
+    wait_drain(4'hf);
+  endtask
+
+  // Read-clock reset of one subchannel, asserted while its PHY is inside a burst
+  task automatic rd_reset(int s, int length, real offset_ns);
+    longint start;
+    start = cycle;
+    while (!(phy[s].current != null && phy[s].current_phase >= 2 && phy[s].current_phase <= 5) && cycle - start < 2000)
+      @(posedge rd_clk[s]);
+    if (phy[s].current == null)
+      fail($sformatf("subchannel %0d: PHY never inside a burst before the read-clock reset", s));
+    note($sformatf("read-clock reset of subchannel %0d %0.2f ns after an edge that drove phase %0d of a burst", s,
+                   offset_ns, phy[s].current_phase - 1));
+    #(offset_ns);
+    rd_last_issue_before[s] = NEVER;
+    rd_first_issue_after[s] = NEVER;
+    rd_release_cycle[s] = NEVER;
+    rd_ready_back[s] = NEVER;
+    rd_assert_cycle[s] = cycle;
+    rd_sequence[s] = 1;
+    rd_rst_n[s] = 0;
+    phy[s].reset_assert(cycle);
+    model.rd_reset_assert(s, cycle);
+    repeat (length) @(posedge rd_clk[s]);
+    #(0.37);
+    rd_rst_n[s] = 1;
+    phy[s].reset_release();
+    rd_release_cycle[s] = cycle;
+    model.rd_reset_release(s);
+    while (rd_ready_back[s] == NEVER && cycle < max2(rd_release_cycle[s] + RD_RECOVER_MAX, rd_assert_cycle[s] + RD_FLUSH_MAX) + 4)
+      cycles(1);
+    cycles(2);
+    note($sformatf("subchannel %0d: last issue %0d edges before the reset, issue ready back %0d edges after its release, first issue at %0d",
+                   s, rd_assert_cycle[s] - rd_last_issue_before[s], rd_ready_back[s] - rd_release_cycle[s],
+                   rd_first_issue_after[s] - rd_release_cycle[s]));
+    if (rd_first_issue_after[s] != rd_ready_back[s])
+      fail($sformatf("subchannel %0d: no issue in the first cycle after the read-clock reset", s));
+    rd_sequence[s] = 0;
+  endtask
+
+  // MAXLAT against the model's range
+  task automatic read_maxlat(int s, output int value);
+    logic [31:0] data;
+    int low;
+    int high;
+    int lines;
+    read_register(register_address(s, MAXLAT_OFFSET), data);
+    value = int'(data[15:0]);
+    model.maxlat_range(s, low, high, lines);
+    if (value < low || value > high || data[31:16] != 0)
+      fail($sformatf("subchannel %0d MAXLAT %0d, expected %0d..%0d from %0d lines", s, data, low, high, lines));
+    note($sformatf("subchannel %0d MAXLAT %0d (model %0d..%0d over %0d lines)", s, value, low, high, lines));
+  endtask
+
+  // Short training pass on every subchannel, then L from the margin rule
+  task automatic train_and_program(int latency_min, int latency_max, int bound);
+    int maxlat [4];
+    for (int s = 0; s < 4; s++) begin
+      program_train(s, 1);
+      traffic(s, 16, 100, 1, 1, latency_min, latency_max);
+    end
+    wait_quiet(3000, "training pass");
+    for (int s = 0; s < 4; s++) begin
+      read_maxlat(s, maxlat[s]);
+      program_train(s, 0);
+      program_latency(s, maxlat[s] + MARGIN_K + bound);
+      note($sformatf("subchannel %0d: L = MAXLAT %0d + K %0d + B %0d", s, maxlat[s], MARGIN_K, bound));
+    end
+  endtask
+
+  // Rate of a range of accepts at both ends, counting valid releases only
+  function automatic void burst_figure(int s, int first, int last, output real accept_rate, output real return_rate,
+                                       output int late_count);
+    longint return_first;
+    longint return_last;
+    int valid_count;
+    late_count = 0;
+    valid_count = 0;
+    return_first = NEVER;
+    return_last = 0;
+    accept_rate = 1.0e9;
+    return_rate = 1.0e9;
+    if (last >= model.accepts[s].size() || last <= first) begin
+      late_count = -1;
+      return;
+    end
+    for (int i = first; i <= last; i++) begin
+      drb_accept a = model.accepts[s][i];
+      if (a.released_valid) begin
+        valid_count++;
+        return_first = min2(return_first, a.release_cycle);
+        return_last = max2(return_last, a.release_cycle);
+      end else begin
+        late_count++;
+      end
+    end
+    accept_rate = real'(model.accepts[s][last].accept_cycle - model.accepts[s][first].accept_cycle) / (last - first);
+    if (valid_count > 1)
+      return_rate = real'(return_last - return_first) / (valid_count - 1);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+
+  // Sustained burst from an idle ring, L from a training pass and the margin rule
+  task automatic run_workload();
+    real worst;
+    int burst_first [4];
+    note("training pass");
+    train_and_program(44, 52, BACKLOG_BOUND);
+    note("burst of 200 lines on every subchannel");
+    for (int s = 0; s < 4; s++) begin
+      burst_first[s] = model.accepts[s].size();
+      traffic(s, 200, 100, 1, 1, 44, 52);
+    end
+    wait_quiet(6000, "burst");
+    worst = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      real accept_rate;
+      real return_rate;
+      int late_count;
+      burst_figure(s, burst_first[s], burst_first[s] + 199, accept_rate, return_rate, late_count);
+      note($sformatf("subchannel %0d: %0.3f cycles per line at the accept end, %0.3f at the return end, %0d late",
+                     s, accept_rate, return_rate, late_count));
+      if (late_count != 0)
+        fail($sformatf("subchannel %0d: %0d late releases in the workload burst", s, late_count));
+      if (accept_rate > worst)
+        worst = accept_rate;
+      if (return_rate > worst)
+        worst = return_rate;
+    end
+    $display("FIGURE cycles_per_line %0.3f", worst);
+    if (worst > 2.0)
+      fail($sformatf("throughput %0.3f cycles per line, above 2.0", worst));
+    for (int s = 0; s < 4; s++) begin
+      check_counters(s, "workload");
+      check_idle_status(s, 0);
+    end
+  endtask
+
+  // Random traffic under the backlog rule, retries with a bad first copy, refresh pauses
+  task automatic run_random();
+    for (int s = 0; s < 4; s++) begin
+      int latency;
+      latency = (s == 3) ? random.range(150, 200) : random.range(280, 420);
+      program_latency(s, latency);
+      scheduler[s].random_order = 1;
+      scheduler[s].retry_percent = 12;
+      scheduler[s].start_phase_percent = 30;
+      phy[s].gap_percent = 30;
+      phy[s].gap_max = 6;
+      note($sformatf("subchannel %0d: L %0d, read clock phase %0.3f ns", s, latency, read_start_ns[s]));
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 4; s++)
+        traffic(s, random.range(60, 110), random.range(30, 100), 1, random.range(4, 40), 30, random.range(60, 140));
+      for (int pause = 0; pause < 3; pause++) begin
+        cycles(random.range(40, 120));
+        for (int s = 0; s < 4; s++) begin
+          int length;
+          length = random.range(20, 60);
+          phy[s].pause_until = cycle + length;
+          scheduler[s].refresh(length);
+        end
+      end
+      wait_quiet(5000, $sformatf("random round %0d", round));
+      note($sformatf("round %0d done, %0d/%0d/%0d/%0d accepts", round, accepts_total[0], accepts_total[1],
+                     accepts_total[2], accepts_total[3]));
+    end
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: %0d valid, %0d late, %0d retries, %0d issues dropped after the release", s,
+                     model.valid_seen[s], model.late_seen[s], scheduler[s].retries_made, scheduler[s].dropped_plans));
+      check_counters(s, "random");
+      check_idle_status(s, 0);
+    end
+  endtask
+
+  // Training with L above and below the latency, then L from the margin rule
+  task automatic run_training();
+    int maxlat [4];
+    int burst_first [4];
+    note("TRAIN with L at its reset value");
+    for (int s = 0; s < 4; s++) begin
+      program_train(s, 1);
+      expect_read(register_address(s, MAXLAT_OFFSET), 0, 32'hffff_ffff, "MAXLAT cleared by TRAIN");
+      traffic(s, 24, 100, 1, 20, 40, 90);
+    end
+    wait_quiet(3000, "training at L 256");
+    for (int s = 0; s < 4; s++) begin
+      read_maxlat(s, maxlat[s]);
+      program_train(s, 0);
+      expect_read(register_address(s, MAXLAT_OFFSET), maxlat[s], 32'hffff, "MAXLAT held after TRAIN cleared");
+    end
+    note("TRAIN with L below the latency");
+    for (int s = 0; s < 4; s++) begin
+      program_latency(s, LATENCY_MIN);
+      program_train(s, 1);
+      traffic(s, 24, 100, 1, 1, 60, 140);
+    end
+    wait_quiet(4000, "training at L 24");
+    for (int s = 0; s < 4; s++) begin
+      read_maxlat(s, maxlat[s]);
+      if (model.valid_seen[s] != 24)
+        fail($sformatf("subchannel %0d: %0d valid releases in the first pass, expected 24", s, model.valid_seen[s]));
+      if (model.late_seen[s] != 24)
+        fail($sformatf("subchannel %0d: %0d late releases with L 24, expected 24", s, model.late_seen[s]));
+      check_counters(s, "training");
+      program_train(s, 0);
+      program_latency(s, maxlat[s] + MARGIN_K + BACKLOG_BOUND);
+      note($sformatf("subchannel %0d: L = MAXLAT %0d + K %0d + B %0d", s, maxlat[s], MARGIN_K, BACKLOG_BOUND));
+    end
+    note("full-rate traffic with L from the margin rule");
+    for (int s = 0; s < 4; s++) begin
+      burst_first[s] = model.accepts[s].size();
+      traffic(s, 200, 100, 1, 1, 60, 140);
+    end
+    wait_quiet(6000, "margin rule");
+    for (int s = 0; s < 4; s++) begin
+      real accept_rate;
+      real return_rate;
+      int late_count;
+      burst_figure(s, burst_first[s], burst_first[s] + 199, accept_rate, return_rate, late_count);
+      if (late_count != 0)
+        fail($sformatf("subchannel %0d: %0d late releases with L = MAXLAT + K + B", s, late_count));
+      check_counters(s, "training");
+    end
+  endtask
+
+  // Error cases on one subchannel
+  task automatic error_script(int s);
+    longint start;
+    drb_accept a;
+    scheduler[s].auto_issue = 0;
+    cycles(3 * s);
+
+    // Issue a slot that was never accepted
+    scheduler[s].plan_issue(40, cycle, 40, -1, 1);
+    cycles(6);
+
+    // Accept six reads: slot 0 once, 1 twice, 2 three times and a fourth, 3 never, 5 once, 4 late and last
+    traffic(s, 6, 100, 1, 1, 40, 40);
+    while (scheduler[s].accepts_made < 6)
+      cycles(1);
+    cycles(2);
+    scheduler[s].plan_issue(0, cycle, 40);
+    scheduler[s].plan_issue(1, cycle, 40);
+    scheduler[s].plan_issue(1, cycle, 40);
+    scheduler[s].plan_issue(2, cycle, 40);
+    scheduler[s].plan_issue(2, cycle, 40);
+    scheduler[s].plan_issue(2, cycle, 40);
+    scheduler[s].plan_issue(2, cycle, 40, -1, 1);
+    scheduler[s].plan_issue(5, cycle, 40);
+    scheduler[s].plan_issue(4, cycle, model.latency[s] + 40);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
+
+    // Issue slots 0 and 3 again after their release
+    a = model.accepts[s][3];
+    while (cycle < a.release_cycle + 4)
+      cycles(1);
+    scheduler[s].plan_issue(0, cycle, 40, -1, 1);
+    scheduler[s].plan_issue(3, cycle, 40, -1, 1);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
+
+    // Send a line with an empty issue queue, then check that later traffic is aligned
+    start = cycle;
+    while (!(model.queue_empty_for_sure(s, cycle) && !phy[s].busy()) && cycle - start < 3000)
+      cycles(1);
+    phy[s].push_orphan(cycle, random.line());
+    while (phy[s].busy())
+      cycles(1);
+    cycles(30);
+    scheduler[s].auto_issue = 1;
+    traffic(s, 8, 100, 1, 6, 40, 60);
+  endtask
+
+  task automatic run_errors();
+    bit error_response;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit aborted;
+    int waits;
+    for (int s = 0; s < 4; s++)
+      program_latency(s, 200);
+    fork
+      error_script(0);
+      error_script(1);
+      error_script(2);
+      error_script(3);
+    join
+    wait_quiet(3000, "error cases");
+    for (int s = 0; s < 4; s++) begin
+      drb_accept a;
+      a = model.accepts[s][1];
+      if (!a.released_valid || a.reads.size() != 2)
+        fail($sformatf("subchannel %0d: retried slot not released valid with two issues", s));
+      a = model.accepts[s][2];
+      if (!a.released_valid || a.reads.size() != 3)
+        fail($sformatf("subchannel %0d: slot issued three times not released valid with three issues", s));
+      check_counters(s, "errors");
+      clear_counters(s);
+    end
+
+    // Illegal and unmapped accesses
+    note("unmapped and illegal AHB accesses");
+    expect_error_read(12'h0fc, "unmapped address");
+    expect_error_read(register_address(0, 'h24), "address past the last counter");
+    expect_error_read(register_address(3, 'h3c), "address past the last counter");
+    expect_error_read(12'h102, "unaligned address");
+    ahb_transfer(0, ID_ADDRESS, '0, 3'b001, 0, unused, error_response, aborted, waits);
+    if (!error_response)
+      fail("halfword read of ID gave OKAY");
+    ahb_transfer(1, register_address(1, LATENCY_OFFSET), 300, 3'b000, 0, unused, error_response, aborted, waits);
+    if (!error_response)
+      fail("byte write of LATENCY gave OKAY");
+    expect_read(register_address(1, LATENCY_OFFSET), 200, 32'hffff_ffff, "LATENCY after a byte write");
+    expect_write(ID_ADDRESS, 5, 1, "write to ID");
+    expect_write(BLOCK_STATUS_ADDRESS, 5, 1, "write to BLOCK_STATUS");
+    expect_write(register_address(1, MAXLAT_OFFSET), 5, 1, "write to MAXLAT");
+    expect_write(register_address(2, STATUS_OFFSET), 5, 1, "write to STATUS");
+    expect_read(ID_ADDRESS, ID_VALUE, 32'hffff_ffff, "ID after illegal accesses");
+
+    // Overrun: a read clock far above its rate fills the elastic buffer
+    note("overrun on subchannel 3 with its read clock at 2 GHz");
+    read_half_ns[3] = 0.25;
+    for (int i = 0; i < 24; i++)
+      phy[3].push_orphan(cycle, random.line());
+    model.overrun_possible[3] = 1;
+    while (phy[3].busy())
+      cycles(1);
+    read_half_ns[3] = READ_PERIOD_NS / 2.0;
+    cycles(60);
+    read_register(register_address(3, STATUS_OFFSET), value);
+    if (!value[16])
+      fail($sformatf("subchannel 3 STATUS %08h after overrun, expected the overrun bit", value));
+    for (int s = 0; s < 3; s++)
+      traffic(s, 20, 100, 1, 4, 40, 60);
+    wait_quiet(3000, "after overrun");
+    for (int s = 0; s < 4; s++)
+      check_idle_status(s, s == 3);
+    for (int s = 0; s < 3; s++)
+      check_counters(s, "after overrun");
+  endtask
+
+  // Core reset in mid-traffic, with the read clock of subchannel 2 stopped through it
+  task automatic run_rst_core();
+    for (int s = 0; s < 4; s++) begin
+      program_latency(s, 200);
+      traffic(s, (s == 2) ? 20 : 80, 100, 1, 8, 60, 100);
+    end
+    cycles(120);
+    while (phy[2].busy())
+      cycles(1);
+    read_clock_stopped[2] = 1;
+    note($sformatf("core reset with %0d/%0d/%0d/%0d reads outstanding, read clock 2 stopped", model.outstanding(0),
+                   model.outstanding(1), model.outstanding(2), model.outstanding(3)));
+    fork
+      core_reset(80);
+      begin
+        cycles(RESET_WINDOW + 2);
+        expect_read(ID_ADDRESS, ID_VALUE, 32'hffff_ffff, "ID during core reset");
+        expect_error_read(register_address(0, LATENCY_OFFSET), "LATENCY during core reset");
+        expect_error_read(BLOCK_STATUS_ADDRESS, "BLOCK_STATUS during core reset");
+      end
+    join
+    for (int s = 0; s < 4; s++)
+      traffic(s, 30, 100, 1, 1, 40, 60);
+    cycles(200);
+    expect_read(BLOCK_STATUS_ADDRESS, 32'h0000_0040, 32'hffff_ffff, "BLOCK_STATUS in the drain window");
+    expect_read(register_address(2, LATENCY_OFFSET), LATENCY_RESET, 32'hffff_ffff, "LATENCY after core reset");
+    expect_read(register_address(2, CTRL_OFFSET), 0, 32'hffff_ffff, "CTRL after core reset");
+    expect_read(register_address(0, STATUS_OFFSET), 32'h0006_0100, 32'hffff_ffff, "STATUS after core reset");
+    for (int s = 0; s < 4; s++)
+      if (s != 2 && phy[s].busy())
+        fail($sformatf("subchannel %0d: old reads still outstanding 200 cycles into the drain window", s));
+    wait_drain(4'b1011);
+    for (int s = 0; s < 4; s++)
+      if (model.accepts[s].size() == 0 || first_ready[s] != model.accepts[s][0].accept_cycle)
+        fail($sformatf("subchannel %0d: first accept not in the first cycle after the drain window (ready at %0d)", s,
+                       first_ready[s]));
+    expect_read(BLOCK_STATUS_ADDRESS, 32'h0000_0041, 32'hffff_ffff, "BLOCK_STATUS after the drain window");
+    cycles(60);
+    note("read clock 2 restarted");
+    read_clock_stopped[2] = 0;
+    while (first_issue_ready[2] == NEVER && cycle - model.drain_end() < 200)
+      cycles(1);
+    if (first_issue_ready[2] == NEVER)
+      fail("subchannel 2: issue ready not high after its read clock restarted");
+    expect_read(BLOCK_STATUS_ADDRESS, 32'h0000_0001, 32'hffff_ffff, "BLOCK_STATUS with every issue path open");
+    wait_quiet(3000, "after core reset");
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: %0d valid, %0d late after the reset", s, model.valid_seen[s], model.late_seen[s]));
+      if (s != 2 && model.valid_seen[s] != 30)
+        fail($sformatf("subchannel %0d: %0d valid releases after the core reset, expected 30", s, model.valid_seen[s]));
+      check_counters(s, "after core reset");
+      check_idle_status(s, 0);
+    end
+  endtask
+
+  // Read-clock reset of one subchannel mid-burst, at random phases
+  task automatic run_rst_rd();
+    for (int s = 0; s < 4; s++) begin
+      program_latency(s, 320);
+      traffic(s, 400, 100, 1, 2, 50, 80);
+      phy[s].gap_percent = 10;
+      phy[s].gap_max = 3;
+    end
+    for (int i = 0; i < 4; i++) begin
+      cycles(random.range(100, 160));
+      rd_reset(1, random.range(12, 40), READ_PERIOD_NS * random.range(0, 95) / 100.0);
+    end
+    wait_quiet(6000, "after read-clock resets");
+    note($sformatf("subchannel 1: %0d valid, %0d late", model.valid_seen[1], model.late_seen[1]));
+    if (model.late_seen[1] == 0)
+      fail("no late release after the read-clock resets");
+    for (int s = 0; s < 4; s++) begin
+      check_counters(s, "after read-clock reset");
+      check_idle_status(s, 0);
+    end
+
+    // Traffic after the resets is aligned again
+    traffic(1, 40, 100, 1, 1, 40, 50);
+    wait_quiet(3000, "aligned traffic");
+    for (int i = model.accepts[1].size() - 40; i < model.accepts[1].size(); i++)
+      if (!model.accepts[1][i].released_valid)
+        fail($sformatf("subchannel 1: accept %0d after the resets not released valid", i));
+  endtask
+
+  // Fabric reset cutting a transfer, then an access at the first edge that takes one
+  task automatic fab_reset_during(bit write, logic [11:0] address, logic [31:0] value, int delay);
+    logic [31:0] unused;
+    bit error_response;
+    bit aborted;
+    int waits;
+    fork
+      ahb_transfer(write, address, value, 3'b010, 0, unused, error_response, aborted, waits);
+      begin
+        @(posedge fab_clk);
+        repeat (delay) @(posedge fab_clk);
+        #(0.4);
+        fab_rst_n = 0;
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+      end
+    join
+    note($sformatf("fabric reset %s the %s of %03h", aborted ? "cut" : "followed", write ? "write" : "read", address));
+    repeat (8) @(posedge fab_clk);
+    #(0.2);
+    fab_rst_n = 1;
+  endtask
+
+  task automatic first_access(logic [11:0] address, output logic [31:0] value);
+    bit error_response;
+    bit aborted;
+    int waits;
+    ahb_transfer(0, address, '0, 3'b010, 1, value, error_response, aborted, waits);
+    if (error_response || aborted)
+      fail($sformatf("first access after the fabric reset: read of %03h ended with ERROR", address));
+  endtask
+
+  task automatic run_rst_fab();
+    logic [31:0] value;
+    for (int s = 0; s < 3; s++) begin
+      program_latency(s, 300);
+      traffic(s, 300, 60, 1, 10, 40, 90);
+    end
+    cycles(200);
+
+    // During a LATENCY write of the idle subchannel 3
+    fab_reset_during(1, register_address(3, LATENCY_OFFSET), 500, random.range(0, 2));
+    first_access(register_address(3, LATENCY_OFFSET), value);
+    if (value != 256 && value != 500)
+      fail($sformatf("LATENCY %0d after a write cut by the fabric reset, expected 256 or 500", value));
+    model.set_latency(3, int'(value[11:0]));
+    config_write[3] = 0;
+    note($sformatf("write cut by the fabric reset left LATENCY at %0d", value));
+    program_latency(3, 360);
+
+    // During a read
+    cycles(50);
+    fab_reset_during(0, register_address(1, STATUS_OFFSET), 0, random.range(0, 2));
+    first_access(register_address(0, LATENCY_OFFSET), value);
+    if (value != 300)
+      fail($sformatf("LATENCY of subchannel 0 read %0d after the fabric reset, expected 300", value));
+
+    // Alone, with no transfer
+    note("fabric reset alone");
+    cycles(100);
+    @(posedge fab_clk);
+    #(0.9);
+    fab_rst_n = 0;
+    repeat (8) @(posedge fab_clk);
+    #(0.1);
+    fab_rst_n = 1;
+    first_access(ID_ADDRESS, value);
+    if (value != ID_VALUE)
+      fail($sformatf("first access after the fabric reset read ID %08h", value));
+    for (int s = 0; s < 3; s++)
+      expect_read(register_address(s, LATENCY_OFFSET), 300, 32'hffff_ffff, "LATENCY kept over the fabric reset");
+    expect_read(register_address(3, LATENCY_OFFSET), 360, 32'hffff_ffff, "LATENCY kept over the fabric reset");
+    traffic(3, 40, 100, 1, 4, 40, 60);
+    wait_quiet(4000, "after fabric resets");
+    for (int s = 0; s < 4; s++) begin
+      check_counters(s, "after fabric reset");
+      check_idle_status(s, 0);
+    end
+  endtask
+
+  // L and TRAIN at their limits, busy writes, writes around an accept and an issue
+  task automatic run_config();
+    int okay_count;
+    int error_count;
+    for (int s = 0; s < 4; s++) begin
+      expect_read(register_address(s, LATENCY_OFFSET), LATENCY_RESET, 32'hffff_ffff, "LATENCY reset value");
+      expect_read(register_address(s, CTRL_OFFSET), 0, 32'hffff_ffff, "CTRL reset value");
+      expect_read(register_address(s, MAXLAT_OFFSET), 0, 32'hffff_ffff, "MAXLAT reset value");
+      expect_read(register_address(s, STATUS_OFFSET), 32'h0006_0100, 32'hffff_ffff, "STATUS reset value");
+    end
+    expect_read(ID_ADDRESS, ID_VALUE, 32'hffff_ffff, "ID");
+    expect_read(BLOCK_STATUS_ADDRESS, 1, 32'hffff_ffff, "BLOCK_STATUS");
+
+    // Largest L on subchannel 0, released while the other cases run
+    program_latency(0, LATENCY_MAX);
+    traffic(0, 3, 100, 1, 1, 40, 40);
+
+    // Smallest L on subchannel 1, and values below it
+    program_latency(1, LATENCY_MIN);
+    expect_write(register_address(1, LATENCY_OFFSET), LATENCY_MIN - 1, 1, "LATENCY below the minimum");
+    expect_write(register_address(1, LATENCY_OFFSET), 0, 1, "LATENCY of zero");
+    expect_read(register_address(1, LATENCY_OFFSET), LATENCY_MIN, 32'hffff_ffff, "LATENCY after refused writes");
+    traffic(1, 6, 100, 1, 1, 40, 40);
+
+    // Writes while subchannel 2 is busy
+    program_latency(2, 600);
+    traffic(2, 3, 100, 1, 1, 40, 40);
+    cycles(20);
+    expect_write(register_address(2, LATENCY_OFFSET), 300, 1, "LATENCY while busy");
+    expect_read(register_address(2, LATENCY_OFFSET), 600, 32'hffff_ffff, "LATENCY after a busy write");
+    expect_write(register_address(2, CTRL_OFFSET), 1, 1, "CTRL while busy");
+    expect_read(register_address(2, CTRL_OFFSET), 0, 32'hffff_ffff, "CTRL after a busy write");
+    expect_write(register_address(0, LATENCY_OFFSET), 100, 1, "LATENCY while busy with L 4095");
+    expect_write(register_address(0, CTRL_OFFSET), 1, 1, "CTRL while busy with L 4095");
+
+    // Writes of subchannel 3 at offsets around one accept
+    okay_count = 0;
+    error_count = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      int value;
+      bit error_response;
+      value = (trial % 2) ? 120 : 136;
+      model.latency_write_started(3, value);
+      fork
+        register_write(register_address(3, LATENCY_OFFSET), value, error_response);
+        begin
+          cycles(2 * trial - 4);
+          traffic(3, 1, 100, 1, 1, 30, 30);
+        end
+      join
+      model.latency_write_done(3, !error_response);
+      if (error_response)
+        error_count++;
+      else
+        okay_count++;
+      while (scheduler[3].accept_budget != 0)
+        cycles(1);
+      wait_settled(3);
+      expect_read(register_address(3, LATENCY_OFFSET), model.latency[3], 32'hffff_ffff, "LATENCY after a write near an accept");
+    end
+    note($sformatf("LATENCY writes around an accept: %0d OKAY, %0d ERROR", okay_count, error_count));
+    if (okay_count == 0 || error_count == 0)
+      fail("LATENCY writes around an accept did not meet both outcomes");
+
+    // Writes of subchannel 2 around an issue of a free slot, which is an issue error either way
+    wait_settled(2);
+    scheduler[2].auto_issue = 0;
+    okay_count = 0;
+    error_count = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int value;
+      bit error_response;
+      value = 100 + trial;
+      model.latency_write_started(2, value);
+      fork
+        register_write(register_address(2, LATENCY_OFFSET), value, error_response);
+        begin
+          cycles(6 * trial);
+          scheduler[2].plan_issue(200, cycle, 30, -1, 1);
+        end
+      join
+      model.latency_write_done(2, !error_response);
+      if (error_response)
+        error_count++;
+      else
+        okay_count++;
+      wait_settled(2);
+      expect_read(register_address(2, LATENCY_OFFSET), model.latency[2], 32'hffff_ffff, "LATENCY after a write near an issue");
+    end
+    scheduler[2].auto_issue = 1;
+    note($sformatf("LATENCY writes around an issue: %0d OKAY, %0d ERROR", okay_count, error_count));
+
+    // TRAIN on and off while idle, with the accept spacing of TRAIN
+    program_train(3, 1);
+    traffic(3, 6, 100, 1, 1, 40, 40);
+    wait_settled(3);
+    program_train(3, 0);
+
+    wait_quiet(LATENCY_MAX + 1000, "configuration");
+    for (int s = 0; s < 4; s++) begin
+      check_counters(s, "configuration");
+      check_idle_status(s, 0);
+    end
+    if (model.late_seen[1] != 6)
+      fail($sformatf("subchannel 1: %0d late releases with L 24, expected 6", model.late_seen[1]));
+    if (model.valid_seen[0] != 3)
+      fail($sformatf("subchannel 0: %0d valid releases with L 4095, expected 3", model.valid_seen[0]));
+  endtask
+
+  // L below the latency across a ring wrap, then reuse of the slots, then lines around the cut-off
+  task automatic run_late_reuse();
+    for (int s = 0; s < 4; s++) begin
+      program_latency(s, 60);
+      scheduler[s].random_order = 1;
+      traffic(s, 300, 100, 30, 44, 40, 40);
+    end
+    note("300 late reads per subchannel, issued out of ring order");
+    wait_quiet(6000, "late reads");
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: %0d late, %0d valid", s, model.late_seen[s], model.valid_seen[s]));
+      if (model.late_seen[s] != 300)
+        fail($sformatf("subchannel %0d: %0d late releases, expected 300", s, model.late_seen[s]));
+      check_counters(s, "late reads");
+    end
+    note("reuse of the slots with on-time reads");
+    for (int s = 0; s < 4; s++) begin
+      scheduler[s].random_order = 0;
+      traffic(s, 60, 30, 1, 1, 20, 20);
+    end
+    wait_quiet(3000, "slot reuse");
+    for (int s = 0; s < 4; s++) begin
+      if (model.valid_seen[s] != 60)
+        fail($sformatf("subchannel %0d: %0d valid releases after reuse, expected 60", s, model.valid_seen[s]));
+      check_counters(s, "slot reuse");
+    end
+    note("lines around the cut-off");
+    for (int s = 0; s < 4; s++)
+      traffic(s, 60, 25, 1, 1, 24, 48);
+    wait_quiet(4000, "cut-off");
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: %0d valid, %0d late in all", s, model.valid_seen[s], model.late_seen[s]));
+      check_counters(s, "cut-off");
+      check_idle_status(s, 0);
+    end
+  endtask
+
+  // Back-to-back bursts at every start phase, then a second burst 20 idle cycles after a full one
+  task automatic run_burst();
+    int second_first [4];
+    train_and_program(40, 40, BACKLOG_BOUND);
+    for (int phase = 0; phase < 4; phase++) begin
+      note($sformatf("back-to-back bursts starting at phase %0d", phase));
+      for (int s = 0; s < 4; s++) begin
+        scheduler[s].auto_issue = 0;
+        traffic(s, 10, 100, 1, 1, 40, 40);
+      end
+      for (int s = 0; s < 4; s++)
+        while (scheduler[s].accept_budget > 0)
+          cycles(1);
+      for (int s = 0; s < 4; s++) begin
+        int first;
+        first = scheduler[s].accepts_made - 10;
+        for (int i = 0; i < 10; i++)
+          scheduler[s].plan_issue((first + i) % SLOTS, cycle, 40, (i == 0) ? phase : -1);
+      end
+      wait_quiet(2000, $sformatf("bursts at phase %0d", phase));
+    end
+    for (int s = 0; s < 4; s++) begin
+      scheduler[s].auto_issue = 1;
+      for (int phase = 0; phase < 4; phase++)
+        if (phy[s].start_phase_count[phase] == 0)
+          fail($sformatf("subchannel %0d: no burst started at phase %0d", s, phase));
+    end
+    note("200 lines at full rate, 20 idle cycles, then a second burst held to the backlog bound");
+    for (int s = 0; s < 4; s++)
+      traffic(s, 200, 100, 1, 1, 40, 40);
+    for (int s = 0; s < 4; s++)
+      while (scheduler[s].accept_budget > 0)
+        cycles(1);
+    cycles(20);
+    for (int s = 0; s < 4; s++) begin
+      second_first[s] = model.accepts[s].size();
+      traffic(s, 60, 100, 1, 1, 40, 40);
+    end
+    wait_quiet(4000, "two bursts");
+    for (int s = 0; s < 4; s++) begin
+      real accept_rate;
+      real return_rate;
+      int late_count;
+      burst_figure(s, second_first[s], second_first[s] + 59, accept_rate, return_rate, late_count);
+      note($sformatf("subchannel %0d: second burst at %0.2f cycles per line", s, accept_rate));
+      if (model.late_seen[s] != 0)
+        fail($sformatf("subchannel %0d: %0d late releases in the bursts", s, model.late_seen[s]));
+      check_counters(s, "bursts");
+      check_idle_status(s, 0);
+    end
+  endtask
+
+  // Report the result and stop
+  task automatic finish_bench();
+    if (model.error_count > 0)
+      while (model.first_errors.size() > 0)
+        fail(model.first_errors.pop_front());
+    if (bench_errors == 0) begin
+      note($sformatf("done at edge %0d", cycle));
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", bench_errors, test_name);
+    end
+    $finish(0);
+  endtask
+
+  // Set up the models, reset every domain and run the test named by the plusarg
+  initial begin
+    real line_cycles;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.9434;
+    seed = 1;
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 31 + test_name[i];
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_subchannel));
+    random = new(seed);
+    model = new();
+    line_cycles = 2.0 * READ_PERIOD_NS / core_period_ns;
+    for (int s = 0; s < 4; s++) begin
+      phy[s] = new(s, random, model);
+      scheduler[s] = new(s, random, model, line_cycles);
+      read_half_ns[s] = READ_PERIOD_NS / 2.0;
+      read_start_ns[s] = READ_PERIOD_NS * random.range(0, 999) / 1000.0;
+      last_issue[s] = -100;
+      first_ready[s] = NEVER;
+      first_issue_ready[s] = NEVER;
+      rd_release_cycle[s] = NEVER;
+      rd_assert_cycle[s] = NEVER;
+      config_write_end[s] = NEVER;
+    end
+    if (trace_subchannel >= 0)
+      phy[trace_subchannel].trace = 1;
+    watchdog_ns = 40000.0 * core_period_ns;
+    if (test_name == "config" || test_name == "rst_core")
+      watchdog_ns = 60000.0 * core_period_ns;
+    $display("[0] %s: seed %0d, core period %0.4f ns, read clock phases %0.3f %0.3f %0.3f %0.3f ns", test_name, seed,
+             core_period_ns, read_start_ns[0], read_start_ns[1], read_start_ns[2], read_start_ns[3]);
+    setup_done = 1;
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "training": run_training();
+      "errors": run_errors();
+      "rst_core": run_rst_core();
+      "rst_rd": run_rst_rd();
+      "rst_fab": run_rst_fab();
+      "config": run_config();
+      "late_reuse": run_late_reuse();
+      "burst": run_burst();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
