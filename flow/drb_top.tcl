@@ -95,12 +95,17 @@ set crossing_inputs {rd_rst*_n fab_rst_n core_rst_n}
 # The registers of the scheduler and AHB ports and the reset synchronizers stand within
 # port_depth of their edge, which leaves the ports' budgets to the wires outside. Each Gray
 # launch register of the timestamp stands beside its partition's ts_gray pins, so that the copy
-# reaches the partition's synchronizer within its share of the 700 ps bound.
+# reaches the partition's synchronizer within its share of the 700 ps bound. The accept and
+# issue stages of the scheduler interface, and the configuration and status registers between
+# the register file and the columns, are relays spread along their way.
 set place_density 0.60
 set timing_derate 0.05
 set port_registers {sch_* core_rst_n ahb_* fab_rst_n}
 set port_depth 8.0
 set port_logic_levels 1
+set relay_registers {u_sched_if.*_q1* u_sched_if.*_q2* *_col_q* *_west_q* *_east_q*}
+set relay_fanout 8
+set split_buffer BUFx4_ASAP7_75t_R
 set pinned_registers {
   u_timestamp.gray_q0* u_subch0 ts_gray*
   u_timestamp.gray_q1* u_subch1 ts_gray*

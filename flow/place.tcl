@@ -29,9 +29,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Hold port registers along their edge
 # A register that meets a port through buffers and inverters, and on inputs through up to
-# port_logic_levels gates, joins with those cells a region as deep as port_depth along the edge
-# of the port's pin. The port's budget is then spent
-# outside the block, and global placement gathers the register's logic beside it.
+# port_logic_levels gates, joins a region as deep as port_depth along the edge of the port's pin.
+# The port's budget is then spent outside the block, and global placement gathers the cells
+# between register and port, and the register's other logic, beside it.
 proc port_cells {bterm} {
   global port_logic_levels
   set net [$bterm getNet]
@@ -113,18 +113,194 @@ if {[info exists port_registers]} {
       dict set groups $edge [odb::dbGroup_create $region ${edge}_ports]
     }
     foreach inst [port_cells $bterm] {
-      if {[$inst getGroup] eq "NULL"} {
+      if {[$inst getGroup] eq "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
         [dict get $groups $edge] addInst $inst
       }
     }
   }
   dict for {edge group} $groups {
-    puts "Held [llength [$group getInsts]] port register cells along the $edge edge"
+    puts "Held [llength [$group getInsts]] port registers along the $edge edge"
   }
 }
 
+# Keep buffers off ports that stand on a macro pin
+# A DFI port shares its shape with its partition's pin, so a buffer at the port could only stand
+# outside the partition and would lengthen the wire it was to shorten. Such a net stays as it
+# is through placement and repair. Where it also runs to other loads (rd_rstN_n), a buffer
+# beside the macro takes those loads, and placement and repair go on from there.
+set touching {}
+set split 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$bterm getBPins]] == 0 || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set macro ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {[[$iterm getInst] isBlock] && [$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && \
+        [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+      set macro [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend others [sta::find_pin [$iterm getName]]
+    }
+  }
+  if {$macro eq ""} {
+    continue
+  }
+  if {[llength $others] > 0} {
+    set outline [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set places [list \
+      [list [$box xCenter] [expr {[$outline yMax] + $halo}]] \
+      [list [expr {[$outline xMin] - $halo}] [$box yCenter]] \
+      [list [expr {[$outline xMax] + $halo}] [$box yCenter]]]
+    set places [lsort -integer -index 2 [lmap place $places {
+      lassign $place x y
+      list $x $y [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    }]]
+    lassign [lindex $places 0] x y
+    insert_buffer -buffer_cell $split_buffer -load_pins $others -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [$bterm getName]_split -net_name [$bterm getName]_split
+    incr split
+  }
+  lappend touching $net
+  $net setDoNotTouch 1
+}
+puts "Left [llength $touching] ports on macro pins without port buffers, [set split] of them with a buffer for their other loads"
+
 # Place globally
 global_placement -timing_driven -density $place_density -random_seed $::env(FLOW_SEED)
+
+# Spread relay registers along their way
+# A relay register carries data between distant ends, such as the accept and issue stages
+# between the west ports and the columns. Each is set halfway between the registers, macros and
+# ports that feed it through a few gates and those that it feeds, several times over so that
+# chained stages space out evenly, and a place over a macro or its halo moves to the nearest
+# edge. Sources with many loads (resets, enables) are no ends. The relays are then fixed while
+# global placement places the logic again around them.
+proc register_ends {inst direction} {
+  global relay_fanout
+  set ends {}
+  if {$direction eq "in"} {
+    set nets [list [[$inst findITerm D] getNet] 0]
+  } else {
+    set nets [list [[$inst getFirstOutput] getNet] 0]
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net depth]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$direction eq "in"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          lappend ends [[lindex [$bterm getBPins] 0] getBBox]
+        }
+        continue
+      }
+      set others [list $driver]
+    } else {
+      set others [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach bterm [$net getBTerms] {
+        lappend ends [[lindex [$bterm getBPins] 0] getBBox]
+      }
+    }
+    foreach iterm $others {
+      set other [$iterm getInst]
+      if {$other eq $inst} {
+        continue
+      }
+      if {[$other isBlock] || [regexp {^(SDF|DFF)} [[$other getMaster] getName]]} {
+        if {$direction eq "in" && [llength [$net getITerms]] > $relay_fanout} {
+          continue
+        }
+        lappend ends [$iterm getBBox]
+      } elseif {$depth < 3} {
+        if {$direction eq "in"} {
+          foreach input [$other getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend nets [$input getNet] [expr {$depth + 1}]
+            }
+          }
+        } elseif {[$other getFirstOutput] ne "NULL"} {
+          lappend nets [[$other getFirstOutput] getNet] [expr {$depth + 1}]
+        }
+      }
+    }
+  }
+  return $ends
+}
+proc centroid {boxes} {
+  set x 0.0
+  set y 0.0
+  foreach box $boxes {
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  return [list [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]]
+}
+proc outside_macros {x y} {
+  global block macro_halo dbu
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set exits [lsort -integer -index 0 [list \
+        [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+      lassign [lindex $exits 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+if {[info exists relay_registers]} {
+  set relays [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $relay_registers {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    expr {$matched ? $inst : [continue]}
+  }]
+  for {set round 0} {$round < 6} {incr round} {
+    set moves {}
+    foreach inst $relays {
+      set sources [register_ends $inst in]
+      set sinks [register_ends $inst out]
+      if {[llength $sources] == 0 || [llength $sinks] == 0} {
+        continue
+      }
+      lassign [centroid $sources] source_x source_y
+      lassign [centroid $sinks] sink_x sink_y
+      set width [[$inst getMaster] getWidth]
+      lappend moves $inst {*}[outside_macros [expr {round(($source_x + $sink_x - $width) / 2)}] [expr {round(($source_y + $sink_y) / 2)}]]
+    }
+    foreach {inst x y} $moves {
+      $inst setLocation $x $y
+    }
+  }
+  foreach inst $relays {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -timing_driven -density $place_density -random_seed $::env(FLOW_SEED)
+  foreach inst $relays {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Spread [expr {[llength $moves] / 3}] relay registers and placed their logic again"
+}
 
 # Move registers beside the macro pins that they drive
 # Each group of registers is set in bit order in two rows over the span of its pins, just
@@ -208,36 +384,18 @@ set root_y [expr {min(max([$enable_pin yCenter], [$core yMin] + $dbu), [$core yM
 insert_buffer -buffer_cell $scan_enable_buffer -net $scan_enable_port -location [list $root_x $root_y] \
   -buffer_name scan_enable_root -net_name scan_enable_tree
 
-# Keep port buffers off ports that stand on a macro pin
-# A DFI port shares its shape with its partition's pin, so a buffer at the port could only stand
-# outside the partition and would lengthen the wire it was to shorten. Repair may still buffer
-# such a net where it also runs to other loads.
-set touching {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$bterm getBPins]] == 0} {
-    continue
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  foreach iterm [$net getITerms] {
-    set pin [$iterm getBBox]
-    if {[[$iterm getInst] isBlock] && [$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && \
-        [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
-      lappend touching $net
-      $net setDoNotTouch 1
-      break
-    }
-  }
-}
-
 # Buffer ports and repair
 estimate_parasitics -placement
 buffer_ports
+repair_design -case_ports
+
+# Repair setup at the slow corner
+# Logic and pin order keep their form, so the netlist stays close to the synthesized one for
+# the equivalence proof.
+repair_timing -setup -skip_pin_swap
 foreach net $touching {
   $net setDoNotTouch 0
 }
-puts "Left [llength $touching] ports on macro pins without port buffers"
-repair_design -case_ports
 
 # Legalize
 detailed_placement
@@ -260,6 +418,19 @@ if {[info exists pinned_registers]} {
     puts [format "Registers %s stand within %.1f um of the pins %s of %s" $pattern [expr {double($farthest) / $dbu}] $pin_pattern $macro_name]
   }
 }
+
+# Count cells by threshold voltage
+set vt_count [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr vt_count $vt
+  }
+}
+set taps [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $tap_master ? $inst : [continue]}}]]
+dict incr vt_count R [expr {-$taps}]
+set cell_count [expr {[dict get $vt_count R] + [dict get $vt_count L] + [dict get $vt_count SL]}]
+puts [format "Cells after placement without taps: %d (RVT %d, LVT %d, SLVT %d, %.1f%% SLVT)" $cell_count \
+  [dict get $vt_count R] [dict get $vt_count L] [dict get $vt_count SL] [expr {100.0 * [dict get $vt_count SL] / $cell_count}]]
 
 # Report timing at the slow corner
 estimate_parasitics -placement
