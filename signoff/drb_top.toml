@@ -1,0 +1,123 @@
+# Read return buffer top sign-off
+include = "signoff/drb_top.limits.toml"
+design = "designs/drb_top.json"
+
+[files]
+synth = "build/flow/drb_top/synth.v"
+def = "build/flow/drb_top/final.def"
+gds = "build/flow/drb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/drb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/drb_top_shift.sdc"]
+
+# Drivers, loads and the tester's timing in shift
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Memories and the hardened partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "drb_subch"
+lef = "build/flow/drb_subch/abstract/drb_subch.lef"
+gds = "build/flow/drb_subch/final.gds"
+lib = { slow = "build/flow/drb_subch/abstract/drb_subch_SS.lib", typical = "build/flow/drb_subch/abstract/drb_subch_TT.lib", fast = "build/flow/drb_subch/abstract/drb_subch_FF.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset, asynchronous, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+modes = ["func"]
+reason = "the fabric reset, asynchronous, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rd_rst*_n"]
+to = ["u_sched_if.u_rd_reset_sync*"]
+reason = "each PHY's read clock reset, asynchronous, two stages into core_clk at the scheduler interface"
+
+[[crossing]]
+scheme = "other"
+from = ["rd_rst*_n"]
+to = ["u_subch*.rd_rst_n"]
+reason = "each PHY's read clock reset into its partition, which synchronizes it into both of its clocks under its own sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["u_timestamp.gray_q*"]
+to = ["u_subch*.ts_gray"]
+reason = "the Gray timestamp copies, whose two-stage synchronizer into rd_clk lies inside each partition under its own sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["reset_subch_q"]
+to = ["u_subch*.core_rst_n"]
+modes = ["func"]
+reason = "the partitions' synchronous core reset, which each partition also takes through a reset synchronizer into rd_clk under its own sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "chain ends on scan_out, the top's own and the partitions', which no functional receiver reads while scan_en is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request_q"]
+reason = "the AHB request level, two stages into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.xfer_write_q", "u_ahb_regs.xfer_addr_q*", "u_ahb_regs.xfer_wdata_q*"]
+reason = "the AHB command, held from before the request until the core side has finished, taken on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.core_up_q", "u_ahb_regs.xfer_idle_q", "u_ahb_regs.ack_q"]
+reason = "the core side's handshake status, two stages into fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.rdata_q*", "u_ahb_regs.error_q"]
+reason = "the read data and response, held from before the acknowledge until the fabric side has taken them on the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[power]
+workload = "test=workload"
