@@ -466,7 +466,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list flop $inst]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(CK)?(BUF|HB|INV)} $master]} {
       set output [$inst getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend loads {*}[scan_loads [$output getNet]]
@@ -613,7 +613,7 @@ proc buffered_reach {net {inverted 0}} {
     }
     set inst [$iterm getInst]
     set output [$inst getFirstOutput]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    if {[regexp {^(CK)?(BUF|HB|INV)} [[$inst getMaster] getName] -> clock kind] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend reached {*}[buffered_reach [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
     } elseif {!$inverted} {
       lappend reached "[$inst getName]/[[$iterm getMTerm] getName]"
