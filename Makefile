@@ -119,3 +119,30 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Verification
+# The sign-off command runs the testbench, coverage and mutants itself; these targets only start it.
+SIGNOFF_LEVELS := drb_subch drb_top
+
+.PHONY: model bench bench-poppy units ci signoff-function signoff-early
+
+model:
+	model/run_models.sh
+
+bench:
+	tb/run_bench.sh
+
+bench-poppy:
+	tb/run_bench.sh --poppy
+
+units:
+	tests/unit/run_drb_subch.sh 1
+	tests/unit/run_drb_column.sh
+	tests/unit/run_drb_top_units.sh
+
+signoff-function:
+	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only lock,design,bench --out build/ci/$(level)_function &&) true
+
+signoff-early: place
+	signoff run signoff/drb_subch.toml --early build/flow/drb_subch/place.def --out build/ci/drb_subch_early
+	signoff run signoff/drb_top.toml --early build/flow/drb_top/synth.v --out build/ci/drb_top_early
