@@ -20,6 +20,7 @@ package drb_phy_model_pkg;
     int bursts;
     int start_phase_count[4];
     longint pause_until;
+    int stop_edges;
     bit trace;
 
     function new(int index, drb_random source, drb_ref_model reference_model);
@@ -80,6 +81,12 @@ package drb_phy_model_pkg;
       end
       sampled_first.delete();
       sampled_last.delete();
+      if (in_reset && current != null) begin
+        if (stop_edges == 0)
+          drop_current(cycle);
+        else
+          stop_edges--;
+      end
       // Track the burst with a flag: Verilator 5.046 evaluated a null test of the handle wrongly in this loop
       burst = current;
       phase = current_phase;
@@ -120,20 +127,28 @@ package drb_phy_model_pkg;
       current_phase = phase;
     endfunction
 
-    // PHY reset: nothing issued before or during it comes back
-    function void reset_assert(longint cycle);
+    // PHY reset: nothing issued before or during it comes back, but the burst on the wires may run on for up to
+    // two read-clock edges while the PHY's own reset synchronizer catches up
+    function void reset_assert(longint cycle, ref drb_read on_wires[$]);
       in_reset = 1;
-      foreach (sampled_first[i])
-        sampled_first[i].first_cycle = cycle;
-      foreach (sampled_last[i]) begin
-        sampled_last[i].last_cycle = cycle;
-        model.line_delivered(sampled_last[i]);
-      end
-      sampled_first.delete();
-      sampled_last.delete();
-      current = null;
       queue.delete();
       idle_phases = 0;
+      on_wires.delete();
+      foreach (sampled_last[i])
+        on_wires.push_back(sampled_last[i]);
+      if (current != null)
+        on_wires.push_back(current);
+      stop_edges = (current != null) ? random.range(0, 2) : 0;
+      if (stop_edges == 0)
+        drop_current(cycle);
+    endfunction
+
+    function void drop_current(longint cycle);
+      if (current != null && current.state == READ_WAITING) begin
+        current.state = READ_LOST;
+        current.lost_cycle = cycle;
+      end
+      current = null;
     endfunction
 
     function void reset_release();

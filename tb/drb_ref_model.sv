@@ -467,16 +467,19 @@ package drb_ref_model_pkg;
       end
       if (r.state != READ_WAITING)
         return;
-      r.state = READ_DELIVERED;
+      r.state = (r.lost_cycle == NEVER) ? READ_DELIVERED : READ_LOST_MAYBE;
     endfunction
 
-    // Read-clock reset of one subchannel reaches the PHY
-    function void rd_reset_assert(int s, longint cycle);
+    // Read-clock reset of one subchannel reaches the PHY; the reads still on the wires may be delivered or lost
+    function void rd_reset_assert(int s, longint cycle, drb_read on_wires[$]);
       rd_in_reset[s] = 1;
       rd_reset_cycle[s] = cycle;
+      foreach (on_wires[i])
+        if (on_wires[i].state == READ_WAITING)
+          on_wires[i].lost_cycle = cycle;
       for (int i = 0; i < reads[s].size(); i++) begin
         drb_read r = reads[s][i];
-        if (r.state == READ_WAITING) begin
+        if (r.state == READ_WAITING && r.lost_cycle == NEVER) begin
           r.state = READ_LOST;
           r.lost_cycle = cycle;
         end else if (r.state == READ_DELIVERED && r.last_cycle >= cycle - FLUSH_WINDOW) begin

@@ -670,8 +670,11 @@ module drb_tb;
   // Read-clock reset of one subchannel, asserted while its PHY is inside a burst
   task automatic rd_reset(int s, int length, real offset_ns);
     longint start;
+    drb_read on_wires[$];
     start = cycle;
-    while (!(phy[s].current != null && phy[s].current_phase >= 2 && phy[s].current_phase <= 5) && cycle - start < 2000)
+    while (!(phy[s].current != null && phy[s].current_phase <= 5) && cycle - start < 2000)
+      @(posedge rd_clk[s]);
+    if (random.chance(50) && phy[s].current_phase <= 3)
       @(posedge rd_clk[s]);
     if (phy[s].current == null)
       fail($sformatf("subchannel %0d: PHY never inside a burst before the read-clock reset", s));
@@ -685,8 +688,8 @@ module drb_tb;
     rd_assert_cycle[s] = cycle;
     rd_sequence[s] = 1;
     rd_rst_n[s] = 0;
-    phy[s].reset_assert(cycle);
-    model.rd_reset_assert(s, cycle);
+    phy[s].reset_assert(cycle, on_wires);
+    model.rd_reset_assert(s, cycle, on_wires);
     repeat (length) @(posedge rd_clk[s]);
     #(0.37);
     rd_rst_n[s] = 1;
@@ -1070,7 +1073,8 @@ module drb_tb;
     for (int s = 0; s < 4; s++) begin
       program_latency(s, 320);
       traffic(s, 400, 100, 1, 2, 50, 80);
-      phy[s].gap_percent = 10;
+      scheduler[s].start_phase_percent = 50;
+      phy[s].gap_percent = 30;
       phy[s].gap_max = 3;
     end
     for (int i = 0; i < 4; i++) begin
@@ -1406,6 +1410,15 @@ module drb_tb;
       scheduler[s] = new(s, random, model, line_cycles);
       read_half_ns[s] = READ_PERIOD_NS / 2.0;
       read_start_ns[s] = READ_PERIOD_NS * random.range(0, 999) / 1000.0;
+      read_clock_stopped[s] = 0;
+      hold_traffic[s] = 0;
+      config_write[s] = 0;
+      rd_sequence[s] = 0;
+      rd_last_issue_before[s] = NEVER;
+      rd_first_issue_after[s] = NEVER;
+      rd_ready_back[s] = NEVER;
+      accepts_total[s] = 0;
+      issues_total[s] = 0;
       last_issue[s] = -100;
       first_ready[s] = NEVER;
       first_issue_ready[s] = NEVER;
@@ -1415,6 +1428,8 @@ module drb_tb;
     end
     if (trace_subchannel >= 0)
       phy[trace_subchannel].trace = 1;
+    ahb_phase = 0;
+    fab_reset_edges = 0;
     watchdog_ns = 40000.0 * core_period_ns;
     if (test_name == "config" || test_name == "rst_core")
       watchdog_ns = 60000.0 * core_period_ns;
