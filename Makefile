@@ -10,11 +10,13 @@ BUILD := $(FLOW_ROOT)/$(LEVEL)
 
 # Hardened partitions of each level
 # A level reads its partitions' abstracts, a LEF and one Liberty view per corner, written from
-# the partition's placed database. Its RTL files leave the partitions' own top files out.
+# the partition's placed database under its views constraints (both modes), or its functional
+# ones where it has none. Its RTL files leave the partitions' own top files out.
 PARTITIONS_drb_top := drb_subch
 PARTITIONS := $(PARTITIONS_$(LEVEL))
 ABSTRACTS := $(foreach partition,$(PARTITIONS),$(FLOW_ROOT)/$(partition)/abstract/$(partition))
 ABSTRACT_FROM := place
+VIEWS_SDC = $(or $(wildcard sdc/$(LEVEL)_views.sdc),$(SDC))
 
 RTL_FILES ?= $(filter-out $(PARTITIONS:%=rtl/%.sv),$(sort $(wildcard rtl/*.sv)))
 override RTL_FILES := $(strip $(RTL_FILES))
@@ -85,8 +87,8 @@ $(BUILD)/place.odb: $(BUILD)/place.key
 
 # Write the abstract, one corner a session
 $(BUILD)/abstract/$(LEVEL).lef $(BUILD)/abstract/$(LEVEL)_SS.lib $(BUILD)/abstract/$(LEVEL)_FF.lib &: $(BUILD)/abstract.key
-	$(call run_stage,abstract,FLOW_CORNER=SS FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_SS)
-	$(call run_stage,abstract,FLOW_CORNER=FF FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_FF)
+	$(call run_stage,abstract,FLOW_CORNER=SS FLOW_SDC=$(VIEWS_SDC) FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_SS)
+	$(call run_stage,abstract,FLOW_CORNER=FF FLOW_SDC=$(VIEWS_SDC) FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_FF)
 
 # Bring the partitions' abstracts up to date
 # Each partition is built through its abstract by make at its own level, so the files below are

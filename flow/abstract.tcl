@@ -21,7 +21,7 @@ foreach lib [corner_libraries $corner] {
 write_abstract_lef -bloat_occupied_layers $build/abstract/$design_top.lef
 puts "Wrote $build/abstract/$design_top.lef"
 
-# Read constraints without input drivers
+# Read the views constraints without input drivers
 # The view counts the clock port's driving cell into every arc, so the drivers stay out and the
 # top's own drivers stand in their place.
 set ::drb_views 1
