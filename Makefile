@@ -122,6 +122,25 @@ clean-flow:
 
 FORCE:
 
+# Placement gate
+# Every mode's constraints must match what they name and leave no endpoint unconstrained, macros
+# must be legal and every supply pin connected.
+.PHONY: check-place check-place-case
+
+check-place: $(BUILD)/place.odb
+	$(call run_stage,check_place,FLOW_CHECK_SDC=sdc/$(LEVEL)_func.sdc,check_place_func)
+	$(call run_stage,check_place,FLOW_CHECK_SDC=sdc/$(LEVEL)_shift.sdc,check_place_shift)
+
+# Show the gate failing on bad constraints, an unclocked domain, a cut supply and stacked macros
+check-place-case: $(BUILD)/place.odb
+	@if $(FLOW_ENV) FLOW_CHECK_SDC=sdc/$(LEVEL)_func.sdc FLOW_CHECK_EXTRA_SDC=tests/cases/check_place_bad.tcl \
+	    $(PNR_CMD) -log $(BUILD)/check_place_case.log flow/check_place.tcl > /dev/null 2>&1; then \
+	  echo "check_place passed a bad layout"; exit 1; \
+	else \
+	  grep "^check_place: FAIL" $(BUILD)/check_place_case.log; \
+	  echo "check_place failed the bad layout, as it must"; \
+	fi
+
 # Verification
 # The sign-off command runs the testbench, coverage and mutants itself; these targets only start it.
 SIGNOFF_LEVELS := drb_subch drb_top
