@@ -164,6 +164,18 @@ units:
 signoff-function:
 	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only lock,design,bench --out build/ci/$(level)_function &&) true
 
-signoff-early: place
+signoff-early:
+	$(MAKE) --no-print-directory place LEVEL=drb_subch
+	$(MAKE) --no-print-directory place LEVEL=drb_top
 	signoff run signoff/drb_subch.toml --early build/flow/drb_subch/place.def --out build/ci/drb_subch_early
-	signoff run signoff/drb_top.toml --early build/flow/drb_top/synth.v --out build/ci/drb_top_early
+	signoff run signoff/drb_top.toml --early build/flow/drb_top/place.def --out build/ci/drb_top_early
+
+# Continuous integration
+# The testbench and its checks at both levels, the partition through global placement with its
+# gates, and the early sign-off of both levels.
+ci:
+	signoff lock
+	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory place check-place check-place-case check-floorplan check-floorplan-case LEVEL=drb_subch
+	$(MAKE) --no-print-directory signoff-early
+	@echo "CI: all steps passed"
