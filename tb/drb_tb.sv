@@ -899,7 +899,6 @@ module drb_tb;
   // Error cases on one subchannel
   task automatic error_script(int s);
     longint start;
-    drb_accept a;
     scheduler[s].auto_issue = 0;
     cycles(3 * s);
 
@@ -924,12 +923,11 @@ module drb_tb;
     while (scheduler[s].plans.size() != 0)
       cycles(1);
 
-    // Issue slots 0 and 3 again after their release
-    a = model.accepts[s][3];
-    while (cycle < a.release_cycle + 4)
-      cycles(1);
-    scheduler[s].plan_issue(0, cycle, 40, -1, 1);
-    scheduler[s].plan_issue(3, cycle, 40, -1, 1);
+    // Issue slots 0 and 3 so that they reach the slot at the first edge after the release decision, and slot 4
+    // after its release while its late line is still outstanding
+    scheduler[s].plan_issue(0, model.accepts[s][0].release_cycle - DECISION_LEAD - ACCEPT_DELAY, 40, -1, 1);
+    scheduler[s].plan_issue(3, model.accepts[s][3].release_cycle - DECISION_LEAD - ACCEPT_DELAY, 40, -1, 1);
+    scheduler[s].plan_issue(4, model.accepts[s][4].release_cycle + 2, 40, -1, 1);
     while (scheduler[s].plans.size() != 0)
       cycles(1);
 
