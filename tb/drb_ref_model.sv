@@ -31,6 +31,9 @@ package drb_ref_model_pkg;
   // With TRAIN set the free pointer also waits for the MAXLAT reads
   localparam int TRAIN_FREE_SLACK = 8;
 
+  // Spread of the cut-off as seen from the DFI: the core edge that follows a read-clock edge, and the crossing
+  localparam int CUTOFF_SPREAD = 3;
+
   localparam int RESET_WINDOW = 16;
   localparam int DRAIN_SLACK = 24;
 
@@ -763,6 +766,32 @@ package drb_ref_model_pkg;
     // A write that clears a counter, made after its value was read
     function void counter_cleared(int s, int index, int observed);
       counter_base[s][index] += observed;
+    endfunction
+
+    // Lead of the release over the last DFI phase, for one-issue slots: the smallest lead released valid and the
+    // largest released late bound the cut-off as the block applies it
+    function void cutoff_leads(int s, output int valid_low, output int late_high, output int valid_count,
+                               output int late_count);
+      valid_low = 1 << 30;
+      late_high = -(1 << 30);
+      valid_count = 0;
+      late_count = 0;
+      for (int i = 0; i < accepts[s].size(); i++) begin
+        drb_accept a = accepts[s][i];
+        int lead;
+        if (!a.released || a.reads.size() != 1 || a.reads[0].state != READ_DELIVERED || a.reads[0].kind != ISSUE_NORMAL)
+          continue;
+        lead = int'(a.release_cycle - a.reads[0].last_cycle);
+        if (a.released_valid) begin
+          valid_count++;
+          if (lead < valid_low)
+            valid_low = lead;
+        end else begin
+          late_count++;
+          if (lead > late_high)
+            late_high = lead;
+        end
+      end
     endfunction
 
     // Range of MAXLAT for the current training epoch

@@ -789,9 +789,14 @@ module drb_tb;
       real accept_rate;
       real return_rate;
       int late_count;
+      int lead;
       burst_figure(s, burst_first[s], burst_first[s] + 199, accept_rate, return_rate, late_count);
-      note($sformatf("subchannel %0d: %0.3f cycles per line at the accept end, %0.3f at the return end, %0d late",
-                     s, accept_rate, return_rate, late_count));
+      lead = 1 << 30;
+      for (int i = burst_first[s]; i < burst_first[s] + 200 && i < model.accepts[s].size(); i++)
+        if (model.accepts[s][i].reads.size() != 0)
+          lead = int'(min2(lead, model.accepts[s][i].release_cycle - model.accepts[s][i].reads[0].last_cycle));
+      note($sformatf("subchannel %0d: %0.3f cycles per line at the accept end, %0.3f at the return end, %0d late, release at least %0d cycles after the last DFI phase",
+                     s, accept_rate, return_rate, late_count, lead));
       if (late_count != 0)
         fail($sformatf("subchannel %0d: %0d late releases in the workload burst", s, late_count));
       if (accept_rate > worst)
@@ -1316,6 +1321,16 @@ module drb_tb;
       traffic(s, 60, 25, 1, 1, 24, 48);
     wait_quiet(4000, "cut-off");
     for (int s = 0; s < 4; s++) begin
+      int valid_low;
+      int late_high;
+      int valid_count;
+      int late_count;
+      model.cutoff_leads(s, valid_low, late_high, valid_count, late_count);
+      note($sformatf("subchannel %0d: releases valid down to %0d cycles after the last DFI phase (%0d lines), late up to %0d (%0d lines)",
+                     s, valid_low, valid_count, late_high, late_count));
+      if (late_high - valid_low >= CUTOFF_SPREAD)
+        fail($sformatf("subchannel %0d: a line %0d cycles ahead of its release was late and one %0d ahead was valid",
+                       s, late_high, valid_low));
       note($sformatf("subchannel %0d: %0d valid, %0d late in all", s, model.valid_seen[s], model.late_seen[s]));
       check_counters(s, "cut-off");
       check_idle_status(s, 0);
