@@ -20,6 +20,9 @@ SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
 # Layout, one stage a session
 PNR_CMD = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# Layout options beyond OpenROAD's, read by the clock tree stage
+PNR_OPTIONS := tools/layout_options.tcl
+
 # Simulation and equivalence
 SIM_CMD = $(SIM) sim
 LEC_CMD = $(LEC) --config
@@ -30,6 +33,7 @@ OPENROAD_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $
 # Environment of every flow script
 FLOW_ENV = FLOW_LEVEL=$(LEVEL) FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_SEED=$(PLACE_SEED) \
   FLOW_ABSTRACTS="$(ABSTRACTS)"
+FLOW_ENV += FLOW_TOOL_OPTIONS=$(PNR_OPTIONS)
 
 # run_synth: synthesize the level's RTL into $(BUILD)/synth.v
 define run_synth
@@ -46,4 +50,10 @@ endef
 # run_check: run check script $(1) in OpenROAD with the words $(2)
 define run_check
 	$(FLOW_ENV) FLOW_ARGS="$(2)" $(OPENROAD_CMD) $(1)
+endef
+
+# run_merge: stream the DEF $(1) into the GDS $(3) with the cell layouts and LEF files listed in $(2)
+define run_merge
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(1) -rd inputs=$(2) -rd gds_file=$(3) \
+	  -r flow/merge_gds.py 2>&1 | tee $(BUILD)/merge.log
 endef
