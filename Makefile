@@ -10,12 +10,13 @@ BUILD := $(FLOW_ROOT)/$(LEVEL)
 
 # Hardened partitions of each level
 # A level reads its partitions' abstracts, a LEF and one Liberty view per corner, written from
-# the partition's placed database under its views constraints (both modes), or its functional
-# ones where it has none. Its RTL files leave the partitions' own top files out.
+# the database of the stage that the partition's settings name in abstract_stage (placement where
+# they name none) under its views constraints (both modes), or its functional ones where it has
+# none. Its RTL files leave the partitions' own top files out.
 PARTITIONS_drb_top := drb_subch
 PARTITIONS := $(PARTITIONS_$(LEVEL))
 ABSTRACTS := $(foreach partition,$(PARTITIONS),$(FLOW_ROOT)/$(partition)/abstract/$(partition))
-ABSTRACT_FROM := place
+ABSTRACT_FROM = $(or $(shell awk '$$1 == "set" && $$2 == "abstract_stage" { print $$3 }' flow/$(LEVEL).tcl),place)
 VIEWS_SDC = $(or $(wildcard sdc/$(LEVEL)_views.sdc),$(SDC))
 
 RTL_FILES ?= $(filter-out $(PARTITIONS:%=rtl/%.sv),$(sort $(wildcard rtl/*.sv)))
@@ -34,6 +35,13 @@ pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
 abstract: $(BUILD)/abstract/$(LEVEL).lef
+
+.PHONY: cts route eco finish
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.gds
 
 # Content keys
 # Each stage runs again only when its key changes. A key holds the hashes of the stage's files,
@@ -66,6 +74,18 @@ $(BUILD)/scan.key: $(BUILD)/pdn.odb FORCE
 $(BUILD)/place.key: $(BUILD)/scan.odb $(ABSTRACTS:%=%_SS.lib) FORCE
 	$(call content_key,flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib),Design Macros Routing Scan Placement,$(THREADS) $(PLACE_SEED))
 
+$(BUILD)/cts.key: $(BUILD)/place.odb $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib) FORCE
+	$(call content_key,flow/cts.tcl flow/platform.tcl $(PNR_OPTIONS) $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib),Design Macros Routing Clocks Repair,$(THREADS))
+
+$(BUILD)/route.key: $(BUILD)/cts.odb FORCE
+	$(call content_key,flow/route.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Clocks Repair Router,$(THREADS))
+
+$(BUILD)/eco.key: $(BUILD)/route.odb FORCE
+	$(call content_key,flow/eco.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Repair Router ECO,$(THREADS))
+
+$(BUILD)/finish.key: $(BUILD)/eco.odb FORCE
+	$(call content_key,flow/finish.tcl flow/merge_gds.py flow/platform.tcl $< $(SDC_FILES),Design Macros Finishing,)
+
 $(BUILD)/abstract.key: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
 	$(call content_key,flow/abstract.tcl flow/platform.tcl $< $(SDC_FILES),Design,)
 
@@ -85,9 +105,24 @@ $(BUILD)/scan.odb: $(BUILD)/scan.key
 $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run_stage,place)
 
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	$(call run_stage,cts)
+
+$(BUILD)/route.odb: $(BUILD)/route.key
+	$(call run_stage,route)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.key
+	$(call run_stage,eco)
+
+# Fill, write the final views and merge the GDS
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/final.gds &: $(BUILD)/finish.key
+	$(call run_stage,finish)
+	$(call run_merge,$(BUILD)/final.def,$(BUILD)/final_merge.txt,$(BUILD)/final.gds)
+
 # Write the abstract, one corner a session
-$(BUILD)/abstract/$(LEVEL).lef $(BUILD)/abstract/$(LEVEL)_SS.lib $(BUILD)/abstract/$(LEVEL)_FF.lib &: $(BUILD)/abstract.key
+$(BUILD)/abstract/$(LEVEL).lef $(BUILD)/abstract/$(LEVEL)_SS.lib $(BUILD)/abstract/$(LEVEL)_TT.lib $(BUILD)/abstract/$(LEVEL)_FF.lib &: $(BUILD)/abstract.key
 	$(call run_stage,abstract,FLOW_CORNER=SS FLOW_SDC=$(VIEWS_SDC) FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_SS)
+	$(call run_stage,abstract,FLOW_CORNER=TT FLOW_SDC=$(VIEWS_SDC) FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_TT)
 	$(call run_stage,abstract,FLOW_CORNER=FF FLOW_SDC=$(VIEWS_SDC) FLOW_FROM=$(BUILD)/$(ABSTRACT_FROM).odb,abstract_FF)
 
 # Bring the partitions' abstracts up to date
@@ -96,7 +131,7 @@ $(BUILD)/abstract/$(LEVEL).lef $(BUILD)/abstract/$(LEVEL)_SS.lib $(BUILD)/abstra
 partitions:
 	@$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory abstract LEVEL=$(partition) &&) true
 
-$(foreach abstract,$(ABSTRACTS),$(abstract).lef $(abstract)_SS.lib $(abstract)_FF.lib): partitions
+$(foreach abstract,$(ABSTRACTS),$(abstract).lef $(abstract)_SS.lib $(abstract)_TT.lib $(abstract)_FF.lib): partitions
 
 # Floorplan and scan check
 # The check reads the DEF that placement starts from for the floorplan's utilization, and the

@@ -6,7 +6,7 @@ set build $::env(FLOW_BUILD)
 set corner $::env(FLOW_CORNER)
 file mkdir $build/abstract
 
-# Read the placed partition and one corner
+# Read the partition and one corner
 # Each view is written in a session of its own, because with several corners loaded every view
 # takes the slow corner's clock to output, which hides hold misses at the top.
 read_db $::env(FLOW_FROM)
@@ -25,9 +25,21 @@ puts "Wrote $build/abstract/$design_top.lef"
 # The view counts the clock port's driving cell into every arc, so the drivers stay out and the
 # top's own drivers stand in their place.
 set ::drb_views 1
+
+# Time the clocks and wires of the source stage
+# A routed source has its trees and extracted wires, written beside its database. A placed one
+# has ideal clocks and estimated wires.
+set spef [file rootname $::env(FLOW_FROM)].spef
+set routed [file exists $spef]
+set ::clock_tree_built $routed
 read_sdc $::env(FLOW_SDC)
 source $rc_script
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view
 set view $build/abstract/${design_top}_$corner.lib

@@ -52,3 +52,49 @@ set crossing_inputs {ts_gray*}
 # Placement
 set place_density 0.66
 set timing_derate 0.05
+
+# Clocks
+# Each root mux stands at its clock's pin. The insertion limits are the partition's share of the
+# clock plans (300 of core_clk's 600 ps, and the whole 350 ps of rd_clk). The tree is built to half
+# the 80 ps skew limit. LVT buffers take 13% off the slow corner's insertion, which the DFI hold
+# delay follows.
+set clock_roots {core_clk north rd_clk south}
+set clock_limits {core_clk {300 80} rd_clk {350 80}}
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 12
+set clock_ndr half
+set clock_tree_skew 40
+set clock_sink_slew 45
+
+# Repair
+# The kit bars its delay cells (HB1xp67 to HB4xp67) to ease congestion, and the partition is far
+# from congested, so hold repair alone may use them. Hold keeps a margin for the extracted wires
+# and for flat timing at the top.
+set setup_margin 20
+set hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 30
+
+# Router
+# Detailed routing starts only with timing within the floor of closure on global routes.
+set routing_adjustment 0.25
+set congestion_iterations 100
+set route_slack_floor 30
+set detail_iterations 64
+
+# Finishing
+# Each threshold voltage has fillers of its own, so that a gap takes the implant of the cells
+# beside it.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
+
+# ECO
+set eco_setup_margin 10
+set eco_hold_margin 5
+
+# Abstract
+set abstract_stage final

@@ -1,0 +1,175 @@
+# Clock tree
+
+source flow/platform.tcl
+source flow/$::env(FLOW_LEVEL).tcl
+source $::env(FLOW_TOOL_OPTIONS)
+set build $::env(FLOW_BUILD)
+
+# Read the placed design at both corners
+# Setup is repaired at the slow corner and hold at both in one session.
+read_db $build/place.odb
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libraries $corner] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $nldm_dir/$macro.lib
+  }
+  foreach abstract $::env(FLOW_ABSTRACTS) {
+    read_liberty -corner $corner ${abstract}_$corner.lib
+  }
+}
+
+# Read constraints with ideal clocks
+set ::clock_tree_built 0
+read_sdc $::env(FLOW_SDC)
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $barred_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Report insertion and skew at the register pins
+# Each figure is the mean of early and late arrival at a rising-edge register, as the port budgets
+# count it. Clock gates are left out, as they are no sinks.
+proc clock_latency_at {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+proc report_insertion {stage} {
+  global clock_limits
+  set lines {}
+  foreach clock [dict keys $clock_limits] {
+    lassign [dict get $clock_limits $clock] insertion_limit skew_limit
+    foreach corner {SS FF} {
+      set latencies {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+        if {1 in [lmap output $outputs {sta::is_clock $output}]} {
+          continue
+        }
+        set latency [clock_latency_at $pin $clock $corner]
+        if {$latency ne ""} {
+          lappend latencies $latency
+        }
+      }
+      set low [tcl::mathfunc::min {*}$latencies]
+      set high [tcl::mathfunc::max {*}$latencies]
+      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+      lappend lines [format "%-7s %-9s %-3s %5d pins  insertion %6.1f to %6.1f ps, mean %6.1f (limit %d)  skew %5.1f ps (limit %d)" \
+        $stage $clock $corner [llength $latencies] $low $high $mean $insertion_limit [expr {$high - $low}] $skew_limit]
+    }
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# Move each root mux beside its clock pin
+# Placement puts the muxes where their scan and test inputs pull them, which left the read clock's
+# mux by the north edge, a whole die height from its pin on the south edge. The tree starts at the
+# mux, so the mux goes to the first row inside its pin.
+set port_nets {}
+foreach port [dict keys $clock_roots] {
+  set bterm [$block findBTerm $port]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  lappend port_nets [[$bterm getNet] getName]
+  set muxes [lsort -unique [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]]
+  if {[llength $muxes] != 1} {
+    error "$port drives [llength $muxes] cells, where one root mux is expected"
+  }
+  set mux [lindex $muxes 0]
+  set width [[$mux getMaster] getWidth]
+  set height [[$mux getMaster] getHeight]
+  set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  switch [dict get $clock_roots $port] {
+    north {set y [expr {[$core yMax] - $height}]}
+    south {set y [$core yMin]}
+    default {error "root mux of $port on an unknown edge"}
+  }
+  $mux setLocation $x $y
+  puts [format "Root mux %s of %s moved to %.2f %.2f" [$mux getName] $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
+
+# Estimate clock wires on the clock layers
+# The platform's clock wire value reads more than twice the resistance of M5, where the trees run.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build the trees
+# Each tree starts at its root mux. The pin's net to the mux is a stub of one row and gets no
+# buffers, which saved 45 ps of insertion. Every clock gate is a leaf with a tree of its own behind
+# it, balanced against the free branches. The skew bound leaves half the domain's limit to routing
+# and the corners, and the slew bound keeps the pins well inside the typical corner's limit.
+set_cts_config -skip_nets $port_nets
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr $clock_ndr {*}$tree_options
+report_cts -out_file $build/cts.rpt
+
+# Keep the trees as built
+# Later repairs would otherwise size leaf buffers down for area.
+set held 0
+foreach cell [get_cells *] {
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {1 in [lmap output $outputs {sta::is_clock $output}]} {
+    [sta::sta_to_db_inst $cell] setDoNotTouch 1
+    incr held
+  }
+}
+puts "Held $held cells of the clock networks"
+
+estimate_parasitics -placement
+set report [open $build/cts_clocks.rpt w]
+puts $report [join [report_insertion tree] \n]
+
+# Time ports against the trees
+# Reading the constraints again makes every clock ideal, and the port budgets propagate only the
+# clocks that exist when they are read, so all clocks are propagated again afterwards.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair limits and setup
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# Repair hold at both corners
+# The DFI inputs have no minimum input delay and are timed against the rd_clk pin, so each needs
+# about the capture clock's insertion in delay. Delay cells do that with 40% fewer cells than
+# buffers, so they are allowed here alone.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report the trees after repair
+estimate_parasitics -placement
+puts $report [join [report_insertion repair] \n]
+close $report
+
+# Report timing at both corners
+set report $build/cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock -digits 1 >> $report
+foreach corner {SS FF} {
+  puts "Setup and hold at $corner:"
+  report_checks -path_delay min_max -scenes $corner -format end -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# Save
+write_db $build/cts.odb
+write_def $build/cts.def
