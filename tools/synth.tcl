@@ -35,8 +35,8 @@ read_rtl -top $design_top {*}$::env(FLOW_RTL)
 link_design $design_top
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
-# Map and write
-synthesize
+# Map and write, keeping the inner stages for the equivalence check
+synthesize -stages $build/stages
 report_results
 write_netlist -flat -paths $build/synth.v
 
