@@ -858,7 +858,7 @@ module drb_tb;
     for (int s = 0; s < 4; s++) begin
       program_train(s, 1);
       expect_read(register_address(s, MAXLAT_OFFSET), 0, 32'hffff_ffff, "MAXLAT cleared by TRAIN");
-      traffic(s, 24, 100, 1, 20, 40, 90);
+      traffic(s, 24, 100, 1, 20, 90, 150);
     end
     wait_quiet(3000, "training at L 256");
     for (int s = 0; s < 4; s++) begin
@@ -870,7 +870,8 @@ module drb_tb;
     for (int s = 0; s < 4; s++) begin
       program_latency(s, LATENCY_MIN);
       program_train(s, 1);
-      traffic(s, 24, 100, 1, 1, 60, 140);
+      expect_read(register_address(s, MAXLAT_OFFSET), 0, 32'hffff_ffff, "MAXLAT cleared by TRAIN again");
+      traffic(s, 24, 100, 1, 1, 40, 80);
     end
     wait_quiet(4000, "training at L 24");
     for (int s = 0; s < 4; s++) begin
@@ -887,7 +888,7 @@ module drb_tb;
     note("full-rate traffic with L from the margin rule");
     for (int s = 0; s < 4; s++) begin
       burst_first[s] = model.accepts[s].size();
-      traffic(s, 200, 100, 1, 1, 60, 140);
+      traffic(s, 200, 100, 1, 1, 40, 80);
     end
     wait_quiet(6000, "margin rule");
     for (int s = 0; s < 4; s++) begin
@@ -1020,9 +1021,13 @@ module drb_tb;
   task automatic run_rst_core();
     for (int s = 0; s < 4; s++) begin
       program_latency(s, 200);
-      traffic(s, (s == 2) ? 20 : 80, 100, 1, 8, 60, 100);
+      traffic(s, (s >= 2) ? 20 * s - 20 : 80, 100, 1, 8, 60, 100);
     end
-    cycles(120);
+    cycles(110);
+
+    // Issue a read on subchannel 3 whose line comes back late in the drain window
+    scheduler[3].plan_issue(250, cycle, DRAIN_CYCLES - 140, -1, 1);
+    cycles(10);
     while (phy[2].busy())
       cycles(1);
     read_clock_stopped[2] = 1;
@@ -1045,8 +1050,14 @@ module drb_tb;
     expect_read(register_address(2, CTRL_OFFSET), 0, 32'hffff_ffff, "CTRL after core reset");
     expect_read(register_address(0, STATUS_OFFSET), 32'h0006_0100, 32'hffff_ffff, "STATUS after core reset");
     for (int s = 0; s < 4; s++)
-      if (s != 2 && phy[s].busy())
+      if (s < 2 && phy[s].busy())
         fail($sformatf("subchannel %0d: old reads still outstanding 200 cycles into the drain window", s));
+    if (!phy[3].busy())
+      fail("subchannel 3: the read for the late drain window has already come back");
+    while (cycle < model.drain_end() - 2)
+      cycles(1);
+    if (phy[3].busy())
+      fail("subchannel 3: the read for the late drain window did not come back inside it");
     wait_drain(4'b1011);
     for (int s = 0; s < 4; s++)
       if (model.accepts[s].size() == 0 || first_ready[s] != model.accepts[s][0].accept_cycle)
@@ -1092,6 +1103,7 @@ module drb_tb;
       check_counters(s, "after read-clock reset");
       check_idle_status(s, 0);
     end
+    clear_counters(1);
 
     // Traffic after the resets is aligned again
     traffic(1, 40, 100, 1, 1, 40, 50);
