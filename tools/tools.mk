@@ -57,3 +57,11 @@ define run_merge
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(1) -rd inputs=$(2) -rd gds_file=$(3) \
 	  -r flow/merge_gds.py 2>&1 | tee $(BUILD)/merge.log
 endef
+
+# Equivalence of the placed netlist to the RTL
+# The partition of about 11,000 cells proves in seconds with the synthesis stages as hints, so
+# the wall budget caps a run that goes astray at three minutes of the CI's twenty.
+LEC_STAGE := place
+LEC_BUDGET := 180
+LEC_RUN = $(FLOW_ENV) FLOW_RTL="$(RTL_FILES)" SYNTH="$(SYNTH)" PNR_CMD="$(PNR_CMD)" LEC_CMD="$(LEC_CMD)" \
+  LEC_STAGE=$(LEC_STAGE) LEC_THREADS=$(THREADS) LEC_BUDGET=$(LEC_BUDGET) tools/lec/run_lec.sh
