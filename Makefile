@@ -176,6 +176,17 @@ check-place-case: $(BUILD)/place.odb
 	  echo "check_place failed the bad layout, as it must"; \
 	fi
 
+# Equivalence
+# The placed, scan-stitched netlist is proved equal to the RTL in functional mode.
+.PHONY: lec lec-case
+
+lec: $(BUILD)/$(LEC_STAGE).odb
+	$(LEC_RUN) $(BUILD)/lec
+
+# Show the proof failing on a netlist with one gate swapped
+lec-case: $(BUILD)/$(LEC_STAGE).odb
+	$(LEC_RUN) --bad-gate $(BUILD)/lec_case
+
 # Verification
 # The sign-off command runs the testbench, coverage and mutants itself; these targets only start it.
 SIGNOFF_LEVELS := drb_subch drb_top
@@ -207,10 +218,10 @@ signoff-early:
 
 # Continuous integration
 # The testbench and its checks at both levels, the partition through global placement with its
-# gates, and the early sign-off of both levels.
+# gates and its equivalence proof, and the early sign-off of both levels.
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory signoff-function
-	$(MAKE) --no-print-directory place check-place check-place-case check-floorplan check-floorplan-case LEVEL=drb_subch
+	$(MAKE) --no-print-directory place check-place check-place-case check-floorplan check-floorplan-case lec lec-case LEVEL=drb_subch
 	$(MAKE) --no-print-directory signoff-early
 	@echo "CI: all steps passed"
