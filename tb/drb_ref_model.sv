@@ -245,6 +245,7 @@ package drb_ref_model_pkg;
     bit latency_unsure[SUBCHANNELS];
     bit train[SUBCHANNELS];
     int train_epoch[SUBCHANNELS];
+    int train_write_first[SUBCHANNELS];
 
     drb_accept accepts[SUBCHANNELS][$];
     drb_read reads[SUBCHANNELS][$];
@@ -363,6 +364,21 @@ package drb_ref_model_pkg;
       end
       if (applied)
         latency[s] = latency_pending[s];
+    endfunction
+
+    function void train_write_started(int s);
+      train_write_first[s] = accepts[s].size();
+    endfunction
+
+    // Accepts made while a CTRL write was in progress take its TRAIN if the write was applied
+    function void train_write_done(int s, bit applied, bit value);
+      if (!applied)
+        return;
+      set_train(s, value);
+      for (int i = train_write_first[s]; i < accepts[s].size(); i++) begin
+        accepts[s][i].train = value;
+        accepts[s][i].train_epoch = train_epoch[s];
+      end
     endfunction
 
     function void set_train(int s, bit value);

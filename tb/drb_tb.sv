@@ -398,7 +398,7 @@ module drb_tb;
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data_out,
                               input logic [2:0] size, input bit aligned,
                               output logic [31:0] data_in, output bit response_error, output bit aborted,
-                              output int waits);
+                              output int waits, input logic [1:0] trans = 2'b10);
     bit wait_error;
     int target;
     aborted = 0;
@@ -415,7 +415,7 @@ module drb_tb;
       config_write_end[target] = NEVER;
     end
     ahb_hsel = 1;
-    ahb_htrans = 2'b10;
+    ahb_htrans = trans;
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
@@ -457,6 +457,26 @@ module drb_tb;
       fail($sformatf("AHB %s of %03h: unknown response", write ? "write" : "read", address));
     if (response_error && !wait_error)
       fail($sformatf("AHB %s of %03h: ERROR response without its first cycle", write ? "write" : "read", address));
+  endtask
+
+  // IDLE or BUSY transfer, or one without select: a zero-wait OKAY that reads nothing
+  task automatic ahb_empty_transfer(logic [1:0] trans, bit select);
+    @(posedge fab_clk);
+    #(0.1);
+    ahb_hsel = select;
+    ahb_htrans = trans;
+    ahb_haddr = register_address(0, LATENCY_OFFSET);
+    ahb_hwrite = 0;
+    @(posedge fab_clk);
+    if (!ahb_hreadyout)
+      fail($sformatf("AHB transfer %b with select %0d not taken at once", trans, select));
+    #(0.1);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    @(posedge fab_clk);
+    if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != 0)
+      fail($sformatf("AHB transfer %b with select %0d gave hreadyout %b hresp %b hrdata %08h", trans, select,
+                     ahb_hreadyout, ahb_hresp, ahb_hrdata));
   endtask
 
   task automatic register_read(input logic [11:0] address, output logic [31:0] value, output bit error_response);
@@ -668,7 +688,7 @@ module drb_tb;
   endtask
 
   // Read-clock reset of one subchannel, asserted while its PHY is inside a burst
-  task automatic rd_reset(int s, int length, real offset_ns);
+  task automatic rd_reset(int s, int length, real offset_ns, int pulses);
     longint start;
     drb_read on_wires[$];
     start = cycle;
@@ -694,8 +714,23 @@ module drb_tb;
     #(0.37);
     rd_rst_n[s] = 1;
     phy[s].reset_release();
-    rd_release_cycle[s] = cycle;
     model.rd_reset_release(s);
+
+    // Assert again before the flush of the first pulse has finished
+    for (int pulse = 1; pulse < pulses; pulse++) begin
+      cycles(3);
+      note($sformatf("read-clock reset of subchannel %0d asserted again", s));
+      rd_assert_cycle[s] = cycle;
+      rd_rst_n[s] = 0;
+      phy[s].reset_assert(cycle, on_wires);
+      model.rd_reset_assert(s, cycle, on_wires);
+      repeat (10) @(posedge rd_clk[s]);
+      #(0.37);
+      rd_rst_n[s] = 1;
+      phy[s].reset_release();
+      model.rd_reset_release(s);
+    end
+    rd_release_cycle[s] = cycle;
     while (rd_ready_back[s] == NEVER && cycle < max2(rd_release_cycle[s] + RD_RECOVER_MAX, rd_assert_cycle[s] + RD_FLUSH_MAX) + 4)
       cycles(1);
     cycles(2);
@@ -994,6 +1029,17 @@ module drb_tb;
     expect_write(register_address(1, MAXLAT_OFFSET), 5, 1, "write to MAXLAT");
     expect_write(register_address(2, STATUS_OFFSET), 5, 1, "write to STATUS");
     expect_read(ID_ADDRESS, ID_VALUE, 32'hffff_ffff, "ID after illegal accesses");
+    ahb_empty_transfer(2'b00, 1);
+    ahb_empty_transfer(2'b01, 1);
+    ahb_empty_transfer(2'b10, 0);
+    ahb_transfer(0, register_address(1, LATENCY_OFFSET), '0, 3'b010, 0, value, error_response, aborted, waits, 2'b11);
+    if (error_response || value != 200)
+      fail($sformatf("SEQ read of LATENCY gave %08h, error %0d", value, error_response));
+    ahb_transfer(1, register_address(1, LATENCY_OFFSET), 210, 3'b010, 0, unused, error_response, aborted, waits, 2'b11);
+    if (error_response)
+      fail("SEQ write of LATENCY gave ERROR");
+    model.set_latency(1, 210);
+    expect_read(register_address(1, LATENCY_OFFSET), 210, 32'hffff_ffff, "LATENCY after a SEQ write");
 
     // Overrun: a read clock far above its rate fills the elastic buffer
     note("overrun on subchannel 3 with its read clock at 2 GHz");
@@ -1093,7 +1139,7 @@ module drb_tb;
     end
     for (int i = 0; i < 4; i++) begin
       cycles(random.range(100, 160));
-      rd_reset(1, random.range(12, 40), READ_PERIOD_NS * random.range(0, 95) / 100.0);
+      rd_reset(1, random.range(12, 40), READ_PERIOD_NS * random.range(0, 95) / 100.0, (i == 3) ? 2 : 1);
     end
     wait_quiet(6000, "after read-clock resets");
     note($sformatf("subchannel 1: %0d valid, %0d late", model.valid_seen[1], model.late_seen[1]));
@@ -1256,6 +1302,35 @@ module drb_tb;
     note($sformatf("LATENCY writes around an accept: %0d OKAY, %0d ERROR", okay_count, error_count));
     if (okay_count == 0 || error_count == 0)
       fail("LATENCY writes around an accept did not meet both outcomes");
+
+    // Writes of TRAIN on subchannel 3 at offsets around one accept
+    okay_count = 0;
+    error_count = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      bit error_response;
+      model.train_write_started(3);
+      fork
+        register_write(register_address(3, CTRL_OFFSET), 1, error_response);
+        begin
+          cycles(4 * trial - 4);
+          traffic(3, 1, 100, 1, 1, 30, 30);
+        end
+      join
+      model.train_write_done(3, !error_response, 1);
+      if (error_response)
+        error_count++;
+      else
+        okay_count++;
+      while (scheduler[3].accept_budget != 0)
+        cycles(1);
+      wait_settled(3);
+      expect_read(register_address(3, CTRL_OFFSET), {31'b0, model.train[3]}, 32'hffff_ffff, "CTRL after a write near an accept");
+      if (model.train[3])
+        program_train(3, 0);
+    end
+    note($sformatf("CTRL writes around an accept: %0d OKAY, %0d ERROR", okay_count, error_count));
+    if (okay_count == 0 || error_count == 0)
+      fail("CTRL writes around an accept did not meet both outcomes");
 
     // Writes of subchannel 2 around an issue of a free slot, which is an issue error either way
     wait_settled(2);
