@@ -52,13 +52,18 @@ EOF
 )
 libraries=$(sed -n 1p <<< "$settings")$(sed -n 2p <<< "$settings")
 scan_out=$(sed -n 3p <<< "$settings")
+
+# Copy the partitions' views below the working folder
+reference_libraries=$libraries
 for abstract in $FLOW_ABSTRACTS; do
-  libraries="$libraries, ${abstract}_SS.lib"
+  cp "${abstract}_SS.lib" "$work/in/"
+  reference_libraries="$reference_libraries, ${abstract}_SS.lib"
+  libraries="$libraries, in/$(basename "$abstract")_SS.lib"
 done
 
 # Write the reference without the scan outputs
 echo "$label: writing the reference from $(wc -w <<< "$FLOW_RTL") RTL files"
-library_flags=$(sed 's/, / --lib /g; s/^/--lib /' <<< "$libraries")
+library_flags=$(sed 's/, / --lib /g; s/^/--lib /' <<< "$reference_libraries")
 $SYNTH ref --top "$level" $library_flags --remove-port "$scan_out" \
   --findings "$work/in/reference.findings" -o "$work/in/reference.v" $FLOW_RTL > "$work/reference.log" 2>&1 \
   || fail "the reference was not written (see $work/reference.log)"
