@@ -36,6 +36,9 @@ scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
+# Modes of the stages after placement, the functional one first
+MODES = func $(SDC) $(if $(wildcard sdc/$(LEVEL)_shift.sdc),shift sdc/$(LEVEL)_shift.sdc)
+
 .PHONY: cts route eco finish
 
 cts: $(BUILD)/cts.odb
@@ -75,16 +78,16 @@ $(BUILD)/place.key: $(BUILD)/scan.odb $(ABSTRACTS:%=%_SS.lib) FORCE
 	$(call content_key,flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib),Design Macros Routing Scan Placement,$(THREADS) $(PLACE_SEED))
 
 $(BUILD)/cts.key: $(BUILD)/place.odb $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib) FORCE
-	$(call content_key,flow/cts.tcl flow/platform.tcl $(PNR_OPTIONS) $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib),Design Macros Routing Clocks Repair,$(THREADS))
+	$(call content_key,flow/cts.tcl flow/scenes.tcl flow/platform.tcl $(PNR_OPTIONS) $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib),Design Macros Routing Clocks Ports Repair,$(THREADS))
 
 $(BUILD)/route.key: $(BUILD)/cts.odb FORCE
-	$(call content_key,flow/route.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Clocks Repair Router,$(THREADS))
+	$(call content_key,flow/route.tcl flow/scenes.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Clocks Repair Router,$(THREADS))
 
 $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call content_key,flow/eco.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Repair Router ECO,$(THREADS))
+	$(call content_key,flow/eco.tcl flow/scenes.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Repair Router ECO,$(THREADS))
 
 $(BUILD)/finish.key: $(BUILD)/eco.odb FORCE
-	$(call content_key,flow/finish.tcl flow/merge_gds.py flow/platform.tcl $< $(SDC_FILES),Design Macros Finishing,)
+	$(call content_key,flow/finish.tcl flow/scenes.tcl flow/merge_gds.py flow/platform.tcl $< $(SDC_FILES),Design Macros Finishing,)
 
 $(BUILD)/abstract.key: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
 	$(call content_key,flow/abstract.tcl flow/platform.tcl $< $(SDC_FILES),Design,)
@@ -106,17 +109,17 @@ $(BUILD)/place.odb: $(BUILD)/place.key
 	$(call run_stage,place)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key
-	$(call run_stage,cts)
+	$(call run_stage,cts,FLOW_MODES="$(MODES)")
 
 $(BUILD)/route.odb: $(BUILD)/route.key
-	$(call run_stage,route)
+	$(call run_stage,route,FLOW_MODES="$(MODES)")
 
 $(BUILD)/eco.odb: $(BUILD)/eco.key
-	$(call run_stage,eco)
+	$(call run_stage,eco,FLOW_MODES="$(MODES)")
 
 # Fill, write the final views and merge the GDS
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/final.gds &: $(BUILD)/finish.key
-	$(call run_stage,finish)
+	$(call run_stage,finish,FLOW_MODES="$(MODES)")
 	$(call run_merge,$(BUILD)/final.def,$(BUILD)/final_merge.txt,$(BUILD)/final.gds)
 
 # Write the abstract, one corner a session

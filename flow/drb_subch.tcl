@@ -54,20 +54,29 @@ set place_density 0.66
 set timing_derate 0.05
 
 # Clocks
-# Each root mux stands at its clock's pin. The insertion limits are the partition's share of the
-# clock plans (300 of core_clk's 600 ps, and the whole 350 ps of rd_clk). The tree is built to half
-# the 80 ps skew limit. LVT buffers take 13% off the slow corner's insertion, which the DFI hold
-# delay follows.
+# Each root mux stands at its clock's pin behind a port buffer, and scan_clk splits halfway
+# between the two muxes. The insertion limits are the partition's share of the clock plans (300 of
+# core_clk's 600 ps, and the whole 350 ps of rd_clk). The tree is built to half the 80 ps skew
+# limit. SLVT buffers take a sixth off the slow corner's insertion, which the DFI hold delay
+# follows and which the core reset's bound to the read side's synchronizer counts in full.
 set clock_roots {core_clk north rd_clk south}
+set scan_clock scan_clk
+set port_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_limits {core_clk {300 80} rd_clk {350 80}}
 set clock_wire_layer M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 16
 set clock_cluster_diameter 12
 set clock_ndr half
 set clock_tree_skew 40
 set clock_sink_slew 45
+
+# Ports
+# Placement buffers no input under case analysis in the functional constraints, and scan_in
+# switches in shift. test_mode is held in both modes.
+set bare_inputs {scan_in*}
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Repair
 # The kit bars its delay cells (HB1xp67 to HB4xp67) to ease congestion, and the partition is far
@@ -93,8 +102,9 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 
 # ECO
+# The ECO mends the misses that are left on extracted wires, and the earlier stages keep the margins.
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 0
 
 # Abstract
 set abstract_stage final

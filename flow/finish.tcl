@@ -4,23 +4,15 @@ source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL).tcl
 set build $::env(FLOW_BUILD)
 
-# Read the repaired layout at both corners
+# Read the repaired layout in every mode at both corners
 read_db $build/eco.odb
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libraries $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro $macro_masters {
-    read_liberty -corner $corner $nldm_dir/$macro.lib
-  }
-  foreach abstract $::env(FLOW_ABSTRACTS) {
-    read_liberty -corner $corner ${abstract}_$corner.lib
-  }
-}
+source flow/scenes.tcl
+set modes $::env(FLOW_MODES)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+foreach {mode sdc} $modes {
+  read_mode $mode $sdc
+}
+set_mode [lindex $modes 0]
 source $rc_script
 
 # Fill every gap in the rows
@@ -53,7 +45,7 @@ foreach lef $cell_lefs {
 }
 close $listing
 
-# Extract and report timing at both corners
+# Extract and report timing in every scene
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
@@ -61,9 +53,9 @@ read_spef $build/final.spef
 set report $build/final_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
-foreach corner {SS FF} {
-  puts "Setup and hold at $corner on extracted wires:"
-  report_checks -path_delay min_max -scenes $corner -format end -digits 1
+foreach scene [sta::scenes] {
+  puts "Setup and hold in [$scene name] on extracted wires:"
+  report_checks -path_delay min_max -scenes [$scene name] -format end -digits 1
 }
 report_tns -max -digits 1
 report_tns -min -digits 1

@@ -4,25 +4,15 @@ source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL).tcl
 set build $::env(FLOW_BUILD)
 
-# Read the design with its trees at both corners
+# Read the design with its trees in every mode at both corners
 read_db $build/cts.odb
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [corner_libraries $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro $macro_masters {
-    read_liberty -corner $corner $nldm_dir/$macro.lib
-  }
-  foreach abstract $::env(FLOW_ABSTRACTS) {
-    read_liberty -corner $corner ${abstract}_$corner.lib
-  }
-}
-
-# Read constraints with propagated clocks
+source flow/scenes.tcl
+set modes $::env(FLOW_MODES)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+foreach {mode sdc} $modes {
+  read_mode $mode $sdc
+}
+set_mode [lindex $modes 0]
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
