@@ -3,16 +3,15 @@
 module drb_line_store (
   input  logic         core_clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // Line from the partition
   input  logic         line_valid,
+  input  logic [7:0]   line_slot,
   input  logic [639:0] line_data,
 
-  // Line memory commands
-  input  logic         line_ce,
-  input  logic         line_we,
-  input  logic [7:0]   line_addr,
+  // Release read
+  input  logic         release_read,
+  input  logic [7:0]   release_slot,
   output logic [639:0] read_data,
 
   // Tag memory commands
@@ -25,72 +24,65 @@ module drb_line_store (
 
   localparam int BANKS = 5;
 
-  logic read_q;
-  logic hold_enable;
-  logic read_enable;
+  logic       read_q;
+  logic [7:0] read_slot_q;
+  logic       held_q;
+  logic [7:0] held_slot_q;
+  logic       line_ce;
+  logic       line_we;
+  logic [7:0] line_addr;
 
-  // Mark the cycle after a release read
+  // Register the release read beside the memories
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
+      read_slot_q <= '0;
     end else begin
-      read_q <= line_ce & ~line_we;
+      read_q <= release_read;
+      read_slot_q <= release_slot;
     end
   end
 
-  assign hold_enable = line_valid | ~rst_n;
-  assign read_enable = read_q | ~rst_n;
-
-  // Hold each line, store it and register what the release reads. Both
-  // banks hold the complement, because the kit's flops have only an inverted
-  // output and a true bank would need an inverter behind every bit.
-  for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    logic         hold_clk;
-    logic         read_clk;
-    logic [127:0] hold_n_q;
-    logic [127:0] sram_data;
-    logic [127:0] read_data_n_q;
-
-    drb_clock_gate u_hold_gate (
-      .clk         (core_clk),
-      .enable      (hold_enable),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      if (!rst_n) begin
-        hold_n_q <= '1;
-      end else begin
-        hold_n_q <= ~line_data[128*k +: 128];
-      end
+  // Hold the slot of a store that meets a release read
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      held_q <= 1'b0;
+      held_slot_q <= '0;
+    end else begin
+      held_q <= line_valid & read_q;
+      held_slot_q <= line_slot;
     end
+  end
 
+  // Schedule the line memories, release read first
+  // Every line is written straight from the partition's line register, which
+  // holds it until one edge after line_valid, whatever its slot's state. A
+  // write into a released or retried slot is harmless, because a valid
+  // release needs a line of the current accept to have set the slot stored,
+  // and a slot is freed only after all its lines have returned.
+  assign line_ce = read_q | line_valid | held_q;
+  assign line_we = ~read_q;
+
+  always_comb begin
+    if (read_q) begin
+      line_addr = read_slot_q;
+    end else if (held_q) begin
+      line_addr = held_slot_q;
+    end else begin
+      line_addr = line_slot;
+    end
+  end
+
+  // Line memories
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
     drb_sram_256x128 u_line (
       .clk   (core_clk),
       .ce    (line_ce),
       .we    (line_we),
       .addr  (line_addr),
-      .wdata (~hold_n_q),
-      .rdata (sram_data)
+      .wdata (line_data[128*k +: 128]),
+      .rdata (read_data[128*k +: 128])
     );
-
-    drb_clock_gate u_read_gate (
-      .clk         (core_clk),
-      .enable      (read_enable),
-      .test_enable (scan_en),
-      .gated_clk   (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-      if (!rst_n) begin
-        read_data_n_q <= '1;
-      end else begin
-        read_data_n_q <= ~sram_data;
-      end
-    end
-
-    assign read_data[128*k +: 128] = ~read_data_n_q;
   end
 
   // Tag memory

@@ -41,9 +41,11 @@ module drb_return_port (
     end
   end
 
-  // Register the line data under its own clock gates. The bank holds the
-  // complement, because the kit's flops have only an inverted output and a
-  // true bank would need an inverter behind every bit.
+  // Register the line data under its own clock gates. The data comes
+  // straight from the line memories' outputs, about 220 ps after the read
+  // edge, so the bank stands in the output band just above the memories. The
+  // bank holds the complement, because the kit's flops have only an inverted
+  // output and a true bank would need an inverter behind every bit.
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic         data_clk;
     logic [127:0] data_n_q;

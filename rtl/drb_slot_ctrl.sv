@@ -45,10 +45,7 @@ module drb_slot_ctrl #(
   input  logic        part_orphan,
   input  logic        part_overrun,
 
-  // Line and tag memories
-  output logic        line_ce,
-  output logic        line_we,
-  output logic [7:0]  line_addr,
+  // Tag memory commands
   output logic        tag_ce,
   output logic        tag_we,
   output logic [7:0]  tag_addr,
@@ -56,18 +53,27 @@ module drb_slot_ctrl #(
   input  logic [31:0] tag_rdata,
 
   // Release
+  output logic        release_read,
+  output logic [7:0]  release_slot,
   output logic        release_go,
   output logic        release_late,
   output logic [15:0] release_tag
 );
 
   localparam int SLOTS = 256;
-  localparam int TRAIN_DEPTH = 4;
+  localparam int TRAIN_DEPTH = 2;
 
   // The decision for accept edge A loads at A+L-4. The accept timestamp is
-  // now_ts as sampled with acc_valid, ACCEPT_DELAY edges after A, and the
-  // comparison reads registers loaded one edge before the decision.
-  localparam logic [15:0] DECISION_LEAD = 16'(ACCEPT_DELAY + 5);
+  // now_ts as sampled with acc_valid, ACCEPT_DELAY edges after A. The
+  // comparison reads a register loaded one edge before the decision from the
+  // local copy of now_ts, which lags it by one more edge.
+  localparam logic [15:0] DECISION_LEAD = 16'(ACCEPT_DELAY + 6);
+
+  // Slot states. Bit 1 is set while an issue is outstanding.
+  localparam logic [1:0] EMPTY = 2'b00;
+  localparam logic [1:0] STORED = 2'b01;
+  localparam logic [1:0] WAIT1 = 2'b10;
+  localparam logic [1:0] WAIT2 = 2'b11;
 
   // Input registers. Lines and lost reports share one slot port, because the
   // partition never sends both in one cycle; if it did, the lost report is
@@ -81,7 +87,6 @@ module drb_slot_ctrl #(
   logic        report_valid_q;
   logic        report_lost_q;
   logic [7:0]  report_slot_q;
-  logic [15:0] line_stamp_q;
   logic        lost_dropped_q;
   logic        queue_empty_q;
   logic        train_q;
@@ -97,7 +102,6 @@ module drb_slot_ctrl #(
       report_valid_q <= 1'b0;
       report_lost_q <= 1'b0;
       report_slot_q <= '0;
-      line_stamp_q <= '0;
       lost_dropped_q <= 1'b0;
       queue_empty_q <= 1'b0;
       train_q <= 1'b0;
@@ -114,7 +118,6 @@ module drb_slot_ctrl #(
       report_valid_q <= line_valid | lost_valid;
       report_lost_q <= lost_valid & ~line_valid;
       report_slot_q <= line_valid ? line_slot : lost_slot;
-      line_stamp_q <= line_stamp;
       lost_dropped_q <= line_valid & lost_valid;
       queue_empty_q <= part_queue_empty;
       train_q <= cfg_train;
@@ -124,19 +127,13 @@ module drb_slot_ctrl #(
     end
   end
 
-  // Slot state
-  logic [SLOTS-1:0] occupied_q;
-  logic [SLOTS-1:0] released_q;
-  logic [SLOTS-1:0] stored_q;
-  logic [1:0]       pending_q [SLOTS];
-
-  // Ring pointers
+  // Ring pointers, each with a wrap bit. A slot in [release, accept) is
+  // occupied and unreleased, and a slot in [free, release) is released and
+  // not yet freed.
   logic [8:0] accept_ptr_q;
   logic [8:0] fetch_ptr_q;
-  logic [7:0] release_ptr_q;
+  logic [8:0] release_ptr_q;
   logic [8:0] free_ptr_q;
-  logic [8:0] free_next_q;
-  logic [7:0] free_slot_q;
 
   // Release prefetch and decision
   logic        head_valid_q;
@@ -146,130 +143,174 @@ module drb_slot_ctrl #(
   logic [15:0] next_tag_q;
   logic [15:0] next_stamp_q;
   logic        fetch_busy_q;
-  logic [15:0] latency_lead_q;
   logic [15:0] reference_q;
   logic        decision_go_q;
   logic        decision_valid_q;
   logic [15:0] decision_tag_q;
   logic [7:0]  decision_slot_q;
   logic        relay_go_q;
-  logic        relay_late_q;
-  logic [15:0] relay_tag_q;
-
-  // Store holding
-  logic       held_q;
-  logic [7:0] held_slot_q;
 
   // Training
   logic [7:0]  train_slot_q [TRAIN_DEPTH];
   logic [15:0] train_stamp_q [TRAIN_DEPTH];
-  logic [2:0]  train_write_q;
-  logic [2:0]  train_read_q;
+  logic [1:0]  train_write_q;
+  logic [1:0]  train_read_q;
+  logic        train_written_q;
   logic        train_empty;
   logic        train_full;
   logic        train_busy_q;
-  logic [15:0] train_line_stamp_q;
   logic        latency_valid_q;
   logic [15:0] latency_q;
   logic [15:0] maxlat_q;
 
-  // Per-slot conditions
-  logic [SLOTS-1:0] issue_ok;
-  logic [SLOTS-1:0] outstanding;
-  logic [SLOTS-1:0] freeable;
-  logic [SLOTS-1:0] accept_hit;
-  logic [SLOTS-1:0] issue_hit;
-  logic [SLOTS-1:0] report_hit;
-  logic [SLOTS-1:0] release_hit;
-  logic [SLOTS-1:0] free_hit;
-  logic [SLOTS-1:0] increment;
-  logic [SLOTS-1:0] decrement;
-  logic [SLOTS-1:0] count_up;
-  logic [SLOTS-1:0] count_down;
-  logic [SLOTS-1:0] store_done;
-  logic [SLOTS-1:0] occupied_d;
-  logic [SLOTS-1:0] released_d;
-  logic [SLOTS-1:0] stored_d;
-  logic [1:0]       pending_d [SLOTS];
+  // Slot state
+  logic [1:0] state_n_q [SLOTS];
+  logic [1:0] state_q [SLOTS];
+  logic [1:0] state_d [SLOTS];
 
-  // Shared control
-  logic issue_entry;
-  logic line_valid_q;
-  logic lost_valid_q;
-  logic due;
-  logic free_allowed;
-  logic free_now;
+  // Find whether a slot lies in the ring window [first, last)
+  function automatic logic in_window(logic [7:0] slot, logic [8:0] first, logic [8:0] last);
+    logic [8:0] offset;
+    logic [8:0] count;
+    offset = {1'b0, slot - first[7:0]};
+    count = last - first;
+    return offset < count;
+  endfunction
+
+  // Step one slot's state by an issue and a report that address it
+  function automatic logic [1:0] slot_next(logic [1:0] state, logic issue, logic report, logic store);
+    logic [1:0] next;
+    next = state;
+    case (state)
+      EMPTY, STORED: begin
+        if (issue) begin
+          next = WAIT1;
+        end
+      end
+      WAIT1: begin
+        if (issue && !report) begin
+          next = WAIT2;
+        end else if (!issue && report) begin
+          next = store ? STORED : EMPTY;
+        end
+      end
+      default: begin
+        if (report) begin
+          next = WAIT1;
+        end
+      end
+    endcase
+    return next;
+  endfunction
+
+  // Classify the events against the ring and the addressed slots
+  logic       issue_entry;
+  logic       issue_apply;
+  logic [1:0] issue_old;
+  logic       issue_accepted;
+  logic       line_valid_q;
+  logic       lost_valid_q;
+  logic       report_unreleased;
+  logic [1:0] report_old;
+  logic       report_taken;
+  logic       report_store;
+  logic       line_taken;
+  logic       line_late;
+  logic       lost_taken;
+  logic       due;
+  logic       free_allowed;
+  logic       free_now;
 
   assign issue_entry = iss_valid_q & ~iss_flush_q;
+  assign issue_apply = issue_entry & in_window(iss_slot_q, release_ptr_q, accept_ptr_q);
+  assign issue_old = state_q[iss_slot_q];
+  assign issue_accepted = issue_apply & (issue_old != WAIT2);
   assign line_valid_q = report_valid_q & ~report_lost_q;
   assign lost_valid_q = report_valid_q & report_lost_q;
+  assign report_unreleased = in_window(report_slot_q, release_ptr_q, accept_ptr_q);
+  assign report_old = state_q[report_slot_q];
+  assign report_taken = report_old[1];
+  assign report_store = line_valid_q & report_unreleased;
+  assign line_taken = line_valid_q & report_taken;
+  assign line_late = line_taken & ~report_unreleased;
+  assign lost_taken = lost_valid_q & report_taken;
   assign due = head_valid_q & (reference_q == head_stamp_q);
   assign free_allowed = train_empty & ~train_busy_q;
-  assign free_now = free_allowed & freeable[free_ptr_q[7:0]];
+  assign free_now = free_allowed & (free_ptr_q != release_ptr_q) & ~state_q[free_ptr_q[7:0]][1];
 
-  // Decode every event to its slot
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      issue_ok[i] = occupied_q[i] & ~released_q[i] & (pending_q[i] != 2'd3);
-      outstanding[i] = pending_q[i] != 2'd0;
-      freeable[i] = occupied_q[i] & released_q[i] & ~outstanding[i];
-      accept_hit[i] = acc_valid_q & (accept_ptr_q[7:0] == 8'(i));
-      issue_hit[i] = issue_entry & (iss_slot_q == 8'(i));
-      report_hit[i] = report_valid_q & (report_slot_q == 8'(i));
-      release_hit[i] = due & (release_ptr_q == 8'(i));
-    end
-  end
+  // Clear each accepted slot through the issue port, so that a slot that is
+  // never issued is released late whatever its previous use left. A clear
+  // that meets an issue waits one cycle, which is always free because issues
+  // and accepts each come at most every two cycles, and no issue of the slot
+  // can be applied before it.
+  logic       clear_waiting_q;
+  logic [7:0] clear_slot_q;
+  logic       port_valid;
+  logic [7:0] port_slot;
+  logic       port_same;
+  logic [1:0] port_state;
+  logic [1:0] report_state;
 
-  // Count issues up and lines or lost reports down
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      free_hit[i] = free_pulse & (free_slot_q == 8'(i));
-      increment[i] = issue_hit[i] & issue_ok[i];
-      decrement[i] = report_hit[i] & outstanding[i];
-      count_up[i] = increment[i] & ~decrement[i];
-      count_down[i] = decrement[i] & ~increment[i];
-      store_done[i] = decrement[i] & ~report_lost_q & ~released_q[i] & (pending_q[i] == 2'd1) & ~increment[i];
-      occupied_d[i] = accept_hit[i] | (occupied_q[i] & ~free_hit[i]);
-      released_d[i] = release_hit[i] | (released_q[i] & ~free_hit[i]);
-      stored_d[i] = store_done[i] | (stored_q[i] & ~increment[i] & ~free_hit[i]);
-      pending_d[i][0] = pending_q[i][0] ^ (count_up[i] | count_down[i]);
-      pending_d[i][1] = pending_q[i][1] ^ ((count_up[i] & pending_q[i][0]) | (count_down[i] & ~pending_q[i][0]));
-    end
-  end
-
-  // Update slot state
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      occupied_q <= '0;
-      released_q <= '0;
-      stored_q <= '0;
+      clear_waiting_q <= 1'b0;
+      clear_slot_q <= '0;
+    end else begin
+      clear_waiting_q <= acc_valid_q & issue_entry;
+      clear_slot_q <= accept_ptr_q[7:0];
+    end
+  end
+
+  assign port_valid = issue_entry | acc_valid_q | clear_waiting_q;
+
+  always_comb begin
+    if (issue_entry) begin
+      port_slot = iss_slot_q;
+    end else if (clear_waiting_q) begin
+      port_slot = clear_slot_q;
+    end else begin
+      port_slot = accept_ptr_q[7:0];
+    end
+  end
+
+  // Compute the new state of each addressed slot. When both ports address
+  // one slot, both write the combined outcome.
+  assign port_same = port_valid & report_valid_q & (port_slot == report_slot_q);
+  assign port_state = issue_entry ? slot_next(issue_old, issue_apply, port_same, report_store) : EMPTY;
+  assign report_state = port_same ? port_state : slot_next(report_old, 1'b0, 1'b1, report_store);
+
+  // Write the addressed slots
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic port_hit;
+      logic report_hit;
+      port_hit = port_valid & (port_slot == 8'(i));
+      report_hit = report_valid_q & (report_slot_q == 8'(i));
+      state_d[i] = ({2{port_hit}} & port_state)
+                 | ({2{report_hit}} & report_state)
+                 | ({2{~port_hit & ~report_hit}} & state_q[i]);
+    end
+  end
+
+  // Hold each state as its complement, because the kit's flops have only an
+  // inverted output and a true state would need an inverter behind every bit
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
       for (int i = 0; i < SLOTS; i++) begin
-        pending_q[i] <= 2'd0;
+        state_n_q[i] <= ~EMPTY;
       end
     end else begin
-      occupied_q <= occupied_d;
-      released_q <= released_d;
-      stored_q <= stored_d;
       for (int i = 0; i < SLOTS; i++) begin
-        pending_q[i] <= pending_d[i];
+        state_n_q[i] <= ~state_d[i];
       end
     end
   end
 
-  // Select the addressed slot's outcome
-  logic issue_accepted;
-  logic report_taken;
-  logic report_released;
-  logic line_stored;
-  logic line_late;
-  logic lost_taken;
-
-  assign issue_accepted = issue_ok[iss_slot_q];
-  assign report_taken = outstanding[report_slot_q];
-  assign report_released = released_q[report_slot_q];
-  assign line_stored = line_valid_q & report_taken & ~report_released;
-  assign line_late = line_valid_q & report_taken & report_released;
-  assign lost_taken = lost_valid_q & report_taken;
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      state_q[i] = ~state_n_q[i];
+    end
+  end
 
   // Forward issues and report events
   always_ff @(posedge core_clk) begin
@@ -298,29 +339,25 @@ module drb_slot_ctrl #(
     end
   end
 
-  // Advance the accept and free pointers. The freed slot is cleared one edge
-  // after the pointer passes it, to keep the 256-way fanout out of the cycle
-  // of the free decision. A released slot with nothing pending reacts to no
-  // event in that cycle, and its credit is not yet out.
+  // Advance the accept and free pointers
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       accept_ptr_q <= '0;
       free_ptr_q <= '0;
-      free_next_q <= 9'd1;
-      free_slot_q <= '0;
     end else begin
       if (acc_valid_q) begin
         accept_ptr_q <= accept_ptr_q + 9'd1;
       end
       if (free_now) begin
-        free_ptr_q <= free_next_q;
-        free_next_q <= free_next_q + 9'd1;
+        free_ptr_q <= free_ptr_q + 9'd1;
       end
-      free_slot_q <= free_ptr_q[7:0];
     end
   end
 
-  // Schedule the tag memory: accept write, then release prefetch, then training
+  // Schedule the tag memory: accept write, then training, then release
+  // prefetch. A training read waits at most one cycle behind an accept
+  // write, so the training queue never holds more than one entry when a
+  // line arrives, and the prefetch still gets one cycle in any four.
   logic       tag_write;
   logic [1:0] prefetch_count;
   logic       fetch_now;
@@ -328,8 +365,8 @@ module drb_slot_ctrl #(
 
   assign tag_write = acc_valid_q;
   assign prefetch_count = 2'(head_valid_q) + 2'(next_valid_q) + 2'(fetch_busy_q);
-  assign fetch_now = ~tag_write & (fetch_ptr_q != accept_ptr_q) & (prefetch_count < 2'd2);
-  assign train_now = ~tag_write & ~fetch_now & ~train_empty;
+  assign train_now = ~tag_write & ~train_empty;
+  assign fetch_now = ~tag_write & ~train_now & (fetch_ptr_q != accept_ptr_q) & (prefetch_count < 2'd2);
 
   assign tag_ce = tag_write | fetch_now | train_now;
   assign tag_we = tag_write;
@@ -338,10 +375,10 @@ module drb_slot_ctrl #(
   always_comb begin
     if (tag_write) begin
       tag_addr = accept_ptr_q[7:0];
-    end else if (fetch_now) begin
-      tag_addr = fetch_ptr_q[7:0];
+    end else if (train_now) begin
+      tag_addr = train_slot_q[train_read_q[0]];
     end else begin
-      tag_addr = train_slot_q[train_read_q[1:0]];
+      tag_addr = fetch_ptr_q[7:0];
     end
   end
 
@@ -391,19 +428,18 @@ module drb_slot_ctrl #(
     end
   end
 
-  // Count down to the decision edge with one subtraction per cycle
+  // Count down to the decision edge
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      latency_lead_q <= '0;
       reference_q <= '0;
     end else begin
-      latency_lead_q <= 16'(cfg_latency) - DECISION_LEAD;
-      reference_q <= now_ts - latency_lead_q;
+      reference_q <= now_q - 16'(cfg_latency) + DECISION_LEAD;
     end
   end
 
-  // Decide the release and carry it to the port. A stored slot has nothing
-  // pending, because every accepted issue clears stored.
+  // Decide the release and carry it to the port. The decision tag holds
+  // until the next decision, at least two edges later, so the port stage
+  // takes it without a relay register.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       release_ptr_q <= '0;
@@ -412,63 +448,35 @@ module drb_slot_ctrl #(
       decision_tag_q <= '0;
       decision_slot_q <= '0;
       relay_go_q <= 1'b0;
-      relay_late_q <= 1'b0;
-      relay_tag_q <= '0;
       release_go <= 1'b0;
       release_late <= 1'b0;
       release_tag <= '0;
     end else begin
       if (due) begin
-        release_ptr_q <= release_ptr_q + 8'd1;
+        release_ptr_q <= release_ptr_q + 9'd1;
+        decision_tag_q <= head_tag_q;
       end
       decision_go_q <= due;
-      decision_valid_q <= due & stored_q[release_ptr_q];
-      decision_tag_q <= head_tag_q;
-      decision_slot_q <= release_ptr_q;
+      decision_valid_q <= due & (state_q[release_ptr_q[7:0]] == STORED);
+      decision_slot_q <= release_ptr_q[7:0];
       relay_go_q <= decision_go_q;
-      relay_late_q <= decision_go_q & ~decision_valid_q;
-      relay_tag_q <= decision_tag_q;
       release_go <= relay_go_q;
-      release_late <= relay_late_q;
-      release_tag <= relay_tag_q;
+      release_late <= late_release;
+      release_tag <= decision_tag_q;
     end
   end
 
-  // Schedule the line memory: release read first, store waits one cycle
-  logic read_now;
-  logic store_now;
+  assign release_read = decision_valid_q;
+  assign release_slot = decision_slot_q;
 
-  assign read_now = decision_go_q & decision_valid_q;
-  assign store_now = line_stored | held_q;
-  assign line_ce = read_now | store_now;
-  assign line_we = ~read_now;
-
-  always_comb begin
-    if (read_now) begin
-      line_addr = decision_slot_q;
-    end else if (held_q) begin
-      line_addr = held_slot_q;
-    end else begin
-      line_addr = report_slot_q;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      held_q <= 1'b0;
-      held_slot_q <= '0;
-    end else begin
-      held_q <= line_stored & read_now;
-      held_slot_q <= report_slot_q;
-    end
-  end
-
-  // Queue the arrival stamps that training must measure
+  // Queue the arrival stamps that training must measure. The entry is
+  // written from the partition's pins at the edge that samples line_valid
+  // and counted one edge later, once the slot's state shows the line taken.
   logic train_push;
 
   assign train_empty = train_write_q == train_read_q;
-  assign train_full = (train_write_q[1:0] == train_read_q[1:0]) & (train_write_q[2] != train_read_q[2]);
-  assign train_push = cfg_train & (line_stored | line_late) & ~train_full;
+  assign train_full = (train_write_q[0] == train_read_q[0]) & (train_write_q[1] != train_read_q[1]);
+  assign train_push = train_written_q & line_taken;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -476,33 +484,37 @@ module drb_slot_ctrl #(
         train_slot_q[i] <= '0;
         train_stamp_q[i] <= '0;
       end
+      train_written_q <= 1'b0;
       train_write_q <= '0;
       train_read_q <= '0;
     end else begin
+      train_written_q <= cfg_train & line_valid & ~train_full;
+      if (cfg_train & line_valid & ~train_full) begin
+        train_slot_q[train_write_q[0]] <= line_slot;
+        train_stamp_q[train_write_q[0]] <= line_stamp;
+      end
       if (train_push) begin
-        train_slot_q[train_write_q[1:0]] <= report_slot_q;
-        train_stamp_q[train_write_q[1:0]] <= line_stamp_q;
-        train_write_q <= train_write_q + 3'd1;
+        train_write_q <= train_write_q + 2'd1;
       end
       if (train_now) begin
-        train_read_q <= train_read_q + 3'd1;
+        train_read_q <= train_read_q + 2'd1;
       end
     end
   end
 
-  // Measure each line against its accept timestamp
+  // Measure each line against its accept timestamp. The entry just read
+  // stays in place for one more cycle, because the next line can only be
+  // written into the other entry.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       train_busy_q <= 1'b0;
-      train_line_stamp_q <= '0;
       latency_valid_q <= 1'b0;
       latency_q <= '0;
       maxlat_q <= '0;
     end else begin
       train_busy_q <= train_now;
-      train_line_stamp_q <= train_stamp_q[train_read_q[1:0]];
       latency_valid_q <= train_busy_q;
-      latency_q <= train_line_stamp_q - tag_rdata[15:0];
+      latency_q <= train_stamp_q[~train_read_q[0]] - tag_rdata[15:0];
       if (cfg_train & ~train_q) begin
         maxlat_q <= '0;
       end else if (latency_valid_q & (latency_q > maxlat_q)) begin
@@ -519,7 +531,7 @@ module drb_slot_ctrl #(
   assign idle_d = (accept_ptr_q == free_ptr_q)
                 & ~acc_valid & ~acc_valid_q
                 & ~iss_valid & ~iss_valid_q & ~part_iss_valid
-                & ~line_valid & ~lost_valid & ~report_valid_q & ~held_q
+                & ~line_valid & ~lost_valid & ~report_valid_q
                 & train_empty & ~train_busy_q & ~latency_valid_q
                 & ~decision_go_q & ~relay_go_q & ~release_go
                 & queue_empty_q;

@@ -162,15 +162,14 @@ module drb_top (
   logic [3:0]            queue_empty;
 
   // Column memories and release
-  logic [3:0]            line_ce;
-  logic [3:0]            line_we;
-  logic [3:0][7:0]       line_addr;
   logic [3:0][639:0]     read_data;
   logic [3:0]            tag_ce;
   logic [3:0]            tag_we;
   logic [3:0][7:0]       tag_addr;
   logic [3:0][31:0]      tag_wdata;
   logic [3:0][31:0]      tag_rdata;
+  logic [3:0]            release_read;
+  logic [3:0][7:0]       release_slot;
   logic [3:0]            release_go;
   logic [3:0]            release_late;
   logic [3:0][15:0]      release_tag;
@@ -386,34 +385,32 @@ module drb_top (
     .part_queue_empty (queue_empty[0]),
     .part_orphan      (err_orphan[0]),
     .part_overrun     (err_overrun[0]),
-    .line_ce          (line_ce[0]),
-    .line_we          (line_we[0]),
-    .line_addr        (line_addr[0]),
     .tag_ce           (tag_ce[0]),
     .tag_we           (tag_we[0]),
     .tag_addr         (tag_addr[0]),
     .tag_wdata        (tag_wdata[0]),
     .tag_rdata        (tag_rdata[0]),
+    .release_read     (release_read[0]),
+    .release_slot     (release_slot[0]),
     .release_go       (release_go[0]),
     .release_late     (release_late[0]),
     .release_tag      (release_tag[0])
   );
 
   drb_line_store u_line_store0 (
-    .core_clk   (core_clock),
-    .rst_n      (reset_store_q[0]),
-    .scan_en    (scan_en),
-    .line_valid (line_valid[0]),
-    .line_data  (line_data[0]),
-    .line_ce    (line_ce[0]),
-    .line_we    (line_we[0]),
-    .line_addr  (line_addr[0]),
-    .read_data  (read_data[0]),
-    .tag_ce     (tag_ce[0]),
-    .tag_we     (tag_we[0]),
-    .tag_addr   (tag_addr[0]),
-    .tag_wdata  (tag_wdata[0]),
-    .tag_rdata  (tag_rdata[0])
+    .core_clk     (core_clock),
+    .rst_n        (reset_store_q[0]),
+    .line_valid   (line_valid[0]),
+    .line_slot    (line_slot[0]),
+    .line_data    (line_data[0]),
+    .release_read (release_read[0]),
+    .release_slot (release_slot[0]),
+    .read_data    (read_data[0]),
+    .tag_ce       (tag_ce[0]),
+    .tag_we       (tag_we[0]),
+    .tag_addr     (tag_addr[0]),
+    .tag_wdata    (tag_wdata[0]),
+    .tag_rdata    (tag_rdata[0])
   );
 
   drb_return_port u_return_port0 (
@@ -494,34 +491,32 @@ module drb_top (
     .part_queue_empty (queue_empty[1]),
     .part_orphan      (err_orphan[1]),
     .part_overrun     (err_overrun[1]),
-    .line_ce          (line_ce[1]),
-    .line_we          (line_we[1]),
-    .line_addr        (line_addr[1]),
     .tag_ce           (tag_ce[1]),
     .tag_we           (tag_we[1]),
     .tag_addr         (tag_addr[1]),
     .tag_wdata        (tag_wdata[1]),
     .tag_rdata        (tag_rdata[1]),
+    .release_read     (release_read[1]),
+    .release_slot     (release_slot[1]),
     .release_go       (release_go[1]),
     .release_late     (release_late[1]),
     .release_tag      (release_tag[1])
   );
 
   drb_line_store u_line_store1 (
-    .core_clk   (core_clock),
-    .rst_n      (reset_store_q[1]),
-    .scan_en    (scan_en),
-    .line_valid (line_valid[1]),
-    .line_data  (line_data[1]),
-    .line_ce    (line_ce[1]),
-    .line_we    (line_we[1]),
-    .line_addr  (line_addr[1]),
-    .read_data  (read_data[1]),
-    .tag_ce     (tag_ce[1]),
-    .tag_we     (tag_we[1]),
-    .tag_addr   (tag_addr[1]),
-    .tag_wdata  (tag_wdata[1]),
-    .tag_rdata  (tag_rdata[1])
+    .core_clk     (core_clock),
+    .rst_n        (reset_store_q[1]),
+    .line_valid   (line_valid[1]),
+    .line_slot    (line_slot[1]),
+    .line_data    (line_data[1]),
+    .release_read (release_read[1]),
+    .release_slot (release_slot[1]),
+    .read_data    (read_data[1]),
+    .tag_ce       (tag_ce[1]),
+    .tag_we       (tag_we[1]),
+    .tag_addr     (tag_addr[1]),
+    .tag_wdata    (tag_wdata[1]),
+    .tag_rdata    (tag_rdata[1])
   );
 
   drb_return_port u_return_port1 (
@@ -602,34 +597,32 @@ module drb_top (
     .part_queue_empty (queue_empty[2]),
     .part_orphan      (err_orphan[2]),
     .part_overrun     (err_overrun[2]),
-    .line_ce          (line_ce[2]),
-    .line_we          (line_we[2]),
-    .line_addr        (line_addr[2]),
     .tag_ce           (tag_ce[2]),
     .tag_we           (tag_we[2]),
     .tag_addr         (tag_addr[2]),
     .tag_wdata        (tag_wdata[2]),
     .tag_rdata        (tag_rdata[2]),
+    .release_read     (release_read[2]),
+    .release_slot     (release_slot[2]),
     .release_go       (release_go[2]),
     .release_late     (release_late[2]),
     .release_tag      (release_tag[2])
   );
 
   drb_line_store u_line_store2 (
-    .core_clk   (core_clock),
-    .rst_n      (reset_store_q[2]),
-    .scan_en    (scan_en),
-    .line_valid (line_valid[2]),
-    .line_data  (line_data[2]),
-    .line_ce    (line_ce[2]),
-    .line_we    (line_we[2]),
-    .line_addr  (line_addr[2]),
-    .read_data  (read_data[2]),
-    .tag_ce     (tag_ce[2]),
-    .tag_we     (tag_we[2]),
-    .tag_addr   (tag_addr[2]),
-    .tag_wdata  (tag_wdata[2]),
-    .tag_rdata  (tag_rdata[2])
+    .core_clk     (core_clock),
+    .rst_n        (reset_store_q[2]),
+    .line_valid   (line_valid[2]),
+    .line_slot    (line_slot[2]),
+    .line_data    (line_data[2]),
+    .release_read (release_read[2]),
+    .release_slot (release_slot[2]),
+    .read_data    (read_data[2]),
+    .tag_ce       (tag_ce[2]),
+    .tag_we       (tag_we[2]),
+    .tag_addr     (tag_addr[2]),
+    .tag_wdata    (tag_wdata[2]),
+    .tag_rdata    (tag_rdata[2])
   );
 
   drb_return_port u_return_port2 (
@@ -710,34 +703,32 @@ module drb_top (
     .part_queue_empty (queue_empty[3]),
     .part_orphan      (err_orphan[3]),
     .part_overrun     (err_overrun[3]),
-    .line_ce          (line_ce[3]),
-    .line_we          (line_we[3]),
-    .line_addr        (line_addr[3]),
     .tag_ce           (tag_ce[3]),
     .tag_we           (tag_we[3]),
     .tag_addr         (tag_addr[3]),
     .tag_wdata        (tag_wdata[3]),
     .tag_rdata        (tag_rdata[3]),
+    .release_read     (release_read[3]),
+    .release_slot     (release_slot[3]),
     .release_go       (release_go[3]),
     .release_late     (release_late[3]),
     .release_tag      (release_tag[3])
   );
 
   drb_line_store u_line_store3 (
-    .core_clk   (core_clock),
-    .rst_n      (reset_store_q[3]),
-    .scan_en    (scan_en),
-    .line_valid (line_valid[3]),
-    .line_data  (line_data[3]),
-    .line_ce    (line_ce[3]),
-    .line_we    (line_we[3]),
-    .line_addr  (line_addr[3]),
-    .read_data  (read_data[3]),
-    .tag_ce     (tag_ce[3]),
-    .tag_we     (tag_we[3]),
-    .tag_addr   (tag_addr[3]),
-    .tag_wdata  (tag_wdata[3]),
-    .tag_rdata  (tag_rdata[3])
+    .core_clk     (core_clock),
+    .rst_n        (reset_store_q[3]),
+    .line_valid   (line_valid[3]),
+    .line_slot    (line_slot[3]),
+    .line_data    (line_data[3]),
+    .release_read (release_read[3]),
+    .release_slot (release_slot[3]),
+    .read_data    (read_data[3]),
+    .tag_ce       (tag_ce[3]),
+    .tag_we       (tag_we[3]),
+    .tag_addr     (tag_addr[3]),
+    .tag_wdata    (tag_wdata[3]),
+    .tag_rdata    (tag_rdata[3])
   );
 
   drb_return_port u_return_port3 (

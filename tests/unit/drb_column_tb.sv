@@ -49,15 +49,14 @@ module drb_column_tb;
   logic [7:0]   part_iss_slot;
   logic         part_iss_drop;
   logic         part_iss_flush;
-  logic         line_ce;
-  logic         line_we;
-  logic [7:0]   line_addr;
   logic         tag_ce;
   logic         tag_we;
   logic [7:0]   tag_addr;
   logic [31:0]  tag_wdata;
   logic [31:0]  tag_rdata;
   logic [639:0] read_data;
+  logic         release_read;
+  logic [7:0]   release_slot;
   logic         release_go;
   logic         release_late;
   logic [15:0]  release_tag;
@@ -102,34 +101,32 @@ module drb_column_tb;
     .part_queue_empty (part_queue_empty),
     .part_orphan      (1'b0),
     .part_overrun     (1'b0),
-    .line_ce          (line_ce),
-    .line_we          (line_we),
-    .line_addr        (line_addr),
     .tag_ce           (tag_ce),
     .tag_we           (tag_we),
     .tag_addr         (tag_addr),
     .tag_wdata        (tag_wdata),
     .tag_rdata        (tag_rdata),
+    .release_read     (release_read),
+    .release_slot     (release_slot),
     .release_go       (release_go),
     .release_late     (release_late),
     .release_tag      (release_tag)
   );
 
   drb_line_store u_store (
-    .core_clk   (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .line_valid (line_valid),
-    .line_data  (line_data),
-    .line_ce    (line_ce),
-    .line_we    (line_we),
-    .line_addr  (line_addr),
-    .read_data  (read_data),
-    .tag_ce     (tag_ce),
-    .tag_we     (tag_we),
-    .tag_addr   (tag_addr),
-    .tag_wdata  (tag_wdata),
-    .tag_rdata  (tag_rdata)
+    .core_clk     (clk),
+    .rst_n        (rst_n),
+    .line_valid   (line_valid),
+    .line_slot    (line_slot),
+    .line_data    (line_data),
+    .release_read (release_read),
+    .release_slot (release_slot),
+    .read_data    (read_data),
+    .tag_ce       (tag_ce),
+    .tag_we       (tag_we),
+    .tag_addr     (tag_addr),
+    .tag_wdata    (tag_wdata),
+    .tag_rdata    (tag_rdata)
   );
 
   drb_return_port u_port (
@@ -166,6 +163,7 @@ module drb_column_tb;
   int    late_min;
   int    late_max;
   int    late_every;
+  int    unissued_percent;
   bit    running;
 
   // Results
@@ -242,6 +240,10 @@ module drb_column_tb;
   int           m_origin [SLOTS];
   int           m_capture [SLOTS];
   bit           m_was_late [SLOTS];
+  bit           m_after_late [SLOTS];
+  bit           m_issued [SLOTS];
+  bit           m_left_stored [SLOTS];
+  bit           m_reset_waited [SLOTS];
   int           m_free_ptr;
 
   // Traffic state
@@ -279,10 +281,13 @@ module drb_column_tb;
   int n_lines;
   int n_retry;
   int n_restore;
-  int n_pending_full;
+  int n_two_pending;
   int n_issue_released;
   int n_issue_free;
   int n_reuse_late;
+  int n_reuse_late_valid;
+  int n_unissued_stored;
+  int n_unissued_waited;
   int n_twin;
   int n_twin_two;
   int n_stale;
@@ -333,6 +338,10 @@ module drb_column_tb;
       m_origin[s] = 0;
       m_capture[s] = 0;
       m_was_late[s] = 1'b0;
+      m_after_late[s] = 1'b0;
+      m_issued[s] = 1'b0;
+      m_left_stored[s] = 1'b0;
+      m_reset_waited[s] = 1'b0;
     end
     m_free_ptr = 0;
     expect_q.delete();
@@ -372,10 +381,13 @@ module drb_column_tb;
     n_lines = 0;
     n_retry = 0;
     n_restore = 0;
-    n_pending_full = 0;
+    n_two_pending = 0;
     n_issue_released = 0;
     n_issue_free = 0;
     n_reuse_late = 0;
+    n_reuse_late_valid = 0;
+    n_unissued_stored = 0;
+    n_unissued_waited = 0;
     n_twin = 0;
     n_twin_two = 0;
     n_stale = 0;
@@ -432,6 +444,15 @@ module drb_column_tb;
         if (!o_occupied[s]) begin
           fail($sformatf("release of free slot %0d", s));
         end
+        if (r.valid && m_after_late[s]) begin
+          n_reuse_late_valid++;
+        end
+        if (!m_issued[s] && m_left_stored[s]) begin
+          n_unissued_stored++;
+          if (m_reset_waited[s]) begin
+            n_unissued_waited++;
+          end
+        end
         expect_q.push_back(r);
         m_released[s] = 1'b1;
         late_now = !r.valid;
@@ -453,10 +474,13 @@ module drb_column_tb;
       end
       m_occupied[s] = 1'b1;
       occupied_now++;
+      m_after_late[s] = m_was_late[s];
       if (m_was_late[s]) begin
         n_reuse_late++;
         m_was_late[s] = 1'b0;
       end
+      m_issued[s] = 1'b0;
+      m_reset_waited[s] = effective.issue && !effective.issue_flush;
       m_stamp[s] = 16'(STAMP_BASE + cycle - 1);
       m_origin[s] = cycle - 1 - ACCEPT_DELAY;
       m_capture[s] = 1 << 30;
@@ -511,8 +535,9 @@ module drb_column_tb;
     // Issue
     if (effective.issue && !effective.issue_flush) begin
       s = effective.issue_slot;
-      issue_ok = o_occupied[s] && !o_released[s] && (o_pending[s] != 3);
+      issue_ok = o_occupied[s] && !o_released[s] && (o_pending[s] != 2);
       if (issue_ok) begin
+        m_issued[s] = 1'b1;
         if (o_pending[s] != 0) begin
           n_retry++;
         end
@@ -526,7 +551,7 @@ module drb_column_tb;
       end else if (o_released[s]) begin
         n_issue_released++;
       end else begin
-        n_pending_full++;
+        n_two_pending++;
       end
     end
     if (effective.issue) begin
@@ -559,6 +584,7 @@ module drb_column_tb;
       if (!(o_occupied[s] && o_released[s] && o_pending[s] == 0)) begin
         fail($sformatf("slot %0d freed while occupied %0d released %0d pending %0d", s, o_occupied[s], o_released[s], o_pending[s]));
       end
+      m_left_stored[s] = o_stored[s];
       m_occupied[s] = 1'b0;
       m_released[s] = 1'b0;
       m_stored[s] = 1'b0;
@@ -649,18 +675,18 @@ module drb_column_tb;
     end
 
     // Store collisions and training queue
-    if (u_slot.held_q) begin
+    if (u_store.held_q) begin
       n_held++;
     end
-    if (int'(3'(u_slot.train_write_q - u_slot.train_read_q)) > train_peak) begin
-      train_peak = int'(3'(u_slot.train_write_q - u_slot.train_read_q));
+    if (int'(2'(u_slot.train_write_q - u_slot.train_read_q)) > train_peak) begin
+      train_peak = int'(2'(u_slot.train_write_q - u_slot.train_read_q));
     end
-    if (u_slot.line_valid_q && cfg_train && u_slot.train_full && (u_slot.line_stored || u_slot.line_late)) begin
+    if (line_valid && cfg_train && u_slot.train_full) begin
       fail("training queue overflow");
     end
   endtask
 
-  int cutoff_order [5] = '{-6, -8, -5, -7, -4};
+  int cutoff_order [5] = '{-8, -6, -5, -7, -4};
 
   // Choose when the partition returns the line of a queue entry
   task automatic plan_line(int index);
@@ -670,7 +696,7 @@ module drb_column_tb;
     origin = m_origin[s];
     issue_serial++;
     if (line_mode == LINE_CUTOFF) begin
-      // Capture at A+L-6, -8, -5, -7 and -4 in turn, so a line at A+L-8
+      // Capture at A+L-8, -6, -5, -7 and -4 in turn, so a line at A+L-6
       // meets the release read of the accept before
       queue_q[index].send_at = origin + latency - 1 + cutoff_order[issue_serial % 5];
       if (cutoff_fixed != 0) begin
@@ -705,8 +731,8 @@ module drb_column_tb;
       if (accept_count == SLOTS) begin
         accept_256 = cycle;
       end
-      issues = 1;
-      while (issues < 4 && chance(retry_percent)) begin
+      issues = chance(unissued_percent) ? 0 : 1;
+      while (issues > 0 && issues < 4 && chance(retry_percent)) begin
         issues++;
       end
       if (issues_fixed > 0) begin
@@ -822,8 +848,15 @@ module drb_column_tb;
     iss_flush <= driven.issue_flush;
     line_valid <= driven.line;
     line_slot <= driven.line ? 8'(driven.line_slot) : 8'($urandom);
-    line_stamp <= driven.line_stamp;
-    line_data <= driven.line ? driven.line_data : pattern(-1 - cycle);
+    line_stamp <= driven.line ? driven.line_stamp : 16'($urandom);
+
+    // Hold the line data until one edge after line_valid, as the
+    // partition's line register does, and change it at the next edge
+    if (driven.line) begin
+      line_data <= driven.line_data;
+    end else if (cycle - line_last != 1) begin
+      line_data <= pattern(-1 - cycle);
+    end
     lost_valid <= driven.lost;
     lost_slot <= 8'(driven.lost_slot);
     part_queue_empty <= (queue_q.size() == 0);
@@ -933,7 +966,7 @@ module drb_column_tb;
     if (cfg_train) begin
       $display("phase %s: training queue peak %0d", name, train_peak);
     end
-    $display("phase %s: stale issues skipped %0d, lost beside a line %0d, retries %0d, after a store %0d, issue errors on free %0d, released %0d, three pending %0d, reuse after a late line %0d", name, n_stale, n_twin, n_retry, n_restore, n_issue_free, n_issue_released, n_pending_full, n_reuse_late);
+    $display("phase %s: stale issues skipped %0d, lost beside a line %0d, retries %0d, after a store %0d, issue errors on free %0d, released %0d, two pending %0d, reuse after a late line %0d (valid %0d), unissued after a store %0d (reset waited %0d)", name, n_stale, n_twin, n_retry, n_restore, n_issue_free, n_issue_released, n_two_pending, n_reuse_late, n_reuse_late_valid, n_unissued_stored, n_unissued_waited);
     $display("phase %s: %0d cycles, valid %0d late %0d discard %0d lost %0d errors %0d held %0d lines %0d, credits low %0d, full %0d cycles, MAXLAT %0d, %0d mismatches", name, cycle - start, n_valid, n_late, n_discard, n_lost, n_error, n_held, n_lines, credit_low, n_full, maxlat, errors - errors_before);
   endtask
 
@@ -957,6 +990,7 @@ module drb_column_tb;
     late_min = 0;
     late_max = 0;
     late_every = 0;
+    unissued_percent = 0;
     cfg_train = 1'b0;
   endtask
 
@@ -1020,7 +1054,45 @@ module drb_column_tb;
     expect_at_least("valid releases", n_valid, 100);
     expect_at_least("retries", n_retry, 50);
     expect_at_least("retries after a store", n_restore, 20);
-    expect_at_least("issues with three pending", n_pending_full, 1);
+    expect_at_least("issues with two pending", n_two_pending, 10);
+
+    // Three issues of every slot close together, so the third finds two
+    // outstanding and goes to the partition as a drop entry
+    defaults();
+    latency = 200;
+    accept_total = 200;
+    accept_spacing = 8;
+    issues_fixed = 3;
+    line_min = 30;
+    line_max = 40;
+    run_phase("third_issue", 40000);
+    expect_at_least("issues with two pending", n_two_pending, 80);
+    expect_at_least("valid releases", n_valid, 150);
+
+    // Late lines, which are written into their released slots, and reuse of
+    // those slots with lines of their own
+    defaults();
+    latency = 60;
+    accept_total = 2000;
+    accept_percent = 20;
+    late_every = 25;
+    late_min = 65;
+    late_max = 80;
+    run_phase("late_reuse", 60000);
+    expect_at_least("discarded lines", n_discard, 100);
+    expect_at_least("valid releases after a late line", n_reuse_late_valid, 100);
+
+    // Accepts that are never issued, reusing slots whose previous use left
+    // a stored line, some accepted beside an issue that delays the reset
+    defaults();
+    latency = 40;
+    accept_total = 1500;
+    accept_percent = 70;
+    retry_percent = 30;
+    unissued_percent = 30;
+    run_phase("unissued", 60000);
+    expect_at_least("unissued slots after a stored use", n_unissued_stored, 200);
+    expect_at_least("of them reset behind an issue", n_unissued_waited, 50);
 
     // Issue errors and drop entries
     defaults();
@@ -1081,8 +1153,9 @@ module drb_column_tb;
     expect_at_least("held stores", n_held, 10);
 
     // Every line at the cut-off edge A+L-6 with accepts two cycles apart, so
-    // each store waits behind the release read of the accept before and must
-    // still count as on time
+    // each store waits behind the release read of the accept two before,
+    // takes the line data one edge after line_valid while the data changes at
+    // the next edge, and must still count as on time
     defaults();
     latency = 40;
     accept_total = 300;
