@@ -222,7 +222,10 @@ module drb_slot_ctrl #(
   logic       free_now;
 
   assign issue_entry = iss_valid_q & ~iss_flush_q;
-  assign issue_apply = issue_entry & in_window(iss_slot_q, release_ptr_q, accept_ptr_q);
+  // An issue that meets its slot's release decision is refused like one after
+  // it, since the decision has already taken the earlier copy.
+  assign issue_apply = issue_entry & in_window(iss_slot_q, release_ptr_q, accept_ptr_q)
+                     & ~(due & (iss_slot_q == release_ptr_q[7:0]));
   assign issue_old = state_q[iss_slot_q];
   assign issue_accepted = issue_apply & (issue_old != WAIT2);
   assign line_valid_q = report_valid_q & ~report_lost_q;

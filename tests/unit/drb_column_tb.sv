@@ -414,6 +414,8 @@ module drb_column_tb;
     bit           lost_take;
     bit           line_store;
     bit           late_now;
+    bit           decided_now;
+    int           decided_slot;
     int           s;
     int           origin;
     o_occupied = m_occupied;
@@ -430,6 +432,7 @@ module drb_column_tb;
     chk_discard = exp_discard;
 
     // Decide the release due at this edge
+    decided_now = 1'b0;
     if (decide_q.size() > 0) begin
       origin = decide_q[0].origin;
       if (origin + latency - 4 == cycle) begin
@@ -455,6 +458,8 @@ module drb_column_tb;
         end
         expect_q.push_back(r);
         m_released[s] = 1'b1;
+        decided_now = 1'b1;
+        decided_slot = s;
         late_now = !r.valid;
         void'(decide_q.pop_front());
       end else if (origin + latency - 4 < cycle) begin
@@ -535,7 +540,7 @@ module drb_column_tb;
     // Issue
     if (effective.issue && !effective.issue_flush) begin
       s = effective.issue_slot;
-      issue_ok = o_occupied[s] && !o_released[s] && (o_pending[s] != 2);
+      issue_ok = o_occupied[s] && !o_released[s] && (o_pending[s] != 2) && !(decided_now && decided_slot == s);
       if (issue_ok) begin
         m_issued[s] = 1'b1;
         if (o_pending[s] != 0) begin
