@@ -779,8 +779,14 @@ package drb_ref_model_pkg;
       return value;
     endfunction
 
-    // A write that clears a counter, made after its value was read
+    // A write that clears a counter, made after its value was read; a value outside the model's range, already
+    // reported, is taken at the nearer end so that later checks start clean
     function void counter_cleared(int s, int index, int observed);
+      drb_counter_range range = counter(s, index);
+      if (observed < range.low)
+        observed = range.low;
+      if (observed > range.high)
+        observed = range.high;
       counter_base[s][index] += observed;
     endfunction
 
