@@ -228,3 +228,136 @@ ci:
 	$(MAKE) --no-print-directory place check-place check-place-case check-floorplan check-floorplan-case lec lec-case LEVEL=drb_subch
 	$(MAKE) --no-print-directory signoff-early
 	@echo "CI: all steps passed"
+
+# Verification scripts
+# The scripts read each level at its placement unless a later stage is named (SUBCH_STAGE=final,
+# TOP_STAGE=final), with the parasitics of that stage's views, extracted from a routed layout or
+# estimated from a placed one, unless a file is named for a level and corner (SUBCH_SPEF_SS,
+# SUBCH_SPEF_FF, TOP_SPEF_SS, TOP_SPEF_FF). Each case target runs its script on a generated bad
+# input and passes only when the script fails there for the planted fault.
+SUBCH_STAGE ?= place
+TOP_STAGE ?= place
+VERIFY_ROOT := build/verify
+CASES := $(VERIFY_ROOT)/cases
+SUBCH_VIEWS := $(VERIFY_ROOT)/views/drb_subch/$(SUBCH_STAGE)
+TOP_VIEWS := $(VERIFY_ROOT)/views/drb_top/$(TOP_STAGE)
+STAGE_OF = $(if $(filter drb_top,$(1)),$(TOP_STAGE),$(SUBCH_STAGE))
+SPEF_OF = $(if $(filter drb_top,$(1)),$(TOP_SPEF_$(2)),$(SUBCH_SPEF_$(2)))
+GIVEN_SPEF := $(foreach level,drb_subch drb_top,$(foreach corner,SS FF,$(if $(call SPEF_OF,$(level),$(corner)),$(level)_spef_$(corner)=$(call SPEF_OF,$(level),$(corner)))))
+VIEW_WORDS := drb_subch_views=$(SUBCH_VIEWS) drb_top_views=$(TOP_VIEWS) $(GIVEN_SPEF)
+
+# run_verify: run script $(1) in the layout tool for level $(2) with the words $(3)
+run_verify = FLOW_LEVEL=$(2) FLOW_ABSTRACTS="$(foreach partition,$(PARTITIONS_$(2)),$(FLOW_ROOT)/$(partition)/abstract/$(partition))" \
+  FLOW_THREADS=$(THREADS) FLOW_ARGS="$(3)" $(PNR_CMD) $(1)
+
+# expect_failure: run command $(1) into log $(2), and pass only if it fails with every pattern $(3) in the log
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then echo "passed a bad input, see $(2)"; exit 1; fi
+	@for pattern in $(3); do grep -q -- "$$pattern" $(2) || { echo "failed without '$$pattern', see $(2)"; exit 1; }; done
+	@grep -E "FAIL" $(2) | head -n 12
+endef
+
+.PHONY: verify verify-cases gray-bus-table gray-bus-table-partition flat-timing check-targets scan-shift-sim \
+  xprop-reset-sim gray-bus-table-case flat-timing-case check-targets-case scan-shift-sim-case xprop-reset-sim-case
+
+# Write a level's netlist and parasitics from a stage's DEF
+# The DEF is no prerequisite, so that a check never starts the flow. A missing DEF stops the check,
+# and a DEF newer than its views writes them again.
+$(VERIFY_ROOT)/views/%/source.tcl: FORCE
+	@test -f $(FLOW_ROOT)/$*.def || { echo "no layout $(FLOW_ROOT)/$*.def, build that stage first"; exit 1; }
+	@if [ ! -f $@ ] || [ $(FLOW_ROOT)/$*.def -nt $@ ] || [ scripts/write_views.tcl -nt $@ ]; then \
+	  $(call run_verify,scripts/write_views.tcl,$(firstword $(subst /, ,$*)),$(FLOW_ROOT)/$*.def $(@D)); \
+	else \
+	  echo "Views of $* are up to date"; \
+	fi
+
+# Tabulate the Gray buses across the hierarchy, and in the partition alone
+gray-bus-table: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl
+	$(call run_verify,scripts/gray_bus_table.tcl,drb_top,level=drb_top $(VIEW_WORDS) out=$(VERIFY_ROOT)/gray_bus/drb_top)
+
+gray-bus-table-partition: $(SUBCH_VIEWS)/source.tcl
+	$(call run_verify,scripts/gray_bus_table.tcl,drb_subch,level=drb_subch $(VIEW_WORDS) out=$(VERIFY_ROOT)/gray_bus/drb_subch)
+
+# Time the top flat with its partitions
+flat-timing: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl
+	$(call run_verify,scripts/flat_timing.tcl,drb_top,level=drb_top $(VIEW_WORDS) out=$(VERIFY_ROOT)/flat_timing)
+
+# Hold a level to the targets that sign-off does not measure
+check-targets: $(VERIFY_ROOT)/views/$(LEVEL)/$(call STAGE_OF,$(LEVEL))/source.tcl
+	$(call run_verify,scripts/check_targets.tcl,$(LEVEL),level=$(LEVEL) def=$(BUILD)/$(call STAGE_OF,$(LEVEL)).def \
+	  floorplan_def=$(BUILD)/scan.def spef=$(or $(call SPEF_OF,$(LEVEL),SS),$(<D)/parasitics.spef))
+
+# Shift through every chain of a level
+scan-shift-sim: $(SUBCH_VIEWS)/source.tcl $(if $(filter drb_top,$(LEVEL)),$(TOP_VIEWS)/source.tcl)
+	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh $(LEVEL) $(if $(filter drb_top,$(LEVEL)),$(TOP_VIEWS),$(SUBCH_VIEWS)) \
+	  $(VERIFY_ROOT)/scan_shift/$(LEVEL) $(SUBCH_VIEWS)
+
+# Reset the top from unknown state
+xprop-reset-sim:
+	SIM_CMD="$(SIM_CMD)" scripts/xprop_reset_sim.sh $(VERIFY_ROOT)/xprop
+
+# Slow one bit of column 2's timestamp copy
+gray-bus-table-case: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl
+	tclsh tests/cases/slow_net.tcl $(TOP_VIEWS) $(CASES)/gray_bus/views u_subch2 'ts_gray[5]' 300
+	$(call expect_failure,$(call run_verify,scripts/gray_bus_table.tcl,drb_top,level=drb_top drb_subch_views=$(SUBCH_VIEWS) \
+	  drb_top_views=$(CASES)/gray_bus/views out=$(CASES)/gray_bus),$(CASES)/gray_bus.log,"^timestamp2 *SS .*FAIL delay" \
+	  "^timestamp2 *FF .*FAIL" "GRAY BUS TABLE FAIL (2 failed)")
+	@echo "gray bus table failed the slowed bit, as it must"
+
+# Slow a partition register's input, and leave out a partition pin's net at the top
+flat-timing-case: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl
+	tclsh tests/cases/slow_net.tcl $(SUBCH_VIEWS) $(CASES)/flat_slow/views 'u_assembler.line_stamp[0]$$_SDFF_PP0_' D 300
+	$(call expect_failure,$(call run_verify,scripts/flat_timing.tcl,drb_top,level=drb_top drb_subch_views=$(CASES)/flat_slow/views \
+	  drb_top_views=$(TOP_VIEWS) out=$(CASES)/flat_slow),$(CASES)/flat_slow.log,"^func *SS .*FAIL" "FLAT TIMING FAIL")
+	@grep -q "^Endpoint: u_subch[0-3]/u_assembler.line_stamp\[0\]" $(CASES)/flat_slow/func_SS.log \
+	  || { echo "the slowed register is not among the worst paths"; exit 1; }
+	tclsh tests/cases/slow_net.tcl $(TOP_VIEWS) $(CASES)/flat_torn/views u_subch1 iss_valid drop
+	$(call expect_failure,$(call run_verify,scripts/flat_timing.tcl,drb_top,level=drb_top drb_subch_views=$(SUBCH_VIEWS) \
+	  drb_top_views=$(CASES)/flat_torn/views out=$(CASES)/flat_torn),$(CASES)/flat_torn.log,"u_subch1:iss_valid" \
+	  "session func SS gave no results" "FLAT TIMING FAIL")
+	@echo "flat timing failed the slowed register and the missing net, as it must"
+
+# Turn cells into SLVT and halve the floorplan's rows, then slow a read clock leaf of the routed partition
+check-targets-case: $(VERIFY_ROOT)/views/drb_subch/$(SUBCH_STAGE)/source.tcl $(VERIFY_ROOT)/views/drb_subch/final/source.tcl
+	@mkdir -p $(CASES)/targets
+	$(call run_verify,tests/cases/targets_bad.tcl,drb_subch,$(FLOW_ROOT)/drb_subch/scan.def $(FLOW_ROOT)/drb_subch/$(SUBCH_STAGE).def \
+	  $(CASES)/targets/floorplan.def $(CASES)/targets/place.def)
+	$(call expect_failure,$(call run_verify,scripts/check_targets.tcl,drb_subch,level=drb_subch def=$(CASES)/targets/place.def \
+	  floorplan_def=$(CASES)/targets/floorplan.def spef=$(SUBCH_VIEWS)/parasitics.spef),$(CASES)/targets.log, \
+	  "^FAIL  vt/slvt_share" "^FAIL  utilization/floorplan" "TARGETS FAIL")
+	tclsh tests/cases/slow_net.tcl $(VERIFY_ROOT)/views/drb_subch/final $(CASES)/targets/clock_views \
+	  'u_buffer.wr_ptr_gray[0]$$_SDFFE_PP0P_' CLK 300
+	$(call expect_failure,$(call run_verify,scripts/check_targets.tcl,drb_subch,level=drb_subch def=$(FLOW_ROOT)/drb_subch/final.def \
+	  floorplan_def=$(FLOW_ROOT)/drb_subch/scan.def spef=$(CASES)/targets/clock_views/parasitics.spef),$(CASES)/targets_clock.log, \
+	  "^PASS  clock/core_clk" "^FAIL  clock/rd_clk .*skew" "TARGETS FAIL")
+	@echo "target check failed the SLVT share, the utilization and the slowed clock leaf, as it must"
+
+# Shorten one chain and cross two others in the partition
+scan-shift-sim-case: $(SUBCH_VIEWS)/source.tcl
+	@mkdir -p $(CASES)/scan_chain
+	$(call run_verify,tests/cases/scan_chain_bad.tcl,drb_subch,$(FLOW_ROOT)/drb_subch/$(SUBCH_STAGE).def \
+	  $(FLOW_ROOT)/drb_subch/scan_chains.txt $(CASES)/scan_chain/views)
+	$(call expect_failure,FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch $(CASES)/scan_chain/views $(CASES)/scan_chain, \
+	  $(CASES)/scan_chain.log,"chain  2:  520 flops" "expected  521 flops" \
+	  "chain  4: no delay" "chain  6: no delay" "SCAN SHIFT FAIL (3 chains)")
+	@echo "scan shift simulation failed the broken chains, as it must"
+
+# Leave the credit counter without reset
+xprop-reset-sim-case:
+	tests/cases/xprop_credit_unreset.sh $(CASES)/xprop/rtl
+	$(call expect_failure,SIM_CMD="$(SIM_CMD)" scripts/xprop_reset_sim.sh $(CASES)/xprop $(CASES)/xprop/rtl,$(CASES)/xprop.log, \
+	  "sch_crd_count is unknown" "XPROP FAIL")
+	@echo "four-state reset simulation failed the unreset counter, as it must"
+
+# Run every script and every case, and count the failures
+VERIFY_TARGETS := gray-bus-table flat-timing xprop-reset-sim check-targets@drb_subch check-targets@drb_top \
+  scan-shift-sim@drb_subch scan-shift-sim@drb_top
+verify verify-cases:
+	@failed=""; \
+	for item in $(if $(filter verify,$@),$(VERIFY_TARGETS),$(patsubst %,%-case,gray-bus-table flat-timing check-targets scan-shift-sim xprop-reset-sim)); do \
+	  target=$${item%@*}; level=$${item#*@}; [ "$$level" = "$$item" ] && level=$(LEVEL); \
+	  echo "== $$target LEVEL=$$level"; \
+	  $(MAKE) --no-print-directory $$target LEVEL=$$level || failed="$$failed $$item"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: all passed"
