@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. Rows 1 to 14 come
 from the first review. Rows 15 to 19 come from a second review of the plan as
-fixed after the first. Every fix below is part of the specification
+fixed after the first. Rows 20 and 21 are counterexamples that the slot
+protocol models found in the fixed plan (Slot protocol models, Findings).
+Every fix below is part of the specification
 (:doc:`specification`) and the interface specification (:doc:`interface`).
 Testbench runs are named as ``+test=NAME``.
 
@@ -46,6 +48,7 @@ Testbench runs are named as ``+test=NAME``.
        registered empty flag or any added read stage.
      - serious
      - DEPTH 3 is excluded by the residence calculation, and DEPTH is 4 or 5.
+       The first synthesis set it to 5.
      - specification, Elastic buffer depth, ``+test=burst``
    * - 4
      - The throughput figure is undefined under overload. With accepts every
@@ -81,18 +84,21 @@ Testbench runs are named as ``+test=NAME``.
      - After a core reset alone, the PHY returns reads issued before it. They
        take new slots and leave valid with old data.
      - serious
-     - A drain window of 4,096 core cycles follows core reset, with DFI data
-       dropped and both scheduler ports not ready.
+     - A drain window of 4,096 core cycles follows core reset, with both
+       scheduler ports not ready and every partition's read side held
+       cleared, so no old read is captured.
      - ``+test=rst_core`` with reads outstanding and old lines returned in the
        window
    * - 8
      - The limits set ``cells`` at twice the planned sizes (38,000 and
        34,000), which lets a far larger design pass.
      - serious as reported
-     - No change. The ceiling is twice the estimate on purpose, because
-       synthesis settings alone move the count by half. The planned sizes stay
-       19,000 and 17,000, every synthesis reports its count against them, and
-       DEPTH is chosen to come nearest.
+     - No change to the ceilings. They are twice the estimates on purpose,
+       because synthesis settings alone move the count by half. Every
+       synthesis reports its count against the planned size, and DEPTH was
+       chosen to come nearest. The first synthesis stayed far off both
+       estimates, so the planned sizes became about 11,000 and 31,000 cells,
+       with their reasons, under the same ceilings.
      - size report of each synthesis in ``runs/``
    * - 9
      - With L too small during training, lines that arrive after their release
@@ -111,9 +117,9 @@ Testbench runs are named as ``+test=NAME``.
      - An issue of a slot that was never accepted stores into a free slot
        without error.
      - minor
-     - Per-slot state. An issue of a free or released slot, or a fourth
+     - Per-slot state. An issue of a free or released slot, or a third
        outstanding issue, is counted and enters the queue as a drop entry. A
-       second or third issue of an unreleased slot is a retry (row 15).
+       second issue of an unreleased slot is a retry (row 15).
      - ``+test=errors``
    * - 12
      - The return port has 658 pins (valid, late, 16 tag bits, 640 data
@@ -126,8 +132,9 @@ Testbench runs are named as ``+test=NAME``.
      - The late cut-off is unclear. The release read is P cycles before the
        port, so a line stored at A+L-1 is late.
      - minor
-     - P = 3 is fixed. The decision at A+L-4 reads the flags, a line is on
-       time when the top sees it by A+L-C, and C is part of the margin K.
+     - P = 2 is fixed. The decision at A+L-4 reads the slot's state, a line is
+       on time when the top sees it by A+L-C with C = 6, and C is part of the
+       margin K = 23.
      - ``+test=late_reuse`` with lines in the cycles around the cut-off
    * - 14
      - SRAM pin channels of about 11 um get no taps, because the flow skips
@@ -142,11 +149,12 @@ Testbench runs are named as ``+test=NAME``.
        unreleased slot counts as an issue error and becomes a drop entry, so
        the good second copy is discarded.
      - serious
-     - A re-issue of an unreleased slot with fewer than three issues
-       outstanding is a retry. Every copy is written, the latest wins,
-       and the slot counts as stored only when all its issues have returned.
-     - Murphi model, ``+test=random`` with bad first copies, ``+test=errors``
-       with a fourth issue
+     - A re-issue of an unreleased slot is a retry, and at most two issues of
+       a slot may be outstanding. A third is an issue error and becomes a drop
+       entry. Every copy is written, the latest wins, and the slot counts as
+       stored only when its last issue has returned.
+     - Murphi models, ``+test=random`` with bad first copies, ``+test=errors``
+       with a third issue
    * - 16
      - An asynchronous assertion of ``rd_rstN_n`` can split the issue cut.
        The marker logic samples the reset one cycle before the ready register
@@ -172,7 +180,8 @@ Testbench runs are named as ``+test=NAME``.
        reader that is already running.
      - serious
      - Clear handshake. The core side starts its reader only after the read
-       side has shown that it was cleared and is running again.
+       side has shown that it was cleared and is running again, and it starts
+       the handshake only when the drain window has ended.
      - ``+test=rst_core`` with ``rd_clk`` stopped through the reset
    * - 19
      - A fabric reset during a register write can corrupt core
@@ -184,6 +193,34 @@ Testbench runs are named as ``+test=NAME``.
        After a fabric reset, ``ahb_hreadyout`` stays low until the core side
        is idle.
      - ``+test=rst_fab`` with the reset during a LATENCY write
+   * - 20
+     - Retry at the release decision edge. Slot n is stored, and the
+       scheduler issues it again because the first copy was bad. The issue
+       reaches ``drb_slot_ctrl`` at the decision edge A+L-4 and counts as a
+       retry with no error. The decision releases the stored first copy as
+       valid, and the retried line is later discarded as late, so the bad copy
+       leaves valid with no sign of it.
+     - serious
+     - An issue applied at its slot's release decision edge is an issue error
+       and becomes a drop entry, as one after the decision already was.
+     - Pipeline model, with this counterexample as a run that must fail,
+       and the column unit testbench. ``+test=errors`` issues one edge after
+       the decision, not at it.
+   * - 21
+     - Flush ended on a stale ready. After a read-clock reset,
+       ``drb_sched_if`` ends the flush when the synchronized reset is released
+       and its copy of the partition's ``iss_ready`` is high. That copy can
+       still be high from before the marker reached the queue. Issues reopen,
+       a new read's entry lands behind the marker and its line is dropped in
+       the flush, and the flush leaves an entry that no line will come for, so
+       every later line is tagged one slot early.
+     - serious
+     - ``drb_sched_if`` ignores the partition's ready for 32 cycles after the
+       marker, longer than the marker's way to the queue and the ready's way
+       back, and only then waits for the ready to end the flush.
+     - Message model, with this counterexample as a run that must fail,
+       ``+test=rst_rd`` with a reset asserted again before the first flush has
+       ended
 
 The first review also checked these points and found them sound: the S and FS
 SRAM orientations against the macros' pin positions, SRAM read timing at

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``drb_top`` is a hard block of about 520 x 190 um that serves four DDR5
+``drb_top`` is a hard block of 525.53 x 188.19 um that serves four DDR5
 subchannels. It sits between the memory scheduler, which feeds its west edge,
 and the four PHYs, which feed its south edge. Returned lines leave on the north
 edge, and the AHB-Lite registers and scan ports are on the east edge. This page
@@ -80,8 +80,10 @@ Resets
      - 8 cycles of a running ``core_clk``
      - Asserted asynchronously, released through a synchronizer. A drain
        window of 4,096 core cycles follows, in which both scheduler ports stay
-       not ready. Every read issued before the reset must return its data, or
-       be dropped by the PHY, before the window ends.
+       not ready and no DFI data is captured. Every read issued before the
+       reset must return its data, or be dropped by the PHY, before the window
+       ends. ``sch_iss_ready`` rises about 12 cycles after ``sch_acc_ready``,
+       once each read side has come out of reset.
    * - ``rd_rstN_n``
      - 8 rising edges of ``core_clk`` and 8 of ``rd_clkN``
      - Synchronized on both edges. Touches subchannel N only. The PHY must
@@ -118,8 +120,11 @@ specification (:doc:`interface`) gives them cycle by cycle.
 - Issue only accepted, unreleased slots, and never in the cycle of the slot's
   own accept. Any other issue is counted as an error, and its data is
   discarded.
-- A retry is a second or third issue of an unreleased slot. Send it early
-  enough that its data meets the cut-off, or the first copy is released.
+- A retry is a second issue of an unreleased slot, and a slot may have at
+  most two issues outstanding, an issue counting until its line has reached
+  the block. A third is an issue error, and so is an issue made at port edge
+  A+L-8 or later. A retry made in time whose data misses the cut-off gives a
+  late release.
 - Keep the DFI backlog within B. For any two accepts j < k,
   2.65 x (k - j) - (A_k - A_j) <= B in core cycles, where a refresh pause of R
   cycles counts as R / 2.65 accepts. B = 130 covers a burst of 200 lines at one
@@ -143,8 +148,9 @@ cycle-exact, and again whenever the DRAM timing changes.
    builds no backlog.
 4. Stop the traffic, wait for STATUS bit 18 again, and read MAXLAT.
 5. Write 0 to CTRL to clear TRAIN.
-6. Write L = MAXLAT + K + B to LATENCY, with K from the specification (Latency
-   margin) and B the backlog bound of your traffic. L must not exceed 4,095.
+6. Write L = MAXLAT + 23 + B to LATENCY, where 23 is the block's margin K
+   from the specification (Latency margin) and B the backlog bound of your
+   traffic. L must not exceed 4,095.
    If it would, shorten the bursts that your scheduler allows, which lowers B.
 
 LATE_COUNT should then stay at 0 in operation. A rising LATE_COUNT means that
@@ -171,10 +177,11 @@ not timed, so the test program must mask the captures across them.
      - Registers
    * - top
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - top core and fabric domains
+     - 15 chains in the top's core domain and 1 in its fabric domain
    * - partition N (N = 0 to 3)
      - ``scan_in[16+8N +: 8]``, ``scan_out[16+8N +: 8]``
-     - partition core and read domains, wired straight to the top's ports
+     - 4 chains in the partition's core domain and 4 in its read domain,
+       wired straight to the top's ports
 
 No chain mixes two functional domains, so the chains need no lockup latches.
 Chain lengths are balanced within 10% inside each domain. The reset

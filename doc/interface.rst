@@ -301,7 +301,8 @@ goes to the synchronizer.
      - in
      - core
      - north
-     - Core timestamp in Gray code, from the top's launch register.
+     - Core timestamp in Gray code, from the top's launch register, which
+       carries the counter's own value.
    * - ``iss_valid``
      - 1
      - in
@@ -313,7 +314,7 @@ goes to the synchronizer.
      - out
      - core
      - north
-     - The partition has room and is not flushing or draining.
+     - The partition has room, its read side runs, and it is not flushing.
    * - ``iss_slot``
      - 8
      - in
@@ -441,16 +442,17 @@ The count ``sch_crd_count[9*s +: 9]`` seen at edge n is
    256 - (accepts of s up to edge n-4) + (slots of s freed up to edge n-F)
 
 so an accept at edge A is reflected at exactly edge A+4, and a slot freed at
-edge X (see `Slot life`_) is reflected at exactly edge X+F. F is fixed by the
-RTL as the localparam ``FREE_DELAY`` of ``drb_sched_if`` and is the same for
-every subchannel. The count is 256 in reset. Your pick loop can take the count
-seen at edge n, subtract its own accepts at edges n-3 to n-1, and know exactly
-how many accepts it may still make.
+edge X (see `Slot life`_) is reflected at exactly edge X+F. F = 4, the
+localparam ``FREE_DELAY`` of ``drb_sched_if``, the same for every subchannel.
+The count is 256 in reset. Your pick loop can take the count seen at edge n,
+subtract its own accepts at edges n-3 to n-1, and know exactly how many
+accepts it may still make.
 
-An accept at edge A is applied to the slot's state at edge A + ACCEPT_DELAY + 1,
-where ``ACCEPT_DELAY`` is a parameter of ``drb_slot_ctrl`` and matches the
-depth of the west-to-column pipeline. The accept timestamp that the tag RAM
-keeps is the core timestamp at edge A + ACCEPT_DELAY.
+The accept passes the port register at edge A and two further stages on its way
+to the column, and ``drb_slot_ctrl`` takes it at edge A + ACCEPT_DELAY, with
+``ACCEPT_DELAY`` = 3 (a parameter of ``drb_slot_ctrl``). The accept timestamp
+that the tag RAM keeps is the core timestamp at that edge. The accept is
+applied to the slot at edge A+4.
 
 .. list-table:: One read, at the ports and inside
    :header-rows: 1
@@ -462,25 +464,32 @@ keeps is the core timestamp at edge A + ACCEPT_DELAY.
      - Accept handshake, slot n.
    * - A+1
      - ``sch_acc_ready[s]`` seen low.
+   * - A+3
+     - ``drb_slot_ctrl`` takes the accept, and the timestamp of this edge
+       becomes the accept timestamp.
    * - A+4
-     - ``sch_crd_count`` seen one lower.
-   * - A + ACCEPT_DELAY + 1
-     - Slot n occupied.
+     - ``sch_crd_count`` seen one lower. Slot n occupied and its tag RAM entry
+       written.
    * - I (I >= A+1)
-     - Issue handshake for slot n, applied at I + ACCEPT_DELAY + 1.
+     - Issue handshake for slot n, applied at I+4.
    * - V
-     - The top samples ``line_valid`` for slot n at the partition's pin.
-   * - Y = V + C - 5
-     - Slot n's flags updated, line written at Y or Y+1.
+     - The top samples ``line_valid`` for slot n at the partition's pin, and
+       the line SRAMs take the line at V or V+1.
+   * - V+1
+     - Slot n's state updated.
    * - A+L-4
      - Release decision.
    * - A+L-3
-     - Release read of the line SRAMs.
+     - Release command register.
+   * - A+L-2
+     - Release read of the line SRAMs (P = 2).
+   * - A+L-1
+     - Return port register.
    * - A+L
      - ``retS_valid`` or ``retS_late`` seen with the tag.
    * - X (X >= A+L-3)
      - Free pointer passes slot n.
-   * - X+F
+   * - X+4
      - ``sch_crd_count`` seen one higher.
 
 Issue
@@ -496,43 +505,53 @@ which you report its issue, because the partition tags lines in that order.
 - no issue of s happened at edge n-1
 - core reset is over and the drain window has ended
 - the read-clock reset of s, as synchronized in ``drb_sched_if``, is not
-  asserted, and no flush of s is outstanding (from the flush marker until the
-  partition has finished the flush)
-- the partition's ``iss_ready``, carried back to the west edge, is high
+  asserted, and no flush of s is outstanding (see `Read-clock reset`_)
+- the partition's ``iss_ready``, carried back to the west edge in three
+  register stages, is high
 
 The partition lowers ``iss_ready`` until its clear handshake has finished after
-core reset, while its queue holds 64 - RESERVE entries or more (``RESERVE``
-is a parameter of ``drb_issue_queue`` that covers the entries still in flight
-when the top sees it low), and during a flush.
+the drain window, while its own synchronized copy of ``rd_rst_n`` is asserted,
+while its queue holds 56 entries or more, and during a flush. The 8 entries
+left free (``RESERVE`` of ``drb_issue_queue``) take the issues still in flight
+when the top sees ``iss_ready`` low.
 
-An issue at edge I is applied at edge I + ACCEPT_DELAY + 1, the same delay as an
-accept, and it is classified with the slot's state as it stands before that
-edge. An issue at the same edge as its slot's accept therefore finds the slot
-free and is an issue error, while an issue at the next edge finds it occupied.
+An issue at edge I is applied at edge I+4, the same delay as an accept, and it
+is classified with the slot's state and the ring pointers as they stand before
+that edge. An issue at the same edge as its slot's accept therefore finds the
+slot free and is an issue error, while an issue at the next edge finds it
+occupied. Each slot has one of four states, EMPTY, WAIT1, WAIT2 and STORED (see
+`Slot life`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 42 20
+   :widths: 40 40 20
 
-   * - Slot state before the issue is applied
+   * - Slot before the issue is applied
      - Outcome
      - Queue entry
-   * - occupied, not released, pending 0
-     - normal issue, pending becomes 1
+   * - occupied, not released, not at its release decision, EMPTY
+     - normal issue, becomes WAIT1
      - normal
-   * - occupied, not released, pending 1 or 2
-     - retry, pending rises by 1, stored cleared
+   * - the same, STORED
+     - retry after a stored copy, becomes WAIT1
      - normal
-   * - free, released, or pending 3
+   * - the same, WAIT1
+     - retry, becomes WAIT2
+     - normal
+   * - the same, WAIT2
+     - issue error, ISSUE_ERRORS rises by 1, state unchanged
+     - drop
+   * - free, released, or at its release decision edge A+L-4
      - issue error, ISSUE_ERRORS rises by 1, state unchanged
      - drop
 
-A retry is a second or third issue of an unreleased slot. Every line that comes
-back for the slot is written into it, in issue order, so the latest copy wins.
-The slot counts as stored only when all its issues have come back as lines. If
-you retry because the first copy was bad, the good copy is released, provided
-it arrives by the cut-off. A retry applied after the release decision is an
-issue error, and the release goes ahead as decided.
+A retry is a second issue of an unreleased slot, and at most two issues of a
+slot may be outstanding. Every line that comes back for the slot is written
+into it, in issue order, so the latest copy wins. The slot counts as stored
+only when its last issue has come back as a line. If you retry because the
+first copy was bad, the good copy is released, provided it arrives by the
+cut-off. An issue applied at the release decision edge or after it (port edge
+I >= A+L-8) is an issue error, and the release goes ahead as decided.
 
 Arrival
 -------
@@ -558,16 +577,17 @@ phase 0 to phase 3. Each valid phase carries two beats of 40 bits.
 Valid phases are counted in time order, and every eight form one burst of 16
 beats. A burst may start at any phase and span three ``rd_clk`` cycles.
 Counting starts at the first valid phase after the read side leaves reset,
-which is after core reset and its clear handshake or after a read-clock reset.
-A gap inside a burst is a PHY fault and is not detected, so the following
-phases are counted on as if there were no gap.
+which is after the drain window and the clear handshake that follow core
+reset, or after a read-clock reset. A gap inside a burst is a PHY fault and is
+not detected, so the following phases are counted on as if there were no gap.
 
 The first word of each burst carries a 16-bit stamp. It is the core timestamp
-as synchronized into the ``rd_clk`` domain (two stages) and converted to binary
-when the word is captured. The words cross into the core domain through the
-elastic buffer, and the assembler joins a first word and the word after it into
-a line. A word without the first flag where a first word is expected is
-discarded.
+as synchronized into the ``rd_clk`` domain (two stages) and converted to binary.
+The first synchronizer stage samples ``ts_gray`` two ``rd_clk`` edges before
+the edge that registers the word's last phase. The words cross into the core
+domain through the elastic buffer, and the assembler joins a first word and
+the word after it into a line. A word without the first flag where a first
+word is expected is discarded.
 
 .. list-table:: Line layout, on ``line_data`` and ``retS_data``
    :header-rows: 1
@@ -599,57 +619,70 @@ Each line takes the entry at the head of the issue queue and pops it.
 
 ``line_valid`` is a one-cycle pulse and is never high in two consecutive
 cycles, because the DFI delivers at most one line per 2.65 core cycles.
+``line_data`` and ``line_stamp`` hold the line until the next one is loaded,
+which is at least until one edge after the top has sampled ``line_valid``.
 ``line_valid`` and ``lost_valid`` are never high in the same cycle.
 
 Store
 -----
 
 Let V be the edge at which the top samples ``line_valid`` (or ``lost_valid``)
-high at the partition's pin. The top updates the slot's flags at the arrival
-edge Y = V + C - 5, using the state as it stands before Y. C is the cut-off
-constant, fixed by the RTL as the localparam ``CUTOFF`` of ``drb_slot_ctrl``
-(the number of edges from V to Y, plus five).
+high at the partition's pin. The line SRAMs take every line at V, or at V+1 if
+a release read has the SRAM port at V, straight from the partition's
+``line_data``, whatever the slot's state. The slot's state is updated at the
+arrival edge V+1, from the state and ring pointers as they stand before V+1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 40 60
 
-   * - Slot state before Y
+   * - Slot before V+1
      - Outcome of a line
-   * - occupied, not released, pending 1 or more
-     - Written into the line SRAMs, pending falls by 1. If pending reaches 0
-       and no issue of the slot is applied at Y, stored is set at Y.
-   * - released, pending 1 or more
-     - Discarded as late, pending falls by 1, DISCARD_COUNT rises by 1.
-   * - pending 0
-     - Discarded, ISSUE_ERRORS rises by 1.
+   * - not released, WAIT1
+     - Becomes STORED, unless an issue of the slot is applied at V+1, which
+       leaves it WAIT1.
+   * - not released, WAIT2
+     - Becomes WAIT1.
+   * - released, WAIT1 or WAIT2
+     - Discarded as late, WAIT1 becomes EMPTY and WAIT2 becomes WAIT1,
+       DISCARD_COUNT rises by 1.
+   * - EMPTY or STORED
+     - Discarded, ISSUE_ERRORS rises by 1, state unchanged.
 
-With TRAIN set, the lines of the first two rows also enter MAXLAT.
+With TRAIN set, the lines of the first three rows also enter MAXLAT.
 
-A stored line is written at edge Y, or at Y+1 if a release read takes edge Y.
+Every line reaches the line SRAMs, whether it is released or not. A late line
+does no harm there, because its slot is released and is freed only after all
+its lines have returned, so no new accept owns the slot yet. A line of the last
+row cannot come from a correct partition, and it can change the data of a
+stored slot.
+
 Release reads are at least two cycles apart and lines at least two cycles
-apart, so a store never waits more than one cycle.
+apart, so a store never waits more than one cycle, and the partition still
+holds the line then.
 
-The release decision at edge A+L-4 reads the flags as they stand before that
-edge. A line is therefore on time exactly when Y <= A+L-5, which is when
+The release decision at edge A+L-4 reads the state as it stands before that
+edge. A line is therefore on time exactly when V+1 <= A+L-5, which is when
 
-   V <= A + L - C
+   V <= A + L - C, with C = 6
 
-A line with Y = A+L-4 is still written, because the slot is not yet released
-before that edge, but its release is late. A line with Y >= A+L-3 is discarded
-as late.
+A line with V = A+L-5 updates the state at the decision edge itself. The slot
+becomes STORED but its release is late, and the line is not counted as a
+discard. A line with V >= A+L-4 is discarded as late.
 
-A lost report is applied at its own arrival edge Y in the same way.
+A lost report is applied at its own arrival edge V+1 in the same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 40 60
 
-   * - Slot state before Y
+   * - Slot before V+1
      - Outcome of a lost report
-   * - pending 1 or more
-     - Pending falls by 1, stored stays clear, LOST_COUNT rises by 1.
-   * - pending 0
+   * - WAIT1
+     - Becomes EMPTY, LOST_COUNT rises by 1.
+   * - WAIT2
+     - Becomes WAIT1, LOST_COUNT rises by 1.
+   * - EMPTY or STORED
      - Ignored, ISSUE_ERRORS rises by 1.
 
 An unreleased slot whose last outstanding issue is reported lost is therefore
@@ -669,15 +702,16 @@ stages.
    * - Edge
      - Step
    * - A+L-4
-     - The release decision register loads, and the slot's released flag is
-       set. The release is valid if the slot was stored with pending 0 before
-       this edge, and late otherwise.
+     - The release decision register loads, and the release pointer passes the
+       slot. The release is valid if the slot was STORED before this edge, and
+       late otherwise.
    * - A+L-3
-     - Release read of the line SRAMs, for a valid release only (P = 3).
+     - Release command register beside the line SRAMs, for a valid release
+       only.
    * - A+L-2
-     - Read data register.
+     - Release read of the line SRAMs (P = 2).
    * - A+L-1
-     - Return port register.
+     - Return port register, loaded from the SRAM outputs.
    * - A+L
      - ``retS_*`` seen by the receiver.
 
@@ -708,23 +742,44 @@ stages.
 
 Every release lasts one cycle. Releases of one subchannel are at least two
 cycles apart, four with TRAIN set. Each late release raises LATE_COUNT by 1.
-The tag RAM entry of the next slots to release is read ahead of the decision,
-and L of at least 24 leaves room for the accept to be written and read back in
-time.
+The tag RAM entries of the next two slots to release are read ahead of their
+decisions. The slot controller's pipeline needs L of at least 15 to write an
+accept's entry and read it back in time, and LATENCY takes no value below 24.
 
 Slot life
 ---------
 
-Each slot has four flags: occupied, released, stored and pending (0 to 3).
-Accept sets occupied, the release decision sets released, and the free pointer
-clears all four.
+``drb_slot_ctrl`` keeps three ring pointers over the 256 slots, accept, release
+and free, each with a wrap bit. A slot between the release and accept pointers
+is occupied and not yet released. A slot between the free and release pointers
+is released and not yet freed. Any other slot is free. Each slot also has two
+bits of state.
 
-The free pointer passes the slot it points at, at edge X, when that slot's flags
-before X show occupied, released and pending 0. It passes at most one slot per
-edge, in ring order. With TRAIN set it also waits until every line that has
-arrived has had its accept timestamp read for MAXLAT. Since released is set at
-edge A+L-4, X is never earlier than A+L-3. The slot is seen as a credit at edge
-X+F.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - EMPTY
+     - No issue outstanding, and no line of this accept stored.
+   * - WAIT1
+     - One issue outstanding.
+   * - WAIT2
+     - Two issues outstanding.
+   * - STORED
+     - No issue outstanding, and the line of the last issue stored.
+
+An accept moves the accept pointer at edge A+4 and sets its slot to EMPTY,
+whatever the slot's last use left. The state is set at A+4, or at A+5 when an
+issue of another slot is applied at A+4, which is before any issue of the slot
+itself can be applied. The release decision moves the release
+pointer at A+L-4. The free pointer passes the slot it points at, at edge X,
+when the slot is released and its state before X is EMPTY or STORED. It passes
+at most one slot per edge, in ring order. With TRAIN set it also waits until
+every line that has arrived has had its accept timestamp read for MAXLAT. Since
+the release pointer passes the slot at A+L-4, X is never earlier than A+L-3.
+The slot is seen as a credit at edge X+4.
 
 A slot is freed once its release has passed and each of its issues has come
 back as a line, been discarded or been reported lost. A slot that was never
@@ -738,17 +793,18 @@ Training
 --------
 
 With TRAIN set (CTRL bit 0), the top reads the accept timestamp of every line
-that reaches it for a slot with pending 1 or more, stored or discarded as late,
-and keeps
+that reaches it for a slot in WAIT1 or WAIT2, stored or discarded as late, and
+keeps
 
    MAXLAT = max(MAXLAT, (line_stamp - accept timestamp) mod 2^16)
 
-MAXLAT is cleared when TRAIN changes from 0 to 1 and holds its value when TRAIN
-is cleared. Because of the extra tag RAM reads, accepts are then spaced four
+The stamps wait for their tag RAM reads in a queue of two entries. MAXLAT is
+cleared when TRAIN changes from 0 to 1 and holds its value when TRAIN is
+cleared. Because of the extra tag RAM reads, accepts are then spaced four
 cycles apart. Latencies must stay below 65,536 cycles to be measured.
 
-You then program L = MAXLAT + K + B, where K is the block's own margin and B
-the backlog bound of your traffic. The specification (:doc:`specification`,
+You then program L = MAXLAT + K + B, where K = 23 is the block's own margin and
+B the backlog bound of your traffic. The specification (:doc:`specification`,
 Latency margin) derives both terms and the rule that keeps the backlog within
 B.
 
@@ -758,10 +814,12 @@ Configuration writes
 CTRL and LATENCY of subchannel s can be changed only while s is idle: no
 occupied slot, no accept or issue in flight inside the block, and an empty
 issue queue. When such a write reaches the core domain, the block lowers
-``sch_acc_ready[s]`` until it has checked the condition. If the check passes,
-the register changes and the write completes with OKAY. If it fails, nothing
-changes and the write completes with ERROR. A LATENCY value below 24 gives
-ERROR without a check.
+``sch_acc_ready[s]`` and waits 16 core cycles, so that every accept and issue
+already in flight shows in the idle condition, before it checks the condition.
+If the check passes, the register changes, ``sch_acc_ready[s]`` stays low for
+at least 4 more cycles while the new value reaches the column, and the write
+completes with OKAY. If it fails, nothing changes and the write completes with
+ERROR. A LATENCY value below 24 gives ERROR without a check.
 
 Every accept that the block takes before it lowers ``sch_acc_ready[s]`` for the
 check occupies a slot, so the write ends with ERROR. An issue of s made during
@@ -842,17 +900,19 @@ and ignore writes.
 
 BLOCK_STATUS bit 0 is 1 when core reset is over and the drain window has ended.
 Bit 4+s is 1 while the issue port of s is held for its read side, which is
-until the clear handshake has finished, while the read-clock reset is seen,
-and while a flush is outstanding. STATUS gives the free-slot count as on
-``sch_crd_count``, the partition's ``err_overrun`` and ``queue_empty``, and bit
-18, which is 1 when a CTRL or LATENCY write would pass its check. The five
+until the partition first raises ``iss_ready`` after core reset, while the
+read-clock reset is seen, and while a flush is outstanding. STATUS gives the
+free-slot count as on ``sch_crd_count``, the partition's ``err_overrun`` and
+``queue_empty``, and bit 18, which is 1 when a CTRL or LATENCY write would pass
+its check. The five
 counters saturate at 0xFFFF, and a write of any value clears one.
 
-After core reset, BLOCK_STATUS bit 0 reads 0 until the drain window ends, and
-bit 4+s reads 1 until the clear handshake of s has finished. The Reset column
-gives what the other registers read after core reset, before any traffic. A
-read returns the register's value at one core edge between the address phase
-and the response.
+After core reset, BLOCK_STATUS bit 0 reads 0 until the drain window ends. Bit
+4+s reads 1 through the drain window and the clear handshake of s that
+follows it, until the partition raises ``iss_ready``. The Reset column gives
+what the other registers read after core reset, before any traffic. A read
+returns the register's value at one core edge between the address phase and
+the response.
 
 Transfers
 ^^^^^^^^^
@@ -896,38 +956,41 @@ the outcome is fixed as follows, unless the table says the order is free.
      - Outcome
    * - Accept of slot n and the release of the previous read in slot n at the
        same port edge
-     - Both happen. The port carries the old read's tag and line. The new
-       accept can only follow the free at X >= A+L-3 and the credit at X+F, so
-       its tag RAM write comes after the old entry was read.
+     - Cannot happen. The old read's slot is freed at X >= A+L-3 and reaches
+       ``sch_acc_ready`` no earlier than X+4 >= A+L+1, so the new accept and
+       its tag RAM write come after the old entry was read.
    * - Store and release read of the same slot at one edge
-     - Cannot happen. A valid release needs the flags set by A+L-5, and the
-       write completes by A+L-4. A late release makes no read.
+     - Cannot happen. A valid release needs the slot STORED before A+L-4, and
+       every issue applied from A+L-4 on is refused, so no line of the slot is
+       outstanding at the read.
    * - Store and release read of different slots at one edge
-     - The release read goes first, and the store follows at the next edge.
-   * - Issue applied at the release decision edge A+L-4
-     - The issue sees the slot unreleased and counts as a normal issue or a
-       retry. The decision uses the flags from before the edge, so a stored
-       earlier copy is released as valid, and the retried line is later
-       discarded as late.
+     - The release read goes first, and the store follows at the next edge
+       from the partition's line register, which still holds the line.
+   * - Issue applied at the release decision edge A+L-4 (port edge A+L-8)
+     - Issue error, drop entry. The decision uses the state from before the
+       edge, so a STORED slot is released as valid with its stored copy, and
+       the re-issued read's line never reaches the top.
    * - Issue applied after the release decision
      - Issue error, drop entry.
    * - Issue at the same port edge as its slot's accept
      - Issue error, drop entry. The slot stays accepted and unissued.
    * - Line and issue of the same slot applied at one edge
-     - Pending rises and falls by 1 and stored stays clear, so the release
-       waits for the retried line.
-   * - Line at the arrival edge Y = A+L-4
-     - Written, released late, not counted as a discard. The slot is freed
-       once released.
+     - In WAIT1 the slot stays WAIT1, so the release waits for the retried
+       line. In WAIT2 the issue is an issue error and the line leaves the slot
+       WAIT1.
+   * - Line with V = A+L-5, which updates the state at the decision edge
+     - Written, released late, not counted as a discard. The slot becomes
+       STORED and is freed once released.
    * - Lost report and line for the same slot
-     - Never at one edge. They come in queue order, and each lowers pending by
-       1. Only a line that brings pending to 0 sets stored.
+     - Never at one edge, because they share one port and come in queue
+       order. Each takes one outstanding issue off the slot. Only a line that
+       leaves no issue outstanding makes the slot STORED.
    * - Free pointer and an issue of the same slot at one edge
      - The slot is released, so the issue is an issue error. The slot is
        freed.
    * - Accept and a freed slot reaching the credit count at one edge
      - Both count, as the formula for ``sch_crd_count`` gives.
-   * - Accept write, release prefetch and training read on the tag RAM at one
+   * - Accept write, training read and release prefetch on the tag RAM at one
        edge
      - Served in that order, one per cycle, each before it is needed. Not seen
        at the ports beyond the four-cycle accept spacing with TRAIN set.
@@ -956,10 +1019,11 @@ Errors
 
    * - Event
      - What you see
-   * - issue of a free or released slot, or a fourth outstanding issue
+   * - issue of a slot that is free, released or at its release decision, or
+       a third outstanding issue
      - ISSUE_ERRORS rises. The line that DRAM returns for it is discarded in
        the partition.
-   * - line or lost report for a slot with pending 0
+   * - line or lost report for a slot in EMPTY or STORED
      - ISSUE_ERRORS rises. This cannot happen with a correct partition.
    * - line with an empty issue queue
      - ``err_orphan`` pulses and ORPHAN_COUNT rises.
@@ -981,10 +1045,10 @@ Core reset
 
 ``core_rst_n`` is asserted asynchronously, and the top's reset synchronizer
 passes the assertion at once. The reset then reaches every core register,
-partition registers included, through a distribution pipeline of the same
-depth everywhere, and it ends there two synchronizer stages plus that depth
-after ``core_rst_n`` rises, give or take one edge. Hold ``core_rst_n`` low for
-at least 8 cycles of a running ``core_clk``.
+partition registers included, through a distribution pipeline of two
+register stages everywhere, and it ends there four edges after ``core_rst_n``
+rises, give or take one edge. Hold ``core_rst_n`` low for at least 8 cycles of
+a running ``core_clk``.
 
 While the reset is seen, ``sch_acc_ready`` and ``sch_iss_ready`` are low,
 ``sch_crd_count`` is 256 for every subchannel, and every ``retS_*`` output is 0.
@@ -996,23 +1060,30 @@ the reset reaches the port registers is dropped with the rest.
 
 A drain window of 4,096 core cycles follows the end of the reset, because DRAM
 may still return reads that were issued before it. In the window both
-scheduler ports stay not ready, and each partition drops every word it reads
-from its buffer without raising ``err_orphan``. The window is longer than the
-largest L. After it, ``sch_acc_ready[s]`` rises at the next edge, and the first
-accept gets slot 0.
+scheduler ports stay not ready, and each partition holds its read side
+cleared, so nothing that the PHY returns is captured and no old read is tagged
+or counted. The window is longer than the largest L. After it,
+``sch_acc_ready[s]`` rises at the next edge, and the first accept gets slot 0.
 
-Each partition brings its read side out of reset with a clear handshake, so
-that a stale write pointer never reaches a running reader, even if ``rd_clk``
-was stopped during the reset.
+Each partition then brings its read side out of reset with a clear handshake,
+so that a stale write pointer never reaches a running reader, even if
+``rd_clk`` was stopped during the reset. Because the read side stays cleared
+until the drain window has ended, burst counting never starts inside an old
+burst.
 
-1. During core reset the core side holds its request ``clear_req`` at 0.
+1. During core reset and the drain window the core side holds its request
+   ``clear_req`` at 0.
 2. The read side synchronizes ``clear_req``. While it sees 0, it holds the
    write pointer, the entries' valid state and the capture logic in reset, and
    answers with an acknowledge that says cleared.
-3. After core reset, the core side waits until its synchronized copy of the
-   acknowledge says cleared, then sets ``clear_req`` to 1.
+3. After the drain window, the core side waits until its synchronized copy of
+   the acknowledge says cleared, then sets ``clear_req`` to 1.
 4. The read side leaves reset and answers running. When the core side sees
-   running, the reader starts and the partition may raise ``iss_ready``.
+   running, the reader starts and the partition raises ``iss_ready``.
+
+With the read clock running, ``sch_iss_ready[s]`` therefore rises about 12
+cycles after ``sch_acc_ready[s]``. The exact count depends on the phase of
+``rd_clkN``.
 
 The core side's copy of the acknowledge resets to the value that means not
 cleared, so a reset value is never taken for an answer. With ``rd_clkN``
@@ -1037,17 +1108,27 @@ kept, so the reader never sees a pointer jump.
 In the core domain, one register decides the cut. From it,
 ``sch_iss_ready[N]`` falls and one flush marker enters the issue pipeline
 behind the last issue, so every issue taken while ``sch_iss_ready[N]`` was seen
-high lies ahead of the marker. When the partition takes the marker, it lowers
-``iss_ready`` and runs its flush:
+high lies ahead of the marker. The partition also lowers ``iss_ready`` while
+its own synchronized copy of the reset is asserted. When it takes the marker,
+it lowers ``iss_ready`` and runs its flush:
 
-1. For FLUSH_WAIT cycles (a parameter of ``drb_issue_queue``, at least the
-   longest time from DFI capture to the assembler) it drops every word and
+1. For FLUSH_WAIT = 16 core cycles (a parameter of ``drb_issue_queue``, longer
+   than the way from DFI capture to the assembler) it drops every word and
    line.
 2. It clears the assembler and pops every entry up to and including the
-   marker, one per cycle. Each normal entry is reported on ``lost_valid`` and
-   ``lost_slot``, and drop entries are popped without a report.
-3. It raises ``iss_ready`` again, unless the drain window or the clear
+   marker, one per cycle, still dropping every word. Each normal entry is
+   reported on ``lost_valid`` and ``lost_slot``, and drop entries are popped
+   without a report.
+3. It raises ``iss_ready`` again, unless its copy of the reset or the clear
    handshake still holds it.
+
+In ``drb_sched_if`` the flush of N is outstanding from the edge at which the
+synchronized reset is first seen asserted until 32 cycles after the marker has
+left the port register, and after that until the partition's ``iss_ready``,
+carried back, is seen high. The 32 cycles cover the marker's way to the queue
+and the way of the lowered ``iss_ready`` back, so a ready level from before
+the marker never ends the flush. A reset asserted again sends another marker,
+and the partition runs one flush per marker.
 
 Lines that left the partition before it took the marker are stored as usual.
 At the ports you see ``sch_iss_ready[N]`` low until the synchronized reset is
@@ -1058,7 +1139,7 @@ other subchannels are not affected. The PHY must return no data for reads
 issued before or during its reset.
 
 A lost slot that has not been released can be issued again after the flush.
-The issue is a normal one (pending 0 to 1), and if its line arrives by the
+The issue is a normal one (EMPTY to WAIT1), and if its line arrives by the
 cut-off the release is valid.
 
 Fabric reset

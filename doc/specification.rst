@@ -32,17 +32,17 @@ registers. The partition is hardened once and placed four times.
    * - partition
      - ``drb_subch``
      - ``u_subch0`` to ``u_subch3`` in ``drb_top``
-     - 19,000 cells, no macros
+     - about 11,000 cells, no macros
      - M1 to M6
    * - top
      - ``drb_top``
      - one
-     - 17,000 cells of its own, 24 SRAMs
+     - about 31,000 cells of its own, its 24 SRAMs included
      - M1 to M7
 
-The ports, registers and cycle-exact behaviour are given in the interface
-specification (:doc:`interface`). This page gives the plan that implements
-them.
+The planned sizes follow the first synthesis (see `Cell counts`_). The ports,
+registers and cycle-exact behaviour are given in the interface specification
+(:doc:`interface`). This page gives the plan that implements them.
 
 Data flow
 ---------
@@ -59,9 +59,10 @@ independently of the other three.
    number over on ``sch_iss_valid[s]`` and ``sch_iss_ready[s]``. The slot enters
    the partition's in-order issue queue. DRAM returns data in issue order, so
    the queue's head names the slot of the next line to arrive. A second issue of
-   an unreleased slot is a read retry. An issue of a slot that is free or
-   already released, or a fourth outstanding issue, is an error, and it enters
-   the queue as a drop entry so that the queue stays aligned with the DRAM.
+   an unreleased slot is a read retry, and at most two issues of one slot may
+   be outstanding. An issue of a slot that is free, released or at its release
+   decision, or a third outstanding issue, is an error. It enters the queue as
+   a drop entry so that the queue stays aligned with the DRAM.
 3. Arrival. The partition captures 320-bit DFI words on ``rd_clk``, finds the
    16 beats of each burst (a burst may start at any of the four DFI phases) and
    stamps the first word with the core timestamp, which it receives as a Gray
@@ -69,10 +70,11 @@ independently of the other three.
    assembler joins two words into a 640-bit line, with the data bytes in burst
    order in bits 511:0 and the check bytes, unchanged, in bits 639:512. The
    line takes the slot at the head of the issue queue.
-4. Store. The top writes the line into its slot in the five line SRAMs. A line
-   whose slot has already been released is discarded.
-5. Release. Three cycles before the port cycle, the top reads the slot's line
-   from the SRAMs (P = 3). At edge A + L, where A is the accept edge,
+4. Store. The top writes the line into its slot in the five line SRAMs. The
+   slot's state decides whether the line is released. A line whose slot has
+   already been released is discarded.
+5. Release. Two cycles before the port cycle, the top reads the slot's line
+   from the SRAMs (P = 2). At edge A + L, where A is the accept edge,
    ``retS_valid`` is seen high with the tag and the line. If the line was not
    stored in time, ``retS_late`` is seen high with the tag instead, and the
    data is zero.
@@ -109,29 +111,33 @@ instantiated only through their wrappers.
    * - ``drb_sched_if``
      - top
      - core
-     - Port registers at the west edge, accept and issue pipelines of equal
-       depth to the four columns, exact free count and credit registers, drain
-       window counter, read-clock reset synchronizers and flush markers.
+     - Port registers at the west edge, accept and issue pipelines of two
+       further stages to each of the four columns, exact free count and credit
+       registers, drain window counter, read-clock reset synchronizers and
+       flush markers.
    * - ``drb_slot_ctrl``
      - top, one per subchannel
      - core
-     - Slot ring (accept, release and free pointers), slot states, issue
-       classification, tag RAM and line SRAM port scheduling, release timing,
-       late and lost slots, MAXLAT.
+     - Slot ring (accept, release and free pointers), two-bit slot states,
+       issue classification, tag RAM scheduling, release decision, late and
+       lost slots, training queue and MAXLAT.
    * - ``drb_line_store``
      - top, one per subchannel
      - core
-     - Five ``drb_sram_256x128`` and one ``drb_sram_256x32``, the store holding
-       register and the read data register.
+     - Five ``drb_sram_256x128`` and one ``drb_sram_256x32``, the release
+       command register and the slot of a store held behind a release read.
    * - ``drb_return_port``
      - top, one per subchannel
      - core
-     - Return port register under the column's pins on the north edge.
+     - Return port register under the column's pins on the north edge, loaded
+       straight from the line SRAMs' outputs.
    * - ``drb_timestamp``
      - top
      - core
      - 16-bit free-running counter, binary to Gray conversion, one Gray launch
-       register at each partition's ``ts_gray`` pins.
+       register at each partition's ``ts_gray`` pins. Each launch register
+       loads the counter's next value, so it always carries the counter's own
+       value.
    * - ``drb_ahb_regs``
      - top
      - fab and core
@@ -148,7 +154,7 @@ instantiated only through their wrappers.
    * - ``drb_elastic_buffer``
      - partition
      - rd to core
-     - DEPTH entries of word, stamp and first flag. The write pointer is a
+     - DEPTH = 5 entries of word, stamp and first flag. The write pointer is a
        cyclic Gray code over 2 x DEPTH states and is synchronized into the core
        domain. DFI cannot be stalled, so the writer never tests for full and no
        read pointer crosses back. The reader detects an overrun and raises a
@@ -156,7 +162,8 @@ instantiated only through their wrappers.
    * - ``drb_line_assembler``
      - partition
      - core
-     - Two words to one line, byte order.
+     - Two words to one line, byte order, the line register that the top's
+       SRAMs write from.
    * - ``drb_issue_queue``
      - partition
      - core
@@ -167,8 +174,6 @@ instantiated only through their wrappers.
      - any
      - ``drb_sram_256x128``, ``drb_sram_256x32``, ``drb_sync``,
        ``drb_reset_sync``, ``drb_clock_gate``, ``drb_clock_mux``.
-
-Write ``drb_slot_ctrl`` first, because it holds the protocol.
 
 Memories
 --------
@@ -193,14 +198,21 @@ Memories
 Both macros are single-port. The five line SRAMs of a subchannel act in
 lockstep. Their port takes one release read at most every two cycles and one
 store at most every two cycles, because lines never leave the partition in
-consecutive cycles. A release read has priority, so a store waits at most one
-cycle in the holding register.
+consecutive cycles. Every line is written straight from the partition's line
+register, which holds it until one edge after the top samples ``line_valid``,
+so the top keeps no copy of the line. A release read has priority, and a store
+that meets one waits one cycle with only its slot number held. The data of a
+release read goes from the SRAM outputs straight into the return port
+register.
 
 The tag RAM takes the accept writes and the release prefetch reads, at most
 one of each every two cycles, which fills its port. With TRAIN set it also takes
 one read per arriving line, to fetch the accept timestamp. Accepts are then
 spaced four cycles apart, and in any four cycles the port serves one accept
-write, one release read and at most two training reads.
+write, one prefetch read and at most two training reads. The accept write goes
+first, then a waiting training read, then the prefetch. A training read
+therefore waits at most one cycle behind an accept write, and a training queue
+of two entries is enough.
 
 The kit's SRAM model ORs a write into the old contents, so the testbench uses
 the project's own behavioural model of each macro (write replaces, read data one
@@ -252,9 +264,11 @@ There are two modes. In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In
 selects ``scan_clk``. The partition has muxes for ``core_clk`` and ``rd_clk``,
 and the top has them for its core and fabric domains. No chain mixes two
 functional domains, so shift needs no lockup latches. The partition has 8
-chains and the top 16 of its own, balanced within 10% inside each domain. The
-top's ``scan_in`` and ``scan_out`` are 48 bits wide, and each partition's chains
-reach them without passing through a top register.
+chains, 4 in its core domain and 4 in its read domain. The top has 16 of its
+own, 15 in its core domain and 1 in its fabric domain. Chains are balanced
+within 10% inside each domain. The top's ``scan_in`` and ``scan_out`` are 48
+bits wide, and each partition's chains reach them without passing through a
+top register.
 
 Every register has a synchronous reset, because ASAP7's scan flip-flops have no
 asynchronous reset. The listed exceptions are these:
@@ -278,13 +292,13 @@ cut. The effects of each reset alone are specified in :doc:`interface`.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Synchronized once in the top and distributed as a pipelined synchronous
-       reset of equal depth to every core register, the partitions'
-       ``core_rst_n`` pins included. Slots, credits, queues, buffers, the
-       timestamp and configuration return to their reset values. A drain window
-       of 4,096 core cycles follows, in which DFI data is dropped and the
-       scheduler ports are not ready. A clear handshake brings each read side
-       out of reset only after the core side.
+     - Synchronized once in the top and distributed in two register stages,
+       the same depth to every core unit and to the partitions'
+       ``core_rst_n`` pins. Slots, credits, queues, buffers, the timestamp and
+       configuration return to their reset values. A drain window of 4,096
+       core cycles follows, in which the scheduler ports are not ready and
+       every partition holds its read side cleared, so no DFI data is
+       captured. A clear handshake then brings each read side out of reset.
    * - ``rd_rstN_n``
      - Stops capture in partition N and cuts its issue path at one point. Every
        read issued before the cut whose line has not arrived is reported lost.
@@ -297,7 +311,9 @@ Floorplan
 ---------
 
 The top is four columns, one per subchannel, and each column follows its data
-from the DFI at the south edge to the return port at the north edge.
+from the DFI at the south edge to the return port at the north edge. The
+floorplan script derives the die from the macro sizes and the synthesized
+logic of each band, which gives 525.53 x 188.19 um.
 
 .. list-table::
    :header-rows: 1
@@ -307,16 +323,15 @@ from the DFI at the south edge to the return port at the north edge.
      - Contents
    * - south band
      - The four partitions abut the south edge side by side, each beside its
-       PHY, with channels of 12 um or less between them.
+       PHY, with channels of 11.77 um between them.
    * - control band
-     - Above each partition, its ``drb_slot_ctrl``, the store holding
-       register and the tag RAM, which may be turned R90 to lie flat in the
-       band.
+     - Above each partition, its ``drb_slot_ctrl``, the line store's command
+       registers and the tag RAM.
    * - SRAM row
      - Above the control band, the five line SRAMs of each column.
    * - output band
-     - Along the north edge, each ``drb_return_port`` under its own column's
-       return pins, which lie on M5 and M7.
+     - Along the north edge, just above the SRAMs' read-data pins, each
+       ``drb_return_port`` under its own column's return pins.
    * - west strip
      - ``drb_sched_if``. Accept and issue run east along the control band,
        and free pulses come back west.
@@ -324,29 +339,64 @@ from the DFI at the south edge to the return port at the north edge.
      - ``drb_ahb_regs``, the fabric clock tree and the scan port fan-out.
 
 ``drb_timestamp``'s counter sits between columns 1 and 2, and each Gray launch
-register sits at its partition's ``ts_gray`` pins.
+register sits at its partition's ``ts_gray`` pins. The accept and issue stages
+of ``drb_sched_if`` and the configuration and status registers between
+``drb_ahb_regs`` and the columns are spread along their way, so that no stage
+takes a long hop in one cycle.
 
-The partition is a 2:1 rectangle, wide side horizontal, at 58% utilization, with
-the DFI on its south edge and the line, issue and core ports on its north edge.
-About 105 x 53 um is expected, and the first synthesis fixes it. Four
-partitions and three 12 um channels take 456 um of the south edge. A die of
-about 520 x 190 um is expected, which leaves 64 um for the west and east
-strips. The partitions and the SRAM row take 53 + 84 = 137 um of the height,
-which leaves about 50 um for the control band, the output band and the macro
-halos. The outline joins the limits at RTL freeze.
+The partition is a 2:1 rectangle, wide side horizontal, sized from its
+synthesized area for 58% utilization, with the DFI on its south edge and the
+line, issue and core ports on its north edge. The first synthesis fixed it at
+92.34 x 46.17 um. The four partitions and their three channels take 404.68 um
+of the south edge, centred on it.
 
-The line SRAMs stand in mirrored pairs, ``S`` on the west and ``FS`` on the
-east, so that the two pin edges face one common channel. With these
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Die width
+     - um
+   * - margins, 2 x 1.08
+     - 2.16
+   * - west and east strips, 2 x 10.04
+     - 20.09
+   * - four columns of 125.82
+     - 503.28
+   * - total
+     - 525.53
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Die height, south to north
+     - um
+   * - partition
+     - 46.17
+   * - halo, control band, halo
+     - 2.00 + 45.95 + 2.00
+   * - SRAM row
+     - 84.00
+   * - halo, output band
+     - 2.00 + 4.99
+   * - margin
+     - 1.08
+   * - total
+     - 188.19
+
+A column holds five line SRAMs and three pin channels of 14 um. The SRAMs of
+banks 0 and 1, and of banks 2 and 3, stand as mirrored pairs, ``S`` on the west
+and ``FS`` on the east, so that the two pin edges face one common channel.
+Bank 4 stands ``S`` with a channel of its own on its east side. With these
 orientations the address, control and write-data pins lie low on the pin edge,
 facing the control band, and the read-data pins lie high, facing the output
-band. Each column has two pairs, and its fifth macro pairs across the column
-boundary with the fifth macro of the neighbouring column (columns 0 and 1,
-columns 2 and 3). Such a channel must be at least 14 um wide, or the
-floorplan script must place its tap cells, because the flow puts no taps in
-rows narrower than 14 um beside a macro and sign-off wants a tap within 30 um.
-The channels also hold the hold buffers on the SRAM inputs. With 14 um channels
-the row needs 10 x 16.72 + 5 x 14 = 237 um per pair of columns, 474 um in all,
-so it may overhang the partitions' width but fits the die.
+band. A channel of 14 um lets the flow place taps in its rows, as sign-off
+wants a tap within 30 um, and holds the hold buffers on the SRAM inputs. The
+SRAM row is 503.28 um wide and overhangs the partitions.
+
+The tag RAM stands upright, pins west, in the control band under the backs of
+banks 1 and 2. Turned R90 it would fit a lower band, but its M4 supply bars
+would then run upright under the upright M5 straps, which cannot cross them.
 
 .. list-table::
    :header-rows: 1
@@ -357,19 +407,28 @@ so it may overhang the partitions' width but fits the die.
      - Pins
    * - north
      - four return ports of 658 pins (valid, late, 16 tag bits, 640 data
-       bits), ``core_clk`` at the centre
+       bits) over their own columns, ``core_clk`` on M7 at the centre
      - 2,633
    * - west
-     - scheduler ports and ``core_rst_n``
+     - scheduler ports and ``core_rst_n``, on M4 and M6 beside the bands
+       below the SRAM row
      - 149
    * - south
-     - per partition ``rd_clkN``, ``rd_rstN_n``, 320 data and 4 valid bits
+     - per partition ``rd_clkN``, ``rd_rstN_n``, 320 data and 4 valid bits,
+       each port on M5 under the partition pin that it feeds
      - 1,304
    * - east
-     - AHB-Lite (88) and scan (99)
+     - AHB-Lite (88) and scan (99), on M4 and M6
      - 187
 
-The partition has 326 pins on its south edge and 726 on its north edge.
+The return pins of a column alternate between M5 and M7 in bit order, each
+layer's share spread over the column's width. The partition has 326 pins on
+its south edge and 726 on its north edge, all on M5.
+
+The partition's power grid ends in M5 and M6 straps at a 5.4 um pitch, and
+its M6 straps are its supply pins. The top's grid has M5 and M6 straps at a
+5.4 um pitch and M7 straps at 10.8 um, which cross the partitions' M6 straps.
+Over each SRAM, M5 straps at a 2.7 um pitch cross the macro's M4 supply bars.
 
 Clocking
 --------
@@ -434,12 +493,13 @@ Elastic buffer depth
 A word written into the buffer at a ``rd_clk`` edge can stay unread for up to
 700 + 3 x 943 + 2 x 80 = 3,690 ps. That is the write pointer's delay, three
 core cycles for the two synchronizer stages and the read, and the skew of both
-clocks. Its entry is written again
-DEPTH x 1,250 ps later. DEPTH 3 leaves 3,750 - 3,690 = 60 ps and fails with any
-added read stage, so DEPTH is 4 (1,310 ps left) or 5 (2,560 ps left). DEPTH 4
-is planned, and DEPTH is set to 4 or 5 after the first synthesis, whichever
-brings the partition nearest 19,000 cells. The reader is faster than the
-writer, so an overrun only occurs if ``rd_clk`` runs faster than specified.
+clocks. Its entry is written again DEPTH x 1,250 ps later. DEPTH 3 leaves
+3,750 - 3,690 = 60 ps and fails with any added read stage, so DEPTH is 4
+(1,310 ps left) or 5 (2,560 ps left). The first synthesis gave the partition
+10,654 cells at DEPTH 4 and 10,914 at DEPTH 5, both far below the 19,000 cells
+that the requirement estimated. DEPTH is 5, the depth that comes nearest. The
+reader is faster than the writer, so an overrun only occurs if ``rd_clk`` runs
+faster than specified.
 
 Gray buses
 ^^^^^^^^^^
@@ -450,8 +510,8 @@ partition's timestamp copy. Every bit must arrive within 700 ps (a
 bus within 150 ps of each other. Consecutive codes differ in one bit and are
 launched at least 943 ps apart, so with a spread of 150 ps a receiver never
 sees two changes at once. The 700 ps bound enters the buffer depth above and
-the stamp lag below. The project's own script measures both figures on the
-routed and extracted database at the SS and FF corners.
+the lags of the latency margin below. The project's own script measures both
+figures on the routed and extracted database at the SS and FF corners.
 
 Power
 ^^^^^
@@ -467,56 +527,128 @@ scheduler ports, which have about 300 ps inside, and on the SRAM read paths.
 Cell counts
 ^^^^^^^^^^^
 
-The planned sizes are 19,000 cells for the partition and 17,000 for the top's
-own logic, about 93,000 placed cells in all with the four partitions. The
-limits' ``cells`` value is a ceiling at twice these sizes (38,000 and 34,000),
-because synthesis settings alone move the count by half. Every synthesis
-reports its count against the planned size. A count that stays far off after
-DEPTH is set changes the planned size here, with its reason.
+The requirement planned 19,000 cells for the partition and 17,000 for the top's
+own logic. These counts were estimates. The limits' ``cells`` value is a
+ceiling at twice them (38,000 and 34,000), because synthesis settings alone
+move the count by half, and the ceilings stay locked. Every synthesis reports
+its count against the planned size, and a count that stays far off after DEPTH
+is set changes the planned size here, with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 16 16 24
+
+   * - Level
+     - Synthesis
+     - Cells
+     - Planned before
+     - Planned now
+   * - partition
+     - first, DEPTH 4
+     - 10,654
+     - 19,000
+     -
+   * - partition
+     - first, DEPTH 5
+     - 10,914
+     - 19,000
+     - about 11,000
+   * - top
+     - first, 24 SRAMs included
+     - 60,248
+     - 17,000
+     -
+   * - top
+     - after the column rework, 24 SRAMs included
+     - 31,012
+     - 17,000
+     - about 31,000
+
+By area the partition is mostly registers: the buffer's entries, the
+capture's phase and hold registers, the assembler's half-line and line
+registers and the queue's entries, about 4,500 flip-flops with little logic
+between them. DEPTH 5 brings it nearest to the old plan, and cells added only
+to reach a size would serve no function, so the planned size changes to about
+11,000 cells.
+
+The top's first synthesis gave 60,224 cells besides its 24 SRAMs. The column
+rework cut the slot state to two bits, wrote every line straight from the
+partition's line register and dropped the store holding and read data
+registers, which brought the top to 31,012 cells with its SRAMs. What the
+plan's count left out is mostly registers that the function needs: 2,632
+return port registers, 848 flip-flops in each of the four slot controllers
+(512 of them slot states), and the buffers on the ports. The planned size
+changes to about 31,000 cells. Both levels stay under their ceilings, and the
+block has about 75,000 cells in all with the four partitions.
 
 Latency margin
 ^^^^^^^^^^^^^^
 
 You program L for a subchannel as
 
-   L = MAXLAT + K + B
+   L = MAXLAT + K + B, with K = 23
 
 MAXLAT is the largest latency that training measured, from the accept timestamp
 to the stamp of the burst's first word (see :doc:`interface`, Training). K
 covers what MAXLAT does not see, and B covers the DFI backlog that the
 scheduler's traffic can build. L must lie between 24 and 4,095.
 
+K is counted in core edges from the accept to the edge at which the top must
+see ``line_valid``. Let the capture edge be the ``rd_clk`` edge at which the
+partition registers the DFI phase that completes the burst's first word, and
+let n0 be the last core edge at or before it. The line's stamp is the
+timestamp of some edge E, and V is the edge at which the top samples
+``line_valid``. Then
+
+   V - A = ACCEPT_DELAY + (line_stamp - accept timestamp) + (n0 - E) + (V - n0)
+
+and a line is on time when V <= A + L - C. Each term has an upper bound.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 14 10 76
 
    * - Term
-     - Covers
-     - Set by
+     - Bound
+     - Derivation
    * - ACCEPT_DELAY
-     - The accept timestamp is taken when the accept reaches the slot
-       controller, ACCEPT_DELAY edges after the handshake.
-     - parameter ``ACCEPT_DELAY`` of ``drb_slot_ctrl``
-   * - STAMP_LAG
-     - The stamp lags the core timestamp by the launch pipeline of
-       ``drb_timestamp``, up to 700 ps of wire, up to one ``rd_clk`` cycle
-       until the first synchronizer stage samples it (one more if that stage
-       samples a changing bit), the second stage and the Gray to binary
-       register.
-     - the pipeline depths of ``drb_timestamp`` and ``drb_stamp_sync``,
-       rounded up to whole core cycles
-   * - LINE_LAG
-     - The time from the ``rd_clk`` edge that captures the burst's first word
-       to the edge at which the top samples ``line_valid``. It holds the second
-       word, the capture stages, the crossing (at most 3,690 ps), the
-       assembler and the issue queue's output register.
-     - the pipeline depths of ``drb_dfi_capture``, ``drb_elastic_buffer``,
-       ``drb_line_assembler`` and ``drb_issue_queue``, rounded up
+     - 3
+     - The accept timestamp is the timestamp of edge A+3, at which the
+       accept reaches ``drb_slot_ctrl`` after the port register and two
+       further stages.
+   * - STAMP_LAG, n0 - E
+     - 4
+     - The first synchronizer stage samples ``ts_gray`` two ``rd_clk`` edges,
+       2,500 ps, before the capture edge. The Gray copy carries the counter's
+       own value and reaches the stage within 700 ps of the core edge that
+       launched it. Edges E to n0 lie in a window of 3,200 ps (3.4 core
+       cycles), which holds at most 4 edges, so n0 - E is at most 3. It is one
+       more if the first stage resolves a changing bit to its old value.
+   * - LINE_LAG, V - n0
+     - 10
+     - The second word completes one ``rd_clk`` cycle after the first, and the
+       buffer steps its write pointer one edge later, 2,500 ps after the
+       capture edge. The pointer reaches the first synchronizer stage within
+       700 ps, and n0 may lie up to one core cycle before the capture edge,
+       so the first core edge that can take it is at most n0+5, or n0+6 if
+       that stage resolves late. The second stage, the read register, the
+       issue queue's ``line_valid`` register and the top's sampling edge add
+       one edge each.
    * - C
-     - The cut-off, from ``line_valid`` at the top to the release decision.
-     - the arrival path of ``drb_slot_ctrl`` (:doc:`interface`, Store)
+     - 6
+     - The top updates the slot's state at V+1, and the release decision at
+       A+L-4 reads the state from before that edge (see :doc:`interface`,
+       Store).
 
-K is the sum of the four terms.
+The 100 ps of core skew across the hierarchy leaves both edge counts
+unchanged, because neither window comes within 100 ps of holding one more
+edge. With every term at its bound, K = 3 + 4 + 10 + 6 = 23.
+
+Training may meet the worst DRAM latency at another read clock phase than a
+later line that has it. For one DRAM latency, the earliest stamp and the
+latest V over all phases need a margin of at most 22, so K = 23 covers that
+case too. In the partition's unit testbench, taken to these definitions, the
+stamp lag ranged from 1 to 3 and the line lag from 6 to 9.
 
 B is the backlog bound. For any two accepts j < k of one subchannel, at edges
 A_j and A_k, the scheduler must keep
@@ -533,11 +665,15 @@ accept, and add R at each refresh pause. The scheduler must make no accept
 that would take b above B.
 
 The system's longest full-rate burst is 200 lines at one per two cycles, which
-gives 0.65 x 199 = 129.35 cycles, so B = 130. The bound covers the backlog that
-one burst carries into the next. After such a burst, 20 idle cycles take b back
-only to 129.35 + 2.65 - 22 = 110. A second burst at full rate may then run
-for 31 lines before b would pass 130, and the scheduler must slow down
-there.
+gives 0.65 x 199 = 129.35 cycles, so B = 130 and L = MAXLAT + 153. The bound
+covers the backlog that one burst carries into the next. After such a burst,
+20 idle cycles take b back only to 129.35 + 2.65 - 22 = 110. A second burst at
+full rate may then run for 31 lines before b would pass 130, and the scheduler
+must slow down there.
+
+The register accepts L down to 24. The slot controller's own pipeline, which
+must write the accept's tag RAM entry and prefetch it before the decision,
+works down to L = 15.
 
 Throughput
 ^^^^^^^^^^
@@ -560,7 +696,8 @@ RTL. The slot protocol (accept, issue, retry, arrival, store, release, late,
 lost, drop entries and credits) is model-checked in Murphi with two or three
 slots and a two-entry issue queue, and a second model follows the slot
 controller's pipeline cycle by cycle. ``make model`` runs both. Each
-counterexample becomes a testbench case.
+counterexample becomes a testbench case, and the design review
+(:doc:`design_review`) lists what the models found.
 
 The top-level testbench is written from this specification by an engineer
 other than the RTL's author and checks every release cycle against the
@@ -573,23 +710,28 @@ reference model. Its runs are selected with ``+test=NAME``.
    * - Run
      - Traffic and checks
    * - workload
-     - Sustained bursts at full rate on all four subchannels. Prints
-       ``FIGURE cycles_per_line`` and gives the activity for power.
+     - Sustained bursts at full rate on all four subchannels, with L from a
+       training pass and the margin rule. Prints ``FIGURE cycles_per_line`` and
+       gives the activity for power.
    * - random
      - Random traffic with the four read clocks at random phases, retries with
        a bad first copy, refresh pauses.
    * - training
-     - TRAIN set, L below the latency, MAXLAT against the model.
+     - TRAIN set, L above and below the latency, MAXLAT against the model,
+       then traffic with L from the margin rule.
    * - errors
-     - Issue errors, a fourth outstanding issue, orphan lines, unmapped and
-       illegal AHB accesses.
+     - Issues of a slot never accepted, a third outstanding issue, issues at
+       and after the release decision and after a release whose late line is
+       outstanding, an orphan line, an overrun, unmapped and illegal AHB
+       accesses, IDLE, BUSY and SEQ transfers.
    * - rst_core
      - Core reset in mid-traffic with reads outstanding, old lines returned in
-       the drain window, ``rd_clk`` stopped through the reset, an access in the
-       first cycle after the window.
+       the drain window, one of them late in it, ``rd_clk`` stopped through the
+       reset, an access in the first cycle after the window.
    * - rst_rd
      - Read-clock reset of one subchannel in mid-burst, asserted at random
-       phases, issues in the cycles around the cut, an issue in the first cycle
+       phases, issues in the cycles around the cut, a second reset asserted
+       before the first one's flush has ended, an issue in the first cycle
        after.
    * - rst_fab
      - Fabric reset during a LATENCY write and during a read, an access in the
@@ -599,7 +741,12 @@ reference model. Its runs are selected with ``+test=NAME``.
        at 24 and 4,095, writes below 24.
    * - late_reuse
      - L below the latency across a ring wrap, lines around the cut-off, late
-       lines out of ring order, checking data, tags and credits.
+       lines out of ring order, checking data, tags, credits and that the
+       cut-off is applied consistently.
    * - burst
      - Back-to-back bursts at full DFI rate, a second burst after 20 idle
        cycles at the backlog bound.
+
+Equivalence of each netlist with its RTL is claimed in functional mode only,
+with ``scan_en`` and ``test_mode`` at 0. The scan shift path is covered by the
+project's own scan shift simulation through every chain.
