@@ -122,15 +122,71 @@ lappend stub_nets [$bterm getNet] $trunk [[$split getFirstOutput] getNet]
 puts [format "Scan clock split at %.2f %.2f" $x $y]
 
 # Buffer the inputs that placement left bare
-# Placement buffers no input under case analysis, but scan_in switches in shift.
+# Placement buffers no input under case analysis, but scan_in switches in shift. The buffers are
+# held, since setup repair in the functional mode, where scan_in is constant, takes them out.
+set buffered 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || [lsearch -glob $bare_inputs $port] < 0} {
+  set bare 0
+  foreach pattern $bare_inputs {
+    if {[string match $pattern $port]} {
+      set bare 1
+    }
+  }
+  if {[$bterm getIoType] ne "INPUT" || !$bare} {
     continue
   }
   regsub -all {[][]} $port {_} base
-  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -location [inside_pin $bterm] \
-    -buffer_name ${base}_port -net_name ${base}_buffered
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -location [inside_pin $bterm] \
+    -buffer_name ${base}_port -net_name ${base}_buffered]
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  incr buffered
+}
+puts "Buffered $buffered bare inputs"
+
+# Give asynchronous resets a branch of their own
+# In shift the read side's reset synchronizer takes core_rst_n against the scan clock, and its
+# removal check needs delay that the other 2,000 loads of the synchronous reset must not pay.
+# Every asynchronous reset pin behind an input's buffers gets a buffer of its own beside it, on
+# which hold repair can then add that delay.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  set pins {}
+  set others 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] in $async_reset_pins} {
+        lappend pins $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        incr others
+      }
+    }
+  }
+  if {[llength $pins] == 0 || $others == 0} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    set x [expr {$x + double([[[$iterm getInst] getBBox] xCenter]) / $dbu / [llength $pins]}]
+    set y [expr {$y + double([[[$iterm getInst] getBBox] yCenter]) / $dbu / [llength $pins]}]
+  }
+  set net [[lindex $pins 0] getNet]
+  set loads [lmap iterm $pins {expr {[$iterm getNet] eq $net ? [sta::find_pin [$iterm getName]] : [error "asynchronous resets of [$bterm getName] lie on several nets"]}}]
+  set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name [$bterm getName]_async -net_name [$bterm getName]_async]
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  puts "Gave [llength $pins] asynchronous reset pins of [$bterm getName] a branch of their own"
 }
 detailed_placement
 

@@ -77,6 +77,7 @@ set clock_sink_slew 45
 # switches in shift. test_mode is held in both modes.
 set bare_inputs {scan_in*}
 set port_buffer BUFx2_ASAP7_75t_R
+set async_reset_pins {RESETN SETN}
 
 # Repair
 # The kit bars its delay cells (HB1xp67 to HB4xp67) to ease congestion, and the partition is far
