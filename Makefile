@@ -357,7 +357,7 @@ verify verify-cases:
 	@failed=""; \
 	for item in $(if $(filter verify,$@),$(VERIFY_TARGETS),$(patsubst %,%-case,gray-bus-table flat-timing check-targets scan-shift-sim xprop-reset-sim)); do \
 	  target=$${item%@*}; level=$${item#*@}; [ "$$level" = "$$item" ] && level=$(LEVEL); \
-	  echo "== $$target LEVEL=$$level"; \
+	  echo "== $$target$$([ "$$item" != "$$target" ] && echo " LEVEL=$$level")"; \
 	  $(MAKE) --no-print-directory $$target LEVEL=$$level || failed="$$failed $$item"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: all passed"

@@ -26,7 +26,7 @@ set clock_groups {
 # Run every mode and corner and tabulate
 if {![info exists ::env(DRB_SESSION)]} {
   puts "Flat timing of drb_top with its partitions, modes [join $modes {, }], corners [join $corners {, }]"
-  describe_levels $corners
+  set sources [describe_levels $corners]
   set sessions {}
   foreach mode $modes {
     foreach corner $corners {
@@ -39,6 +39,9 @@ if {![info exists ::env(DRB_SESSION)]} {
   proc show {line} {
     global report
     puts $line
+    puts $report $line
+  }
+  foreach line $sources {
     puts $report $line
   }
 

@@ -11,10 +11,13 @@ set spread_limit 150.0
 # Run the corners and tabulate
 if {![info exists ::env(DRB_SESSION)]} {
   puts "Gray buses of $level at [join $corners { and }]"
-  describe_levels $corners
+  set sources [describe_levels $corners]
   lassign [run_sessions [info script] $corners $folder] rows failed
 
   set table [open $folder/gray_bus_table.txt w]
+  foreach line $sources {
+    puts $table $line
+  }
   set failures [llength $failed]
   set header [format "%-16s %-6s %4s %10s %6s %11s %6s  %s" Bus Corner Bits "Delay ps" Limit "Spread ps" Limit Result]
   puts ""

@@ -34,20 +34,32 @@ proc level_parasitics {level corner} {
 }
 
 # Describe the database that each level comes from
+# The lines are printed and returned, and the last one says whether every level was routed.
 proc describe_levels {corners} {
   set levels [expr {[option level] eq "drb_top" ? {drb_top drb_subch} : {drb_subch}}]
+  set lines {}
+  set routed 1
   foreach level $levels {
     set views [option ${level}_views]
     if {![file exists $views/source.tcl]} {
       error "no views of $level in $views"
     }
     source $views/source.tcl
-    puts "Database of $level: $view_def"
+    lappend lines "Database of $level: $view_def"
     foreach corner $corners {
       lassign [level_parasitics $level $corner] file kind
-      puts "Parasitics of $level at $corner: $file ($kind)"
+      lappend lines "Parasitics of $level at $corner: $file ($kind)"
+      if {$kind eq "estimated from the placement"} {
+        set routed 0
+      }
     }
   }
+  lappend lines [expr {$routed ? "Every level is routed, with extracted or given parasitics." : \
+    "Some level is only placed, so its wires are estimates and the figures are not those of the routed design."}]
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
 }
 
 # Run one session a corner or mode

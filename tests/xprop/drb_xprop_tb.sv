@@ -109,8 +109,13 @@ module drb_xprop_tb;
   end
 
   // Report an unknown control output
+  int unknown_of [string];
   task automatic report_unknown(string name, logic [63:0] value, bit unknown);
+    if (!unknown_of.exists(name)) begin
+      unknown_of[name] = 0;
+    end
     if (unknown) begin
+      unknown_of[name]++;
       unknown_count++;
       if (unknown_count <= 20) begin
         $display("%t: %s is unknown (%b)", $realtime, name, value);
@@ -170,6 +175,10 @@ module drb_xprop_tb;
     @(negedge core_clk);
     checking = 1'b0;
     $display("%0d core and %0d fabric samples of the control outputs", core_checks, fabric_checks);
+    $display("%-14s %8s  %s", "Output", "Unknown", "Result");
+    foreach (unknown_of[name]) begin
+      $display("%-14s %8d  %s", name, unknown_of[name], unknown_of[name] == 0 ? "PASS" : "FAIL");
+    end
     if (unknown_count == 0 && core_checks >= check_cycles) begin
       $display("XPROP PASS");
     end else begin
