@@ -14,14 +14,18 @@ package drb_ref_model_pkg;
   localparam int ACCEPT_DELAY = 3;
   localparam int FREE_DELAY = 4;
   localparam int TRAIN_SPACING = 4;
+  localparam int ISSUE_LIMIT = 2;
 
-  // Arrival of a line at the top, counted from the core edge at which the read-clock edge that sampled the
-  // burst's last phase was seen; the spread covers the crossing and pipeline depths the specification leaves open.
-  localparam int ARRIVE_MIN = 3;
-  localparam int ARRIVE_MAX = 14;
-
-  // Cut-off C: a line seen at the top at edge V updates its slot at V + C - 5 and is on time when V <= A + L - C.
+  // A line is seen at the top at edge V, LINE_LAG edges after n0, the last core edge at or before the read-clock
+  // edge that registers the burst's first word; its slot changes at V+1 and it is on time when V <= A + L - C
+  localparam int LINE_LAG_MIN = 6;
+  localparam int LINE_LAG_MAX = 10;
   localparam int CUTOFF = 6;
+
+  // The stamp is the timestamp of an edge E, n0 - E edges before n0
+  localparam int STAMP_LAG_MIN = 1;
+  localparam int STAMP_LAG_MAX = 4;
+  localparam int MARGIN_K = 23;
 
   // Lost reports come after the flush wait and follow one per cycle
   localparam int LOST_DELAY_MIN = 10;
@@ -34,17 +38,10 @@ package drb_ref_model_pkg;
   // Spread of the cut-off as seen from the DFI: the core edge that follows a read-clock edge, and the crossing
   localparam int CUTOFF_SPREAD = 3;
 
+  // Core reset ends 4 edges after core_rst_n rises, give or take one, and accept ready rises after the drain
   localparam int RESET_WINDOW = 16;
-  localparam int DRAIN_SLACK = 24;
-
-  // Stamp lag window: MAXLAT is the first-word capture edge less the accept edge, less ACCEPT_DELAY and the lag
-  localparam int STAMP_LAG_MIN = 1;
-  localparam int STAMP_LAG_MAX = 9;
-
-  // K = ACCEPT_DELAY + STAMP_LAG + LINE_LAG + C, from the specification's terms
-  localparam int STAMP_LAG = 8;
-  localparam int LINE_LAG = 11;
-  localparam int MARGIN_K = ACCEPT_DELAY + STAMP_LAG + LINE_LAG + CUTOFF;
+  localparam int RESET_END_MIN = 3;
+  localparam int RESET_END_MAX = 5;
 
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
@@ -130,18 +127,18 @@ package drb_ref_model_pkg;
     // Window of the edge at which the top sees the line or the lost report
     function longint seen_low();
       case (state)
-        READ_DELIVERED: return last_cycle + ARRIVE_MIN;
+        READ_DELIVERED: return first_cycle + LINE_LAG_MIN;
         READ_LOST: return lost_cycle + LOST_DELAY_MIN;
-        READ_LOST_MAYBE: return min2(last_cycle + ARRIVE_MIN, lost_cycle + LOST_DELAY_MIN);
+        READ_LOST_MAYBE: return min2(first_cycle == NEVER ? NEVER : first_cycle + LINE_LAG_MIN, lost_cycle + LOST_DELAY_MIN);
         default: return NEVER;
       endcase
     endfunction
 
     function longint seen_high();
       case (state)
-        READ_DELIVERED: return last_cycle + ARRIVE_MAX;
+        READ_DELIVERED: return first_cycle + LINE_LAG_MAX;
         READ_LOST: return lost_cycle + LOST_DELAY_MAX;
-        READ_LOST_MAYBE: return max2(last_cycle + ARRIVE_MAX, lost_cycle + LOST_DELAY_MAX);
+        READ_LOST_MAYBE: return max2(first_cycle == NEVER ? 0 : first_cycle + LINE_LAG_MAX, lost_cycle + LOST_DELAY_MAX);
         default: return NEVER;
       endcase
     endfunction
@@ -335,10 +332,11 @@ package drb_ref_model_pkg;
         clear();
     endfunction
 
+    // Earliest edge at which accept ready may be high again after core reset
     function longint drain_end();
       if (core_release_cycle == NEVER)
         return NEVER;
-      return core_release_cycle + DRAIN_CYCLES;
+      return core_release_cycle + RESET_END_MIN + DRAIN_CYCLES;
     endfunction
 
     // Configuration as written over AHB
@@ -433,9 +431,9 @@ package drb_ref_model_pkg;
       if (a.free_cycle != NEVER)
         return ISSUE_ERROR;
       applied = cycle + ACCEPT_DELAY + 1;
-      if (applied > a.decision_high())
+      if (applied >= a.decision_high())
         return ISSUE_ERROR;
-      if (applied > a.decision_low())
+      if (applied >= a.decision_low())
         return ISSUE_UNSURE;
       pending_low = 0;
       pending_high = 0;
@@ -446,9 +444,9 @@ package drb_ref_model_pkg;
         if (r.arrival_high() >= applied)
           pending_high++;
       end
-      if (pending_low >= 3)
+      if (pending_low >= ISSUE_LIMIT)
         return ISSUE_ERROR;
-      if (pending_high < 3)
+      if (pending_high < ISSUE_LIMIT)
         return ISSUE_NORMAL;
       return ISSUE_UNSURE;
     endfunction

@@ -12,6 +12,7 @@ module drb_tb;
   localparam int RD_RECOVER_MAX = 24;
   localparam int ISSUE_ROOM = 40;
   localparam int RD_FLUSH_MAX = 160;
+  localparam int ISSUE_OPEN_MAX = 24;
   localparam logic [31:0] ID_VALUE = 32'h4452_4231;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] BLOCK_STATUS_ADDRESS = 12'h004;
@@ -132,6 +133,8 @@ module drb_tb;
   string test_name;
   int unsigned seed;
   real core_period_ns;
+  longint core_half_ps;
+  longint core_first_rise_ps;
   real read_half_ns [4];
   real read_start_ns [4];
   bit read_clock_stopped [4];
@@ -180,10 +183,22 @@ module drb_tb;
   // Core clock from the plusarg, read clocks at the phases chosen by the seed
   initial begin
     wait (setup_done);
+    core_half_ps = longint'(core_period_ns * 500.0 + 0.5);
+    core_first_rise_ps = longint'($realtime * 1000.0 + 0.5) + core_half_ps;
     forever begin
-      #(core_period_ns / 2.0) core_clk = ~core_clk;
+      #(core_half_ps / 1000.0) core_clk = ~core_clk;
     end
   end
+
+  // Core edges at or before a time, counted the way the core edge process counts them, so that a read-clock
+  // edge that meets a core edge sees it whatever order the simulator runs the two in
+  function automatic longint core_edges_at(realtime now);
+    longint now_ps;
+    now_ps = longint'(now * 1000.0 + 0.5);
+    if (now_ps < core_first_rise_ps)
+      return 0;
+    return (now_ps - core_first_rise_ps) / (2 * core_half_ps) + 1;
+  endfunction
 
   for (genvar s = 0; s < 4; s++) begin : read_clock
     initial begin
@@ -205,7 +220,7 @@ module drb_tb;
       logic [319:0] data;
       logic [3:0] valid;
       if (setup_done) begin
-        phy[s].step(cycle, data, valid);
+        phy[s].step(core_edges_at($realtime), data, valid);
         dfi_rddata[s] <= data;
         dfi_rddata_valid[s] <= valid;
       end
@@ -291,8 +306,8 @@ module drb_tb;
             first_ready[s] = cycle;
           if (sch_iss_ready[s] && first_issue_ready[s] == NEVER)
             first_issue_ready[s] = cycle;
-          if (cycle == drain_end + DRAIN_SLACK && first_ready[s] == NEVER)
-            fail($sformatf("subchannel %0d: accept ready not high %0d edges after the drain window", s, DRAIN_SLACK));
+          if (cycle == drain_end + RESET_END_MAX - RESET_END_MIN + 1 && first_ready[s] == NEVER)
+            fail($sformatf("subchannel %0d: accept ready not high at the edge after the drain window", s));
           if (first_ready[s] != NEVER) begin
             gap_open = !model.accepted_at(s, cycle - 1);
             if (model.train[s] && (model.accepted_at(s, cycle - 2) || model.accepted_at(s, cycle - 3)))
@@ -640,7 +655,7 @@ module drb_tb;
     longint limit;
     while (model.core_release_cycle == NEVER)
       cycles(1);
-    limit = model.drain_end() + DRAIN_SLACK;
+    limit = model.drain_end() + RESET_END_MAX - RESET_END_MIN + ISSUE_OPEN_MAX;
     while (cycle <= limit && !drain_over(issue_mask))
       cycles(1);
     if (!drain_over(issue_mask))
@@ -947,7 +962,7 @@ module drb_tb;
     scheduler[s].plan_issue(40, cycle, 40, -1, 1);
     cycles(6);
 
-    // Accept six reads: slot 0 once, 1 twice, 2 three times and a fourth, 3 never, 5 once, 4 late and last
+    // Accept six reads: slot 0 once, 1 twice, 2 twice and a third, 3 never, 5 once, 4 late and last
     traffic(s, 6, 100, 1, 1, 40, 40);
     while (scheduler[s].accepts_made < 6)
       cycles(1);
@@ -957,16 +972,15 @@ module drb_tb;
     scheduler[s].plan_issue(1, cycle, 40);
     scheduler[s].plan_issue(2, cycle, 40);
     scheduler[s].plan_issue(2, cycle, 40);
-    scheduler[s].plan_issue(2, cycle, 40);
     scheduler[s].plan_issue(2, cycle, 40, -1, 1);
     scheduler[s].plan_issue(5, cycle, 40);
     scheduler[s].plan_issue(4, cycle, model.latency[s] + 40);
     while (scheduler[s].plans.size() != 0)
       cycles(1);
 
-    // Issue slots 0 and 3 so that they reach the slot at the first edge after the release decision, and slot 4
+    // Issue slot 0 so that it reaches the slot at its release decision, slot 3 at the edge after, and slot 4
     // after its release while its late line is still outstanding
-    scheduler[s].plan_issue(0, model.accepts[s][0].release_cycle - DECISION_LEAD - ACCEPT_DELAY, 40, -1, 1);
+    scheduler[s].plan_issue(0, model.accepts[s][0].release_cycle - DECISION_LEAD - ACCEPT_DELAY - 1, 40, -1, 1);
     scheduler[s].plan_issue(3, model.accepts[s][3].release_cycle - DECISION_LEAD - ACCEPT_DELAY, 40, -1, 1);
     scheduler[s].plan_issue(4, model.accepts[s][4].release_cycle + 2, 40, -1, 1);
     while (scheduler[s].plans.size() != 0)
@@ -1005,8 +1019,8 @@ module drb_tb;
       if (!a.released_valid || a.reads.size() != 2)
         fail($sformatf("subchannel %0d: retried slot not released valid with two issues", s));
       a = model.accepts[s][2];
-      if (!a.released_valid || a.reads.size() != 3)
-        fail($sformatf("subchannel %0d: slot issued three times not released valid with three issues", s));
+      if (!a.released_valid || a.reads.size() != 2)
+        fail($sformatf("subchannel %0d: slot issued twice and refused a third not released valid", s));
       check_counters(s, "errors");
       clear_counters(s);
     end
@@ -1091,7 +1105,7 @@ module drb_tb;
     for (int s = 0; s < 4; s++)
       traffic(s, 30, 100, 1, 1, 40, 60);
     cycles(200);
-    expect_read(BLOCK_STATUS_ADDRESS, 32'h0000_0040, 32'hffff_ffff, "BLOCK_STATUS in the drain window");
+    expect_read(BLOCK_STATUS_ADDRESS, 32'h0000_00f0, 32'hffff_ffff, "BLOCK_STATUS in the drain window");
     expect_read(register_address(2, LATENCY_OFFSET), LATENCY_RESET, 32'hffff_ffff, "LATENCY after core reset");
     expect_read(register_address(2, CTRL_OFFSET), 0, 32'hffff_ffff, "CTRL after core reset");
     expect_read(register_address(0, STATUS_OFFSET), 32'h0006_0100, 32'hffff_ffff, "STATUS after core reset");
