@@ -4,25 +4,30 @@
 #ifndef SLOT_COUNT
 #define SLOT_COUNT 2
 #endif
+#ifndef QUEUE_READ_COUNT
+#define QUEUE_READ_COUNT 2
+#endif
 const
   SLOTS : SLOT_COUNT;
-  QUEUE_READS : 2;
-  QUEUE_ENTRIES : 3;
+  RING : 2 * SLOT_COUNT;
+  QUEUE_READS : QUEUE_READ_COUNT;
+  QUEUE_ENTRIES : QUEUE_READ_COUNT + 1;
   WEST_DEPTH : 2;
-  MAX_PENDING : 3;
+  LAST_SEQ : 3;
 
 type
   slot_t : 0..SLOTS-1;
+  pointer_t : 0..RING-1;
   count_t : 0..SLOTS;
-  pending_t : 0..MAX_PENDING;
   gen_t : 0..1;
-  seq_t : 0..MAX_PENDING;
+  seq_t : 0..LAST_SEQ;
   reads_t : 0..QUEUE_READS;
   west_index_t : 0..WEST_DEPTH-1;
   west_count_t : 0..WEST_DEPTH;
   queue_index_t : 0..QUEUE_ENTRIES-1;
   queue_count_t : 0..QUEUE_ENTRIES;
   read_index_t : 0..QUEUE_READS-1;
+  state_t : enum { EMPTY, WAIT1, WAIT2, STORED };
 
   -- A line is named by the issue that fetched it
   line_t : record
@@ -46,11 +51,9 @@ type
     slot : slot_t;
   end;
 
+  -- Slot state, and the line SRAM entry of the slot
   slot_state_t : record
-    occupied : boolean;
-    released : boolean;
-    stored : boolean;
-    pending : pending_t;
+    state : state_t;
     gen : gen_t;
     last : seq_t;
     line : line_t;
@@ -77,11 +80,11 @@ var
   west : array [west_index_t] of west_t;
   west_count : west_count_t;
 
-  -- drb_slot_ctrl
+  -- drb_slot_ctrl, ring pointers with a wrap bit
   slot : array [slot_t] of slot_state_t;
-  accept_pointer : slot_t;
-  release_pointer : slot_t;
-  free_pointer : slot_t;
+  accept_pointer : pointer_t;
+  release_pointer : pointer_t;
+  free_pointer : pointer_t;
 
   -- Partition issue queue
   queue : array [queue_index_t] of entry_t;
@@ -104,6 +107,70 @@ begin
     return 0;
   end;
   return s + 1;
+end;
+
+function next_pointer(p : pointer_t) : pointer_t;
+begin
+  if p = RING - 1 then
+    return 0;
+  end;
+  return p + 1;
+end;
+
+function slot_of(p : pointer_t) : slot_t;
+begin
+  return p % SLOTS;
+end;
+
+function next_seq(q : seq_t) : seq_t;
+begin
+  if q = LAST_SEQ then
+    return 1;
+  end;
+  return q + 1;
+end;
+
+-- Slot windows of the ring pointers
+function in_window(s : slot_t; first : pointer_t; last : pointer_t) : boolean;
+begin
+  return (s + SLOTS - slot_of(first)) % SLOTS < (last + RING - first) % RING;
+end;
+
+function occupied(s : slot_t) : boolean;
+begin
+  return in_window(s, free_pointer, accept_pointer);
+end;
+
+function unreleased(s : slot_t) : boolean;
+begin
+  return in_window(s, release_pointer, accept_pointer);
+end;
+
+function released(s : slot_t) : boolean;
+begin
+  return in_window(s, free_pointer, release_pointer);
+end;
+
+function occupied_count() : count_t;
+begin
+  return (accept_pointer + RING - free_pointer) % RING;
+end;
+
+function waiting(s : slot_t) : boolean;
+begin
+  return slot[s].state = WAIT1 | slot[s].state = WAIT2;
+end;
+
+function outstanding(s : slot_t) : queue_count_t;
+begin
+  switch slot[s].state
+  case WAIT1:
+    return 1;
+  case WAIT2:
+    return 2;
+  else
+    return 0;
+  end;
 end;
 
 -- Count the west pipeline
@@ -168,14 +235,21 @@ begin
   return n;
 end;
 
-function queue_normal_for(s : slot_t) : boolean;
+function queue_normal_count(s : slot_t) : queue_count_t;
+var n : queue_count_t;
 begin
+  n := 0;
   for i : queue_index_t do
     if i < queue_count & queue[i].kind = NORMAL & queue[i].slot = s then
-      return true;
+      n := n + 1;
     end;
   end;
-  return false;
+  return n;
+end;
+
+function queue_normal_for(s : slot_t) : boolean;
+begin
+  return queue_normal_count(s) > 0;
 end;
 
 function queue_has_marker() : boolean;
@@ -186,18 +260,6 @@ begin
     end;
   end;
   return false;
-end;
-
-function occupied_count() : count_t;
-var n : count_t;
-begin
-  n := 0;
-  for s : slot_t do
-    if slot[s].occupied then
-      n := n + 1;
-    end;
-  end;
-  return n;
 end;
 
 -- Queue and pipeline shifts
@@ -252,51 +314,61 @@ begin
   undefine dram[dram_count];
 end;
 
--- Clear a freed slot
+-- Return a freed slot to EMPTY
 procedure slot_clear(s : slot_t);
 begin
-  slot[s].occupied := false;
-  slot[s].released := false;
-  slot[s].stored := false;
-  slot[s].pending := 0;
+  slot[s].state := EMPTY;
   undefine slot[s].gen;
   undefine slot[s].last;
   undefine slot[s].line;
 end;
 
--- Line or lost report reaching drb_slot_ctrl
+-- Line reaching drb_slot_ctrl, written into the line SRAMs in every state
 procedure line_arrive(s : slot_t; line : line_t);
 begin
-  if slot[s].occupied & !slot[s].released & slot[s].pending > 0 then
-    assert line.slot = s & line.gen = slot[s].gen "line of another read stored in this slot";
+  if !waiting(s) then
+    error "line for a slot that expects none";
+  end;
+  assert occupied(s) & line.slot = s & line.gen = slot[s].gen "line of another read written into this slot";
+
+  -- Keep no value for a line written after the release, which nothing reads
+#ifdef MUTANT_FIRST_LINE_WINS
+  if unreleased(s) & isundefined(slot[s].line.gen) then
+#else
+  if unreleased(s) then
+#endif
     slot[s].line := line;
-    slot[s].pending := slot[s].pending - 1;
-    if slot[s].pending = 0 then
-      slot[s].stored := true;
-    end;
-  elsif slot[s].occupied & slot[s].released & slot[s].pending > 0 then
+  end;
+
+  if slot[s].state = WAIT2 then
+    slot[s].state := WAIT1;
+  elsif unreleased(s) then
+    slot[s].state := STORED;
+  else
     -- Late line
+    slot[s].state := EMPTY;
     slot[s].late_before := true;
 #if SLOT_COUNT > 1
     cover "two late lines out of ring order"
       exists r : slot_t do
-        r != s & slot[r].occupied & slot[r].released & slot[r].pending > 0
-        & (free_pointer <= s -> (free_pointer <= r & r < s))
-        & (free_pointer > s -> (free_pointer <= r | r < s))
+        r != s & released(r) & waiting(r)
+        & (r + SLOTS - slot_of(free_pointer)) % SLOTS < (s + SLOTS - slot_of(free_pointer)) % SLOTS
       end;
 #endif
-    slot[s].pending := slot[s].pending - 1;
-  else
-    error "line for a slot that expects none";
   end;
 end;
 
 procedure lost_arrive(s : slot_t);
 begin
-  assert slot[s].occupied & slot[s].pending > 0 "lost report for a slot with nothing pending";
-  cover "lost report for a released slot" slot[s].released;
+  assert waiting(s) "lost report for a slot with nothing pending";
+  cover "lost report for a released slot" released(s);
+  cover "lost report for a retried read" slot[s].state = WAIT2;
 #ifndef MUTANT_LOST_IGNORED
-  slot[s].pending := slot[s].pending - 1;
+  if slot[s].state = WAIT2 then
+    slot[s].state := WAIT1;
+  else
+    slot[s].state := EMPTY;
+  end;
 #endif
 end;
 
@@ -307,10 +379,7 @@ begin
   for s : slot_t do
     scheduler_gen[s] := 0;
     scheduler_seq[s] := 0;
-    slot[s].occupied := false;
-    slot[s].released := false;
-    slot[s].stored := false;
-    slot[s].pending := 0;
+    slot[s].state := EMPTY;
     slot[s].late_before := false;
     undefine slot[s].gen;
     undefine slot[s].last;
@@ -360,9 +429,7 @@ ruleset s : slot_t do
     & queue_reads() + west_issues() < QUEUE_READS
   ==>
   begin
-    if scheduler_seq[s] < MAX_PENDING then
-      scheduler_seq[s] := scheduler_seq[s] + 1;
-    end;
+    scheduler_seq[s] := next_seq(scheduler_seq[s]);
     west_push(ISSUE, s);
     west[west_count - 1].gen := scheduler_gen[s];
     west[west_count - 1].seq := scheduler_seq[s];
@@ -481,29 +548,42 @@ begin
   switch head.kind
   case ACCEPT:
     s := head.slot;
-    assert s = accept_pointer "accept out of ring order";
-    assert !slot[s].occupied "accept of an occupied slot";
+    assert s = slot_of(accept_pointer) "accept out of ring order";
+    assert occupied_count() < SLOTS & slot[s].state = EMPTY "accept of an occupied slot";
     assert !queue_normal_for(s) "slot given while an old line can still arrive";
-    slot[s].occupied := true;
-    slot[s].released := false;
-    slot[s].stored := false;
-    slot[s].pending := 0;
     slot[s].gen := head.gen;
-    accept_pointer := next_slot(accept_pointer);
+    slot[s].last := 0;
+    undefine slot[s].line;
+    accept_pointer := next_pointer(accept_pointer);
 
   case ISSUE:
     s := head.slot;
-    if slot[s].occupied & !slot[s].released & slot[s].pending < MAX_PENDING then
-      assert head.gen = slot[s].gen "issue of an earlier accept counted";
-      cover "retry" slot[s].pending > 0;
-      cover "retry after store" slot[s].stored;
-      slot[s].pending := slot[s].pending + 1;
-#ifndef MUTANT_RETRY_KEEPS_STORED
-      slot[s].stored := false;
+#ifdef MUTANT_THIRD_ISSUE
+    if unreleased(s) then
+#else
+    if unreleased(s) & slot[s].state != WAIT2 then
 #endif
+      assert head.gen = slot[s].gen "issue of an earlier accept counted";
+      cover "retry" slot[s].state = WAIT1;
+      cover "retry after store" slot[s].state = STORED;
+#ifndef MUTANT_LOST_IGNORED
+      cover "issue after a lost report" slot[s].state = EMPTY & slot[s].last > 0;
+#endif
+      if slot[s].state = WAIT1 then
+        slot[s].state := WAIT2;
+#ifdef MUTANT_RETRY_KEEPS_STORED
+      elsif slot[s].state = EMPTY then
+#else
+      elsif slot[s].state != WAIT2 then
+#endif
+        slot[s].state := WAIT1;
+      end;
       slot[s].last := head.seq;
       queue_push(NORMAL, s);
     else
+#if QUEUE_READ_COUNT > 2
+      cover "third outstanding issue refused" unreleased(s);
+#endif
       queue_push(DROP, s);
     end;
 
@@ -569,39 +649,45 @@ end;
 
 -- Release in ring order, at any time after the accept
 rule "release"
-  slot[release_pointer].occupied & !slot[release_pointer].released
+  release_pointer != accept_pointer
 ==>
 var s : slot_t;
+var valid : boolean;
 begin
-  s := release_pointer;
-  if slot[s].stored & slot[s].pending = 0 then
+  s := slot_of(release_pointer);
+#ifdef MUTANT_VALID_FROM_WAIT1
+  valid := slot[s].state = STORED | slot[s].state = WAIT1;
+#else
+  valid := slot[s].state = STORED;
+#endif
+  if valid then
+    assert !isundefined(slot[s].line.gen) "valid release of a slot with no line";
     assert slot[s].line.slot = s & slot[s].line.gen = slot[s].gen
       & slot[s].line.seq = slot[s].last "valid release with the wrong line";
     cover "valid release of a retried read" slot[s].last > 1;
     cover "late line then slot reuse" slot[s].late_before;
   else
-    cover "late release with the line still to come" slot[s].pending > 0;
+    cover "late release with the line still to come" waiting(s);
   end;
-  slot[s].released := true;
   slot[s].late_before := false;
   undefine slot[s].last;
   undefine slot[s].line;
-  release_pointer := next_slot(release_pointer);
+  release_pointer := next_pointer(release_pointer);
 end;
 
--- Free pointer passes released slots with nothing pending
+-- Free pointer passes released slots with nothing outstanding
 rule "free"
-  slot[free_pointer].occupied & slot[free_pointer].released
+  free_pointer != release_pointer
 #ifndef MUTANT_FREE_IGNORES_PENDING
-  & slot[free_pointer].pending = 0
+  & !waiting(slot_of(free_pointer))
 #endif
 ==>
 begin
-  assert !queue_normal_for(free_pointer) "slot freed while its line can still arrive";
-  slot_clear(free_pointer);
+  assert !queue_normal_for(slot_of(free_pointer)) "slot freed while its line can still arrive";
+  slot_clear(slot_of(free_pointer));
   assert free_pulses < SLOTS "slot freed twice";
   free_pulses := free_pulses + 1;
-  free_pointer := next_slot(free_pointer);
+  free_pointer := next_pointer(free_pointer);
 end;
 
 -- Traffic stops and, once idle, starts again
@@ -629,8 +715,12 @@ end;
 invariant "credits conserve the ring"
   free_count + free_pulses + west_accepts() + occupied_count() = SLOTS;
 
-invariant "stored only with nothing pending"
-  forall s : slot_t do slot[s].stored -> slot[s].pending = 0 end;
+#ifndef NO_STATE_CHECK
+invariant "state matches the outstanding reads"
+  forall s : slot_t do
+    outstanding(s) = queue_normal_count(s) & (occupied(s) | slot[s].state = EMPTY)
+  end;
+#endif
 
 #ifndef SAFETY_ONLY
 liveness "traffic drains to an idle ring"
