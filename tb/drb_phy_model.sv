@@ -21,6 +21,9 @@ package drb_phy_model_pkg;
     int start_phase_count[4];
     longint pause_until;
     int stop_edges;
+    int junk_edges;
+    int inner_gap_percent;
+    int inner_gaps;
     bit trace;
 
     function new(int index, drb_random source, drb_ref_model reference_model);
@@ -105,7 +108,12 @@ package drb_phy_model_pkg;
             start_phase_count[p]++;
           end
         end
-        if (bursting) begin
+        if (bursting && phase > 0 && inner_gap_percent > 0 && random.chance(inner_gap_percent)) begin
+          noise = {random.next(), random.next(), random.next()};
+          data[80*p +: 80] = noise[79:0];
+          valid[p] = 0;
+          inner_gaps++;
+        end else if (bursting) begin
           data[80*p +: 80] = phase_bits(burst.line, phase);
           valid[p] = 1;
           if (phase == 3)
@@ -119,12 +127,14 @@ package drb_phy_model_pkg;
         end else begin
           noise = {random.next(), random.next(), random.next()};
           data[80*p +: 80] = noise[79:0];
-          valid[p] = 0;
+          valid[p] = junk_edges > 0 && current == null && in_reset && stop_edges == 0 && random.chance(60);
         end
         last_cycle_valid = valid[p];
       end
       current = bursting ? burst : null;
       current_phase = phase;
+      if (in_reset && junk_edges > 0)
+        junk_edges--;
     endfunction
 
     // PHY reset: nothing issued before or during it comes back, but the burst on the wires may run on for up to

@@ -32,8 +32,9 @@ package drb_ref_model_pkg;
   localparam int LOST_DELAY_MAX = 220;
   localparam int FLUSH_WINDOW = 24;
 
-  // With TRAIN set the free pointer also waits for the MAXLAT reads
-  localparam int TRAIN_FREE_SLACK = 8;
+  // With TRAIN set the free pointer also waits for the MAXLAT reads of every line that has arrived, for which the
+  // specification gives no bound
+  localparam int TRAIN_FREE_SLACK = 64;
 
   // Spread of the cut-off as seen from the DFI: the core edge that follows a read-clock edge, and the crossing
   localparam int CUTOFF_SPREAD = 3;
@@ -124,21 +125,35 @@ package drb_ref_model_pkg;
       return issue_cycle + ACCEPT_DELAY + 1;
     endfunction
 
+    // Window of the edge V at which the top sees a delivered line. A burst without a gap completes its second word
+    // one or two core edges after n0; after a gap, which the partition counts on, V follows the last phase alone.
+    function longint line_low();
+      if (last_cycle - first_cycle <= 2)
+        return max2(first_cycle + LINE_LAG_MIN, last_cycle + LINE_LAG_MIN - 2);
+      return last_cycle + LINE_LAG_MIN - 2;
+    endfunction
+
+    function longint line_high();
+      if (last_cycle - first_cycle <= 2)
+        return min2(first_cycle + LINE_LAG_MAX, last_cycle + LINE_LAG_MAX - 1);
+      return last_cycle + LINE_LAG_MAX - 1;
+    endfunction
+
     // Window of the edge at which the top sees the line or the lost report
     function longint seen_low();
       case (state)
-        READ_DELIVERED: return first_cycle + LINE_LAG_MIN;
+        READ_DELIVERED: return line_low();
         READ_LOST: return lost_cycle + LOST_DELAY_MIN;
-        READ_LOST_MAYBE: return min2(first_cycle == NEVER ? NEVER : first_cycle + LINE_LAG_MIN, lost_cycle + LOST_DELAY_MIN);
+        READ_LOST_MAYBE: return min2(last_cycle == NEVER ? NEVER : line_low(), lost_cycle + LOST_DELAY_MIN);
         default: return NEVER;
       endcase
     endfunction
 
     function longint seen_high();
       case (state)
-        READ_DELIVERED: return first_cycle + LINE_LAG_MAX;
+        READ_DELIVERED: return line_high();
         READ_LOST: return lost_cycle + LOST_DELAY_MAX;
-        READ_LOST_MAYBE: return max2(first_cycle == NEVER ? 0 : first_cycle + LINE_LAG_MAX, lost_cycle + LOST_DELAY_MAX);
+        READ_LOST_MAYBE: return max2(last_cycle == NEVER ? 0 : line_high(), lost_cycle + LOST_DELAY_MAX);
         default: return NEVER;
       endcase
     endfunction

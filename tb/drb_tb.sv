@@ -725,7 +725,11 @@ module drb_tb;
     rd_rst_n[s] = 0;
     phy[s].reset_assert(cycle, on_wires);
     model.rd_reset_assert(s, cycle, on_wires);
-    repeat (length) @(posedge rd_clk[s]);
+
+    // Drive valid phases of junk while the reset is seen, which the partition must not write
+    repeat (3) @(posedge rd_clk[s]);
+    phy[s].junk_edges = length - 5;
+    repeat (length - 3) @(posedge rd_clk[s]);
     #(0.37);
     rd_rst_n[s] = 1;
     phy[s].reset_release();
@@ -749,9 +753,10 @@ module drb_tb;
     while (rd_ready_back[s] == NEVER && cycle < max2(rd_release_cycle[s] + RD_RECOVER_MAX, rd_assert_cycle[s] + RD_FLUSH_MAX) + 4)
       cycles(1);
     cycles(2);
-    note($sformatf("subchannel %0d: last issue %0d edges before the reset, issue ready back %0d edges after its release, first issue at %0d",
-                   s, rd_assert_cycle[s] - rd_last_issue_before[s], rd_ready_back[s] - rd_release_cycle[s],
-                   rd_first_issue_after[s] - rd_release_cycle[s]));
+    note($sformatf("subchannel %0d: last issue %0s the reset, issue ready back %0d edges after its release, first issue at %0d",
+                   s, rd_last_issue_before[s] == NEVER ? "long before" :
+                   $sformatf("%0d edges after", rd_last_issue_before[s] - rd_assert_cycle[s]),
+                   rd_ready_back[s] - rd_release_cycle[s], rd_first_issue_after[s] - rd_release_cycle[s]));
     if (rd_first_issue_after[s] != rd_ready_back[s])
       fail($sformatf("subchannel %0d: no issue in the first cycle after the read-clock reset", s));
     rd_sequence[s] = 0;
@@ -874,6 +879,7 @@ module drb_tb;
       scheduler[s].start_phase_percent = 30;
       phy[s].gap_percent = 30;
       phy[s].gap_max = 6;
+      phy[s].inner_gap_percent = 3;
       note($sformatf("subchannel %0d: L %0d, read clock phase %0.3f ns", s, latency, read_start_ns[s]));
     end
     for (int round = 0; round < 3; round++) begin
@@ -893,8 +899,9 @@ module drb_tb;
                      accepts_total[2], accepts_total[3]));
     end
     for (int s = 0; s < 4; s++) begin
-      note($sformatf("subchannel %0d: %0d valid, %0d late, %0d retries, %0d issues dropped after the release", s,
-                     model.valid_seen[s], model.late_seen[s], scheduler[s].retries_made, scheduler[s].dropped_plans));
+      note($sformatf("subchannel %0d: %0d valid, %0d late, %0d retries, %0d issues dropped after the release, %0d gaps inside bursts",
+                     s, model.valid_seen[s], model.late_seen[s], scheduler[s].retries_made, scheduler[s].dropped_plans,
+                     phy[s].inner_gaps));
       check_counters(s, "random");
       check_idle_status(s, 0);
     end
@@ -903,6 +910,8 @@ module drb_tb;
   // Training with L above and below the latency, then L from the margin rule
   task automatic run_training();
     int maxlat [4];
+    int valid_before [4];
+    int late_before [4];
     int burst_first [4];
     note("TRAIN with L at its reset value");
     for (int s = 0; s < 4; s++) begin
@@ -916,8 +925,24 @@ module drb_tb;
       program_train(s, 0);
       expect_read(register_address(s, MAXLAT_OFFSET), maxlat[s], 32'hffff, "MAXLAT held after TRAIN cleared");
     end
+    // One line per training pass, so that MAXLAT shows each stamp alone
+    note("TRAIN passes of one line each");
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int s = 0; s < 4; s++) begin
+        program_train(s, 1);
+        traffic(s, 1, 100, 1, 1, 40, 120);
+      end
+      wait_quiet(1000, "one-line training pass");
+      for (int s = 0; s < 4; s++) begin
+        read_maxlat(s, maxlat[s]);
+        program_train(s, 0);
+      end
+    end
+
     note("TRAIN with L below the latency");
     for (int s = 0; s < 4; s++) begin
+      valid_before[s] = model.valid_seen[s];
+      late_before[s] = model.late_seen[s];
       program_latency(s, LATENCY_MIN);
       program_train(s, 1);
       expect_read(register_address(s, MAXLAT_OFFSET), 0, 32'hffff_ffff, "MAXLAT cleared by TRAIN again");
@@ -926,10 +951,10 @@ module drb_tb;
     wait_quiet(4000, "training at L 24");
     for (int s = 0; s < 4; s++) begin
       read_maxlat(s, maxlat[s]);
-      if (model.valid_seen[s] != 24)
-        fail($sformatf("subchannel %0d: %0d valid releases in the first pass, expected 24", s, model.valid_seen[s]));
-      if (model.late_seen[s] != 24)
-        fail($sformatf("subchannel %0d: %0d late releases with L 24, expected 24", s, model.late_seen[s]));
+      if (model.valid_seen[s] != valid_before[s])
+        fail($sformatf("subchannel %0d: %0d valid releases with L 24, expected none", s, model.valid_seen[s] - valid_before[s]));
+      if (model.late_seen[s] != late_before[s] + 24)
+        fail($sformatf("subchannel %0d: %0d late releases with L 24, expected 24", s, model.late_seen[s] - late_before[s]));
       check_counters(s, "training");
       program_train(s, 0);
       program_latency(s, maxlat[s] + MARGIN_K + BACKLOG_BOUND);
@@ -1146,31 +1171,35 @@ module drb_tb;
   task automatic run_rst_rd();
     for (int s = 0; s < 4; s++) begin
       program_latency(s, 320);
-      traffic(s, 400, 100, 1, 2, 50, 80);
+      traffic(s, 200, 100, 1, 2, 50, 80);
       scheduler[s].start_phase_percent = 50;
       phy[s].gap_percent = 30;
       phy[s].gap_max = 3;
     end
-    for (int i = 0; i < 4; i++) begin
-      cycles(random.range(100, 160));
-      rd_reset(1, random.range(12, 40), READ_PERIOD_NS * random.range(0, 95) / 100.0, (i == 3) ? 2 : 1);
+    for (int i = 0; i < 6; i++) begin
+      if (scheduler[i % 4].accept_budget < 40)
+        traffic(i % 4, 80, 100, 1, 2, 50, 80);
+      cycles(random.range(60, 120));
+      rd_reset(i % 4, random.range(12, 40), READ_PERIOD_NS * random.range(0, 95) / 100.0, (i == 5) ? 2 : 1);
     end
     wait_quiet(6000, "after read-clock resets");
-    note($sformatf("subchannel 1: %0d valid, %0d late", model.valid_seen[1], model.late_seen[1]));
-    if (model.late_seen[1] == 0)
-      fail("no late release after the read-clock resets");
     for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: %0d valid, %0d late", s, model.valid_seen[s], model.late_seen[s]));
+      if (model.late_seen[s] == 0)
+        fail($sformatf("subchannel %0d: no late release after its read-clock reset", s));
       check_counters(s, "after read-clock reset");
       check_idle_status(s, 0);
+      clear_counters(s);
     end
-    clear_counters(1);
 
     // Traffic after the resets is aligned again
-    traffic(1, 40, 100, 1, 1, 40, 50);
+    for (int s = 0; s < 4; s++)
+      traffic(s, 40, 100, 1, 1, 40, 50);
     wait_quiet(3000, "aligned traffic");
-    for (int i = model.accepts[1].size() - 40; i < model.accepts[1].size(); i++)
-      if (!model.accepts[1][i].released_valid)
-        fail($sformatf("subchannel 1: accept %0d after the resets not released valid", i));
+    for (int s = 0; s < 4; s++)
+      for (int i = model.accepts[s].size() - 40; i < model.accepts[s].size(); i++)
+        if (!model.accepts[s][i].released_valid)
+          fail($sformatf("subchannel %0d: accept %0d after the resets not released valid", s, i));
   endtask
 
   // Fabric reset cutting a transfer, then an access at the first edge that takes one
