@@ -58,7 +58,6 @@ module drb_ahb_regs (
   localparam logic [4:0] SETTLE_WAIT = 5'd4;
 
   typedef enum logic [2:0] {
-    F_RECOVER,
     F_IDLE,
     F_DECODE,
     F_WAIT,
@@ -108,6 +107,9 @@ module drb_ahb_regs (
   logic         readable;
   logic         writable;
   logic         access_error;
+  logic         ctrl_value_error;
+  logic         latency_value_error;
+  logic         value_error;
   logic         xfer_start;
 
   // Core side handshake
@@ -132,7 +134,6 @@ module drb_ahb_regs (
   logic [3:0]   cmd_index;
   logic         cmd_config;
   logic         cmd_counter;
-  logic         cmd_latency_low;
   logic [31:0]  read_value;
   logic [4:0][3:0] clear;
 
@@ -165,6 +166,13 @@ module drb_ahb_regs (
   assign readable = is_id | is_block_status | is_sub;
   assign writable = is_sub & (pend_index != IDX_MAXLAT) & (pend_index != IDX_STATUS);
   assign access_error = ~pend_word_q | ~readable | (pend_write_q & ~writable);
+
+  // Refuse a CTRL or LATENCY write with a reserved bit set or with L below the minimum. The check reads
+  // ahb_hwdata in the first data-phase cycle, which is the decode cycle.
+  assign ctrl_value_error = (pend_index == IDX_CTRL) & (ahb_hwdata[31:1] != '0);
+  assign latency_value_error = (pend_index == IDX_LATENCY)
+                             & ((ahb_hwdata[31:12] != '0) | (ahb_hwdata[11:0] < LATENCY_MIN));
+  assign value_error = pend_write_q & (ctrl_value_error | latency_value_error);
 
   // Synchronize the core side status
   drb_sync #(
@@ -205,13 +213,16 @@ module drb_ahb_regs (
     end
   end
 
-  // Run the AHB data phase. A request is cancelled only on a core status sampled two fabric edges after it
-  // rose, by which time the core side has seen it, so that a stale status from a core reset that ended before the
-  // request cannot cancel a request that the core side will still carry out.
+  // Run the AHB data phase. A transfer taken after a fabric reset waits in F_WAIT until the core side has
+  // finished or dropped the request that the reset cut. Its address phase is taken at the first edge out of
+  // reset at the earliest, so F_WAIT never reads a status synchronizer stage that still holds its reset value,
+  // which would look like a core side in reset. A request is cancelled only on a core status sampled two fabric
+  // edges after it rose, by which time the core side has seen it, so that a stale status from a core reset that
+  // ended before the request cannot cancel a request that the core side will still carry out.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      fab_state_q <= F_RECOVER;
-      hreadyout_q <= 1'b0;
+      fab_state_q <= F_IDLE;
+      hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= '0;
       request_q <= 1'b0;
@@ -219,12 +230,6 @@ module drb_ahb_regs (
     end else begin
       hrdata_q <= '0;
       case (fab_state_q)
-        F_RECOVER: begin
-          if (xfer_idle_fab) begin
-            fab_state_q <= F_IDLE;
-            hreadyout_q <= 1'b1;
-          end
-        end
         F_IDLE: begin
           hreadyout_q <= 1'b1;
           hresp_q <= 1'b0;
@@ -236,7 +241,7 @@ module drb_ahb_regs (
           end
         end
         F_DECODE: begin
-          if (access_error) begin
+          if (access_error || value_error) begin
             fab_state_q <= F_ERROR;
             hresp_q <= 1'b1;
           end else begin
@@ -278,8 +283,8 @@ module drb_ahb_regs (
           hreadyout_q <= 1'b1;
         end
         default: begin
-          fab_state_q <= F_RECOVER;
-          hreadyout_q <= 1'b0;
+          fab_state_q <= F_IDLE;
+          hreadyout_q <= 1'b1;
         end
       endcase
     end
@@ -294,8 +299,9 @@ module drb_ahb_regs (
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp = hresp_q;
+  // Drive OKAY and ready from the assertion of the fabric reset on, as AHB-Lite asks of a subordinate in reset
+  assign ahb_hreadyout = hreadyout_q | ~fab_rst_n;
+  assign ahb_hresp = hresp_q & fab_rst_n;
   assign ahb_hrdata = hrdata_q;
 
   // Synchronize the request
@@ -346,7 +352,6 @@ module drb_ahb_regs (
   assign cmd_index = cmd_addr_q[3:0];
   assign cmd_config = ~cmd_block & ((cmd_index == IDX_CTRL) | (cmd_index == IDX_LATENCY));
   assign cmd_counter = ~cmd_block & (cmd_index >= IDX_ISSUE_ERRORS) & (cmd_index <= IDX_DISCARD);
-  assign cmd_latency_low = (cmd_index == IDX_LATENCY) & (cmd_wdata_q[11:0] < LATENCY_MIN);
 
   // Select the read value
   always_comb begin
@@ -400,8 +405,6 @@ module drb_ahb_regs (
           core_state_q <= C_ACK;
           if (!cmd_write_q) begin
             rdata_q <= read_value;
-          end else if (cmd_config && cmd_latency_low) begin
-            error_q <= 1'b1;
           end else if (cmd_config) begin
             hold_q[cmd_sub] <= 1'b1;
             wait_q <= CHECK_WAIT;

@@ -15,6 +15,7 @@ module drb_ahb_regs_tb;
     logic [31:0] rdata;
     logic        error;
     int          waits;
+    int          address_waits;
   } transfer_t;
 
   logic fab_clk = 1'b0;
@@ -121,6 +122,49 @@ module drb_ahb_regs_tb;
     last_hresp = ahb_hresp;
   end
 
+  // Check ready and OKAY whenever the fabric reset is asserted, from its first instant
+  int reset_samples = 0;
+
+  always begin
+    @(fab_rst_n or ahb_hreadyout or ahb_hresp or posedge fab_clk);
+    #1;
+    if (fab_rst_n === 1'b0) begin
+      reset_samples++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("hreadyout %b hresp %b in fabric reset", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // Check that a refused write never holds accepts
+  logic hold_forbidden = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (hold_forbidden && acc_hold !== 4'b0000) begin
+      fail($sformatf("hold %b for a refused write", acc_hold));
+    end
+  end
+
+  // Check that the crossing command changes only while the core side is idle
+  logic        core_busy = 1'b0;
+  logic [22:0] last_command;
+  int          command_loads = 0;
+
+  always @(negedge core_clk) begin
+    core_busy = u_dut.u_request_sync.stage_q[0] | u_dut.request_core | (int'(u_dut.core_state_q) != 0);
+  end
+
+  always @(posedge fab_clk) begin
+    #1;
+    if ({u_dut.xfer_write_q, u_dut.xfer_addr_q, u_dut.xfer_wdata_q} !== last_command) begin
+      command_loads++;
+      if (core_busy) begin
+        fail("crossing command changed while the core side works");
+      end
+    end
+    last_command = {u_dut.xfer_write_q, u_dut.xfer_addr_q, u_dut.xfer_wdata_q};
+  end
+
   // Check that configuration changes only under a hold
   logic [47:0] last_latency;
   logic [3:0]  last_train;
@@ -182,6 +226,9 @@ module drb_ahb_regs_tb;
     int gap_left;
     int stall;
 
+    foreach (list[i]) begin
+      list[i].address_waits = 0;
+    end
     next_addr = 0;
     in_data = -1;
     gap_left = (list.size() > 0) ? list[0].gap : 0;
@@ -227,6 +274,9 @@ module drb_ahb_regs_tb;
             in_data = -1;
           end
         end
+      end
+      if (ahb_hsel && !ahb_hready) begin
+        list[next_addr].address_waits++;
       end
       if (ahb_hready && ahb_hsel) begin
         in_data = next_addr;
@@ -279,6 +329,12 @@ module drb_ahb_regs_tb;
     if (error !== error_expected) begin
       fail($sformatf("write %h = %h: response %b, expected %b", addr, value, error, error_expected));
     end
+  endtask
+
+  task automatic refuse_write(input logic [11:0] addr, input logic [31:0] value);
+    hold_forbidden = 1'b1;
+    expect_write(addr, value, 1'b1);
+    hold_forbidden = 1'b0;
   endtask
 
   task automatic expect_sized(input logic write, input logic [11:0] addr, input logic [2:0] size);
@@ -384,14 +440,26 @@ module drb_ahb_regs_tb;
     writes_before = config_writes;
     expect_write(sub_addr(2, 'h04), 32'd100, 1'b0);
     expect_read(sub_addr(2, 'h04), 32'd100, 1'b0);
-    expect_write(sub_addr(2, 'h04), 32'hFFFF_F000 | 32'd24, 1'b0);
-    expect_read(sub_addr(2, 'h04), 32'd24, 1'b0);
-    expect_write(sub_addr(2, 'h04), 32'd23, 1'b1);
-    expect_write(sub_addr(2, 'h04), 32'd0, 1'b1);
+
+    // Refuse LATENCY values with bits above the field or below 24, without a hold
+    refuse_write(sub_addr(2, 'h04), 32'h0000_1018);
+    refuse_write(sub_addr(2, 'h04), 32'd4100);
+    refuse_write(sub_addr(2, 'h04), 32'd4096);
+    refuse_write(sub_addr(2, 'h04), 32'h8000_0100);
+    refuse_write(sub_addr(2, 'h04), 32'hFFFF_F018);
+    refuse_write(sub_addr(2, 'h04), 32'd23);
+    refuse_write(sub_addr(2, 'h04), 32'd0);
+    expect_read(sub_addr(2, 'h04), 32'd100, 1'b0);
+    expect_write(sub_addr(2, 'h04), 32'h0000_0018, 1'b0);
     expect_read(sub_addr(2, 'h04), 32'd24, 1'b0);
     expect_write(sub_addr(3, 'h04), 32'd4095, 1'b0);
     expect_read(sub_addr(3, 'h04), 32'd4095, 1'b0);
-    expect_write(sub_addr(0, 'h00), 32'h3, 1'b0);
+
+    // Refuse CTRL values with reserved bits set
+    refuse_write(sub_addr(0, 'h00), 32'h3);
+    refuse_write(sub_addr(0, 'h00), 32'h8000_0001);
+    expect_read(sub_addr(0, 'h00), 32'h0, 1'b0);
+    expect_write(sub_addr(0, 'h00), 32'h1, 1'b0);
     expect_read(sub_addr(0, 'h00), 32'h1, 1'b0);
     checks++;
     if (cfg_train !== 4'b0001 || cfg_latency[24 +: 12] !== 12'd24 || cfg_latency[36 +: 12] !== 12'd4095) begin
@@ -600,18 +668,15 @@ module drb_ahb_regs_tb;
     $display("phase core_reset: writes against a short core reset: %0d ERROR and unchanged, %0d OKAY and done", outcome_error, outcome_okay);
   endtask
 
-  // Fabric reset during a write and a read
-  task automatic run_fab_reset();
+  // Reset the fabric side while the core side checks a LATENCY write of subchannel 2
+  task automatic cut_write(input logic [31:0] value);
     logic [31:0] rdata;
     logic        error;
 
-    phase_name = "fab_reset";
-
-    // Reset the fabric side while the core side checks a LATENCY write
     fork
       begin
         fork
-          access(1'b1, sub_addr(2, 'h04), 32'd333, 3'b010, rdata, error);
+          access(1'b1, sub_addr(2, 'h04), value, 3'b010, rdata, error);
         join_none
         wait (acc_hold[2]);
         repeat (3) @(posedge core_clk);
@@ -626,24 +691,87 @@ module drb_ahb_regs_tb;
     @(posedge fab_clk);
     #300;
     fab_rst_n = 1'b1;
+  endtask
 
-    // Access in the first cycle after the fabric reset ends, and see no ready while the core side still works
+  // Start a transfer in the first cycle after the fabric reset, and see its data phase wait for the core side
+  task automatic first_transfer(input logic write, input logic [11:0] addr, input logic [31:0] value);
+    transfer_t list[$];
+    transfer_t one;
+    string     kind;
+
+    kind = write ? "write" : "read";
+    one.write = write;
+    one.addr = addr;
+    one.wdata = value;
+    one.size = 3'b010;
+    one.gap = 0;
+    list.push_back(one);
+    checks++;
+    if (!acc_hold[2]) begin
+      fail("the core side finished before the fabric reset ended");
+    end
     fork
-      expect_read(sub_addr(2, 'h04), 32'd333, 1'b0);
+      run_transfers(list);
       begin
-        checks++;
-        if (!acc_hold[2]) begin
-          fail("the core side finished before the fabric reset ended");
-        end
+        @(posedge fab_clk);
         while (acc_hold[2]) begin
-          @(posedge fab_clk);
+          #1;
           if (ahb_hreadyout) begin
             fail("ready after a fabric reset while the core side still works");
           end
+          @(posedge fab_clk);
         end
       end
     join
-    expect_read(12'h000, ID_VALUE, 1'b0);
+    checks++;
+    if (list[0].address_waits != 0 || list[0].waits == 0 || list[0].error !== 1'b0
+        || (!write && list[0].rdata !== value)) begin
+      fail($sformatf("first %s of %h after the fabric reset: address waits %0d, data waits %0d, error %b, data %h",
+                     kind, addr, list[0].address_waits, list[0].waits, list[0].error,
+                     list[0].rdata));
+    end
+    $display("phase fab_reset: %s in the first cycle after the reset taken at once, %0d wait states",
+             kind, list[0].waits);
+  endtask
+
+  // Fabric reset during a write and a read
+  task automatic run_fab_reset();
+    logic [31:0] rdata;
+    logic        error;
+
+    phase_name = "fab_reset";
+
+    // Read, then write, in the first cycle after a reset that cut a write, and find the cut write done
+    for (int variant = 0; variant < 2; variant++) begin
+      cut_write(variant == 0 ? 32'd333 : 32'd600);
+      if (variant == 0) begin
+        first_transfer(1'b0, sub_addr(2, 'h04), 32'd333);
+      end else begin
+        first_transfer(1'b1, sub_addr(1, 'h04), 32'd222);
+      end
+      expect_read(12'h000, ID_VALUE, 1'b0);
+    end
+    expect_read(sub_addr(2, 'h04), 32'd600, 1'b0);
+    expect_read(sub_addr(1, 'h04), 32'd222, 1'b0);
+
+    // Reset the fabric side in the first cycle of an ERROR response
+    fork
+      begin
+        fork
+          access(1'b1, sub_addr(2, 'h04), 32'd23, 3'b010, rdata, error);
+        join_none
+        wait (ahb_hresp === 1'b1);
+        #50;
+        fab_rst_n = 1'b0;
+        disable fork;
+      end
+    join
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge fab_clk);
+    #300;
+    fab_rst_n = 1'b1;
+    expect_read(sub_addr(2, 'h04), 32'd600, 1'b0);
 
     // Reset the fabric side in a read's wait
     fork
@@ -715,6 +843,11 @@ module drb_ahb_regs_tb;
     run_core_reset();
     run_fab_reset();
     run_config();
+    checks++;
+    if (reset_samples == 0 || command_loads == 0) begin
+      fail($sformatf("%0d samples in fabric reset, %0d command loads", reset_samples, command_loads));
+    end
+    $display("fabric reset: %0d samples of ready and OKAY, %0d crossing commands loaded", reset_samples, command_loads);
     $display("checked %0d items, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("PASS drb_ahb_regs_tb");
