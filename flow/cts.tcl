@@ -42,7 +42,7 @@ proc report_insertion {stage} {
       set latencies {}
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
-        if {1 in [lmap output $outputs {sta::is_clock $output}]} {
+        if {1 in [lmap output $outputs {sta::is_clock $output}] || [[sta::sta_to_db_inst [$pin instance]] isBlock]} {
           continue
         }
         set latency [clock_latency_at $pin $clock $scene]
@@ -55,6 +55,112 @@ proc report_insertion {stage} {
       set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
       lappend lines [format "%-7s %-9s %-3s %5d pins  insertion %6.1f to %6.1f ps, mean %6.1f (limit %d)  skew %5.1f ps (limit %d)" \
         $stage $clock $corner [llength $latencies] $low $high $mean $insertion_limit [expr {$high - $low}] $skew_limit]
+    }
+  }
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+# Report the clock pins of partitions and macros
+# A partition's registers take the clock at its pin plus the insertion that its view gives
+# (min_clock_tree_path and max_clock_tree_path at the pin's slew). With the top's own registers
+# they make the skew through the hierarchy.
+proc view_insertion {master pin corner slew} {
+  set file ""
+  foreach abstract $::env(FLOW_ABSTRACTS) {
+    if {[file tail $abstract] eq $master} {
+      set file ${abstract}_$corner.lib
+    }
+  }
+  if {$file eq ""} {
+    return ""
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $start]
+    if {$start < 0 || $at < 0 || ($end > 0 && $at > $end)} {
+      return ""
+    }
+    regexp -start $at {cell_rise\(([^)]+)\)[^v]*values\("([^"]+)"\)} $text -> template values
+    set first [string first "index_1(\"" $text [string first "lu_table_template($template)" $text]]
+    set index [split [string range $text [expr {$first + 9}] [expr {[string first "\")" $text $first] - 1}]] ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set low [lindex $index $i-1]
+        set share [expr {($slew - $low) / ([lindex $index $i] - $low)}]
+        set value [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
+        break
+      }
+    }
+    lappend paths $value
+  }
+  return $paths
+}
+proc report_macro_pins {stage} {
+  global clock_limits main_mode hierarchy_skew
+  set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isBlock] ? $inst : [continue]}}]
+  if {[llength $macros] == 0} {
+    return {}
+  }
+  set_mode $main_mode
+  set lines {}
+  foreach clock [dict keys $clock_limits] {
+    foreach corner {SS FF} {
+      set scene ${main_mode}_$corner
+      set registers {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set latency [clock_latency_at $pin $clock $scene]
+        if {![[sta::sta_to_db_inst [$pin instance]] isBlock] && $latency ne ""} {
+          lappend registers $latency
+        }
+      }
+      set arrivals {}
+      set inside {}
+      set others {}
+      foreach inst $macros {
+        set arrival ""
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          set pin [sta::find_pin [$iterm getName]]
+          set arrival [expr {[sta::is_clock $pin] ? [clock_latency_at $pin $clock $scene] : ""}]
+          if {$arrival ne ""} {
+            break
+          }
+        }
+        if {$arrival eq ""} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        set paths [view_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName] $corner $slew]
+        if {$paths eq ""} {
+          lappend others $arrival
+        } else {
+          lappend arrivals $arrival
+          lappend inside [expr {$arrival + [lindex $paths 0]}] [expr {$arrival + [lindex $paths 1]}]
+        }
+      }
+      if {[llength $arrivals] > 0} {
+        set all [concat $registers $inside]
+        set low [tcl::mathfunc::min {*}$all]
+        set high [tcl::mathfunc::max {*}$all]
+        lappend lines [format "%-7s %-9s %-3s %5d partition pins  arrival %6.1f to %6.1f ps, registers through the hierarchy %6.1f to %6.1f ps, skew %5.1f ps (limit %d)" \
+          $stage $clock $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $low $high [expr {$high - $low}] $hierarchy_skew]
+      }
+      if {[llength $others] > 0} {
+        lappend lines [format "%-7s %-9s %-3s %5d macro pins      arrival %6.1f to %6.1f ps" \
+          $stage $clock $corner [llength $others] [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]]
+      }
     }
   }
   foreach line $lines {
@@ -80,7 +186,7 @@ set stub_nets {}
 set root_muxes {}
 foreach port [dict keys $clock_roots] {
   set bterm [$block findBTerm $port]
-  set muxes [lsort -unique [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]]
+  set muxes [lsort -unique [lmap iterm [[$bterm getNet] getITerms] {expr {[[$iterm getInst] isBlock] ? [continue] : [$iterm getInst]}}]]
   if {[llength $muxes] != 1} {
     error "$port drives [llength $muxes] cells, where one root mux is expected"
   }
@@ -93,12 +199,28 @@ foreach port [dict keys $clock_roots] {
   switch [dict get $clock_roots $port] {
     north {set y [expr {[$core yMax] - $height}]}
     south {set y [$core yMin]}
+    east {
+      set x [expr {[$core xMax] - $width}]
+      set y [expr {round($pin_y * $dbu) - $height / 2}]
+    }
+    west {
+      set x [$core xMin]
+      set y [expr {round($pin_y * $dbu) - $height / 2}]
+    }
     default {error "root mux of $port on an unknown edge"}
   }
   $mux setLocation $x $y
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_clock_buffer -net [[$bterm getNet] getName] \
     -location [list $pin_x $pin_y] -buffer_name ${port}_port -net_name ${port}_stub]]
-  lappend stub_nets [$bterm getNet] [[$buffer getFirstOutput] getNet]
+  lappend stub_nets [$bterm getNet]
+
+  # Leave a stub that also feeds partitions to the tree builder
+  # The builder then balances the mux's tree against the partitions' own insertion, which their
+  # views give, so that their clock pins are reached early by that much.
+  set stub [[$buffer getFirstOutput] getNet]
+  if {1 ni [lmap iterm [$stub getITerms] {[$iterm getInst] isBlock}]} {
+    lappend stub_nets $stub
+  }
   puts [format "Root mux %s of %s moved to %.2f %.2f" [$mux getName] $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
@@ -116,9 +238,34 @@ foreach mux $root_muxes {
   set x [expr {$x + double([[$mux getBBox] xCenter]) / $dbu / [llength $root_muxes]}]
   set y [expr {$y + double([[$mux getBBox] yCenter]) / $dbu / [llength $root_muxes]}]
 }
-set split [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_clock_buffer -net [$trunk getName] \
-  -location [list $x $y] -buffer_name ${scan_clock}_split -net_name ${scan_clock}_roots]]
+set block_pins [lmap iterm [$trunk getITerms] {expr {[[$iterm getInst] isBlock] ? [sta::find_pin [$iterm getName]] : [continue]}}]
+if {[llength $block_pins] == 0} {
+  set split [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_clock_buffer -net [$trunk getName] \
+    -location [list $x $y] -buffer_name ${scan_clock}_split -net_name ${scan_clock}_roots]]
+} else {
+  set mux_pins [lmap iterm [$trunk getITerms] {expr {[$iterm isInputSignal] && ![[$iterm getInst] isBlock] ? [sta::find_pin [$iterm getName]] : [continue]}}]
+  set split [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_clock_buffer -load_pins $mux_pins \
+    -location [list $x $y] -buffer_name ${scan_clock}_split -net_name ${scan_clock}_roots]]
+}
 lappend stub_nets [$bterm getNet] $trunk [[$split getFirstOutput] getNet]
+
+# Give the partitions' scan clock pins a branch of their own
+# One strong buffer at the middle of the pins drives them all. In shift no path runs between
+# the partitions' chains and the top's, so the branch needs no balance with the muxes.
+if {[llength $block_pins] > 0} {
+  set x 0.0
+  set y 0.0
+  foreach pin $block_pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + double([$box xCenter]) / $dbu / [llength $block_pins]}]
+    set y [expr {$y + double([$box yCenter]) / $dbu / [llength $block_pins]}]
+  }
+  set branch [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_root_buffer -load_pins $block_pins \
+    -location [list $x [expr {min($y + 2 * $macro_halo, double([$core yMax]) / $dbu)}]] \
+    -buffer_name ${scan_clock}_blocks -net_name ${scan_clock}_blocks]]
+  lappend stub_nets [[$branch getFirstOutput] getNet]
+  puts [format "Scan clock pins of %d partitions driven from %.2f %.2f" [llength $block_pins] $x $y]
+}
 puts [format "Scan clock split at %.2f %.2f" $x $y]
 
 # Buffer the inputs that placement left bare
@@ -147,17 +294,19 @@ puts "Buffered $buffered bare inputs"
 # Give asynchronous resets a branch of their own
 # In shift the read side's reset synchronizer takes core_rst_n against the scan clock, and its
 # removal check needs delay that the other 2,000 loads of the synchronous reset must not pay.
-# Every asynchronous reset pin behind an input's buffers gets a buffer of its own beside it, on
-# which hold repair can then add that delay.
+# Every asynchronous reset pin behind an input's buffers gets a buffer of its own beside it, and
+# the nets ahead of that buffer are held, so that hold repair adds the delay on the branch.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
   set nets [list [$bterm getNet]]
+  set trunk {}
   set pins {}
   set others 0
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
+    lappend trunk $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -186,6 +335,9 @@ foreach bterm [$block getBTerms] {
   set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $loads -location [list $x $y] \
     -buffer_name [$bterm getName]_async -net_name [$bterm getName]_async]
   [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  foreach net $trunk {
+    $net setDoNotTouch 1
+  }
   puts "Gave [llength $pins] asynchronous reset pins of [$bterm getName] a branch of their own"
 }
 detailed_placement
@@ -193,6 +345,38 @@ detailed_placement
 # Estimate clock wires on the clock layers
 # The platform's clock wire value reads more than twice the resistance of M5, where the trees run.
 set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the late clock pins off the trees
+# The tree builder would put the SRAMs' clock pins on a tree of their own, apart from the
+# registers whose data they take. They are hung on the register trees once those are built.
+set late_pins {}
+if {[info exists late_clock_masters]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $late_clock_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [sta::is_clock [sta::find_pin [$iterm getName]]]} {
+        lappend late_pins $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "Took [expr {[llength $late_pins] / 2}] macro clock pins off the trees"
+}
+
+# Leave the clock ports that meet only a partition's pin
+# Such a port abuts the pin that it feeds, so it needs no tree.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![sta::is_clock [sta::find_pin [$bterm getName]]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] > 0 && 0 ni [lmap iterm $loads {[$iterm getInst] isBlock}]} {
+    lappend stub_nets $net
+  }
+}
 
 # Build the trees
 # Each tree starts at its root mux. The pin's net to the mux is a stub of one row and gets no
@@ -204,6 +388,80 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr $clock_ndr {*}$tree_options
 report_cts -out_file $build/cts.rpt
+
+# Hang the late clock pins on the register trees
+# A leaf is a net of a tree that reaches register clock pins through buffers alone. Each macro
+# clock pin gets a buffer of its own beside the macro, of the size of the nearest leaf's driver,
+# and fed from the net macro_clock_levels above that leaf. One level up clocks the macro with
+# the leaf's registers, and each further level clocks it one buffer earlier, which the macro's
+# hold on its inputs takes.
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+proc feeding_net {net levels root} {
+  for {set level 0} {$level < $levels && $net ne $root} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+  return $net
+}
+set leaves_of [dict create]
+set hung 0
+foreach {iterm net} $late_pins {
+  if {![dict exists $leaves_of $net]} {
+    dict set leaves_of $net [tree_leaves $net]
+  }
+  set pin [$iterm getBBox]
+  set nearest ""
+  foreach leaf [dict get $leaves_of $net] {
+    set box [[[$leaf getFirstOutput] getInst] getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no register leaf of [$net getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect [feeding_net $nearest $macro_clock_levels $net]
+  set macro [[$iterm getInst] getBBox]
+  set clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+  if {[$pin xCenter] - [$macro xMin] < [$macro xMax] - [$pin xCenter]} {
+    set x [expr {[$macro xMin] - $clearance}]
+  } else {
+    set x [expr {[$macro xMax] + $clearance}]
+  }
+  insert_buffer -buffer_cell [[[[$nearest getFirstOutput] getInst] getMaster] getName] \
+    -load_pins [list [sta::find_pin [$iterm getName]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]] \
+    -buffer_name macro_clock[incr hung] -net_name macro_clock$hung
+}
+if {$hung > 0} {
+  detailed_placement
+  puts "Hung $hung macro clock pins on the register trees"
+}
 
 # Keep the trees as built
 # Later repairs would otherwise size leaf buffers down for area.
@@ -220,6 +478,7 @@ puts "Held $held cells of the clock networks"
 estimate_parasitics -placement
 set report [open $build/cts_clocks.rpt w]
 puts $report [join [report_insertion tree] \n]
+puts $report [join [report_macro_pins tree] \n]
 
 # Time ports against the trees in every mode
 set ::clock_tree_built 1
@@ -248,6 +507,7 @@ check_placement -verbose
 # Report the trees after repair
 estimate_parasitics -placement
 puts $report [join [report_insertion repair] \n]
+puts $report [join [report_macro_pins repair] \n]
 close $report
 
 # Report timing in every scene
