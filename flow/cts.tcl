@@ -250,21 +250,23 @@ if {[llength $block_pins] == 0} {
 lappend stub_nets [$bterm getNet] $trunk [[$split getFirstOutput] getNet]
 
 # Give the partitions' scan clock pins a branch of their own
-# One strong buffer at the middle of the pins drives them all. In shift no path runs between
-# the partitions' chains and the top's, so the branch needs no balance with the muxes.
+# One strong buffer at the middle of the pins drives them all, and its branch is balanced once
+# the trees stand.
+set scan_blocks ""
 if {[llength $block_pins] > 0} {
-  set x 0.0
-  set y 0.0
+  set block_x 0.0
+  set block_y 0.0
   foreach pin $block_pins {
     set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {$x + double([$box xCenter]) / $dbu / [llength $block_pins]}]
-    set y [expr {$y + double([$box yCenter]) / $dbu / [llength $block_pins]}]
+    set block_x [expr {$block_x + double([$box xCenter]) / $dbu / [llength $block_pins]}]
+    set block_y [expr {$block_y + double([$box yCenter]) / $dbu / [llength $block_pins]}]
   }
-  set branch [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_root_buffer -load_pins $block_pins \
-    -location [list $x [expr {min($y + 2 * $macro_halo, double([$core yMax]) / $dbu)}]] \
-    -buffer_name ${scan_clock}_blocks -net_name ${scan_clock}_blocks]]
-  lappend stub_nets [[$branch getFirstOutput] getNet]
-  puts [format "Scan clock pins of %d partitions driven from %.2f %.2f" [llength $block_pins] $x $y]
+  set block_y [expr {min($block_y + 2 * $macro_halo, double([$core yMax]) / $dbu)}]
+  set scan_blocks [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_root_buffer -load_pins $block_pins \
+    -location [list $block_x $block_y] -buffer_name ${scan_clock}_blocks -net_name ${scan_clock}_blocks]]
+  $scan_blocks setDoNotTouch 1
+  lappend stub_nets [[$scan_blocks getFirstOutput] getNet]
+  puts [format "Scan clock pins of %d partitions driven from %.2f %.2f" [llength $block_pins] $block_x $block_y]
 }
 puts [format "Scan clock split at %.2f %.2f" $x $y]
 
@@ -487,6 +489,115 @@ foreach {mode sdc} $modes {
 }
 set_mode $main_mode
 estimate_parasitics -placement
+
+# Balance the scan clock's branches
+# In shift every domain takes scan_clk, and the data paths between domains are timed too. A
+# root mux's registers take it through the mux and their tree, and a partition's registers
+# through its pin and the insertion that its view gives. Each branch that takes it earlier than
+# the latest gets delay cells at its head, so that hold repair need not pad thousands of paths
+# between the domains. The delay cells shrink more than the trees' wires at the fast corner, so
+# the branch is brought within the tolerance at the corner where it leads most, and lags a little
+# at the other. The mean of a mux's registers follows its output.
+if {[info exists scan_balance_tolerance]} {
+  set scan_mode ""
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    if {[llength [get_clocks -quiet $scan_clock]] > 0} {
+      set scan_mode $mode
+    }
+  }
+  if {$scan_mode eq ""} {
+    error "no mode clocks $scan_clock"
+  }
+  set branches {}
+  foreach port [dict keys $clock_roots] mux $root_muxes {
+    set_mode $main_mode
+    set registers [lmap pin [all_registers -rise_clock $port -edge_triggered -clock_pins] {
+      expr {[[sta::sta_to_db_inst [$pin instance]] isBlock] ? [continue] : $pin}
+    }]
+    set step [expr {max(1, [llength $registers] / 200)}]
+    set_mode $scan_mode
+    set output [sta::find_pin [[$mux getFirstOutput] getName]]
+    set offsets [dict create]
+    foreach corner {SS FF} {
+      set latencies {}
+      for {set i 0} {$i < [llength $registers]} {incr i $step} {
+        set latency [clock_latency_at [lindex $registers $i] $scan_clock ${scan_mode}_$corner]
+        if {$latency ne ""} {
+          lappend latencies $latency
+        }
+      }
+      dict set offsets $corner [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - [clock_latency_at $output $scan_clock ${scan_mode}_$corner]}]
+    }
+    set split_net [[$split getFirstOutput] getNet]
+    set heads [lmap iterm [$mux getITerms] {expr {[$iterm getNet] eq $split_net ? [sta::find_pin [$iterm getName]] : [continue]}}]
+    lappend branches [list $port [list $output] $offsets $heads [$mux getBBox]]
+  }
+  if {$scan_blocks ne ""} {
+    set_mode $scan_mode
+    estimate_parasitics -placement
+    set offsets [dict create]
+    foreach corner {SS FF} {
+      set views {}
+      foreach pin $block_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set paths [view_insertion [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $corner [get_property $pin slew_max]]
+        lappend views [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+      }
+      dict set offsets $corner [expr {[tcl::mathop::+ {*}$views] / [llength $views]}]
+    }
+    set input [lindex [lmap iterm [$scan_blocks getITerms] {expr {[$iterm isInputSignal] ? [sta::find_pin [$iterm getName]] : [continue]}}] 0]
+    lappend branches [list partitions $block_pins $offsets [list $input] [$scan_blocks getBBox]]
+  }
+  set_mode $scan_mode
+  repair_clock_nets
+  proc branch_latency {branch corner} {
+    global scan_clock scan_mode
+    lassign $branch name outputs offsets
+    set arrivals [lmap pin $outputs {clock_latency_at $pin $scan_clock ${scan_mode}_$corner}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [dict get $offsets $corner]}]
+  }
+  proc branch_lead {branch targets} {
+    return [lmap corner {SS FF} {expr {[dict get $targets $corner] - [branch_latency $branch $corner]}}]
+  }
+  set_mode $scan_mode
+  estimate_parasitics -placement
+  set targets [dict create]
+  foreach corner {SS FF} {
+    dict set targets $corner [tcl::mathfunc::max {*}[lmap branch $branches {branch_latency $branch $corner}]]
+  }
+  foreach branch $branches {
+    lassign $branch name outputs offsets heads box
+    set lead [branch_lead $branch $targets]
+    set added 0
+    while {[tcl::mathfunc::max {*}$lead] > $scan_balance_tolerance && $added < 16} {
+      set owners [lsort -unique [lmap pin $heads {sta::sta_to_db_inst [$pin instance]}]]
+      set held [lmap owner $owners {$owner isDoNotTouch}]
+      foreach owner $owners {
+        $owner setDoNotTouch 0
+      }
+      set pad [insert_buffer -buffer_cell [lindex $clock_pad_cells 0] -load_pins $heads \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+        -buffer_name ${scan_clock}_pad -net_name ${scan_clock}_pad]
+      foreach owner $owners hold $held {
+        $owner setDoNotTouch $hold
+      }
+      incr added
+      foreach cell $clock_pad_cells {
+        replace_cell $pad $cell
+        estimate_parasitics -placement
+        set lead [branch_lead $branch $targets]
+        if {[tcl::mathfunc::max {*}$lead] >= -$scan_balance_tolerance} {
+          break
+        }
+      }
+      [sta::sta_to_db_inst $pad] setDoNotTouch 1
+    }
+    puts [format "Scan clock branch %s: %d delay cells, %.1f ps at SS and %.1f ps at FF from the latest" $name $added {*}$lead]
+  }
+  set_mode $main_mode
+  estimate_parasitics -placement
+}
 
 # Repair limits and setup
 repair_design

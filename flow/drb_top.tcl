@@ -16,10 +16,11 @@ set strip_width 10.0
 
 # Bands
 # Each cell is counted to the band where it will stand, by the first pattern that its name
-# matches. The release read registers of the line store join the output band, and cells of no
-# unit (reset and configuration pipelines) the control band.
+# matches. The return port registers take the SRAMs' read data straight from their pins, so they
+# form the output band, and cells of no unit (reset and configuration pipelines) join the
+# control band.
 set band_cells {
-  output {u_return_port* u_line_store*.read_data_q* u_line_store*.u_read_gate*}
+  output {u_return_port*}
   west {u_sched_if*}
   east {u_ahb_regs*}
   control {*}
@@ -112,3 +113,53 @@ set pinned_registers {
   u_timestamp.gray_q2* u_subch2 ts_gray*
   u_timestamp.gray_q3* u_subch3 ts_gray*
 }
+
+# Clocks
+# core_clk's mux stands at the centre of the north edge and fab_clk's at the east edge, each
+# behind a port buffer, and scan_clk splits halfway between the two. The SRAMs' clock pins
+# leave the tree while it is built and then hang on the register tree's nearest leaf, so that
+# they are clocked with the registers around them. The partitions' core_clk pins are sinks of
+# their own tree, which the builder balances by the insertion that the partition's view gives.
+set clock_roots {core_clk north fab_clk east}
+set scan_clock scan_clk
+set port_clock_buffer BUFx4_ASAP7_75t_SL
+set clock_limits {core_clk {600 80} fab_clk {600 80}}
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cluster_size 16
+set clock_cluster_diameter 12
+set clock_ndr half
+set clock_tree_skew 40
+set clock_sink_slew 45
+set hierarchy_skew 100
+set late_clock_masters {fakeram_256x128 fakeram7_256x32}
+set macro_clock_levels 3
+set clock_pad_cells {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set scan_balance_tolerance 10
+
+# Ports
+set bare_inputs {scan_in*}
+set port_buffer BUFx2_ASAP7_75t_R
+set async_reset_pins {RESETN SETN}
+
+# Repair
+set setup_margin 20
+set hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 30
+
+# Router
+set routing_adjustment 0.25
+set congestion_iterations 100
+set route_slack_floor 30
+set detail_iterations 64
+
+# Finishing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
+
+# ECO
+set eco_setup_margin 10
+set eco_hold_margin 0
