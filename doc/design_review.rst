@@ -7,7 +7,8 @@ through it and reported only faults that they could show. Rows 1 to 14 come
 from the first review. Rows 15 to 19 come from a second review of the plan as
 fixed after the first. Rows 20 and 21 are counterexamples that the slot
 protocol models found in the fixed plan (Slot protocol models, Findings).
-Every fix below is part of the specification
+Rows 22 to 28 concern the plan as revised by the column rework (see `Revised
+plan`_). Every fix below is part of the specification
 (:doc:`specification`) and the interface specification (:doc:`interface`).
 Testbench runs are named as ``+test=NAME``.
 
@@ -98,7 +99,8 @@ Testbench runs are named as ``+test=NAME``.
        synthesis reports its count against the planned size, and DEPTH was
        chosen to come nearest. The first synthesis stayed far off both
        estimates, so the planned sizes became about 11,000 and 31,000 cells,
-       with their reasons, under the same ceilings.
+       with their reasons, under the same ceilings. Row 26 corrects what the
+       ceilings are.
      - size report of each synthesis in ``runs/``
    * - 9
      - With L too small during training, lines that arrive after their release
@@ -172,7 +174,7 @@ Testbench runs are named as ``+test=NAME``.
      - serious
      - B bounds the largest backlog over any accept sequence that the
        scheduler may make, and the scheduler keeps an accept-rate rule (a leaky
-       bucket) that holds it within B.
+       bucket) that holds it within B. Row 22 restates the rule over issues.
      - ``+test=burst`` with the second burst at the bound
    * - 18
      - With ``rd_clk`` stopped during core reset, the read side keeps its old
@@ -191,7 +193,8 @@ Testbench runs are named as ``+test=NAME``.
      - The crossing's address, data and command registers have no reset and
        stay stable until the core side has finished or cancelled the request.
        After a fabric reset, ``ahb_hreadyout`` stays low until the core side
-       is idle.
+       is idle. Row 25 replaces the low ``ahb_hreadyout`` with data-phase wait
+       states.
      - ``+test=rst_fab`` with the reset during a LATENCY write
    * - 20
      - Retry at the release decision edge. Slot n is stored, and the
@@ -230,3 +233,122 @@ spacing, 16-bit timestamps with L up to 4,095, cyclic Gray codes over 6, 8 and
 scheduler ports, four-cycle accept-to-credit over about 420 um, release to
 port within the four cycles allowed, clock insertion from the planned clock
 pins, the 1% and 2% IR split, and the pin counts per edge.
+
+Revised plan
+------------
+
+After the column rework, the revised plan was reviewed again in the same way,
+from the requirements and the documents alone, without the RTL, the
+testbench or the models. Rows 22 to 27 are its findings. Row 28 is a
+counterexample that the slot pipeline model found against the two-bit slot
+state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - The backlog rule counted accepts in accept order, but DRAM returns one
+       line per issue in issue order. With L = MAXLAT + 153, a burst of 200
+       accepts two cycles apart keeps the rule, yet five in-time retries in
+       its first 100 reads put 205 lines on the DFI, and line 199 then waits
+       142.6 cycles against B = 130. Issues refused as errors also take a DFI
+       slot. The same burst with read 0 issued after reads 1 to 199 gives
+       read 0 a backlog of 0 by the rule, while its line comes about 390
+       cycles after its release. Both give late releases under a scheduler
+       that keeps the rule.
+     - serious
+     - The rule runs over issues in issue order and counts every issue,
+       retries and refused issues included. For issues m < i of one
+       subchannel, 2.65 x (i - m) - (I_i - I_m) <= B, with I the issue
+       edges, and a longer DRAM spacing such as tCCD_L replaces 2.65. Each
+       read's accept-to-issue delay is bounded by H, and you train at the
+       worst H or add H - H_T to L. The training notes no longer say that
+       training builds no backlog.
+     - ``+test=burst``, with a burst at the bound that has five in-time
+       retries and a burst of 200 reads with read 0 issued last, neither
+       giving a late release
+   * - 23
+     - The limit of two outstanding issues, with an issue counting "until its
+       line has reached the block", cannot be seen at the ports, because the
+       slot's state changes at V+1, up to about 10 edges after the burst's
+       last DFI phase. A third issue made soon after that phase is refused,
+       and if the second copy is bad as well, the bad copy leaves valid.
+     - minor
+     - The limit is given in port edges. With e the last core edge at or
+       before the ``rd_clk`` edge that registers the burst's last phase,
+       LINE_LAG = 10 gives V <= e+9, and an issue at port edge I, applied at
+       I+4, sees the line only if I+4 >= V+2. An issue stays outstanding
+       until port edge e+7, and a further issue at e+3 or earlier still
+       counts it.
+     - ``+test=errors``, with third issues 3 and 9 edges after e, the first
+       refused and the second a retry
+   * - 24
+     - Training can give L = MAXLAT + 23 + B of 4,100 (0x1004). Whether the
+       limit of 24 applied to the written word or to the field was open. On
+       the field, L would become 4, below the 15 that the slot controller's
+       pipeline needs, and every release would be late with a wrong tag.
+     - minor
+     - Fixed in the RTL. A LATENCY write with any of bits 31:12 set, or with
+       bits 11:0 below 24, ends with ERROR and changes nothing. A CTRL write
+       with any of bits 31:1 set ends with ERROR. A counter clears on a write
+       of any value.
+     - ``+test=config``, with LATENCY writes of 4,096, 4,100 and 0x1018
+   * - 25
+     - ``ahb_hreadyout`` was low from the assertion of ``fab_rst_n`` until the
+       core side was idle. AHB-Lite requires a subordinate to keep HREADYOUT
+       high in reset, so an interconnect whose HREADY multiplexer resets to
+       this block stalls the bus, and the rule to wait for ``ahb_hreadyout``
+       cannot be kept with several subordinates.
+     - minor
+     - Fixed in the RTL. ``ahb_hreadyout`` is high while ``fab_rst_n`` is low
+       and while the block is idle. A transfer after the fabric reset waits
+       in its data phase until the crossing's core side is idle. The block's
+       fabric reset ends two ``fab_clk`` edges after ``fab_rst_n`` rises,
+       and the fabric must start no transfer in those edges, because one
+       there is lost.
+     - ``+test=rst_fab``, with ``ahb_hreadyout`` checked high while
+       ``fab_rst_n`` is low and an access in the first cycle after the
+       block's fabric reset ends
+   * - 26
+     - The plan called the limits' cells of 38,000 and 34,000 a ceiling. The
+       sign-off size check takes them as planned sizes and passes a
+       synthesized netlist of up to 1.5 times that, 57,000 and 51,000 cells,
+       so a partition five times its planned 11,000 cells passes.
+     - minor
+     - The specification says plainly what the size check enforces, and
+       keeps the project's planned sizes of about 11,000 and 31,000 cells as
+       the figures that each synthesis reports against.
+     - size report of each synthesis in ``runs/``
+   * - 27
+     - The buffer residence time of 3,690 ps left out the core cycle that a
+       late-resolving first synchronizer stage adds, which LINE_LAG counts.
+     - minor
+     - The residence time is 700 + 4 x 943.4 + 2 x 80 = 4,634 ps, which
+       leaves 1,616 ps at DEPTH 5 and 366 ps at DEPTH 4. DEPTH 5 holds.
+     - ``+test=burst`` with the read clocks at random phases
+   * - 28
+     - Third issue at the edge where the first line moves the slot from WAIT2
+       to WAIT1. If a slot in WAIT2 could take a third issue, the first line
+       would move it to WAIT1 at that edge while two reads are still owed.
+       The slot is released late, the second line takes it to EMPTY, and the
+       free pointer passes it while the third read is still in the queue
+       (``tests/cases/model_third_issue.txt``).
+     - serious
+     - None in the RTL, which refuses the issue. It is classified with the
+       state from before its edge, which is WAIT2, so it is an issue error
+       and a drop entry, and the line leaves the slot WAIT1.
+     - Pipeline model, with this counterexample as a run that must fail,
+       the column unit testbench, ``+test=errors``
+
+The review of the revised plan also checked these points and found them sound:
+the slot protocol's same-edge cases, the store from the partition's line
+register at V or V+1, the P = 2 read path, C = 6 and K = 23, the credits,
+the tag RAM with TRAIN, the issue queue's reserve and the flush and drain
+windows, the pin counts, the SRAM orientations, the budgets and the backlog
+arithmetic.

@@ -90,9 +90,13 @@ Resets
        return no data for reads issued before or during its reset.
    * - ``fab_rst_n``
      - 8 cycles of a running ``fab_clk``
-     - Asserted asynchronously, released through a synchronizer. Start no
-       transfer to the block until ``ahb_hreadyout`` has risen after the
-       reset.
+     - Asserted asynchronously, released through a two-stage synchronizer.
+       ``ahb_hreadyout`` stays high in reset, as AHB-Lite requires. The
+       block's fabric reset ends two ``fab_clk`` edges after ``fab_rst_n``
+       rises, one more if the rise is not synchronous to ``fab_clk``. Start no
+       transfer to the block before then, because such a transfer is lost.
+       A transfer after it may wait in its data phase until the core side has
+       finished a request that the reset cut.
 
 The resets may be asserted and released in any order. At power-up, assert
 all three and run ``core_clk`` and every ``rd_clkN`` during core reset. A read
@@ -121,15 +125,23 @@ specification (:doc:`interface`) gives them cycle by cycle.
   own accept. Any other issue is counted as an error, and its data is
   discarded.
 - A retry is a second issue of an unreleased slot, and a slot may have at
-  most two issues outstanding, an issue counting until its line has reached
-  the block. A third is an issue error, and so is an issue made at port edge
-  A+L-8 or later. A retry made in time whose data misses the cut-off gives a
-  late release.
-- Keep the DFI backlog within B. For any two accepts j < k,
-  2.65 x (k - j) - (A_k - A_j) <= B in core cycles, where a refresh pause of R
-  cycles counts as R / 2.65 accepts. B = 130 covers a burst of 200 lines at one
-  per two cycles, and the specification (:doc:`specification`, Latency
-  margin) shows the rule as a leaky bucket.
+  most two issues outstanding. An issue counts as outstanding until port edge
+  e+7, where e is the last core edge at or before the ``rd_clk`` edge at which
+  the block registers the last DFI phase of its burst. A third is an issue
+  error, and so is an issue made at port edge A+L-8 or later. A retry made in
+  time whose data misses the cut-off gives a late release.
+- Keep the DFI backlog within B, counted over issues in the order in which you
+  report them. Count every issue, retries and refused issues included. For any
+  two issues m < i at port edges I_m and I_i,
+  2.65 x (i - m) - (I_i - I_m) <= B in core cycles, where a refresh pause of R
+  cycles counts as R / 2.65 issues. Where DRAM timing spaces two lines further
+  apart, as tCCD_L does, count that spacing in place of 2.65. B = 130 covers a
+  burst of 200 issues at one per two cycles, and the specification
+  (:doc:`specification`, Latency margin) shows the rule as a leaky bucket.
+- Bound the delay from a read's accept to each issue of it whose line must
+  leave valid by H cycles, and train with that delay, or add the difference
+  to L (see `Training`_). An issue made later than H after its accept can
+  give a late release.
 - After a read-clock reset, the slots reported lost can be issued again while
   they are unreleased.
 
@@ -144,18 +156,25 @@ cycle-exact, and again whenever the DRAM timing changes.
 2. Write 1 to CTRL to set TRAIN. An ERROR response means that the subchannel
    was not idle, and nothing changed.
 3. Run read traffic that reaches the worst latency of the system, refresh
-   included. The block spaces the accepts four cycles apart, so the traffic
-   builds no backlog.
+   included. Issue every training read H_T cycles or more after its accept,
+   ideally at your scheduler's worst delay H, and keep the issues within the
+   backlog rule. The block spaces the accepts four cycles apart, but the
+   issues can still build a backlog, through retries, refused issues, refresh
+   or reads held back and issued together. Such a backlog only raises MAXLAT,
+   which is safe but costs latency.
 4. Stop the traffic, wait for STATUS bit 18 again, and read MAXLAT.
 5. Write 0 to CTRL to clear TRAIN.
-6. Write L = MAXLAT + 23 + B to LATENCY, where 23 is the block's margin K
-   from the specification (Latency margin) and B the backlog bound of your
-   traffic. L must not exceed 4,095.
-   If it would, shorten the bursts that your scheduler allows, which lowers B.
+6. Write L = MAXLAT + 23 + B + (H - H_T) to LATENCY, where 23 is the block's
+   margin K from the specification (Latency margin), B the backlog bound of
+   your traffic, H the longest accept-to-issue delay that your scheduler
+   allows and H_T the shortest that it used in training. L must not exceed
+   4,095, and a larger value ends with ERROR and leaves L unchanged. If it
+   would, shorten the bursts that your scheduler allows, which lowers B, or
+   the time that it may hold a read, which lowers H.
 
 LATE_COUNT should then stay at 0 in operation. A rising LATE_COUNT means that
-the traffic broke the backlog rule or that the DRAM latency grew beyond the
-training.
+the traffic broke the backlog rule, that a read waited longer than H for its
+issue, or that the DRAM latency grew beyond the training.
 
 Scan
 ----

@@ -553,6 +553,25 @@ first copy was bad, the good copy is released, provided it arrives by the
 cut-off. An issue applied at the release decision edge or after it (port edge
 I >= A+L-8) is an issue error, and the release goes ahead as decided.
 
+An issue stays outstanding until its line updates the slot's state at V+1
+(see `Store`_), and V is not visible at the ports. Count it instead from the
+burst's last DFI phase. Let e be the last core edge at or before the
+``rd_clk`` edge at which the partition registers that phase. Then an issue
+stays outstanding until port edge e+7. A further issue of the slot made at
+port edge e+7 or later no longer counts it, one made at e+3 or earlier always
+does, and between the two the outcome depends on the clock phases.
+
+The figure follows from the line lag of the specification
+(:doc:`specification`, Latency margin). The last phase is registered one
+``rd_clk`` cycle after the phase that completes the first word, which is more
+than one core cycle, so e lies at least one edge after that phase's n0, and
+V <= n0+10 <= e+9. An issue at port edge I is applied at I+4 and reads the
+state from before that edge, so it sees the line's update only if
+I+4 >= V+2, which holds for every I >= e+7. At the other end, the buffer
+steps its write pointer one ``rd_clk`` edge after the last phase, more than
+one core cycle after e, so V >= e+6 and an issue at I <= e+3 is applied at
+V+1 or earlier.
+
 Arrival
 -------
 
@@ -803,10 +822,12 @@ cleared when TRAIN changes from 0 to 1 and holds its value when TRAIN is
 cleared. Because of the extra tag RAM reads, accepts are then spaced four
 cycles apart. Latencies must stay below 65,536 cycles to be measured.
 
-You then program L = MAXLAT + K + B, where K = 23 is the block's own margin and
-B the backlog bound of your traffic. The specification (:doc:`specification`,
-Latency margin) derives both terms and the rule that keeps the backlog within
-B.
+MAXLAT includes the time that each training read waited between its accept and
+its issue. You then program L = MAXLAT + K + B + (H - H_T), where K = 23 is the
+block's own margin, B the backlog bound of your traffic, H the longest
+accept-to-issue delay that your scheduler allows and H_T the shortest that it
+used in training. The specification (:doc:`specification`, Latency margin)
+derives these terms and the rule over issues that keeps the backlog within B.
 
 Configuration writes
 --------------------
@@ -819,7 +840,9 @@ already in flight shows in the idle condition, before it checks the condition.
 If the check passes, the register changes, ``sch_acc_ready[s]`` stays low for
 at least 4 more cycles while the new value reaches the column, and the write
 completes with OKAY. If it fails, nothing changes and the write completes with
-ERROR. A LATENCY value below 24 gives ERROR without a check.
+ERROR. A LATENCY write with any of bits 31:12 set or with bits 11:0 below 24,
+and a CTRL write with any of bits 31:1 set, end with ERROR without a check and
+do not lower ``sch_acc_ready[s]``.
 
 Every accept that the block takes before it lowers ``sch_acc_ready[s]`` for the
 check occupies a slot, so the write ends with ERROR. An issue of s made during
@@ -830,8 +853,10 @@ Writes to one subchannel do not affect the traffic of the others.
 Registers
 ---------
 
-The registers are 32-bit words on AHB-Lite at ``fab_clk``. Reserved bits read 0
-and ignore writes.
+The registers are 32-bit words on AHB-Lite at ``fab_clk``. Reserved bits read
+0. A write to CTRL or LATENCY with a reserved bit set ends with ERROR and
+changes nothing, so a value that does not fit the field is never cut to it. A
+write of any value to a counter clears it.
 
 .. list-table::
    :header-rows: 1
@@ -932,8 +957,9 @@ high. An access that ends with ERROR changes nothing. These accesses get ERROR:
 - a size other than a word, or an address that is not word-aligned
 - an unmapped offset
 - a write to ID, BLOCK_STATUS, MAXLAT or STATUS
-- a LATENCY write below 24, and a CTRL or LATENCY write whose idle check
-  fails
+- a LATENCY write with any of bits 31:12 set or with bits 11:0 below 24
+- a CTRL write with any of bits 31:1 set
+- a CTRL or LATENCY write whose idle check fails
 - any access at 0x004 or above while core reset is asserted
 
 ID and the ERROR responses that need no core register are answered by the
@@ -1152,12 +1178,21 @@ cut by the reset is done in full or not at all, and which of the two is free.
 Write the register again after the reset. Configuration, status and traffic in
 the core domain are kept.
 
-From the assertion, ``ahb_hreadyout`` is low, ``ahb_hresp`` and ``ahb_hrdata``
-are 0, and no address phase is taken. After the release, ``ahb_hreadyout``
-stays low until the fabric logic is out of reset and the core side reports its
-handshake idle. Start no transfer to the block before ``ahb_hreadyout`` has
-risen. A transfer whose address phase is taken at the first edge at which it is
-high completes normally.
+From the assertion, ``ahb_hreadyout`` is high, ``ahb_hresp`` and ``ahb_hrdata``
+are 0, and no address phase is taken, as AHB-Lite asks of a subordinate in
+reset. ``fab_rst_n`` is released through a two-stage reset synchronizer, so the
+block's fabric reset ends two ``fab_clk`` edges after ``fab_rst_n`` rises,
+counted from the first edge that samples it high. If you release
+``fab_rst_n`` asynchronously to ``fab_clk``, allow one edge more. Start no
+transfer to the block while ``fab_rst_n`` is low or in those two edges. An
+address phase there is not taken, and its transfer is lost. It ends with OKAY
+and changes nothing, and a read returns 0.
+
+From the first cycle after the block's fabric reset ends, the block takes
+address phases again, and ``ahb_hreadyout`` stays high while it is idle. If
+the reset cut a request that the core side is still working on, the next
+transfer waits in its data phase, with ``ahb_hreadyout`` low, until the core
+side has finished or dropped that request, and then completes normally.
 
 A transfer in progress when core reset is asserted completes with OKAY or
 ERROR, and which of the two is free. A write that it made is undone by the

@@ -89,9 +89,10 @@ while an old line for it can still arrive.
 Each subchannel takes one accept and gives one release at most every two core
 cycles. DFI delivers at most one line every two ``rd_clk`` cycles, which is
 2.65 core cycles, so the block returns a line every two cycles only during a
-burst. Each line of a full-rate burst adds 0.65 cycles of backlog at the DFI,
-and L must cover the largest backlog that the scheduler allows (see
-`Latency margin`_).
+burst. Each issue of a full-rate burst adds 0.65 cycles of backlog at the DFI,
+and L must cover the largest backlog that the scheduler allows, as well as the
+longest time that the scheduler holds a read between its accept and its issue
+(see `Latency margin`_).
 
 Units
 -----
@@ -491,13 +492,14 @@ Elastic buffer depth
 ^^^^^^^^^^^^^^^^^^^^
 
 A word written into the buffer at a ``rd_clk`` edge can stay unread for up to
-700 + 3 x 943 + 2 x 80 = 3,690 ps. That is the write pointer's delay, three
-core cycles for the two synchronizer stages and the read, and the skew of both
-clocks. Its entry is written again DEPTH x 1,250 ps later. DEPTH 3 leaves
-3,750 - 3,690 = 60 ps and fails with any added read stage, so DEPTH is 4
-(1,310 ps left) or 5 (2,560 ps left). The first synthesis gave the partition
-10,654 cells at DEPTH 4 and 10,914 at DEPTH 5, both far below the 19,000 cells
-that the requirement estimated. DEPTH is 5, the depth that comes nearest. The
+700 + 4 x 943.4 + 2 x 80 = 4,634 ps. That is the write pointer's delay, three
+core cycles for the two synchronizer stages and the read, one more core cycle
+when the first stage resolves a changing bit late (the cycle that LINE_LAG
+counts in `Latency margin`_), and the skew of both clocks. Its entry is
+written again DEPTH x 1,250 ps later. DEPTH 3 gives 3,750 ps and fails, so
+DEPTH is 4 (366 ps left) or 5 (1,616 ps left). The first synthesis gave the
+partition 10,654 cells at DEPTH 4 and 10,914 at DEPTH 5, both far below the
+19,000 cells that the requirement estimated. DEPTH is 5, the depth that comes nearest. The
 reader is faster than the writer, so an overrun only occurs if ``rd_clk`` runs
 faster than specified.
 
@@ -528,11 +530,16 @@ Cell counts
 ^^^^^^^^^^^
 
 The requirement planned 19,000 cells for the partition and 17,000 for the top's
-own logic. These counts were estimates. The limits' ``cells`` value is a
-ceiling at twice them (38,000 and 34,000), because synthesis settings alone
-move the count by half, and the ceilings stay locked. Every synthesis reports
-its count against the planned size, and a count that stays far off after DEPTH
-is set changes the planned size here, with its reason.
+own logic. These counts were estimates. The locked limits give ``cells`` of
+38,000 and 34,000, twice the estimates, because synthesis settings alone move
+the count by half. The sign-off size check takes these figures as the planned
+sizes and passes a synthesized netlist of up to 1.5 times them, 57,000 cells
+for the partition and 51,000 for the top. That is the only ceiling that
+sign-off enforces, and it is loose: a partition five times the size planned
+below would still pass. The project therefore keeps its own planned sizes in
+the table below, about 11,000 and 31,000 cells, and every synthesis reports
+its count against them. A count that stays far off a planned size changes it
+here, with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -578,20 +585,24 @@ registers, which brought the top to 31,012 cells with its SRAMs. What the
 plan's count left out is mostly registers that the function needs: 2,632
 return port registers, 848 flip-flops in each of the four slot controllers
 (512 of them slot states), and the buffers on the ports. The planned size
-changes to about 31,000 cells. Both levels stay under their ceilings, and the
-block has about 75,000 cells in all with the four partitions.
+changes to about 31,000 cells. Both levels stay well under the size check's
+ceilings, and the block has about 75,000 cells in all with the four
+partitions.
 
 Latency margin
 ^^^^^^^^^^^^^^
 
 You program L for a subchannel as
 
-   L = MAXLAT + K + B, with K = 23
+   L = MAXLAT + K + B + (H - H_T), with K = 23
 
 MAXLAT is the largest latency that training measured, from the accept timestamp
 to the stamp of the burst's first word (see :doc:`interface`, Training). K
 covers what MAXLAT does not see, and B covers the DFI backlog that the
-scheduler's traffic can build. L must lie between 24 and 4,095.
+scheduler's traffic can build. H is the longest time that the scheduler holds
+a read between its accept and its issue, and H_T the shortest that it held a
+read in training, so the last term is zero when you train at the scheduler's
+worst H. L must lie between 24 and 4,095.
 
 K is counted in core edges from the accept to the edge at which the top must
 see ``line_valid``. Let the capture edge be the ``rd_clk`` edge at which the
@@ -650,26 +661,56 @@ latest V over all phases need a margin of at most 22, so K = 23 covers that
 case too. In the partition's unit testbench, taken to these definitions, the
 stamp lag ranged from 1 to 3 and the line lag from 6 to 9.
 
-B is the backlog bound. For any two accepts j < k of one subchannel, at edges
-A_j and A_k, the scheduler must keep
+The term line_stamp - accept timestamp has three parts. The first is the time
+from the accept to the issue whose line leaves, the second the DRAM latency
+from that issue, and the third the delay that the DFI adds when lines queue
+behind one another. In training every read waits at least H_T cycles for its
+issue, so MAXLAT is at least H_T plus the worst DRAM latency that training
+met. In operation the first part is at most H and the third at most B, so the
+term is at most MAXLAT + (H - H_T) + B, which L covers.
 
-   2.65 x (k - j) - (A_k - A_j) <= B
+H bounds I - A, counted in core edges at the ports, for every issue whose line
+must leave valid, the first issue and an in-time retry alike. A scheduler that
+issues every read at one fixed delay trains at that delay. One that can hold a
+read longer, behind a bank conflict or when it reorders reads, either holds
+every training read for H or adds the difference to L. An issue made more than
+H after its accept can give a late release.
+
+B is the backlog bound. Number the issues of one subchannel in the order in
+which the issue port takes them, and count every issue, retries and issues
+refused as errors included, because DRAM returns a line on the DFI for each of
+them. For any two issues m < i, at port edges I_m and I_i, the scheduler must
+keep
+
+   2.65 x (i - m) - (I_i - I_m) <= B
 
 in core cycles, where a refresh pause of R cycles that stops the DFI counts as
-R / 2.65 accepts. The line of accept k can arrive no earlier than 2.65 x (k - j)
-cycles after the line of accept j, so the left side is the delay that the DFI
-adds to line k beyond its own latency. In the scheduler the rule is a leaky
-bucket. Keep a backlog b in cycles, and at each accept set
-b = max(0, b + 2.65 - g), where g is the number of cycles since the previous
-accept, and add R at each refresh pause. The scheduler must make no accept
-that would take b above B.
+R / 2.65 issues. The line of issue i can arrive no earlier than 2.65 x (i - m)
+cycles after the line of issue m, so the left side is the delay that the DFI
+adds to line i beyond its own DRAM latency. The figure 2.65 is the DFI's
+shortest spacing of two lines. Where DRAM timing spaces two consecutive lines
+further apart, as tCCD_L does within one bank group, count that spacing in
+place of 2.65 for the pair.
 
-The system's longest full-rate burst is 200 lines at one per two cycles, which
-gives 0.65 x 199 = 129.35 cycles, so B = 130 and L = MAXLAT + 153. The bound
-covers the backlog that one burst carries into the next. After such a burst,
-20 idle cycles take b back only to 129.35 + 2.65 - 22 = 110. A second burst at
-full rate may then run for 31 lines before b would pass 130, and the scheduler
-must slow down there.
+The rule runs over issues, not accepts, because DRAM returns one line per
+issue in issue order. A retry or a refused issue adds a line that has no
+accept of its own. A read that is issued after reads accepted later than it
+waits for its issue, and H bounds that wait, not B.
+
+In the scheduler the rule is a leaky bucket. Keep a backlog b in cycles, and
+at each issue set b = max(0, b + 2.65 - g), where g is the number of cycles
+since the previous issue, and add R at each refresh pause. The scheduler must
+make no issue that would take b above B.
+
+The system's longest full-rate burst is 200 issues at one per two cycles,
+which gives 0.65 x 199 = 129.35 cycles, so B = 130, and L = MAXLAT + 153 when
+you train at the scheduler's worst H. Retries count in the burst. A burst of
+200 reads with five retries is 205 issues, which at one per two cycles would
+reach 0.65 x 204 = 132.6 cycles, so the scheduler must space some of them
+further. The bound covers the backlog that one burst carries into the next.
+After such a burst, 20 idle cycles take b back only to
+129.35 + 2.65 - 22 = 110. A second burst at full rate may then run for 31
+issues before b would pass 130, and the scheduler must slow down there.
 
 The register accepts L down to 24. The slot controller's own pipeline, which
 must write the accept's tag RAM entry and prefetch it before the decision,
@@ -679,7 +720,7 @@ Throughput
 ^^^^^^^^^^
 
 Within a burst a subchannel takes one accept and gives one valid release every
-2.0 cycles, at both ends, as long as the burst stays within B. The workload run
+2.0 cycles, at both ends, as long as the burst's issues stay within B. The workload run
 measures this as ``FIGURE cycles_per_line``. From an idle, empty ring, every
 subchannel is offered an accept in every cycle for a burst of at least 200
 lines, with DFI at its full rate and L set by the rule above. The figure is the
@@ -720,10 +761,12 @@ reference model. Its runs are selected with ``+test=NAME``.
      - TRAIN set, L above and below the latency, MAXLAT against the model,
        then traffic with L from the margin rule.
    * - errors
-     - Issues of a slot never accepted, a third outstanding issue, issues at
-       and after the release decision and after a release whose late line is
-       outstanding, an orphan line, an overrun, unmapped and illegal AHB
-       accesses, IDLE, BUSY and SEQ transfers.
+     - Issues of a slot never accepted, a third outstanding issue, one
+       applied at the edge at which the first line takes the slot from WAIT2
+       to WAIT1, third issues around the port-edge limit of an outstanding
+       issue, issues at and after the release decision and after a release
+       whose late line is outstanding, an orphan line, an overrun, unmapped
+       and illegal AHB accesses, IDLE, BUSY and SEQ transfers.
    * - rst_core
      - Core reset in mid-traffic with reads outstanding, old lines returned in
        the drain window, one of them late in it, ``rd_clk`` stopped through the
@@ -734,18 +777,22 @@ reference model. Its runs are selected with ``+test=NAME``.
        before the first one's flush has ended, an issue in the first cycle
        after.
    * - rst_fab
-     - Fabric reset during a LATENCY write and during a read, an access in the
-       first cycle after.
+     - Fabric reset during a LATENCY write and during a read,
+       ``ahb_hreadyout`` high while ``fab_rst_n`` is low, an access in the
+       first cycle after the block's fabric reset ends.
    * - config
      - CTRL and LATENCY writes in the cycles around an accept and an issue, L
-       at 24 and 4,095, writes below 24.
+       at 24 and 4,095, writes below 24, LATENCY writes of 4,096, 4,100 and
+       0x1018, CTRL writes with reserved bits set.
    * - late_reuse
      - L below the latency across a ring wrap, lines around the cut-off, late
        lines out of ring order, checking data, tags, credits and that the
        cut-off is applied consistently.
    * - burst
      - Back-to-back bursts at full DFI rate, a second burst after 20 idle
-       cycles at the backlog bound.
+       cycles at the backlog bound, a burst at the bound with five in-time
+       retries, and a burst of 200 reads with read 0 issued last. None may
+       give a late release.
 
 Equivalence of each netlist with its RTL is claimed in functional mode only,
 with ``scan_en`` and ``test_mode`` at 0. The scan shift path is covered by the
