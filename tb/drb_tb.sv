@@ -1019,6 +1019,15 @@ module drb_tb;
     while (phy[s].busy())
       cycles(1);
     cycles(30);
+
+    // Issue a slot again after its first copy has been stored, as a retry of a bad copy
+    traffic(s, 1, 100, 1, 1, 40, 40);
+    while (scheduler[s].accept_budget > 0)
+      cycles(1);
+    scheduler[s].plan_issue(6, cycle + 1, 40);
+    scheduler[s].plan_issue(6, cycle + 90, 40);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
     scheduler[s].auto_issue = 1;
     traffic(s, 8, 100, 1, 6, 40, 60);
   endtask
@@ -1046,6 +1055,9 @@ module drb_tb;
       a = model.accepts[s][2];
       if (!a.released_valid || a.reads.size() != 2)
         fail($sformatf("subchannel %0d: slot issued twice and refused a third not released valid", s));
+      a = model.accepts[s][6];
+      if (!a.released_valid || a.reads.size() != 2 || a.reads[0].state != READ_DELIVERED)
+        fail($sformatf("subchannel %0d: slot issued again after its stored copy not released valid", s));
       check_counters(s, "errors");
       clear_counters(s);
     end
