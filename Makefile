@@ -361,3 +361,21 @@ verify verify-cases:
 	  $(MAKE) --no-print-directory $$target LEVEL=$$level || failed="$$failed $$item"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: all passed"
+
+# Sign-off of every level
+# Rebuilds each level to GDS, the ECO stage included, runs the sign-off command on it, then the
+# project's own checks on the final layouts. Every step runs, and the target fails if any failed.
+.PHONY: signoff
+
+signoff:
+	@failed=""; \
+	for level in drb_subch drb_top; do \
+	  echo "== $$level: layout"; \
+	  $(MAKE) --no-print-directory finish LEVEL=$$level || { failed="$$failed $$level:layout"; continue; }; \
+	  echo "== $$level: sign-off"; \
+	  signoff run signoff/$$level.toml || failed="$$failed $$level:signoff"; \
+	done; \
+	echo "== own checks"; \
+	$(MAKE) --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final || failed="$$failed verify"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
