@@ -194,7 +194,7 @@ lec-case: $(BUILD)/$(LEC_STAGE).odb
 # The sign-off command runs the testbench, coverage and mutants itself; these targets only start it.
 SIGNOFF_LEVELS := drb_subch drb_top
 
-.PHONY: model bench bench-poppy units ci signoff-function signoff-early
+.PHONY: model bench bench-four-state units ci signoff-function signoff-early
 
 model:
 	model/run_models.sh
@@ -202,8 +202,8 @@ model:
 bench:
 	tb/run_bench.sh
 
-bench-poppy:
-	tb/run_bench.sh --poppy
+bench-four-state:
+	tb/run_bench.sh --four-state
 
 units:
 	tests/unit/run_drb_subch.sh 1
@@ -295,7 +295,7 @@ scan-shift-sim: $(SUBCH_VIEWS)/source.tcl $(if $(filter drb_top,$(LEVEL)),$(TOP_
 
 # Reset the top from unknown state
 xprop-reset-sim:
-	SIM_CMD="$(SIM_CMD)" scripts/xprop_reset_sim.sh $(VERIFY_ROOT)/xprop
+	scripts/xprop_reset_sim.sh $(VERIFY_ROOT)/xprop
 
 # Slow one bit of column 2's timestamp copy
 gray-bus-table-case: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl

@@ -4,8 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-if [ $# -lt 1 ] || [ -z "${SIM_CMD:-}" ]; then
-  echo "usage: SIM_CMD='SIMULATOR' $0 OUT [RTL_FOLDER]"
+if [ $# -lt 1 ]; then
+  echo "usage: $0 OUT [RTL_FOLDER]"
   exit 2
 fi
 out=$1
@@ -36,9 +36,9 @@ echo "RTL from $rtl, $(wc -l < "$out/files.f") files in $out/files.f"
 
 # Simulate in four states and judge by the last line
 # Every register starts unknown, as the simulator leaves it without an initial value.
-echo "Simulating with $SIM_CMD"
+echo "Simulating in four states"
 start=$(date +%s)
-$SIM_CMD -f "$out/files.f" --top drb_xprop_tb --threads 1 > "$out/sim.log" 2>&1
+tools/simulate.sh "$out/files.f" drb_xprop_tb "$out/cache" > "$out/sim.log" 2>&1
 status=$?
 grep -v "^\s*$" "$out/sim.log" | tail -n 30
 echo "Simulated in $(( $(date +%s) - start )) s, exit status $status, log $out/sim.log"

@@ -56,13 +56,13 @@ for depth in 4 5; do
       list=tests/unit/drb_subch_metastable.f
     fi
     for seed in $seeds; do
-      run "simulator_${depth}_${model}_seed$seed" poppy sim -f $list --top drb_subch_tb -GDEPTH=$depth \
-        --threads 1 --cache "$out/simulator_cache" +seed=$seed
+      run "simulator_${depth}_${model}_seed$seed" tools/simulate.sh $list drb_subch_tb "$out/simulator_cache" \
+        -GDEPTH=$depth +seed=$seed
     done
   done
 done
-run simulator_5_overrun poppy sim -f tests/unit/drb_subch.f --top drb_subch_tb -GDEPTH=5 \
-  --threads 1 --cache "$out/simulator_cache" +seed=2 +overrun +core_period=3000
+run simulator_5_overrun tools/simulate.sh tests/unit/drb_subch.f drb_subch_tb "$out/simulator_cache" \
+  -GDEPTH=5 +seed=2 +overrun +core_period=3000
 
 if [ $failures -ne 0 ]; then
   echo "drb_subch unit runs: $failures failed"
