@@ -87,7 +87,7 @@ $(BUILD)/eco.key: $(BUILD)/route.odb FORCE
 	$(call content_key,flow/eco.tcl flow/scenes.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Repair Router ECO,$(THREADS))
 
 $(BUILD)/finish.key: $(BUILD)/eco.odb FORCE
-	$(call content_key,flow/finish.tcl flow/scenes.tcl flow/merge_gds.py flow/platform.tcl $< $(SDC_FILES),Design Macros Finishing,)
+	$(call content_key,flow/finish.tcl flow/scenes.tcl flow/merge_gds.py flow/platform.tcl $< $(SDC_FILES) $(PARTITIONS:%=$(FLOW_ROOT)/%/final.gds),Design Macros Finishing,)
 
 $(BUILD)/abstract.key: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
 	$(call content_key,flow/abstract.tcl flow/platform.tcl $< $(SDC_FILES),Design,)
@@ -210,8 +210,14 @@ units:
 	tests/unit/run_drb_column.sh
 	tests/unit/run_drb_top_units.sh
 
+FUNCTION_CHECKS := lock,design,bench
+
 signoff-function:
-	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --only lock,design,bench --out build/ci/$(level)_function &&) true
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out build/ci/$${level}_function || status=1; \
+	done; \
+	exit $$status
 
 signoff-early:
 	$(MAKE) --no-print-directory place LEVEL=drb_subch
@@ -221,13 +227,26 @@ signoff-early:
 
 # Continuous integration
 # The testbench and its checks at both levels, the partition through global placement with its
-# gates and its equivalence proof, and the early sign-off of both levels.
+# gates and its equivalence proof, and the early sign-off of both levels. Every step runs, and
+# the target fails at the end if any step failed.
+CI_STEPS := lock signoff-function place@drb_subch check-place@drb_subch check-place-case@drb_subch \
+  check-floorplan@drb_subch check-floorplan-case@drb_subch lec@drb_subch lec-case@drb_subch signoff-early
+
 ci:
-	signoff lock
-	$(MAKE) --no-print-directory signoff-function
-	$(MAKE) --no-print-directory place check-place check-place-case check-floorplan check-floorplan-case lec lec-case LEVEL=drb_subch
-	$(MAKE) --no-print-directory signoff-early
-	@echo "CI: all steps passed"
+	@failed=""; passed=0; count=0; \
+	for item in $(CI_STEPS); do \
+	  target=$${item%@*}; level=$${item#*@}; [ "$$level" = "$$item" ] && level=$(LEVEL); \
+	  echo "== $$target LEVEL=$$level"; \
+	  count=$$((count + 1)); \
+	  if [ "$$target" = lock ]; then \
+	    signoff lock && passed=$$((passed + 1)) || failed="$$failed lock"; \
+	  else \
+	    $(MAKE) --no-print-directory $$target LEVEL=$$level && passed=$$((passed + 1)) || failed="$$failed $$item"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI steps that failed:$$failed"; fi; \
+	echo "CI: $$passed passed, $$((count - passed)) failed"; \
+	[ -z "$$failed" ]
 
 # Verification scripts
 # The scripts read each level at its placement unless a later stage is named (SUBCH_STAGE=final,
