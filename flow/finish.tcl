@@ -37,11 +37,28 @@ foreach macro $macro_masters {
   puts $listing "lef $platform_dir/lef/$macro.lef"
 }
 foreach abstract $::env(FLOW_ABSTRACTS) {
-  puts $listing "lef $abstract.lef"
+  puts $listing "lef [file normalize $abstract.lef]"
 }
 foreach lef $cell_lefs {
   regsub {_1x_} [file tail $lef] {_} layout
   puts $listing "gds $platform_dir/gds/[file rootname $layout].gds"
+}
+
+# Add each partition's own final layout
+# A partition's build folder holds the GDS of its final layout beside its abstract.
+foreach abstract $::env(FLOW_ABSTRACTS) {
+  set layout [file normalize [file dirname [file dirname $abstract]]/final.gds]
+  if {![file exists $layout]} {
+    error "no final layout $layout of partition [file tail $abstract]"
+  }
+  puts $listing "gds $layout"
+}
+
+# Leave the SRAMs empty
+# The kit ships no layout of its SRAMs, so their cells stay empty in the GDS, as in the kit's
+# own flow, and the merge is told so.
+foreach macro $macro_masters {
+  puts $listing "empty $macro"
 }
 close $listing
 

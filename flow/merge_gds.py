@@ -3,11 +3,14 @@
 import pya
 
 # Read the list of inputs
-# The finish stage writes one line for the layer technology file ("tech PATH"), and one for each
-# LEF ("lef PATH") and each cell layout ("gds PATH"), in the order that they are read.
+# The finish stage writes one line for the layer technology file ("tech PATH"), one for each
+# LEF ("lef PATH") and each cell layout ("gds PATH"), in the order that they are read, and one
+# for each macro that has no layout and stays empty ("empty NAME"). Errors are raised as
+# RuntimeError, since the layout tool ends a script that raises SystemExit with status 0.
 tech_file = None
 lef_files = []
 gds_files = []
+empty_allowed = set()
 with open(inputs) as listing:
     for line in listing:
         if not line.strip():
@@ -20,10 +23,12 @@ with open(inputs) as listing:
             lef_files.append(path)
         elif kind == "gds":
             gds_files.append(path)
+        elif kind == "empty":
+            empty_allowed.add(path)
         else:
-            raise SystemExit(f"unknown line in {inputs}: {line.strip()}")
+            raise RuntimeError(f"unknown line in {inputs}: {line.strip()}")
 if tech_file is None or not lef_files or not gds_files:
-    raise SystemExit(f"{inputs} must name the technology file, the LEF files and the cell layouts")
+    raise RuntimeError(f"{inputs} must name the technology file, the LEF files and the cell layouts")
 
 # Read the routed DEF with the kit's layer map
 # The LEF files are named by full path, because the technology file's own LEF paths count from
@@ -67,10 +72,12 @@ for cell in list(layout.top_cells()):
 
 # Check that every placed cell has a layout
 # A via cell from the DEF holds its own shapes, and any other cell without shapes kept only its
-# LEF view, which no cell layout replaced.
-empty = sorted(name for name in placed if layout.cell(name).is_empty())
+# LEF view, which no cell layout replaced. Macros listed as empty are left so.
+empty = sorted(name for name in placed if layout.cell(name).is_empty() and name not in empty_allowed)
 if empty:
-    raise SystemExit(f"{len(empty)} placed cells have no layout: {' '.join(empty[:10])}")
+    raise RuntimeError(f"{len(empty)} placed cells have no layout: {' '.join(empty[:10])}")
+for name in sorted(empty_allowed & placed):
+    print(f"Left {name} empty, as it has no layout")
 
 layout.write(gds_file)
 print(f"Wrote {gds_file}: {len(placed)} cells under {top.name}")
