@@ -496,8 +496,9 @@ estimate_parasitics -placement
 # through its pin and the insertion that its view gives. Each branch that takes it earlier than
 # the latest gets delay cells at its head, so that hold repair need not pad thousands of paths
 # between the domains. The delay cells shrink more than the trees' wires at the fast corner, so
-# the branch is brought within the tolerance at the corner where it leads most, and lags a little
-# at the other. The mean of a mux's registers follows its output.
+# the branch is brought to lag by no more than the tolerance at the corner where it leads most,
+# and lags further at the other. A partition's outputs far outnumber its inputs, so a lag costs
+# fewer hold cells than a lead. The mean of a mux's registers follows its output.
 if {[info exists scan_balance_tolerance]} {
   set scan_mode ""
   foreach {mode sdc} $modes {
@@ -570,7 +571,7 @@ if {[info exists scan_balance_tolerance]} {
     lassign $branch name outputs offsets heads box
     set lead [branch_lead $branch $targets]
     set added 0
-    while {[tcl::mathfunc::max {*}$lead] > $scan_balance_tolerance && $added < 16} {
+    while {[tcl::mathfunc::max {*}$lead] > 0 && $added < 16} {
       set owners [lsort -unique [lmap pin $heads {sta::sta_to_db_inst [$pin instance]}]]
       set held [lmap owner $owners {$owner isDoNotTouch}]
       foreach owner $owners {

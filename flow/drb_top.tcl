@@ -33,9 +33,13 @@ set band_cells {
 # of its own. The tag SRAM stands upright under the middle pair of backs, pins west. Turned R90
 # it would fit a lower band, but its M4 supply bars would then run upright under the upright M5
 # straps, which cannot cross them.
+# The partitions stand two rows above the south edge, and the DFI ports reach their pins by short
+# stubs. rd_rstN_n also feeds the scheduler interface, and its branch leaves the stub below the
+# partition: a partition that abuts the edge shuts its south pins in with its blockage.
 set columns 4
 set macro_halo 2.0
 set partition_channel 12.0
+set partition_lift 0.54
 set sram_channel 14.0
 set line_sram fakeram_256x128
 set line_orients {R180 MX R180 MX R180}
@@ -117,9 +121,13 @@ set pinned_registers {
 # Clocks
 # core_clk's mux stands at the centre of the north edge and fab_clk's at the east edge, each
 # behind a port buffer, and scan_clk splits halfway between the two. The SRAMs' clock pins
-# leave the tree while it is built and then hang on the register tree's nearest leaf, so that
-# they are clocked with the registers around them. The partitions' core_clk pins are sinks of
-# their own tree, which the builder balances by the insertion that the partition's view gives.
+# leave the tree while it is built and then hang four levels above the nearest register leaf,
+# which clocks them some 50 to 100 ps ahead of the registers around them, so that the 50 ps hold
+# of their inputs costs few delay cells. Their setup has several hundred ps to spare. The partitions' core_clk pins are sinks of the tree, which
+# the builder balances by the insertion that the partition's view gives.
+# The trees get no skew on purpose: it put the return port registers up to 40 ps ahead of the
+# mean arrival, from which their outputs' hold is counted, and hold repair on global routes then
+# took 6,800 delay cells.
 set clock_roots {core_clk north fab_clk east}
 set scan_clock scan_clk
 set port_clock_buffer BUFx4_ASAP7_75t_SL
@@ -133,8 +141,9 @@ set clock_ndr half
 set clock_tree_skew 40
 set clock_sink_slew 45
 set hierarchy_skew 100
+set clock_skew_on_purpose 0
 set late_clock_masters {fakeram_256x128 fakeram7_256x32}
-set macro_clock_levels 3
+set macro_clock_levels 4
 set clock_pad_cells {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set scan_balance_tolerance 10
 
@@ -144,8 +153,12 @@ set port_buffer BUFx2_ASAP7_75t_R
 set async_reset_pins {RESETN SETN}
 
 # Repair
+# Hold repair on global routes aims at zero. Any margin there also pads every end that meets
+# hold narrowly against crosstalk, which sign-off does not count, and took 3,110 delay cells.
+# The ECO stage mends what extraction moves.
 set setup_margin 20
 set hold_margin 10
+set route_hold_margin -0.1
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 30
 

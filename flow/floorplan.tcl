@@ -220,8 +220,9 @@ proc place_edge {edge ports layer_names span} {
 }
 
 # Place ports on the die edge under the macro pins that they feed
-# Each port takes the shape of the macro pin on its net that touches the same edge, so the two
-# shapes coincide.
+# Each port takes the shape of the macro pin on its net that lies on the macro's side facing the
+# same edge, moved onto the die edge, so the two shapes coincide where the macro abuts the edge
+# and face each other across a stub where it stands off.
 proc place_under {edge ports} {
   global block die dbu
   foreach port $ports {
@@ -232,17 +233,23 @@ proc place_under {edge ports} {
         continue
       }
       set rect [$iterm getBBox]
-      if {($edge eq "south" && [$rect yMin] == [$die yMin]) || ($edge eq "north" && [$rect yMax] == [$die yMax])} {
-        set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-        set shape [list [[$box getTechLayer] getName] $rect]
+      set outline [[$iterm getInst] getBBox]
+      if {$edge eq "south" && [$rect yMin] == [$outline yMin]} {
+        set offset [expr {[$die yMin] - [$rect yMin]}]
+      } elseif {$edge eq "north" && [$rect yMax] == [$outline yMax]} {
+        set offset [expr {[$die yMax] - [$rect yMax]}]
+      } else {
+        continue
       }
+      set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+      set shape [list [[$box getTechLayer] getName] $rect $offset]
     }
     if {$shape eq ""} {
-      error "port $port has no macro pin on the $edge edge"
+      error "port $port has no macro pin facing the $edge edge"
     }
-    lassign $shape layer_name rect
+    lassign $shape layer_name rect offset
     place_pin -pin_name $port -layer $layer_name \
-      -location [list [expr {([$rect xMin] + [$rect xMax]) / 2.0 / $dbu}] [expr {([$rect yMin] + [$rect yMax]) / 2.0 / $dbu}]] \
+      -location [list [expr {([$rect xMin] + [$rect xMax]) / 2.0 / $dbu}] [expr {(([$rect yMin] + [$rect yMax]) / 2.0 + $offset) / $dbu}]] \
       -pin_size [list [expr {double([$rect dx]) / $dbu}] [expr {double([$rect dy]) / $dbu}]]
   }
   puts "Placed [llength $ports] pins on the $edge edge under their macro pins"

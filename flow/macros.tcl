@@ -89,7 +89,10 @@ if {[pin_side $first_tag $tag_orient] ni {east west}} {
 # Lay out one column of line SRAMs
 # A channel follows every SRAM that faces its pins east and comes before every SRAM that faces
 # them west, unless one was just left, so that each channel has pins on at least one side.
-# Offsets are from the column's west edge, on the site grid.
+# Offsets are from the column's west edge, on the site grid. Two SRAMs back to back stand at
+# least the pin layer's spacing apart, since their metal reaches their edges.
+set pin_layer [[lindex [[lindex [[[$first_line findITerm clk] getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+set back_spacing [expr {double([$pin_layer getSpacing]) / $dbu}]
 set offsets {}
 set sides {}
 set x 0.0
@@ -104,7 +107,7 @@ foreach orient $line_orients {
   }
   lappend offsets $x
   lappend sides $side
-  set x [snap_up [expr {$x + $line_width}] $site_width]
+  set x [snap_up [expr {$x + $line_width + ($side eq "west" ? $back_spacing : 0)}] $site_width]
   set channel_open 0
   if {$side eq "east"} {
     set x [snap_up [expr {$x + $sram_channel}] $site_width]
@@ -194,7 +197,7 @@ puts [format "Partitions: %d x %.3f um with channels of %.3f um, %.3f um from %.
 set control_area [expr {[dict get $band_area control] / $columns / $band_utilization + \
   ($tag_width + 2 * $macro_halo) * ($tag_height + 2 * $macro_halo)}]
 set control_band [snap_up [expr {max($control_area / $column_pitch, $tag_height + $macro_halo)}] $row_height]
-set control_start [expr {$partition_height + $macro_halo}]
+set control_start [expr {$partition_lift + $partition_height + $macro_halo}]
 set sram_grid 2.16
 set sram_y [expr {[snap_up [expr {$control_start + $control_band + $macro_halo - 1.08}] $sram_grid] + 1.08}]
 set control_band [expr {$sram_y - $macro_halo - $control_start}]
@@ -207,12 +210,12 @@ puts [format "Control band: %.0f um2 a column over %.3f um, at least %.3f um for
   $control_area $column_pitch [expr {$tag_height + $macro_halo}] $control_band]
 puts [format "Output band: %.0f um2 at %.0f%% over the core width, %.3f um" \
   [dict get $band_area output] [expr {100 * $band_utilization}] $output_band]
-puts [format "Die height: %.3f partition + %.3f halo + %.3f control + %.3f halo + %.3f SRAM + %.3f halo + %.3f output + %.3f margin = %.3f um" \
-  $partition_height $macro_halo $control_band $macro_halo $line_height $macro_halo $output_band $core_margin $die_height]
+puts [format "Die height: %.3f lift + %.3f partition + %.3f halo + %.3f control + %.3f halo + %.3f SRAM + %.3f halo + %.3f output + %.3f margin = %.3f um" \
+  $partition_lift $partition_height $macro_halo $control_band $macro_halo $line_height $macro_halo $output_band $core_margin $die_height]
 puts [format "Die %.3f x %.3f um" $die_width $die_height]
 
 # Make rows and tracks
-# The core reaches the south edge, where the partitions abut it.
+# The core reaches the south edge, and the partitions stand partition_lift above it.
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin 0 [expr {$die_width - $core_margin}] $core_top]
 source $tracks_script
@@ -225,10 +228,34 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# Put the tag SRAM's pins on their tracks
+# The router reaches a macro pin only on a track of its layer. The tag SRAM stands a halo below
+# the SRAM row, or lower by whole rows until its first pin lies on a track.
+set first_pin [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap iterm [$first_tag getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}}]] 0]
+$first_tag setOrient $tag_orient
+$first_tag setLocation 0 0
+set pin_offset [[$first_pin getBBox] yCenter]
+set pin_layer [[lindex [[lindex [[$first_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+set pin_tracks [[$block findTrackGrid $pin_layer] getGridY]
+set tag_y [expr {round(($sram_y - $macro_halo - $tag_height) / $row_height) * $row_height}]
+for {set step 0} {$step < 16} {incr step} {
+  set y [expr {$tag_y - $step * $row_height}]
+  if {$y <= $sram_y - $macro_halo - $tag_height + 1e-6 && \
+      [lsearch -sorted -integer $pin_tracks [expr {round($y * $dbu) + $pin_offset}]] >= 0} {
+    break
+  }
+}
+if {$step == 16} {
+  error "no row puts the tag SRAM's pins on the [$pin_layer getName] tracks"
+}
+set tag_y $y
+puts [format "Tag SRAMs at %.3f um, their pins on the %s tracks" $tag_y [$pin_layer getName]]
+
 # Place each column
 for {set column 0} {$column < $columns} {incr column} {
   set partition [lindex [dict get $partitions $column] 0]
-  place_fixed $partition [expr {$partition_start + $column * $partition_pitch}] 0 R0
+  place_fixed $partition [expr {$partition_start + $column * $partition_pitch}] $partition_lift R0
 
   set column_x [expr {$column_start + $column * $column_pitch}]
   foreach orient $line_orients offset $offsets bank [lsort -integer [dict keys [dict get $line_srams $column]]] {
@@ -236,7 +263,7 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 
   set tag [lindex [dict get $tag_srams $column] 0]
-  place_fixed $tag [expr {$column_x + $tag_offset}] [expr {$sram_y - $macro_halo - $tag_height}] $tag_orient
+  place_fixed $tag [expr {$column_x + $tag_offset}] $tag_y $tag_orient
   puts [format "Column %d: partition at %.3f, line SRAMs from %.3f at %.3f, tag SRAM at %.3f" \
     $column [expr {$partition_start + $column * $partition_pitch}] $column_x $sram_y [expr {$column_x + $tag_offset}]]
 }

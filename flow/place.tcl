@@ -124,24 +124,29 @@ if {[info exists port_registers]} {
 }
 
 # Keep buffers off ports that stand on a macro pin
-# A DFI port shares its shape with its partition's pin, so a buffer at the port could only stand
-# outside the partition and would lengthen the wire it was to shorten. Such a net stays as it
-# is through placement and repair. Where it also runs to other loads (rd_rstN_n), a buffer
-# beside the macro takes those loads, and placement and repair go on from there.
+# A DFI port stands on its partition's pin, or faces it across a stub shorter than a halo, so a
+# buffer at the port could only stand outside the partition and would lengthen the wire it was
+# to shorten. Such a net stays as it is through placement and repair. Where it also runs to
+# other loads (rd_rstN_n), a buffer beside the macro takes those loads, and placement and repair
+# go on from there.
 set touching {}
 set split 0
+set die [$block getDieArea]
+set reach [expr {[info exists macro_halo] ? round($macro_halo * $dbu) : 0}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$bterm getBPins]] == 0 || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
+  set across_y [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] ? $reach : 0}]
+  set across_x [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax] ? $reach : 0}]
   set macro ""
   set others {}
   foreach iterm [$net getITerms] {
     set pin [$iterm getBBox]
-    if {[[$iterm getInst] isBlock] && [$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && \
-        [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+    if {[[$iterm getInst] isBlock] && [$pin xMin] <= [$box xMax] + $across_x && [$pin xMax] >= [$box xMin] - $across_x && \
+        [$pin yMin] <= [$box yMax] + $across_y && [$pin yMax] >= [$box yMin] - $across_y} {
       set macro [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
       lappend others [sta::find_pin [$iterm getName]]

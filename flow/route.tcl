@@ -34,7 +34,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -skip_pin_swap -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}] \
+  -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
