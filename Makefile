@@ -398,3 +398,25 @@ signoff:
 	$(MAKE) --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final || failed="$$failed verify"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# Netlist simulation
+# The testbench runs on the top's netlist with its four partitions as netlists, each level at the
+# stage named below, and passes only when every run passes.
+NETLIST_SUBCH_STAGE ?= final
+NETLIST_TOP_STAGE ?= final
+NETLIST_SIM = PNR_CMD="$(PNR_CMD)" NETLIST_THREADS=$(THREADS) scripts/netlist_sim.sh
+NETLIST_CASE := build/netlist_sim/case
+
+.PHONY: netlist-sim netlist-sim-case
+
+netlist-sim:
+	$(NETLIST_SIM) build/netlist_sim/run $(NETLIST_SUBCH_STAGE) $(NETLIST_TOP_STAGE)
+
+# Invert the data input of one line register in the partition's final netlist
+netlist-sim-case:
+	@mkdir -p $(NETLIST_CASE)
+	python3 tests/cases/netlist_invert.py $(FLOW_ROOT)/drb_subch/final.v $(NETLIST_CASE)/drb_subch_bad.v \
+	  'u_assembler.line_data[100]$$' D
+	$(call expect_failure,SUBCH_NETLIST=$(NETLIST_CASE)/drb_subch_bad.v $(NETLIST_SIM) $(NETLIST_CASE) final \
+	  $(NETLIST_TOP_STAGE) test=workload test=random,$(NETLIST_CASE).log,"has wrong data" "NETLIST SIM FAIL (2 of 2 runs)")
+	@echo "netlist simulation failed the inverted register, as it must"
