@@ -128,6 +128,10 @@
     {
       "name": "fakeram7_256x32",
       "model": "tb/models/fakeram7_256x32.sv"
+    },
+    {
+      "name": "drb_subch",
+      "model": "rtl/drb_subch.sv"
     }
   ],
   "platform": "asap7",
