@@ -7,3 +7,11 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 006,drb_subch,final,+84.0,0,+4.9,0,0,2622.5,sign-off whole run,004_subch_reset_branch.rst
 007,drb_subch,final,+76.4,0,+7.8,0,0,2625.4,sign-off timing and layout (recorded),004_subch_reset_branch.rst
 008,drb_subch,final,+76.4,0,+7.8,0,0,2625.4,sign-off whole run,004_subch_reset_branch.rst
+009,drb_top,cts,+0.1,0,-133.6,,,,flow (placement wires; first top trees; 12726 hold cells),009_top_clock_tree.rst
+010,drb_top,cts,+0.1,0,-13.8,,,,flow (placement wires; scan branches balanced; 1913 hold cells),009_top_clock_tree.rst
+011,drb_top,route,-6.4,-42.7,-0.5,0,,,flow (global routes; detailed routing stopped on tag SRAM pins),010_top_routing.rst
+012,drb_top,route,+35.1,0,+12.9,0,12,,flow (global routes; SRAM back spacing and reset shorts),010_top_routing.rst
+013,drb_top,route,-21.0,-53.0,+10.7,0,0,,flow (global routes; partitions lifted; 4568 narrow hold cells),010_top_routing.rst
+014,drb_top,route,+0.3,0,+10.6,0,0,,flow (global routes; trees without skew on purpose; 3110 narrow hold cells),010_top_routing.rst
+015,drb_top,route,+5.7,0,-0.1,0,0,,flow (global routes; no hold margin on global routes),010_top_routing.rst
+016,drb_top,final,+12.0,0,+9.8,0,0,5837.8,sign-off timing and layout,011_top_first_signoff.rst
