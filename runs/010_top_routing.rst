@@ -16,7 +16,7 @@ Tag SRAM pins off their tracks
   300 pins have none
 
 The line SRAMs stand where their M4 pins fall on the M4 tracks, but the tag
-SRAMs stood a halo below them, 0.043 um off the 48 nm track grid. The
+SRAMs stood a halo below them, 0.040 um off the 48 nm track grid. The
 floorplan now lowers each tag SRAM by whole rows until its first pin lies on
 a track (51.84 um).
 
