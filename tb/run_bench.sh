@@ -1,13 +1,13 @@
 #!/bin/bash
 # Top-level testbench runs
-# Usage: tb/run_bench.sh [--poppy] [RUN...]
+# Usage: tb/run_bench.sh [--four-state] [RUN...]
 
 set -u
 cd "$(dirname "$0")/.."
 
 simulator=verilator
-if [ "${1:-}" = "--poppy" ]; then
-  simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  simulator=four_state
   shift
 fi
 
@@ -51,7 +51,7 @@ for run in "${runs[@]}"; do
   if [ "$simulator" = verilator ]; then
     timeout 300 "$out/obj/drb_tb" +test=$run +period_ns=$period > "$log" 2>&1
   else
-    timeout 1800 poppy sim -f "$out/files.f" --top drb_tb --threads 1 --cache "$out/cache" \
+    timeout 1800 tools/simulate.sh "$out/files.f" drb_tb "$out/cache" \
       +test=$run +period_ns=$period > "$log" 2>&1
   fi
   status=$?
