@@ -12,7 +12,7 @@ scheduler interface, return ports, AHB-Lite registers).
 ![Routed top](doc/images/drb_top.png)
 
 The design is **not signed off**. Both levels are routed to GDS; the open items are
-listed below and in `tb/pending`.
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ views and are estimates.
 - The top fails sign-off's `port_buffers`: 1,299 DFI and read-clock ports go straight
   into the partitions' south pins with no top-level buffer.
 - The testbench's `rst_fab` run still expects the fabric-reset behaviour that the
-  revised interface specification replaced (listed in `tb/pending`).
+  revised interface specification replaced (listed in `signoff/pending`).
 - The top's whole sign-off run (DRC, LVS, function checks), flat timing on routed
   parasitics, and the Gray-bus table from the routed top have not been run.
 - The top no longer abuts the south edge (partitions lifted 0.54 um to exit
