@@ -112,6 +112,12 @@ scheme = "qualified"
 from = ["u_ahb_regs.rdata_q*", "u_ahb_regs.error_q"]
 reason = "the read data and response, held from before the acknowledge until the fabric side has taken them on the synchronized acknowledge"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a subordinate treats IDLE and BUSY alike as no transfer, and NONSEQ and SEQ alike as a transfer, so only HTRANS[1] is read"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
