@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``drb_top`` is a hard block of 525.53 x 188.19 um that serves four DDR5
+``drb_top`` is a hard block of 525.96 x 190.08 um that serves four DDR5
 subchannels. It sits between the memory scheduler, which feeds its west edge,
 and the four PHYs, which feed its south edge. Returned lines leave on the north
 edge, and the AHB-Lite registers and scan ports are on the east edge. This page

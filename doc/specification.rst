@@ -314,7 +314,7 @@ Floorplan
 The top is four columns, one per subchannel, and each column follows its data
 from the DFI at the south edge to the return port at the north edge. The
 floorplan script derives the die from the macro sizes and the synthesized
-logic of each band, which gives 525.53 x 188.19 um.
+logic of each band, which gives 525.96 x 190.08 um.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +323,8 @@ logic of each band, which gives 525.53 x 188.19 um.
    * - Region
      - Contents
    * - south band
-     - The four partitions abut the south edge side by side, each beside its
-       PHY, with channels of 11.77 um between them.
+     - The four partitions side by side over their PHYs, with channels of
+       11.77 um between them, on a port strip along the south edge.
    * - control band
      - Above each partition, its ``drb_slot_ctrl``, the line store's command
        registers and the tag RAM.
@@ -351,6 +351,14 @@ line, issue and core ports on its north edge. The first synthesis fixed it at
 92.34 x 46.17 um. The four partitions and their three channels take 404.68 um
 of the south edge, centred on it.
 
+Every DFI, read clock and read reset port stands on the south edge under the
+partition pin that it feeds, and has a buffer in the port strip straight above
+it. Sign-off wants a buffer at each switching port, and the partition's own
+input buffers are not visible at the top. The strip is four rows high, and the
+partitions stand on it at 3.24 um, clear of their 2 um halo. The buffers of
+``rd_rstN_n`` also drive a branch that leaves beside the partition for the
+scheduler interface.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -361,10 +369,10 @@ of the south edge, centred on it.
      - 2.16
    * - west and east strips, 2 x 10.04
      - 20.09
-   * - four columns of 125.82
-     - 503.28
+   * - four columns of 125.93
+     - 503.71
    * - total
-     - 525.53
+     - 525.96
 
 .. list-table::
    :header-rows: 1
@@ -372,18 +380,20 @@ of the south edge, centred on it.
 
    * - Die height, south to north
      - um
+   * - port strip, four rows and the partitions' halo
+     - 3.24
    * - partition
      - 46.17
    * - halo, control band, halo
-     - 2.00 + 45.95 + 2.00
+     - 2.00 + 44.87 + 2.00
    * - SRAM row
      - 84.00
    * - halo, output band
-     - 2.00 + 4.99
+     - 2.00 + 4.72
    * - margin
      - 1.08
    * - total
-     - 188.19
+     - 190.08
 
 A column holds five line SRAMs and three pin channels of 14 um. The SRAMs of
 banks 0 and 1, and of banks 2 and 3, stand as mirrored pairs, ``S`` on the west
@@ -393,7 +403,7 @@ orientations the address, control and write-data pins lie low on the pin edge,
 facing the control band, and the read-data pins lie high, facing the output
 band. A channel of 14 um lets the flow place taps in its rows, as sign-off
 wants a tap within 30 um, and holds the hold buffers on the SRAM inputs. The
-SRAM row is 503.28 um wide and overhangs the partitions.
+SRAM row is 503.71 um wide and overhangs the partitions.
 
 The tag RAM stands upright, pins west, in the control band under the backs of
 banks 1 and 2. Turned R90 it would fit a lower band, but its M4 supply bars
@@ -445,9 +455,11 @@ partition's skew plus the difference of the top's arrivals at their pins. With
 80 ps inside the partition, the top must match its arrivals at the four pins
 within 20 ps.
 
-Each ``rd_clkN`` enters at the south edge directly under its partition, whose
-``rd_clk`` pin lies at the die edge, and reaches every read-side register in
-350 ps with 80 ps of skew. ``fab_clk`` has a small tree in the east strip, also
+Each ``rd_clkN`` enters at the south edge directly under its partition, passes
+one clock buffer in the port strip to the partition's ``rd_clk`` pin, and
+reaches every read-side register in 350 ps with 80 ps of skew. The DFI inputs
+pass one buffer each in the same strip, so the clock and its data are delayed
+alike. ``fab_clk`` has a small tree in the east strip, also
 within 80 ps. Clock gates (``drb_clock_gate``) are used only on banks of 64
 bits or more that load under one enable, such as the DFI phase registers, and
 the insertion and skew targets include the gated branches.

@@ -368,14 +368,22 @@ if {[info exists late_clock_masters]} {
 }
 
 # Leave the clock ports that meet only a partition's pin
-# Such a port abuts the pin that it feeds, so it needs no tree.
+# Such a port faces the pin that it feeds across the port strip, through its port buffer, so it
+# needs no tree. A tree there would delay the clock against its DFI data, which passes one
+# buffer alone.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![sta::is_clock [sta::find_pin [$bterm getName]]]} {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] > 0 && 0 ni [lmap iterm $loads {[$iterm getInst] isBlock}]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffered [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    set loads [$buffered getITerms]
+    if {[llength $loads] > 1 && 0 ni [lmap iterm $loads {expr {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]}}]} {
+      lappend stub_nets $net $buffered
+    }
+  } elseif {[llength $loads] > 0 && 0 ni [lmap iterm $loads {[$iterm getInst] isBlock}]} {
     lappend stub_nets $net
   }
 }
@@ -489,6 +497,81 @@ foreach {mode sdc} $modes {
 }
 set_mode $main_mode
 estimate_parasitics -placement
+
+# Balance the partitions' clock pins against the top's registers
+# The builder takes a partition's insertion from its view at one corner and lands the pin early,
+# so the partition's registers lead the top's by up to 90 ps. Each pin that leads by more than the
+# tolerance gets delay cells at its head, the largest that overshoots by no more than the
+# tolerance first, until its registers lag the top's mean by at most the tolerance at the corner
+# where they lead most.
+if {[info exists hierarchy_balance_tolerance]} {
+  set_mode $main_mode
+  proc partition_lead {pin clock targets} {
+    global main_mode
+    set iterm [sta::sta_to_db_pin $pin]
+    set lead {}
+    foreach corner {SS FF} {
+      set paths [view_insertion [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $corner \
+        [get_property $pin slew_max]]
+      set inside [expr {[clock_latency_at $pin $clock ${main_mode}_$corner] + ([lindex $paths 0] + [lindex $paths 1]) / 2}]
+      lappend lead [expr {[dict get $targets $corner] - $inside}]
+    }
+    return $lead
+  }
+  foreach clock [dict keys $clock_limits] {
+    set targets [dict create]
+    foreach corner {SS FF} {
+      set latencies {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+          set latency [clock_latency_at $pin $clock ${main_mode}_$corner]
+          if {$latency ne ""} {
+            lappend latencies $latency
+          }
+        }
+      }
+      dict set targets $corner [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    }
+    foreach inst [$block getInsts] {
+      if {![$inst isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {![sta::is_clock $pin] || [clock_latency_at $pin $clock ${main_mode}_SS] eq "" || \
+            [view_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName] SS 0] eq ""} {
+          continue
+        }
+        set lead [partition_lead $pin $clock $targets]
+        set before $lead
+        set box [$iterm getBBox]
+        set added 0
+        while {[tcl::mathfunc::max {*}$lead] > $hierarchy_balance_tolerance && $added < 16} {
+          set pad [insert_buffer -buffer_cell [lindex $clock_pad_cells 0] -load_pins [list $pin] \
+            -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMax]) / $dbu + $macro_halo + 0.5}]] \
+            -buffer_name ${clock}_partition_pad -net_name ${clock}_partition_pad]
+          incr added
+          foreach cell $clock_pad_cells {
+            replace_cell $pad $cell
+            estimate_parasitics -placement
+            set lead [partition_lead $pin $clock $targets]
+            if {[tcl::mathfunc::max {*}$lead] >= -$hierarchy_balance_tolerance} {
+              break
+            }
+          }
+          [sta::sta_to_db_inst $pad] setDoNotTouch 1
+        }
+        puts [format "Partition pin %s: %d delay cells, lead %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after" \
+          [$iterm getName] $added {*}$before {*}$lead]
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Balance the scan clock's branches
 # In shift every domain takes scan_clk, and the data paths between domains are timed too. A

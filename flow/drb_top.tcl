@@ -33,13 +33,13 @@ set band_cells {
 # of its own. The tag SRAM stands upright under the middle pair of backs, pins west. Turned R90
 # it would fit a lower band, but its M4 supply bars would then run upright under the upright M5
 # straps, which cannot cross them.
-# The partitions stand two rows above the south edge, and the DFI ports reach their pins by short
-# stubs. rd_rstN_n also feeds the scheduler interface, and its branch leaves the stub below the
-# partition: a partition that abuts the edge shuts its south pins in with its blockage.
+# The partitions stand on a strip of port_strip_rows rows along the south edge, under their
+# halo, which holds a buffer for every DFI, read clock and read reset port. Sign-off wants a
+# buffer at each switching port, and the partitions' own input buffers lie beyond the top's view.
 set columns 4
 set macro_halo 2.0
 set partition_channel 12.0
-set partition_lift 0.54
+set port_strip_rows 4
 set sram_channel 14.0
 set line_sram fakeram_256x128
 set line_orients {R180 MX R180 MX R180}
@@ -123,8 +123,10 @@ set pinned_registers {
 # behind a port buffer, and scan_clk splits halfway between the two. The SRAMs' clock pins
 # leave the tree while it is built and then hang four levels above the nearest register leaf,
 # which clocks them some 50 to 100 ps ahead of the registers around them, so that the 50 ps hold
-# of their inputs costs few delay cells. Their setup has several hundred ps to spare. The partitions' core_clk pins are sinks of the tree, which
-# the builder balances by the insertion that the partition's view gives.
+# of their inputs costs few delay cells. Their setup has several hundred ps to spare.
+# The partitions' core_clk pins are sinks of the tree, which the builder balances by the
+# insertion that the partition's view gives. It lands them some 50 ps early, so delay cells at
+# each pin then bring the partition's registers to the top's mean arrival.
 # The trees get no skew on purpose: it put the return port registers up to 40 ps ahead of the
 # mean arrival, from which their outputs' hold is counted, and hold repair on global routes then
 # took 6,800 delay cells.
@@ -146,6 +148,7 @@ set late_clock_masters {fakeram_256x128 fakeram7_256x32}
 set macro_clock_levels 4
 set clock_pad_cells {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set scan_balance_tolerance 10
+set hierarchy_balance_tolerance 10
 
 # Ports
 set bare_inputs {scan_in*}

@@ -221,10 +221,11 @@ proc place_edge {edge ports layer_names span} {
 
 # Place ports on the die edge under the macro pins that they feed
 # Each port takes the shape of the macro pin on its net that lies on the macro's side facing the
-# same edge, moved onto the die edge, so the two shapes coincide where the macro abuts the edge
-# and face each other across a stub where it stands off.
+# same edge, moved onto the die edge. A port whose track lies too near a strap of the core grid
+# moves to the nearest free track clear of it, because the strap leaves its via no room.
 proc place_under {edge ports} {
   global block die dbu
+  set shapes {}
   foreach port $ports {
     set net [[$block findBTerm $port] getNet]
     set shape ""
@@ -242,17 +243,39 @@ proc place_under {edge ports} {
         continue
       }
       set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-      set shape [list [[$box getTechLayer] getName] $rect $offset]
+      set shape [list [expr {([$rect xMin] + [$rect xMax]) / 2.0 / $dbu}] $port [[$box getTechLayer] getName] $rect $offset]
     }
     if {$shape eq ""} {
       error "port $port has no macro pin facing the $edge edge"
     }
-    lassign $shape layer_name rect offset
+    lappend shapes $shape
+  }
+  set clear [dict create]
+  set used [dict create]
+  set moved 0
+  foreach shape [lsort -real -index 0 $shapes] {
+    lassign $shape along port layer_name rect offset
+    if {![dict exists $clear $layer_name]} {
+      dict set clear $layer_name [edge_tracks $edge $layer_name]
+    }
+    set best ""
+    foreach track [dict get $clear $layer_name] {
+      if {![dict exists $used $layer_name,$track] && ($best eq "" || abs($track - $along) < abs($best - $along))} {
+        set best $track
+      }
+    }
+    if {$best eq ""} {
+      error "no free track on $layer_name for $port"
+    }
+    if {abs($best - $along) > 1e-4} {
+      incr moved
+    }
+    dict set used $layer_name,$best 1
     place_pin -pin_name $port -layer $layer_name \
-      -location [list [expr {([$rect xMin] + [$rect xMax]) / 2.0 / $dbu}] [expr {(([$rect yMin] + [$rect yMax]) / 2.0 + $offset) / $dbu}]] \
+      -location [list $best [expr {(([$rect yMin] + [$rect yMax]) / 2.0 + $offset) / $dbu}]] \
       -pin_size [list [expr {double([$rect dx]) / $dbu}] [expr {double([$rect dy]) / $dbu}]]
   }
-  puts "Placed [llength $ports] pins on the $edge edge under their macro pins"
+  puts "Placed [llength $ports] pins on the $edge edge under their macro pins, $moved of them moved clear of the straps"
 }
 
 # Place the pins by the level's plan

@@ -197,6 +197,7 @@ puts [format "Partitions: %d x %.3f um with channels of %.3f um, %.3f um from %.
 set control_area [expr {[dict get $band_area control] / $columns / $band_utilization + \
   ($tag_width + 2 * $macro_halo) * ($tag_height + 2 * $macro_halo)}]
 set control_band [snap_up [expr {max($control_area / $column_pitch, $tag_height + $macro_halo)}] $row_height]
+set partition_lift [snap_up [expr {$port_strip_rows * $row_height + $macro_halo}] $row_height]
 set control_start [expr {$partition_lift + $partition_height + $macro_halo}]
 set sram_grid 2.16
 set sram_y [expr {[snap_up [expr {$control_start + $control_band + $macro_halo - 1.08}] $sram_grid] + 1.08}]
@@ -215,7 +216,8 @@ puts [format "Die height: %.3f lift + %.3f partition + %.3f halo + %.3f control 
 puts [format "Die %.3f x %.3f um" $die_width $die_height]
 
 # Make rows and tracks
-# The core reaches the south edge, and the partitions stand partition_lift above it.
+# The core reaches the south edge, and the partitions stand partition_lift above it, so that the
+# rows of the port strip stay clear of their halo.
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin 0 [expr {$die_width - $core_margin}] $core_top]
 source $tracks_script

@@ -123,30 +123,88 @@ if {[info exists port_registers]} {
   }
 }
 
-# Keep buffers off ports that stand on a macro pin
-# A DFI port stands on its partition's pin, or faces it across a stub shorter than a halo, so a
-# buffer at the port could only stand outside the partition and would lengthen the wire it was
-# to shorten. Such a net stays as it is through placement and repair. Where it also runs to
-# other loads (rd_rstN_n), a buffer beside the macro takes those loads, and placement and repair
-# go on from there.
+# Buffer the ports under the partitions
+# A DFI port faces its partition's pin across the port strip, or stands a few tracks aside where
+# a strap of the core grid took the track under the pin. Its buffer stands in the strip
+# straight over the port, in the first free site of the next strip row in turn, and is fixed
+# there. Where the port also runs to other loads (rd_rstN_n), a buffer beside the macro takes
+# those loads first. Both nets stay as they are through placement and repair.
+proc strip_rows {macro} {
+  global block macro_halo dbu
+  set outline [$macro getBBox]
+  set floor [expr {[$outline yMin] - round($macro_halo * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $floor && [$box xMin] < [$outline xMax] && [$box xMax] > [$outline xMin]} {
+      lappend rows $row
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+}
+proc strip_site {row x width} {
+  global taken
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+  set key [$row getName]
+  while {$x + $width <= [$box xMax]} {
+    set clear 1
+    foreach span [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set clear 0
+        set x [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+        break
+      }
+    }
+    if {$clear} {
+      dict lappend taken $key [list $x [expr {$x + $width}]]
+      return $x
+    }
+  }
+  error "no free site in [$row getName] for a port buffer"
+}
+
 set touching {}
 set split 0
+set strip_buffers 0
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == [$box yMin]} {
+        dict lappend taken [$row getName] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
 set die [$block getDieArea]
 set reach [expr {[info exists macro_halo] ? round($macro_halo * $dbu) : 0}]
+set next_row [dict create]
+set south_ports {}
 foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] > 0} {
+    lappend south_ports [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $bterm]
+  }
+}
+foreach entry [lsort -integer -index 0 $south_ports] {
+  set bterm [lindex $entry 1]
   set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$bterm getBPins]] == 0 || [$bterm getSigType] in {POWER GROUND}} {
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set across_y [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] ? $reach : 0}]
-  set across_x [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax] ? $reach : 0}]
+  if {[$box yMin] != [$die yMin]} {
+    continue
+  }
   set macro ""
   set others {}
   foreach iterm [$net getITerms] {
     set pin [$iterm getBBox]
-    if {[[$iterm getInst] isBlock] && [$pin xMin] <= [$box xMax] + $across_x && [$pin xMax] >= [$box xMin] - $across_x && \
-        [$pin yMin] <= [$box yMax] + $across_y && [$pin yMax] >= [$box yMin] - $across_y} {
+    if {[[$iterm getInst] isBlock] && abs([$pin xCenter] - [$box xCenter]) <= $reach} {
       set macro [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
       lappend others [sta::find_pin [$iterm getName]]
@@ -155,13 +213,14 @@ foreach bterm [$block getBTerms] {
   if {$macro eq ""} {
     continue
   }
+
+  # Take the other loads to a buffer beside the macro
   if {[llength $others] > 0} {
     set outline [$macro getBBox]
-    set halo [expr {round($macro_halo * $dbu)}]
     set places [list \
-      [list [$box xCenter] [expr {[$outline yMax] + $halo}]] \
-      [list [expr {[$outline xMin] - $halo}] [$box yCenter]] \
-      [list [expr {[$outline xMax] + $halo}] [$box yCenter]]]
+      [list [$box xCenter] [expr {[$outline yMax] + $reach}]] \
+      [list [expr {[$outline xMin] - $reach}] [$box yCenter]] \
+      [list [expr {[$outline xMax] + $reach}] [$box yCenter]]]
     set places [lsort -integer -index 2 [lmap place $places {
       lassign $place x y
       list $x $y [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
@@ -171,10 +230,32 @@ foreach bterm [$block getBTerms] {
       -buffer_name [$bterm getName]_split -net_name [$bterm getName]_split
     incr split
   }
-  lappend touching $net
-  $net setDoNotTouch 1
+
+  # Put the port's buffer in the strip over the port
+  set rows [strip_rows $macro]
+  if {[llength $rows] == 0} {
+    error "no port strip under [$macro getName] for [$bterm getName]"
+  }
+  set cell [expr {[sta::is_clock_src [sta::find_pin [$bterm getName]]] ? $port_clock_buffer : $port_buffer}]
+  set index [expr {[dict exists $next_row [$macro getName]] ? [dict get $next_row [$macro getName]] : 0}]
+  dict set next_row [$macro getName] [expr {($index + 1) % [llength $rows]}]
+  set row [lindex $rows $index]
+  set width [[[$block getDataBase] findMaster $cell] getWidth]
+  set x [strip_site $row [expr {[$box xCenter] - $width / 2}] $width]
+  regsub -all {[][]} [$bterm getName] {_} base
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]] \
+    -buffer_name ${base}_port -net_name ${base}_buffered]]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  incr strip_buffers
+  lappend touching [$bterm getNet] [[$buffer getFirstOutput] getNet]
+  [$bterm getNet] setDoNotTouch 1
+  [[$buffer getFirstOutput] getNet] setDoNotTouch 1
 }
-puts "Left [llength $touching] ports on macro pins without port buffers, [set split] of them with a buffer for their other loads"
+puts "Buffered $strip_buffers ports in the strips under the partitions, $split of them with a buffer for their other loads"
 
 # Place globally
 global_placement -timing_driven -density $place_density -random_seed $::env(FLOW_SEED)

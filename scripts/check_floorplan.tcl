@@ -299,16 +299,19 @@ if {[info exists line_orients]} {
     "$line_count line SRAMs in the orientation of their bank[expr {[llength $misoriented] ? ": [lrange $misoriented 0 3]" : ""}]"
 }
 
-# Check the partitions on the south edge and the channels between them
+# Check the partitions on the port strip and the channels between them
 if {[dict exists $target partition_channel]} {
   set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
     [lmap inst $macros {expr {[[$inst getMaster] getName] in [lmap abstract $::env(FLOW_ABSTRACTS) {file tail $abstract}] ? $inst : [continue]}}]]
-  set off_edge {}
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  set lift [expr {ceil(($port_strip_rows * $row_height + $macro_halo) / $row_height - 1e-6) * $row_height}]
+  set off_strip {}
   set wide {}
   set previous ""
   foreach inst $partitions {
-    if {[[$inst getBBox] yMin] != [$die yMin]} {
-      lappend off_edge "[$inst getName] at [expr {([[$inst getBBox] yMin] - [$die yMin]) / $dbu}] um"
+    set height [expr {double([[$inst getBBox] yMin] - [$die yMin]) / $dbu}]
+    if {abs($height - $lift) > 1e-3} {
+      lappend off_strip [format "%s at %.3f um" [$inst getName] $height]
     }
     if {$previous ne ""} {
       set gap [expr {([[$inst getBBox] xMin] - [[$previous getBBox] xMax]) / $dbu}]
@@ -318,12 +321,16 @@ if {[dict exists $target partition_channel]} {
     }
     set previous $inst
   }
-  verdict [expr {[llength $partitions] > 0 && [llength $off_edge] == 0}] macros/south_edge \
-    "[llength $partitions] partitions abut the south edge[expr {[llength $off_edge] ? ", not: $off_edge" : ""}]"
+  verdict [expr {[llength $partitions] > 0 && [llength $off_strip] == 0}] macros/port_strip \
+    [format "%d partitions on the port strip, %.3f um above the south edge%s" [llength $partitions] $lift \
+      [expr {[llength $off_strip] ? ", not: $off_strip" : ""}]]
   verdict [expr {[llength $partitions] > 0 && [llength $wide] == 0}] macros/channels \
     "channels between partitions within [dict get $target partition_channel] um[expr {[llength $wide] ? ", not: $wide" : ""}]"
 
-  # Check that each south port has the shape of the partition pin on its net
+  # Check that each south port feeds one buffer in the strip, under the partition pin that it drives
+  # The buffer drives a partition pin within a micron of the port, where the port moved off a strap,
+  # and stands below the partition's halo within the partition's width.
+  set pin_reach [expr {round(1.0 * $dbu)}]
   set unmatched {}
   set under 0
   foreach bterm [$block getBTerms] {
@@ -332,12 +339,21 @@ if {[dict exists $target partition_channel]} {
       continue
     }
     incr under
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
     set met 0
-    foreach iterm [[$bterm getNet] getITerms] {
-      set pin [$iterm getBBox]
-      if {[[$iterm getInst] isBlock] && [$pin xMin] == [$box xMin] && [$pin xMax] == [$box xMax] && \
-          [$pin yMin] == [$box yMin] && [$pin yMax] == [$box yMax]} {
-        set met 1
+    if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+      foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+        set inst [$iterm getInst]
+        set pin [$iterm getBBox]
+        if {[$inst isBlock] && abs([$pin xCenter] - [$box xCenter]) <= $pin_reach} {
+          set cell_box [$buffer getBBox]
+          set outline [$inst getBBox]
+          if {[$cell_box yMax] <= [$outline yMin] - round($macro_halo * $dbu) && \
+              [$cell_box xMin] >= [$outline xMin] && [$cell_box xMax] <= [$outline xMax]} {
+            set met 1
+          }
+        }
       }
     }
     if {!$met} {
@@ -345,7 +361,7 @@ if {[dict exists $target partition_channel]} {
     }
   }
   verdict [expr {$under > 0 && [llength $unmatched] == 0}] pins/under_partitions \
-    "$under south ports on their partition pins[expr {[llength $unmatched] ? ", not: [lrange $unmatched 0 4]" : ""}]"
+    "$under south ports buffered in the strip under their partition pins[expr {[llength $unmatched] ? ", not: [lrange $unmatched 0 4]" : ""}]"
 }
 
 # Check ports over their own column and at the centre

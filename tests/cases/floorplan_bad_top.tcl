@@ -54,7 +54,7 @@ set sram [$block findInst {u_line_store1.g_bank\[0\].u_line.u_macro}]
 turn $sram R0
 puts "Turned [$sram getName] to R0"
 
-# Lift a partition off the south edge
+# Lift a partition off its port strip
 shift [$block findInst u_subch1] 0 1.08
 puts "Lifted u_subch1 by 1.08 um"
 
