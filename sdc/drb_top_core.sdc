@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # 613.3 ps, in both directions.
 set sched_inputs [get_ports {sch_acc_valid* sch_acc_tag* sch_iss_valid* sch_iss_slot*}]
 set sched_outputs [get_ports {sch_acc_ready* sch_iss_ready* sch_crd_count*}]
-set outside [at_mean_arrival core_clk]
+set outside [port_reference core_clk]
 set_input_delay {*}$outside -max 613.3 $sched_inputs
 set_input_delay {*}$outside -min 0 $sched_inputs
 set_output_delay {*}$outside -max 613.3 $sched_outputs

@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # outputs 4 ns before the next edge. Functional ports are timed alike, although in shift every
 # flop takes its scan input.
 set inputs [get_ports {scan_in* sch_acc_valid* sch_acc_tag* sch_iss_valid* sch_iss_slot* core_rst_n rd_rst*_n dfi* fab_rst_n ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set outside [at_mean_arrival scan_clk]
+set outside [port_reference scan_clk]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 1000 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
