@@ -684,7 +684,7 @@ if {[info exists scan_balance_tolerance]} {
 }
 
 # Repair limits and setup
-repair_design
+repair_design {*}[expr {[info exists repair_case_ports] && $repair_case_ports ? {-case_ports} : {}}]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
 # Repair hold in every mode at both corners

@@ -158,8 +158,11 @@ set async_reset_pins {RESETN SETN}
 # Repair
 # Hold repair on global routes aims at zero. Any margin there also pads every end that meets
 # hold narrowly against crosstalk, which sign-off does not count, and took 3,110 delay cells.
-# The ECO stage mends what extraction moves.
+# The ECO stage mends what extraction moves. Scan enable is held by case analysis in both
+# modes, so repair leaves its tree alone unless asked, and once placement had moved its loads its
+# leaves reached 0.53 ns of slew at sign-off.
 set setup_margin 20
+set repair_case_ports 1
 set hold_margin 10
 set route_hold_margin -0.1
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -31,7 +31,7 @@ puts "Global routing ended without overflow"
 # The routes follow each change, and hold keeps its margin for the extracted wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}[expr {[info exists repair_case_ports] && $repair_case_ports ? {-case_ports} : {}}]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -skip_pin_swap -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}] \
