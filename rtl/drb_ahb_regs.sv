@@ -299,10 +299,10 @@ module drb_ahb_regs (
     end
   end
 
-  // Drive OKAY and ready from the assertion of the fabric reset on, as AHB-Lite asks of a subordinate in reset
+  // Drive OKAY, ready and zero data from the assertion of the fabric reset on, as AHB-Lite asks of a subordinate in reset
   assign ahb_hreadyout = hreadyout_q | ~fab_rst_n;
   assign ahb_hresp = hresp_q & fab_rst_n;
-  assign ahb_hrdata = hrdata_q;
+  assign ahb_hrdata = hrdata_q & {32{fab_rst_n}};
 
   // Synchronize the request
   drb_sync #(
