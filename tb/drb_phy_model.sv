@@ -41,11 +41,12 @@ package drb_phy_model_pkg;
       queue.push_back(r);
     endfunction
 
-    // Line with no issue behind it
-    function void push_orphan(longint due, logic [639:0] line);
+    // Line with no issue behind it, or one that the block cannot capture
+    function void push_orphan(longint due, logic [639:0] line, bit uncaptured = 0);
       drb_read r = new();
       r.subchannel = subchannel;
       r.orphan = 1;
+      r.uncaptured = uncaptured;
       r.due_cycle = due;
       r.line = line;
       r.kind = ISSUE_ERROR;

@@ -22,6 +22,11 @@ package drb_ref_model_pkg;
   localparam int LINE_LAG_MAX = 10;
   localparam int CUTOFF = 6;
 
+  // Counted from e, the last core edge at or before the read-clock edge that registers the burst's last phase,
+  // V lies between e+6 and e+9
+  localparam int LAST_PHASE_LAG_MIN = 6;
+  localparam int LAST_PHASE_LAG_MAX = 9;
+
   // The stamp is the timestamp of an edge E, n0 - E edges before n0
   localparam int STAMP_LAG_MIN = 1;
   localparam int STAMP_LAG_MAX = 4;
@@ -111,6 +116,7 @@ package drb_ref_model_pkg;
     longint last_cycle;
     longint lost_cycle;
     bit orphan;
+    bit uncaptured;
 
     function new();
       state = READ_WAITING;
@@ -128,15 +134,13 @@ package drb_ref_model_pkg;
     // Window of the edge V at which the top sees a delivered line. A burst without a gap completes its second word
     // one or two core edges after n0; after a gap, which the partition counts on, V follows the last phase alone.
     function longint line_low();
-      if (last_cycle - first_cycle <= 2)
-        return max2(first_cycle + LINE_LAG_MIN, last_cycle + LINE_LAG_MIN - 2);
-      return last_cycle + LINE_LAG_MIN - 2;
+      return max2(first_cycle + LINE_LAG_MIN, last_cycle + LAST_PHASE_LAG_MIN);
     endfunction
 
     function longint line_high();
       if (last_cycle - first_cycle <= 2)
-        return min2(first_cycle + LINE_LAG_MAX, last_cycle + LINE_LAG_MAX - 1);
-      return last_cycle + LINE_LAG_MAX - 1;
+        return min2(first_cycle + LINE_LAG_MAX, last_cycle + LAST_PHASE_LAG_MAX);
+      return last_cycle + LAST_PHASE_LAG_MAX;
     endfunction
 
     // Window of the edge at which the top sees the line or the lost report
@@ -491,8 +495,29 @@ package drb_ref_model_pkg;
       return r;
     endfunction
 
+    // Settle an issue that the model could not classify, as the block's ISSUE_ERRORS showed it
+    function void resolve(drb_read r, bit refused);
+      if (r.kind != ISSUE_UNSURE)
+        return;
+      issue_unsure[r.subchannel]--;
+      if (!refused) begin
+        r.kind = ISSUE_NORMAL;
+        return;
+      end
+      r.kind = ISSUE_ERROR;
+      issue_errors[r.subchannel]++;
+      foreach (r.owner.reads[i])
+        if (r.owner.reads[i] == r) begin
+          r.owner.reads.delete(i);
+          break;
+        end
+      r.owner = null;
+    endfunction
+
     // DFI has delivered the last phase of a read
     function void line_delivered(drb_read r);
+      if (r.uncaptured)
+        return;
       if (r.orphan) begin
         orphans[r.subchannel]++;
         return;

@@ -8,11 +8,15 @@ module drb_tb;
 
   localparam real READ_PERIOD_NS = 1.25;
   localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int FABRIC_RESET_EDGES = 2;
   localparam int RD_CUT_MAX = 8;
   localparam int RD_RECOVER_MAX = 24;
   localparam int ISSUE_ROOM = 40;
   localparam int RD_FLUSH_MAX = 160;
   localparam int ISSUE_OPEN_MAX = 24;
+  localparam int SHORT_LATENCY = 12;
+  localparam int RETRY_HOLD = 20;
+  localparam int HELD_HOLD = 402;
   localparam logic [31:0] ID_VALUE = 32'h4452_4231;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] BLOCK_STATUS_ADDRESS = 12'h004;
@@ -162,8 +166,9 @@ module drb_tb;
   int accepts_total [4];
   int issues_total [4];
   int ahb_phase;
-  int fab_reset_edges;
+  int fab_edges_out;
   int trace_subchannel = -1;
+  drb_read sweep_issue [4];
 
   // Fail with a message
   function automatic void fail(string text);
@@ -234,18 +239,21 @@ module drb_tb;
     end
   end
 
-  // Check the AHB outputs in the middle of each fabric cycle
+  // Count the fabric edges that have sampled fab_rst_n high since it was last low
   always @(posedge fab_clk) begin
     if (setup_done)
-      fab_reset_edges = fab_rst_n ? 0 : fab_reset_edges + 1;
+      fab_edges_out = fab_rst_n ? fab_edges_out + 1 : 0;
   end
 
+  // Check the AHB outputs in the middle of each fabric cycle. From the assertion of fab_rst_n until the block's
+  // fabric reset has ended, two edges after the release, the block must be ready with an OKAY and zero data.
   always @(negedge fab_clk) begin
     if (setup_done && cycle > 40) begin
-      if (fab_reset_edges >= 1) begin
-        if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
-          fail($sformatf("AHB outputs in fabric reset: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout, ahb_hresp,
-                         ahb_hrdata));
+      if (!fab_rst_n || fab_edges_out <= FABRIC_RESET_EDGES) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
+          fail($sformatf("AHB outputs %0s fabric reset: hreadyout %b hresp %b hrdata %08h",
+                         fab_rst_n ? $sformatf("%0d edges after the release of", fab_edges_out) : "in", ahb_hreadyout,
+                         ahb_hresp, ahb_hrdata));
       end else begin
         if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp) || $isunknown(ahb_hrdata))
           fail("unknown AHB output");
@@ -353,7 +361,7 @@ module drb_tb;
           read = model.issue(s, cycle, sch_iss_slot[8*s +: 8], random.line());
           read.due_cycle = cycle + plan.latency;
           read.start_phase = plan.start_phase;
-          if (plan.expect_error != (read.kind == ISSUE_ERROR))
+          if (!plan.expect_any && plan.expect_error != (read.kind == ISSUE_ERROR))
             fail($sformatf("subchannel %0d: issue of slot %0d classified against the plan", s, read.slot));
           phy[s].push(read);
           if (s == trace_subchannel)
@@ -409,6 +417,20 @@ module drb_tb;
     return -1;
   endfunction
 
+  // Subchannel whose accepts a write holds for its idle check, or -1. A CTRL or LATENCY value that does not fit
+  // the register is refused without a check and must leave accept ready alone.
+  function automatic int checked_subchannel(logic [11:0] address, logic [31:0] data, logic [2:0] size);
+    int s;
+    s = config_subchannel(address);
+    if (s < 0 || size != 3'b010)
+      return -1;
+    if (address == register_address(s, CTRL_OFFSET) && data[31:1] != 0)
+      return -1;
+    if (address == register_address(s, LATENCY_OFFSET) && (data[31:12] != 0 || data[11:0] < LATENCY_MIN))
+      return -1;
+    return s;
+  endfunction
+
   // AHB-Lite transfer, driven 100 ps after each fabric edge; with aligned set the address phase starts at once
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data_out,
                               input logic [2:0] size, input bit aligned,
@@ -420,7 +442,7 @@ module drb_tb;
     response_error = 0;
     data_in = '0;
     waits = 0;
-    target = write ? config_subchannel(address) : -1;
+    target = write ? checked_subchannel(address, data_out, size) : -1;
     if (!aligned) begin
       @(posedge fab_clk);
       #(0.1);
@@ -898,6 +920,16 @@ module drb_tb;
       note($sformatf("round %0d done, %0d/%0d/%0d/%0d accepts", round, accepts_total[0], accepts_total[1],
                      accepts_total[2], accepts_total[3]));
     end
+
+    // Put gaps in most bursts, so that many words span three or more read-clock cycles
+    note("bursts with gaps in most of them");
+    for (int s = 0; s < 4; s++) begin
+      phy[s].inner_gap_percent = 60;
+      traffic(s, 20, 50, 1, 10, 30, 60);
+    end
+    wait_quiet(5000, "bursts with gaps");
+    for (int s = 0; s < 4; s++)
+      phy[s].inner_gap_percent = 3;
     for (int s = 0; s < 4; s++) begin
       note($sformatf("subchannel %0d: %0d valid, %0d late, %0d retries, %0d issues dropped after the release, %0d gaps inside bursts",
                      s, model.valid_seen[s], model.late_seen[s], scheduler[s].retries_made, scheduler[s].dropped_plans,
@@ -980,6 +1012,8 @@ module drb_tb;
   // Error cases on one subchannel
   task automatic error_script(int s);
     longint start;
+    drb_read first_line;
+    int reads;
     scheduler[s].auto_issue = 0;
     cycles(3 * s);
 
@@ -1010,6 +1044,13 @@ module drb_tb;
     scheduler[s].plan_issue(4, model.accepts[s][4].release_cycle + 2, 40, -1, 1);
     while (scheduler[s].plans.size() != 0)
       cycles(1);
+    reads = model.reads[s].size();
+    if (model.reads[s][reads - 3].issue_cycle != model.accepts[s][0].release_cycle - DECISION_LEAD - ACCEPT_DELAY - 1
+        || model.reads[s][reads - 2].issue_cycle != model.accepts[s][3].release_cycle - DECISION_LEAD - ACCEPT_DELAY)
+      fail($sformatf("subchannel %0d: issues at and after the release decision made at edges %0d and %0d, %0d and %0d before the releases",
+                     s, model.reads[s][reads - 3].issue_cycle, model.reads[s][reads - 2].issue_cycle,
+                     model.accepts[s][0].release_cycle - model.reads[s][reads - 3].issue_cycle,
+                     model.accepts[s][3].release_cycle - model.reads[s][reads - 2].issue_cycle));
 
     // Send a line with an empty issue queue, then check that later traffic is aligned
     start = cycle;
@@ -1028,8 +1069,59 @@ module drb_tb;
     scheduler[s].plan_issue(6, cycle + 90, 40);
     while (scheduler[s].plans.size() != 0)
       cycles(1);
+
+    // Issue slot 7 twice, the second line late, then again 3 and 9 port edges after e of the first line: the
+    // first of these is refused and the second is a retry
+    traffic(s, 1, 100, 1, 1, 40, 40);
+    while (scheduler[s].accept_budget > 0)
+      cycles(1);
+    scheduler[s].plan_issue(7, cycle + 1, 40);
+    scheduler[s].plan_issue(7, cycle + 1, 100);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
+    first_line = model.accepts[s][7].reads[0];
+    scheduler[s].plan_after_line(7, first_line, 3, 40, 1);
+    scheduler[s].plan_after_line(7, first_line, 9, 40, 0);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
+    reads = model.reads[s].size();
+    for (int i = 0; i < 2; i++) begin
+      drb_read third;
+      third = model.reads[s][reads - 2 + i];
+      if (third.slot != 7 || third.issue_cycle - first_line.last_cycle != 3 + 6 * i)
+        fail($sformatf("subchannel %0d: issue of slot %0d at edge %0d, %0d edges after e of the first line, planned at %0d",
+                       s, third.slot, third.issue_cycle, third.issue_cycle - first_line.last_cycle, 3 + 6 * i));
+    end
     scheduler[s].auto_issue = 1;
     traffic(s, 8, 100, 1, 6, 40, 60);
+  endtask
+
+  // Accept one read, issue it twice with the second line late, then once more a number of port edges after e of
+  // the first line, where the outcome may depend on the clock phases
+  task automatic third_issue_near_line(int s, int offset);
+    int slot;
+    drb_read first_line;
+    drb_read third;
+    scheduler[s].auto_issue = 0;
+    cycles(2 * s);
+    slot = model.accepts[s].size() % SLOTS;
+    traffic(s, 1, 100, 1, 1, 40, 40);
+    while (scheduler[s].accept_budget > 0)
+      cycles(1);
+    scheduler[s].plan_issue(slot, cycle + 1, 40);
+    scheduler[s].plan_issue(slot, cycle + 1, 100);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
+    first_line = model.reads[s][model.reads[s].size() - 2];
+    scheduler[s].plan_after_line(slot, first_line, offset, 40, 0, 1);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
+    third = model.reads[s][model.reads[s].size() - 1];
+    if (third.slot != slot || third.issue_cycle - first_line.last_cycle != offset)
+      fail($sformatf("subchannel %0d: third issue of slot %0d %0d edges after e of the first line, planned at %0d", s,
+                     slot, third.issue_cycle - first_line.last_cycle, offset));
+    sweep_issue[s] = third;
+    scheduler[s].auto_issue = 1;
   endtask
 
   task automatic run_errors();
@@ -1058,6 +1150,9 @@ module drb_tb;
       a = model.accepts[s][6];
       if (!a.released_valid || a.reads.size() != 2 || a.reads[0].state != READ_DELIVERED)
         fail($sformatf("subchannel %0d: slot issued again after its stored copy not released valid", s));
+      a = model.accepts[s][7];
+      if (!a.released_valid || a.reads.size() != 3)
+        fail($sformatf("subchannel %0d: slot retried after e of its first line not released valid with three issues", s));
       check_counters(s, "errors");
       clear_counters(s);
     end
@@ -1092,6 +1187,42 @@ module drb_tb;
     model.set_latency(1, 210);
     expect_read(register_address(1, LATENCY_OFFSET), 210, 32'hffff_ffff, "LATENCY after a SEQ write");
 
+    // Make third issues 3 to 6 port edges after e, one of which can meet the edge at which the first line takes
+    // the slot from WAIT2 to WAIT1. ISSUE_ERRORS tells which were refused, so that each release is checked exactly.
+    note("third issues 3 to 6 edges after e of the first line");
+    for (int s = 0; s < 4; s++)
+      program_latency(s, 400);
+    for (int offset = 3; offset <= 6; offset++) begin
+      int refused;
+      int errors_before [4];
+      for (int s = 0; s < 4; s++) begin
+        read_register(register_address(s, COUNTER_OFFSET), value);
+        errors_before[s] = int'(value[15:0]);
+      end
+      fork
+        third_issue_near_line(0, offset);
+        third_issue_near_line(1, offset);
+        third_issue_near_line(2, offset);
+        third_issue_near_line(3, offset);
+      join
+      cycles(12);
+      refused = 0;
+      for (int s = 0; s < 4; s++) begin
+        drb_read third;
+        int change;
+        third = sweep_issue[s];
+        read_register(register_address(s, COUNTER_OFFSET), value);
+        change = int'(value[15:0]) - errors_before[s];
+        if (change != 0 && change != 1 || third.kind == ISSUE_ERROR && change != 1 || third.kind == ISSUE_NORMAL && change != 0)
+          fail($sformatf("subchannel %0d: ISSUE_ERRORS rose by %0d for a third issue %0d edges after e, classified %s", s,
+                         change, offset, third.kind.name()));
+        else
+          model.resolve(third, change == 1);
+        refused += change;
+      end
+      note($sformatf("third issues %0d edges after e: %0d of 4 refused", offset, refused));
+    end
+
     // Overrun: a read clock far above its rate fills the elastic buffer
     note("overrun on subchannel 3 with its read clock at 2 GHz");
     read_half_ns[3] = 0.25;
@@ -1116,6 +1247,38 @@ module drb_tb;
 
   // Core reset in mid-traffic, with the read clock of subchannel 2 stopped through it
   task automatic run_rst_core();
+    logic [31:0] value;
+    bit error_response;
+    int orphans_before [4];
+
+    // Hold the scan clock low in test mode, which stops every clock root, so that no DFI word is captured
+    for (int s = 0; s < 4; s++) begin
+      read_register(register_address(s, COUNTER_OFFSET + 12), value);
+      orphans_before[s] = int'(value[15:0]);
+    end
+    note("test mode with the scan clock held low, three bursts on each DFI");
+    @(negedge core_clk);
+    #(0.1);
+    test_mode = 1;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 3; i++)
+        phy[s].push_orphan(cycle, random.line(), 1);
+    for (int s = 0; s < 4; s++)
+      while (phy[s].busy())
+        cycles(1);
+    cycles(10);
+    @(negedge core_clk);
+    #(0.1);
+    test_mode = 0;
+    cycles(30);
+    for (int s = 0; s < 4; s++) begin
+      read_register(register_address(s, COUNTER_OFFSET + 12), value);
+      if (value[15:0] != orphans_before[s])
+        fail($sformatf("subchannel %0d: ORPHAN_COUNT %0d after bursts in test mode, %0d before", s, value[15:0],
+                       orphans_before[s]));
+      check_idle_status(s, 0);
+    end
+
     for (int s = 0; s < 4; s++) begin
       program_latency(s, 200);
       traffic(s, (s >= 2) ? 20 * s - 20 : 80, 100, 1, 8, 60, 100);
@@ -1131,8 +1294,14 @@ module drb_tb;
     note($sformatf("core reset with %0d/%0d/%0d/%0d reads outstanding, read clock 2 stopped", model.outstanding(0),
                    model.outstanding(1), model.outstanding(2), model.outstanding(3)));
     fork
-      core_reset(80);
       begin
+        cycles(18);
+        core_reset(80);
+      end
+      begin
+        // Start a LATENCY write that is still being checked when the core reset is asserted
+        register_write(register_address(2, LATENCY_OFFSET), 300, error_response);
+        note($sformatf("LATENCY write cut by the core reset ended with %0s", error_response ? "ERROR" : "OKAY"));
         cycles(RESET_WINDOW + 2);
         expect_read(ID_ADDRESS, ID_VALUE, 32'hffff_ffff, "ID during core reset");
         expect_error_read(register_address(0, LATENCY_OFFSET), "LATENCY during core reset");
@@ -1214,8 +1383,10 @@ module drb_tb;
           fail($sformatf("subchannel %0d: accept %0d after the resets not released valid", s, i));
   endtask
 
-  // Fabric reset cutting a transfer, then an access at the first edge that takes one
-  task automatic fab_reset_during(bit write, logic [11:0] address, logic [31:0] value, int delay);
+  // Fabric reset cutting a transfer. It is asserted a number of fabric edges into the transfer or, with
+  // after_hold set, once accept ready of subchannel 3 has fallen for the idle check of the write.
+  task automatic fab_reset_during(bit write, logic [11:0] address, logic [31:0] value, int delay, bit after_hold,
+                                  int length);
     logic [31:0] unused;
     bit error_response;
     bit aborted;
@@ -1223,66 +1394,203 @@ module drb_tb;
     fork
       ahb_transfer(write, address, value, 3'b010, 0, unused, error_response, aborted, waits);
       begin
-        @(posedge fab_clk);
-        repeat (delay) @(posedge fab_clk);
+        if (after_hold) begin
+          longint start;
+          start = cycle;
+          do
+            @(posedge core_clk);
+          while (sch_acc_ready[3] && cycle - start < 200);
+          if (sch_acc_ready[3])
+            fail("accept ready of subchannel 3 not lowered for the idle check of a LATENCY write");
+          @(posedge fab_clk);
+        end else begin
+          @(posedge fab_clk);
+          repeat (delay) @(posedge fab_clk);
+        end
         #(0.4);
         fab_rst_n = 0;
         ahb_hsel = 0;
         ahb_htrans = 2'b00;
+        repeat (length) @(posedge fab_clk);
+        #(0.2);
+        fab_rst_n = 1;
       end
     join
-    note($sformatf("fabric reset %s the %s of %03h", aborted ? "cut" : "followed", write ? "write" : "read", address));
-    repeat (8) @(posedge fab_clk);
-    #(0.2);
-    fab_rst_n = 1;
+    note($sformatf("fabric reset of %0d edges %0s the %0s of %03h", length, aborted ? "cut" : "followed",
+                   write ? "write" : "read", address));
   endtask
 
-  task automatic first_access(logic [11:0] address, output logic [31:0] value);
-    bit error_response;
-    bit aborted;
-    int waits;
-    ahb_transfer(0, address, '0, 3'b010, 1, value, error_response, aborted, waits);
-    if (error_response || aborted)
-      fail($sformatf("first access after the fabric reset: read of %03h ended with ERROR", address));
+  // Transfers at the end of the block's fabric reset, started as fab_rst_n is released: a write whose address
+  // phase meets the first edge that samples fab_rst_n high and a read at the second, which the block must end
+  // with OKAY and not take, then the access in the first cycle after the reset has ended
+  task automatic after_fab_reset(logic [11:0] lost_write, logic [11:0] lost_read, bit write, logic [11:0] address,
+                                 logic [31:0] data_out, output logic [31:0] data_in, output bit response_error,
+                                 output int waits, output longint taken_cycle);
+    int target;
+    bit wait_error;
+
+    // Start a write at the first edge
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hsize = 3'b010;
+    ahb_haddr = lost_write;
+    ahb_hwrite = 1;
+    ahb_phase = 1;
+    @(posedge fab_clk);
+
+    // Start a read at the second edge, ending the write
+    #(0.1);
+    ahb_hwdata = 32'(700 + random.range(0, 99));
+    ahb_haddr = lost_read;
+    ahb_hwrite = 0;
+    @(posedge fab_clk);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("write of %03h at the first edge after the fabric reset: hreadyout %b hresp %b", lost_write,
+                     ahb_hreadyout, ahb_hresp));
+
+    // Start the access, ending the read
+    #(0.1);
+    target = write ? checked_subchannel(address, data_out, 3'b010) : -1;
+    if (target >= 0) begin
+      config_write[target] = 1;
+      config_write_end[target] = NEVER;
+    end
+    ahb_hwdata = 32'(random.next());
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    @(posedge fab_clk);
+    taken_cycle = cycle;
+    if (!ahb_hreadyout || ahb_hresp || ahb_hrdata !== '0)
+      fail($sformatf("read of %03h at the second edge after the fabric reset: hreadyout %b hresp %b hrdata %08h",
+                     lost_read, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+
+    // Wait through the data phase of the access
+    #(0.1);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? data_out : 32'(random.next());
+    ahb_phase = write ? 3 : 2;
+    waits = 0;
+    wait_error = 0;
+    forever begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout)
+        break;
+      waits++;
+      wait_error = ahb_hresp;
+    end
+    data_in = ahb_hrdata;
+    response_error = ahb_hresp;
+    ahb_phase = 0;
+    if (target >= 0)
+      config_write_end[target] = cycle + 3;
+    if (response_error && !wait_error)
+      fail($sformatf("AHB %s of %03h: ERROR response without its first cycle", write ? "write" : "read", address));
+    note($sformatf("%0s of %03h in the first cycle after the fabric reset: %0d wait states, %0s, data %08h",
+                   write ? "write" : "read", address, waits, response_error ? "ERROR" : "OKAY", data_in));
   endtask
 
   task automatic run_rst_fab();
     logic [31:0] value;
+    logic [31:0] previous;
+    bit error_response;
+    int waits;
+    longint taken_cycle;
+    longint hold_end;
+    longint done_cycle;
     for (int s = 0; s < 3; s++) begin
       program_latency(s, 300);
       traffic(s, 300, 60, 1, 10, 40, 90);
     end
     cycles(200);
 
-    // During a LATENCY write of the idle subchannel 3
-    fab_reset_during(1, register_address(3, LATENCY_OFFSET), 500, random.range(0, 2));
-    first_access(register_address(3, LATENCY_OFFSET), value);
-    if (value != 256 && value != 500)
+    // Cut a LATENCY write of the idle subchannel 3 early, so that it is done in full or not at all
+    fab_reset_during(1, register_address(3, LATENCY_OFFSET), 500, random.range(0, 2), 0, random.range(1, 4));
+    after_fab_reset(register_address(3, LATENCY_OFFSET), register_address(3, LATENCY_OFFSET), 0,
+                    register_address(3, LATENCY_OFFSET), 0, value, error_response, waits, taken_cycle);
+    if (error_response || value != 256 && value != 500)
       fail($sformatf("LATENCY %0d after a write cut by the fabric reset, expected 256 or 500", value));
     model.set_latency(3, int'(value[11:0]));
-    config_write[3] = 0;
-    note($sformatf("write cut by the fabric reset left LATENCY at %0d", value));
-    program_latency(3, 360);
+    config_write_end[3] = cycle + 3;
 
-    // During a read
+    // Cut a LATENCY write late, while the core side still checks it, so that the first access waits for it
+    cycles(20);
+    previous = value;
+    fab_reset_during(1, register_address(3, LATENCY_OFFSET), 600, 0, 1, 1);
+    hold_end = NEVER;
+    fork
+      begin
+        after_fab_reset(register_address(3, LATENCY_OFFSET), register_address(3, LATENCY_OFFSET), 0,
+                        register_address(3, LATENCY_OFFSET), 0, value, error_response, waits, taken_cycle);
+        done_cycle = cycle;
+      end
+      begin
+        while (!sch_acc_ready[3])
+          @(posedge core_clk);
+        hold_end = cycle;
+      end
+    join
+    note($sformatf("accepts of subchannel 3 held for the cut write until edge %0d, first access taken at %0d and ended at %0d",
+                   hold_end, taken_cycle, done_cycle));
+    if (hold_end <= taken_cycle)
+      fail("the core side finished the cut write before the block left its fabric reset");
+    else if (done_cycle <= hold_end)
+      fail($sformatf("access in the first cycle after the fabric reset ended at edge %0d, before the core side finished the cut write at %0d",
+                     done_cycle, hold_end));
+    if (error_response || value != previous && value != 600)
+      fail($sformatf("LATENCY %0d after a write cut by the fabric reset, expected %0d or 600", value, previous));
+    model.set_latency(3, int'(value[11:0]));
+    config_write_end[3] = cycle + 3;
+
+    // Cut a read, then write in the first cycle after the reset
     cycles(50);
-    fab_reset_during(0, register_address(1, STATUS_OFFSET), 0, random.range(0, 2));
-    first_access(register_address(0, LATENCY_OFFSET), value);
-    if (value != 300)
-      fail($sformatf("LATENCY of subchannel 0 read %0d after the fabric reset, expected 300", value));
+    fab_reset_during(0, register_address(1, STATUS_OFFSET), 0, random.range(0, 2), 0, random.range(1, 6));
+    after_fab_reset(register_address(3, LATENCY_OFFSET), ID_ADDRESS, 1, register_address(3, LATENCY_OFFSET), 360,
+                    value, error_response, waits, taken_cycle);
+    if (error_response)
+      fail("LATENCY write in the first cycle after the fabric reset ended with ERROR");
+    model.set_latency(3, 360);
+    expect_read(register_address(3, LATENCY_OFFSET), 360, 32'hffff_ffff, "LATENCY written in the first cycle after the fabric reset");
 
-    // Alone, with no transfer
+    // Reset alone, with no transfer
     note("fabric reset alone");
     cycles(100);
     @(posedge fab_clk);
     #(0.9);
     fab_rst_n = 0;
-    repeat (8) @(posedge fab_clk);
+    repeat (random.range(1, 8)) @(posedge fab_clk);
     #(0.1);
     fab_rst_n = 1;
-    first_access(ID_ADDRESS, value);
-    if (value != ID_VALUE)
-      fail($sformatf("first access after the fabric reset read ID %08h", value));
+    after_fab_reset(register_address(3, LATENCY_OFFSET), register_address(0, LATENCY_OFFSET), 0, ID_ADDRESS, 0,
+                    value, error_response, waits, taken_cycle);
+    if (error_response || value != ID_VALUE || waits != 0)
+      fail($sformatf("ID read in the first cycle after the fabric reset gave %08h after %0d wait states", value, waits));
+
+    // Assert the reset in the response cycle of an ID read, whose data must not outlast the assertion
+    note("fabric reset in the response cycle of an ID read");
+    @(posedge fab_clk);
+    #(0.1);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = ID_ADDRESS;
+    ahb_hwrite = 0;
+    ahb_phase = 1;
+    @(posedge fab_clk);
+    #(0.1);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_phase = 2;
+    #(0.3);
+    fab_rst_n = 0;
+    repeat (2) @(posedge fab_clk);
+    ahb_phase = 0;
+    #(0.2);
+    fab_rst_n = 1;
+    after_fab_reset(register_address(3, LATENCY_OFFSET), ID_ADDRESS, 0, register_address(2, LATENCY_OFFSET), 0,
+                    value, error_response, waits, taken_cycle);
+    if (error_response || value != 300)
+      fail($sformatf("LATENCY of subchannel 2 read %0d after the fabric reset, expected 300", value));
+
     for (int s = 0; s < 3; s++)
       expect_read(register_address(s, LATENCY_OFFSET), 300, 32'hffff_ffff, "LATENCY kept over the fabric reset");
     expect_read(register_address(3, LATENCY_OFFSET), 360, 32'hffff_ffff, "LATENCY kept over the fabric reset");
@@ -1315,7 +1623,15 @@ module drb_tb;
     program_latency(1, LATENCY_MIN);
     expect_write(register_address(1, LATENCY_OFFSET), LATENCY_MIN - 1, 1, "LATENCY below the minimum");
     expect_write(register_address(1, LATENCY_OFFSET), 0, 1, "LATENCY of zero");
+    expect_write(register_address(1, LATENCY_OFFSET), 4096, 1, "LATENCY of 4096");
+    expect_write(register_address(1, LATENCY_OFFSET), 4100, 1, "LATENCY of 4100");
+    expect_write(register_address(1, LATENCY_OFFSET), 32'h1018, 1, "LATENCY of 0x1018");
+    expect_write(register_address(1, LATENCY_OFFSET), 32'h8000_0100, 1, "LATENCY with bit 31 set");
     expect_read(register_address(1, LATENCY_OFFSET), LATENCY_MIN, 32'hffff_ffff, "LATENCY after refused writes");
+    expect_write(register_address(1, CTRL_OFFSET), 2, 1, "CTRL with bit 1 set");
+    expect_write(register_address(1, CTRL_OFFSET), 3, 1, "CTRL with bits 1 and 0 set");
+    expect_write(register_address(1, CTRL_OFFSET), 32'h8000_0001, 1, "CTRL with bit 31 set");
+    expect_read(register_address(1, CTRL_OFFSET), 0, 32'hffff_ffff, "CTRL after refused writes");
     traffic(1, 6, 100, 1, 1, 40, 40);
 
     // Writes while subchannel 2 is busy
@@ -1482,6 +1798,8 @@ module drb_tb;
   // Back-to-back bursts at every start phase, then a second burst 20 idle cycles after a full one
   task automatic run_burst();
     int second_first [4];
+    int burst_first [4];
+    int maxlat [4];
     train_and_program(40, 40, BACKLOG_BOUND);
     for (int phase = 0; phase < 4; phase++) begin
       note($sformatf("back-to-back bursts starting at phase %0d", phase));
@@ -1527,6 +1845,83 @@ module drb_tb;
       if (model.late_seen[s] != 0)
         fail($sformatf("subchannel %0d: %0d late releases in the bursts", s, model.late_seen[s]));
       check_counters(s, "bursts");
+      check_idle_status(s, 0);
+    end
+
+    // Keep the backlog rule over issues, with L = MAXLAT + K + B + (H - H_T) and H_T = 1, after a training pass at
+    // a short DRAM latency so that the issue queue does not fill before the backlog reaches its bound
+    train_and_program(SHORT_LATENCY, SHORT_LATENCY, BACKLOG_BOUND);
+    for (int s = 0; s < 4; s++)
+      read_maxlat(s, maxlat[s]);
+    note("200 reads at full rate with five in-time retries among the first 100, issues held to the backlog bound");
+    for (int s = 0; s < 4; s++) begin
+      program_latency(s, maxlat[s] + MARGIN_K + BACKLOG_BOUND + RETRY_HOLD - 1);
+      scheduler[s].backlog_rule = 0;
+      scheduler[s].issue_rule = 1;
+      scheduler[s].issue_backlog_max = 0.0;
+      scheduler[s].burst_base = scheduler[s].accepts_made;
+      scheduler[s].retry_reads = '{10, 30, 50, 70, 90};
+      burst_first[s] = model.accepts[s].size();
+      traffic(s, 200, 100, 1, 1, SHORT_LATENCY, SHORT_LATENCY);
+    end
+    wait_quiet(4000, "burst with retries");
+    for (int s = 0; s < 4; s++) begin
+      int hold;
+      hold = 0;
+      for (int i = burst_first[s]; i < model.accepts[s].size(); i++)
+        foreach (model.accepts[s][i].reads[j])
+          hold = int'(max2(hold, model.accepts[s][i].reads[j].issue_cycle - model.accepts[s][i].accept_cycle));
+      foreach (scheduler[s].retry_reads[k]) begin
+        drb_accept a;
+        a = model.accepts[s][burst_first[s] + scheduler[s].retry_reads[k]];
+        if (a.reads.size() != 2 || !a.released_valid)
+          fail($sformatf("subchannel %0d: accept %0d, retried in time, not released valid with two issues", s, a.number));
+      end
+      note($sformatf("subchannel %0d: backlog over issues up to %0.2f cycles, accept to issue up to %0d, %0d late",
+                     s, scheduler[s].issue_backlog_max, hold, model.late_seen[s]));
+      if (scheduler[s].issue_backlog_max < BACKLOG_BOUND - 10.0)
+        fail($sformatf("subchannel %0d: burst with retries reached a backlog of only %0.2f cycles", s,
+                       scheduler[s].issue_backlog_max));
+      if (hold > RETRY_HOLD)
+        fail($sformatf("subchannel %0d: a read of the burst with retries waited %0d cycles for its issue, above H = %0d",
+                       s, hold, RETRY_HOLD));
+      if (model.late_seen[s] != 0)
+        fail($sformatf("subchannel %0d: %0d late releases in the burst with retries", s, model.late_seen[s]));
+      scheduler[s].retry_reads.delete();
+      check_counters(s, "burst with retries");
+    end
+
+    note("200 reads at full rate with read 0 issued last");
+    for (int s = 0; s < 4; s++) begin
+      program_latency(s, maxlat[s] + MARGIN_K + BACKLOG_BOUND + HELD_HOLD - 1);
+      scheduler[s].issue_backlog_max = 0.0;
+      scheduler[s].burst_base = scheduler[s].accepts_made;
+      scheduler[s].held_read = 0;
+      scheduler[s].held_cycles = 400;
+      burst_first[s] = model.accepts[s].size();
+      traffic(s, 200, 100, 1, 1, SHORT_LATENCY, SHORT_LATENCY);
+    end
+    wait_quiet(4000, "burst with read 0 last");
+    for (int s = 0; s < 4; s++) begin
+      drb_accept held;
+      longint last_other;
+      last_other = 0;
+      for (int i = burst_first[s] + 1; i < model.accepts[s].size(); i++)
+        foreach (model.accepts[s][i].reads[j])
+          last_other = max2(last_other, model.accepts[s][i].reads[j].issue_cycle);
+      held = model.accepts[s][burst_first[s]];
+      if (held.reads.size() != 1 || held.reads[0].issue_cycle <= last_other
+          || held.reads[0].issue_cycle - held.accept_cycle > HELD_HOLD)
+        fail($sformatf("subchannel %0d: read 0 of the burst issued %0d cycles after its accept and %0d after the last other read, expected last and within H = %0d",
+                       s, held.reads.size() == 0 ? -1 : held.reads[0].issue_cycle - held.accept_cycle,
+                       held.reads.size() == 0 ? -1 : held.reads[0].issue_cycle - last_other, HELD_HOLD));
+      note($sformatf("subchannel %0d: read 0 issued %0d cycles after its accept, %0d after read 199, backlog up to %0.2f",
+                       s, held.reads[0].issue_cycle - held.accept_cycle, held.reads[0].issue_cycle - last_other,
+                       scheduler[s].issue_backlog_max));
+      if (!held.released_valid || model.late_seen[s] != 0)
+        fail($sformatf("subchannel %0d: %0d late releases in the burst with read 0 issued last", s, model.late_seen[s]));
+      scheduler[s].held_read = -1;
+      check_counters(s, "burst with read 0 last");
       check_idle_status(s, 0);
     end
   endtask
@@ -1584,7 +1979,7 @@ module drb_tb;
     if (trace_subchannel >= 0)
       phy[trace_subchannel].trace = 1;
     ahb_phase = 0;
-    fab_reset_edges = 0;
+    fab_edges_out = 0;
     watchdog_ns = 40000.0 * core_period_ns;
     if (test_name == "config" || test_name == "rst_core")
       watchdog_ns = 60000.0 * core_period_ns;
