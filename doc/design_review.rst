@@ -207,8 +207,8 @@ Testbench runs are named as ``+test=NAME``.
      - An issue applied at its slot's release decision edge is an issue error
        and becomes a drop entry, as one after the decision already was.
      - Pipeline model, with this counterexample as a run that must fail,
-       and the column unit testbench. ``+test=errors`` issues one edge after
-       the decision, not at it.
+       the column unit testbench, and ``+test=errors``, with issues at the
+       decision edge and one edge after it.
    * - 21
      - Flush ended on a stale ready. After a read-clock reset,
        ``drb_sched_if`` ends the flush when the synchronized reset is released

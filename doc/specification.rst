@@ -768,30 +768,36 @@ reference model. Its runs are selected with ``+test=NAME``.
        gives the activity for power.
    * - random
      - Random traffic with the four read clocks at random phases, retries with
-       a bad first copy, refresh pauses.
+       a bad first copy, refresh pauses, and a round with gaps inside bursts,
+       so that one line's words span three or more ``rd_clk`` cycles.
    * - training
      - TRAIN set, L above and below the latency, MAXLAT against the model,
        then traffic with L from the margin rule.
    * - errors
      - Issues of a slot never accepted, a third outstanding issue, one
        applied at the edge at which the first line takes the slot from WAIT2
-       to WAIT1, third issues around the port-edge limit of an outstanding
-       issue, issues at and after the release decision and after a release
+       to WAIT1, third issues 3 and 9 edges after the burst's last phase and
+       a sweep from 3 to 6 edges after it on every subchannel, issues at and after the release decision and after a release
        whose late line is outstanding, an orphan line, an overrun, unmapped
        and illegal AHB accesses, IDLE, BUSY and SEQ transfers.
    * - rst_core
      - Core reset in mid-traffic with reads outstanding, old lines returned in
        the drain window, one of them late in it, ``rd_clk`` stopped through the
-       reset, an access in the first cycle after the window.
+       reset, a LATENCY write cut by the reset, an access in the first cycle
+       after the window, and test mode with ``scan_clk`` held low while
+       bursts arrive, which must capture nothing.
    * - rst_rd
      - Read-clock reset of one subchannel in mid-burst, asserted at random
        phases, issues in the cycles around the cut, a second reset asserted
        before the first one's flush has ended, an issue in the first cycle
        after.
    * - rst_fab
-     - Fabric reset during a LATENCY write and during a read,
-       ``ahb_hreadyout`` high while ``fab_rst_n`` is low, an access in the
-       first cycle after the block's fabric reset ends.
+     - Fabric reset during a LATENCY write, during a read and in the response
+       cycle of a read, with ``ahb_hreadyout`` high and ``ahb_hresp`` and
+       ``ahb_hrdata`` zero from the assertion, transfers in the two edges after
+       the release not taken, an access in the first cycle after the block's
+       fabric reset ends, and one that waits in its data phase for a request
+       that the reset cut.
    * - config
      - CTRL and LATENCY writes in the cycles around an accept and an issue, L
        at 24 and 4,095, writes below 24, LATENCY writes of 4,096, 4,100 and
