@@ -15,3 +15,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 014,drb_top,route,+0.3,0,+10.6,0,0,,flow (global routes; trees without skew on purpose; 3110 narrow hold cells),010_top_routing.rst
 015,drb_top,route,+5.7,0,-0.1,0,0,,flow (global routes; no hold margin on global routes),010_top_routing.rst
 016,drb_top,final,+12.0,0,+9.8,0,0,5837.8,sign-off timing and layout,011_top_first_signoff.rst
+017,drb_top,final,+54.2,0,+7.3,0,,6058.1,sign-off timing and layout (port strip),012_top_port_strip.rst
+018,drb_subch,final,+76.4,0,+7.8,0,0,2625.4,sign-off whole run (SIGNOFF PASS),013_signoff_runs.rst
