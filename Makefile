@@ -210,13 +210,18 @@ units:
 	tests/unit/run_drb_column.sh
 	tests/unit/run_drb_top_units.sh
 
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
+# Run both levels side by side, each into a log of its own, and print the logs in turn
 signoff-function:
-	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out build/ci/$${level}_function || status=1; \
+	@mkdir -p build/ci
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out build/ci/$${level}_function \
+	    > build/ci/$${level}_function.log 2>&1 & \
 	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; cat build/ci/$${level}_function.log; done; \
 	exit $$status
 
 signoff-early:
