@@ -102,8 +102,11 @@ set crossing_inputs {rd_rst*_n fab_rst_n core_rst_n}
 # launch register of the timestamp stands beside its partition's ts_gray pins, so that the copy
 # reaches the partition's synchronizer within its share of the 700 ps bound. The accept and
 # issue stages of the scheduler interface, and the configuration and status registers between
-# the register file and the columns, are relays spread along their way.
+# the register file and the columns, are relays spread along their way. The port buffers are
+# held, since setup repair took those of four ports out in one build, and with them the hold
+# delay of sch_iss_valid[2] (-3.9 ps at FF).
 set place_density 0.60
+set hold_port_buffers 1
 set timing_derate 0.05
 set port_registers {sch_* core_rst_n ahb_* fab_rst_n}
 set port_depth 8.0

@@ -471,8 +471,27 @@ insert_buffer -buffer_cell $scan_enable_buffer -net $scan_enable_port -location 
   -buffer_name scan_enable_root -net_name scan_enable_tree
 
 # Buffer ports and repair
+# Where a level asks for it, the port buffers are held, since setup repair otherwise takes some
+# out again as needless, and sign-off wants a buffer at every port.
 estimate_parasitics -placement
 buffer_ports
+set held_ports 0
+foreach bterm [expr {[info exists hold_port_buffers] && $hold_port_buffers ? [$block getBTerms] : {}}] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cells [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  } else {
+    set cells [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  }
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    [lindex $cells 0] setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "Held $held_ports port buffers"
 repair_design -case_ports
 
 # Repair setup at the slow corner
