@@ -158,6 +158,13 @@ check-floorplan-case: $(BUILD)/place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+# Draw the routed level's metals for the documents
+.PHONY: picture
+picture:
+	@test -f $(BUILD)/final.gds || { echo "no layout $(BUILD)/final.gds, build the level first"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/final.gds doc/images/$(LEVEL).png --width 2000
+
+
 FORCE:
 
 # Placement gate
