@@ -48,8 +48,9 @@ $first connect $second_net
 $second connect $first_net
 puts "Chains 4 and 6 take each other's scan input"
 
-# Write the netlist
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $bad_views/netlist.v
+# Write the netlist without taps and fillers, which a routed layout holds too
+set physical [lsearch -all -inline -regexp [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {^(TAPCELL|FILLER|DECAP)}]
+write_verilog -remove_cells $physical $bad_views/netlist.v
 set file [open $bad_views/source.tcl w]
 puts $file [list set view_def "$def, with chain 2 one flop short and chains 4 and 6 crossed"]
 puts $file [list set view_parasitics none]
