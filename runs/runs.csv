@@ -17,3 +17,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 016,drb_top,final,+12.0,0,+9.8,0,0,5837.8,sign-off timing and layout,011_top_first_signoff.rst
 017,drb_top,final,+54.2,0,+7.3,0,,6058.1,sign-off timing and layout (port strip),012_top_port_strip.rst
 018,drb_subch,final,+76.4,0,+7.8,0,0,2625.4,sign-off whole run (SIGNOFF PASS),013_signoff_runs.rst
+019,drb_top,final,,,-3.9,0,0,,sign-off whole run (stopped: 4 ports unbuffered),013_signoff_runs.rst
+020,drb_top,final,+12.2,0,+5.3,0,0,6161.8,sign-off whole run (SIGNOFF PASS),013_signoff_runs.rst
