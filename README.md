@@ -16,9 +16,8 @@ by `make picture` from the final GDS.
 
 The design is **not signed off**. Both levels pass the sign-off command
 (SIGNOFF PASS, partition run 018 and top run 020, on layouts that commit
-dd6789d builds), but the
-project's flat timing check still finds 144.6 ps of core clock skew through
-the hierarchy at SS against 100 ps. The open items are listed below and in
+dd6789d builds), but the project's flat timing check still finds 144.6 ps of
+core clock skew through the hierarchy at SS against 100 ps. The open items are listed below and in
 `signoff/pending`.
 
 ## RTL freeze
@@ -32,7 +31,8 @@ mutants on every landing.
 Figures come from the sign-off command on the routed layouts, partition run
 018 and top run 020 (`runs/013_signoff_runs.rst`), and from the project's own
 checks on the same layouts (`make verify SUBCH_STAGE=final TOP_STAGE=final`).
-SRAM figures rest on the kit's typical-only views and are estimates.
+SRAM figures rest on the kit's typical-only views and are estimates. The
+sign-off verdicts and the flat timing tables are kept in `runs/excerpts/`.
 
 | Target | Limit | Partition (run 018) | Top (run 020) |
 |---|---|---|---|
