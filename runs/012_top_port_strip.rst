@@ -77,5 +77,6 @@ flat timing, shift hold WNS, SS                -66.1 ps     +35.8 ps
 flat timing, func setup / hold WNS, SS         +27.1 / +26.7 +49.7 / +12.9
 ============================================== ============ ============
 
-The "before" figures come from the builds between the first strip and the
+Run 021 in ``runs.csv`` is that whole run of the first strip build, numbered
+after the others. The "before" figures come from the builds between the first strip and the
 fixes above, at the same netlist. Sign-off timing and layout of the result is run 017 (setup +54.2 ps at SS, hold +7.3 ps at FF, IR drop 0.79%, every port buffered).

@@ -83,7 +83,7 @@ partition's ``core_clk`` pin with delay cells, judging the partition's
 registers by the mean of its view's minimum and maximum clock tree paths. It
 stopped once the lead at FF was within 10 ps, and since the cells scale 1.7
 times more at SS, its own estimate already left the partitions 39 to 56 ps
-late there. A trial build with clock buffers in their place, each sized for
+late there. A trial build (run 022) with clock buffers in their place, each sized for
 the least lead at either corner by that estimate, gave 103.8 ps at SS in flat
 timing (partitions up to 478.7 ps, the top up to 418.2 ps), still over the
 limit, so the view's figures fall short of the partitions' flat arrival by

@@ -19,3 +19,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 018,drb_subch,final,+76.4,0,+7.8,0,0,2625.4,sign-off whole run (SIGNOFF PASS),013_signoff_runs.rst
 019,drb_top,final,,,-3.9,0,0,,sign-off whole run (stopped: 4 ports unbuffered),013_signoff_runs.rst
 020,drb_top,final,+12.2,0,+5.3,0,0,6161.8,sign-off whole run (SIGNOFF PASS),013_signoff_runs.rst
+021,drb_top,final,+31.9,0,+10.0,0,0,6091.3,sign-off whole run of the first port strip build (FAIL: SE slew 0.53 ns; IR 3.32%),012_top_port_strip.rst
+022,drb_top,final,+10.0,0,+6.2,0,0,,flat timing of a trial build with clock buffers at the partition pins (hierarchy skew 103.8 ps; not committed),013_signoff_runs.rst
