@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.3]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline frozen with the RTL: a 2:1 rectangle sized for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4264

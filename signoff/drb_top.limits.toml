@@ -67,3 +67,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 2.0
+
+# Outline frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 99975
