@@ -55,7 +55,7 @@ space := $(subst ,, )
 
 define content_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(call settings_sections,$(2)) | sha256sum; printf '%s\n' "$(TOOL_VERSIONS)" $(3); } > $@.new
+	@{ sha256sum $(1) | sed 's|  $(FLOW_ROOT)/|  |'; $(call settings_sections,$(2)) | sha256sum; printf '%s\n' "$(TOOL_VERSIONS)" $(3); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -294,11 +294,15 @@ endef
 
 # Write a level's netlist and parasitics from a stage's DEF
 # The DEF is no prerequisite, so that a check never starts the flow. A missing DEF stops the check,
-# and a DEF newer than its views writes them again.
+# and the views are written again whenever the content of the DEF or of the script differs from
+# what they were written from.
 $(VERIFY_ROOT)/views/%/source.tcl: FORCE
 	@test -f $(FLOW_ROOT)/$*.def || { echo "no layout $(FLOW_ROOT)/$*.def, build that stage first"; exit 1; }
-	@if [ ! -f $@ ] || [ $(FLOW_ROOT)/$*.def -nt $@ ] || [ scripts/write_views.tcl -nt $@ ]; then \
-	  $(call run_verify,scripts/write_views.tcl,$(firstword $(subst /, ,$*)),$(FLOW_ROOT)/$*.def $(@D)); \
+	@mkdir -p $(@D)
+	@{ sha256sum $(FLOW_ROOT)/$*.def | sed 's|  $(FLOW_ROOT)/|  |'; sha256sum scripts/write_views.tcl; } > $(@D)/views.key.new
+	@if [ ! -f $@ ] || ! cmp -s $(@D)/views.key.new $(@D)/views.key; then \
+	  rm -f $@ && $(call run_verify,scripts/write_views.tcl,$(firstword $(subst /, ,$*)),$(FLOW_ROOT)/$*.def $(@D)) && \
+	  mv -f $(@D)/views.key.new $(@D)/views.key; \
 	else \
 	  echo "Views of $* are up to date"; \
 	fi

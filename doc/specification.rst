@@ -312,9 +312,14 @@ Floorplan
 ---------
 
 The top is four columns, one per subchannel, and each column follows its data
-from the DFI at the south edge to the return port at the north edge. The
-floorplan script derives the die from the macro sizes and the synthesized
-logic of each band, which gives 525.96 x 190.08 um.
+from the DFI at the south edge to the return port at the north edge. The die
+was derived from the macro sizes and the synthesized logic of each band, which
+gave 525.96 x 190.08 um, and this outline was frozen with the RTL. The
+floorplan script still sizes each band and strip from its logic, but takes the
+outline as given. Width that the strips do not need goes to the east strip and
+height that the bands do not need goes to the output band. The script stops if
+the logic no longer fits, and the floorplan check holds the die to the
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +353,9 @@ takes a long hop in one cycle.
 The partition is a 2:1 rectangle, wide side horizontal, sized from its
 synthesized area for 58% utilization, with the DFI on its south edge and the
 line, issue and core ports on its north edge. The first synthesis fixed it at
-92.34 x 46.17 um. The four partitions and their three channels take 404.68 um
+92.34 x 46.17 um, which was frozen with the RTL as the partition's outline. Its
+floorplan now takes this outline as given and reports the utilization that the
+netlist reaches in it. The four partitions and their three channels take 404.68 um
 of the south edge, centred on it.
 
 Every DFI, read clock and read reset port stands on the south edge under the

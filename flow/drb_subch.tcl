@@ -2,12 +2,15 @@
 
 # Design
 set design_top drb_subch
-set planned_cells 19000
+set planned_cells 11000
 set macro_masters {}
 
 # Floorplan
+# The outline was frozen with the RTL as the 2:1 rectangle at 58% utilization, so the floorplan
+# takes it as given and only reports the utilization that the netlist reaches in it.
 set core_utilization 0.58
 set die_aspect 2.0
+set die_size {92.34 46.17}
 set core_margin 1.08
 set tap_distance 25
 

@@ -4,11 +4,14 @@
 # The column units and the edge units keep their borders through synthesis, so that every cell
 # carries its unit's name and the floorplan can size each band from the cells that will stand in it.
 set design_top drb_top
-set planned_cells 17000
+set planned_cells 31000
 set macro_masters {fakeram_256x128 fakeram7_256x32}
 set kept_modules {drb_slot_ctrl drb_line_store drb_return_port drb_sched_if drb_timestamp drb_ahb_regs}
 
 # Floorplan
+# The outline was frozen with the RTL. The bands and strips are still sized from the logic, and
+# any width or height left over goes to the east strip and the output band.
+set die_size {525.96 190.08}
 set core_margin 1.08
 set tap_distance 25
 set band_utilization 0.50

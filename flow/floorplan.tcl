@@ -60,28 +60,18 @@ set tap_area [expr {double([$tap_master_cell getWidth]) * [$tap_master_cell getH
 puts [format "Cell area %.1f um2 after the swap of %d flops" $cell_area $swapped]
 
 # Size the die and make rows
-# A level with macro columns takes its die from them. Otherwise the die is die_aspect times as
-# wide as it is high, with core_margin on every side. The row count is the least at which cells
-# and taps fill no more than core_utilization of the core. Each row gets two end caps and a tap
-# every two tap distances, staggered row by row.
+# A level with macro columns takes its die from them. Otherwise the die has the frozen outline,
+# with core_margin on every side, and as many rows and sites as fit in the core.
 if {[info exists columns]} {
   source flow/macros.tcl
 } else {
-  set rows 1
-  while {1} {
-    set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-    set die_width [expr {$die_aspect * $die_height}]
-    set core_width [expr {$die_width - 2 * $core_margin}]
-    set sites [expr {int(floor($core_width / $site_width + 1e-6))}]
-    set core_width [expr {$sites * $site_width}]
-    set core_height [expr {$rows * $row_height}]
-    set taps_per_row [expr {2 + $core_width / (2.0 * $tap_distance)}]
-    set utilization [expr {($cell_area + $rows * $taps_per_row * $tap_area) / ($core_width * $core_height)}]
-    if {$utilization <= $core_utilization} {
-      break
-    }
-    incr rows
-  }
+  lassign $die_size die_width die_height
+  set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6))}]
+  set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width + 1e-6))}]
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+  set taps_per_row [expr {2 + $core_width / (2.0 * $tap_distance)}]
+  set utilization [expr {($cell_area + $rows * $taps_per_row * $tap_area) / ($core_width * $core_height)}]
   puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %d rows of %d sites, planned utilization %.1f%%" \
     $die_width $die_height $core_width $core_height $rows $sites [expr {100.0 * $utilization}]]
 

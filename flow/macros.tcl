@@ -172,7 +172,12 @@ set estimate_height [expr {$partition_height + $line_height + 40.0}]
 set west_strip [snap_up [expr {max($strip_width, [dict get $band_area west] / ($band_utilization * $estimate_height))}] $site_width]
 set east_strip [snap_up [expr {max($strip_width, [dict get $band_area east] / ($band_utilization * $estimate_height))}] $site_width]
 set column_start [expr {$core_margin + $west_strip}]
-set die_width [expr {$column_start + $columns * $column_pitch + $east_strip + $core_margin}]
+lassign $die_size die_width die_height
+set spare_width [expr {$die_width - ($column_start + $columns * $column_pitch + $east_strip + $core_margin)}]
+if {$spare_width < -1e-6} {
+  error [format "the columns and strips need %.3f um more than the frozen die width" [expr {-$spare_width}]]
+}
+set east_strip [expr {$east_strip + $spare_width}]
 puts [format "Column: %d line SRAMs of %.3f um and %d channels of %.3f um, pitch %.3f um" \
   [llength $line_orients] $line_width [expr {round(($column_pitch - [llength $line_orients] * $line_width) / $sram_channel)}] \
   $sram_channel $column_pitch]
@@ -204,9 +209,11 @@ set sram_y [expr {[snap_up [expr {$control_start + $control_band + $macro_halo -
 set control_band [expr {$sram_y - $macro_halo - $control_start}]
 set output_start [expr {$sram_y + $line_height + $macro_halo}]
 set output_band [snap_up [expr {[dict get $band_area output] / $band_utilization / ($die_width - 2 * $core_margin)}] $row_height]
-set core_top [snap_up [expr {$output_start + $output_band}] $row_height]
+set core_top [expr {$die_height - $core_margin}]
+if {$output_start + $output_band > $core_top + 1e-6} {
+  error [format "the bands need %.3f um more than the frozen die height" [expr {$output_start + $output_band - $core_top}]]
+}
 set output_band [expr {$core_top - $output_start}]
-set die_height [expr {$core_top + $core_margin}]
 puts [format "Control band: %.0f um2 a column over %.3f um, at least %.3f um for the tag SRAM, %.3f um" \
   $control_area $column_pitch [expr {$tag_height + $macro_halo}] $control_band]
 puts [format "Output band: %.0f um2 at %.0f%% over the core width, %.3f um" \

@@ -11,14 +11,14 @@ puts "Checking $level: settings $settings, floorplan $floorplan_def, placement $
 # buffers. A level whose outline is set by hand has no utilization or aspect target.
 set targets [dict create \
   drb_subch [dict create \
-    utilization 0.58 utilization_tolerance 0.02 aspect 2.0 aspect_tolerance 0.01 \
+    outline {92.34 46.17} utilization 0.58 utilization_tolerance 0.02 aspect 2.0 aspect_tolerance 0.01 \
     top_layer M6 pin_layers {M5} chains 8 balance 0.10 \
     functional_clocks {core_clk rd_clk} \
     edges {south {rd_clk rd_rst_n dfi_rddata* dfi_rddata_valid*} north *} \
     ordered_buses {south dfi_rddata} \
     macros {} macro_keepout 0] \
   drb_top [dict create \
-    top_layer M7 pin_layers {M4 M5 M6 M7} chains 16 balance 0.10 \
+    outline {525.96 190.08} top_layer M7 pin_layers {M4 M5 M6 M7} chains 16 balance 0.10 \
     functional_clocks {core_clk rd_clk0 rd_clk1 rd_clk2 rd_clk3 fab_clk} \
     edges {
       south {rd_clk* rd_rst*_n dfi*}
@@ -53,6 +53,10 @@ source $settings
 proc layer_number {name} {
   return [string range $name 1 end]
 }
+lassign [dict get $target outline] outline_width outline_height
+verdict [expr {[info exists die_size] && [llength $die_size] == 2 && abs([lindex $die_size 0] - $outline_width) < 1e-6 && \
+  abs([lindex $die_size 1] - $outline_height) < 1e-6}] settings/outline \
+  "die size [expr {[info exists die_size] ? $die_size : {not set}}], frozen outline $outline_width x $outline_height um"
 set top_layer [dict get $target top_layer]
 set top_signal [lindex [split $signal_layers -] 1]
 verdict [expr {[layer_number $top_signal] <= [layer_number $top_layer]}] settings/routing \
@@ -86,6 +90,10 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
+
+# Hold the die to the frozen outline
+verdict [expr {abs($die_width - $outline_width) < 1e-3 && abs($die_height - $outline_height) < 1e-3}] floorplan/outline \
+  [format "die %.3f x %.3f um, frozen outline %.3f x %.3f um" $die_width $die_height $outline_width $outline_height]
 
 # Measure utilization at the floorplan
 # The floorplan's DEF is read as text: rows give the core, and components their masters.

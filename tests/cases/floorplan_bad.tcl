@@ -13,8 +13,9 @@ puts $file "set die_aspect 1.5"
 puts $file "set signal_layers M2-M7"
 puts $file "set grid_pin_layer M7"
 puts $file "set scan_chains 6"
+puts $file "set die_size {100.0 50.0}"
 close $file
-puts "Wrote settings with utilization, aspect, layers and chain count off their targets"
+puts "Wrote settings with utilization, aspect, outline, layers and chain count off their targets"
 
 # Drop every other row from the floorplan
 # With half the rows the floorplan's utilization doubles.

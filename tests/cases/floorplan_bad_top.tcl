@@ -4,8 +4,11 @@ lassign $::env(FLOW_ARGS) floorplan_def placed_def chain_list bad_floorplan_def 
 source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL).tcl
 
-# Keep the settings and the floorplan as they are
+# Keep the floorplan as it is, and the settings but for a wider outline
 file copy -force flow/$::env(FLOW_LEVEL).tcl $bad_settings
+set file [open $bad_settings a]
+puts $file "set die_size {530.0 190.08}"
+close $file
 file copy -force $floorplan_def $bad_floorplan_def
 
 read_lef $tech_lef
