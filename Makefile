@@ -39,17 +39,22 @@ abstract: $(BUILD)/abstract/$(LEVEL).lef
 # Modes of the stages after placement, the functional one first
 MODES = func $(SDC) $(if $(wildcard sdc/$(LEVEL)_shift.sdc),shift sdc/$(LEVEL)_shift.sdc)
 
-.PHONY: cts route eco finish
+.PHONY: cts route balance eco finish
+
+# A level with partitions balances their clock pins on the routed layout before the ECO
+ECO_FROM = $(if $(PARTITIONS),balance,route)
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+balance: $(BUILD)/balance.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 
 # Content keys
 # Each stage runs again only when its key changes. A key holds the hashes of the stage's files,
 # of the sections of the level's settings that the stage reads, and of the tool versions, and
-# it is rewritten only when that content differs, so file dates alone start nothing.
+# it is rewritten only when that content differs, so file dates alone start nothing. Paths under
+# the build folder are written relative to it, so a build moved to another folder keeps its keys.
 settings_sections = awk 'BEGIN { RS = "" } $$0 ~ /^\# ($(subst $(space),|,$(1)))[^\n]*\n/' $(SETTINGS)
 space := $(subst ,, )
 
@@ -78,13 +83,16 @@ $(BUILD)/place.key: $(BUILD)/scan.odb $(ABSTRACTS:%=%_SS.lib) FORCE
 	$(call content_key,flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib),Design Macros Routing Scan Placement,$(THREADS) $(PLACE_SEED))
 
 $(BUILD)/cts.key: $(BUILD)/place.odb $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib) FORCE
-	$(call content_key,flow/cts.tcl flow/scenes.tcl flow/platform.tcl $(PNR_OPTIONS) $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib),Design Macros Routing Clocks Ports Repair,$(THREADS))
+	$(call content_key,flow/cts.tcl flow/hierarchy.tcl flow/scenes.tcl flow/platform.tcl $(PNR_OPTIONS) $< $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib),Design Macros Routing Clocks Ports Repair,$(THREADS))
 
 $(BUILD)/route.key: $(BUILD)/cts.odb FORCE
 	$(call content_key,flow/route.tcl flow/scenes.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Clocks Repair Router,$(THREADS))
 
-$(BUILD)/eco.key: $(BUILD)/route.odb FORCE
-	$(call content_key,flow/eco.tcl flow/scenes.tcl flow/platform.tcl $< $(SDC_FILES),Design Macros Routing Repair Router ECO,$(THREADS))
+$(BUILD)/balance.key: $(BUILD)/route.odb $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib) FORCE
+	$(call content_key,flow/balance.tcl flow/hierarchy.tcl flow/scenes.tcl flow/platform.tcl $< $(BUILD)/route.spef $(SDC_FILES) $(ABSTRACTS:%=%_SS.lib) $(ABSTRACTS:%=%_FF.lib),Design Macros Routing Clocks Router,$(THREADS))
+
+$(BUILD)/eco.key: $(BUILD)/$(ECO_FROM).odb FORCE
+	$(call content_key,flow/eco.tcl flow/scenes.tcl flow/platform.tcl $< $(BUILD)/$(ECO_FROM).spef $(SDC_FILES),Design Macros Routing Repair Router ECO,$(THREADS))
 
 $(BUILD)/finish.key: $(BUILD)/eco.odb FORCE
 	$(call content_key,flow/finish.tcl flow/scenes.tcl flow/merge_gds.py flow/platform.tcl $< $(SDC_FILES) $(PARTITIONS:%=$(FLOW_ROOT)/%/final.gds),Design Macros Finishing,)
@@ -114,8 +122,11 @@ $(BUILD)/cts.odb: $(BUILD)/cts.key
 $(BUILD)/route.odb: $(BUILD)/route.key
 	$(call run_stage,route,FLOW_MODES="$(MODES)")
 
+$(BUILD)/balance.odb: $(BUILD)/balance.key
+	$(call run_stage,balance,FLOW_MODES="$(MODES)")
+
 $(BUILD)/eco.odb: $(BUILD)/eco.key
-	$(call run_stage,eco,FLOW_MODES="$(MODES)")
+	$(call run_stage,eco,FLOW_MODES="$(MODES)" FLOW_FROM=$(ECO_FROM))
 
 # Fill, write the final views and merge the GDS
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/final.gds &: $(BUILD)/finish.key

@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL).tcl
 source $::env(FLOW_TOOL_OPTIONS)
+source flow/hierarchy.tcl
 set build $::env(FLOW_BUILD)
 
 # Read the placed design at both corners
@@ -20,154 +21,6 @@ set_dont_use $barred_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-
-# Report insertion and skew at the register pins
-# Each figure is the mean of early and late arrival at a rising-edge register, as the port budgets
-# count it. Clock gates are left out, as they are no sinks.
-proc clock_latency_at {pin clock scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  return ""
-}
-proc report_insertion {stage} {
-  global clock_limits main_mode
-  set_mode $main_mode
-  set lines {}
-  foreach clock [dict keys $clock_limits] {
-    lassign [dict get $clock_limits $clock] insertion_limit skew_limit
-    foreach corner {SS FF} {
-      set scene ${main_mode}_$corner
-      set latencies {}
-      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
-        if {1 in [lmap output $outputs {sta::is_clock $output}] || [[sta::sta_to_db_inst [$pin instance]] isBlock]} {
-          continue
-        }
-        set latency [clock_latency_at $pin $clock $scene]
-        if {$latency ne ""} {
-          lappend latencies $latency
-        }
-      }
-      set low [tcl::mathfunc::min {*}$latencies]
-      set high [tcl::mathfunc::max {*}$latencies]
-      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-      lappend lines [format "%-7s %-9s %-3s %5d pins  insertion %6.1f to %6.1f ps, mean %6.1f (limit %d)  skew %5.1f ps (limit %d)" \
-        $stage $clock $corner [llength $latencies] $low $high $mean $insertion_limit [expr {$high - $low}] $skew_limit]
-    }
-  }
-  foreach line $lines {
-    puts $line
-  }
-  return $lines
-}
-
-# Report the clock pins of partitions and macros
-# A partition's registers take the clock at its pin plus the insertion that its view gives
-# (min_clock_tree_path and max_clock_tree_path at the pin's slew). With the top's own registers
-# they make the skew through the hierarchy.
-proc view_insertion {master pin corner slew} {
-  set file ""
-  foreach abstract $::env(FLOW_ABSTRACTS) {
-    if {[file tail $abstract] eq $master} {
-      set file ${abstract}_$corner.lib
-    }
-  }
-  if {$file eq ""} {
-    return ""
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  set end [string first "\n    pin(" $text [expr {$start + 1}]]
-  set paths {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind;" $text $start]
-    if {$start < 0 || $at < 0 || ($end > 0 && $at > $end)} {
-      return ""
-    }
-    regexp -start $at {cell_rise\(([^)]+)\)[^v]*values\("([^"]+)"\)} $text -> template values
-    set first [string first "index_1(\"" $text [string first "lu_table_template($template)" $text]]
-    set index [split [string range $text [expr {$first + 9}] [expr {[string first "\")" $text $first] - 1}]] ,]
-    set values [split $values ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if {$slew <= [lindex $index $i]} {
-        set low [lindex $index $i-1]
-        set share [expr {($slew - $low) / ([lindex $index $i] - $low)}]
-        set value [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
-        break
-      }
-    }
-    lappend paths $value
-  }
-  return $paths
-}
-proc report_macro_pins {stage} {
-  global clock_limits main_mode hierarchy_skew
-  set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isBlock] ? $inst : [continue]}}]
-  if {[llength $macros] == 0} {
-    return {}
-  }
-  set_mode $main_mode
-  set lines {}
-  foreach clock [dict keys $clock_limits] {
-    foreach corner {SS FF} {
-      set scene ${main_mode}_$corner
-      set registers {}
-      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set latency [clock_latency_at $pin $clock $scene]
-        if {![[sta::sta_to_db_inst [$pin instance]] isBlock] && $latency ne ""} {
-          lappend registers $latency
-        }
-      }
-      set arrivals {}
-      set inside {}
-      set others {}
-      foreach inst $macros {
-        set arrival ""
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-          }
-          set pin [sta::find_pin [$iterm getName]]
-          set arrival [expr {[sta::is_clock $pin] ? [clock_latency_at $pin $clock $scene] : ""}]
-          if {$arrival ne ""} {
-            break
-          }
-        }
-        if {$arrival eq ""} {
-          continue
-        }
-        set slew [get_property $pin slew_max]
-        set paths [view_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName] $corner $slew]
-        if {$paths eq ""} {
-          lappend others $arrival
-        } else {
-          lappend arrivals $arrival
-          lappend inside [expr {$arrival + [lindex $paths 0]}] [expr {$arrival + [lindex $paths 1]}]
-        }
-      }
-      if {[llength $arrivals] > 0} {
-        set all [concat $registers $inside]
-        set low [tcl::mathfunc::min {*}$all]
-        set high [tcl::mathfunc::max {*}$all]
-        lappend lines [format "%-7s %-9s %-3s %5d partition pins  arrival %6.1f to %6.1f ps, registers through the hierarchy %6.1f to %6.1f ps, skew %5.1f ps (limit %d)" \
-          $stage $clock $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $low $high [expr {$high - $low}] $hierarchy_skew]
-      }
-      if {[llength $others] > 0} {
-        lappend lines [format "%-7s %-9s %-3s %5d macro pins      arrival %6.1f to %6.1f ps" \
-          $stage $clock $corner [llength $others] [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]]
-      }
-    }
-  }
-  foreach line $lines {
-    puts $line
-  }
-  return $lines
-}
 
 # Find a port's place just inside the core
 proc inside_pin {bterm} {
@@ -500,73 +353,20 @@ estimate_parasitics -placement
 
 # Balance the partitions' clock pins against the top's registers
 # The builder takes a partition's insertion from its view at one corner and lands the pin early,
-# so the partition's registers lead the top's by up to 90 ps. Each pin that leads by more than the
-# tolerance gets delay cells at its head, the largest that overshoots by no more than the
-# tolerance first, until its registers lag the top's mean by at most the tolerance at the corner
-# where they lead most.
+# so the partition's registers lead the top's by up to 90 ps. Each pin gets buffers at its head
+# until its registers reach the top's mean arrival at SS, where the skew limit binds. The balance
+# stage on the routed layout sets the delay again from extracted wires.
 if {[info exists hierarchy_balance_tolerance]} {
   set_mode $main_mode
-  proc partition_lead {pin clock targets} {
-    global main_mode
-    set iterm [sta::sta_to_db_pin $pin]
-    set lead {}
-    foreach corner {SS FF} {
-      set paths [view_insertion [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $corner \
-        [get_property $pin slew_max]]
-      set inside [expr {[clock_latency_at $pin $clock ${main_mode}_$corner] + ([lindex $paths 0] + [lindex $paths 1]) / 2}]
-      lappend lead [expr {[dict get $targets $corner] - $inside}]
-    }
-    return $lead
-  }
   foreach clock [dict keys $clock_limits] {
-    set targets [dict create]
-    foreach corner {SS FF} {
-      set latencies {}
-      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![[sta::sta_to_db_inst [$pin instance]] isBlock]} {
-          set latency [clock_latency_at $pin $clock ${main_mode}_$corner]
-          if {$latency ne ""} {
-            lappend latencies $latency
-          }
-        }
-      }
-      dict set targets $corner [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    }
-    foreach inst [$block getInsts] {
-      if {![$inst isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set pin [sta::find_pin [$iterm getName]]
-        if {![sta::is_clock $pin] || [clock_latency_at $pin $clock ${main_mode}_SS] eq "" || \
-            [view_insertion [[$inst getMaster] getName] [[$iterm getMTerm] getName] SS 0] eq ""} {
-          continue
-        }
-        set lead [partition_lead $pin $clock $targets]
-        set before $lead
-        set box [$iterm getBBox]
-        set added 0
-        while {[tcl::mathfunc::max {*}$lead] > $hierarchy_balance_tolerance && $added < 16} {
-          set pad [insert_buffer -buffer_cell [lindex $clock_pad_cells 0] -load_pins [list $pin] \
-            -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMax]) / $dbu + $macro_halo + 0.5}]] \
-            -buffer_name ${clock}_partition_pad -net_name ${clock}_partition_pad]
-          incr added
-          foreach cell $clock_pad_cells {
-            replace_cell $pad $cell
-            estimate_parasitics -placement
-            set lead [partition_lead $pin $clock $targets]
-            if {[tcl::mathfunc::max {*}$lead] >= -$hierarchy_balance_tolerance} {
-              break
-            }
-          }
-          [sta::sta_to_db_inst $pad] setDoNotTouch 1
-        }
-        puts [format "Partition pin %s: %d delay cells, lead %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after" \
-          [$iterm getName] $added {*}$before {*}$lead]
-      }
+    set targets [dict create SS [register_mean $clock SS] FF [register_mean $clock FF]]
+    foreach pin [partition_clock_pins $clock] {
+      set before [partition_lead $pin $clock $targets]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMax]) / $dbu + $macro_halo + 0.5}]]
+      set added [pad_partition_pin $pin $clock [lindex $before 0] $hierarchy_balance_tolerance $hierarchy_pad_cells $location]
+      puts [format "Partition pin %s: %d buffers, lead %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after" \
+        [get_full_name $pin] $added {*}$before {*}[partition_lead $pin $clock $targets]]
     }
   }
   detailed_placement

@@ -131,8 +131,10 @@ set pinned_registers {
 # which clocks them some 50 to 100 ps ahead of the registers around them, so that the 50 ps hold
 # of their inputs costs few delay cells. Their setup has several hundred ps to spare.
 # The partitions' core_clk pins are sinks of the tree, which the builder balances by the
-# insertion that the partition's view gives. It lands them some 50 ps early, so delay cells at
-# each pin then bring the partition's registers to the top's mean arrival.
+# insertion that the partition's view gives. It lands them some 50 ps early, so buffers at each
+# pin bring the partition's registers to the top's mean arrival at SS, once on estimated wires
+# and again on the routed layout. Delay cells grew 1.7 times more than the trees from FF to SS,
+# so clock buffers of the trees' own kind do it.
 # The trees get no skew on purpose: it put the return port registers up to 40 ps ahead of the
 # mean arrival, from which their outputs' hold is counted, and hold repair on global routes then
 # took 6,800 delay cells.
@@ -154,7 +156,8 @@ set late_clock_masters {fakeram_256x128 fakeram7_256x32}
 set macro_clock_levels 4
 set clock_pad_cells {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set scan_balance_tolerance 10
-set hierarchy_balance_tolerance 10
+set hierarchy_pad_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set hierarchy_balance_tolerance 4
 
 # Ports
 set bare_inputs {scan_in*}

@@ -5,7 +5,8 @@ source flow/$::env(FLOW_LEVEL).tcl
 set build $::env(FLOW_BUILD)
 
 # Read the routed design and its extracted wires in every mode at both corners
-read_db $build/route.odb
+set from $::env(FLOW_FROM)
+read_db $build/$from.odb
 source flow/scenes.tcl
 set modes $::env(FLOW_MODES)
 set ::clock_tree_built 1
@@ -16,7 +17,7 @@ set_mode [lindex $modes 0]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $barred_cells
-read_spef $build/route.spef
+read_spef $build/$from.spef
 
 # Count what is left to mend
 proc violations {} {
