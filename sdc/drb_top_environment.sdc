@@ -11,7 +11,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
 # Drive every input from a BUFx2
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Set drb_views before reading this file to leave the drivers out. The block's timing views are
+# written that way, because a view counts the clock driver into every arc.
+if {![info exists ::drb_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Load every output with a buffer input and 20 um of wire
 set_load 4 [all_outputs]

@@ -10,3 +10,4 @@ set_case_analysis 0 [get_ports {core_clk rd_clk* fab_clk}]
 source /opt/signoff/sdc.tcl
 source sdc/drb_top_environment.sdc
 source sdc/drb_top_scan.sdc
+source sdc/drb_top_shift_ports.sdc
