@@ -1,4 +1,4 @@
-# Partition abstract
+# Level abstract
 
 source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL).tcl
@@ -6,7 +6,7 @@ set build $::env(FLOW_BUILD)
 set corner $::env(FLOW_CORNER)
 file mkdir $build/abstract
 
-# Read the partition and one corner
+# Read the level and one corner
 # Each view is written in a session of its own, because with several corners loaded every view
 # takes the slow corner's clock to output, which hides hold misses at the top.
 read_db $::env(FLOW_FROM)
@@ -14,10 +14,19 @@ foreach lib [corner_libraries $corner] {
   read_liberty $lib
 }
 
+# Read the macros and partitions at the same corner
+# The kit's SRAMs have a typical view alone, which stands in at every corner.
+foreach macro $macro_masters {
+  read_liberty $nldm_dir/$macro.lib
+}
+foreach abstract $::env(FLOW_ABSTRACTS) {
+  read_liberty ${abstract}_$corner.lib
+}
+
 # Write the physical view
-# Every routing layer up to the partition's top layer is blocked over the whole block, so the top
-# routes over it only on M7. The M6 straps of the grid are the supply pins. Each session writes
-# the same view.
+# Every routing layer up to the level's top layer is blocked over the whole block, so the level
+# above routes over it only on the layers beyond. The straps of the grid's pin layer are the
+# supply pins. Each session writes the same view.
 write_abstract_lef -bloat_occupied_layers $build/abstract/$design_top.lef
 puts "Wrote $build/abstract/$design_top.lef"
 
