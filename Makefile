@@ -432,3 +432,5 @@ netlist-sim-case:
 	$(call expect_failure,SUBCH_NETLIST=$(NETLIST_CASE)/drb_subch_bad.v $(NETLIST_SIM) $(NETLIST_CASE) final \
 	  $(NETLIST_TOP_STAGE) test=workload test=random,$(NETLIST_CASE).log,"has wrong data" "NETLIST SIM FAIL (2 of 2 runs)")
 	@echo "netlist simulation failed the inverted register, as it must"
+
+include handoff.mk

@@ -84,6 +84,7 @@ Yosys, Verilator and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
 | `make verify`, `make verify-cases` | the own checks (Gray buses, flat timing, targets, scan shift, four-state reset) and their bad inputs |
 | `make netlist-sim` | the whole design as netlists against the reference model |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) and their manifests in `build/handoff` |
 | `make picture LEVEL=...` | the layout picture of a routed level into `doc/images` |
 
 `build/` holds every product; nothing built is committed apart from the layout
