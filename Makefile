@@ -158,11 +158,12 @@ check-floorplan-case: $(BUILD)/place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# Draw the routed level's metals for the documents
+# Draw the routed level's units, macros and pins for the documents
 .PHONY: picture
 picture:
-	@test -f $(BUILD)/final.gds || { echo "no layout $(BUILD)/final.gds, build the level first"; exit 1; }
-	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/final.gds doc/images/$(LEVEL).png --width 2000
+	@test -f $(BUILD)/final.def || { echo "no layout $(BUILD)/final.def, build the level first"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(BUILD)/final.def $(BUILD)/final_merge.txt doc/images/$(LEVEL).png \
+	  --width $(if $(PARTITIONS),1600,1000)
 
 
 FORCE:

@@ -9,10 +9,14 @@ subchannels: four hardened `drb_subch` partitions (capture on the PHY's read clo
 elastic buffer, line assembly, issue queue) under `drb_top` (slot control, 24 SRAMs,
 scheduler interface, return ports, AHB-Lite registers).
 
-![Routed top](doc/images/drb_top.png)
+![Routed top: partitions, SRAMs, cells by unit and pins by edge](doc/images/drb_top.png)
 
-The routed partition is in `doc/images/drb_subch.png`. Both pictures are drawn
-by `make picture` from the final GDS.
+The picture shows the routed top with its four partitions along the south
+edge, the SRAM columns above them and every placed cell coloured by its unit,
+with the pins marked on their edges. Routing is left out. The partition's
+picture, with its own units, is `doc/images/drb_subch.png`. Both pictures are
+generated files, drawn by `make picture LEVEL=...` with
+`scripts/layout_picture.py` from each level's final DEF.
 
 The design is **not signed off**. Both levels pass the sign-off command
 (SIGNOFF PASS, partition run 018 and top run 020, on layouts that commit
