@@ -4,15 +4,129 @@ Integration
 ``drb_top`` is a hard block of 525.96 x 190.08 um that serves four DDR5
 subchannels. It sits between the memory scheduler, which feeds its west edge,
 and the four PHYs, which feed its south edge. Returned lines leave on the north
-edge, and the AHB-Lite registers and scan ports are on the east edge. This page
-gives what you must provide and keep to when you place it in the chip.
+edge, and the AHB-Lite registers and scan ports are on the east edge. The block
+contains four copies of one hardened partition, ``drb_subch``, and 24 SRAMs.
+
+The design is not signed off. Both levels passed the sign-off command (runs 018
+and 020), but the core clock skew through the hierarchy is 144.6 ps at SS
+against 100 ps in the project's flat timing check. Figures below name the run
+that measured them. Runs 018 and 020 are the partition's and the top's sign-off
+runs, and "flat, run 020" is the project's flat timing check on the layouts of
+those runs (``runs/excerpts``). The release build will change these figures.
+
+Floorplan
+---------
+
+The block is four columns, one per subchannel, each following its data from
+the DFI at the south edge to the return port at the north edge. The picture
+shows the routed top with its partitions, SRAMs, placed cells by unit and pins
+by edge. The partition is drawn alike in ``doc/images/drb_subch.png``.
+
+.. image:: images/drb_top.png
+   :alt: Routed top with partitions, SRAMs, cells by unit and pins by edge
+
+Coordinates below are in um from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - Position
+     - Contents
+   * - port strip
+     - y 0 to 3.24, under the partitions
+     - one buffer for every DFI, read clock and read reset port
+   * - partitions
+     - ``u_subch0`` to ``u_subch3`` at x 60.48, 164.59, 268.70 and 372.82,
+       y 3.24, each 92.34 x 46.17, unrotated
+     - capture, elastic buffer, line assembly and issue queue of one
+       subchannel, with channels of 11.77 um between them
+   * - control band
+     - y 51.41 to 96.28
+     - slot control, the line store's command registers and one tag SRAM
+       (256x32, 8.36 x 42.00) per column at x 54.49 + 125.93N, y 54.00
+   * - SRAM row
+     - y 98.28 to 182.28
+     - five line SRAMs (256x128, 16.72 x 84.00) per column, column N from
+       x 11.12 + 125.93N
+   * - output band
+     - y 184.28 to 189.00
+     - the return port registers under their own column's pins
+   * - west strip
+     - x 1.08 to 11.12
+     - scheduler interface
+   * - east strip
+     - x 514.84 to 524.88
+     - AHB-Lite registers, the fabric clock tree and the scan port fan-out
+
+The block's LEF blocks every layer from M1 to M7 over the whole die, so your
+routing crosses the block on M8 and above. The top routes its own signals on
+M2 to M7 and blocks M1 to M6 over each partition.
+
+Pins
+----
+
+Every signal pin is 0.192 um long and stands on the die edge. The interface
+specification (:doc:`interface`) gives each port's meaning and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 22 8
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span
+     - Pins
+   * - north
+     - ``ret0`` to ``ret3`` (valid, late, 16 tag bits, 640 data bits), each
+       over its own column in bit order
+     - M5 and M7, alternating
+     - x 14.27 to 511.70
+     - 2,632
+   * - north
+     - ``core_clk``
+     - M7
+     - x 263.63
+     - 1
+   * - west
+     - scheduler accept, issue and credit ports, subchannel 0 lowest
+     - M4 and M6
+     - y 0.64 to 95.63
+     - 148
+   * - west
+     - ``core_rst_n``
+     - M6
+     - y 95.76
+     - 1
+   * - south
+     - per subchannel N, ``dfiN_rddata``, ``dfiN_rddata_valid``, ``rd_clkN``
+       and ``rd_rstN_n``, each under the partition pin that it feeds
+     - M5
+     - x 61.69 to 463.98
+     - 1,304
+   * - east
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4 and M6
+     - y 0.49 to 51.15
+     - 99
+   * - east
+     - ``fab_clk``, ``fab_rst_n`` and the AHB-Lite ports
+     - M4 and M6
+     - y 51.23 to 95.89
+     - 88
+
+Each subchannel's DFI pins span the width of its partition, for example
+x 61.69 to 151.64 for subchannel 0, with ``rd_clkN`` and ``rd_rstN_n`` in the
+middle. Place each PHY under its own column.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 12 34
+   :widths: 16 22 22 12 28
 
    * - Clock
      - Pin
@@ -20,31 +134,73 @@ Clocks
      - Period
      - Notes
    * - core
-     - ``core_clk``, centre of the north edge
+     - ``core_clk``, north
      - chip clock tree
      - 943.4 ps
-     - Reaches every core register in 600 ps, partitions included, with 100 ps
-       of skew across the hierarchy. Balance your tree to the pin.
+     - Asynchronous to every other clock.
    * - read
-     - ``rd_clk0`` to ``rd_clk3``, south edge under each partition
+     - ``rd_clk0`` to ``rd_clk3``, south
      - PHY of the subchannel
      - 1,250 ps
      - DDR5-6400 over 8. Asynchronous to ``core_clk`` and to each other.
-       350 ps insertion inside.
    * - fabric
-     - ``fab_clk``, east edge
+     - ``fab_clk``, east
      - AHB-Lite fabric
      - 2,500 ps
      - Asynchronous.
    * - scan
-     - ``scan_clk``, east edge
+     - ``scan_clk``, east
      - tester
      - 10 ns
      - Used in shift mode only.
 
-The block's timing assumes these budgets outside it, taken from the mean clock
-arrival at its port registers, except the DFI inputs, which are taken from the
-``rd_clkN`` pin.
+The block's trees start at its pins. Balance your ``core_clk`` tree to the pin,
+and count the block's insertion to its port registers, which its timing views
+carry as clock tree paths. The specification allows 600 ps of insertion to
+every core register and 80 ps of skew in each domain, with 100 ps for
+``core_clk`` through the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock, registers (flat, run 020)
+     - Insertion SS / FF
+     - Skew SS / FF
+     - Limit
+   * - ``core_clk``, all 15,908
+     - 523.5 / 322.7 ps
+     - 144.6 / 72.1 ps
+     - 600 / 100 ps, open
+   * - ``core_clk``, the top's 7,564
+     - 419.7 / 286.5 ps
+     - 44.6 / 35.6 ps
+     - 600 / 80 ps
+   * - ``core_clk``, each partition's 2,086
+     - 503.0 to 523.5 / 311.3 to 322.7 ps
+     - 6.4 / 5.6 ps
+     - 600 / 80 ps
+   * - ``rd_clkN``, 2,400 each
+     - 233.3 / 147.9 ps
+     - 14.7 / 11.5 ps
+     - 350 / 80 ps
+   * - ``fab_clk``, 96
+     - 155.9 / 97.3 ps
+     - 3.0 / 2.9 ps
+     - none / 80 ps
+
+Insertion is the latest register's arrival from the pin. Sign-off measured the
+``core_clk`` port registers within 28.4 ps of their mean at SS (limit 47.2 ps)
+and a clock pin slew of 26.4 ps at TT (limit 60 ps) in run 020. The
+partitions' core registers arrive up to 104 ps after the top's latest at SS,
+which is the open skew item (``signoff/pending``).
+
+Port budgets
+------------
+
+The block's timing assumes these budgets outside it, counted from the mean
+clock arrival at its port registers, except the DFI inputs, which are counted
+from the ``rd_clkN`` pin because the PHY launches them with that clock.
 
 .. list-table::
    :header-rows: 1
@@ -61,10 +217,10 @@ arrival at its port registers, except the DFI inputs, which are taken from the
    * - AHB-Lite
      - 1.25 ns input and output delay
 
-The static IR drop budget of 3% is taken inside the block, 1.0% in each
-partition and 2.0% in the top. The drop of the chip's grid up to the block's
-boundary comes on top of it. The SRAM power figures behind it (3 mW per 256x128
-and 1 mW per 256x32 macro) are estimates.
+Every scheduler and return port output comes straight from a register. With
+these budgets the top's functional setup slack was +12.2 ps at SS and its hold
+slack +5.3 ps at FF (run 020), and flat timing of the whole block gave
++7.4 ps of setup at SS and +4.9 ps of hold at FF (flat, run 020).
 
 Resets
 ------
@@ -206,31 +362,182 @@ No chain mixes two functional domains, so the chains need no lockup latches.
 Chain lengths are balanced within 10% inside each domain. The reset
 synchronizers' flip-flops are not scanned.
 
-Hand-off views
---------------
+The shift constraints assume that the tester changes every input between 1 ns
+and 4 ns after the ``scan_clk`` edge at the pin and strobes every output from
+4 ns before the next edge. Drive ``scan_en`` and ``test_mode`` as static
+levels, since they are held by case analysis in both modes. In shift, flat
+timing gave +4,696.0 ps of setup at SS and +8.6 ps of hold at FF (flat, run
+020). Every chain shifted through in the project's scan shift simulation of
+the same layouts.
 
-The Makefile builds every view from a clean checkout, for the partition
-(``drb_subch``) and the top (``drb_top``).
+Power grid and IR drop
+----------------------
+
+The top's supply pins are its M7 straps, which run the full height of the die:
+50 for VDD and 51 for VSS, 0.544 um wide, each net at a pitch of 10.8 um (VSS
+from x 2.81, VDD from x 3.48). Connect your grid to every strap from M8. Below
+them the top has M5 and M6 straps at a 5.4 um pitch, and M5 straps at 2.7 um
+over each SRAM, which cross the macro's M4 supply bars. Each partition's M6
+straps, at 5.4 um, are its supply pins, and the top's M7 straps cross them.
+
+The requirement allows a static drop of 3% per rail. Because the drops of the
+two levels add, the limit is shared out as 1.0% in each partition and 2.0% in
+the top. The drop of your grid up to the block's M7 straps is not part of
+these figures, so your chip budget must add it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 20 20 30
 
-   * - View
+   * - Level
+     - Worst rail
+     - Limit
+     - Run
+   * - partition
+     - 0.23%
+     - 1.0%
+     - 018
+   * - top
+     - 0.94%
+     - 2.0%
+     - 020
+
+Sign-off computed these drops from its own power figures on the workload run,
+4.62 mW for one partition (run 018) and 166.9 mW for the top (run 020,
+``runs/signoff.csv``). The plan assumed 3 mW for each 256x128 SRAM and 1 mW
+for each 256x32 SRAM, 64 mW in all.
+
+Crossings and Gray buses
+------------------------
+
+Every signal that crosses between clocks inside the block ends in a
+synchronizer, travels as a Gray-coded bus, or is held stable while the other
+side reads it. The block's constraints bound each crossing from its launch to
+the first synchronizer stage with a ``set_max_delay`` of 700 ps that ignores
+clock latency, and cut its hold check. The Gray buses (the timestamp copy of
+each partition and the elastic buffer's write pointer) must also keep the bits
+of one bus within 150 ps of each other. The project's Gray-bus table measured
+the worst bus at 539.9 ps of delay and 60.7 ps of spread at SS on the routed
+layouts of run 020.
+
+When you time the chip with the block's netlists and parasitics, keep these
+rules:
+
+- Read the block's exceptions from its SDC files, and do not declare the
+  block's clocks asynchronous with ``set_clock_groups``, because that also
+  drops the 700 ps bounds on the crossings inside.
+- Time ``core_rst_n``, ``fab_rst_n`` and each ``rd_rstN_n`` as asynchronous
+  inputs. The block bounds each from its pin to the first synchronizer stage
+  (700 ps with an input delay of 0), and your reset tree needs no timing to
+  the pin, only a clean edge.
+- Deliver ``rd_clkN`` from the PHY that launches ``dfiN_*``, as that clock or
+  its phase, and keep the DFI inputs within 500 ps after the ``rd_clkN`` edge
+  at the pins. The block repairs DFI hold against its own capture insertion
+  with an input delay of 0, so no DFI bit may change before its clock edge at
+  the pins.
+- Time the scheduler, return and AHB-Lite ports against the budgets above.
+  The timestamp copies and write pointers never leave the block, so no chip
+  path joins a Gray bus.
+
+The timing views leave out exceptions that are given with ``-through`` or
+``-to``, which makes them tighter than the constraints on those paths.
+
+Estimates
+---------
+
+The kit's SRAMs have a typical Liberty view only, which the block times at
+every corner, with a further derate of 10% early and late. The kit also ships
+no SRAM layout. These figures rest on those views and are therefore estimates:
+
+- the slacks of every path into or out of an SRAM pin, at SS and FF, in the
+  top's sign-off (run 020) and in flat timing (flat, run 020)
+- the top's power (166.9 mW) and its IR drop (0.94%), both from run 020, since
+  the SRAMs' share of the power comes from their views
+- the plan's SRAM power of 3 mW and 1 mW per macro
+- the SRAMs' input hold of 50 ps, which the top's tree meets by clocking the
+  SRAMs 50 to 100 ps ahead of the registers around them
+
+DRC and LVS of the top see each SRAM as its LEF abstract, an empty cell in the
+GDS.
+
+Hand-off views
+--------------
+
+``make handoff`` builds each level to its final layout and abstract, then
+writes its views into ``build/handoff/drb_subch`` and ``build/handoff/drb_top``
+with a ``manifest.txt`` that lists every file with its size, its SHA-256 and
+what it holds. The target fails if any view is missing or empty, if a view
+names another design, or if a flat SDC file reads differently from the
+sign-off constraints that it came from. ``make handoff HANDOFF_FLOW=no`` writes
+the views from the layouts that the build folder holds, without running any
+flow stage, and ``make handoff-case`` shows each check failing on a planted
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
      - Contents
-   * - GDS
-     - Layout, the top merged with the partitions and the SRAM macros.
-   * - LEF
-     - Abstract with pins, obstructions and the power pins.
-   * - Liberty
-     - Timing views at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-       (FF).
-   * - netlist
-     - Verilog netlist after routing, with the scan chains stitched.
-   * - SPEF
-     - Extracted parasitics at the slow and fast corners.
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes.
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS holds the partition's final layout merged in,
+       and its SRAM cells are empty.
+   * - ``LEVEL.lef``
+     - Abstract with pins, obstructions and the supply pins.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C).
+   * - ``LEVEL.v``
+     - Routed netlist with the scan chains stitched, without fill and tap
+       cells.
+   * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+     - Extracted parasitics for SS and FF.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Sign-off constraints of the ``func`` and ``shift`` modes, one
+       self-contained file each.
 
-The kit's SRAM views are typical only, so timing and power figures that rest
-on them are estimates.
+GDS
+   Merge ``drb_top.gds`` into your layout as one cell. It already holds four
+   placements of ``drb_subch``, so you need no partition GDS of your own.
+   The SRAM cells ``fakeram_256x128`` and ``fakeram7_256x32`` are the kit's
+   fakeram abstracts and stay empty, so replace them with your memories'
+   layouts before your chip's DRC and LVS.
+
+LEF
+   Place ``drb_top.lef`` as a block. Its obstructions cover M1 to M7 over the
+   whole die. ``drb_subch.lef`` is needed only to time or check the top by
+   itself.
+
+Liberty
+   Each view holds the whole level as one cell, written from the routed
+   layout with its propagated trees and extracted parasitics, in a session
+   that read only that corner's libraries. The views are written without
+   input drivers, so your timing gives the input transitions, and with
+   ``test_mode`` and ``scan_en`` free, so one view serves both modes. The
+   clock arcs carry the block's insertion, which your clock tree must balance.
+
+Netlist
+   ``drb_top.v`` instantiates ``drb_subch`` four times and the SRAMs by their
+   kit names, so simulate it with ``drb_subch.v``, the kit's cell models and
+   models of the SRAMs (``tb/models``). Fill and tap cells are left out.
+
+SPEF
+   Each level's file covers its own nets, and the top's file stops at the
+   partitions' pins. For flat timing read the top's file, then the
+   partition's once for each instance with ``read_spef -path u_subchN``. The
+   kit has one set of extraction rules, which the flow and sign-off take at
+   both corners, so ``LEVEL_SS.spef`` is the finish stage's extraction and
+   ``LEVEL_FF.spef`` is extracted again from the final layout with the same
+   rules and RC settings. The two files are equal, as the manifest's hashes
+   show.
+
+SDC
+   Each file is the level's sign-off constraints of one mode, with every file
+   that they source written in its place. Sign-off counts the port budgets
+   from the register nearest the mean clock arrival, which a helper finds on
+   the layout in each session. In the hand-off files a small table takes its
+   place and names that register for each clock, chosen on the routed layout
+   at SS and FF together. Sign-off times one corner a session and may take
+   another register near the mean at each. The files name the block's
+   internal pins, so read them with the block's netlist, and read the
+   partition's files only to time the partition by itself.
