@@ -9,10 +9,14 @@ subchannels: four hardened `drb_subch` partitions (capture on the PHY's read clo
 elastic buffer, line assembly, issue queue) under `drb_top` (slot control, 24 SRAMs,
 scheduler interface, return ports, AHB-Lite registers).
 
-![Routed top](doc/images/drb_top.png)
+![Routed top: partitions, SRAMs, cells by unit and pins by edge](doc/images/drb_top.png)
 
-The routed partition is in `doc/images/drb_subch.png`. Both pictures are drawn
-by `make picture` from the final GDS.
+The picture shows the routed top with its four partitions along the south
+edge, the SRAM columns above them and every placed cell coloured by its unit,
+with the pins marked on their edges. Routing is left out. The partition's
+picture, with its own units, is `doc/images/drb_subch.png`. Both pictures are
+generated files, drawn by `make picture LEVEL=...` with
+`scripts/layout_picture.py` from each level's final DEF.
 
 The design is **not signed off**. Both levels pass the sign-off command
 (SIGNOFF PASS, partition run 018 and top run 020, on layouts that commit
@@ -84,6 +88,7 @@ Yosys, Verilator and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
 | `make verify`, `make verify-cases` | the own checks (Gray buses, flat timing, targets, scan shift, four-state reset) and their bad inputs |
 | `make netlist-sim` | the whole design as netlists against the reference model |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) and their manifests in `build/handoff` |
 | `make picture LEVEL=...` | the layout picture of a routed level into `doc/images` |
 
 `build/` holds every product; nothing built is committed apart from the layout
