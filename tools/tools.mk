@@ -1,6 +1,6 @@
 # Tool invocations
 
-THREADS := 4
+THREADS := 8
 PLACE_SEED := 1
 
 SYNTH := gatesyn
