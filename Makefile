@@ -410,22 +410,14 @@ verify verify-cases:
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: all passed"
 
 # Sign-off of every level
-# Rebuilds each level to GDS, the ECO stage included, runs the sign-off command on it, then the
-# project's own checks on the final layouts. Every step runs, and the target fails if any failed.
+# Rebuilds each level to GDS, the balance and ECO stages included, and runs the sign-off command
+# on each level beside the project's own checks, the netlist simulation, the checks' planted
+# faults and the hand-off views. Every step runs, and the target fails if any failed. The steps'
+# results and times are written to build/signoff_all/summary.txt.
 .PHONY: signoff
 
 signoff:
-	@failed=""; \
-	for level in drb_subch drb_top; do \
-	  echo "== $$level: layout"; \
-	  $(MAKE) --no-print-directory finish LEVEL=$$level || { failed="$$failed $$level:layout"; continue; }; \
-	  echo "== $$level: sign-off"; \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level:signoff"; \
-	done; \
-	echo "== own checks"; \
-	$(MAKE) --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final || failed="$$failed verify"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	scripts/signoff_all.sh
 
 # Netlist simulation
 # The testbench runs on the top's netlist with its four partitions as netlists, each level at the
@@ -446,7 +438,7 @@ netlist-sim-case:
 	python3 tests/cases/netlist_invert.py $(FLOW_ROOT)/drb_subch/final.v $(NETLIST_CASE)/drb_subch_bad.v \
 	  'u_assembler.line_data[100]$$' D
 	$(call expect_failure,SUBCH_NETLIST=$(NETLIST_CASE)/drb_subch_bad.v $(NETLIST_SIM) $(NETLIST_CASE) final \
-	  $(NETLIST_TOP_STAGE) test=workload test=random,$(NETLIST_CASE).log,"has wrong data" "NETLIST SIM FAIL (2 of 2 runs)")
+	  $(NETLIST_TOP_STAGE) test=workload test=random,$(NETLIST_CASE).log,"has wrong data" "NETLIST SIM FAIL (2 of 2 runs)" "period was never drawn")
 	@echo "netlist simulation failed the inverted register, as it must"
 
 include handoff.mk

@@ -116,7 +116,11 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   mapfile -t runs < <(python3 -c 'import json; [print(p.replace("+", "").strip()) for p in json.load(open("designs/drb_top.json"))["bench"]["plusargs"]]')
-  runs+=("test=random seed=2" "test=random seed=3" "test=random seed=4" "test=workload ones")
+  draws=${NETLIST_DRAWS:-32}
+  for seed in $(seq 2 $((draws + 1))); do
+    runs+=("test=random seed=$seed")
+  done
+  runs+=("test=workload seed=2" "test=workload seed=3" "test=workload ones")
 fi
 [ ${#bench[@]} -gt 0 ] && [ -n "$period" ] || fail "cannot read the bench from designs/drb_top.json"
 
@@ -144,6 +148,7 @@ fi
 passed=0
 failed=0
 index=0
+phases=""
 for run in "${runs[@]}"; do
   index=$((index + 1))
   name=$(echo "$run" | tr ' ' ',')
@@ -162,7 +167,9 @@ for run in "${runs[@]}"; do
   timeout 300 "$out/obj/drb_tb" $start_state $plusargs +period_ns=$period > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  grep -m 1 "read clock phases" "$log" | sed "s/^.*read clock/  read clock/"
+  drawn=$(grep -m 1 "read clock phases" "$log" | sed "s/^.*read clock phases //; s/ ns.*//")
+  echo "  read clock phases $drawn ns"
+  phases="$phases $drawn"
   last=$(grep -v "^\s*$" "$log" | grep -v "^- " | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
     printf "  pass in %.1f s\n" "$seconds"
@@ -175,8 +182,26 @@ for run in "${runs[@]}"; do
   fi
 done
 
-if [ $failed -eq 0 ]; then
+# Count the read clock phases that the runs drew
+# Each run starts the four read clocks at phases that its seed chooses. The phases of all runs
+# must reach every tenth of the read clock period.
+read_period=1.25
+bins=10
+counts=$(echo "$phases" | tr ' ' '\n' | awk -v period=$read_period -v bins=$bins '
+  NF { bin = int($1 / period * bins); if (bin >= bins) bin = bins - 1; count[bin]++; total++ }
+  END { line = ""; for (i = 0; i < bins; i++) line = line " " (count[i] + 0); print total line }')
+echo "Read clock phases drawn: $(echo "$counts" | cut -d ' ' -f 1), by tenth of the period:$(echo "$counts" | cut -d ' ' -f 2-)"
+uncovered=0
+if echo "$counts" | cut -d ' ' -f 2- | tr ' ' '\n' | grep -qx 0; then
+  echo "  a tenth of the read clock period was never drawn"
+  uncovered=1
+fi
+
+if [ $failed -eq 0 ] && [ $uncovered -eq 0 ]; then
   echo "NETLIST SIM PASS ($passed runs)"
+elif [ $failed -eq 0 ]; then
+  echo "NETLIST SIM FAIL (the read clock phases do not cover the period)"
+  exit 1
 else
   echo "NETLIST SIM FAIL ($failed of $((passed + failed)) runs)"
   exit 1

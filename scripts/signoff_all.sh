@@ -1,0 +1,68 @@
+#!/bin/bash
+# Sign-off of every level
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff_all
+mkdir -p "$out"
+summary=$out/summary.txt
+commit=$(git rev-parse --short HEAD)
+changed=$(git status --porcelain --untracked-files=no | wc -l)
+{
+  echo "Sign-off of commit $commit, $changed tracked files changed, started $(date -u '+%F %T') UTC"
+  printf "%-22s %-6s %8s  %s\n" Step Result Seconds Outcome
+} > "$summary"
+
+# Run one step into its log and note its result
+# A sign-off step passes only on the verdict SIGNOFF PASS, and any other step on exit status 0.
+step() {
+  local name=$1
+  local log=$out/$name.log
+  shift
+  local start=$(date +%s)
+  echo "Started $name, log $log"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local seconds=$(( $(date +%s) - start ))
+  local outcome=$(grep -v "^\s*$" "$log" | tail -n 1 | cut -c 1-100)
+  local result=FAIL
+  if [[ $name == signoff@* ]]; then
+    outcome=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1)
+    [ "$outcome" = "SIGNOFF PASS" ] && result=PASS
+  elif [ $status -eq 0 ]; then
+    result=PASS
+  fi
+  printf "%-22s %-6s %8d  %s\n" "$name" "$result" "$seconds" "$outcome" | tee -a "$summary"
+  [ $result = PASS ]
+}
+
+# Build both levels to GDS
+# The top's layout reads the partition's final views, so the partition goes first.
+start=$(date +%s)
+step layout@drb_subch make --no-print-directory finish LEVEL=drb_subch
+step layout@drb_top make --no-print-directory finish LEVEL=drb_top
+
+# Run sign-off at both levels beside the project's own checks
+# The top's sign-off takes the longest, so the own checks, the netlist simulation, the checks'
+# planted faults and the hand-off views run meanwhile, one after another.
+step signoff@drb_subch signoff run signoff/drb_subch.toml &
+step signoff@drb_top signoff run signoff/drb_top.toml &
+(
+  step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final
+  step netlist-sim make --no-print-directory netlist-sim
+  step verify-cases make --no-print-directory verify-cases SUBCH_STAGE=final TOP_STAGE=final
+  step netlist-sim-case make --no-print-directory netlist-sim-case
+  step handoff make --no-print-directory handoff
+) &
+wait
+
+# Report
+echo "Finished after $(( $(date +%s) - start )) s, $(date -u '+%F %T') UTC" >> "$summary"
+echo
+cat "$summary"
+if grep -qE "^\S+ +FAIL " "$summary"; then
+  echo "signoff: failed: $(grep -E "^\S+ +FAIL " "$summary" | awk '{ print $1 }' | tr '\n' ' ')"
+  exit 1
+fi
+echo "signoff: every level and check passed"
