@@ -44,10 +44,13 @@ step layout@drb_subch make --no-print-directory finish LEVEL=drb_subch
 step layout@drb_top make --no-print-directory finish LEVEL=drb_top
 
 # Run sign-off at both levels beside the project's own checks
-# The top's sign-off takes the longest, so the own checks, the netlist simulation, the checks'
-# planted faults and the hand-off views run meanwhile, one after another.
-step signoff@drb_subch signoff run signoff/drb_subch.toml &
-step signoff@drb_top signoff run signoff/drb_top.toml &
+# The top's run needs the partition's whole run to have passed on the same layout, so the two go
+# one after the other. The own checks, the netlist simulation, the checks' planted faults and the
+# hand-off views run meanwhile.
+(
+  step signoff@drb_subch signoff run signoff/drb_subch.toml
+  step signoff@drb_top signoff run signoff/drb_top.toml
+) &
 (
   step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final
   step netlist-sim make --no-print-directory netlist-sim
