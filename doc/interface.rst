@@ -380,7 +380,8 @@ goes to the synchronizer.
      - out
      - core
      - north
-     - Sticky level, the buffer overran since core reset.
+     - Sticky level, the buffer has written over an unread word since core
+       reset (see `Elastic buffer overrun`_).
    * - ``queue_empty``
      - 1
      - out
@@ -1054,14 +1055,31 @@ Errors
    * - line with an empty issue queue
      - ``err_orphan`` pulses and ORPHAN_COUNT rises.
    * - elastic buffer overrun
-     - STATUS bit 16 is set until core reset. The subchannel's lines are not
-       reliable until then, and you must reset the core.
+     - STATUS bit 16 is set until core reset, as `Elastic buffer overrun`_
+       gives. The subchannel's lines are not reliable until then, and you must
+       reset the core.
    * - line missing at the release decision
      - ``retS_late`` with the tag, LATE_COUNT rises.
    * - late line arriving after its release
      - DISCARD_COUNT rises.
    * - issued read lost in a read-clock reset
      - LOST_COUNT rises, and an unreleased slot is released late.
+
+Elastic buffer overrun
+^^^^^^^^^^^^^^^^^^^^^^
+
+An overrun occurs only when ``rd_clk`` runs faster than specified, because the
+core side reads faster than DFI can write. When the elastic buffer writes a
+word over one that the core side has not yet read, ``err_overrun`` is high by
+the fifth core edge after the ``rd_clk`` edge of that write, and STATUS bit 16
+follows it three core edges later. A read of STATUS whose address phase comes
+after the eighth core edge that follows the write therefore returns bit 16
+set. Both stay set until core reset.
+
+While ``rd_clk`` keeps its specified period, neither is ever set, whatever the
+phase of ``rd_clk`` and however the bursts follow one another. With a faster
+``rd_clk`` they can also be set without an overwrite, when an entry is written
+again less than two core cycles after its word was read.
 
 Resets
 ------

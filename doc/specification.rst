@@ -158,8 +158,9 @@ instantiated only through their wrappers.
      - DEPTH = 5 entries of word, stamp and first flag. The write pointer is a
        cyclic Gray code over 2 x DEPTH states and is synchronized into the core
        domain. DFI cannot be stalled, so the writer never tests for full and no
-       read pointer crosses back. The reader detects an overrun and raises a
-       sticky error.
+       read pointer crosses back. The reader detects an overrun from a read
+       count that trails its own by four core edges and raises a sticky
+       error.
    * - ``drb_line_assembler``
      - partition
      - core
@@ -513,7 +514,47 @@ DEPTH is 4 (366 ps left) or 5 (1,616 ps left). The first synthesis gave the
 partition 10,654 cells at DEPTH 4 and 10,914 at DEPTH 5, both far below the
 19,000 cells that the requirement estimated. DEPTH is 5, the depth that comes nearest. The
 reader is faster than the writer, so an overrun only occurs if ``rd_clk`` runs
-faster than specified.
+faster than specified. The overrun test below also needs DEPTH 5.
+
+Overrun detection
+^^^^^^^^^^^^^^^^^
+
+The reader keeps a second read count that trails its own by four core edges.
+At each edge at which the read side is enabled, it sets ``err_overrun`` when
+the synchronized write count is more than DEPTH words ahead of the trailing
+count. The flag stays set until core reset.
+
+The trailing distance comes from the lag of the write pointer. The test sees a
+write no sooner than two core edges after the first edge that follows it, which
+is when the two synchronizer stages have taken it. It sees the write no later
+than 4,634 ps after it, the residence bound above, and that is less than five
+core cycles (4,717 ps). A write first seen at edge t was therefore made after
+edge t-5 and no later than edge t-2. If the word that it writes over was still
+unread at that moment, the reader took it at edge t-4 or later, so the trailing
+count holds the words read before edge t-4. Every write over an unread word is
+flagged at the edge at which it is first seen, and ``err_overrun`` is high by
+the fifth core edge after the ``rd_clk`` edge of that write. The test holds
+while the write pointer moves at most four words in one core cycle, which keeps
+the distance below 2 x DEPTH. At 0.80 ns it moves two at most.
+
+At the specified ``rd_clk`` the flag never rises. At edge t it needs six words
+seen, the oldest of them read at edge t-4 or later. The reader takes a word at
+every edge at which it holds one seen and unread. If it last caught up m edges
+before t-4, the writes of 6 + m words reached the first synchronizer stage
+within 5 + m core cycles, plus the short window in which that stage may
+resolve a change late. Writes 1,250 ps apart arrive at least 1,250 - 150 =
+1,100 ps apart because of the bit spread, so they need (5 + m) x 1,100 ps. That
+exceeds (5 + m) x 943.4 ps by at least 783 ps, far more than the window. At
+DEPTH 4, five words seen at five edges would be enough to raise the flag, and
+four gaps of 1,100 ps fit in five core cycles, so DEPTH 4 would give false
+flags.
+
+Four edges is the only trailing distance that meets both needs. Three would
+miss a write made just before the read of a word taken at edge t-4, and five
+would flag six words seen at six consecutive edges, which writes 1,100 ps
+apart can give. With ``rd_clk`` faster than specified, the flag can also rise
+for an entry written again less than two core cycles after its word was read,
+because the test cannot tell such a write from one made just before the read.
 
 Gray buses
 ^^^^^^^^^^
@@ -523,9 +564,10 @@ partition's timestamp copy. Every bit must arrive within 700 ps (a
 ``set_max_delay`` that also bounds every other crossing), and the bits of one
 bus within 150 ps of each other. Consecutive codes differ in one bit and are
 launched at least 943 ps apart, so with a spread of 150 ps a receiver never
-sees two changes at once. The 700 ps bound enters the buffer depth above and
-the lags of the latency margin below. The project's own script measures both
-figures on the routed and extracted database at the SS and FF corners.
+sees two changes at once. The 700 ps bound enters the buffer depth and the
+overrun test above and the lags of the latency margin below. The project's own
+script measures both figures on the routed and extracted database at the SS and
+FF corners.
 
 Power
 ^^^^^

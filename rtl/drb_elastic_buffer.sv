@@ -66,6 +66,8 @@ module drb_elastic_buffer #(
   logic [ENTRY_BITS-1:0] entry_out;
   logic                  read_enable_gate;
   logic                  read_clk;
+  logic [2:0]            read_history;
+  logic [WIDTH-1:0]      trail_count;
 
   // Advance the write pointer on each completed word
   assign wr_count_next = next_count(wr_count);
@@ -172,12 +174,26 @@ module drb_elastic_buffer #(
     end
   end
 
-  // Flag a writer more than DEPTH words ahead
+  // Trail the read count by four core edges. A write that the reader first sees at edge t was made after edge t-5,
+  // so its entry's old word, if it was still unread then, was read no earlier than edge t-4.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_history <= '0;
+      trail_count <= '0;
+    end else begin
+      read_history <= {read_history[1:0], read_valid};
+      if (read_history[2]) begin
+        trail_count <= next_count(trail_count);
+      end
+    end
+  end
+
+  // Flag a writer more than DEPTH words ahead of the trailing count
   assign synced_count = from_gray(wr_ptr_synced);
 
   always_comb begin
-    distance = {1'b0, synced_count} - {1'b0, rd_count};
-    if (synced_count < rd_count) begin
+    distance = {1'b0, synced_count} - {1'b0, trail_count};
+    if (synced_count < trail_count) begin
       distance = distance + (WIDTH+1)'(STATES);
     end
   end
