@@ -76,7 +76,8 @@
       "+test=rst_fab",
       "+test=config",
       "+test=late_reuse",
-      "+test=burst"
+      "+test=burst",
+      "+test=overrun_probe"
     ]
   },
   "spec": "doc/specification.rst",

@@ -796,7 +796,9 @@ counterexample becomes a testbench case, and the design review
 
 The top-level testbench is written from this specification by an engineer
 other than the RTL's author and checks every release cycle against the
-reference model. Its runs are selected with ``+test=NAME``.
+reference model. Its runs are selected with ``+test=NAME``. Every run ends by
+reading STATUS of each subchannel whose read clock kept its period, and bit 16
+must be clear.
 
 .. list-table::
    :header-rows: 1
@@ -853,6 +855,16 @@ reference model. Its runs are selected with ``+test=NAME``.
        cycles at the backlog bound, a burst at the bound with five in-time
        retries, and a burst of 200 reads with read 0 issued last. None may
        give a late release.
+   * - overrun_probe
+     - Thirty back-to-back bursts on every subchannel with the read clocks at
+       1.25 ns and again at 1.00 ns, then on each subchannel in turn forty
+       with ``rd_clk`` at 0.80, 0.83, 0.85 and 0.88 ns. The testbench replays
+       the elastic buffer from the phases that it drove. At 1.25 and 1.00 ns
+       no entry may be written again within two core cycles of its read, and
+       STATUS bit 16 must stay clear. At the faster clocks STATUS must show
+       bit 16 clear until the first write that may raise it, and set in a
+       read that starts eight core edges after the first write over an unread
+       word.
 
 Equivalence of each netlist with its RTL is claimed in functional mode only,
 with ``scan_en`` and ``test_mode`` at 0. The scan shift path is covered by the

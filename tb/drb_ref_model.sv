@@ -49,6 +49,14 @@ package drb_ref_model_pkg;
   localparam int RESET_END_MIN = 3;
   localparam int RESET_END_MAX = 5;
 
+  // Elastic buffer: a word is seen by the reader two edges after the first core edge that follows its write, and
+  // an overwrite of an unread word sets err_overrun by the fifth core edge after the write and STATUS bit 16
+  // three edges later
+  localparam int BUFFER_DEPTH = 5;
+  localparam int BUFFER_SEEN_MIN = 3;
+  localparam int OVERRUN_LAG_MAX = 5;
+  localparam int STATUS_DELAY = 3;
+
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   typedef enum int {READ_WAITING, READ_DELIVERED, READ_LOST, READ_LOST_MAYBE, READ_STALE} read_state_t;

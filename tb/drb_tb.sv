@@ -169,6 +169,16 @@ module drb_tb;
   int fab_edges_out;
   int trace_subchannel = -1;
   drb_read sweep_issue [4];
+  bit probe_record [4];
+  longint probe_phases [4];
+  int probe_pipe [4][2];
+  int probe_words [4];
+  longint probe_read_early [4][$];
+  longint probe_read_late [4][$];
+  longint probe_overwrite_edge [4];
+  int probe_overwrite_word [4];
+  longint probe_near_edge [4];
+  longint probe_closest_ps [4];
 
   // Fail with a message
   function automatic void fail(string text);
@@ -228,6 +238,8 @@ module drb_tb;
         phy[s].step(core_edges_at($realtime), data, valid);
         dfi_rddata[s] <= data;
         dfi_rddata_valid[s] <= valid;
+        if (probe_record[s])
+          record_writes(s, valid);
       end
     end
   end
@@ -403,6 +415,55 @@ module drb_tb;
     fail($sformatf("watchdog: run did not finish within %0.0f ns", watchdog_ns));
     finish_bench();
   end
+
+  // Time of a core edge, numbered as the core edge process numbers it
+  function automatic longint edge_ps(longint number);
+    return core_first_rise_ps + (number - 1) * 2 * core_half_ps;
+  endfunction
+
+  // Note the elastic buffer's writes from the phases that the PHY drives. The edge after this one registers them,
+  // and the buffer writes a word at the edge after the one that registers its last phase.
+  function automatic void record_writes(int s, logic [3:0] valid);
+    int phases;
+    phases = $countones(valid);
+    if (probe_pipe[s][1] != 0)
+      replay_write(s, $realtime);
+    probe_pipe[s][1] = probe_pipe[s][0];
+    probe_pipe[s][0] = int'((probe_phases[s] + phases) / 4 - probe_phases[s] / 4);
+    probe_phases[s] += phases;
+  endfunction
+
+  // Replay the buffer's reader over the writes. It sees a write BUFFER_SEEN_MIN edges after the last core edge at or
+  // before it, or one edge sooner when the two meet, and takes one word per edge. Word k's entry is written again by
+  // word k + BUFFER_DEPTH. Keep the last core edge at or before the first write over an unread word, the same edge
+  // of the first write that comes less than two core cycles after the read of its entry's word (one sooner when
+  // they meet), and the least time from a read to the next write of its entry.
+  function automatic void replay_write(int s, realtime now);
+    longint write_ps;
+    longint write_edge;
+    longint seen_early;
+    longint seen_late;
+    int k;
+    k = probe_words[s];
+    write_ps = longint'(now * 1000.0 + 0.5);
+    write_edge = core_edges_at(now);
+    seen_late = write_edge + BUFFER_SEEN_MIN;
+    seen_early = (edge_ps(write_edge) == write_ps) ? seen_late - 1 : seen_late;
+    probe_read_early[s].push_back(k == 0 ? seen_early : max2(seen_early, probe_read_early[s][k-1] + 1));
+    probe_read_late[s].push_back(k == 0 ? seen_late : max2(seen_late, probe_read_late[s][k-1] + 1));
+    if (k >= BUFFER_DEPTH) begin
+      int word;
+      word = k - BUFFER_DEPTH;
+      probe_closest_ps[s] = min2(probe_closest_ps[s], write_ps - edge_ps(probe_read_late[s][word]));
+      if (probe_overwrite_edge[s] == NEVER && write_edge < probe_read_early[s][word]) begin
+        probe_overwrite_edge[s] = write_edge;
+        probe_overwrite_word[s] = word;
+      end
+      if (probe_near_edge[s] == NEVER && write_edge < probe_read_late[s][word] + 2)
+        probe_near_edge[s] = seen_early - BUFFER_SEEN_MIN;
+    end
+    probe_words[s]++;
+  endfunction
 
   // Wait a number of core cycles
   task automatic cycles(int count);
@@ -1926,6 +1987,113 @@ module drb_tb;
     end
   endtask
 
+  // Send thirty back-to-back bursts on every subchannel at a read clock that writes no entry again within two core
+  // cycles of its read, so that STATUS bit 16 must stay clear
+  task automatic probe_close_bursts(real period);
+    int words_before [4];
+    note($sformatf("30 back-to-back bursts on every subchannel with the read clocks at %0.2f ns", period));
+    for (int s = 0; s < 4; s++) begin
+      words_before[s] = probe_words[s];
+      probe_record[s] = 1;
+      read_half_ns[s] = period / 2.0;
+      for (int i = 0; i < 30; i++)
+        phy[s].push_orphan(cycle, random.line());
+    end
+    for (int s = 0; s < 4; s++)
+      while (phy[s].busy())
+        cycles(1);
+    cycles(20);
+    for (int s = 0; s < 4; s++) begin
+      read_half_ns[s] = READ_PERIOD_NS / 2.0;
+      note($sformatf("subchannel %0d: %0d words, each entry written again at least %0d ps after its word was read",
+                     s, probe_words[s], probe_closest_ps[s]));
+      if (probe_words[s] - words_before[s] != 60)
+        fail($sformatf("subchannel %0d: %0d buffer writes replayed, expected 60", s, probe_words[s] - words_before[s]));
+      if (probe_near_edge[s] != NEVER)
+        fail($sformatf("subchannel %0d: an entry written again within two core cycles of its read at %0.2f ns", s,
+                       period));
+      check_counters(s, $sformatf("bursts at %0.2f ns", period));
+      check_idle_status(s, 0);
+    end
+  endtask
+
+  // Back-to-back bursts at the specified read clock and at 1.00 ns, at which the replayed buffer shows no entry
+  // written again within two core cycles of its read, so that bit 16 stays clear. Then on each subchannel in turn a
+  // read clock at which the buffer overruns. STATUS is read over and over until the replayed buffer shows the first
+  // write that may raise bit 16, and once more at the edge by which the first write over an unread word must have
+  // raised it.
+  task automatic run_overrun_probe();
+    real fast_period [4] = '{0.80, 0.83, 0.85, 0.88};
+    probe_close_bursts(READ_PERIOD_NS);
+    probe_close_bursts(1.00);
+
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] value;
+      longint call;
+      longint deadline;
+      int words_before;
+      int clear_reads;
+      note($sformatf("subchannel %0d: 40 back-to-back bursts with its read clock at %0.2f ns", s, fast_period[s]));
+      words_before = probe_words[s];
+      read_half_ns[s] = fast_period[s] / 2.0;
+      model.overrun_possible[s] = 1;
+      for (int i = 0; i < 40; i++)
+        phy[s].push_orphan(cycle, random.line());
+
+      // Read STATUS until the first write that may raise bit 16, which must read clear until then
+      clear_reads = 0;
+      while (probe_near_edge[s] == NEVER && phy[s].busy()) begin
+        call = cycle;
+        read_register(register_address(s, STATUS_OFFSET), value);
+        if (value[16] && cycle < probe_near_edge[s] + BUFFER_SEEN_MIN + STATUS_DELAY + 1)
+          fail($sformatf("subchannel %0d: STATUS bit 16 set in the read from edge %0d to %0d, before any write that may raise it",
+                         s, call, cycle));
+        if (!value[16])
+          clear_reads++;
+      end
+
+      // Read it once more when the first write over an unread word must show
+      while (probe_overwrite_edge[s] == NEVER && phy[s].busy())
+        cycles(1);
+      if (probe_overwrite_edge[s] == NEVER || probe_overwrite_word[s] + BUFFER_DEPTH < words_before) begin
+        fail($sformatf("subchannel %0d: no unread word overwritten at %0.2f ns", s, fast_period[s]));
+        read_half_ns[s] = READ_PERIOD_NS / 2.0;
+        continue;
+      end
+      deadline = probe_overwrite_edge[s] + OVERRUN_LAG_MAX + STATUS_DELAY;
+      while (cycle < deadline)
+        cycles(1);
+      call = cycle;
+      read_register(register_address(s, STATUS_OFFSET), value);
+      note($sformatf("subchannel %0d: word %0d overwritten unread by the write after edge %0d, the first write that may raise the flag after edge %0d",
+                     s, probe_overwrite_word[s], probe_overwrite_edge[s], probe_near_edge[s]));
+      note($sformatf("subchannel %0d: %0d reads of STATUS clear before it, bit 16 %0d in the read from edge %0d to %0d",
+                     s, clear_reads, value[16], call, cycle));
+      if (!value[16])
+        fail($sformatf("subchannel %0d: STATUS bit 16 clear in a read from %0d edges after the write over unread word %0d",
+                       s, call - probe_overwrite_edge[s], probe_overwrite_word[s]));
+      while (phy[s].busy())
+        cycles(1);
+      read_half_ns[s] = READ_PERIOD_NS / 2.0;
+    end
+    wait_quiet(3000, "after the overruns");
+    for (int s = 0; s < 4; s++)
+      check_idle_status(s, 1);
+  endtask
+
+  // STATUS bit 16 of every subchannel that no run has driven past its depth
+  task automatic check_overrun_clear();
+    logic [31:0] value;
+    for (int s = 0; s < 4; s++) begin
+      if (model.overrun_possible[s])
+        continue;
+      read_register(register_address(s, STATUS_OFFSET), value);
+      if (value[16])
+        fail($sformatf("subchannel %0d: STATUS bit 16 set at the end of the run", s));
+    end
+    note("STATUS bit 16 clear on every subchannel kept within its read clock");
+  endtask
+
   // Report the result and stop
   task automatic finish_bench();
     if (model.error_count > 0)
@@ -1975,6 +2143,14 @@ module drb_tb;
       rd_release_cycle[s] = NEVER;
       rd_assert_cycle[s] = NEVER;
       config_write_end[s] = NEVER;
+      probe_record[s] = 0;
+      probe_phases[s] = 0;
+      probe_pipe[s] = '{0, 0};
+      probe_words[s] = 0;
+      probe_overwrite_edge[s] = NEVER;
+      probe_overwrite_word[s] = -1;
+      probe_near_edge[s] = NEVER;
+      probe_closest_ps[s] = NEVER;
     end
     if (trace_subchannel >= 0)
       phy[trace_subchannel].trace = 1;
@@ -1998,8 +2174,10 @@ module drb_tb;
       "config": run_config();
       "late_reuse": run_late_reuse();
       "burst": run_burst();
+      "overrun_probe": run_overrun_probe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_overrun_clear();
     finish_bench();
   end
 
