@@ -1154,7 +1154,12 @@ left the port register, and after that until the partition's ``iss_ready``,
 carried back, is seen high. The 32 cycles cover the marker's way to the queue
 and the way of the lowered ``iss_ready`` back, so a ready level from before
 the marker never ends the flush. A reset asserted again sends another marker,
-and the partition runs one flush per marker.
+and the partition runs one flush per marker. A marker that is already queued
+when the flush ahead of it pops its own marker starts its flush in the next
+cycle, so the flushes follow each other without a gap. Where the partition's
+flush is the last thing that holds the issue port, ``sch_iss_ready[N]``
+therefore rises one edge later for each further entry ahead of the marker,
+and FLUSH_WAIT + 1 edges later for each further marker.
 
 Lines that left the partition before it took the marker are stored as usual.
 At the ports you see ``sch_iss_ready[N]`` low until the synchronized reset is
