@@ -790,7 +790,9 @@ reference model. Its runs are selected with ``+test=NAME``.
      - Read-clock reset of one subchannel in mid-burst, asserted at random
        phases, issues in the cycles around the cut, a second reset asserted
        before the first one's flush has ended, an issue in the first cycle
-       after.
+       after. Then the issue port held by a flush with 20 and with 30 reads
+       queued and by two flushes with 20, on every subchannel, which must
+       differ by exactly 10 and FLUSH_WAIT + 1 edges.
    * - rst_fab
      - Fabric reset during a LATENCY write, during a read and in the response
        cycle of a read, with ``ahb_hreadyout`` high and ``ahb_hresp`` and

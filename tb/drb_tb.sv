@@ -1381,6 +1381,130 @@ module drb_tb;
       for (int i = model.accepts[s].size() - 40; i < model.accepts[s].size(); i++)
         if (!model.accepts[s][i].released_valid)
           fail($sformatf("subchannel %0d: accept %0d after the resets not released valid", s, i));
+
+    flush_length_case();
+  endtask
+
+  // Measure the flush length at the issue port. Once the partition's flush is the last thing that holds the
+  // issue port, sch_iss_ready returns one edge later for each further entry ahead of the marker, and
+  // FLUSH_WAIT + 1 edges later for a second marker queued behind the first. Only differences are checked, taken
+  // under the same clock phases, so that the synchronizers and the marker's way to the queue cancel out.
+  localparam int FLUSH_WAIT = 16;
+  localparam int FLUSH_READS = 20;
+  localparam int FLUSH_MORE_READS = 30;
+  localparam int FLUSH_READ_LATENCY = 3000;
+  localparam int FLUSH_PULSE_EDGES = 10;
+
+  int flush_probe_state [4] = '{0, 0, 0, 0};
+  int flush_probe_edges [4] = '{0, 0, 0, 0};
+
+  // Count the edges from the first edge that sees sch_iss_ready low to the first that sees it high again
+  always @(posedge core_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (flush_probe_state[s] == 1 && !sch_iss_ready[s]) begin
+        flush_probe_state[s] = 2;
+        flush_probe_edges[s] = 0;
+      end else if (flush_probe_state[s] == 2) begin
+        flush_probe_edges[s]++;
+        if (sch_iss_ready[s])
+          flush_probe_state[s] = 3;
+      end
+    end
+  end
+
+  // Queue a number of reads that never return, then cut the issue path with one or two read-clock resets
+  task automatic flush_hold(int s, int reads, int pulses, output int edges);
+    int first_slot;
+    longint start;
+    drb_read on_wires[$];
+    scheduler[s].auto_issue = 0;
+    first_slot = model.accepts[s].size() % SLOTS;
+    traffic(s, reads, 100, 1, 1, 40, 40);
+    while (scheduler[s].accept_budget > 0)
+      cycles(1);
+    for (int i = 0; i < reads; i++)
+      scheduler[s].plan_issue((first_slot + i) % SLOTS, cycle, FLUSH_READ_LATENCY);
+    while (scheduler[s].plans.size() != 0)
+      cycles(1);
+    cycles(8);
+    if (!sch_iss_ready[s])
+      fail($sformatf("subchannel %0d: issue ready low with %0d reads queued before the flush length case", s, reads));
+
+    // Assert each pulse a third of a core cycle after an edge, the second one before the first flush has ended
+    flush_probe_state[s] = 1;
+    rd_last_issue_before[s] = NEVER;
+    rd_first_issue_after[s] = NEVER;
+    rd_release_cycle[s] = NEVER;
+    rd_ready_back[s] = NEVER;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      cycles((pulse == 0) ? 1 : 4);
+      #(core_period_ns / 3.0);
+      rd_assert_cycle[s] = cycle;
+      rd_sequence[s] = 1;
+      rd_rst_n[s] = 0;
+      phy[s].reset_assert(cycle, on_wires);
+      model.rd_reset_assert(s, cycle, on_wires);
+      repeat (FLUSH_PULSE_EDGES) @(posedge rd_clk[s]);
+      #(0.37);
+      rd_rst_n[s] = 1;
+      phy[s].reset_release();
+      model.rd_reset_release(s);
+    end
+    rd_release_cycle[s] = cycle;
+
+    // Wait for the issue port to open again
+    start = cycle;
+    while (flush_probe_state[s] != 3 && cycle - start < RD_FLUSH_MAX)
+      cycles(1);
+    edges = (flush_probe_state[s] == 3) ? flush_probe_edges[s] : -1;
+    if (edges < 0)
+      fail($sformatf("subchannel %0d: issue ready not back %0d edges after the read-clock reset with %0d reads queued", s,
+                     RD_FLUSH_MAX, reads));
+    flush_probe_state[s] = 0;
+    cycles(2);
+    rd_sequence[s] = 0;
+    scheduler[s].auto_issue = 1;
+  endtask
+
+  // Compare one flush with a longer queue and with a second marker behind it, on every subchannel at once
+  task automatic flush_length_case();
+    int single [4];
+    int longer [4];
+    int twice [4];
+    note($sformatf("flush length: one reset with %0d and with %0d reads queued, two resets with %0d", FLUSH_READS,
+                   FLUSH_MORE_READS, FLUSH_READS));
+    fork
+      flush_hold(0, FLUSH_READS, 1, single[0]);
+      flush_hold(1, FLUSH_READS, 1, single[1]);
+      flush_hold(2, FLUSH_READS, 1, single[2]);
+      flush_hold(3, FLUSH_READS, 1, single[3]);
+    join
+    wait_quiet(3000, "flush with the shorter queue");
+    fork
+      flush_hold(0, FLUSH_MORE_READS, 1, longer[0]);
+      flush_hold(1, FLUSH_MORE_READS, 1, longer[1]);
+      flush_hold(2, FLUSH_MORE_READS, 1, longer[2]);
+      flush_hold(3, FLUSH_MORE_READS, 1, longer[3]);
+    join
+    wait_quiet(3000, "flush with the longer queue");
+    fork
+      flush_hold(0, FLUSH_READS, 2, twice[0]);
+      flush_hold(1, FLUSH_READS, 2, twice[1]);
+      flush_hold(2, FLUSH_READS, 2, twice[2]);
+      flush_hold(3, FLUSH_READS, 2, twice[3]);
+    join
+    wait_quiet(3000, "two flushes");
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: issue ready low for %0d, %0d and %0d edges", s, single[s], longer[s], twice[s]));
+      if (longer[s] - single[s] != FLUSH_MORE_READS - FLUSH_READS)
+        fail($sformatf("subchannel %0d: %0d more queued reads held the issue port %0d edges longer, expected %0d", s,
+                       FLUSH_MORE_READS - FLUSH_READS, longer[s] - single[s], FLUSH_MORE_READS - FLUSH_READS));
+      if (twice[s] - single[s] != FLUSH_WAIT + 1)
+        fail($sformatf("subchannel %0d: a second flush held the issue port %0d edges longer, expected FLUSH_WAIT + 1 = %0d",
+                       s, twice[s] - single[s], FLUSH_WAIT + 1));
+      check_counters(s, "flush length");
+      check_idle_status(s, 0);
+    end
   endtask
 
   // Fabric reset cutting a transfer. It is asserted a number of fabric edges into the transfer or, with
