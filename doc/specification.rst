@@ -817,3 +817,94 @@ reference model. Its runs are selected with ``+test=NAME``.
 Equivalence of each netlist with its RTL is claimed in functional mode only,
 with ``scan_en`` and ``test_mode`` at 0. The scan shift path is covered by the
 project's own scan shift simulation through every chain.
+
+Surviving mutants
+^^^^^^^^^^^^^^^^^
+
+The sign-off mutant check of run 018 (partition) left 7 survivors and that of
+run 020 (top) left 5. Two of them changed the length of a read-clock reset's
+flush in the issue queue by one cycle, and ``rst_rd`` now catches both by
+comparing the issue port's hold over one flush and over two:
+
+- partition 22, ``drb_issue_queue.sv`` line 164, with the next marker's count
+  taken as zero, so that a second marker waits one idle cycle before its flush
+- partition 97, ``drb_issue_queue.sv`` line 179, with the wait counter also
+  stepping in the cycle that enters the wait, so that the wait lasts 15 cycles
+
+No specified sequence reveals the other ten, for the reasons below. A mutant
+in the top names the partition that carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Mutant
+     - Change
+     - Why no specified sequence reveals it
+   * - partition 29, top 27 (partition 2)
+     - The reset write of the issue queue's entries sets one slot bit (bit 1,
+       bit 6).
+     - A push into an empty queue, or into one that a pop empties, goes
+       straight into the head register. Every other pop loads the head from
+       an entry that a push has written, and the pop that empties the queue
+       loads a value that no output uses, because nothing reads the head of
+       an empty queue.
+   * - partition 98
+     - ``drb_issue_queue.sv`` line 87, the entries lose their reset.
+     - As above, no entry is read before it is written.
+   * - partition 100
+     - ``drb_subch.sv`` line 118, bit 7 of the drain counter inverted at its
+       output.
+     - Equivalent. The counter has one trajectory from reset, and with bit 7
+       inverted it still first sets bit 12 after exactly 4,096 increments
+       (every count was stepped through), so ``drain_active``, its only use,
+       is the same in every cycle.
+   * - partition 101
+     - ``drb_sync.sv`` line 19 in ``u_clear_ack_sync``, the core side's
+       acknowledge synchronizer loses its reset.
+     - ``clear_req`` and ``clear_done`` use the synchronizer only after the
+       drain window of 4,096 cycles and stay 0 until then. By that time it
+       has sampled the acknowledge at every edge of the window.
+   * - partition 104
+     - ``drb_issue_queue.sv`` line 96, the empty test of ``flush_pop`` always
+       true.
+     - Redundant. A flush enters FLUSH_POP with its marker in the queue,
+       because no line pops an entry while the flush drops every word, and
+       it leaves FLUSH_POP in the cycle that pops the marker. The queue is
+       never empty in FLUSH_POP.
+   * - top 14 (partition 0)
+     - ``drb_reset_sync.sv`` line 25 in ``u_core_rst_sync_rd``, the read
+       side never sees core reset directly.
+     - The clear handshake holds the read side cleared on its own, because
+       ``clear_req`` falls with core reset and the capture and the buffer's
+       writer follow it two ``rd_clk`` edges later. What changes is two more
+       ``rd_clk`` edges of capture after the assertion, into a buffer that
+       is then cleared unread, and, after a stopped read clock, an issue
+       ready that rises about two read-clock cycles later, a count that the
+       interface does not fix (:doc:`interface`, Core reset).
+   * - top 94 (partition 1)
+     - ``drb_elastic_buffer.sv`` line 89, the entries' clock enable loses its
+       reset term, so the entries keep their words through a clear.
+     - The reader takes an entry only behind the synchronized write pointer,
+       and the writer starts again at entry 0 after every clear, so each
+       entry is written before it is read. The reset cleared only words that
+       no read reaches.
+   * - top 103 (partition 0)
+     - ``drb_line_assembler.sv`` line 28, every word loads the half line, not
+       only a first word.
+     - A line's second word then leaves ``half_valid`` set, so a line would
+       differ only if another second word followed it directly. The capture
+       never gives two second words in a row: each burst gives a first word
+       and then a second, a read-clock reset can drop a burst's second word
+       but never keeps a second word without its first, and a flush clears
+       ``half_valid``. Only an overrun, with ``rd_clk`` faster than
+       specified, loses a first word between two second words.
+   * - top 109 (partition 3)
+     - ``drb_elastic_buffer.sv`` line 89, the entry at the write pointer is
+       written at every ``rd_clk`` edge, not only with a word.
+     - That entry's old word is lost one ``rd_clk`` edge after the writer
+       reaches it, not at the next write. Each word is still kept for at
+       least DEPTH x 1,250 = 6,250 ps after it is written, against the
+       4,634 ps that it can wait to be read (see `Elastic buffer depth`_).
+       Only a read clock faster than specified shows it, as with the
+       overrun threshold that ``signoff/pending`` lists.

@@ -65,9 +65,10 @@ sign-off verdicts and the flat timing tables are kept in `runs/excerpts/`.
   threshold closely, and does not check `scan_out` (`signoff/pending`). A probe
   with read clocks faster than specified overwrote unread buffer words without
   raising the overrun flag.
-- Mutants that survive are listed by the sign-off run's `mutants/mutants.csv`;
-  the ones examined change behaviour only outside specified operation, such as
-  issue queue entries that are never read before they are written.
+- Mutants that survive are listed by the sign-off run's `mutants/mutants.csv`.
+  For each survivor of runs 018 and 020, the specification (Verification,
+  Surviving mutants) names the run that now catches it or the reason that no
+  specified sequence reveals it.
 
 ## Building
 
