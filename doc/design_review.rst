@@ -352,3 +352,61 @@ register at V or V+1, the P = 2 read path, C = 6 and K = 23, the credits,
 the tag RAM with TRAIN, the issue queue's reserve and the flush and drain
 windows, the pin counts, the SRAM orientations, the budgets and the backlog
 arithmetic.
+
+Overrun detection
+-----------------
+
+After RTL freeze, a testbench probe with ``rd_clk`` faster than specified
+overwrote unread buffer words while STATUS bit 16 stayed clear (row 29). The
+change to the overrun test was reviewed in the same way, from the requirements,
+the specification and the change alone (rows 30 and 31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 29
+     - With ``rd_clk`` at 0.80 to 0.88 ns, the buffer wrote over unread
+       words while STATUS bit 16 stayed 0, or rose 14 to 31 core edges
+       later. The test compared the synchronized write count, which lags the
+       writer by two to five core edges, with the current read count.
+     - serious
+     - The test compares the synchronized write count with a read count
+       that trails by four core edges. Every overwrite is flagged by the
+       fifth core edge after its write, and the flag never rises at the
+       specified ``rd_clk`` (specification, `Overrun detection`).
+     - ``+test=overrun_probe``, and the STATUS bit 16 check at the end of
+       every run
+   * - 30
+     - The derivation took 150 ps of bit spread off every gap between
+       writes, where it shortens a run of writes only once. Six writes at
+       1,250 ps span at least 6,100 ps, so a trailing distance of five
+       edges would not flag at the specified clock, and the stated reason
+       for four edges and the claim about DEPTH 4 did not hold as written.
+     - minor
+     - Text only. The spread is counted once per run of writes, five edges
+       is rejected because it flags at the 1.00 ns read clock of the
+       overrun run, and DEPTH 4 is said to keep almost no margin.
+     - ``+test=overrun_probe`` at 1.00 ns
+   * - 31
+     - The derivation claimed the test holds while the write pointer moves
+       at most four words in one core cycle. At ``rd_clk`` 0.28 ns, five
+       pointer changes fall into one core cycle, the count wraps, and the
+       flag rises at the seventh core edge after the write.
+     - minor
+     - Text only. The bound shown is writes at least 650 ps apart after the
+       spread, which holds down to 0.80 ns.
+     - ``+test=overrun_probe`` at 0.80 to 0.88 ns
+
+The review of the change also worked these cases and found them sound: the
+trailing count's lag of exactly four edges, detection by the fifth edge at
+0.80 to 0.90 ns, the wrap of the ten-state count, the counters at core reset
+and read-clock reset and in the first cycle after each, the 4,634 ps
+residence bound and the other figures of the derivation, and the timing of the
+new logic at 1.06 GHz. It did not check the three-edge path from
+``err_overrun`` to STATUS bit 16, which the testbench covers.

@@ -1070,8 +1070,9 @@ Elastic buffer overrun
 
 An overrun occurs only when ``rd_clk`` runs faster than specified, because the
 core side reads faster than DFI can write. When the elastic buffer writes a
-word over one that the core side has not yet read, ``err_overrun`` is high by
-the fifth core edge after the ``rd_clk`` edge of that write, and STATUS bit 16
+word over one that the core side has not yet read, with ``rd_clk`` at 0.80 ns
+or slower, ``err_overrun`` is high by the fifth core edge after the ``rd_clk``
+edge of that write, and STATUS bit 16
 follows it three core edges later. A read of STATUS whose address phase comes
 after the eighth core edge that follows the write therefore returns bit 16
 set. Both stay set until core reset.
@@ -1079,7 +1080,9 @@ set. Both stay set until core reset.
 While ``rd_clk`` keeps its specified period, neither is ever set, whatever the
 phase of ``rd_clk`` and however the bursts follow one another. With a faster
 ``rd_clk`` they can also be set without an overwrite, when an entry is written
-again less than two core cycles after its word was read.
+again less than two core cycles after its word was read. With ``rd_clk``
+faster than 0.80 ns, several words can land in one core cycle and the flag can
+rise a few edges later than the fifth.
 
 Resets
 ------

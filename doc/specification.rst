@@ -521,7 +521,10 @@ DEPTH is 4 (366 ps left) or 5 (1,616 ps left). The first synthesis gave the
 partition 10,654 cells at DEPTH 4 and 10,914 at DEPTH 5, both far below the
 19,000 cells that the requirement estimated. DEPTH is 5, the depth that comes nearest. The
 reader is faster than the writer, so an overrun only occurs if ``rd_clk`` runs
-faster than specified. The overrun test below also needs DEPTH 5.
+faster than specified. DEPTH 5 also serves the overrun test below, which at
+DEPTH 4 would keep almost no margin against a false flag at the specified clock
+(five words then span at least 4 x 1,250 - 150 = 4,850 ps, against five core
+cycles of 4,717 ps).
 
 Overrun detection
 ^^^^^^^^^^^^^^^^^
@@ -541,27 +544,34 @@ unread at that moment, the reader took it at edge t-4 or later, so the trailing
 count holds the words read before edge t-4. Every write over an unread word is
 flagged at the edge at which it is first seen, and ``err_overrun`` is high by
 the fifth core edge after the ``rd_clk`` edge of that write. The test holds
-while the write pointer moves at most four words in one core cycle, which keeps
-the distance below 2 x DEPTH. At 0.80 ns it moves two at most.
+while writes reach the reader at least 650 ps apart after the bit spread, so
+down to a ``rd_clk`` of 0.80 ns. At the first overwrite of word j the
+synchronized count is then at most j + 2 and the trailing count at least j - 7,
+so their distance stays below 2 x DEPTH and the count's wrap cannot hide it.
+With a faster writer, more words can land in one core cycle, and the flag can
+rise later than the fifth edge.
 
 At the specified ``rd_clk`` the flag never rises. At edge t it needs six words
 seen, the oldest of them read at edge t-4 or later. The reader takes a word at
 every edge at which it holds one seen and unread. If it last caught up m edges
 before t-4, the writes of 6 + m words reached the first synchronizer stage
 within 5 + m core cycles, plus the short window in which that stage may
-resolve a change late. Writes 1,250 ps apart arrive at least 1,250 - 150 =
-1,100 ps apart because of the bit spread, so they need (5 + m) x 1,100 ps. That
-exceeds (5 + m) x 943.4 ps by at least 783 ps, far more than the window. At
-DEPTH 4, five words seen at five edges would be enough to raise the flag, and
-four gaps of 1,100 ps fit in five core cycles, so DEPTH 4 would give false
-flags.
+resolve a change late. The bit spread of 150 ps shortens a run of writes once,
+not at every gap, so six writes 1,250 ps apart reach the reader over at least
+5 x 1,250 - 150 = 6,100 ps, or 5,912 ps with the clock uncertainty on every
+``rd_clk`` cycle. Five core cycles take 4,717 ps, so the margin is over
+1,100 ps, far more than the window.
 
-Four edges is the only trailing distance that meets both needs. Three would
-miss a write made just before the read of a word taken at edge t-4, and five
-would flag six words seen at six consecutive edges, which writes 1,100 ps
-apart can give. With ``rd_clk`` faster than specified, the flag can also rise
-for an entry written again less than two core cycles after its word was read,
-because the test cannot tell such a write from one made just before the read.
+A trailing distance of three edges would miss a write made just before the
+read of a word taken at edge t-4. A distance of five would also stay clear at
+the specified ``rd_clk`` (six words then span at least 5,912 ps, against six
+core cycles of 5,660 ps, or 5,830 ps with the core clock's uncertainty), but it
+would flag at the 1.00 ns read clock that the overrun run drives to show that a
+fast but not overrunning writer is left alone, where six words can be seen in
+six edges (5 x 1,000 - 150 = 4,850 ps). Four edges is therefore used. With
+``rd_clk`` faster than specified, the flag can also rise for an entry written
+again less than two core cycles after its word was read, because the test
+cannot tell such a write from one made just before the read.
 
 Gray buses
 ^^^^^^^^^^
