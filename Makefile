@@ -413,7 +413,8 @@ verify verify-cases:
 # Rebuilds each level to GDS, the balance and ECO stages included, and runs the sign-off command
 # on each level beside the project's own checks, the netlist simulation, the checks' planted
 # faults and the hand-off views. Every step runs, and the target fails if any failed. The steps'
-# results and times are written to build/signoff_all/summary.txt.
+# results and times are written to build/signoff_all/summary.txt, and the Gray-bus table for
+# doc/gray_bus_table.rst to build/signoff_all/gray_bus_table.rst (SIGNOFF_RUN numbers the run).
 .PHONY: signoff
 
 signoff:

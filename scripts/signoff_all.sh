@@ -53,6 +53,8 @@ step layout@drb_top make --no-print-directory finish LEVEL=drb_top
 ) &
 (
   step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final
+  step gray-bus-doc python3 scripts/gray_bus_doc.py build/verify/gray_bus/drb_top/gray_bus_table.txt \
+    "$out/gray_bus_table.rst" --commit "$commit" --run "${SIGNOFF_RUN:-not numbered}"
   step netlist-sim make --no-print-directory netlist-sim
   step verify-cases make --no-print-directory verify-cases SUBCH_STAGE=final TOP_STAGE=final
   step netlist-sim-case make --no-print-directory netlist-sim-case
