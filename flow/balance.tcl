@@ -37,18 +37,22 @@ foreach clock [dict keys $clock_limits] {
 
 # Set each pin's buffers again
 # The buffers in front of the pin are taken out and a new run of them is built, whose delay at
-# SS is the old run's plus the lead. Both delays are read on estimated wires, so that only the
-# difference between them counts.
+# SS is the old run's plus the lead. Both delays are read on estimated wires, with every new
+# buffer legalized before it is timed and every other cell locked, so that only the difference
+# between them counts.
 global_route -start_incremental
-set before [dict create]
+set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_partition_pad* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 dict for {name entry} $leads {
   lassign $entry clock targets lead
   set pin [get_pins $name]
   estimate_parasitics -placement
-  set with_pads [clock_latency_at $pin $clock ${main_mode}_SS]
+  set with_pads [partition_arrival $pin $clock SS]
   set pads [partition_pads $pin $clock]
   set pad_names [lmap pad $pads {$pad getName}]
   foreach pad $pads {
@@ -61,7 +65,7 @@ dict for {name entry} $leads {
     error "buffers in front of $name were not removed"
   }
   estimate_parasitics -placement
-  set delay [expr {$with_pads - [clock_latency_at $pin $clock ${main_mode}_SS] + [lindex $lead 0]}]
+  set delay [expr {$with_pads - [partition_arrival $pin $clock SS] + [lindex $lead 0]}]
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMax]) / $dbu + $macro_halo + 0.5}]]
   set added [pad_partition_pin $pin $clock $delay $hierarchy_balance_tolerance $hierarchy_pad_cells $location]
@@ -71,15 +75,8 @@ dict for {name entry} $leads {
   puts $report $line
 }
 
-# Legalize the new buffers alone
-set placed [lmap inst [$block getInsts] {
-  expr {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}
-}]
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $placed {
+# Free the other cells again
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

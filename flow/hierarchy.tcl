@@ -92,20 +92,19 @@ proc partition_clock_pins {clock} {
   return $pins
 }
 
-# Measure how far a partition's registers lead the top's mean arrival
-# The registers take the clock at the pin plus the middle of the view's clock tree paths at the
-# pin's slew. The lead is given at SS and at FF.
-proc partition_lead {pin clock targets} {
+# Read when a partition's registers take the clock
+# They take it at the pin plus the middle of the view's clock tree paths at the pin's slew.
+proc partition_arrival {pin clock corner} {
   global main_mode
   set iterm [sta::sta_to_db_pin $pin]
-  set lead {}
-  foreach corner {SS FF} {
-    set paths [view_insertion [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $corner \
-      [get_property $pin slew_max]]
-    set inside [expr {[clock_latency_at $pin $clock ${main_mode}_$corner] + ([lindex $paths 0] + [lindex $paths 1]) / 2}]
-    lappend lead [expr {[dict get $targets $corner] - $inside}]
-  }
-  return $lead
+  set paths [view_insertion [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] $corner \
+    [get_property $pin slew_max]]
+  return [expr {[clock_latency_at $pin $clock ${main_mode}_$corner] + ([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+
+# Measure how far a partition's registers lead the top's mean arrival, at SS and at FF
+proc partition_lead {pin clock targets} {
+  return [lmap corner {SS FF} {expr {[dict get $targets $corner] - [partition_arrival $pin $clock $corner]}}]
 }
 
 # Find the delay buffers in front of a partition's clock pin, nearest the pin first
@@ -123,15 +122,15 @@ proc partition_pads {pin clock} {
 }
 
 # Delay a partition's clock pin by buffers
-# Each new buffer goes between the pin and the cell before it, in the size that leaves the least
-# delay still to add without overshooting by more than the tolerance. Arrivals are taken at SS on
-# estimated wires, and only their growth counts, so the wires' estimate error drops out. The
-# buffers are the trees' own kind, so that the delay scales across corners as the trees do.
+# Each new buffer goes between the pin and the cell before it, is legalized, and takes the size
+# that leaves the least delay still to add without overshooting by more than the tolerance. The
+# delay is the growth of the partition's arrival at SS on estimated wires, which counts the
+# slew that the last buffer gives the pin, and only the growth counts, so the wires' estimate
+# error drops out. The buffers are the trees' own kind, so that the delay scales across corners
+# as the trees do. Cells that are placed and should stay put must be locked by the caller.
 proc pad_partition_pin {pin clock delay tolerance cells location} {
-  global main_mode
-  set scene ${main_mode}_SS
   estimate_parasitics -placement
-  set start [clock_latency_at $pin $clock $scene]
+  set start [partition_arrival $pin $clock SS]
   set left $delay
   set added 0
   while {$left > $tolerance && $added < 24} {
@@ -142,8 +141,9 @@ proc pad_partition_pin {pin clock delay tolerance cells location} {
     set least ""
     foreach cell $cells {
       replace_cell $pad $cell
+      detailed_placement
       estimate_parasitics -placement
-      set rest [expr {$delay - ([clock_latency_at $pin $clock $scene] - $start)}]
+      set rest [expr {$delay - ([partition_arrival $pin $clock SS] - $start)}]
       if {$rest >= -$tolerance && ($choice eq "" || $rest < [lindex $choice 1])} {
         set choice [list $cell $rest]
       }
@@ -155,13 +155,14 @@ proc pad_partition_pin {pin clock delay tolerance cells location} {
       set choice $least
     }
     replace_cell $pad [lindex $choice 0]
+    detailed_placement
     [sta::sta_to_db_inst $pad] setDoNotTouch 1
-    set left [lindex $choice 1]
+    estimate_parasitics -placement
+    set left [expr {$delay - ([partition_arrival $pin $clock SS] - $start)}]
     if {$left < -$tolerance} {
       break
     }
   }
-  estimate_parasitics -placement
   return $added
 }
 
