@@ -463,6 +463,17 @@ partition's skew plus the difference of the top's arrivals at their pins. With
 80 ps inside the partition, the top must match its arrivals at the four pins
 within 20 ps.
 
+The tree builder balances the partition pins by the insertion that the
+partition's view gives, on estimated wires, and routing moves the top's
+registers and the partition pins by different amounts (some 45 ps at SS). A
+run of clock buffers at each partition pin therefore sets its delay twice:
+once in the clock tree stage, and again in a balance stage on the routed top,
+which measures each partition's lead against the top's mean arrival on the
+extracted wires and rebuilds the run to bring it to zero at SS. The buffers are
+of the trees' own kind, so that the delay scales from FF to SS as the trees do.
+The project's flat timing check measures the result with both levels'
+netlists and parasitics.
+
 Each ``rd_clkN`` enters at the south edge directly under its partition, passes
 one clock buffer in the port strip to the partition's ``rd_clk`` pin, and
 reaches every read-side register in 350 ps with 80 ps of skew. The DFI inputs

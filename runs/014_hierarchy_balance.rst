@@ -87,7 +87,43 @@ flat func hold WNS, FF                      +4.9 ps      +8.6 ps
 =========================================== ============ ============
 
 The skew through the hierarchy now equals the top's own skew, since every
-partition's registers fall inside the top's spread at both corners. The
+partition's registers fall inside the top's spread at both corners.
+
+Legalized buffers
+-----------------
+
+The next build, with the overrun change in the partition (commit 711bd69's
+RTL), came out of routing with the partitions lagging by only 8.5 to 12.3 ps
+at SS, and the balance left them where they were::
+
+  Partition pin u_subch1/core_clk: lead -10.6 ps at SS and -5.6 ps at FF on extracted wires, 3 buffers taken out, 3 put in for 46.2 ps at SS
+  Partition pin u_subch1/core_clk: lead -9.9 ps at SS and -5.3 ps at FF after the balance
+
+The stage timed its new buffers while they still stood stacked at the pin, and
+the buffers it took out stood legalized, so a run of the same three cells read
+9 ps faster than the old one. Each new buffer is now legalized, with every
+other cell locked, before it is timed, and the growth is read on the
+partition's arrival (the pin plus the view at the pin's slew) instead of the
+pin alone. The tree stage uses the same procedure. On the layouts of commit
+f0d91c7 the leads after the balance are -7.4 to +3.3 ps at SS and -3.3 to
++2.7 ps at FF, and flat timing gives:
+
+=========================================== ============
+Figure                                      f0d91c7
+=========================================== ============
+core_clk skew through the hierarchy, SS     65.7 ps
+core_clk skew through the hierarchy, FF     43.9 ps
+core_clk insertion, SS / FF                 416.9 / 272.2 ps
+top's own core_clk skew, SS / FF            65.7 / 43.9 ps
+each partition's core_clk skew, SS / FF     9.1 / 8.4 ps
+flat func setup WNS, SS                     +37.8 ps
+flat func hold WNS, FF                      +7.9 ps
+=========================================== ============
+
+The top's own tree came out with more skew in this build (76.2 ps at SS after
+repair on estimated wires, 65.7 ps routed, against 42.2 and 43.4 ps before),
+from a placement that the new partition views changed. It stays inside the
+80 ps limit, and the skew through the hierarchy again equals it. The
 partitions' registers moved about 100 ps earlier at SS, which the ECO met with
 hold buffers on the paths into the partitions (28 endpoints missed hold by up
 to 9.1 ps on the extracted wires before it).
