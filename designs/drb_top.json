@@ -110,6 +110,7 @@
       "+test=random",
       "+test=training",
       "+test=errors",
+      "+test=counter_saturation",
       "+test=rst_core",
       "+test=rst_rd",
       "+test=rst_fab",

@@ -780,6 +780,15 @@ reference model. Its runs are selected with ``+test=NAME``.
        a sweep from 3 to 6 edges after it on every subchannel, issues at and after the release decision and after a release
        whose late line is outstanding, an orphan line, an overrun, unmapped
        and illegal AHB accesses, IDLE, BUSY and SEQ transfers.
+   * - counter_saturation
+     - Every event counter to 0xFFFE, to 0xFFFF and 100 events past it, with
+       five classes of event at once: late releases and orphan lines on
+       subchannel 0, issue errors on 1, lost reports on 2 and discarded late
+       lines on 3, the last two with their late releases. Every counter of
+       every subchannel is compared with the model at each step. The counters
+       are then cleared one per subchannel in five rounds, a different one on
+       each, and counted again from zero. The lost reports set the length,
+       about 250,000 cycles.
    * - rst_core
      - Core reset in mid-traffic with reads outstanding, old lines returned in
        the drain window, one of them late in it, ``rd_clk`` stopped through the

@@ -15,6 +15,7 @@ package drb_ref_model_pkg;
   localparam int FREE_DELAY = 4;
   localparam int TRAIN_SPACING = 4;
   localparam int ISSUE_LIMIT = 2;
+  localparam int COUNTER_MAX = 65535;
 
   // A line is seen at the top at edge V, LINE_LAG edges after n0, the last core edge at or before the read-clock
   // edge that registers the burst's first word; its slot changes at V+1 and it is on time when V <= A + L - C
@@ -759,7 +760,7 @@ package drb_ref_model_pkg;
         drb_read r = reads[s][i];
         if (r.state == READ_WAITING || r.seen_high() >= cycle)
           count++;
-        else if (r.state == READ_DELIVERED)
+        else if (r.state == READ_DELIVERED || r.state == READ_LOST)
           break;
       end
       return count;
@@ -774,8 +775,9 @@ package drb_ref_model_pkg;
       return accepts[s].size() - freed[s];
     endfunction
 
-    // Counter ranges, in register order ISSUE_ERRORS, LATE_COUNT, LOST_COUNT, ORPHAN_COUNT, DISCARD_COUNT
-    function drb_counter_range counter(int s, int index);
+    // Event counts since the last clear, in register order ISSUE_ERRORS, LATE_COUNT, LOST_COUNT, ORPHAN_COUNT,
+    // DISCARD_COUNT
+    function drb_counter_range counter_events(int s, int index);
       drb_counter_range value = new();
       case (index)
         0: value.add(issue_errors[s], issue_errors[s] + issue_unsure[s]);
@@ -817,10 +819,26 @@ package drb_ref_model_pkg;
       return value;
     endfunction
 
+    // Counter ranges as the registers show them, saturated
+    function drb_counter_range counter(int s, int index);
+      drb_counter_range value = counter_events(s, index);
+      if (value.low > COUNTER_MAX)
+        value.low = COUNTER_MAX;
+      if (value.high > COUNTER_MAX)
+        value.high = COUNTER_MAX;
+      return value;
+    endfunction
+
     // A write that clears a counter, made after its value was read; a value outside the model's range, already
     // reported, is taken at the nearer end so that later checks start clean
     function void counter_cleared(int s, int index, int observed);
-      drb_counter_range range = counter(s, index);
+      drb_counter_range range = counter_events(s, index);
+      if (observed == COUNTER_MAX && range.low >= COUNTER_MAX) begin
+        if (range.high != range.low)
+          error($sformatf("subchannel %0d: counter %0d cleared while saturated with %0d to %0d events", s, index,
+                          range.low, range.high));
+        observed = range.low;
+      end
       if (observed < range.low)
         observed = range.low;
       if (observed > range.high)

@@ -1926,6 +1926,178 @@ module drb_tb;
     end
   endtask
 
+  // Take the five event counters to 0xFFFF and past it, one class of event or two on each subchannel
+  localparam int SATURATION = 65535;
+  localparam int LOST_BATCH = 56;
+  localparam int STRAY_LATENCY = 100000;
+
+  // Accept reads that are never issued, each released late, while the PHY returns lines that find the queue empty
+  task automatic drive_late_orphan(int s, int lates, int orphans);
+    int pushed;
+    pushed = 0;
+    traffic(s, lates, 100, 1, 1, 40, 40);
+    while (pushed < orphans || scheduler[s].accept_budget > 0) begin
+      if (pushed < orphans && phy[s].queue.size() < 4) begin
+        phy[s].push_orphan(cycle, random.line());
+        pushed++;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Issue slots that were never accepted; DRAM returns a line for each, which the partition drops
+  task automatic drive_issue_errors(int s, int count);
+    int planned;
+    planned = 0;
+    while (planned < count || scheduler[s].plans.size() != 0) begin
+      if (planned < count && scheduler[s].plans.size() < 2) begin
+        scheduler[s].plan_issue(random.range(0, SLOTS - 1), cycle, 20, -1, 1);
+        planned++;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Reset the read clock of a subchannel whose issued reads will never return, and wait for the flush
+  task automatic flush_lost(int s);
+    drb_read on_wires[$];
+    rd_release_cycle[s] = NEVER;
+    rd_ready_back[s] = NEVER;
+    rd_assert_cycle[s] = cycle;
+    rd_sequence[s] = 1;
+    rd_rst_n[s] = 0;
+    phy[s].reset_assert(cycle, on_wires);
+    model.rd_reset_assert(s, cycle, on_wires);
+    repeat (10) @(posedge rd_clk[s]);
+    #(0.37);
+    rd_rst_n[s] = 1;
+    phy[s].reset_release();
+    model.rd_reset_release(s);
+    rd_release_cycle[s] = cycle;
+    while (rd_ready_back[s] == NEVER && cycle < max2(rd_release_cycle[s] + RD_RECOVER_MAX, rd_assert_cycle[s] + RD_FLUSH_MAX) + 4)
+      cycles(1);
+    rd_sequence[s] = 0;
+  endtask
+
+  // Fill the issue queue with reads that DRAM holds far longer than L, then lose them all in a read-clock reset;
+  // each is reported lost and released late
+  task automatic drive_lost(int s, int count);
+    int made;
+    made = 0;
+    while (made < count) begin
+      int batch;
+      int issued_before;
+      batch = int'(min2(count - made, LOST_BATCH));
+      issued_before = issues_total[s];
+      traffic(s, batch, 100, 1, 1, STRAY_LATENCY, STRAY_LATENCY);
+      while (issues_total[s] - issued_before < batch)
+        cycles(1);
+      flush_lost(s);
+      made += batch;
+    end
+  endtask
+
+  // Accept and issue reads whose lines arrive after their late release, each discarded on arrival
+  task automatic drive_discard(int s, int count);
+    traffic(s, count, 100, 1, 1, 60, 60);
+    while (!scheduler[s].idle())
+      cycles(1);
+  endtask
+
+  // Add the same number of events to every driven counter, all subchannels at once
+  task automatic drive_events(int count, string what);
+    longint start;
+    bit done;
+    start = cycle;
+    done = 0;
+    fork
+      begin
+        fork
+          drive_late_orphan(0, count, count);
+          drive_issue_errors(1, count);
+          drive_lost(2, count);
+          drive_discard(3, count);
+        join
+        done = 1;
+      end
+      while (!done) begin
+        cycles(1);
+        if ((cycle - start) % 20000 == 0)
+          note($sformatf("%s: %0d/%0d/%0d/%0d accepts, %0d/%0d/%0d/%0d issues so far", what, accepts_total[0],
+                         accepts_total[1], accepts_total[2], accepts_total[3], issues_total[0], issues_total[1],
+                         issues_total[2], issues_total[3]));
+      end
+    join
+    wait_quiet(3000, what);
+    note($sformatf("%s: %0d events of each class in %0d cycles", what, count, cycle - start));
+    for (int s = 0; s < 4; s++)
+      check_counters(s, what);
+  endtask
+
+  // Expect a counter at a value, compared with the model too
+  task automatic expect_counter(int s, int index, int expected, string what);
+    drb_counter_range range;
+    range = model.counter(s, index);
+    if (range.low != expected || range.high != expected)
+      fail($sformatf("%s: the model holds counter %0d of subchannel %0d at %s, expected %0d", what, index, s,
+                     range.image(), expected));
+    expect_read(register_address(s, COUNTER_OFFSET + 4 * index), expected, 32'hffff_ffff, what);
+  endtask
+
+  task automatic run_counter_saturation();
+    int driven [4][5] = '{'{0, 1, 0, 1, 0}, '{1, 0, 0, 0, 0}, '{0, 1, 1, 0, 0}, '{0, 1, 0, 0, 1}};
+    program_latency(0, LATENCY_MIN);
+    program_latency(2, 400);
+    program_latency(3, LATENCY_MIN);
+    scheduler[0].auto_issue = 0;
+    scheduler[0].backlog_rule = 0;
+    scheduler[2].backlog_rule = 0;
+    scheduler[3].backlog_bound = 20;
+    note("late and orphan on subchannel 0, issue errors on 1, lost and late on 2, discard and late on 3");
+
+    // Count up to one below the ceiling, then to it, then past it
+    drive_events(SATURATION - 1, "up to 0xFFFE");
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 5; i++)
+        if (driven[s][i])
+          expect_counter(s, i, SATURATION - 1, "one below the ceiling");
+    drive_events(1, "up to 0xFFFF");
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 5; i++)
+        if (driven[s][i])
+          expect_counter(s, i, SATURATION, "at the ceiling");
+    drive_events(100, "past 0xFFFF");
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 5; i++)
+        if (driven[s][i])
+          expect_counter(s, i, SATURATION, "held at the ceiling");
+
+    // Clear one counter per subchannel in each round, a different index on each, so that a clear that reaches
+    // another counter shows among the ones still held
+    for (int round = 0; round < 5; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        int index;
+        logic [31:0] value;
+        index = (round + s) % 5;
+        read_register(register_address(s, COUNTER_OFFSET + 4 * index), value);
+        expect_write(register_address(s, COUNTER_OFFSET + 4 * index), 32'(random.next()), 0, "counter clear");
+        model.counter_cleared(s, index, int'(value[15:0]));
+      end
+      for (int s = 0; s < 4; s++) begin
+        expect_counter(s, (round + s) % 5, 0, $sformatf("cleared in round %0d", round));
+        check_counters(s, $sformatf("clear round %0d", round));
+      end
+    end
+
+    // Count again from zero
+    drive_events(7, "after the clears");
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 5; i++)
+        expect_counter(s, i, driven[s][i] ? 7 : 0, "counted again after the clear");
+      check_idle_status(s, 0);
+    end
+  endtask
+
   // Report the result and stop
   task automatic finish_bench();
     if (model.error_count > 0)
@@ -1981,6 +2153,8 @@ module drb_tb;
     ahb_phase = 0;
     fab_edges_out = 0;
     watchdog_ns = 40000.0 * core_period_ns;
+    if (test_name == "counter_saturation")
+      watchdog_ns = 1000000.0 * core_period_ns;
     if (test_name == "config" || test_name == "rst_core")
       watchdog_ns = 60000.0 * core_period_ns;
     $display("[0] %s: seed %0d, core period %0.4f ns, read clock phases %0.3f %0.3f %0.3f %0.3f ns", test_name, seed,
@@ -1991,6 +2165,7 @@ module drb_tb;
       "workload": run_workload();
       "random": run_random();
       "training": run_training();
+      "counter_saturation": run_counter_saturation();
       "errors": run_errors();
       "rst_core": run_rst_core();
       "rst_rd": run_rst_rd();
