@@ -290,7 +290,8 @@ define expect_failure
 endef
 
 .PHONY: verify verify-cases gray-bus-table gray-bus-table-partition flat-timing check-targets scan-shift-sim \
-  xprop-reset-sim gray-bus-table-case flat-timing-case check-targets-case scan-shift-sim-case xprop-reset-sim-case
+  scan-shift-sim-rtl xprop-reset-sim gray-bus-table-case flat-timing-case check-targets-case scan-shift-sim-case \
+  scan-shift-sim-rtl-case xprop-reset-sim-case
 
 # Write a level's netlist and parasitics from a stage's DEF
 # The DEF is no prerequisite, so that a check never starts the flow. A missing DEF stops the check,
@@ -323,6 +324,11 @@ check-targets: $(VERIFY_ROOT)/views/$(LEVEL)/$(call STAGE_OF,$(LEVEL))/source.tc
 scan-shift-sim: $(SUBCH_VIEWS)/source.tcl $(if $(filter drb_top,$(LEVEL)),$(TOP_VIEWS)/source.tcl)
 	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh $(LEVEL) $(if $(filter drb_top,$(LEVEL)),$(TOP_VIEWS),$(SUBCH_VIEWS)) \
 	  $(VERIFY_ROOT)/scan_shift/$(LEVEL) $(SUBCH_VIEWS)
+
+# Shift through the RTL of both levels, whose scan outputs carry no chain
+scan-shift-sim-rtl:
+	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch rtl $(VERIFY_ROOT)/scan_shift/rtl_drb_subch
+	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_top rtl $(VERIFY_ROOT)/scan_shift/rtl_drb_top
 
 # Reset the top from unknown state
 xprop-reset-sim:
@@ -364,15 +370,33 @@ check-targets-case: $(VERIFY_ROOT)/views/drb_subch/$(SUBCH_STAGE)/source.tcl $(V
 	  "^PASS  clock/core_clk" "^FAIL  clock/rd_clk .*skew" "TARGETS FAIL")
 	@echo "target check failed the SLVT share, the utilization and the slowed clock leaf, as it must"
 
-# Shorten one chain and cross two others in the partition
+# Shorten one chain and cross two others in the partition, let core_clk through the core clock's multiplexer in test
+# mode, which shows only while the functional clocks run, and gate one scan output with scan_en
 scan-shift-sim-case: $(SUBCH_VIEWS)/source.tcl
 	@mkdir -p $(CASES)/scan_chain
 	$(call run_verify,tests/cases/scan_chain_bad.tcl,drb_subch,$(FLOW_ROOT)/drb_subch/$(SUBCH_STAGE).def \
 	  $(FLOW_ROOT)/drb_subch/scan_chains.txt $(CASES)/scan_chain/views)
 	$(call expect_failure,FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch $(CASES)/scan_chain/views $(CASES)/scan_chain, \
-	  $(CASES)/scan_chain.log,"chain  2:  520 flops" "expected  521 flops" \
+	  $(CASES)/scan_chain.log,"chain  2: .* flops.*expected .* flops.*FAIL" \
 	  "chain  4: no delay" "chain  6: no delay" "SCAN SHIFT FAIL (3 chains)")
-	@echo "scan shift simulation failed the broken chains, as it must"
+	python3 tests/cases/scan_mux_or.py $(SUBCH_VIEWS)/netlist.v $(CASES)/scan_mux/views/netlist.v
+	$(call expect_failure,FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch $(CASES)/scan_mux/views $(CASES)/scan_mux, \
+	  $(CASES)/scan_mux.log,"chain  0: .*FAIL" "chain  3: .*FAIL" "chain  4: .*PASS" "chain  7: .*PASS" \
+	  "SCAN SHIFT FAIL (4 chains)")
+	python3 tests/cases/scan_out_gated.py $(SUBCH_VIEWS)/netlist.v $(CASES)/scan_gated/views/netlist.v 'scan_out[0]'
+	$(call expect_failure,FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch $(CASES)/scan_gated/views $(CASES)/scan_gated, \
+	  $(CASES)/scan_gated.log,"chain  0: .*in capture.*FAIL" "SCAN SHIFT FAIL (1 chains)")
+	@echo "scan shift simulation failed the broken chains, the open multiplexer and the gated output, as it must"
+
+# Drive one of the partition's scan outputs high in a copy of the RTL
+scan-shift-sim-rtl-case:
+	@mkdir -p $(CASES)/scan_rtl/rtl
+	cp rtl/*.sv $(CASES)/scan_rtl/rtl/
+	sed -i "s/^  assign scan_out = '0;/  assign scan_out = 8'h20;/" $(CASES)/scan_rtl/rtl/drb_subch.sv
+	@grep -q "assign scan_out = 8'h20;" $(CASES)/scan_rtl/rtl/drb_subch.sv || { echo "no tied scan_out in drb_subch.sv"; exit 1; }
+	$(call expect_failure,FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch rtl $(CASES)/scan_rtl $(CASES)/scan_rtl/rtl, \
+	  $(CASES)/scan_rtl.log,"chain  5: no chain.*FAIL" "chain  4: no chain.*PASS" "SCAN SHIFT FAIL (1 chains)")
+	@echo "scan shift simulation failed the RTL whose scan output is high, as it must"
 
 # Leave the credit counter without reset
 xprop-reset-sim-case:
@@ -383,10 +407,10 @@ xprop-reset-sim-case:
 
 # Run every script and every case, and count the failures
 VERIFY_TARGETS := gray-bus-table flat-timing xprop-reset-sim check-targets@drb_subch check-targets@drb_top \
-  scan-shift-sim@drb_subch scan-shift-sim@drb_top
+  scan-shift-sim@drb_subch scan-shift-sim@drb_top scan-shift-sim-rtl
 verify verify-cases:
 	@failed=""; \
-	for item in $(if $(filter verify,$@),$(VERIFY_TARGETS),$(patsubst %,%-case,gray-bus-table flat-timing check-targets scan-shift-sim xprop-reset-sim)); do \
+	for item in $(if $(filter verify,$@),$(VERIFY_TARGETS),$(patsubst %,%-case,gray-bus-table flat-timing check-targets scan-shift-sim scan-shift-sim-rtl xprop-reset-sim)); do \
 	  target=$${item%@*}; level=$${item#*@}; [ "$$level" = "$$item" ] && level=$(LEVEL); \
 	  echo "== $$target$$([ "$$item" != "$$target" ] && echo " LEVEL=$$level")"; \
 	  $(MAKE) --no-print-directory $$target LEVEL=$$level || failed="$$failed $$item"; \

@@ -206,6 +206,9 @@ No chain mixes two functional domains, so the chains need no lockup latches.
 Chain lengths are balanced within 10% inside each domain. The reset
 synchronizers' flip-flops are not scanned.
 
+The RTL ties every scan output to 0. What a stitched netlist shows on them in
+each mode is given in :doc:`interface` (Scan).
+
 Hand-off views
 --------------
 

@@ -1197,3 +1197,66 @@ side has finished or dropped that request, and then completes normally.
 A transfer in progress when core reset is asserted completes with OKAY or
 ERROR, and which of the two is free. A write that it made is undone by the
 reset.
+
+Scan
+----
+
+``test_mode`` and ``scan_en`` select one of three modes. In test mode a
+``drb_clock_mux`` at the root of every clock domain selects ``scan_clk``, and
+every ``drb_reset_sync`` holds its reset released, so neither the functional
+clocks nor the reset ports disturb a shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Scanned registers
+   * - functional
+     - 0
+     - 0
+     - Clocked by their functional clocks.
+   * - capture
+     - 1
+     - 0
+     - Load their functional inputs at each rising edge of ``scan_clk``.
+   * - shift
+     - 1
+     - 1
+     - Load the previous flop of their chain at each rising edge of ``scan_clk``.
+
+The chains are stitched by the layout flow, so ``scan_out`` of the RTL differs
+from that of a stitched netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Mode
+     - RTL
+     - Stitched netlist
+   * - functional and capture
+     - 0 on every bit
+     - Bit c is the complement of the bit that the last flop of chain c
+       holds. It follows the block's state, and you must ignore it.
+   * - shift
+     - 0 on every bit
+     - Bit c repeats ``scan_in[c]`` after L_c rising edges of ``scan_clk``,
+       inverted when L_c is odd.
+
+In the RTL, ``drb_top`` ties ``scan_out[15:0]`` to 0 and drives bits 16+8N+7 to
+16+8N from the ``scan_out`` of partition N, which ``drb_subch`` ties to 0. No
+register reads ``scan_in``.
+
+In a stitched netlist every bit of ``scan_out`` carries a chain, and no bit is
+tied. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` of its level. The
+partition has chains 0 to 3 in its core domain and 4 to 7 in its read domain.
+The top has chains 0 to 14 in its core domain and 15 in its fabric domain, and
+its bits 16+8N+k carry chain k of partition N without passing a top register.
+L_c is the length of chain c in flops, which the layout flow lists in
+``scan_chains.txt``. A bit set on ``scan_in[c]`` before rising edge n of
+``scan_clk`` appears on ``scan_out[c]`` after edge n + L_c - 1. ASAP7's scan
+flop (SDFH) drives only QN, and each flop of a chain takes the QN of the one
+before it, so the bit arrives inverted when L_c is odd.

@@ -822,5 +822,36 @@ reference model. Its runs are selected with ``+test=NAME``.
        give a late release.
 
 Equivalence of each netlist with its RTL is claimed in functional mode only,
-with ``scan_en`` and ``test_mode`` at 0. The scan shift path is covered by the
-project's own scan shift simulation through every chain.
+with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left out. What
+:doc:`interface` (Scan) states for the scan outputs is checked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour
+     - Check
+   * - RTL, functional and capture
+     - With ``+rtl``, which ``tb/run_bench.sh`` gives, every run of the
+       testbench checks that ``scan_out`` is 0 at every core edge, the test
+       mode of rst_core included. A netlist run leaves this out, because
+       there every bit carries a chain.
+   * - RTL, shift
+     - ``make scan-shift-sim-rtl`` shifts both levels' RTL and checks that
+       every scan output holds 0, and holds it through capture and
+       functional mode.
+   * - Stitched netlist, shift
+     - ``make scan-shift-sim`` shifts a random stream through every chain
+       while the functional clocks run and every reset is asserted, and
+       checks each chain's length and inversion against the layout flow's
+       chain list, which must give a chain for every scan output.
+   * - Stitched netlist, functional and capture
+     - The same simulation then stops every clock, lowers ``scan_en`` and
+       then ``test_mode``, and checks that every output keeps the last bit of
+       its chain.
+
+``make scan-shift-sim-case`` and ``make scan-shift-sim-rtl-case`` show these
+checks failing on a partition netlist with a short chain and two crossed
+chains, on one whose core clock multiplexer also passes ``core_clk`` in test
+mode, on one whose ``scan_out[0]`` is gated by ``scan_en``, and on a copy of
+the RTL with one scan output tied high.

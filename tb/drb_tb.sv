@@ -396,6 +396,17 @@ module drb_tb;
     end
   end
 
+  // Check the RTL's scan outputs at every core edge. Only tb/run_bench.sh gives +rtl, because a stitched netlist
+  // drives each bit from the end of its chain.
+  bit rtl_scan_out;
+  initial rtl_scan_out = $test$plusargs("rtl");
+
+  always @(posedge core_clk) begin
+    if (setup_done && rtl_scan_out && scan_out !== '0)
+      fail($sformatf("scan_out %012h with test_mode %0d and scan_en %0d, expected 0 in the RTL", scan_out, test_mode,
+                     scan_en));
+  end
+
   // Watchdog
   initial begin
     wait (setup_done);

@@ -49,10 +49,10 @@ for run in "${runs[@]}"; do
   echo "run $run"
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    timeout 300 "$out/obj/drb_tb" +test=$run +period_ns=$period > "$log" 2>&1
+    timeout 300 "$out/obj/drb_tb" +test=$run +rtl +period_ns=$period > "$log" 2>&1
   else
     timeout 1800 tools/simulate.sh "$out/files.f" drb_tb "$out/cache" \
-      +test=$run +period_ns=$period > "$log" 2>&1
+      +test=$run +rtl +period_ns=$period > "$log" 2>&1
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

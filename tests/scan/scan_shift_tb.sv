@@ -16,11 +16,30 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
-  // Shift mode with the functional clocks stopped
+  // Run the functional clocks and hold every reset asserted, which test mode must keep from the chains
+  logic       core_clk = 1'b0;
+  logic       fab_clk = 1'b0;
+  logic [3:0] rd_clk = '0;
+  logic [3:0] dfi_valid = '0;
+  logic       clocks_run = 1'b1;
+  logic       scan_en = 1'b1;
+  logic       test_mode = 1'b1;
+
+  always #0.4717 core_clk = clocks_run & ~core_clk;
+  always #1.25 fab_clk = clocks_run & ~fab_clk;
+  for (genvar n = 0; n < 4; n++) begin : read_clock
+    initial begin
+      #(0.15 + 0.29 * n);
+      forever #0.625 rd_clk[n] = clocks_run & ~rd_clk[n];
+    end
+  end
+  always @(posedge core_clk) dfi_valid <= dfi_valid + 4'd5;
+
+  // Shift mode
 `ifdef SCAN_TOP
   drb_top dut (
-    .core_clk          (1'b0),
-    .core_rst_n        (1'b1),
+    .core_clk          (core_clk),
+    .core_rst_n        (1'b0),
     .sch_acc_valid     ('0),
     .sch_acc_ready     (),
     .sch_acc_tag       ('0),
@@ -44,24 +63,24 @@ module scan_shift_tb;
     .ret3_late         (),
     .ret3_tag          (),
     .ret3_data         (),
-    .rd_clk0           (1'b0),
-    .rd_rst0_n         (1'b1),
+    .rd_clk0           (rd_clk[0]),
+    .rd_rst0_n         (1'b0),
     .dfi0_rddata       ('0),
-    .dfi0_rddata_valid ('0),
-    .rd_clk1           (1'b0),
-    .rd_rst1_n         (1'b1),
+    .dfi0_rddata_valid (dfi_valid),
+    .rd_clk1           (rd_clk[1]),
+    .rd_rst1_n         (1'b0),
     .dfi1_rddata       ('0),
-    .dfi1_rddata_valid ('0),
-    .rd_clk2           (1'b0),
-    .rd_rst2_n         (1'b1),
+    .dfi1_rddata_valid (dfi_valid),
+    .rd_clk2           (rd_clk[2]),
+    .rd_rst2_n         (1'b0),
     .dfi2_rddata       ('0),
-    .dfi2_rddata_valid ('0),
-    .rd_clk3           (1'b0),
-    .rd_rst3_n         (1'b1),
+    .dfi2_rddata_valid (dfi_valid),
+    .rd_clk3           (rd_clk[3]),
+    .rd_rst3_n         (1'b0),
     .dfi3_rddata       ('0),
-    .dfi3_rddata_valid ('0),
-    .fab_clk           (1'b0),
-    .fab_rst_n         (1'b1),
+    .dfi3_rddata_valid (dfi_valid),
+    .fab_clk           (fab_clk),
+    .fab_rst_n         (1'b0),
     .ahb_hsel          (1'b0),
     .ahb_haddr         ('0),
     .ahb_htrans        ('0),
@@ -73,19 +92,19 @@ module scan_shift_tb;
     .ahb_hreadyout     (),
     .ahb_hresp         (),
     .scan_clk          (scan_clk),
-    .scan_en           (1'b1),
-    .test_mode         (1'b1),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
 `else
   drb_subch dut (
-    .rd_clk           (1'b0),
-    .rd_rst_n         (1'b1),
+    .rd_clk           (rd_clk[0]),
+    .rd_rst_n         (1'b0),
     .dfi_rddata       ('0),
-    .dfi_rddata_valid ('0),
-    .core_clk         (1'b0),
-    .core_rst_n       (1'b1),
+    .dfi_rddata_valid (dfi_valid),
+    .core_clk         (core_clk),
+    .core_rst_n       (1'b0),
     .ts_gray          ('0),
     .iss_valid        (1'b0),
     .iss_ready        (),
@@ -102,8 +121,8 @@ module scan_shift_tb;
     .err_overrun      (),
     .queue_empty      (),
     .scan_clk         (scan_clk),
-    .scan_en          (1'b1),
-    .test_mode        (1'b1),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
@@ -115,6 +134,8 @@ module scan_shift_tb;
   bit     seen [CHAINS][MAX_CYCLES];
   int     cycles;
   int     failures;
+  bit     captured [CHAINS];
+  bit     functional [CHAINS];
 
   // Read the chain list
   // Each line gives a chain, its length in flops and 1 where it inverts.
@@ -146,7 +167,8 @@ module scan_shift_tb;
 
   // Shift a random stream through every chain
   // Each chain gets its own stream, and an output is sampled after the falling edge, so it shows
-  // the state that the rising edge before it shifted in.
+  // the state that the rising edge before it shifted in. The bit that reaches the output at the
+  // last edge is chosen to show 1 there, so that an output gated outside shift shows.
   initial begin
     logic [31:0] state [CHAINS];
     scan_clk = 1'b0;
@@ -163,7 +185,10 @@ module scan_shift_tb;
         state[c] = state[c] ^ (state[c] >> 17);
         state[c] = state[c] ^ (state[c] << 5);
         scan_in[c] = state[c][0];
-        sent[c][t] = state[c][0];
+        if (expected_length[c] > 0 && t == cycles - expected_length[c]) begin
+          scan_in[c] = ~expected_inverting[c];
+        end
+        sent[c][t] = scan_in[c];
       end
       #2 scan_clk = 1'b1;
       #5 scan_clk = 1'b0;
@@ -177,12 +202,42 @@ module scan_shift_tb;
       end
     end
 
+    // Stop every clock, then leave shift for capture and capture for functional mode
+    // No flop changes, so each output must keep showing the last flop of its chain.
+    clocks_run = 1'b0;
+    #10 scan_en = 1'b0;
+    #5;
+    for (int c = 0; c < CHAINS; c++) begin
+      captured[c] = scan_out[c];
+    end
+    test_mode = 1'b0;
+    #5;
+    for (int c = 0; c < CHAINS; c++) begin
+      functional[c] = scan_out[c];
+    end
+
     // Find each chain's delay and polarity
     // The delay is the one for which the output repeats the input over every cycle after it, and
-    // the random streams make a wrong delay fail within a few cycles.
+    // the random streams make a wrong delay fail within a few cycles. An output with no chain in
+    // the list must hold 0 throughout.
     for (int c = 0; c < CHAINS; c++) begin
       int found_length;
       int found_inverting;
+      int high_cycles;
+      if (expected_length[c] < 0) begin
+        high_cycles = 0;
+        for (int t = 0; t < cycles; t++) begin
+          high_cycles += int'(seen[c][t]);
+        end
+        if (high_cycles == 0 && !captured[c] && !functional[c]) begin
+          $display("chain %2d: no chain, held at 0  PASS", c);
+        end else begin
+          $display("chain %2d: no chain, high in %0d of %0d shift cycles, %0d in capture and %0d in functional mode, expected 0  FAIL",
+                   c, high_cycles, cycles, captured[c], functional[c]);
+          failures++;
+        end
+        continue;
+      end
       found_length = -1;
       found_inverting = 0;
       for (int delay = 0; delay + WINDOW <= cycles && found_length < 0; delay++) begin
@@ -200,10 +255,7 @@ module scan_shift_tb;
           end
         end
       end
-      if (expected_length[c] < 0) begin
-        $display("chain %2d: not in the chain list  FAIL", c);
-        failures++;
-      end else if (found_length < 0) begin
+      if (found_length < 0) begin
         $display("chain %2d: no delay up to %0d cycles repeats the input, expected %0d flops  FAIL", c,
                  cycles - WINDOW, expected_length[c]);
         failures++;
@@ -212,8 +264,14 @@ module scan_shift_tb;
                  found_inverting ? "inverting" : "true", expected_length[c],
                  expected_inverting[c] ? "inverting" : "true");
         failures++;
+      end else if (captured[c] != seen[c][cycles - 1] || functional[c] != seen[c][cycles - 1]) begin
+        $display("chain %2d: %4d flops, %s, then %0d in capture and %0d in functional mode, expected %0d  FAIL", c,
+                 found_length, found_inverting ? "inverting" : "true", captured[c], functional[c],
+                 seen[c][cycles - 1]);
+        failures++;
       end else begin
-        $display("chain %2d: %4d flops, %s  PASS", c, found_length, found_inverting ? "inverting" : "true");
+        $display("chain %2d: %4d flops, %s, held outside shift  PASS", c, found_length,
+                 found_inverting ? "inverting" : "true");
       end
     end
     if (failures == 0) begin
