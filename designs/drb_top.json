@@ -109,6 +109,7 @@
       "+test=workload",
       "+test=random",
       "+test=training",
+      "+test=latency_bound",
       "+test=errors",
       "+test=counter_saturation",
       "+test=rst_core",

@@ -164,17 +164,21 @@ cycle-exact, and again whenever the DRAM timing changes.
    which is safe but costs latency.
 4. Stop the traffic, wait for STATUS bit 18 again, and read MAXLAT.
 5. Write 0 to CTRL to clear TRAIN.
-6. Write L = MAXLAT + 23 + B + (H - H_T) to LATENCY, where 23 is the block's
-   margin K from the specification (Latency margin), B the backlog bound of
-   your traffic, H the longest accept-to-issue delay that your scheduler
-   allows and H_T the shortest that it used in training. L must not exceed
+6. Write L = MAXLAT + 23 + (S - H_T) to LATENCY, where 23 is the block's
+   margin K from the specification (Latency margin), S the largest sum, over
+   your scheduler's issues, of an issue's accept-to-issue delay and the DFI
+   backlog at it, and H_T the shortest accept-to-issue delay that it used in
+   training. S is at most H + B, with H the longest accept-to-issue delay that
+   your scheduler allows and B the backlog bound of your traffic. An issue
+   that waits behind a full issue queue gains delay and loses backlog by as
+   much, so in full-rate bursts S can lie well below H + B. L must not exceed
    4,095, and a larger value ends with ERROR and leaves L unchanged. If it
    would, shorten the bursts that your scheduler allows, which lowers B, or
    the time that it may hold a read, which lowers H.
 
 LATE_COUNT should then stay at 0 in operation. A rising LATE_COUNT means that
-the traffic broke the backlog rule, that a read waited longer than H for its
-issue, or that the DRAM latency grew beyond the training.
+the traffic broke the backlog rule, that an issue's delay and backlog together
+passed S, or that the DRAM latency grew beyond the training.
 
 Scan
 ----

@@ -823,11 +823,13 @@ cleared. Because of the extra tag RAM reads, accepts are then spaced four
 cycles apart. Latencies must stay below 65,536 cycles to be measured.
 
 MAXLAT includes the time that each training read waited between its accept and
-its issue. You then program L = MAXLAT + K + B + (H - H_T), where K = 23 is the
-block's own margin, B the backlog bound of your traffic, H the longest
-accept-to-issue delay that your scheduler allows and H_T the shortest that it
-used in training. The specification (:doc:`specification`, Latency margin)
-derives these terms and the rule over issues that keeps the backlog within B.
+its issue. You then program L = MAXLAT + K + (S - H_T), where K = 23 is the
+block's own margin, S the largest sum that your scheduler allows, over its
+issues, of an issue's accept-to-issue delay and the DFI backlog at it, and H_T
+the shortest accept-to-issue delay that it used in training. S is at most the
+longest delay plus the backlog bound B. The specification
+(:doc:`specification`, Latency margin) derives these terms and the rule over
+issues that keeps the backlog within B.
 
 Configuration writes
 --------------------

@@ -90,9 +90,9 @@ Each subchannel takes one accept and gives one release at most every two core
 cycles. DFI delivers at most one line every two ``rd_clk`` cycles, which is
 2.65 core cycles, so the block returns a line every two cycles only during a
 burst. Each issue of a full-rate burst adds 0.65 cycles of backlog at the DFI,
-and L must cover the largest backlog that the scheduler allows, as well as the
-longest time that the scheduler holds a read between its accept and its issue
-(see `Latency margin`_).
+and L must cover, for every read, the time that the scheduler holds it between
+its accept and its issue together with the backlog that its issue meets (see
+`Latency margin`_).
 
 Units
 -----
@@ -606,15 +606,17 @@ Latency margin
 
 You program L for a subchannel as
 
-   L = MAXLAT + K + B + (H - H_T), with K = 23
+   L = MAXLAT + K + (S - H_T), with K = 23
 
 MAXLAT is the largest latency that training measured, from the accept timestamp
 to the stamp of the burst's first word (see :doc:`interface`, Training). K
-covers what MAXLAT does not see, and B covers the DFI backlog that the
-scheduler's traffic can build. H is the longest time that the scheduler holds
-a read between its accept and its issue, and H_T the shortest that it held a
-read in training, so the last term is zero when you train at the scheduler's
-worst H. L must lie between 24 and 4,095.
+covers the block's own delays that MAXLAT does not see. S is the largest sum,
+over the issues whose lines must leave valid, of the issue's hold I - A and
+the DFI backlog b that it meets (see `What training measures`_). H_T is the
+shortest hold of a training read. With H the longest hold that the scheduler
+allows and B its backlog bound, S is at most H + B, so L = MAXLAT + K + B +
+(H - H_T) is also safe, but it counts a wait behind a full issue queue twice.
+L must lie between 24 and 4,095.
 
 K is counted in core edges from the accept to the edge at which the top must
 see ``line_valid``. Let the capture edge be the ``rd_clk`` edge at which the
@@ -673,20 +675,52 @@ latest V over all phases need a margin of at most 22, so K = 23 covers that
 case too. In the partition's unit testbench, taken to these definitions, the
 stamp lag ranged from 1 to 3 and the line lag from 6 to 9.
 
-The term line_stamp - accept timestamp has three parts. The first is the time
-from the accept to the issue whose line leaves, the second the DRAM latency
-from that issue, and the third the delay that the DFI adds when lines queue
-behind one another. In training every read waits at least H_T cycles for its
-issue, so MAXLAT is at least H_T plus the worst DRAM latency that training
-met. In operation the first part is at most H and the third at most B, so the
-term is at most MAXLAT + (H - H_T) + B, which L covers.
+What training measures
+~~~~~~~~~~~~~~~~~~~~~~
 
-H bounds I - A, counted in core edges at the ports, for every issue whose line
-must leave valid, the first issue and an in-time retry alike. A scheduler that
-issues every read at one fixed delay trains at that delay. One that can hold a
-read longer, behind a bank conflict or when it reorders reads, either holds
-every training read for H or adds the difference to L. An issue made more than
-H after its accept can give a late release.
+The term line_stamp - accept timestamp has three parts. The first is the hold
+I - A, from the accept to the issue whose line leaves, counted in core edges at
+the ports. The second is the DRAM latency D from that issue, and the third the
+delay that the DFI adds while the line queues behind earlier lines. The DFI
+takes lines in issue order and at most one per 2.65 cycles, so the line of an
+issue starts no later than D + b after it, where D is the longest DRAM latency
+of this issue and the ones before it, and b is the issue's backlog, the value
+that the leaky bucket of the `Backlog rule`_ holds right after it.
+
+MAXLAT is the largest of these sums over the training lines. Once trained it
+therefore contains the worst DRAM latency that training met, together with the
+hold of the read that met it, which is at least H_T. Nothing else in it can be
+counted on. The read that met the worst DRAM latency may have met no backlog,
+and no read of training needs to have been held longer than H_T. What a later
+read can add therefore comes only after training: its hold beyond H_T and its
+backlog, at most S - H_T together, and the block's own delays after the stamp
+with the difference of read clock phase from the training line, which K
+covers. This gives the rule above.
+
+The hold and the backlog of one issue are added before the largest is taken,
+because one wait can show in both. The partition lowers ``iss_ready`` while
+its issue queue holds 56 entries, which happens in a full-rate burst at a
+realistic DRAM latency, and ``sch_iss_ready`` then holds the issues back. An
+issue that waits there gains hold, but the gap before it grows by the same
+edges, so its backlog falls by as much and its sum does not grow. The largest
+hold and the largest backlog then come from different issues, and H + B counts
+the wait twice. In the latency_bound run a read held for 403 cycles waited 42
+more behind the full queue, and the backlog over issues stayed near 101. S was
+532.66 at the testbench's core period of 944 ps, and the rule gave L = 601,
+where H + B would have given 643.
+
+S counts every issue whose line must leave valid, the first issue and an
+in-time retry alike, and refused issues add to the backlog of the issues after
+them. A scheduler that offers every issue one edge after its accept and keeps
+the backlog rule has S = 1 + B at most, and waits behind the full queue do
+not raise it, so with H_T = 1 it programs L = MAXLAT + K + B, as the workload
+and training runs do. A scheduler that can hold a read longer, behind a bank
+conflict or when it reorders reads, either holds every training read as long
+or adds the difference to L. An issue whose hold and backlog
+together pass S can give a late release.
+
+Backlog rule
+~~~~~~~~~~~~
 
 B is the backlog bound. Number the issues of one subchannel in the order in
 which the issue port takes them, and count every issue, retries and issues
@@ -707,16 +741,18 @@ place of 2.65 for the pair.
 The rule runs over issues, not accepts, because DRAM returns one line per
 issue in issue order. A retry or a refused issue adds a line that has no
 accept of its own. A read that is issued after reads accepted later than it
-waits for its issue, and H bounds that wait, not B.
+waits for its issue, and its hold counts that wait, not its backlog.
 
 In the scheduler the rule is a leaky bucket. Keep a backlog b in cycles, and
 at each issue set b = max(0, b + 2.65 - g), where g is the number of cycles
-since the previous issue, and add R at each refresh pause. The scheduler must
-make no issue that would take b above B.
+since the previous issue, and add R at each refresh pause. The value of b
+right after an issue is that issue's backlog. The scheduler must make no issue
+that would take b above B.
 
 The system's longest full-rate burst is 200 issues at one per two cycles,
-which gives 0.65 x 199 = 129.35 cycles, so B = 130, and L = MAXLAT + 153 when
-you train at the scheduler's worst H. Retries count in the burst. A burst of
+which gives 0.65 x 199 = 129.35 cycles, so B = 130. Issued one edge after each
+accept, as the training reads are, such a burst has S = 1 + 129.35, and the
+rule gives L = MAXLAT + 153. Retries count in the burst. A burst of
 200 reads with five retries is 205 issues, which at one per two cycles would
 reach 0.65 x 204 = 132.6 cycles, so the scheduler must space some of them
 further. The bound covers the backlog that one burst carries into the next.
@@ -773,6 +809,18 @@ reference model. Its runs are selected with ``+test=NAME``.
    * - training
      - TRAIN set, L above and below the latency, MAXLAT against the model,
        then traffic with L from the margin rule.
+   * - latency_bound
+     - Training at a DRAM latency of 48 cycles with every read issued one edge
+       after its accept, then a burst of 201 reads at full rate whose first
+       read is held until the other 200 have been issued, so that its hold
+       and the backlog reach 403 + 130 while the full issue queue holds issues
+       back. With L from the rule no release is late. A reference read, held
+       H_T with no backlog and captured at the held read's read clock phase,
+       must be valid within MAXLAT + K, and its least L is found. The least L
+       that the derivation allows for the burst is that plus the held read's
+       later capture, which must lie within S - H_T and one read clock cycle.
+       At it no release is late, and one cycle below it the held read alone
+       is late, on every subchannel.
    * - errors
      - Issues of a slot never accepted, a third outstanding issue, one
        applied at the edge at which the first line takes the slot from WAIT2

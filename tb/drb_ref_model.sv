@@ -872,6 +872,38 @@ package drb_ref_model_pkg;
       end
     endfunction
 
+    // Largest sum, over a range of issues in port order, of the hold from the accept to the issue and the DFI
+    // backlog right after it, the leaky bucket of the backlog rule. Refused issues fill the bucket but hold no line.
+    function real hold_backlog_sum(int s, int first, int last, real line_cycles, output int hold_max,
+                                   output real backlog_max);
+      real backlog;
+      real sum;
+      backlog = 0.0;
+      sum = 0.0;
+      hold_max = 0;
+      backlog_max = 0.0;
+      for (int i = first; i <= last; i++) begin
+        drb_read r = reads[s][i];
+        if (i > first)
+          backlog = backlog + line_cycles - real'(r.issue_cycle - reads[s][i - 1].issue_cycle);
+        if (backlog < 0.0)
+          backlog = 0.0;
+        if (backlog > backlog_max)
+          backlog_max = backlog;
+        if (r.kind != ISSUE_NORMAL || r.owner == null)
+          continue;
+        hold_max = int'(max2(hold_max, r.issue_cycle - r.owner.accept_cycle));
+        if (real'(r.issue_cycle - r.owner.accept_cycle) + backlog > sum)
+          sum = real'(r.issue_cycle - r.owner.accept_cycle) + backlog;
+      end
+      return sum;
+    endfunction
+
+    // Release latency by the margin rule, L = MAXLAT + K + (S - H_T)
+    function int latency_rule(int maxlat, real sum, int hold_trained);
+      return maxlat + MARGIN_K + int'($ceil(sum - real'(hold_trained)));
+    endfunction
+
     // Range of MAXLAT for the current training epoch
     function void maxlat_range(int s, output int low, output int high, output int lines);
       longint sure;

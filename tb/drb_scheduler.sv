@@ -35,6 +35,7 @@ package drb_scheduler_pkg;
     int held_cycles;
     int accept_spacing;
     longint last_accept_cycle;
+    longint accept_start;
 
     // Issue settings
     bit auto_issue;
@@ -201,7 +202,8 @@ package drb_scheduler_pkg;
       issue_valid = 0;
       if (hold)
         return;
-      if (accept_budget > 0 && next - last_accept_cycle >= accept_spacing && random.chance(accept_percent)) begin
+      if (accept_budget > 0 && next - last_accept_cycle >= accept_spacing && next >= accept_start
+          && random.chance(accept_percent)) begin
         accept_valid = 1;
         if (backlog_rule && dfi_line_cycles * accepts_made - next - backlog_reference > backlog_bound)
           accept_valid = 0;

@@ -1937,6 +1937,268 @@ module drb_tb;
     end
   endtask
 
+  // Release latency at the bound of the margin rule, with a DRAM latency at which the issue queue fills
+  localparam int BOUND_DRAM = 48;
+  localparam int BOUND_BURST = 200;
+  localparam int BOUND_HOLD = 2 * BOUND_BURST + 3;
+  localparam int HELD_FOREVER = 1000000;
+
+  // Convert a time to picoseconds as core_edges_at does, so that both count edges alike
+  function automatic longint time_ps(realtime now);
+    return longint'(now * 1000.0 + 0.5);
+  endfunction
+
+  function automatic longint read_period_ps();
+    return longint'(READ_PERIOD_NS * 1000.0);
+  endfunction
+
+  function automatic longint core_edges_at_ps(longint now_ps);
+    return (now_ps - core_first_rise_ps) / (2 * core_half_ps) + 1;
+  endfunction
+
+  // Time of the read clock edge that a core edge count names, given one edge of that clock, or 0 for none
+  function automatic longint read_edge_at(longint read_edge, longint count);
+    longint period;
+    longint earliest;
+    longint found;
+    period = read_period_ps();
+    earliest = core_first_rise_ps + (count - 1) * 2 * core_half_ps;
+    found = earliest + ((read_edge - earliest) % period + period) % period;
+    return (core_edges_at_ps(found) == count) ? found : 0;
+  endfunction
+
+  // Time after which the core and read clocks repeat their phases: 590 ns, 625 core and 472 read clock cycles
+  function automatic longint phase_period_ps();
+    longint a;
+    longint b;
+    longint r;
+    a = 2 * core_half_ps;
+    b = read_period_ps();
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return 2 * core_half_ps * read_period_ps() / a;
+  endfunction
+
+  // Next edge at least some cycles ahead that has the phase of a reference edge
+  function automatic longint aligned_edge(longint reference, int ahead);
+    longint cycles_per_period;
+    longint chosen;
+    cycles_per_period = phase_period_ps() / (2 * core_half_ps);
+    chosen = cycle + ahead;
+    return chosen + ((reference - chosen) % cycles_per_period + cycles_per_period) % cycles_per_period;
+  endfunction
+
+  // One read on every subchannel, issued one edge after its accept, whose first word is captured at the read
+  // clock phase of a given edge. Returns whether it left valid and its capture edge's lead over its accept.
+  task automatic reference_reads(int latency [4], longint capture_ps [4], output bit valid [4], output int lead [4]);
+    longint accept [4];
+    longint capture [4];
+    int number [4];
+    for (int s = 0; s < 4; s++)
+      program_latency(s, latency[s]);
+    for (int s = 0; s < 4; s++) begin
+      capture[s] = capture_ps[s];
+      while (core_edges_at_ps(capture[s] - read_period_ps()) - 1 - BOUND_DRAM < cycle + 30)
+        capture[s] += phase_period_ps();
+      accept[s] = core_edges_at_ps(capture[s] - read_period_ps()) - 1 - BOUND_DRAM;
+      number[s] = model.accepts[s].size();
+      scheduler[s].accept_start = accept[s];
+      traffic(s, 1, 100, 1, 1, BOUND_DRAM, BOUND_DRAM);
+    end
+    wait_quiet(LATENCY_MAX, "reference read");
+    for (int s = 0; s < 4; s++) begin
+      drb_accept a;
+      a = model.accepts[s][number[s]];
+      if (a.reads.size() != 1)
+        fail($sformatf("subchannel %0d: reference read issued %0d times", s, a.reads.size()));
+      else if (a.accept_cycle != accept[s] || a.reads[0].issue_cycle != accept[s] + 1
+               || a.reads[0].first_cycle != core_edges_at_ps(capture[s]))
+        fail($sformatf("subchannel %0d: reference read accepted at %0d, issued at %0d and captured at %0d, planned at %0d, %0d and %0d",
+                       s, a.accept_cycle, a.reads[0].issue_cycle, a.reads[0].first_cycle, accept[s], accept[s] + 1,
+                       core_edges_at_ps(capture[s])));
+      valid[s] = a.released_valid;
+      lead[s] = int'(core_edges_at_ps(capture[s]) - accept[s]);
+    end
+  endtask
+
+  // Burst of one held read and BOUND_BURST reads at full rate behind it, from an aligned edge. The held read is
+  // offered once all others have been issued, so that it leaves last.
+  task automatic held_burst(int latency [4], longint reference, output drb_accept held [4], output int first [4],
+                            output int late [4]);
+    longint start;
+    bit offered [4];
+    for (int s = 0; s < 4; s++)
+      program_latency(s, latency[s]);
+    start = aligned_edge(reference, 30);
+    for (int s = 0; s < 4; s++) begin
+      first[s] = model.reads[s].size();
+      late[s] = model.late_seen[s];
+      scheduler[s].accept_start = start;
+      scheduler[s].burst_base = scheduler[s].accepts_made;
+      scheduler[s].held_read = 0;
+      scheduler[s].held_cycles = HELD_FOREVER;
+      traffic(s, BOUND_BURST + 1, 100, 1, 1, BOUND_DRAM, BOUND_DRAM);
+      offered[s] = 0;
+    end
+    while (!(offered[0] && offered[1] && offered[2] && offered[3])) begin
+      cycles(1);
+      for (int s = 0; s < 4; s++)
+        if (!offered[s] && scheduler[s].accept_budget == 0 && scheduler[s].plans.size() == 1) begin
+          scheduler[s].plans[0].earliest = cycle;
+          offered[s] = 1;
+        end
+    end
+    wait_quiet(LATENCY_MAX, "held burst");
+    for (int s = 0; s < 4; s++) begin
+      held[s] = model.accepts[s][model.accepts[s].size() - BOUND_BURST - 1];
+      if (held[s].accept_cycle != start || model.accepts[s][held[s].number + 1].accept_cycle != start + 2)
+        fail($sformatf("subchannel %0d: burst accepted from %0d, planned at %0d", s, held[s].accept_cycle, start));
+      if (held[s].reads.size() != 1)
+        fail($sformatf("subchannel %0d: the held read was issued %0d times", s, held[s].reads.size()));
+      else if (held[s].reads[0] != model.reads[s][model.reads[s].size() - 1])
+        fail($sformatf("subchannel %0d: the held read was not issued last", s));
+      scheduler[s].held_read = -1;
+      late[s] = model.late_seen[s] - late[s];
+    end
+  endtask
+
+  task automatic run_latency_bound();
+    int maxlat [4];
+    int hold_trained [4];
+    int low [4];
+    int high [4];
+    int latency [4];
+    int lead [4];
+    int held_lead [4];
+    int least [4];
+    int first [4];
+    int late [4];
+    bit valid [4];
+    real sum [4];
+    longint capture_ps [4];
+    longint read_edge [4];
+    longint start;
+    drb_accept held [4];
+
+    // Train at the DRAM latency of the burst, each read issued one edge after its accept
+    for (int s = 0; s < 4; s++) begin
+      program_train(s, 1);
+      traffic(s, 16, 100, 1, 1, BOUND_DRAM, BOUND_DRAM);
+    end
+    wait_quiet(3000, "training pass");
+    for (int s = 0; s < 4; s++) begin
+      read_maxlat(s, maxlat[s]);
+      program_train(s, 0);
+      hold_trained[s] = HELD_FOREVER;
+      foreach (model.accepts[s][i])
+        foreach (model.accepts[s][i].reads[j])
+          hold_trained[s] = int'(min2(hold_trained[s], model.accepts[s][i].reads[j].issue_cycle
+                                                       - model.accepts[s][i].accept_cycle));
+    end
+
+    // Note one edge of each read clock, which gives every other
+    @(posedge rd_clk[0]);
+    read_edge[0] = time_ps($realtime);
+    @(posedge rd_clk[1]);
+    read_edge[1] = time_ps($realtime);
+    @(posedge rd_clk[2]);
+    read_edge[2] = time_ps($realtime);
+    @(posedge rd_clk[3]);
+    read_edge[3] = time_ps($realtime);
+
+    // Hold one read for BOUND_HOLD while the others fill the DFI to the backlog bound, with L from the rule
+    for (int s = 0; s < 4; s++)
+      latency[s] = model.latency_rule(maxlat[s], real'(BOUND_HOLD + BACKLOG_BOUND), hold_trained[s]);
+    held_burst(latency, cycle, held, first, late);
+    start = held[0].accept_cycle;
+    for (int s = 0; s < 4; s++) begin
+      int hold;
+      real backlog;
+      drb_read line;
+      if (late[s] != 0)
+        fail($sformatf("subchannel %0d: %0d late releases with L %0d from the rule", s, late[s], latency[s]));
+      if (held[s].reads.size() != 1)
+        continue;
+      line = held[s].reads[0];
+      sum[s] = model.hold_backlog_sum(s, first[s], model.reads[s].size() - 1,
+                                      READ_PERIOD_NS * 1000.0 / real'(core_half_ps), hold, backlog);
+      held_lead[s] = int'(line.first_cycle - held[s].accept_cycle);
+      capture_ps[s] = read_edge_at(read_edge[s], line.first_cycle);
+      note($sformatf("subchannel %0d: L %0d by the rule, %0d late; S %0.2f with hold up to %0d and backlog up to %0.2f, where H + B would give L %0d",
+                     s, latency[s], late[s], sum[s], hold, backlog,
+                     maxlat[s] + MARGIN_K + BACKLOG_BOUND + hold - hold_trained[s]));
+      if (sum[s] > real'(BOUND_HOLD + BACKLOG_BOUND))
+        fail($sformatf("subchannel %0d: hold and backlog reached %0.2f, above the bound %0d", s, sum[s],
+                       BOUND_HOLD + BACKLOG_BOUND));
+      if (hold <= BOUND_HOLD)
+        fail($sformatf("subchannel %0d: no issue waited behind a full queue (hold up to %0d)", s, hold));
+      if (capture_ps[s] == 0)
+        fail($sformatf("subchannel %0d: no read clock edge at the held read's capture edge %0d", s, line.first_cycle));
+    end
+
+    // Find the least L of a read held H_T with no backlog whose first word is captured at the held read's phase.
+    // K must cover it.
+    for (int s = 0; s < 4; s++) begin
+      low[s] = maxlat[s] - 10;
+      high[s] = maxlat[s] + MARGIN_K;
+    end
+    reference_reads(high, capture_ps, valid, lead);
+    for (int s = 0; s < 4; s++)
+      if (!valid[s])
+        fail($sformatf("subchannel %0d: reference read late with L = MAXLAT %0d + K", s, maxlat[s]));
+    reference_reads(low, capture_ps, valid, lead);
+    for (int s = 0; s < 4; s++)
+      if (valid[s])
+        fail($sformatf("subchannel %0d: reference read valid with L = MAXLAT %0d - 10", s, maxlat[s]));
+    for (int step = 0; step < 6; step++) begin
+      for (int s = 0; s < 4; s++)
+        latency[s] = (low[s] + high[s]) / 2;
+      reference_reads(latency, capture_ps, valid, lead);
+      for (int s = 0; s < 4; s++)
+        if (valid[s])
+          high[s] = latency[s];
+        else
+          low[s] = latency[s];
+    end
+
+    // The least L for the burst is the reference read's plus the held read's later capture, which the derivation
+    // bounds by S - H_T and a read clock cycle of DFI phase; the waits behind the full queue add nothing
+    for (int s = 0; s < 4; s++) begin
+      least[s] = high[s] + held_lead[s] - lead[s];
+      note($sformatf("subchannel %0d: MAXLAT %0d, H_T %0d, reference read valid from L %0d; held read captured %0d edges after its accept, %0d later than the reference's, against S - H_T = %0.2f",
+                     s, maxlat[s], hold_trained[s], high[s], held_lead[s], held_lead[s] - lead[s],
+                     sum[s] - hold_trained[s]));
+      if (high[s] != low[s] + 1)
+        fail($sformatf("subchannel %0d: least L of the reference read not found between %0d and %0d", s, low[s],
+                       high[s]));
+      if (real'(held_lead[s] - lead[s]) > sum[s] - hold_trained[s] + READ_PERIOD_NS / core_period_ns)
+        fail($sformatf("subchannel %0d: held read captured %0d edges later than the reference, beyond S - H_T", s,
+                       held_lead[s] - lead[s]));
+      if (least[s] > model.latency_rule(maxlat[s], sum[s], hold_trained[s]))
+        fail($sformatf("subchannel %0d: least L %0d above the rule's", s, least[s]));
+    end
+    held_burst(least, start, held, first, late);
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: %0d late with L %0d, the least that the derivation allows", s, late[s],
+                     least[s]));
+      if (late[s] != 0)
+        fail($sformatf("subchannel %0d: %0d late releases with L %0d", s, late[s], least[s]));
+      latency[s] = least[s] - 1;
+    end
+    held_burst(latency, start, held, first, late);
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("subchannel %0d: %0d late with L %0d", s, late[s], latency[s]));
+      if (late[s] != 1 || held[s].released_valid)
+        fail($sformatf("subchannel %0d: %0d late releases with L %0d, expected the held read alone", s, late[s],
+                       latency[s]));
+      check_counters(s, "latency bound");
+      check_idle_status(s, 0);
+    end
+  endtask
+
   // Take the five event counters to 0xFFFF and past it, one class of event or two on each subchannel
   localparam int SATURATION = 65535;
   localparam int LOST_BATCH = 56;
@@ -2176,6 +2438,7 @@ module drb_tb;
       "workload": run_workload();
       "random": run_random();
       "training": run_training();
+      "latency_bound": run_latency_bound();
       "counter_saturation": run_counter_saturation();
       "errors": run_errors();
       "rst_core": run_rst_core();
