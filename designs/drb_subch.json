@@ -70,6 +70,7 @@
       "+test=workload",
       "+test=random",
       "+test=training",
+      "+test=latency_bound",
       "+test=errors",
       "+test=rst_core",
       "+test=rst_rd",

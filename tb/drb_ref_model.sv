@@ -15,6 +15,7 @@ package drb_ref_model_pkg;
   localparam int FREE_DELAY = 4;
   localparam int TRAIN_SPACING = 4;
   localparam int ISSUE_LIMIT = 2;
+  localparam int COUNTER_MAX = 65535;
 
   // A line is seen at the top at edge V, LINE_LAG edges after n0, the last core edge at or before the read-clock
   // edge that registers the burst's first word; its slot changes at V+1 and it is on time when V <= A + L - C
@@ -767,7 +768,7 @@ package drb_ref_model_pkg;
         drb_read r = reads[s][i];
         if (r.state == READ_WAITING || r.seen_high() >= cycle)
           count++;
-        else if (r.state == READ_DELIVERED)
+        else if (r.state == READ_DELIVERED || r.state == READ_LOST)
           break;
       end
       return count;
@@ -782,8 +783,9 @@ package drb_ref_model_pkg;
       return accepts[s].size() - freed[s];
     endfunction
 
-    // Counter ranges, in register order ISSUE_ERRORS, LATE_COUNT, LOST_COUNT, ORPHAN_COUNT, DISCARD_COUNT
-    function drb_counter_range counter(int s, int index);
+    // Event counts since the last clear, in register order ISSUE_ERRORS, LATE_COUNT, LOST_COUNT, ORPHAN_COUNT,
+    // DISCARD_COUNT
+    function drb_counter_range counter_events(int s, int index);
       drb_counter_range value = new();
       case (index)
         0: value.add(issue_errors[s], issue_errors[s] + issue_unsure[s]);
@@ -825,10 +827,26 @@ package drb_ref_model_pkg;
       return value;
     endfunction
 
+    // Counter ranges as the registers show them, saturated
+    function drb_counter_range counter(int s, int index);
+      drb_counter_range value = counter_events(s, index);
+      if (value.low > COUNTER_MAX)
+        value.low = COUNTER_MAX;
+      if (value.high > COUNTER_MAX)
+        value.high = COUNTER_MAX;
+      return value;
+    endfunction
+
     // A write that clears a counter, made after its value was read; a value outside the model's range, already
     // reported, is taken at the nearer end so that later checks start clean
     function void counter_cleared(int s, int index, int observed);
-      drb_counter_range range = counter(s, index);
+      drb_counter_range range = counter_events(s, index);
+      if (observed == COUNTER_MAX && range.low >= COUNTER_MAX) begin
+        if (range.high != range.low)
+          error($sformatf("subchannel %0d: counter %0d cleared while saturated with %0d to %0d events", s, index,
+                          range.low, range.high));
+        observed = range.low;
+      end
       if (observed < range.low)
         observed = range.low;
       if (observed > range.high)
@@ -860,6 +878,38 @@ package drb_ref_model_pkg;
             late_high = lead;
         end
       end
+    endfunction
+
+    // Largest sum, over a range of issues in port order, of the hold from the accept to the issue and the DFI
+    // backlog right after it, the leaky bucket of the backlog rule. Refused issues fill the bucket but hold no line.
+    function real hold_backlog_sum(int s, int first, int last, real line_cycles, output int hold_max,
+                                   output real backlog_max);
+      real backlog;
+      real sum;
+      backlog = 0.0;
+      sum = 0.0;
+      hold_max = 0;
+      backlog_max = 0.0;
+      for (int i = first; i <= last; i++) begin
+        drb_read r = reads[s][i];
+        if (i > first)
+          backlog = backlog + line_cycles - real'(r.issue_cycle - reads[s][i - 1].issue_cycle);
+        if (backlog < 0.0)
+          backlog = 0.0;
+        if (backlog > backlog_max)
+          backlog_max = backlog;
+        if (r.kind != ISSUE_NORMAL || r.owner == null)
+          continue;
+        hold_max = int'(max2(hold_max, r.issue_cycle - r.owner.accept_cycle));
+        if (real'(r.issue_cycle - r.owner.accept_cycle) + backlog > sum)
+          sum = real'(r.issue_cycle - r.owner.accept_cycle) + backlog;
+      end
+      return sum;
+    endfunction
+
+    // Release latency by the margin rule, L = MAXLAT + K + (S - H_T)
+    function int latency_rule(int maxlat, real sum, int hold_trained);
+      return maxlat + MARGIN_K + int'($ceil(sum - real'(hold_trained)));
     endfunction
 
     // Range of MAXLAT for the current training epoch

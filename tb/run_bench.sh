@@ -15,6 +15,8 @@ out=build/drb_tb/$simulator
 mkdir -p "$out"
 
 # Read the file lists and runs of the design description
+# counter_saturation runs here but not among the design's runs. It takes 250,000 cycles, and the
+# design's runs, which sign-off repeats on netlists and mutants, are at their limit of twelve.
 python3 - > "$out/files.f" <<'EOF'
 import json
 design = json.load(open("designs/drb_top.json"))
@@ -26,6 +28,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   mapfile -t runs < <(python3 -c 'import json; [print(p[len("+test="):].split()[0]) for p in json.load(open("designs/drb_top.json"))["bench"]["plusargs"]]')
+  runs+=(counter_saturation)
 fi
 
 # Build once for Verilator
@@ -49,10 +52,10 @@ for run in "${runs[@]}"; do
   echo "run $run"
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    timeout 300 "$out/obj/drb_tb" +test=$run +period_ns=$period > "$log" 2>&1
+    timeout 300 "$out/obj/drb_tb" +test=$run +rtl +period_ns=$period > "$log" 2>&1
   else
     timeout 1800 tools/simulate.sh "$out/files.f" drb_tb "$out/cache" \
-      +test=$run +period_ns=$period > "$log" 2>&1
+      +test=$run +rtl +period_ns=$period > "$log" 2>&1
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
