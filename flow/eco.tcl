@@ -36,10 +36,13 @@ puts [format "On extracted wires: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f 
 puts "Violations before the ECO: $before"
 
 # Repair on the routed wires
-# Only the nets that a repair touches are routed again, and every other wire stays as it is.
-if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
+# Only the nets that a repair touches are routed again, and every other wire stays as it is. Nets
+# held by case analysis, such as scan enable, show no slew in the checks above, so a level that
+# repairs them always takes this step: routing had left 139 scan enable pins at 0.46 ns.
+set case_ports [expr {[info exists repair_case_ports] && $repair_case_ports}]
+if {[tcl::mathop::+ {*}[dict values $before]] > 0 || $case_ports} {
   global_route -start_incremental
-  repair_design
+  repair_design {*}[expr {$case_ports ? {-case_ports} : {}}]
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   unset_dont_use $hold_delay_cells
   repair_timing -hold -skip_pin_swap -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -1,18 +1,18 @@
 name,figure,value
 drb_subch,bench_cycles_per_line,2
-drb_subch,cell_area_um2,2625.44
+drb_subch,cell_area_um2,2602.46
 drb_subch,core_area_um2,3968.82
 drb_subch,die_area_um2,4263.34
 drb_subch,excepted_endpoints,742
 drb_subch,exceptions,22
-drb_subch,hold_slack_ns,0.007769
+drb_subch,hold_slack_ns,0.008542
 drb_subch,max_delays_ns,0.7
 drb_subch,period_ns,0.9434
-drb_subch,power_mw,4.62322
-drb_subch,setup_slack_ns,0.076447
-drb_subch,synth_cells,10914
-drb_subch,timed_endpoints,19330
-drb_subch,wire_length_um,82166.7
+drb_subch,power_mw,4.62762
+drb_subch,setup_slack_ns,0.07169
+drb_subch,synth_cells,10931
+drb_subch,timed_endpoints,19358
+drb_subch,wire_length_um,81614.8
 drb_top,bench_cycles_per_line,2
 drb_top,cell_area_um2,6161.76
 drb_top,core_area_um2,98998.2

@@ -47,9 +47,12 @@ step layout@drb_top make --no-print-directory finish LEVEL=drb_top
 # The top's run needs the partition's whole run to have passed on the same layout, so the two go
 # one after the other. The own checks, the netlist simulation, the checks' planted faults and the
 # hand-off views run meanwhile.
+# SIGNOFF_RECORD=1 also writes each level's main figures into runs/signoff.csv, for a run
+# after a change that moves them.
+record=$([ "${SIGNOFF_RECORD:-0}" = 1 ] && echo --record)
 (
-  step signoff@drb_subch signoff run signoff/drb_subch.toml
-  step signoff@drb_top signoff run signoff/drb_top.toml
+  step signoff@drb_subch signoff run signoff/drb_subch.toml $record
+  step signoff@drb_top signoff run signoff/drb_top.toml $record
 ) &
 (
   step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final

@@ -1,5 +1,8 @@
 # Read return buffer top sign-off
 include = "signoff/drb_top.limits.toml"
+
+# The single-threaded constraint audit took 40 minutes of a 60-minute time-out on a loaded machine
+patience = 6
 design = "designs/drb_top.json"
 
 [files]
