@@ -191,6 +191,7 @@ set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 # ECO
 set eco_setup_margin 10
 set eco_hold_margin 0
+set slew_repair_case {scan_en 0}
 
 # Abstract
 set abstract_stage final

@@ -37,12 +37,22 @@ puts "Violations before the ECO: $before"
 
 # Repair on the routed wires
 # Only the nets that a repair touches are routed again, and every other wire stays as it is. Nets
-# held by case analysis, such as scan enable, show no slew in the checks above, so a level that
-# repairs them always takes this step: routing had left 139 scan enable pins at 0.46 ns.
-set case_ports [expr {[info exists repair_case_ports] && $repair_case_ports}]
-if {[tcl::mathop::+ {*}[dict values $before]] > 0 || $case_ports} {
+# behind a port held by case analysis, such as the scan enable tree, show no slew while the case
+# holds, so their ports are freed for one more repair: a weak inverter that setup repair had put
+# in that tree left nine scan enable pins at 0.45 ns on the routed wires.
+set case_free [expr {[info exists slew_repair_case] ? $slew_repair_case : {}}]
+if {[tcl::mathop::+ {*}[dict values $before]] > 0 || [dict size $case_free] > 0} {
   global_route -start_incremental
-  repair_design {*}[expr {$case_ports ? {-case_ports} : {}}]
+  repair_design
+  if {[dict size $case_free] > 0} {
+    dict for {port value} $case_free {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_design
+    dict for {port value} $case_free {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   unset_dont_use $hold_delay_cells
   repair_timing -hold -skip_pin_swap -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
