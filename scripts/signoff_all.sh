@@ -29,7 +29,7 @@ step() {
   local result=FAIL
   if [[ $name == signoff@* ]]; then
     outcome=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1)
-    [ "$outcome" = "SIGNOFF PASS" ] && result=PASS
+    [[ $outcome == "SIGNOFF PASS "* ]] && result=PASS
   elif [ $status -eq 0 ]; then
     result=PASS
   fi
