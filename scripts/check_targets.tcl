@@ -69,7 +69,7 @@ result [expr {$cells > 0 && $other == 0 && $slvt_share <= 25.0 ? "PASS" : "FAIL"
 # Measure utilization
 # The partition's 58% holds at the floorplan, with the scan flops in and before placement adds
 # buffers, so it is read from the floorplan's DEF as text: rows give the core, components their
-# masters. The top's outline is set by its bands and macros and has no utilization target.
+# masters. The top's outline is frozen, its bands and macros fill it, and it has no utilization target.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 result INFO utilization/stage [format "%.1f%% of the core outside macros and partitions" \
@@ -103,7 +103,7 @@ if {$level eq "drb_subch"} {
   result [expr {$row_area > 0 && abs($utilization - 58.0) <= 2.0 ? "PASS" : "FAIL"}] utilization/floorplan \
     [format "%.1f%% at the floorplan (%s), target 58%% +-2" $utilization [option floorplan_def]]
 } else {
-  result SKIP utilization/floorplan "the top's outline is set by its bands and macros, and has no utilization target"
+  result SKIP utilization/floorplan "the top's outline is frozen and filled by its bands and macros, and has no utilization target"
 }
 
 # Read constraints and parasitics
