@@ -1001,8 +1001,12 @@ comparing the issue port's hold over one flush and over two:
 - partition 97, ``drb_issue_queue.sv`` line 179, with the wait counter also
   stepping in the cycle that enters the wait, so that the wait lasts 15 cycles
 
-No specified sequence reveals the other ten, for the reasons below. A mutant
-in the top names the partition that carries it.
+No specified sequence reveals the other ten, for the reasons below. The
+release run 026 drew the same mutants on the changed RTL and left exactly
+these ten, with the partition's numbers one to three higher (30, 98, 101, 102
+and 105) and the elastic buffer's line 91 in place of 89. A mutant in the top
+names the partition that carries it. The numbers below are those of runs 018
+and 020.
 
 .. list-table::
    :header-rows: 1
