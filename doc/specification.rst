@@ -1003,8 +1003,8 @@ comparing the issue port's hold over one flush and over two:
 
 No specified sequence reveals the other ten, for the reasons below. The
 release run 026 drew the same mutants on the changed RTL and left exactly
-these ten, with the partition's numbers one to three higher (30, 98, 101, 102
-and 105) and the elastic buffer's line 91 in place of 89. A mutant in the top
+these ten, with the partition's numbers 30, 98, 101, 102 and 105 in place of
+29, 98, 100, 101 and 104, and the elastic buffer's line 91 in place of 89. A mutant in the top
 names the partition that carries it. The numbers below are those of runs 018
 and 020.
 
