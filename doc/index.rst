@@ -12,3 +12,4 @@ number of core cycles after the scheduler accepted its read.
    interface
    integration
    design_review
+   gray_bus_table

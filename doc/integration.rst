@@ -7,12 +7,11 @@ and the four PHYs, which feed its south edge. Returned lines leave on the north
 edge, and the AHB-Lite registers and scan ports are on the east edge. The block
 contains four copies of one hardened partition, ``drb_subch``, and 24 SRAMs.
 
-The design is not signed off. Both levels passed the sign-off command (runs 018
-and 020), but the core clock skew through the hierarchy is 144.6 ps at SS
-against 100 ps in the project's flat timing check. Figures below name the run
-that measured them. Runs 018 and 020 are the partition's and the top's sign-off
-runs, and "flat, run 020" is the project's flat timing check on the layouts of
-those runs (``runs/excerpts``). The release build will change these figures.
+This guide describes release 1.0. Figures below name the run that measured
+them. Run 026 is the release run, one ``make signoff`` from a clean checkout of
+the release commit, with the sign-off command's whole runs at both levels, and
+"flat, run 026" is the project's flat timing check on the same layouts
+(``runs/015_release_signoff.rst``, ``runs/excerpts``).
 
 Floorplan
 ---------
@@ -164,36 +163,37 @@ every core register and 80 ps of skew in each domain, with 100 ps for
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Clock, registers (flat, run 020)
+   * - Clock, registers (flat, run 026)
      - Insertion SS / FF
      - Skew SS / FF
      - Limit
-   * - ``core_clk``, all 15,908
-     - 523.5 / 322.7 ps
-     - 144.6 / 72.1 ps
-     - 600 / 100 ps, open
+   * - ``core_clk``, all 15,936
+     - 416.9 / 272.2 ps
+     - 65.7 / 43.9 ps
+     - 600 / 100 ps
    * - ``core_clk``, the top's 7,564
-     - 419.7 / 286.5 ps
-     - 44.6 / 35.6 ps
+     - 416.9 / 272.2 ps
+     - 65.7 / 43.9 ps
      - 600 / 80 ps
-   * - ``core_clk``, each partition's 2,086
-     - 503.0 to 523.5 / 311.3 to 322.7 ps
-     - 6.4 / 5.6 ps
+   * - ``core_clk``, each partition's 2,093
+     - 396.5 to 408.1 / 256.7 to 263.6 ps
+     - 9.1 / 8.4 ps
      - 600 / 80 ps
    * - ``rd_clkN``, 2,400 each
-     - 233.3 / 147.9 ps
-     - 14.7 / 11.5 ps
+     - 230.4 / 144.6 ps
+     - 9.4 / 7.3 ps
      - 350 / 80 ps
    * - ``fab_clk``, 96
-     - 155.9 / 97.3 ps
-     - 3.0 / 2.9 ps
+     - 169.6 / 106.5 ps
+     - 2.0 / 2.4 ps
      - none / 80 ps
 
 Insertion is the latest register's arrival from the pin. Sign-off measured the
 ``core_clk`` port registers within 28.4 ps of their mean at SS (limit 47.2 ps)
 and a clock pin slew of 26.4 ps at TT (limit 60 ps) in run 020. The
-partitions' core registers arrive up to 104 ps after the top's latest at SS,
-which is the open skew item (``signoff/pending``).
+partitions' core registers fall inside the spread of the top's own registers
+at both corners, because the balance stage sets each partition pin's delay on
+the routed layout, so the skew through the hierarchy equals the top's own.
 
 Port budgets
 ------------
@@ -220,7 +220,7 @@ from the ``rd_clkN`` pin because the PHY launches them with that clock.
 Every scheduler and return port output comes straight from a register. With
 these budgets the top's functional setup slack was +12.2 ps at SS and its hold
 slack +5.3 ps at FF (run 020), and flat timing of the whole block gave
-+7.4 ps of setup at SS and +4.9 ps of hold at FF (flat, run 020).
++37.8 ps of setup at SS and +7.9 ps of hold at FF (flat, run 026).
 
 Resets
 ------
@@ -370,9 +370,9 @@ The shift constraints assume that the tester changes every input between 1 ns
 and 4 ns after the ``scan_clk`` edge at the pin and strobes every output from
 4 ns before the next edge. Drive ``scan_en`` and ``test_mode`` as static
 levels, since they are held by case analysis in both modes. In shift, flat
-timing gave +4,696.0 ps of setup at SS and +8.6 ps of hold at FF (flat, run
-020). Every chain shifted through in the project's scan shift simulation of
-the same layouts.
+timing gave +4,651.9 ps of setup at SS and +8.4 ps of hold at FF (flat, run
+026). Every chain shifted through in the project's scan shift simulation of
+the same layouts, and held its last bit on its output outside shift.
 
 The RTL ties every scan output to 0. What a stitched netlist shows on them in
 each mode is given in :doc:`interface` (Scan).
@@ -401,16 +401,16 @@ these figures, so your chip budget must add it.
      - Limit
      - Run
    * - partition
-     - 0.23%
+     - 0.18%
      - 1.0%
-     - 018
+     - 026
    * - top
      - 0.94%
      - 2.0%
      - 020
 
 Sign-off computed these drops from its own power figures on the workload run,
-4.62 mW for one partition (run 018) and 166.9 mW for the top (run 020,
+4.63 mW for one partition (run 026) and 166.9 mW for the top (run 020,
 ``runs/signoff.csv``). The plan assumed 3 mW for each 256x128 SRAM and 1 mW
 for each 256x32 SRAM, 64 mW in all.
 
@@ -424,8 +424,8 @@ the first synchronizer stage with a ``set_max_delay`` of 700 ps that ignores
 clock latency, and cut its hold check. The Gray buses (the timestamp copy of
 each partition and the elastic buffer's write pointer) must also keep the bits
 of one bus within 150 ps of each other. The project's Gray-bus table measured
-the worst bus at 539.9 ps of delay and 60.7 ps of spread at SS on the routed
-layouts of run 020.
+the worst bus at 561.8 ps of delay and 69.1 ps of spread at SS on the routed
+layouts of run 026 (:doc:`gray_bus_table`).
 
 When you time the chip with the block's netlists and parasitics, keep these
 rules:
@@ -457,7 +457,7 @@ every corner, with a further derate of 10% early and late. The kit also ships
 no SRAM layout. These figures rest on those views and are therefore estimates:
 
 - the slacks of every path into or out of an SRAM pin, at SS and FF, in the
-  top's sign-off (run 020) and in flat timing (flat, run 020)
+  top's sign-off (run 026) and in flat timing (flat, run 026)
 - the top's power (166.9 mW) and its IR drop (0.94%), both from run 020, since
   the SRAMs' share of the power comes from their views
 - the plan's SRAM power of 3 mW and 1 mW per macro
