@@ -21,3 +21,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 020,drb_top,final,+12.2,0,+5.3,0,0,6161.8,sign-off whole run (SIGNOFF PASS),013_signoff_runs.rst
 021,drb_top,final,+31.9,0,+10.0,0,0,6091.3,sign-off whole run of the first port strip build (FAIL: SE slew 0.53 ns; IR 3.32%),012_top_port_strip.rst
 022,drb_top,final,+10.0,0,+6.2,0,0,,flat timing of a trial build with clock buffers at the partition pins (hierarchy skew 103.8 ps; not committed),013_signoff_runs.rst
+023,drb_top,final,+11.9,0,+11.8,0,,,sign-off timing group of the first build with the balance stage (PARTIAL: 8 timing checks passed; flat hierarchy skew 43.4 ps),014_hierarchy_balance.rst
+024,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,sign-off whole run with the overrun change (SIGNOFF PASS; recorded),015_release_signoff.rst
+025,drb_top,final,+43.6,0,+9.6,0,0,,sign-off whole run on the layouts of f0d91c7 (FAIL: scan enable slew 0.46 ns at 139 pins; constraint audit timed out),015_release_signoff.rst
+026,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,clean-checkout make signoff of cc85b3b (SIGNOFF PASS; recorded),015_release_signoff.rst
