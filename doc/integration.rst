@@ -218,8 +218,8 @@ from the ``rd_clkN`` pin because the PHY launches them with that clock.
      - 1.25 ns input and output delay
 
 Every scheduler and return port output comes straight from a register. With
-these budgets the top's functional setup slack was +12.2 ps at SS and its hold
-slack +5.3 ps at FF (run 020), and flat timing of the whole block gave
+these budgets the top's functional setup slack was +43.6 ps at SS and its hold
+slack +9.6 ps at FF (run 026), and flat timing of the whole block gave
 +37.8 ps of setup at SS and +7.9 ps of hold at FF (flat, run 026).
 
 Resets
@@ -405,12 +405,12 @@ these figures, so your chip budget must add it.
      - 1.0%
      - 026
    * - top
-     - 0.94%
+     - 1.05%
      - 2.0%
-     - 020
+     - 026
 
 Sign-off computed these drops from its own power figures on the workload run,
-4.63 mW for one partition (run 026) and 166.9 mW for the top (run 020,
+4.63 mW for one partition (run 026) and 166.9 mW for the top (run 026,
 ``runs/signoff.csv``). The plan assumed 3 mW for each 256x128 SRAM and 1 mW
 for each 256x32 SRAM, 64 mW in all.
 
@@ -458,7 +458,7 @@ no SRAM layout. These figures rest on those views and are therefore estimates:
 
 - the slacks of every path into or out of an SRAM pin, at SS and FF, in the
   top's sign-off (run 026) and in flat timing (flat, run 026)
-- the top's power (166.9 mW) and its IR drop (0.94%), both from run 020, since
+- the top's power (166.9 mW) and its IR drop (1.05%), both from run 026, since
   the SRAMs' share of the power comes from their views
 - the plan's SRAM power of 3 mW and 1 mW per macro
 - the SRAMs' input hold of 50 ps, which the top's tree meets by clocking the

@@ -73,17 +73,22 @@ thread count. The summary, ``build/signoff_all/summary.txt``:
   verify-cases           PASS        733  verify-cases: all passed
   netlist-sim-case       PASS        835  netlist simulation failed the inverted register, as it must
   handoff                PASS        144  handoff: views of drb_subch drb_top in build/handoff, 144 s
+  signoff@drb_top        FAIL       8048  SIGNOFF PASS drb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  Finished after 9528 s, 2026-12-23 05:13:26 UTC
 
 The script's own judgement of the sign-off steps was wrong: it compared the
-whole verdict line with ``SIGNOFF PASS`` alone, so it marked the passing steps
-FAIL. The verdict lines themselves (``runs/excerpts/026_signoff.txt``) are:
-
-::
+whole verdict line with ``SIGNOFF PASS`` alone, so it marked both passing steps
+FAIL and ended with an error, which commit 1af1531 corrects. The verdict lines
+themselves (``runs/excerpts/026_signoff.txt``) are::
 
   SIGNOFF PASS drb_subch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS drb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's run had not finished when this record was written; every check that
-had ended had passed.
+The top passed with +43.6 ps of setup at SS and +9.6 ps of hold at FF, static
+IR drop 1.05% (limit 2%), coverage 98.7% of lines and 98.5% of branches, and
+28 of 30 and 17 of 20 mutants caught. The run recorded both levels' figures in
+``runs/signoff.csv``. Its constraint audit in shift took 95 minutes, inside the
+new time-out of 120.
 
 The scan enable tree now reads 0.24 ns at the pin that was worst, and
 ``electrical`` passes at the top. Flat timing of the same layouts gives

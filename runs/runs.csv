@@ -25,3 +25,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 024,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,sign-off whole run with the overrun change (SIGNOFF PASS; recorded),015_release_signoff.rst
 025,drb_top,final,+43.6,0,+9.6,0,0,,sign-off whole run on the layouts of f0d91c7 (FAIL: scan enable slew 0.46 ns at 139 pins; constraint audit timed out),015_release_signoff.rst
 026,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,clean-checkout make signoff of cc85b3b (SIGNOFF PASS; recorded),015_release_signoff.rst
+026,drb_top,final,+43.6,0,+9.6,0,0,6161.5,clean-checkout make signoff of cc85b3b (SIGNOFF PASS; recorded),015_release_signoff.rst

@@ -14,16 +14,16 @@ drb_subch,synth_cells,10931
 drb_subch,timed_endpoints,19358
 drb_subch,wire_length_um,81614.8
 drb_top,bench_cycles_per_line,2
-drb_top,cell_area_um2,6161.76
+drb_top,cell_area_um2,6161.51
 drb_top,core_area_um2,98998.2
 drb_top,die_area_um2,99974.5
 drb_top,excepted_endpoints,332
 drb_top,exceptions,26
-drb_top,hold_slack_ns,0.005296
+drb_top,hold_slack_ns,0.009571
 drb_top,max_delays_ns,0.7
 drb_top,period_ns,0.9434
-drb_top,power_mw,166.882
-drb_top,setup_slack_ns,0.012162
-drb_top,synth_cells,30794
+drb_top,power_mw,166.913
+drb_top,setup_slack_ns,0.043613
+drb_top,synth_cells,30806
 drb_top,timed_endpoints,44839
-drb_top,wire_length_um,675137
+drb_top,wire_length_um,686699

@@ -18,9 +18,9 @@ picture, with its own units, is `doc/images/drb_subch.png`. Both pictures are
 generated files, drawn by `make picture LEVEL=...` with
 `scripts/layout_picture.py` from each level's final DEF.
 
-The design is signed off when one `make signoff` from a clean checkout gives
-SIGNOFF PASS at both levels and every own check passes. Release 1.0 below
-records that run (run 026) and what it gave.
+The design is **signed off**: one `make signoff` from a clean checkout of
+commit cc85b3b (run 026) gave SIGNOFF PASS at both levels, and every own check
+passed. Release 1.0 below records that run.
 
 ## Release 1.0
 
@@ -31,16 +31,16 @@ ECO stages included, and gave:
 
 | Step of run 026 | Result |
 |---|---|
-| layout of both levels from a clean checkout | 2 and 11 minutes, both to GDS |
+| layout of both levels from a clean checkout | 2 and 11 minutes, both to GDS; 2 h 39 min for the whole run |
 | sign-off, partition | SIGNOFF PASS (27 checks passed; 6 not applicable) |
-| sign-off, top | not finished when this commit was written: every check so far passed (lock to corners, 24 checks), the constraint audit still running |
+| sign-off, top | SIGNOFF PASS (29 checks passed; 5 not applicable) |
 | own checks (`make verify`: Gray buses, flat timing, targets, scan shift, four-state reset) | all pass |
 | netlist simulation, read clocks at random phases | 47 runs pass, 188 phases over every tenth of the period |
 | planted faults of the own checks and of the netlist simulation | every check fails on its bad input |
 | hand-off views of both levels (`make handoff`) | built, with manifests |
 
-The run's own summary marks the partition's sign-off step FAIL although its
-verdict is SIGNOFF PASS: the script compared the whole verdict line with the
+The run's own summary marks both sign-off steps FAIL although their verdicts
+are SIGNOFF PASS: the script compared the whole verdict line with the
 words alone, which commit 1af1531 corrects. The verdict lines are quoted in
 `runs/excerpts/026_signoff.txt`.
 
@@ -68,9 +68,9 @@ estimates. Short excerpts of the reports are kept in `runs/excerpts/`.
 | rd_clk insertion / skew | 350 ps / 80 ps | 208.9 ps / 9.4 ps | 230.4 ps / 9.4 ps (flat, from the port) |
 | Gray buses, delay / spread | 700 ps / 150 ps | 167.1 ps / 7.2 ps | 561.8 ps / 69.1 ps (SS, `doc/gray_bus_table.rst`) |
 | SLVT share | 25% | 2.9% | 12.4% |
-| static IR drop | 1.0% / 2.0% | 0.18% | see `runs/015_release_signoff.rst` |
-| DRC, LVS | clean | pass, pass | pass, LVS not finished |
-| coverage, lines / branches | 90% | 98.5% / 98.1% | see `runs/015_release_signoff.rst` |
+| static IR drop | 1.0% / 2.0% | 0.18% | 1.05% (VDD) |
+| DRC, LVS | clean | pass, pass | pass, pass |
+| coverage, lines / branches | 90% | 98.5% / 98.1% | 98.7% / 98.5% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 16 of 20 | 28 of 30 / 17 of 20 |
 | throughput | 2.0 cycles per line | 2.000 (workload run) | 2.000 |
 | netlist simulation against the reference model | every release cycle | | 47 runs pass on the final netlists |
