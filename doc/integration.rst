@@ -541,7 +541,7 @@ SPEF
 SDC
    Each file is the level's sign-off constraints of one mode, with every file
    that they source written in its place. Sign-off counts the port budgets
-   from the register nearest the mean clock arrival, which a helper finds on
+   from the register nearest the mean clock arrival, which a procedure of the sign-off constraints finds on
    the layout in each session. In the hand-off files a small table takes its
    place and names that register for each clock, chosen on the routed layout
    at SS and FF together. Sign-off times one corner a session and may take
