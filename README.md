@@ -92,6 +92,11 @@ estimates. Short excerpts of the reports are kept in `runs/excerpts/`.
 Mutants that survive are listed, each with the reason that no specified
 sequence reveals it, in the specification (Verification, Surviving mutants).
 
+Weaknesses seen but not failing: the top's own `core_clk` skew is 65.7 ps at SS
+against 80 ps in run 026, and an earlier build of the same flow gave 43.4 ps
+(`runs/014_hierarchy_balance.rst`), so it moves with placement; and
+`signoff run --release` was not run.
+
 ## Building
 
 You need the installed `signoff` command (the project's sign-off), the synthesis,
