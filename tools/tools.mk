@@ -65,3 +65,7 @@ LEC_STAGE := place
 LEC_BUDGET := 180
 LEC_RUN = $(FLOW_ENV) FLOW_RTL="$(RTL_FILES)" SYNTH="$(SYNTH)" PNR_CMD="$(PNR_CMD)" LEC_CMD="$(LEC_CMD)" \
   LEC_STAGE=$(LEC_STAGE) LEC_THREADS=$(THREADS) LEC_BUDGET=$(LEC_BUDGET) tools/lec/run_lec.sh
+
+# Registers of a new netlist that differ from a released one, for a functional ECO
+ECO_DIFF_FILES := tools/lec/eco_diff.sh tools/lec/eco_diff.yaml
+ECO_DIFF = LEC_CMD="$(LEC_CMD)" LEC_THREADS=$(THREADS) LEC_BUDGET=600 FLOW_ABSTRACTS="$(ECO_ABSTRACT)" tools/lec/eco_diff.sh
