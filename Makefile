@@ -281,6 +281,8 @@ ci:
 SUBCH_STAGE ?= place
 TOP_STAGE ?= place
 VERIFY_ROOT := build/verify
+RTL_FOLDER ?= rtl
+FLOORPLAN_ROOT ?= $(FLOW_ROOT)
 CASES := $(VERIFY_ROOT)/cases
 SUBCH_VIEWS := $(VERIFY_ROOT)/views/drb_subch/$(SUBCH_STAGE)
 TOP_VIEWS := $(VERIFY_ROOT)/views/drb_top/$(TOP_STAGE)
@@ -334,7 +336,7 @@ flat-timing: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl
 # Hold a level to the targets that sign-off does not measure
 check-targets: $(VERIFY_ROOT)/views/$(LEVEL)/$(call STAGE_OF,$(LEVEL))/source.tcl
 	$(call run_verify,scripts/check_targets.tcl,$(LEVEL),level=$(LEVEL) def=$(BUILD)/$(call STAGE_OF,$(LEVEL)).def \
-	  floorplan_def=$(BUILD)/scan.def spef=$(or $(call SPEF_OF,$(LEVEL),SS),$(<D)/parasitics.spef))
+	  floorplan_def=$(FLOORPLAN_ROOT)/$(LEVEL)/scan.def spef=$(or $(call SPEF_OF,$(LEVEL),SS),$(<D)/parasitics.spef))
 
 # Shift through every chain of a level
 scan-shift-sim: $(SUBCH_VIEWS)/source.tcl $(if $(filter drb_top,$(LEVEL)),$(TOP_VIEWS)/source.tcl)
@@ -343,12 +345,12 @@ scan-shift-sim: $(SUBCH_VIEWS)/source.tcl $(if $(filter drb_top,$(LEVEL)),$(TOP_
 
 # Shift through the RTL of both levels, whose scan outputs carry no chain
 scan-shift-sim-rtl:
-	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch rtl $(VERIFY_ROOT)/scan_shift/rtl_drb_subch
-	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_top rtl $(VERIFY_ROOT)/scan_shift/rtl_drb_top
+	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_subch rtl $(VERIFY_ROOT)/scan_shift/rtl_drb_subch $(RTL_FOLDER)
+	FLOW_THREADS=$(THREADS) scripts/scan_shift_sim.sh drb_top rtl $(VERIFY_ROOT)/scan_shift/rtl_drb_top $(RTL_FOLDER)
 
 # Reset the top from unknown state
 xprop-reset-sim:
-	scripts/xprop_reset_sim.sh $(VERIFY_ROOT)/xprop
+	scripts/xprop_reset_sim.sh $(VERIFY_ROOT)/xprop $(RTL_FOLDER)
 
 # Slow one bit of column 2's timestamp copy
 gray-bus-table-case: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl
@@ -449,13 +451,16 @@ signoff:
 # stage named below, and passes only when every run passes.
 NETLIST_SUBCH_STAGE ?= final
 NETLIST_TOP_STAGE ?= final
-NETLIST_SIM = PNR_CMD="$(PNR_CMD)" NETLIST_THREADS=$(THREADS) scripts/netlist_sim.sh
-NETLIST_CASE := build/netlist_sim/case
+DESIGN_FILE ?= designs/drb_top.json
+NETLIST_ROOT ?= build/netlist_sim
+NETLIST_SIM = PNR_CMD="$(PNR_CMD)" NETLIST_THREADS=$(THREADS) FLOW_ROOT=$(FLOW_ROOT) DESIGN_FILE=$(DESIGN_FILE) \
+  scripts/netlist_sim.sh
+NETLIST_CASE := $(NETLIST_ROOT)/case
 
 .PHONY: netlist-sim netlist-sim-case
 
 netlist-sim:
-	$(NETLIST_SIM) build/netlist_sim/run $(NETLIST_SUBCH_STAGE) $(NETLIST_TOP_STAGE)
+	$(NETLIST_SIM) $(NETLIST_ROOT)/run $(NETLIST_SUBCH_STAGE) $(NETLIST_TOP_STAGE)
 
 # Invert the data input of one line register in the partition's final netlist
 netlist-sim-case:
@@ -467,3 +472,4 @@ netlist-sim-case:
 	@echo "netlist simulation failed the inverted register, as it must"
 
 include handoff.mk
+include eco.mk

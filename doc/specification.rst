@@ -847,6 +847,59 @@ return end, counting valid releases only, and it must be 2.0 or less. A late
 release in the window fails the run. Beyond a burst, valid lines are limited by
 the DFI to one per 2.65 cycles.
 
+Functional ECO
+--------------
+
+Release 1.1 adds LATE_TAG (:doc:`interface`, Registers) to the released top
+as a functional ECO. The partition does not change, and the top keeps its
+outline, pins, macros, power grid, clock tree and every unchanged cell where
+it is. The frozen RTL and testbench stay as they are, so that ``make
+release-1.0`` still builds release 1.0. The change is the patch
+``eco/late_tag.patch``, which ``make release-1.1`` applies to a copy of the RTL
+and testbench under ``build/eco/source`` before it changes the layout in
+these steps:
+
+1. The new RTL is synthesized with the released top's script and settings.
+2. The equivalence checker compares the new netlist with the released one,
+   register by register, and lists the registers that differ and the new
+   ones. A register whose fan-in reaches a new register differs too.
+3. ``scripts/eco_cones.py`` takes the fan-in cone of each such register from
+   the new netlist, from the registers, macros and input ports where it
+   starts. Those starts keep their names through the flow, and an input port's
+   cone starts behind its port buffer.
+4. ``flow/functional_eco.tcl`` reads the released top's final database, adds
+   the new registers and the cones' gates, moves the changed registers' data
+   pins to their new cones, and removes the gates that then drive nothing.
+   The new cells are placed at the mean of what they connect to, fill is taken
+   out around them, and they are legalized with every released cell locked.
+5. The new flops join the scan chains and hang on nearby leaves of the core
+   clock tree (see below).
+6. Repair sizes and buffers only the new cells and the nets whose pins
+   changed, since every released cell and net is held. The changed nets are
+   routed again, extracted, and hold is repaired where it misses on them.
+7. Fill that no new cell covers is put back as it was, the gaps left get fill
+   of their own name, and the flow's finishing stage writes the final views
+   and the GDS.
+
+The new flops join the core clock's scan chains. Each goes into a chain just
+ahead of the nearest flop of that chain, and a chain takes new flops only up
+to the mean length of the core chains after the change, so that the chains
+stay within the 10% balance of the floorplan check. The chain list in
+``build/eco/drb_top/scan_chains.txt`` follows the ECO layout, and the scan
+shift simulation reads it. A new flop is clocked from the nearest leaf of the
+core clock tree that has taken fewer than four new flops, so that no leaf's
+load grows by more than a few pins.
+
+Sign-off of release 1.1 uses ``signoff/drb_top_eco.toml``. It includes the
+locked limits, takes the new RTL's netlist as the synthesized netlist, so that
+equivalence is proved against the new function, and its ``[frozen]`` table
+compares the ECO layout with release 1.0's final DEF for ports, pins, pin
+order, outline, placement and clock tree. Its exceptions are the new
+registers, which join the clock tree, and the cells that the change removes,
+written by ``scripts/eco_frozen_except.py`` from the ECO's list of changes.
+``make signoff`` checks that the committed list equals the one that the run
+gives.
+
 Verification
 ------------
 

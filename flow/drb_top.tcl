@@ -195,3 +195,14 @@ set slew_repair_case {scan_en 0}
 
 # Abstract
 set abstract_stage final
+
+# Functional ECO
+# Fill within eco_fill_window microns of each new cell's first place is taken out while the new
+# cells are placed and repaired, and put back where they left it free. A new flop hangs on the
+# nearest leaf of its clock's tree that has taken fewer than eco_clock_leaf_additions new flops,
+# so that no leaf's load grows by more than a few pins. Hold is repaired only where it misses on
+# the new and changed nets, and there with eco_patch_hold_margin in hand, as the released layout
+# had about 10 ps at FF.
+set eco_fill_window 12.0
+set eco_clock_leaf_additions 4
+set eco_patch_hold_margin 10

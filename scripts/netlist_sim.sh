@@ -13,6 +13,8 @@ subch_stage=$2
 top_stage=$3
 shift 3
 threads=${NETLIST_THREADS:-4}
+flow_root=${FLOW_ROOT:-build/flow}
+design=${DESIGN_FILE:-designs/drb_top.json}
 mkdir -p "$out/netlists"
 
 fail() {
@@ -27,7 +29,7 @@ fail() {
 stage_netlist() {
   local level=$1
   local stage=$2
-  local database=build/flow/$level/$stage.odb
+  local database=$flow_root/$level/$stage.odb
   local netlist
   case $stage in
     place | cts | route | eco | final) ;;
@@ -35,15 +37,15 @@ stage_netlist() {
   esac
   [ -f "$database" ] || fail "no database $database, build $level through $stage first"
   if [ "$stage" = final ]; then
-    netlist=build/flow/$level/final.v
+    netlist=$flow_root/$level/final.v
     [ -f "$netlist" ] || fail "no netlist $netlist"
     [ "$netlist" -ot "$database" ] && fail "$netlist is older than $database"
   else
     netlist=$out/netlists/${level}_$stage.v
     if [ ! -f "$netlist" ] || [ "$netlist" -ot "$database" ]; then
       [ -n "${PNR_CMD:-}" ] || fail "PNR_CMD names no layout tool to write $netlist"
-      FLOW_LEVEL=$level FLOW_BUILD=build/flow/$level FLOW_STAGE=$stage FLOW_NETLIST=$netlist \
-        FLOW_ABSTRACTS="$([ "$level" = drb_top ] && echo build/flow/drb_subch/abstract/drb_subch)" \
+      FLOW_LEVEL=$level FLOW_BUILD=$flow_root/$level FLOW_STAGE=$stage FLOW_NETLIST=$netlist \
+        FLOW_ABSTRACTS="$([ "$level" = drb_top ] && echo $flow_root/drb_subch/abstract/drb_subch)" \
         $PNR_CMD -log "$out/netlists/${level}_$stage.log" flow/netlist.tcl > /dev/null 2>&1 \
         || fail "the netlist of $database was not written, see $out/netlists/${level}_$stage.log"
     fi
@@ -52,13 +54,15 @@ stage_netlist() {
 }
 
 # Compare the level's synthesized RTL with the checkout
-# The synthesis key holds the hash of every RTL file that the netlist was built from.
+# The synthesis key holds the hash of every RTL file that the netlist was built from, the ECO's
+# copies of the RTL under the build folder by their path within it.
 check_rtl() {
   local level=$1
-  local key=build/flow/$level/synth.key
+  local key=$flow_root/$level/synth.key
   local changed
   [ -f "$key" ] || fail "no synthesis key $key"
-  changed=$(grep "  rtl/" "$key" | sha256sum -c 2>/dev/null | grep -v ": OK$")
+  grep -qE "  (eco/source/)?rtl/" "$key" || fail "no RTL file in the synthesis key $key"
+  changed=$(grep -E "  (eco/source/)?rtl/" "$key" | sed 's|  eco/|  build/eco/|' | sha256sum -c 2>/dev/null | grep -v ": OK$")
   [ -z "$changed" ] || fail "the $level netlist was synthesized from other RTL: $(echo $changed)"
 }
 
@@ -72,7 +76,7 @@ for level in drb_subch drb_top; do
   stage=$([ $level = drb_top ] && echo "$top_stage" || echo "$subch_stage")
   netlist=$([ $level = drb_top ] && echo "$top_netlist" || echo "$subch_netlist")
   cells=$(grep -cE "^ [A-Za-z0-9_]+_ASAP7_75t_[RLS]+ " "$netlist")
-  echo "$level: $stage stage, $netlist, $cells cells, database of $(date -r build/flow/$level/$stage.odb '+%F %T'), checkout $commit"
+  echo "$level: $stage stage, $netlist, $cells cells, database of $(date -r $flow_root/$level/$stage.odb '+%F %T'), checkout $commit"
 done
 if [ -n "${SUBCH_NETLIST:-}" ]; then
   [ -f "$SUBCH_NETLIST" ] || fail "no netlist $SUBCH_NETLIST"
@@ -110,19 +114,19 @@ done
 models+=(tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv)
 
 # List the bench files and runs of the design description
-mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("designs/drb_top.json"))["bench"]["files"] if "/models/" not in f]')
-period=$(python3 -c 'import json; print(json.load(open("designs/drb_top.json"))["clocks"][0]["period_ns"])')
+mapfile -t bench < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"] if "/models/" not in f]' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(python3 -c 'import json; [print(p.replace("+", "").strip()) for p in json.load(open("designs/drb_top.json"))["bench"]["plusargs"]]')
+  mapfile -t runs < <(python3 -c 'import json, sys; [print(p.replace("+", "").strip()) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
   draws=${NETLIST_DRAWS:-32}
   for seed in $(seq 2 $((draws + 1))); do
     runs+=("test=random seed=$seed")
   done
   runs+=("test=workload seed=2" "test=workload seed=3" "test=workload ones")
 fi
-[ ${#bench[@]} -gt 0 ] && [ -n "$period" ] || fail "cannot read the bench from designs/drb_top.json"
+[ ${#bench[@]} -gt 0 ] && [ -n "$period" ] || fail "cannot read the bench from $design"
 
 # Build the testbench, unless its inputs are unchanged
 # The C++ is compiled at -O1, because the default took half as long again to build, and a run

@@ -57,8 +57,8 @@ else
     [ -f "$netlist" ] || fail "no netlist $netlist"
     echo "Netlist $netlist"
   done
-  top_list=build/flow/$level/scan_chains.txt
-  partition_list=build/flow/drb_subch/scan_chains.txt
+  top_list=${FLOW_ROOT:-build/flow}/$level/scan_chains.txt
+  partition_list=${FLOW_ROOT:-build/flow}/drb_subch/scan_chains.txt
   [ -f "$top_list" ] || fail "no chain list $top_list"
   [ -f "$partition_list" ] || fail "no chain list $partition_list"
 
