@@ -2,7 +2,7 @@
 # Installed tool check
 # Lists every tool that the build and its checks call, and fails if one is missing.
 missing=0
-for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad yosys klayout make python3; do
+for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad yosys klayout make python3 patch; do
   if command -v "$tool" > /dev/null; then
     echo "found $tool"
   else
