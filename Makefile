@@ -231,16 +231,19 @@ units:
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# Run both levels side by side, each into a log of its own, and print the logs in turn
-signoff-function:
+# Run both levels and the top of release 1.1 side by side, each into a log of its own, and print
+# the logs in turn
+FUNCTION_CONFIGS := $(SIGNOFF_LEVELS) drb_top_eco
+
+signoff-function: eco-source
 	@mkdir -p build/ci
-	@for level in $(SIGNOFF_LEVELS); do \
+	@for level in $(FUNCTION_CONFIGS); do \
 	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out build/ci/$${level}_function \
 	    > build/ci/$${level}_function.log 2>&1 & \
 	done; \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; cat build/ci/$${level}_function.log; done; \
+	for level in $(FUNCTION_CONFIGS); do echo "== $$level"; cat build/ci/$${level}_function.log; done; \
 	exit $$status
 
 signoff-early:
