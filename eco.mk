@@ -112,7 +112,13 @@ $(ECO_BUILD)/abstract/drb_top.lef $(ECO_BUILD)/abstract/drb_top_SS.lib $(ECO_BUI
 	$(foreach corner,SS TT FF,$(ECO_ENV) FLOW_CORNER=$(corner) FLOW_SDC=sdc/drb_top_views.sdc FLOW_FROM=$(ECO_BUILD)/final.odb \
 	  $(PNR_CMD) -log $(ECO_BUILD)/abstract_$(corner).log flow/abstract.tcl &&) true
 
-.PHONY: eco-abstract
+.PHONY: eco-abstract eco-picture
 eco-abstract: $(ECO_BUILD)/abstract/drb_top.lef
+
+# Draw the ECO's top with the cells that it added as a group of their own
+eco-picture:
+	@test -f $(ECO_BUILD)/final.def || { echo "no layout $(ECO_BUILD)/final.def, run make release-1.1 first"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final_merge.txt \
+	  doc/images/drb_top_release_1_1.png --width 1600 --changes $(ECO_BUILD)/eco_changes.txt
 
 endif

@@ -33,7 +33,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Find the net of the layout where a cone starts
-# An input port's net ends at its port buffer, so a cone starts behind that buffer.
+# An input port's net ends at its port buffer, or at a hold delay cell ahead of it, so a cone
+# starts behind that cell.
 proc layout_leaf {kind name {pin {}}} {
   global block
   if {$kind eq "port"} {
@@ -48,7 +49,7 @@ proc layout_leaf {kind name {pin {}}} {
         lappend loads [$iterm getInst]
       }
     }
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
       return [[[lindex $loads 0] findITerm Y] getNet]
     }
     return $net
@@ -478,6 +479,20 @@ foreach flop $new_flops {
 }
 puts "Clock: [llength $new_flops] new flops on [array size leaf_added] leaves"
 
+# Repair slew on nets behind a port held by case analysis
+# The new flops' scan enables join the scan enable tree, which shows no slew while scan_en is
+# held, so its port is freed for one more repair.
+proc repair_design_free_case {} {
+  global slew_repair_case
+  dict for {port value} $slew_repair_case {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  dict for {port value} $slew_repair_case {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # Repair the new logic on estimated wires
 # Every cell and net of the released layout is held, so repair sizes and buffers only the new
 # cells and the nets whose pins changed. Hold waits for the routed wires, since the estimates of the
@@ -499,6 +514,7 @@ proc hold_released {flag} {
 estimate_parasitics -placement
 hold_released 1
 repair_design
+repair_design_free_case
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 hold_released 0
 open_room [lmap inst [new_cells] {center $inst}]
@@ -509,25 +525,24 @@ global_connect
 global_route -end_incremental
 detailed_route -output_drc $build/functional_eco_drc.rpt -droute_end_iter $detail_iterations -verbose 1
 
-# Repair setup and hold on the extracted wires
+# Repair slew, setup and hold on the extracted wires
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/functional_eco.spef
 read_spef $build/functional_eco.spef
 puts [format "On extracted wires: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_patch_hold_margin} {
-  global_route -start_incremental
-  hold_released 1
-  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_missed_only -skip_pin_swap -hold_margin $eco_patch_hold_margin
-  set_dont_use $hold_delay_cells
-  hold_released 0
-  open_room [lmap inst [new_cells] {center $inst}]
-  legalize
-  global_route -end_incremental
-  detailed_route -output_drc $build/functional_eco_drc.rpt -droute_end_iter $detail_iterations -verbose 1
-}
+global_route -start_incremental
+hold_released 1
+repair_design_free_case
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_missed_only -skip_pin_swap -hold_margin $eco_patch_hold_margin
+set_dont_use $hold_delay_cells
+hold_released 0
+open_room [lmap inst [new_cells] {center $inst}]
+legalize
+global_route -end_incremental
+detailed_route -output_drc $build/functional_eco_drc.rpt -droute_end_iter $detail_iterations -verbose 1
 
 # Put back the fill that no new cell covers
 set added [new_cells]

@@ -14,6 +14,7 @@ parser.add_argument("def_file", help="final DEF of the level")
 parser.add_argument("listing", help="inputs of the GDS merge, which name every LEF")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+parser.add_argument("--changes", help="list of an ECO's changes, whose added cells are drawn as a group of their own")
 args = parser.parse_args()
 
 # Pin groups and fixed colours
@@ -33,6 +34,7 @@ UNIT_COLORS = [0x2ca02c, 0xff7f0e, 0x1f77b4, 0xd62728, 0x9467bd, 0x8c564b, 0xe37
 PORT_BUFFER_COLOR = 0x00c0e0
 CLOCK_COLOR = 0x000000
 OTHER_COLOR = 0xa0a0a0
+ECO_COLOR = 0xff00ff
 SRAM_COLORS = [0xd8d8d8, 0xf0e0a0]
 PARTITION_COLOR = 0xcfe0f4
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -178,14 +180,23 @@ for name, (master, box) in components.items():
         unit_of.pop(name, None)
 print(f"Gave {len(unit_of) - len(unnamed)} cells a group, {len(unnamed)} reach none")
 
+# Take the cells that an ECO added out of their units
+ECO_GROUP = "cells added by the ECO"
+if args.changes:
+    with open(args.changes) as changes:
+        added = {unescape(line.split()[1]) for line in changes if line.startswith("added ")}
+    for name in added & set(unit_of):
+        unit_of[name] = ECO_GROUP
+    print(f"Drew {len(added & set(unit_of))} of the ECO's {len(added)} added cells as a group")
+
 # Choose the colours
 # Units take the palette by size. Macros of the kit are SRAMs, and any other block is a partition.
 counts = Counter(unit_of.values())
 units = [unit for unit, count in counts.most_common()
-         if unit not in ("clock tree", "port buffers", "registers of no unit", "other")]
+         if unit not in ("clock tree", "port buffers", "registers of no unit", "other", ECO_GROUP)]
 colors = {unit: UNIT_COLORS[index % len(UNIT_COLORS)] for index, unit in enumerate(units)}
 colors.update({"clock tree": CLOCK_COLOR, "port buffers": PORT_BUFFER_COLOR, "registers of no unit": 0x505050,
-               "other": OTHER_COLOR})
+               "other": OTHER_COLOR, ECO_GROUP: ECO_COLOR})
 srams = sorted({master for master, box in components.values() if master in macro_blocks and master.startswith("fakeram")})
 partitions = sorted({master for master, box in components.values() if master in macro_blocks and master not in srams})
 
@@ -235,7 +246,7 @@ for name, (master, box) in components.items():
             text(labels, name, box.left + 2 * pixel, box.top - 8 * pixel)
 
 # Draw the cells by unit, the largest units first
-cell_shapes = {unit: layer(colors[unit]) for unit in ["other"] + units[::-1] + ["registers of no unit", "port buffers", "clock tree"]
+cell_shapes = {unit: layer(colors[unit]) for unit in ["other"] + units[::-1] + ["registers of no unit", "port buffers", "clock tree", ECO_GROUP]
                if unit in counts}
 for name, unit in unit_of.items():
     cell_shapes[unit].insert(components[name][1])
@@ -267,7 +278,7 @@ entries = [(colors[unit], f"{unit} ({counts[unit]:,})") for unit in units]
 entries += [(PARTITION_COLOR, f"partition {master}") for master in partitions]
 entries += [(SRAM_COLORS[index % len(SRAM_COLORS)], f"SRAM {master}") for index, master in enumerate(srams)]
 entries += [(colors[group], f"{group} ({counts[group]:,})")
-            for group in ("registers of no unit", "port buffers", "clock tree", "other") if group in counts]
+            for group in ("registers of no unit", "port buffers", "clock tree", "other", ECO_GROUP) if group in counts]
 pin_entries = []
 for index, (group, _, color) in enumerate(PIN_GROUPS):
     if index in pin_summary:
