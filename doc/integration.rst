@@ -335,6 +335,9 @@ cycle-exact, and again whenever the DRAM timing changes.
 LATE_COUNT should then stay at 0 in operation. A rising LATE_COUNT means that
 the traffic broke the backlog rule, that an issue's delay and backlog together
 passed S, or that the DRAM latency grew beyond the training.
+From release 1.1, LATE_TAG holds the tag of the first late release since
+core reset or since you last wrote it, so you can find the read that missed.
+Write it to arm it for the next one.
 
 Scan
 ----

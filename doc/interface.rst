@@ -925,6 +925,11 @@ write of any value to a counter clears it.
      - RO, write clears
      - 0
      - [15:0] late lines discarded on arrival
+   * - 0x124 + 0x40*s
+     - LATE_TAG
+     - RO, write clears
+     - 0
+     - [15:0] tag of the first late release, [31] valid
 
 BLOCK_STATUS bit 0 is 1 when core reset is over and the drain window has ended.
 Bit 4+s is 1 while the issue port of s is held for its read side, which is
@@ -942,6 +947,17 @@ what the other registers read after core reset, before any traffic. A read
 returns the register's value at one core edge between the address phase and
 the response.
 
+LATE_TAG was added in release 1.1. It keeps the tag of the first late release
+of s since core reset or since the last write to it. While bit 31 is clear, no
+late release has been taken and bits 15:0 read 0. The first late release sets
+bit 31 and loads its ``retS_tag`` into bits 15:0, and later late releases
+leave the register unchanged until a write of any value clears it. LATE_TAG
+takes a release at edge A+L-1, the edge at which the return port register
+loads ``retS_late``, and LATE_COUNT counts the same release one edge later, at
+A+L. A write clears LATE_TAG at the same edge of its transfer at which a write
+to a counter clears the counter. That edge is not visible at the ports, and a
+late release taken at it is kept (see `Same-cycle cases`_).
+
 Transfers
 ^^^^^^^^^
 
@@ -958,12 +974,17 @@ An ERROR response takes two cycles after any wait states. In the first,
 high. An access that ends with ERROR changes nothing. These accesses get ERROR:
 
 - a size other than a word, or an address that is not word-aligned
-- an unmapped offset
+- an unmapped offset, which is any offset that the register table does not
+  list
 - a write to ID, BLOCK_STATUS, MAXLAT or STATUS
 - a LATENCY write with any of bits 31:12 set or with bits 11:0 below 24
 - a CTRL write with any of bits 31:1 set
 - a CTRL or LATENCY write whose idle check fails
 - any access at 0x004 or above while core reset is asserted
+
+In release 1.0 the offsets 0x124 + 0x40*s were unmapped and ended with ERROR.
+They now hold LATE_TAG and answer OKAY, to a read and to a write. Every other
+unmapped offset still ends with ERROR.
 
 ID and the ERROR responses that need no core register are answered by the
 fabric side, ID with no wait state. Every other access crosses to the core
@@ -1031,8 +1052,29 @@ the outcome is fixed as follows, unless the table says the order is free.
    * - Counter cleared by a write at the edge an event counts
      - The clear goes first and the event is counted after it, so the counter
        reads 1.
-   * - Read of a counter, MAXLAT or STATUS while it changes
-     - The value from one core edge. Which edge is free.
+   * - LATE_TAG cleared by a write at the edge A+L-1 at which it takes a late
+       release
+     - The clear goes first and the release is taken after it, so LATE_TAG
+       reads that release's tag with bit 31 set. A release taken one edge
+       earlier is cleared, and LATE_TAG then reads 0 until the next late
+       release.
+   * - Late release in the drain window after core reset
+     - Cannot happen. Core reset reaches LATE_TAG, every slot and every
+       release in flight at the same edge, and no accept is taken
+       until the window has ended, so the first release of s comes at least
+       24 edges after it. Lines returned in the window are not captured.
+       LATE_TAG reads 0 through the window and until the first late release
+       after it. A late release that leaves on ``retS_late`` between the
+       assertion of ``core_rst_n`` and the edge at which the reset reaches
+       the registers is not kept.
+   * - Late releases of two or more subchannels at one edge
+     - Each subchannel's LATE_TAG takes its own release as if it were alone.
+       A write clears the LATE_TAG of its own subchannel only.
+   * - Read of a counter, LATE_TAG, MAXLAT or STATUS while it changes
+     - The value from one core edge, old or new. Which edge is free. All
+       fields of a register come from the same edge, so a read of LATE_TAG
+       gives its old value or its new one in full, never bit 31 from one edge
+       and bits 15:0 from another.
    * - TRAIN set and a line updating MAXLAT
      - Cannot happen, because the write needs the subchannel idle.
    * - Read-clock reset and an issue at one edge
@@ -1061,7 +1103,8 @@ Errors
        gives. The subchannel's lines are not reliable until then, and you must
        reset the core.
    * - line missing at the release decision
-     - ``retS_late`` with the tag, LATE_COUNT rises.
+     - ``retS_late`` with the tag, LATE_COUNT rises, and LATE_TAG takes the
+       tag unless its bit 31 is already set.
    * - late line arriving after its release
      - DISCARD_COUNT rises.
    * - issued read lost in a read-clock reset
