@@ -862,7 +862,9 @@ The top-level testbench is written from this specification by an engineer
 other than the RTL's author and checks every release cycle against the
 reference model. Its runs are selected with ``+test=NAME``. Every run ends by
 reading STATUS of each subchannel whose read clock kept its period, and bit 16
-must be clear.
+must be clear. From release 1.1, wherever a run compares the event counters
+with the model it also compares LATE_TAG of that subchannel, allowing every
+value that the edges of the read and of the last clear can give.
 
 .. list-table::
    :header-rows: 1
@@ -880,7 +882,9 @@ must be clear.
        so that one line's words span three or more ``rd_clk`` cycles.
    * - training
      - TRAIN set, L above and below the latency, MAXLAT against the model,
-       then traffic with L from the margin rule.
+       then traffic with L from the margin rule. LATE_TAG reads 0 before the
+       first late release and then holds its tag, and after a clear it reads
+       0 again through the traffic with L from the rule.
    * - latency_bound
      - Training at a DRAM latency of 48 cycles with every read issued one edge
        after its accept, then a burst of 201 reads at full rate whose first
@@ -892,14 +896,17 @@ must be clear.
        that the derivation allows for the burst is that plus the held read's
        later capture, which must lie within S - H_T and one read clock cycle.
        At it no release is late, and one cycle below it the held read alone
-       is late, on every subchannel.
+       is late, on every subchannel. LATE_TAG, cleared before that burst,
+       then holds the held read's tag.
    * - errors
      - Issues of a slot never accepted, a third outstanding issue, one
        applied at the edge at which the first line takes the slot from WAIT2
        to WAIT1, third issues 3 and 9 edges after the burst's last phase and
        a sweep from 3 to 6 edges after it on every subchannel, issues at and after the release decision and after a release
        whose late line is outstanding, an orphan line, an overrun, unmapped
-       and illegal AHB accesses, IDLE, BUSY and SEQ transfers.
+       and illegal AHB accesses, IDLE, BUSY and SEQ transfers. LATE_TAG
+       answers OKAY, and a read and a write of every offset past it in each
+       subchannel's block end with ERROR.
    * - counter_saturation
      - Every event counter to 0xFFFE, to 0xFFFF and 100 events past it, with
        five classes of event at once: late releases and orphan lines on
@@ -907,14 +914,18 @@ must be clear.
        lines on 3, the last two with their late releases. Every counter of
        every subchannel is compared with the model at each step. The counters
        are then cleared one per subchannel in five rounds, a different one on
-       each, and counted again from zero. The lost reports set the length,
-       about 250,000 cycles.
+       each, and counted again from zero. LATE_TAG of one subchannel is
+       cleared in each round and must then hold the first late release after
+       the clears. The lost reports set the length, about 250,000 cycles.
    * - rst_core
      - Core reset in mid-traffic with reads outstanding, old lines returned in
        the drain window, one of them late in it, ``rd_clk`` stopped through the
        reset, a LATENCY write cut by the reset, an access in the first cycle
        after the window, and test mode with ``scan_clk`` held low while
-       bursts arrive, which must capture nothing.
+       bursts arrive, which must capture nothing. LATE_TAG is set on every
+       subchannel before the reset, and six unissued reads of subchannel 0
+       are due late inside the window. LATE_TAG must read 0 early and late in
+       the window and take the first late release after it.
    * - rst_rd
      - Read-clock reset of one subchannel in mid-burst, asserted at random
        phases, issues in the cycles around the cut, a second reset asserted
@@ -936,7 +947,11 @@ must be clear.
    * - late_reuse
      - L below the latency across a ring wrap, lines around the cut-off, late
        lines out of ring order, checking data, tags, credits and that the
-       cut-off is applied consistently.
+       cut-off is applied consistently. LATE_TAG is cleared between the
+       phases. Then the LATE_TAG cases of release 1.1: a late release at the
+       edge at which a write clears LATE_TAG, a read of LATE_TAG swept across
+       the edge at which it takes a release, and late releases of all four
+       subchannels at one edge (see `LATE_TAG sweeps`_).
    * - burst
      - Back-to-back bursts at full DFI rate, a second burst after 20 idle
        cycles at the backlog bound, a burst at the bound with five in-time
@@ -952,6 +967,55 @@ must be clear.
        bit 16 clear until the first write that may raise it, and set in a
        read that starts eight core edges after the first write over an unread
        word.
+
+LATE_TAG sweeps
+^^^^^^^^^^^^^^^
+
+A write clears LATE_TAG at an edge W of its transfer that the ports do not
+show, so late_reuse finds W on subchannel 1 with LATE_COUNT, whose write clears
+at the same edge of its transfer. Each trial of the sweeps accepts one read
+that is never issued, so that it is released late at A+L with L = 64, and
+starts one AHB access 100 ps after a core edge B whose number is a multiple
+of 625. The testbench runs the core clock at 944 ps (943.4 ps rounded to the
+picosecond), so it and the 2,500 ps fabric clock repeat their phases every
+590 ns, which is 625 core cycles. Every access of the sweeps therefore
+crosses to the core domain at the same edges after B, and W - B is the same
+in every trial. In the write
+sweeps an earlier late release, 20 edges before B, leaves LATE_TAG set, so a
+release at W must replace a set register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Sweep
+     - What it shows
+   * - LATE_COUNT write
+     - The release is moved one edge per trial. LATE_COUNT counts it at A+L
+       and reads 1 after the write once A+L >= W, so the first trial that
+       reads 1 has A+L = W and gives W - B, which is 13 in the late_reuse
+       run.
+   * - LATE_TAG write
+     - Trials with the release taken by LATE_TAG at A+L-1 = W-1, W and W+1.
+       LATE_TAG must read 0 after the first and the trial's tag with bit 31
+       set after the other two. The second trial puts the release on the
+       clearing edge.
+   * - LATE_TAG read
+     - After a clear, reads with the release taken from W-2 on, one edge
+       later per trial, until a read returns 0. Every read must return 0 or
+       the whole new value, and the change must fall between two adjacent
+       trials.
+   * - four subchannels
+     - Accepts of every subchannel at one edge and L = 64 on each, so four
+       late releases meet at one edge. Each LATE_TAG must hold its own
+       subchannel's tag.
+
+Each LATE_TAG check was seen to fail on a wrong copy of ``drb_ahb_regs``: a
+clear that wins over a release at its edge, the register taking a release one
+edge late, a later release overwriting the first, the tag loaded one edge
+after bit 31, a write that clears the next subchannel's register or none,
+0x124 left unmapped, 0x128 mapped, the register without a reset, and one tag
+shared by all four subchannels. The copies are not kept.
 
 Equivalence of each netlist with its RTL is claimed in functional mode only,
 with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left out. What
@@ -1007,6 +1071,13 @@ these ten, with the partition's numbers 30, 98, 101, 102 and 105 in place of
 29, 98, 100, 101 and 104, and the elastic buffer's line 91 in place of 89. A mutant in the top
 names the partition that carries it. The numbers below are those of runs 018
 and 020.
+
+On the sources of release 1.1, with the LATE_TAG patch applied, the top's
+mutant check (``signoff run signoff/drb_top.toml --only
+lock,design,bench,coverage,mutants``) caught 28 of 30 and 17 of 20 and left
+the top's five survivors below (14, 27, 94, 103 and 109) and no other. None
+of its mutants lies in the LATE_TAG logic. The partition, which the patch
+does not change, was not run again.
 
 .. list-table::
    :header-rows: 1
