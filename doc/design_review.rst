@@ -410,3 +410,63 @@ and read-clock reset and in the first cycle after each, the 4,634 ps
 residence bound and the other figures of the derivation, and the timing of the
 new logic at 1.06 GHz. It did not check the three-edge path from
 ``err_overrun`` to STATUS bit 16, which the testbench covers.
+
+LATE_TAG (release 1.1)
+----------------------
+
+Release 1.1 adds LATE_TAG after the RTL freeze, as a functional ECO on the
+released layout. The change was reviewed from the requirements, the
+specification, the interface and the change alone, cycle by cycle through the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 32
+     - The change as reviewed carried no testbench or reference model
+       change, so the bench never read 0x124, and the errors run, which
+       expected ERROR there, would fail. A mutant that never clears LATE_TAG
+       would survive.
+     - serious
+     - The ECO patch carries the model and bench change: every counter check
+       compares LATE_TAG, and runs cover a late release on the clearing
+       edge, a read across the change, four subchannels late at one edge,
+       the drain window and the offsets 0x128 to 0x13C, which still end
+       with ERROR.
+     - ``+test=late_reuse``, ``+test=rst_core``, ``+test=errors``,
+       ``+test=training``, and the mutant check of the release 1.1 sign-off
+   * - 33
+     - The interface gave no window for the edge at which a write clears
+       LATE_TAG. With LATE_TAG set and a late release on ``retS_late``
+       between a write's address phase and its OKAY, a later read may give
+       the release's tag or 0, and the text did not say that either is
+       allowed.
+     - minor
+     - Text only. The clear falls at one core edge between the address
+       phase and the response; a release before the address phase is
+       cleared, one more than an edge after the response is kept, and for
+       one in between the outcome is free (:doc:`interface`, Registers).
+     - ``+test=late_reuse`` (sweep over the clearing edge)
+   * - 34
+     - The Errors table said that LATE_TAG takes a late release's tag unless
+       bit 31 is already set. At a write's clearing edge with bit 31 set, the
+       RTL and the same-cycle table both take the release.
+     - minor
+     - Text only. The row now says unless bit 31 is set and no write clears
+       it at that edge.
+     - ``+test=late_reuse``
+
+The review also worked these cases and found them sound: the tag that
+LATE_TAG takes equals ``retS_tag`` of the same late release, at edge A+L-1,
+with LATE_COUNT at A+L; a release at the edge before, at and after the clear;
+two to four subchannels late at one edge; core reset in mid-access and the
+drain window; a fabric reset that cuts a write; the address decode of every
+offset; and the register stage between the columns and the east edge against
+the 1.06 GHz budget. It did not simulate, and it did not check the layout
+ECO, which the release 1.1 sign-off covers.

@@ -955,8 +955,12 @@ leave the register unchanged until a write of any value clears it. LATE_TAG
 takes a release at edge A+L-1, the edge at which the return port register
 loads ``retS_late``, and LATE_COUNT counts the same release one edge later, at
 A+L. A write clears LATE_TAG at the same edge of its transfer at which a write
-to a counter clears the counter. That edge is not visible at the ports, and a
-late release taken at it is kept (see `Same-cycle cases`_).
+to a counter clears the counter. That edge is one core edge between the address
+phase and the response, and it is not visible at the ports. A late release
+taken at it is kept (see `Same-cycle cases`_). So a late release that rises on
+``retS_late`` at or before the write's address phase is cleared, and the first
+one that rises more than one core edge after the response is kept. For one in
+between, which of the two you see is free.
 
 Transfers
 ^^^^^^^^^
@@ -1104,7 +1108,8 @@ Errors
        reset the core.
    * - line missing at the release decision
      - ``retS_late`` with the tag, LATE_COUNT rises, and LATE_TAG takes the
-       tag unless its bit 31 is already set.
+       tag unless its bit 31 is set and no write clears it at that edge (see
+       `Same-cycle cases`_).
    * - late line arriving after its release
      - DISCARD_COUNT rises.
    * - issued read lost in a read-clock reset
