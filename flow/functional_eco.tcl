@@ -97,7 +97,9 @@ proc attach {iterm net} {
 
 # Add the new registers as scan flops
 # Every flop of the layout is a scan flop, so a new register takes the scan twin of the master
-# that synthesis gave it, and joins a chain below.
+# that synthesis gave it, and joins a chain below. Its name escapes the brackets of its bit, as
+# the names that the flow read from the netlist do: the DEF and SPEF writers then write it as a
+# name of its own, and not as a bit of a bus that the netlist lacks.
 set added {}
 set new_flops {}
 foreach register $eco_new_registers {
@@ -105,7 +107,7 @@ foreach register $eco_new_registers {
   if {![regexp {^DFF(H|L)QNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> edge size vt]} {
     error "no scan twin for $master of $name"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] $name]
+  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
   foreach {pin local} $pins {
     attach [$inst findITerm $pin] [patch_net $local]
   }
@@ -420,7 +422,7 @@ dict for {name group} $ahead {
   lassign [dict get $chain_of $name] chain
   set members [dict get $chains $chain]
   set index [lsearch -exact $members $name]
-  dict set chains $chain [linsert $members $index {*}[lmap inst $order {$inst getName}]]
+  dict set chains $chain [linsert $members $index {*}[lmap inst $order {string map {\\ {}} [$inst getName]}]]
 }
 set listing [open $build/scan_chains.txt w]
 dict for {chain members} $chains {
