@@ -27,3 +27,17 @@ drb_top,setup_slack_ns,0.043613
 drb_top,synth_cells,30806
 drb_top,timed_endpoints,44839
 drb_top,wire_length_um,686699
+drb_top-eco,bench_cycles_per_line,2
+drb_top-eco,cell_area_um2,6252.53
+drb_top-eco,core_area_um2,98998.2
+drb_top-eco,die_area_um2,99974.5
+drb_top-eco,excepted_endpoints,332
+drb_top-eco,exceptions,26
+drb_top-eco,hold_slack_ns,0.007774
+drb_top-eco,max_delays_ns,0.7
+drb_top-eco,period_ns,0.9434
+drb_top-eco,power_mw,167.146
+drb_top-eco,setup_slack_ns,0.045957
+drb_top-eco,synth_cells,31228
+drb_top-eco,timed_endpoints,45367
+drb_top-eco,wire_length_um,708473

@@ -9,22 +9,54 @@ subchannels: four hardened `drb_subch` partitions (capture on the PHY's read clo
 elastic buffer, line assembly, issue queue) under `drb_top` (slot control, 24 SRAMs,
 scheduler interface, return ports, AHB-Lite registers).
 
-![Routed top: partitions, SRAMs, cells by unit and pins by edge](doc/images/drb_top.png)
+![Routed top of release 1.1: partitions, SRAMs, cells by unit, the ECO's cells and pins by edge](doc/images/drb_top_release_1_1.png)
 
-The picture shows the routed top with its four partitions along the south
-edge, the SRAM columns above them and every placed cell coloured by its unit,
-with the pins marked on their edges. Routing is left out. The partition's
-picture, with its own units, is `doc/images/drb_subch.png`. Both pictures are
-generated files, drawn by `make picture LEVEL=...` with
+The picture shows the routed top of release 1.1 with its four partitions along
+the south edge, the SRAM columns above them and every placed cell coloured by
+its unit, the cells that the release 1.1 ECO added in magenta, with the pins
+marked on their edges. Routing is left out. Release 1.0's top is
+`doc/images/drb_top.png` and the partition's picture, with its own units,
+`doc/images/drb_subch.png`. The pictures are generated files, drawn by
+`make picture LEVEL=...` and `make eco-picture` with
 `scripts/layout_picture.py` from each level's final DEF.
 
-The design is **signed off**: one `make signoff` from a clean checkout of
-commit cc85b3b (run 026) gave SIGNOFF PASS at both levels, and every own check
-passed. Release 1.0 below records that run.
+Release 1.0 is **signed off** (run 026, below). Release 1.1 adds the LATE_TAG
+register by a functional ECO on release 1.0's top; its status is in the next
+section.
+
+## Release 1.1
+
+Release 1.1 adds LATE_TAG, one register a subchannel at 0x124 + 0x40*s that
+keeps the tag of the first late release (`doc/interface.rst`, Registers). The
+frozen RTL and testbench stay as released, and the change is the patch
+`eco/late_tag.patch`. `make release-1.0` builds release 1.0's layouts, and
+`make release-1.1` applies the patch to a copy, synthesizes it, copies the
+cones of the registers that differ into the released top, and repairs, routes
+and fills only around them (specification, Functional ECO). The partition is
+not touched: its final DEF is byte-identical to release 1.0's, and its GDS
+equal but for the writer's date stamps (`scripts/gds_digest.py`).
+
+| Step | Result |
+|---|---|
+| `make signoff`, clean clone of commit 5bae205 (run 027) | exit 1: every step passed but the top's sign-off, which failed parasitics, power and IR drop on the new registers' names (mended in 6692c72) |
+| sign-off, partition (run 027) | SIGNOFF PASS (27 checks) |
+| sign-off, partition, `--release` | SIGNOFF PASS (28 checks) |
+| sign-off, ECO top, whole run on the fixed layout (run 028, working build of 6692c72) | SIGNOFF PASS (30 checks): setup +46.0 ps, hold +7.8 ps at FF, IR drop 1.01%, power 167.2 mW |
+| frozen against release 1.0 | pass: 1,047 cells added, 412 removed, none resized or moved, 2,350 nets rerouted |
+| equivalence of the ECO layout to the new RTL's netlist | pass |
+| own checks on the ECO layout (run 027): Gray buses, flat timing, targets, scan shift, four-state reset | all pass |
+| netlist simulation on the ECO layout (run 027) | 47 runs pass, 188 read clock phases |
+| hand-off views of the ECO top (run 027) | built, in `build/eco/handoff` |
+| sign-off, ECO top, `--release` | not run |
+
+So release 1.1 is **not signed off by one command**: the one clean-checkout
+`make signoff` (run 027) exited 1, and the fixed layout's whole run (run 028)
+was made on the working build, not from a clean checkout. The run record is
+`runs/016_release_1_1_eco.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit cc85b3b, tagged `v1.0`. A clean clone of that commit ran
+Release 1.0 is commit cc85b3b. A clean clone of that commit ran
 `SIGNOFF_RECORD=1 SIGNOFF_RUN=026 make signoff` (run 026,
 `runs/015_release_signoff.rst`), which rebuilt both levels to GDS, balance and
 ECO stages included, and gave:
@@ -51,32 +83,35 @@ raising the overrun flag. The change and its review are rows 29 to 31 of
 
 ## Targets and results
 
-Figures come from run 026 on the layouts of commit cc85b3b: the sign-off
-command's whole runs at both levels, and the project's own checks on the same
-layouts (flat timing, Gray buses, targets, scan shift, four-state reset, netlist
-simulation). SRAM figures rest on the kit's typical-only views and are
-estimates. Short excerpts of the reports are kept in `runs/excerpts/`.
+The Top column is release 1.1's ECO top: sign-off figures from run 028, and the
+project's own checks from run 027 on the same layout (flat timing, Gray buses,
+targets, scan shift, four-state reset, netlist simulation). The Partition
+column is the unchanged partition, from runs 026 and 027, which agree. Release
+1.0's top figures are in `runs/016_release_1_1_eco.rst` (before and after) and
+`runs/015_release_signoff.rst`. SRAM figures rest on the kit's typical-only
+views and are estimates. Short excerpts of the reports are kept in
+`runs/excerpts/`.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| core_clk setup WNS, SS, func | >= 0 | +71.7 ps | +43.6 ps |
-| hold WNS, worst corner and mode | >= 0 | +8.5 ps | +9.6 ps (FF, func) |
-| flat timing across the hierarchy, setup / hold | >= 0 | | func +37.8 / +7.9 ps, shift +4,651.9 / +8.4 ps |
-| core_clk insertion, top pin to every register | 600 ps | 199.1 ps inside | 416.9 ps (flat, SS) |
-| core_clk skew through the hierarchy | 100 ps | | 65.7 ps at SS, 43.9 ps at FF (flat) |
-| skew per domain | 80 ps | core 9.1 ps, read 9.4 ps | core 65.7 ps, fabric 2.0 ps |
+| core_clk setup WNS, SS, func | >= 0 | +71.7 ps | +46.0 ps |
+| hold WNS, worst corner and mode | >= 0 | +8.5 ps | +7.8 ps (FF, func) |
+| flat timing across the hierarchy, setup / hold | >= 0 | | func +37.5 / +8.3 ps, shift +4,656.6 / +8.4 ps |
+| core_clk insertion, top pin to every register | 600 ps | 199.1 ps inside | 423.5 ps (flat, SS) |
+| core_clk skew through the hierarchy | 100 ps | | 70.2 ps at SS, 43.8 ps at FF (flat) |
+| skew per domain | 80 ps | core 9.1 ps, read 9.4 ps | core 70.2 ps, fabric 1.9 ps |
 | rd_clk insertion / skew | 350 ps / 80 ps | 208.9 ps / 9.4 ps | 230.4 ps / 9.4 ps (flat, from the port) |
-| Gray buses, delay / spread | 700 ps / 150 ps | 167.1 ps / 7.2 ps | 561.8 ps / 69.1 ps (SS, `doc/gray_bus_table.rst`) |
+| Gray buses, delay / spread | 700 ps / 150 ps | 167.1 ps / 7.2 ps | 561.8 ps / 68.9 ps (SS, `doc/gray_bus_table.rst`) |
 | SLVT share | 25% | 2.9% | 12.4% |
-| static IR drop | 1.0% / 2.0% | 0.18% | 1.05% (VDD) |
+| static IR drop | 1.0% / 2.0% | 0.18% | 1.01% (VDD) |
 | DRC, LVS | clean | pass, pass | pass, pass |
-| coverage, lines / branches | 90% | 98.5% / 98.1% | 98.7% / 98.5% |
+| coverage, lines / branches | 90% | 98.5% / 98.1% | 98.8% / 98.5% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 16 of 20 | 28 of 30 / 17 of 20 |
 | throughput | 2.0 cycles per line | 2.000 (workload run) | 2.000 |
 | netlist simulation against the reference model | every release cycle | | 47 runs pass on the final netlists |
 | scan shift through every chain | pass | 8 chains | 48 chains (16 own, 32 through the partitions) |
 | outline | 4,264 / 99,975 um2 | 92.34 x 46.17 um | 525.96 x 190.08 um |
-| cells (planned 11,000 / 31,000) | 1.5 times the plan | 10,931 synthesized | 30,806 synthesized |
+| cells (planned 11,000 / 31,000) | 1.5 times the plan | 10,931 synthesized | 31,228 synthesized |
 
 ## Open items
 
@@ -92,10 +127,12 @@ estimates. Short excerpts of the reports are kept in `runs/excerpts/`.
 Mutants that survive are listed, each with the reason that no specified
 sequence reveals it, in the specification (Verification, Surviving mutants).
 
-Weaknesses seen but not failing: the top's own `core_clk` skew is 65.7 ps at SS
-against 80 ps in run 026, and an earlier build of the same flow gave 43.4 ps
-(`runs/014_hierarchy_balance.rst`), so it moves with placement; and
-`signoff run --release` was not run.
+Release 1.1 is open on these points: its one clean-checkout `make signoff`
+(run 027) exited 1 on the new registers' names, and no clean-checkout run of
+the fixed commit has been made; `signoff run --release` was not run on the
+top; and the top's own `core_clk` skew is 70.2 ps at SS against 80 ps (65.7 ps
+in release 1.0), so it moves with placement and ECOs
+(`runs/014_hierarchy_balance.rst`, `runs/016_release_1_1_eco.rst`).
 
 ## Building
 
@@ -108,7 +145,9 @@ Yosys, Verilator and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
 | `make ci` | the test command: bench, coverage and mutants of both levels, the partition through global placement with its gates and equivalence proof, early sign-off of both levels |
 | `make place LEVEL=drb_top` | synthesis, floorplan, grid, scan and placement of a level (partitions first) |
 | `make finish LEVEL=...` | clock trees, routing, ECO, fill and GDS |
-| `make signoff` | every level to GDS, the sign-off command on each, the own checks, the netlist simulation, the checks' bad inputs and the hand-off views; `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
+| `make signoff` | release 1.0's layouts, the release 1.1 ECO on its top, the sign-off command on the partition and the ECO top, the own checks, the netlist simulation, the checks' bad inputs and the hand-off views; `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
+| `make release-1.0`, `make release-1.1` | release 1.0's layouts of both levels; the release 1.1 ECO on the released top, in `build/eco` |
+| `make eco-picture` | the ECO top's layout picture with the added cells marked |
 | `make verify`, `make verify-cases` | the own checks (Gray buses, flat timing, targets, scan shift, four-state reset) and their bad inputs |
 | `make netlist-sim` | the whole design as netlists against the reference model |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
