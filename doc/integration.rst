@@ -13,6 +13,15 @@ the release commit, with the sign-off command's whole runs at both levels, and
 "flat, run 026" is the project's flat timing check on the same layouts
 (``runs/015_release_signoff.rst``, ``runs/excerpts``).
 
+Release 1.1 adds LATE_TAG (:doc:`interface`, Registers) by a functional ECO on
+the same top. Its outline, pins, macros, power grid and clock tree are those of
+release 1.0, and the partition is unchanged, so everything below holds for
+release 1.1 too. Its timing, power and clock figures differ by a few
+picoseconds and tenths of a percent: setup +46.0 ps at SS, hold +7.8 ps at FF,
+the top's own core clock skew 70.2 ps at SS, IR drop 1.01% and power
+167.2 mW (runs 027 and 028, ``runs/016_release_1_1_eco.rst``). Its hand-off
+views come from ``build/eco/handoff`` after ``make signoff``.
+
 Floorplan
 ---------
 
