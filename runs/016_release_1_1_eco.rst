@@ -197,6 +197,8 @@ What failed or went unchecked
   drop. The fix was signed off by a whole run on the working build (run 028),
   not by a second clean-checkout ``make signoff``.
 - ``signoff run --release`` was not run on the top.
+- Both items stand in ``signoff/pending`` as ``make_signoff_release_1_1`` and
+  ``release_check_top``.
 - The floorplan check was not run on the ECO layout; it reads a placed DEF and
   stops on the routed one. The chain balance was read from the chain list.
 - The ECO's placement moved 107 new cells more than 12 rows from the mean of

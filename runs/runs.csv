@@ -26,6 +26,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 025,drb_top,final,+43.6,0,+9.6,0,0,,sign-off whole run on the layouts of f0d91c7 (FAIL: scan enable slew 0.46 ns at 139 pins; constraint audit timed out),015_release_signoff.rst
 026,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,clean-checkout make signoff of cc85b3b (SIGNOFF PASS; recorded),015_release_signoff.rst
 026,drb_top,final,+43.6,0,+9.6,0,0,6161.5,clean-checkout make signoff of cc85b3b (SIGNOFF PASS; recorded),015_release_signoff.rst
+026a,drb_top,final,+46.0,0,,0,0,,sign-off --only checks on the first release 1.1 ECO layout (FAIL: electrical on 71 new scan enable pins at 0.35 ns and unbuffered ahb_haddr[4]; frozen and slack pass),016_release_1_1_eco.rst
 027,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,clean-checkout make signoff of 5bae205 (SIGNOFF PASS; partition --release SIGNOFF PASS),016_release_1_1_eco.rst
 027,drb_top,final,+46.0,0,+2.0,0,0,6252.5,clean-checkout make signoff of 5bae205: release 1.1 ECO top (FAIL: parasitics on 395 nets of the new registers' names; power and IR not run),016_release_1_1_eco.rst
 028,drb_top,final,+46.0,0,+7.8,0,0,6252.5,whole run of the release 1.1 ECO top after the name fix on the working build of 6692c72 (SIGNOFF PASS; recorded),016_release_1_1_eco.rst

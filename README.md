@@ -127,7 +127,8 @@ views and are estimates. Short excerpts of the reports are kept in
 Mutants that survive are listed, each with the reason that no specified
 sequence reveals it, in the specification (Verification, Surviving mutants).
 
-Release 1.1 is open on these points: its one clean-checkout `make signoff`
+Release 1.1 is open on these points, listed in `signoff/pending` as
+`make_signoff_release_1_1` and `release_check_top`: its one clean-checkout `make signoff`
 (run 027) exited 1 on the new registers' names, and no clean-checkout run of
 the fixed commit has been made; `signoff run --release` was not run on the
 top; and the top's own `core_clk` skew is 70.2 ps at SS against 80 ps (65.7 ps
