@@ -112,8 +112,15 @@ $(ECO_BUILD)/abstract/drb_top.lef $(ECO_BUILD)/abstract/drb_top_SS.lib $(ECO_BUI
 	$(foreach corner,SS TT FF,$(ECO_ENV) FLOW_CORNER=$(corner) FLOW_SDC=sdc/drb_top_views.sdc FLOW_FROM=$(ECO_BUILD)/final.odb \
 	  $(PNR_CMD) -log $(ECO_BUILD)/abstract_$(corner).log flow/abstract.tcl &&) true
 
-.PHONY: eco-abstract eco-picture
+.PHONY: eco-abstract eco-picture check-floorplan-eco
 eco-abstract: $(ECO_BUILD)/abstract/drb_top.lef
+
+# Check the ECO's layout against the floorplan and scan targets
+# The floorplan is the release's, which the ECO keeps. The routed and filled layout stands for the
+# placed one, so the check's utilization line counts the fill cells too.
+check-floorplan-eco:
+	@test -f $(ECO_BUILD)/final.def || { echo "no layout $(ECO_BUILD)/final.def, run make release-1.1 first"; exit 1; }
+	$(ECO_ENV) FLOW_ARGS="drb_top $(RELEASED)/scan.def $(ECO_BUILD)/final.def" $(OPENROAD_CMD) scripts/check_floorplan.tcl
 
 # Draw the ECO's top with the cells that it added as a group of their own
 eco-picture:

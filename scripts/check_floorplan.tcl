@@ -221,6 +221,8 @@ foreach {edge bus} [dict get $target ordered_buses] {
 # Check layers of every shape
 set top_level [[[$db getTech] findLayer $top_layer] getRoutingLevel]
 set high_shapes 0
+set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -239,19 +241,35 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed net's wire is read by decoding it: each point of a path lies on the path's layer,
+  # and a via reaches up to its top layer.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_shapes
-      }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch -- $opcode \
+        $odb::dbWireDecoder_POINT - \
+        $odb::dbWireDecoder_POINT_EXT - \
+        $odb::dbWireDecoder_RECT {
+          if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+          }
+        } \
+        $odb::dbWireDecoder_TECH_VIA {
+          if {[[[$decoder getTechVia] getTopLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+          }
+        } \
+        $odb::dbWireDecoder_VIA {
+          if {[[[$decoder getVia] getTopLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+          }
+        }
     }
   }
 }
-verdict [expr {$high_shapes == 0}] routing/top_layer "$high_shapes shapes above $top_layer"
+verdict [expr {$high_shapes + $high_wires == 0}] routing/top_layer \
+  "$high_shapes pin and special wire shapes and $high_wires routed wire points and vias above $top_layer"
 
 # Check macros, their orientation and keep-out
 set macro_rules [dict get $target macros]

@@ -78,6 +78,20 @@ odb::dbBox_destroy $box
 odb::dbBox_create $bpin [[$db getTech] findLayer M7] {*}$shape
 puts "Moved line_data\[0\] to M7"
 
+# Route the net of line_data[1] on M7, from its pin 2 um into the core
+# A placed layout has no other wires, so the check sees this one alone among routed wires.
+set bterm [$block findBTerm {line_data[1]}]
+set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set x [expr {([$box xMin] + [$box xMax]) / 2}]
+set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create [$bterm getNet]]
+$encoder newPath [[$db getTech] findLayer M7] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint $x [expr {$y - 2 * [$block getDbUnitsPerMicron]}]
+$encoder end
+puts "Routed the net of line_data\[1\] on M7"
+
 # Read the chain listing
 set chains [dict create]
 set file [open $chain_list]
