@@ -30,3 +30,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 027,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,clean-checkout make signoff of 5bae205 (SIGNOFF PASS; partition --release SIGNOFF PASS),016_release_1_1_eco.rst
 027,drb_top,final,+46.0,0,+2.0,0,0,6252.5,clean-checkout make signoff of 5bae205: release 1.1 ECO top (FAIL: parasitics on 395 nets of the new registers' names; power and IR not run),016_release_1_1_eco.rst
 028,drb_top,final,+46.0,0,+7.8,0,0,6252.5,whole run of the release 1.1 ECO top after the name fix on the working build of 6692c72 (SIGNOFF PASS; recorded),016_release_1_1_eco.rst
+029,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,clean-checkout make signoff of 18a42e9 (SIGNOFF PASS; exit 0),016_release_1_1_eco.rst
+029,drb_top,final,+46.0,0,+7.8,0,0,6252.5,clean-checkout make signoff of 18a42e9: release 1.1 ECO top (SIGNOFF PASS; recorded; exit 0),016_release_1_1_eco.rst
