@@ -19,8 +19,11 @@ release 1.0, and the partition is unchanged, so everything below holds for
 release 1.1 too. Its timing, power and clock figures differ by a few
 picoseconds and tenths of a percent: setup +46.0 ps at SS, hold +7.8 ps at FF,
 the top's own core clock skew 70.2 ps at SS, IR drop 1.01% and power
-167.2 mW (runs 027 and 028, ``runs/016_release_1_1_eco.rst``). Its hand-off
-views come from ``build/eco/handoff`` after ``make signoff``.
+167.2 mW (run 029, one clean-checkout ``make signoff`` of commit 18a42e9,
+``runs/016_release_1_1_eco.rst``). The least hold, +7.8 ps against +9.6 ps in
+release 1.0, is on the same scheduler input path; the ECO's new nets added
+coupling to a core clock trunk. Its hand-off views come from
+``build/eco/handoff`` after ``make signoff``.
 
 Floorplan
 ---------

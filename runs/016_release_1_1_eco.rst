@@ -104,20 +104,61 @@ signoff``: the own checks, the netlist simulation and the hand-off views of
 run 027 stand for this layout, which differs from run 027's in the names
 alone.
 
+Run 029
+-------
+
+One ``SIGNOFF_RECORD=1 SIGNOFF_RUN=029 make signoff`` from a clean clone of
+commit 18a42e9, with an empty build folder and an empty home folder, took
+2 h 56 min and exited 0 (``runs/excerpts/029_signoff.txt``)::
+
+  layout@drb_subch       PASS        105
+  layout@drb_top         PASS        739
+  eco@drb_top            PASS        494
+  eco-except             PASS          1  new registers of 3 names and 412 removed cells listed
+  signoff@drb_subch      PASS       1169  SIGNOFF PASS drb_subch: 27 passed
+  verify                 PASS       1798  verify: all passed
+  gray-bus-doc           PASS          0  16 rows, 0 failed
+  netlist-sim            PASS        993  NETLIST SIM PASS (47 runs)
+  verify-cases           PASS        504  verify-cases: all passed
+  netlist-sim-case       PASS        673  netlist simulation failed the inverted register, as it must
+  handoff                PASS         59  views of drb_subch drb_top in build/eco/handoff
+  signoff@drb_top        PASS       8074  SIGNOFF PASS drb_top-eco: 30 passed
+  signoff: every level and check passed
+
+Both levels of release 1.0 rebuilt to the same final DEFs as run 026, the
+partition's GDS to the same digest (373f5f55...), and the ECO to the same DEF
+and GDS digest as run 028's working build (DEF sha256 980e5f34..., GDS digest
+b013aaa5...). Every sign-off figure of the top equals run 028's but the
+simulator's run time, and the record wrote the same values into
+``runs/signoff.csv``. The flat timing and clock figures equal run 027's
+(``runs/excerpts/029_flat_timing.txt``), the netlist simulation drew the same
+read clock phases and passed the same 47 runs, and ``doc/gray_bus_table.rst``
+is run 029's, with the same rows as run 027's.
+
+The floorplan and scan check (``make check-floorplan-eco``, the release's
+floorplan against the ECO's routed and filled DEF) passes every item on this
+layout, with the 15 core chains at 512 to 513 flops and 7,788 flops on chains
+(``runs/excerpts/029_floorplan_eco.txt``). It is not part of ``make signoff``;
+it was run on the working build's DEF, which is byte-identical to run 029's.
+
 Release checks
 --------------
 
 ``signoff run --release`` on the partition's layout gave SIGNOFF PASS with 28
-checks (``runs/excerpts/027_partition_release.txt``). On the top it was not
-run: a release run compares every figure with ``runs/signoff.csv``, which held
-none of the ECO top's figures until run 028 recorded them, and a whole run of
-the top takes about two hours.
+checks (``runs/excerpts/027_partition_release.txt``; the layout is the same
+in runs 026, 027 and 029). On the top, run 030 ran it on run 029's
+clean-checkout build once that run had ended, and gave SIGNOFF PASS with 31
+checks: the 30 of the whole run and ``record``, whose 16 figures were all
+within the figures that runs 028 and 029 recorded in ``runs/signoff.csv``
+(``runs/excerpts/030_top_release.txt``). A first attempt, started beside run
+029, was ended by the kernel for want of memory (two sign-off runs of the top
+at about 20 GB each) and gave no verdict.
 
 Before and after
 ----------------
 
-Release 1.0 is run 026. Release 1.1 takes the sign-off figures from run 028
-and the own checks from run 027 (flat, the same layout but for the names).
+Release 1.0 is run 026. Release 1.1's figures are run 029's, which equal run
+028's sign-off figures and run 027's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -180,27 +221,48 @@ are new flops, ``u_ahb_regs.late_tag_q`` on leaf 253 and ``late_tag_east_q``
 on leaf 246 (392.9 ps): each leaf took up to four flops placed a few microns
 from its buffer. The ECO uses 4.5 ps of the 80 ps, and 9.8 ps are left.
 
-Hold at the top stays the thin margin of release 1.0. Run 027 found the least
-hold at FF on a new scan path, ``u_ahb_regs.late_tag_q[2]`` into the scan
-input of ``u_slot_ctrl2.state_n_q[111][1]``, at +2.0 ps, with that net's
-parasitics missing. With every net extracted (run 028) the least hold at FF is
-+7.8 ps, on ``u_ahb_regs.error_q`` into ``u_ahb_regs.hrdata_q[28]``, a path that
-the change left as it was, 1.8 ps below release 1.0's +9.6 ps; why it moved
-(the rerouted nets around it are the likely cause) was not examined. The
-ECO's own hold repair aimed at 10 ps on the changed nets. Crosstalk is not
+Hold at the top stays the thin margin of release 1.0, 1.8 ps thinner. Run
+027 found the least hold at FF on a new scan path, ``u_ahb_regs.late_tag_q[2]``
+into the scan input of ``u_slot_ctrl2.state_n_q[111][1]``, at +2.0 ps, with
+that net's parasitics missing. With every net extracted (run 028) the least
+hold at FF is +7.8 ps, on the same path as in release 1.0 (+9.6 ps): the
+scheduler input ``sch_acc_tag[44]`` into ``u_sched_if.acc_tag_q0[44]``, whose
+input delay counts from the core clock's arrival at the earliest return-port
+register (``sdc/drb_top_func.sdc``). The ECO changed no cell or wire on that
+path or on the clock branches of its two ends, and the 1.8 ps come from
+coupling. From sign-off's FF reports of the two layouts (run 028 against the
+release 1.0 top's whole run on the same rebuilt layout as run 026):
+
+- The capture register's clock arrives 3.4 ps later (0.2301 to 0.2335 ns),
+  and the return-port register that launches the input 1.5 ps later (0.2183
+  to 0.2198 ns, now ``u_return_port3.ret_valid`` in place of
+  ``u_return_port2.ret_tag[11]``); the data path is 34.5 ps in both.
+- Of the 3.4 ps, 2.6 ps are in the wire from ``clkbuf_2_0_0__06113_`` to
+  ``clkbuf_3_0_0__06113_`` and 0.8 ps in the first buffer: the load of the
+  trunk net ``clknet_2_0_0__06113_`` rose from 31.09 to 32.05 fF, of which
+  coupling from 3.40 to 5.65 fF, though its wiring is the same in both DEFs
+  (every clock net but the 34 leaves that took new flops is unchanged).
+- The new coupling is to four nets from the ECO's slew repair buffers to its
+  cone gates (``net17482``, ``net17485``, ``net17491``, ``net17496``, 2.6 fF),
+  which run on M6 along the trunk's M6 run at y = 89.04 um, 128 to 256 nm from
+  it, for 10 to 46 um each.
+
+The ECO's hold repair aimed at 10 ps on the changed nets only, and could not
+see an unchanged path slowed by a neighbour. Routing the ECO's new nets with
+a spacing rule, or blocking the tracks beside clock trunks for them, would
+keep this margin in a later ECO; release 1.1 keeps +7.8 ps. Crosstalk is not
 counted by sign-off.
 
 What failed or went unchecked
 -----------------------------
 
 - Run 027's ``make signoff`` exited 1, on the top's parasitics, power and IR
-  drop. The fix was signed off by a whole run on the working build (run 028),
-  not by a second clean-checkout ``make signoff``.
-- ``signoff run --release`` was not run on the top.
-- Both items stand in ``signoff/pending`` as ``make_signoff_release_1_1`` and
-  ``release_check_top``.
-- The floorplan check was not run on the ECO layout; it reads a placed DEF and
-  stops on the routed one. The chain balance was read from the chain list.
+  drop; run 029, a clean-checkout ``make signoff`` of the fixed files, passed.
+- Hold at FF fell from +9.6 to +7.8 ps on an unchanged path, by coupling from
+  the ECO's new nets to a clock trunk (above); the ECO did not win it back.
 - The ECO's placement moved 107 new cells more than 12 rows from the mean of
   their connections (up to 42 um), because no free site was nearer; timing
   was met after repair.
+- The floorplan check stopped on routed layouts until commit 5f94992, which
+  reads their wires; it then passed on the ECO layout (above). It is not part
+  of ``make signoff``.

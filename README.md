@@ -21,8 +21,9 @@ marked on their edges. Routing is left out. Release 1.0's top is
 `scripts/layout_picture.py` from each level's final DEF.
 
 Release 1.0 is **signed off** (run 026, below). Release 1.1 adds the LATE_TAG
-register by a functional ECO on release 1.0's top; its status is in the next
-section.
+register by a functional ECO on release 1.0's top, and is **signed off** by one
+clean-checkout `make signoff` (run 029) and the release checks of both levels,
+in the next section.
 
 ## Release 1.1
 
@@ -36,23 +37,33 @@ and fills only around them (specification, Functional ECO). The partition is
 not touched: its final DEF is byte-identical to release 1.0's, and its GDS
 equal but for the writer's date stamps (`scripts/gds_digest.py`).
 
-| Step | Result |
+Release 1.1 is commit 18a42e9: the design, constraints, flow and sign-off
+files that `make signoff` reads are those of that commit; later commits
+change documents, records, the floorplan check and its new make target alone.
+
+| Step of run 029 (`make signoff`, clean clone of 18a42e9) | Result |
 |---|---|
-| `make signoff`, clean clone of commit 5bae205 (run 027) | exit 1: every step passed but the top's sign-off, which failed parasitics, power and IR drop on the new registers' names (mended in 6692c72) |
-| sign-off, partition (run 027) | SIGNOFF PASS (27 checks) |
-| sign-off, partition, `--release` | SIGNOFF PASS (28 checks) |
-| sign-off, ECO top, whole run on the fixed layout (run 028, working build of 6692c72) | SIGNOFF PASS (30 checks): setup +46.0 ps, hold +7.8 ps at FF, IR drop 1.01%, power 167.2 mW |
+| whole command | exit 0 in 2 h 56 min, every step PASS (`runs/excerpts/029_signoff.txt`) |
+| release 1.0's layouts, rebuilt | final DEFs byte-identical to run 026's; partition GDS equal but for date stamps |
+| ECO on the released top | the same DEF and GDS as run 028's working build |
+| sign-off, partition | SIGNOFF PASS (27 checks) |
+| sign-off, ECO top | SIGNOFF PASS (30 checks): setup +46.0 ps, hold +7.8 ps at FF, IR drop 1.01% (VDD), power 167.2 mW; figures recorded |
 | frozen against release 1.0 | pass: 1,047 cells added, 412 removed, none resized or moved, 2,350 nets rerouted |
 | equivalence of the ECO layout to the new RTL's netlist | pass |
-| own checks on the ECO layout (run 027): Gray buses, flat timing, targets, scan shift, four-state reset | all pass |
-| netlist simulation on the ECO layout (run 027) | 47 runs pass, 188 read clock phases |
-| hand-off views of the ECO top (run 027) | built, in `build/eco/handoff` |
-| sign-off, ECO top, `--release` | not run |
+| own checks on the ECO layout: Gray buses, flat timing, targets, scan shift, four-state reset | all pass, and each fails on its planted fault |
+| netlist simulation on the ECO layout | 47 runs pass, 188 read clock phases |
+| hand-off views of the ECO top | built, in `build/eco/handoff` |
+| sign-off, partition, `--release` (run 027's layout, identical) | SIGNOFF PASS (28 checks) |
+| sign-off, ECO top, `--release` (run 030, on run 029's build) | SIGNOFF PASS (31 checks; every figure within the record) (`runs/excerpts/030_top_release.txt`) |
+| floorplan and scan check of the ECO layout (`make check-floorplan-eco`, not part of `make signoff`) | all pass (`runs/excerpts/029_floorplan_eco.txt`) |
 
-So release 1.1 is **not signed off by one command**: the one clean-checkout
-`make signoff` (run 027) exited 1, and the fixed layout's whole run (run 028)
-was made on the working build, not from a clean checkout. The run record is
-`runs/016_release_1_1_eco.rst`.
+The first clean-checkout run of release 1.1 (run 027, commit 5bae205) exited
+1: the new registers' names were written without escaping their brackets, and
+the top failed parasitics, power and IR drop; commit 6692c72 mends that, and
+run 028 signed off the fixed layout on the working build before run 029 ran
+from a clean checkout. Hold at FF is +7.8 ps against release 1.0's +9.6 ps on
+the same unchanged path, lost to coupling from the ECO's new nets onto a clock
+trunk. The run record is `runs/016_release_1_1_eco.rst`.
 
 ## Release 1.0
 
@@ -83,10 +94,10 @@ raising the overrun flag. The change and its review are rows 29 to 31 of
 
 ## Targets and results
 
-The Top column is release 1.1's ECO top: sign-off figures from run 028, and the
-project's own checks from run 027 on the same layout (flat timing, Gray buses,
-targets, scan shift, four-state reset, netlist simulation). The Partition
-column is the unchanged partition, from runs 026 and 027, which agree. Release
+The Top column is release 1.1's ECO top and the Partition column the unchanged
+partition, both from run 029 (sign-off and the project's own checks: flat
+timing, Gray buses, targets, scan shift, four-state reset, netlist
+simulation), whose figures equal runs 027 and 028 on the same layouts. Release
 1.0's top figures are in `runs/016_release_1_1_eco.rst` (before and after) and
 `runs/015_release_signoff.rst`. SRAM figures rest on the kit's typical-only
 views and are estimates. Short excerpts of the reports are kept in
@@ -127,13 +138,11 @@ views and are estimates. Short excerpts of the reports are kept in
 Mutants that survive are listed, each with the reason that no specified
 sequence reveals it, in the specification (Verification, Surviving mutants).
 
-Release 1.1 is open on these points, listed in `signoff/pending` as
-`make_signoff_release_1_1` and `release_check_top`: its one clean-checkout `make signoff`
-(run 027) exited 1 on the new registers' names, and no clean-checkout run of
-the fixed commit has been made; `signoff run --release` was not run on the
-top; and the top's own `core_clk` skew is 70.2 ps at SS against 80 ps (65.7 ps
-in release 1.0), so it moves with placement and ECOs
-(`runs/014_hierarchy_balance.rst`, `runs/016_release_1_1_eco.rst`).
+Release 1.1 keeps these open points of its own: hold at FF is +7.8 ps, 1.8 ps
+below release 1.0, on the same unchanged path (coupling from the ECO's new
+nets onto a core clock trunk, `runs/016_release_1_1_eco.rst`), and the top's
+own `core_clk` skew is 70.2 ps at SS against 80 ps (65.7 ps in release 1.0),
+so it moves with placement and ECOs (`runs/014_hierarchy_balance.rst`).
 
 ## Building
 
@@ -149,6 +158,7 @@ Yosys, Verilator and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
 | `make signoff` | release 1.0's layouts, the release 1.1 ECO on its top, the sign-off command on the partition and the ECO top, the own checks, the netlist simulation, the checks' bad inputs and the hand-off views; `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
 | `make release-1.0`, `make release-1.1` | release 1.0's layouts of both levels; the release 1.1 ECO on the released top, in `build/eco` |
 | `make eco-picture` | the ECO top's layout picture with the added cells marked |
+| `make check-floorplan-eco` | the floorplan and scan check on the ECO top's routed layout, against the release floorplan |
 | `make verify`, `make verify-cases` | the own checks (Gray buses, flat timing, targets, scan shift, four-state reset) and their bad inputs |
 | `make netlist-sim` | the whole design as netlists against the reference model |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
