@@ -151,7 +151,8 @@ clean-checkout build once that run had ended, and gave SIGNOFF PASS with 31
 checks: the 30 of the whole run and ``record``, whose 16 figures were all
 within the figures that runs 028 and 029 recorded in ``runs/signoff.csv``
 (``runs/excerpts/030_top_release.txt``). A first attempt, started beside run
-029, was ended by the kernel for want of memory (two sign-off runs of the top
+029 (run 030a), was ended by the kernel for want of memory after 15 checks had
+passed (two sign-off runs of the top
 at about 20 GB each) and gave no verdict.
 
 Before and after

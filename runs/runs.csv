@@ -32,4 +32,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 028,drb_top,final,+46.0,0,+7.8,0,0,6252.5,whole run of the release 1.1 ECO top after the name fix on the working build of 6692c72 (SIGNOFF PASS; recorded),016_release_1_1_eco.rst
 029,drb_subch,final,+71.7,0,+8.5,0,0,2602.5,clean-checkout make signoff of 18a42e9 (SIGNOFF PASS; exit 0),016_release_1_1_eco.rst
 029,drb_top,final,+46.0,0,+7.8,0,0,6252.5,clean-checkout make signoff of 18a42e9: release 1.1 ECO top (SIGNOFF PASS; recorded; exit 0),016_release_1_1_eco.rst
+030a,drb_top,final,,,,,,,signoff run --release of the release 1.1 ECO top on the working build beside run 029 (no verdict: ended by the kernel for want of memory after 15 checks passed),016_release_1_1_eco.rst
 030,drb_top,final,+46.0,0,+7.8,0,0,6252.5,signoff run --release of the release 1.1 ECO top on run 029's build (SIGNOFF PASS; 31 checks; record within the recorded figures),016_release_1_1_eco.rst
