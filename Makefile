@@ -379,7 +379,7 @@ flat-timing-case: $(SUBCH_VIEWS)/source.tcl $(TOP_VIEWS)/source.tcl
 # Turn cells into SLVT and halve the floorplan's rows, then slow a read clock leaf of the routed partition
 check-targets-case: $(VERIFY_ROOT)/views/drb_subch/$(SUBCH_STAGE)/source.tcl $(VERIFY_ROOT)/views/drb_subch/final/source.tcl
 	@mkdir -p $(CASES)/targets
-	$(call run_verify,tests/cases/targets_bad.tcl,drb_subch,$(FLOW_ROOT)/drb_subch/scan.def $(FLOW_ROOT)/drb_subch/$(SUBCH_STAGE).def \
+	$(call run_verify,tests/cases/targets_bad.tcl,drb_subch,$(FLOORPLAN_ROOT)/drb_subch/scan.def $(FLOW_ROOT)/drb_subch/$(SUBCH_STAGE).def \
 	  $(CASES)/targets/floorplan.def $(CASES)/targets/place.def)
 	$(call expect_failure,$(call run_verify,scripts/check_targets.tcl,drb_subch,level=drb_subch def=$(CASES)/targets/place.def \
 	  floorplan_def=$(CASES)/targets/floorplan.def spef=$(SUBCH_VIEWS)/parasitics.spef),$(CASES)/targets.log, \
@@ -387,7 +387,7 @@ check-targets-case: $(VERIFY_ROOT)/views/drb_subch/$(SUBCH_STAGE)/source.tcl $(V
 	tclsh tests/cases/slow_net.tcl $(VERIFY_ROOT)/views/drb_subch/final $(CASES)/targets/clock_views \
 	  'u_buffer.wr_ptr_gray[0]$$_SDFFE_PP0P_' CLK 300
 	$(call expect_failure,$(call run_verify,scripts/check_targets.tcl,drb_subch,level=drb_subch def=$(FLOW_ROOT)/drb_subch/final.def \
-	  floorplan_def=$(FLOW_ROOT)/drb_subch/scan.def spef=$(CASES)/targets/clock_views/parasitics.spef),$(CASES)/targets_clock.log, \
+	  floorplan_def=$(FLOORPLAN_ROOT)/drb_subch/scan.def spef=$(CASES)/targets/clock_views/parasitics.spef),$(CASES)/targets_clock.log, \
 	  "^PASS  clock/core_clk" "^FAIL  clock/rd_clk .*skew" "TARGETS FAIL")
 	@echo "target check failed the SLVT share, the utilization and the slowed clock leaf, as it must"
 
@@ -439,10 +439,11 @@ verify verify-cases:
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: all passed"
 
 # Sign-off of every level
-# Rebuilds each level to GDS, the balance and ECO stages included, and runs the sign-off command
-# on each level beside the project's own checks, the netlist simulation, the checks' planted
-# faults and the hand-off views. Every step runs, and the target fails if any failed. The steps'
-# results and times are written to build/signoff_all/summary.txt, and the Gray-bus table for
+# Rebuilds releases 1.0 and 1.1 to GDS, applies release 1.2's spare stage to both levels, and runs
+# the sign-off command on each level of release 1.2 beside the project's own checks, the netlist
+# simulation, the spare check, the checks' planted faults and the hand-off views. Every step runs,
+# and the target fails if any failed. The steps' results and times are written to
+# build/signoff_all/summary.txt, and the Gray-bus table for
 # doc/gray_bus_table.rst to build/signoff_all/gray_bus_table.rst (SIGNOFF_RUN numbers the run).
 .PHONY: signoff
 
@@ -476,3 +477,4 @@ netlist-sim-case:
 
 include handoff.mk
 include eco.mk
+include spare.mk

@@ -8,8 +8,10 @@ HANDOFF_LEVELS := drb_subch drb_top
 HANDOFF_FLOW ?= yes
 HANDOFF := $(HANDOFF_ROOT)/$(LEVEL)
 HANDOFF_WORK := $(HANDOFF_ROOT)/work/$(LEVEL)
+HANDOFF_SPARES ?= no
+export HANDOFF_SPARES
 HANDOFF_VIEWS := $(LEVEL).gds $(LEVEL).lef $(LEVEL)_SS.lib $(LEVEL)_TT.lib $(LEVEL)_FF.lib $(LEVEL).v \
-  $(LEVEL)_SS.spef $(LEVEL)_FF.spef $(LEVEL)_func.sdc $(LEVEL)_shift.sdc
+  $(LEVEL)_SS.spef $(LEVEL)_FF.spef $(LEVEL)_func.sdc $(LEVEL)_shift.sdc $(if $(filter yes,$(HANDOFF_SPARES)),$(LEVEL)_spares.csv)
 
 # Name the built files by absolute path
 # No flow target has these names, so writing the views never starts a stage. The flow runs before,
@@ -43,6 +45,7 @@ $(HANDOFF)/$(1): $(HANDOFF_LAYOUT)/$(2)
 endef
 $(eval $(call handoff_copy,$(LEVEL).gds,final.gds))
 $(eval $(call handoff_copy,$(LEVEL).v,final.v))
+$(eval $(call handoff_copy,$(LEVEL)_spares.csv,spares.csv))
 $(eval $(call handoff_copy,$(LEVEL)_SS.spef,final.spef))
 $(eval $(call handoff_copy,$(LEVEL).lef,abstract/$(LEVEL).lef))
 $(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(LEVEL)_$(corner).lib,abstract/$(LEVEL)_$(corner).lib)))

@@ -112,3 +112,47 @@ set eco_hold_margin 0
 
 # Abstract
 set abstract_stage final
+
+# Spares
+# Groups of spare cells go into the released layout's fill, so that a later change can be made in
+# metal alone. The group's mix is that of the specification's Spare cells section, in RVT, the
+# threshold voltage of the logic around them. Tiles of the core with logic take a group each,
+# at a pitch that keeps every logic cell within spare_distance microns of a group with
+# spare_snap microns in hand for the group's spread; spare_search bounds how far a cell looks for
+# free sites. Every spare input is tied through a tie cell of its group driving at most
+# spare_tie_fanout inputs. The nets that this stage routes take the spacing rule
+# spare_route_rule, spare_route_spacing times the layer's own spacing.
+set spare_prefix spare_
+set spare_group {
+  SDFHx1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 2
+  INVx4_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+  BUFx4_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+  AND4x1_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  AO32x1_ASAP7_75t_R 1
+  OA332x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_fanout 12
+set spare_distance 15.0
+set spare_snap 2.0
+set spare_search 10.0
+set spare_route_rule spare_space
+set spare_route_spacing {M1:M3 *2 M4:M7 *4}
+set spare_reroute_nets {}
+set spare_far_rows 12
+set spare_far_slack 50
+set spare_units {u_capture u_buffer u_assembler u_queue}

@@ -28,6 +28,12 @@ declare -A contents=(
 files=("$level.gds" "$level.lef" "${level}_SS.lib" "${level}_TT.lib" "${level}_FF.lib" "$level.v"
   "${level}_SS.spef" "${level}_FF.spef" "${level}_func.sdc" "${level}_shift.sdc")
 
+# A layout with spare cells hands over their inventory too (HANDOFF_SPARES=yes)
+if [ "${HANDOFF_SPARES:-no}" = yes ]; then
+  contents[${level}_spares.csv]="spare cell inventory: instance, type, place, group, tie nets"
+  files+=("${level}_spares.csv")
+fi
+
 # Check that every view is there and names the level
 echo "Checking the hand-off views of $level in $views"
 problems=()
@@ -42,6 +48,9 @@ for corner in SS TT FF; do
   names_level "${level}_$corner.lib" "^ *cell (\"\?$level\"\?)" "has no cell $level"
 done
 names_level "$level.v" "^module $level *(" "has no module $level"
+if [ "${HANDOFF_SPARES:-no}" = yes ]; then
+  names_level "${level}_spares.csv" "^# Spare cells of $level," "is not the spare inventory of $level"
+fi
 for corner in SS FF; do
   names_level "${level}_$corner.spef" "^\*DESIGN \"$level\"" "is not the extraction of $level"
 done
@@ -98,6 +107,10 @@ fi
   echo "  rules, which the flow and sign-off take for both corners. ${level}_FF.spef is extracted again"
   echo "  from the final database with the same rules and the flow's RC settings."
   echo "  $extraction"
+  if [ "${HANDOFF_SPARES:-no}" = yes ]; then
+    echo "- ${level}_spares.csv lists every spare and tie cell of the final layout with its group and"
+    echo "  the nets on its inputs, as scripts/check_spares.py reads them from the final DEF."
+  fi
   echo "- The SDC files are the sign-off constraints of each mode with every sourced file in place. Each"
   echo "  port budget counts from the register nearest the mean clock arrival at SS and FF together."
   echo "  Sign-off times one corner a session and may take another register near the mean at each."

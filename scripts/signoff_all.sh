@@ -37,38 +37,47 @@ step() {
   [ $result = PASS ]
 }
 
-# Build release 1.0 to GDS, then apply the release 1.1 ECO to its top
+# Build release 1.0 to GDS, apply the release 1.1 ECO to its top, and add release 1.2's spares
 # The top's layout reads the partition's final views, so the partition goes first. The ECO starts
-# from the released top, and leaves the partition as it is. Its frozen exceptions must be those
-# that the configuration lists.
+# from the released top, and leaves the partition as it is. Release 1.2's spare stage starts from
+# release 1.0's partition and release 1.1's top, the partition first, since the top reads its
+# views. Each change's frozen exceptions must be those that its configuration lists.
 start=$(date +%s)
 step layout@drb_subch make --no-print-directory finish LEVEL=drb_subch
 step layout@drb_top make --no-print-directory finish LEVEL=drb_top
-step eco@drb_top make --no-print-directory release-1.1 eco-abstract
+step eco@drb_top make --no-print-directory release-1.1
 step eco-except python3 scripts/eco_frozen_except.py build/eco/drb_top/eco_changes.txt signoff/drb_top_eco.toml --check
+step spare@both make --no-print-directory release-1.2
+step spare-except@drb_subch python3 scripts/spare_frozen_except.py build/spare/drb_subch/spare_changes.txt \
+  signoff/drb_subch_spare.toml spare_ --check
+step spare-except@drb_top python3 scripts/spare_frozen_except.py build/spare/drb_top/spare_changes.txt \
+  signoff/drb_top_spare.toml spare_ --check
 
-# Run sign-off at both levels beside the project's own checks
+# Run sign-off of release 1.2 at both levels beside the project's own checks
 # The top's run needs the partition's whole run to have passed on the same layout, so the two go
-# one after the other. The own checks, the netlist simulation, the checks' planted faults and the
-# hand-off views run meanwhile, on the ECO's top and the release's partition, which build/eco
-# holds side by side, with the patched RTL and testbench.
+# one after the other. The own checks, the netlist simulation, the spare check, the checks'
+# planted faults and the hand-off views run meanwhile, on release 1.2's layouts, which build/spare
+# holds side by side, with release 1.1's patched RTL and testbench.
 # SIGNOFF_RECORD=1 also writes each level's main figures into runs/signoff.csv, for a run
 # after a change that moves them.
 record=$([ "${SIGNOFF_RECORD:-0}" = 1 ] && echo --record)
-eco=(FLOW_ROOT=build/eco FLOORPLAN_ROOT=build/flow VERIFY_ROOT=build/eco/verify RTL_FOLDER=build/eco/source/rtl
-  DESIGN_FILE=designs/drb_top_eco.json NETLIST_ROOT=build/eco/netlist_sim)
+spare=(FLOW_ROOT=build/spare FLOORPLAN_ROOT=build/flow VERIFY_ROOT=build/spare/verify RTL_FOLDER=build/eco/source/rtl
+  DESIGN_FILE=designs/drb_top_eco.json NETLIST_ROOT=build/spare/netlist_sim)
 (
-  step signoff@drb_subch signoff run signoff/drb_subch.toml $record
-  step signoff@drb_top signoff run signoff/drb_top_eco.toml $record
+  step signoff@drb_subch signoff run signoff/drb_subch_spare.toml $record
+  step signoff@drb_top signoff run signoff/drb_top_spare.toml $record
 ) &
 (
-  step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final "${eco[@]}"
-  step gray-bus-doc python3 scripts/gray_bus_doc.py build/eco/verify/gray_bus/drb_top/gray_bus_table.txt \
+  step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final "${spare[@]}"
+  step gray-bus-doc python3 scripts/gray_bus_doc.py build/spare/verify/gray_bus/drb_top/gray_bus_table.txt \
     "$out/gray_bus_table.rst" --commit "$commit" --run "${SIGNOFF_RUN:-not numbered}"
-  step netlist-sim make --no-print-directory netlist-sim "${eco[@]}"
-  step verify-cases make --no-print-directory verify-cases SUBCH_STAGE=final TOP_STAGE=final "${eco[@]}"
-  step netlist-sim-case make --no-print-directory netlist-sim-case "${eco[@]}"
-  step handoff make --no-print-directory handoff HANDOFF_FLOW=no HANDOFF_ROOT=build/eco/handoff "${eco[@]}"
+  step check-spares make --no-print-directory check-spares
+  step netlist-sim make --no-print-directory netlist-sim "${spare[@]}"
+  step verify-cases make --no-print-directory verify-cases SUBCH_STAGE=final TOP_STAGE=final "${spare[@]}"
+  step check-spares-case make --no-print-directory check-spares-case
+  step netlist-sim-case make --no-print-directory netlist-sim-case "${spare[@]}"
+  step handoff make --no-print-directory handoff HANDOFF_FLOW=no HANDOFF_SPARES=yes HANDOFF_ROOT=build/spare/handoff \
+    "${spare[@]}"
 ) &
 wait
 
