@@ -130,6 +130,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   lassign [dict get $domains $clock] insertion_limit skew_limit
   set lates {}
   set mids {}
+  set named {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
@@ -137,6 +138,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     lassign [clock_arrival $pin $clock] early late
     lappend lates $late
     lappend mids [expr {($early + $late) / 2.0}]
+    lappend named [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
   }
   if {[llength $lates] == 0} {
     result SKIP clock/$clock "no registers of this clock at this level"
@@ -151,6 +153,11 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   set passed [expr {($insertion_limit == 0 || $insertion <= $insertion_limit) && $skew <= $skew_limit}]
   result [expr {$passed ? "PASS" : "FAIL"}] clock/$clock [format "%d registers, insertion %.1f ps (limit %s), skew %.1f ps (limit %d)" \
     [llength $lates] $insertion [expr {$insertion_limit ? $insertion_limit : "none"}] $skew $skew_limit]
+  # Name the registers at both ends of the spread
+  set order [lsort -real -index 0 $named]
+  foreach {end entries} [list earliest [lrange $order 0 2] latest [lreverse [lrange $order end-2 end]]] {
+    puts [format "      %s: %s" $end [join [lmap entry $entries {format "%s %.1f ps" [lindex $entry 1] [lindex $entry 0]}] ", "]]
+  }
 }
 
 # Name the targets checked elsewhere
