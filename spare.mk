@@ -130,3 +130,14 @@ ahb-paths:
 	$(SPARE_ENV_drb_top) FLOW_ARGS="ahb_* u_ahb_regs $(SPARE_TOP)/ahb_paths.rpt" $(PNR_CMD) scripts/report_port_paths.tcl \
 	  > $(SPARE_TOP)/ahb_paths.log 2>&1
 	@head -n 1 $(SPARE_TOP)/ahb_paths.rpt; grep -E "^==|slack \(" $(SPARE_TOP)/ahb_paths.rpt | paste - -
+
+# Draw release 1.2's levels with the spare and tie cells as a group of their own
+.PHONY: spare-picture
+spare-picture:
+	@test -f $(SPARE_TOP)/final.def || { echo "no layout $(SPARE_TOP)/final.def, run make release-1.2 first"; exit 1; }
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(SPARE_SUBCH)/final.def $(SPARE_SUBCH)/final_merge.txt \
+	  doc/images/drb_subch_release_1_2.png --width 1000 --changes $(SPARE_SUBCH)/spare_changes.txt \
+	  --changes-label "spare and tie cells"
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(SPARE_TOP)/final.def $(SPARE_TOP)/final_merge.txt \
+	  doc/images/drb_top_release_1_2.png --width 1600 --changes $(SPARE_TOP)/spare_changes.txt \
+	  --changes-label "spare and tie cells"

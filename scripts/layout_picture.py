@@ -15,6 +15,7 @@ parser.add_argument("listing", help="inputs of the GDS merge, which name every L
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
 parser.add_argument("--changes", help="list of an ECO's changes, whose added cells are drawn as a group of their own")
+parser.add_argument("--changes-label", default="cells added by the ECO", help="the legend's name for the added cells")
 args = parser.parse_args()
 
 # Pin groups and fixed colours
@@ -181,7 +182,7 @@ for name, (master, box) in components.items():
 print(f"Gave {len(unit_of) - len(unnamed)} cells a group, {len(unnamed)} reach none")
 
 # Take the cells that an ECO added out of their units
-ECO_GROUP = "cells added by the ECO"
+ECO_GROUP = args.changes_label
 if args.changes:
     with open(args.changes) as changes:
         added = {unescape(line.split()[1]) for line in changes if line.startswith("added ")}
