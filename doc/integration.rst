@@ -25,6 +25,15 @@ release 1.0, is on the same scheduler input path; the ECO's new nets added
 coupling to a core clock trunk. Its hand-off views come from
 ``build/eco/handoff`` after ``make signoff``.
 
+Release 1.2 adds groups of spare cells to both levels, in the fill of release
+1.0's partition and of release 1.1's top, so that a later change can be made
+in metal alone (see `Spare cells`_). Outline, pins, macros, power grid, clock
+tree and every released cell stay where they are, so everything above and
+below holds for release 1.2 too; its figures stand in
+``runs/017_release_1_2_spares.rst``. Its hand-off views come from
+``build/spare/handoff`` after ``make signoff``, with a spare inventory for each
+level.
+
 Floorplan
 ---------
 
@@ -482,6 +491,41 @@ no SRAM layout. These figures rest on those views and are therefore estimates:
 DRC and LVS of the top see each SRAM as its LEF abstract, an empty cell in the
 GDS.
 
+Spare cells
+-----------
+
+Each level's hand-off views hold ``LEVEL_spares.csv``, the inventory of its
+spare and tie cells as ``scripts/check_spares.py`` reads them from the final
+DEF: instance, cell, lower-left corner in um, orientation, group, the unit
+among whose cells the group stands, state (``spare``, ``tie`` or ``used``)
+and the net on each input. The partition has 15 groups and the top 103; each
+group holds two scan flops (``SDFHx1``), inverters, buffers, NAND, NOR, AND,
+OR, AOI, OAI, and-or, XOR and XNOR gates in RVT, six ``TIELOx1`` and one
+``TIEHIx1`` (specification, Spare cells). Every logic cell lies within 15 um
+of a group in the partition and within 25 um at the top. A spare inside the
+partition serves all four placed copies, and a change there changes all
+four.
+
+A metal-only change uses the inventory so:
+
+1. Pick the spares from the groups nearest the logic that changes, in the
+   unit that the inventory names; keep to cells in the ``spare`` state.
+2. Disconnect each spare input that the change needs from its tie net, and
+   connect it and the spare's output to the change's nets. Leave unused
+   inputs on the tie net, and a tie cell on at least one load.
+3. A spare flop is already clocked from the clock net of the nearest register
+   (its ``CLK`` input in the inventory), so it takes that register's clock
+   domain; to clock it from another domain, move its clock pin to a leaf of
+   that domain's tree. Its scan input and enable are tied low, so it is on no
+   scan chain; stitch it into a chain in the same change, next to the register
+   whose clock it shares, or list its fan-in and fan-out as untested by scan.
+4. Route only the changed nets, with the spacing rule of the spare stage
+   beside clock nets, and take out no cell, fill or tap: sign the change off
+   with ``[frozen]`` keeping ``base_layers`` (and ports, pins, pin order,
+   outline, placement and clock tree) against release 1.2's final DEF.
+5. A used spare keeps its name; the spare check then lists it as ``used`` and
+   holds only that its inputs are connected.
+
 Hand-off views
 --------------
 
@@ -517,6 +561,8 @@ fault.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Sign-off constraints of the ``func`` and ``shift`` modes, one
        self-contained file each.
+   * - ``LEVEL_spares.csv``
+     - From release 1.2: the spare cell inventory (`Spare cells`_).
 
 GDS
    Merge ``drb_top.gds`` into your layout as one cell. It already holds four

@@ -343,7 +343,24 @@ outline.
      - ``drb_sched_if``. Accept and issue run east along the control band,
        and free pulses come back west.
    * - east strip
-     - ``drb_ahb_regs``, the fabric clock tree and the scan port fan-out.
+     - The AHB port buffers, the fabric clock's root and the scan port
+       fan-out.
+
+``drb_ahb_regs`` has no region of its own, and placement puts it at the
+centre of the die, in the control band between columns 1 and 2: its 2,983
+cells have their mean at (266.2, 61.8) um, 259.9 um from the mean of its 86
+AHB pins at x = 525.9 um. It lies there because its registers meet every
+subchannel's: each subchannel's configuration registers (:doc:`interface`,
+Registers) drive that column's slot controller and return port, and each
+status and counter read gathers from all four columns and the scheduler
+interface, whose pull outweighs the 86 pins of one bus. The cost falls on the
+fabric clock's paths to the east pins, which cross the east half of the die:
+on release 1.2's top (``make ahb-paths``, run 033's layout) the least setup
+slack from an AHB input is +476.8 ps at SS of the 2.5 ns fabric period, of
+which the input budget takes 1.43 ns, and to an AHB output +668.4 ps; hold is
++35.8 ps at SS and +9.6 ps at FF from the inputs, +181.0 and +80.8 ps to the
+outputs. The fabric clock's long root to the centre is in its insertion
+(182.4 ps at SS), which the port budgets follow.
 
 ``drb_timestamp``'s counter sits between columns 1 and 2, and each Gray launch
 register sits at its partition's ``ts_gray`` pins. The accept and issue stages
@@ -900,6 +917,124 @@ written by ``scripts/eco_frozen_except.py`` from the ECO's list of changes.
 ``make signoff`` checks that the committed list equals the one that the run
 gives.
 
+Spare cells
+-----------
+
+Release 1.2 puts groups of spare cells into the released layouts of both
+levels, so that a change after tape-out can be made in metal alone. The next
+change is then signed off with ``[frozen]`` keeping ``base_layers`` against
+release 1.2. The groups go into the fill of release 1.0's partition and of
+release 1.1's top by ``make release-1.2``; neither level is synthesized,
+placed or routed again, and no released cell moves or changes size.
+
+A group holds the cells below, all RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - Why
+   * - ``SDFHx1``
+     - 2
+     - The layout's scan flop, the scan twin of every register; a late change
+       most often adds a register stage, as release 1.1 added 132.
+   * - ``INVx1``, ``INVx4``
+     - 2, 1
+     - Inverters of two strengths; ``INVx1`` was release 1.1's commonest gate
+       (251 of its 802 cone gates), ``INVx4`` drives a longer net.
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - Buffers of two strengths, for a hold or a long-wire fix.
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - The general gates from which any function can be built.
+   * - ``AND2x2``, ``OR2x2``, ``AND4x1``
+     - 1 each
+     - Enables and decodes; release 1.1 used 88, 24 and 23 of them.
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Compound gates for a gated or qualified term in one stage.
+   * - ``AO22x1``, ``AO32x1``, ``OA332x1``
+     - 1 each
+     - Selects. The kit has no multiplexer cell, so ``AO22x1`` with an inverter
+       is the 2:1 multiplexer; ``AO32x1`` and ``OA332x1`` are the and-or and
+       or-and stages of release 1.1's read-data selects (68 and 170 of them).
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - Compares, parity and Gray codes.
+   * - ``TIELOx1``
+     - 6
+     - Ties: each of the 62 spare inputs but the flops' clocks is tied low
+       through one of its group's, at most 12 inputs a tie cell.
+   * - ``TIEHIx1``
+     - 1
+     - A spare constant one for the change; its output is left open.
+
+A group is 30 cells, 23 spares and 7 tie cells, of 3.295 um\ :sup:`2` (as the
+spare stage reports it).
+RVT is the threshold voltage of 4,492 of the partition's 4,493 flops and
+9,772 of its 10,240 other cells, and of 7,631 of the top's 7,792 flops and
+26,842 of its 35,811 other cells (the released final DEFs, taps and fill left
+out), so a spare sits among cells of its own implant and has their speed; a metal-only change cannot
+swap it to another threshold voltage, since the implant is a base layer. LVT
+or SLVT spares would leak several times more for their whole life, and SLVT
+counts against the 25% share of `Power`_. Release 1.1's cones met timing in
+RVT.
+
+Each level's core is cut into square tiles whose half diagonal is the
+distance limit less 2 um, the room that a group's cells may spread off its
+point: 15 um in the partition gives a pitch of 18.38 um and 5 x 3 tiles of
+18.04 x 14.67 um, and 25 um at the top a pitch of 32.53 um and 17 x 6 tiles of
+30.81 x 31.50 um. Each tile that holds logic cells takes a group at its centre
+where logic and fill lie within 2 um of it, and else at its logic cell
+nearest the centre, so that no group stands in an empty macro channel or over
+a partition. Each cell of the group takes the free fill sites nearest the
+group's point, in its row's orientation, and the fill under it gives way.
+Where a group had to move off its tile's centre, groups are added at the
+farthest logic cell left more than the limit away, until none is. The
+partition takes 15 groups (4 among the line assembler's cells, 5 among the
+elastic buffer's, 4 among the capture's and 2 among the issue queue's), and
+the top 103 (97 on tiles and 6 added; 6, 6, 5 and 9 among the slot
+controllers', 5, 6, 5 and 6 among the return ports', 10 among the scheduler
+interface's, 11 among the AHB registers', 1 among the fabric reset
+synchronizer's and 33 among the top module's own port, repair and clock
+buffers). The farthest logic cell lies 12.06 um from a
+group in the partition and 23.98 um at the top (run 033's spare check).
+
+Every spare input but a flop's clock is tied low through a tie cell of its
+group, and outputs are left open. A spare flop's scan input and scan enable
+are tied low like its data input, so it stays off the scan chains. Its clock
+pin joins the clock net of the nearest register of the layout, which is a
+leaf of that register's clock tree (``core_clk`` or ``rd_clk`` in the
+partition). A tied clock pin leaves the flop unclocked: with every spare
+flop's clock pin moved to its group's tie net, the timer's setup check on the
+partition reports "There are 30 unclocked register/latch pins", and sign-off's
+constrained check asks that check to be clean
+(``tests/cases/spare_clock_tied.tcl``). A clocked spare costs one clock pin
+on a leaf (30 flops on 21 leaves in the partition, 206 on 91 at the top); its
+effect on skew and insertion stands in the run record of release 1.2. A spare
+flop that a later change uses is on no scan chain: scan neither loads nor
+observes it, so faults in its fan-in and fan-out are not covered by the
+chains, unless the same metal change stitches it into a chain through its
+scan input and enable, which are free for that.
+
+The nets that the stage routes, the tie nets and the clock leaves that take
+spare flops, take the routing rule ``spare_space``: twice the layer's spacing
+on M1 to M3 and four times on M4 to M7, so that none runs on the tracks beside
+another wire, a clock trunk's among them. The four nets of release 1.1's
+repair that ran on M6 beside the core clock trunk ``clknet_2_0_0__06113_``
+are routed again under the same rule (see :doc:`../runs/017_release_1_2_spares`).
+
+Per level, the spares add 450 cells and 49.43 um\ :sup:`2` in the partition
+(1.86% of its standard-cell area, taps and fill left out) and 3,090 cells and
+339.39 um\ :sup:`2` at the top (5.15%), with 25.9 and 177.5 nW of leakage at
+TT from the kit's Liberty (state-averaged). ``scripts/check_spares.py``
+measures them on each final DEF in ``make signoff``: groups by unit, cells by
+type, the farthest logic cell from a group at each level and floating spare
+inputs, and writes the spare inventory into the hand-off views.
+
 Verification
 ------------
 
@@ -911,8 +1046,8 @@ controller's pipeline cycle by cycle. ``make model`` runs both. Each
 counterexample becomes a testbench case, and the design review
 (:doc:`design_review`) lists what the models found.
 
-The top-level testbench is written from this specification by an engineer
-other than the RTL's author and checks every release cycle against the
+The top-level testbench is written from this specification, apart from the
+RTL, and checks every release cycle against the
 reference model. Its runs are selected with ``+test=NAME``. Every run ends by
 reading STATUS of each subchannel whose read clock kept its period, and bit 16
 must be clear. From release 1.1, wherever a run compares the event counters
