@@ -355,9 +355,11 @@ Registers) drive that column's slot controller and return port, and each
 status and counter read gathers from all four columns and the scheduler
 interface, whose pull outweighs the 86 pins of one bus. The cost falls on the
 fabric clock's paths to the east pins, which cross the east half of the die:
-on release 1.2's top (``make ahb-paths``, run 033's layout) the least setup
-slack from an AHB input is +476.8 ps at SS of the 2.5 ns fabric period, of
-which the input budget takes 1.43 ns, and to an AHB output +668.4 ps; hold is
+on release 1.2's top (``make ahb-paths`` on the layout of run 033,
+``runs/excerpts/033_spare_clock_and_ahb.txt``) the least setup
+slack from an AHB input is +476.8 ps at SS of the 2.5 ns fabric period,
+whose input budget takes 1.25 ns after the fabric clock's 173 ps arrival at
+its reference register, and to an AHB output +668.4 ps; hold is
 +35.8 ps at SS and +9.6 ps at FF from the inputs, +181.0 and +80.8 ps to the
 outputs. The fabric clock's long root to the centre is in its insertion
 (182.4 ps at SS), which the port budgets follow.
