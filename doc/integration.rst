@@ -29,8 +29,11 @@ Release 1.2 adds groups of spare cells to both levels, in the fill of release
 1.0's partition and of release 1.1's top, so that a later change can be made
 in metal alone (see `Spare cells`_). Outline, pins, macros, power grid, clock
 tree and every released cell stay where they are, so everything above and
-below holds for release 1.2 too; its figures stand in
-``runs/017_release_1_2_spares.rst``. Its hand-off views come from
+below holds for release 1.2 too: setup +44.5 ps at SS, hold +9.4 ps at FF,
+the top's own core clock skew 73.5 ps at SS, IR drop 1.05% and power
+167.5 mW (run 033, one clean-checkout ``make signoff`` of commit 63c4e1f, and
+run 035, the top's release check on its build;
+``runs/017_release_1_2_spares.rst``). Its hand-off views come from
 ``build/spare/handoff`` after ``make signoff``, with a spare inventory for each
 level.
 

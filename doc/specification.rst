@@ -1015,8 +1015,13 @@ flop's clock pin moved to its group's tie net, the timer's setup check on the
 partition reports "There are 30 unclocked register/latch pins", and sign-off's
 constrained check asks that check to be clean
 (``tests/cases/spare_clock_tied.tcl``). A clocked spare costs one clock pin
-on a leaf (30 flops on 21 leaves in the partition, 206 on 91 at the top); its
-effect on skew and insertion stands in the run record of release 1.2. A spare
+on a leaf (30 flops on 21 leaves in the partition, 206 on 91 at the top),
+and the wire to it. At the top, groups that stand among buffers far from any
+register (the port strip, the SRAM channels) hang their flops on leaves whose
+registers are up to 61 um away, which adds up to 10 fF to a leaf and delays
+its registers; the effect on skew, insertion and the Gray buses stands in the
+run record of release 1.2 (``runs/017_release_1_2_spares.rst``), and a later
+spare stage should hang a flop only on a leaf with a register nearby. A spare
 flop that a later change uses is on no scan chain: scan neither loads nor
 observes it, so faults in its fan-in and fan-out are not covered by the
 chains, unless the same metal change stitches it into a chain through its
@@ -1027,7 +1032,8 @@ spare flops, take the routing rule ``spare_space``: twice the layer's spacing
 on M1 to M3 and four times on M4 to M7, so that none runs on the tracks beside
 another wire, a clock trunk's among them. The four nets of release 1.1's
 repair that ran on M6 beside the core clock trunk ``clknet_2_0_0__06113_``
-are routed again under the same rule (see :doc:`../runs/017_release_1_2_spares`).
+are routed again under the same rule (``runs/017_release_1_2_spares.rst``,
+Hold at the top).
 
 Per level, the spares add 450 cells and 49.43 um\ :sup:`2` in the partition
 (1.86% of its standard-cell area, taps and fill left out) and 3,090 cells and

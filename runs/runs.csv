@@ -34,3 +34,13 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 029,drb_top,final,+46.0,0,+7.8,0,0,6252.5,clean-checkout make signoff of 18a42e9: release 1.1 ECO top (SIGNOFF PASS; recorded; exit 0),016_release_1_1_eco.rst
 030a,drb_top,final,,,,,,,signoff run --release of the release 1.1 ECO top on the working build beside run 029 (no verdict: ended by the kernel for want of memory after 15 checks passed),016_release_1_1_eco.rst
 030,drb_top,final,+46.0,0,+7.8,0,0,6252.5,signoff run --release of the release 1.1 ECO top on run 029's build (SIGNOFF PASS; 31 checks; record within the recorded figures),016_release_1_1_eco.rst
+031,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,whole sign-off of the release 1.2 partition on the working build of 64e28db's files (28 passed; record failed: no row for the new configuration yet),017_release_1_2_spares.rst
+031a,drb_subch,final,,,,,,,--only frozen and structure of the release 1.2 partition with the fill that gave way listed in frozen.except (frozen FAIL: 1811 except names match no change),017_release_1_2_spares.rst
+032,drb_top,final,+44.5,0,+9.4,,,,--only slack frozen and structure of the release 1.2 top on the working build (all three pass),017_release_1_2_spares.rst
+032a,drb_top,final,+43.6,0,+9.6,,,,--only parasitics and --only slack of the release 1.0 top on the working build (reference for the hold comparison),017_release_1_2_spares.rst
+032b,drb_subch,final,,,,,,,--only power of the release 1.0 partition on the working build (leakage 11.63 uW),017_release_1_2_spares.rst
+033,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,clean-checkout make signoff of 63c4e1f: release 1.2 partition (SIGNOFF PASS; recorded; exit 0),017_release_1_2_spares.rst
+033,drb_top,final,+44.5,0,+9.4,0,0,6591.9,clean-checkout make signoff of 63c4e1f: release 1.2 top (SIGNOFF PASS; recorded; exit 0),017_release_1_2_spares.rst
+034,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,signoff run --release of the release 1.2 partition on run 033's build (SIGNOFF PASS; 29 checks; record within the recorded figures),017_release_1_2_spares.rst
+035,drb_top,final,+44.5,0,+9.4,0,0,6591.9,signoff run --release of the release 1.2 top on run 033's build (SIGNOFF PASS; 31 checks; record within the recorded figures),017_release_1_2_spares.rst
+036,drb_top,final,,,,,,,--only power of the release 1.1 top on the working build (leakage 3.1927 mW; its total leaves out the partitions' power),017_release_1_2_spares.rst

@@ -9,21 +9,72 @@ subchannels: four hardened `drb_subch` partitions (capture on the PHY's read clo
 elastic buffer, line assembly, issue queue) under `drb_top` (slot control, 24 SRAMs,
 scheduler interface, return ports, AHB-Lite registers).
 
-![Routed top of release 1.1: partitions, SRAMs, cells by unit, the ECO's cells and pins by edge](doc/images/drb_top_release_1_1.png)
+![Routed top of release 1.2: partitions, SRAMs, cells by unit, spare groups and pins by edge](doc/images/drb_top_release_1_2.png)
 
-The picture shows the routed top of release 1.1 with its four partitions along
+The picture shows the routed top of release 1.2 with its four partitions along
 the south edge, the SRAM columns above them and every placed cell coloured by
-its unit, the cells that the release 1.1 ECO added in magenta, with the pins
-marked on their edges. Routing is left out. Release 1.0's top is
-`doc/images/drb_top.png` and the partition's picture, with its own units,
-`doc/images/drb_subch.png`. The pictures are generated files, drawn by
-`make picture LEVEL=...` and `make eco-picture` with
-`scripts/layout_picture.py` from each level's final DEF.
+its unit, the spare and tie cells of release 1.2 in magenta, with the pins
+marked on their edges. Routing is left out. The partition of release 1.2 is
+`doc/images/drb_subch_release_1_2.png`, release 1.1's top
+`doc/images/drb_top_release_1_1.png`, release 1.0's top
+`doc/images/drb_top.png` and its partition `doc/images/drb_subch.png`. The
+pictures are generated files, drawn by `make picture LEVEL=...`, `make
+eco-picture` and `make spare-picture` with `scripts/layout_picture.py` from
+each level's final DEF.
 
 Release 1.0 is **signed off** (run 026, below). Release 1.1 adds the LATE_TAG
 register by a functional ECO on release 1.0's top, and is **signed off** by one
-clean-checkout `make signoff` (run 029) and the release checks of both levels,
-in the next section.
+clean-checkout `make signoff` (run 029) and the release checks of both levels.
+Release 1.2 adds spare cells to the released layouts of both levels and is
+**signed off** by one clean-checkout `make signoff` (run 033), in the next
+section with its release checks.
+
+## Release 1.2
+
+Release 1.2 puts groups of spare cells into the fill of release 1.0's
+partition and of release 1.1's top, so that the next change can be made in
+metal alone and signed off with `[frozen]` keeping `base_layers` against
+release 1.2 (specification, Spare cells). `make release-1.2` runs the spare
+stage (`flow/spare_eco.tcl`, settings in the Spares section of each level's
+`flow/*.tcl`) on the layouts that `make release-1.0` and `make release-1.1`
+build as released; neither level is synthesized, placed or routed again, and
+no released cell moves or changes size. A group holds 23 spares (two scan
+flops, inverters and buffers of two strengths, NAND, NOR, AND, OR, AOI, OAI,
+and-or, XOR and XNOR, all RVT) and 7 tie cells: 15 groups in the partition,
+103 at the top, every logic cell within 12.1 um (limit 15) and 24.0 um (limit
+25) of one. The stage also routes again, under its spacing rule, the four
+nets of release 1.1 that ran beside a core clock trunk, which gives back all
+but 0.2 ps of the hold margin that release 1.1 lost.
+
+Release 1.2 is commit 63c4e1f: the design, constraints, flow and sign-off
+files that `make signoff` reads are those of that commit; later commits
+change documents, records, the pictures, the target check's report (it now
+names the registers at both ends of each skew) and make targets outside
+`make signoff`.
+
+| Step of run 033 (`make signoff`, clean clone of 63c4e1f) | Result |
+|---|---|
+| whole command | exit 0 in 2 h 2 min, every step PASS (`runs/excerpts/033_signoff.txt`) |
+| releases 1.0 and 1.1, rebuilt | partition GDS digest 373f5f55 as release 1.0; ECO top DEF as run 029 (980e5f34) |
+| spare stage, both levels | 450 and 3,090 spare and tie cells; detailed route ends with 0 violations; DEFs equal to the working build's |
+| sign-off, partition (`drb_subch-spare`) | SIGNOFF PASS (28 checks): setup +71.9 ps, hold +8.5 ps; frozen: 435 added, 0 removed, resized or moved |
+| sign-off, top (`drb_top-spare`) | SIGNOFF PASS (30 checks): setup +44.5 ps, hold +9.4 ps at FF, power 167.5 mW; frozen: 2,987 added, 0 removed, resized or moved; equivalence to release 1.1's new-RTL netlist |
+| spare check and its planted faults | pass; fails on a group taken out and on a floating spare input (`runs/excerpts/033_spares.txt`) |
+| own checks: Gray buses, flat timing, targets, scan shift, four-state reset | all pass, and each fails on its planted fault |
+| netlist simulation, read clocks at random phases | 47 runs pass |
+| hand-off views with spare inventories | built, in `build/spare/handoff` |
+| sign-off `--release`, partition (run 034) | SIGNOFF PASS (29 checks; every figure within the record) (`runs/excerpts/034_partition_release.txt`) |
+| sign-off `--release`, top (run 035) | SIGNOFF PASS (31 checks; every figure within the record; IR drop 1.05% on VDD) (`runs/excerpts/035_top_release.txt`) |
+
+Open points of release 1.2: hold at FF is +9.4 ps against release 1.0's
++9.6 ps (the trunk's coupling is back to release 1.0's, and its grounded
+capacitance is 0.71 fF higher, untraced); the top's own `core_clk` skew is
+73.5 ps at SS against 80 ps, its latest arrivals being spare flops; the fill
+that gave way to the spares is not listed in the `[frozen]` exceptions,
+because the frozen check leaves fill out of placement and fails an
+exception that matches no change; a spare flop that a later change uses is on
+no scan chain until that change stitches it. The run record is
+`runs/017_release_1_2_spares.rst`.
 
 ## Release 1.1
 
@@ -94,28 +145,31 @@ raising the overrun flag. The change and its review are rows 29 to 31 of
 
 ## Targets and results
 
-The Top column is release 1.1's ECO top and the Partition column the unchanged
-partition, both from run 029 (sign-off and the project's own checks: flat
-timing, Gray buses, targets, scan shift, four-state reset, netlist
-simulation), whose figures equal runs 027 and 028 on the same layouts. Release
-1.0's top figures are in `runs/016_release_1_1_eco.rst` (before and after) and
+The Top column is release 1.2's top and the Partition column release 1.2's
+partition, both from run 033 (one clean-checkout `make signoff`: sign-off and
+the project's own checks: flat timing, Gray buses, targets, scan shift,
+four-state reset, spare check, netlist simulation), with the IR drop from the
+top's release check on the same build (run 035). Release 1.1's and release
+1.0's figures are in `runs/017_release_1_2_spares.rst` and
+`runs/016_release_1_1_eco.rst` (before and after) and
 `runs/015_release_signoff.rst`. SRAM figures rest on the kit's typical-only
 views and are estimates. Short excerpts of the reports are kept in
 `runs/excerpts/`.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| core_clk setup WNS, SS, func | >= 0 | +71.7 ps | +46.0 ps |
-| hold WNS, worst corner and mode | >= 0 | +8.5 ps | +7.8 ps (FF, func) |
-| flat timing across the hierarchy, setup / hold | >= 0 | | func +37.5 / +8.3 ps, shift +4,656.6 / +8.4 ps |
-| core_clk insertion, top pin to every register | 600 ps | 199.1 ps inside | 423.5 ps (flat, SS) |
-| core_clk skew through the hierarchy | 100 ps | | 70.2 ps at SS, 43.8 ps at FF (flat) |
-| skew per domain | 80 ps | core 9.1 ps, read 9.4 ps | core 70.2 ps, fabric 1.9 ps |
-| rd_clk insertion / skew | 350 ps / 80 ps | 208.9 ps / 9.4 ps | 230.4 ps / 9.4 ps (flat, from the port) |
-| Gray buses, delay / spread | 700 ps / 150 ps | 167.1 ps / 7.2 ps | 561.8 ps / 68.9 ps (SS, `doc/gray_bus_table.rst`) |
-| SLVT share | 25% | 2.9% | 12.4% |
-| static IR drop | 1.0% / 2.0% | 0.18% | 1.01% (VDD) |
+| core_clk setup WNS, SS, func | >= 0 | +71.9 ps | +44.5 ps |
+| hold WNS, worst corner and mode | >= 0 | +8.5 ps | +9.4 ps (FF, func) |
+| flat timing across the hierarchy, setup / hold | >= 0 | | func +37.7 / +8.1 ps, shift +4,650.7 / +8.4 ps |
+| core_clk insertion, top pin to every register | 600 ps | 199.2 ps inside | 427.3 ps (flat, SS) |
+| core_clk skew through the hierarchy | 100 ps | | 73.5 ps at SS, 44.4 ps at FF (flat) |
+| skew per domain | 80 ps | core 8.9 ps, read 9.4 ps | core 73.5 ps, fabric 13.2 ps |
+| rd_clk insertion / skew | 350 ps / 80 ps | 209.0 ps / 9.4 ps | 230.5 ps / 9.4 ps (flat, from the port) |
+| Gray buses, delay / spread | 700 ps / 150 ps | 167.1 ps / 7.3 ps | 561.8 ps / 68.9 ps (SS, `doc/gray_bus_table.rst`) |
+| SLVT share | 25% | 2.9% | 11.6% |
+| static IR drop | 1.0% / 2.0% | 0.18% | 1.05% (VDD) |
 | DRC, LVS | clean | pass, pass | pass, pass |
+| spare groups, farthest logic cell | 15 um / 25 um | 15 groups, 12.1 um | 103 groups, 24.0 um |
 | coverage, lines / branches | 90% | 98.5% / 98.1% | 98.8% / 98.5% |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 16 of 20 | 28 of 30 / 17 of 20 |
 | throughput | 2.0 cycles per line | 2.000 (workload run) | 2.000 |
@@ -144,6 +198,15 @@ nets onto a core clock trunk, `runs/016_release_1_1_eco.rst`), and the top's
 own `core_clk` skew is 70.2 ps at SS against 80 ps (65.7 ps in release 1.0),
 so it moves with placement and ECOs (`runs/014_hierarchy_balance.rst`).
 
+Release 1.2 wins back all but 0.2 ps of that hold (+9.4 ps), and keeps these
+open points (`runs/017_release_1_2_spares.rst`): at the top, spare flops hang
+on clock leaves whose registers stand up to 61 um away, so 24 leaves gained
+more than 3 fF, the top's own `core_clk` skew rose to 73.5 ps, the fabric
+clock's to 13.2 ps and one Gray timestamp copy's spread from 43.9 to 67.9 ps,
+all within their limits; the fill that gave way is not listed by name among
+the frozen exceptions; a spare flop that a change uses is on no scan chain
+until that change stitches it.
+
 ## Building
 
 You need the installed `signoff` command (the project's sign-off), the synthesis,
@@ -155,8 +218,10 @@ Yosys, Verilator and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
 | `make ci` | the test command: bench, coverage and mutants of both levels, the partition through global placement with its gates and equivalence proof, early sign-off of both levels |
 | `make place LEVEL=drb_top` | synthesis, floorplan, grid, scan and placement of a level (partitions first) |
 | `make finish LEVEL=...` | clock trees, routing, ECO, fill and GDS |
-| `make signoff` | release 1.0's layouts, the release 1.1 ECO on its top, the sign-off command on the partition and the ECO top, the own checks, the netlist simulation, the checks' bad inputs and the hand-off views; `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
-| `make release-1.0`, `make release-1.1` | release 1.0's layouts of both levels; the release 1.1 ECO on the released top, in `build/eco` |
+| `make signoff` | release 1.0's layouts, the release 1.1 ECO on its top, release 1.2's spare stage on both levels, the sign-off command on both levels of release 1.2, the own checks, the spare check, the netlist simulation, the checks' bad inputs and the hand-off views; `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
+| `make release-1.0`, `make release-1.1`, `make release-1.2` | release 1.0's layouts of both levels; the release 1.1 ECO on the released top, in `build/eco`; release 1.2's spares in both levels, in `build/spare` |
+| `make check-spares`, `make check-spares-case` | the spare check of release 1.2's final DEFs, with the spare inventories; the check failing on a group taken out and on a floating spare input |
+| `make spare-picture`, `make spare-clock-tied`, `make ahb-paths` | release 1.2's layout pictures with the spares marked; the timer's setup check with the spare flops' clock pins tied; the paths between the AHB registers and their pins |
 | `make eco-picture` | the ECO top's layout picture with the added cells marked |
 | `make check-floorplan-eco` | the floorplan and scan check on the ECO top's routed layout, against the release floorplan |
 | `make verify`, `make verify-cases` | the own checks (Gray buses, flat timing, targets, scan shift, four-state reset) and their bad inputs |
