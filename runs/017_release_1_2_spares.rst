@@ -218,7 +218,9 @@ list names only the spare and tie cells, with the count of fill cells in a
 comment. Run 032, ``--only slack,frozen,structure`` on the working build's
 top, passed all three (hold at FF +9.351 ps). Run 032a gave release 1.0's
 top ``--only parasitics`` and ``--only slack`` on the working build, for the
-comparison above.
+comparison above. A like ``--only parasitics`` run of release 1.1's top (run 036a)
+was stopped by hand before its verdict; release 1.1's trunk figures come from
+``016_release_1_1_eco.rst`` instead.
 
 Run 033 is one ``SIGNOFF_RECORD=1 SIGNOFF_RUN=033 make signoff`` from a clean
 clone of commit 63c4e1f, with an empty build folder and an empty home folder;

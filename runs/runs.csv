@@ -44,3 +44,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 034,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,signoff run --release of the release 1.2 partition on run 033's build (SIGNOFF PASS; 29 checks; record within the recorded figures),017_release_1_2_spares.rst
 035,drb_top,final,+44.5,0,+9.4,0,0,6591.9,signoff run --release of the release 1.2 top on run 033's build (SIGNOFF PASS; 31 checks; record within the recorded figures),017_release_1_2_spares.rst
 036,drb_top,final,,,,,,,--only power of the release 1.1 top on the working build (leakage 3.1927 mW; its total leaves out the partitions' power),017_release_1_2_spares.rst
+036a,drb_top,final,,,,,,,--only parasitics of the release 1.1 top on the working build beside run 033 (stopped by hand before a verdict: not needed once release 1.1's coupling figures were taken from the run record),017_release_1_2_spares.rst
