@@ -69,3 +69,13 @@ LEC_RUN = $(FLOW_ENV) FLOW_RTL="$(RTL_FILES)" SYNTH="$(SYNTH)" PNR_CMD="$(PNR_CM
 # Registers of a new netlist that differ from a released one, for a functional ECO
 ECO_DIFF_FILES := tools/lec/eco_diff.sh tools/lec/eco_diff.yaml
 ECO_DIFF = LEC_CMD="$(LEC_CMD)" LEC_THREADS=$(THREADS) LEC_BUDGET=600 FLOW_ABSTRACTS="$(ECO_ABSTRACT)" tools/lec/eco_diff.sh
+METAL_DIFF_FILES := $(ECO_DIFF_FILES)
+METAL_DIFF = LEC_CMD="$(LEC_CMD)" LEC_THREADS=$(THREADS) LEC_BUDGET=600 FLOW_ABSTRACTS="$(METAL_ABSTRACT)" tools/lec/eco_diff.sh
+
+# Mapping of a metal-only change's cones onto the spare masters
+# metal_map: map module $(3) onto the libraries $(1) without the masters listed in $(2), under the
+# constraints $(5), into $(4)
+define metal_map
+	@printf -- '--lib %s\n' $(1) > $(4).args && sed 's/^/--dont-use /' $(2) >> $(4).args
+	$(SYNTH) --top metal_cone $$(cat $(4).args) --sdc $(5) -o $(4) $(3) > $(basename $(4)).log 2>&1 || { tail -5 $(basename $(4)).log; false; }
+endef
