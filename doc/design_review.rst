@@ -470,3 +470,75 @@ drain window; a fabric reset that cuts a write; the address decode of every
 offset; and the register stage between the columns and the east edge against
 the 1.06 GHz budget. It did not simulate, and it did not check the layout
 ECO, which the release 1.1 sign-off covers.
+
+LATE_TAG bit 30 (release 1.3)
+-----------------------------
+
+Release 1.3 adds bit 30 to LATE_TAG as a metal-only change. The change was
+reviewed from the interface and the RTL patch alone by a reviewer who wrote
+neither, case by case through the RTL and in a simulation of the register
+block with the top's reset pipeline. No fault was found in the RTL. The
+faults below are in the interface text. After the review, the patch gained
+``late_tag_cmd_q``, a register that decodes a LATE_TAG access when the
+command is taken, on which the read of bit 30 selects (specification,
+Metal-only change); it holds the same value as the address decode whenever a
+command is served, and the review's cases were not worked again on it. The
+testbench runs and the mutant check of the release 1.3 sign-off cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 35
+     - A late release with tag A001 is taken, then a second one with A002
+       and no write. The RTL reads 0xC000_A001. The release 1.1 paragraph
+       said that later late releases leave the register unchanged, which
+       gives 0x8000_A001.
+     - text only
+     - Later late releases leave bits 31 and 15:0 unchanged and set bit 30
+       (:doc:`interface`, Registers).
+     - ``+test=late_reuse`` (two and three late releases in a row)
+   * - 36
+     - The Errors table said that LATE_TAG takes the tag unless bit 31 is
+       set. A second late release then sets bit 30, which the row left out.
+     - text only
+     - The row now says that LATE_TAG takes the tag, or sets bit 30 if bit
+       31 is set and no write clears it at that edge.
+     - ``+test=late_reuse``, ``+test=training``
+   * - 37
+     - With bit 31 set, a write clears at edge C, release R1 falls in the
+       free window and is taken at C, and R2 comes more than one edge after
+       the response. The RTL reads 0xC000 with R1's tag, so R2's tag is not
+       kept. The text said that such a release is kept.
+     - text only
+     - A release more than one edge after the response is never cleared by
+       the write: it is the tag, or it sets bit 30 where a release in
+       between was kept.
+     - ``+test=late_reuse`` (sweep over the clearing edge)
+   * - 38
+     - A read of LATE_TAG whose address phase comes six core edges after
+       ``core_rst_n`` rises ends with ERROR. The register block's core side
+       comes up three edges after the reset reaches its registers, and the
+       fabric side sees that two ``fab_clk`` edges later. The text allowed
+       ERROR only while the reset is asserted.
+     - minor
+     - Text only, older than the change. An access within 16 ``core_clk``
+       cycles after ``core_rst_n`` rises can still end with ERROR
+       (:doc:`interface`, Core reset and Transfers).
+     - ``+test=rst_core`` (a read in the first cycle after the reset ends,
+       and one 16 cycles after ``core_rst_n`` rises)
+
+The review also worked these cases and found them sound: one, two and three
+late releases; a clearing write with the release one edge before, at and one
+edge after the clearing edge, from an empty register, with bit 31 set and
+with bits 31 and 30 set; two releases around a clear; four subchannels late
+at one edge, each from a different state, and at the clearing edge of one of
+them; a write to another subchannel's LATE_TAG and to every other register;
+LATE_TAG writes that end with ERROR; a read whose capture edge takes a
+second release; core reset in mid-traffic; a fabric reset alone and one that
+cuts a LATE_TAG write; and that bit 30 never reads 1 with bit 31 at 0.

@@ -929,7 +929,8 @@ write of any value to a counter clears it.
      - LATE_TAG
      - RO, write clears
      - 0
-     - [15:0] tag of the first late release, [31] valid
+     - [15:0] tag of the first late release, [30] a later late release,
+       [31] valid
 
 BLOCK_STATUS bit 0 is 1 when core reset is over and the drain window has ended.
 Bit 4+s is 1 while the issue port of s is held for its read side, which is
@@ -951,16 +952,31 @@ LATE_TAG was added in release 1.1. It keeps the tag of the first late release
 of s since core reset or since the last write to it. While bit 31 is clear, no
 late release has been taken and bits 15:0 read 0. The first late release sets
 bit 31 and loads its ``retS_tag`` into bits 15:0, and later late releases
-leave the register unchanged until a write of any value clears it. LATE_TAG
+leave bits 31 and 15:0 unchanged until a write of any value clears the
+register, and set bit 30. LATE_TAG
 takes a release at edge A+L-1, the edge at which the return port register
 loads ``retS_late``, and LATE_COUNT counts the same release one edge later, at
 A+L. A write clears LATE_TAG at the same edge of its transfer at which a write
 to a counter clears the counter. That edge is one core edge between the address
 phase and the response, and it is not visible at the ports. A late release
 taken at it is kept (see `Same-cycle cases`_). So a late release that rises on
-``retS_late`` at or before the write's address phase is cleared, and the first
-one that rises more than one core edge after the response is kept. For one in
-between, which of the two you see is free.
+``retS_late`` at or before the write's address phase is cleared, and one that
+rises more than one core edge after the response is never cleared by the
+write: it is the tag in bits 15:0, or, where a release in between was kept,
+it sets bit 30. For a release in between, whether it is cleared or kept is
+free.
+
+Bit 30 was added in release 1.3. It is set when a late release of s is taken
+while bit 31 is already set and no write clears the register at that edge, so
+it tells that the tag in bits 15:0 was not the only late release since the last
+clear. It is taken at the same edge A+L-1 as bit 31, and once set it stays set,
+with bits 31 and 15:0 unchanged, until a write of any value clears the whole
+register. A write clears bit 30 at the same edge as bits 31 and 15:0, and the
+clear goes first there as well: a late release taken at the clearing edge is
+kept as the first one, with bit 31 set, its tag in bits 15:0 and bit 30 at 0,
+whatever bit 30 held before. Bit 30 is never set while bit 31 is clear. Core
+reset clears it with the rest of the register, and a fabric reset leaves it,
+as it leaves every core register. Bits 29:16 read 0.
 
 Transfers
 ^^^^^^^^^
@@ -984,7 +1000,8 @@ high. An access that ends with ERROR changes nothing. These accesses get ERROR:
 - a LATENCY write with any of bits 31:12 set or with bits 11:0 below 24
 - a CTRL write with any of bits 31:1 set
 - a CTRL or LATENCY write whose idle check fails
-- any access at 0x004 or above while core reset is asserted
+- any access at 0x004 or above while core reset is asserted, or whose address
+  phase comes within 16 ``core_clk`` cycles after ``core_rst_n`` rises
 
 In release 1.0 the offsets 0x124 + 0x40*s were unmapped and ended with ERROR.
 They now hold LATE_TAG and answer OKAY, to a read and to a write. Every other
@@ -1062,6 +1079,18 @@ the outcome is fixed as follows, unless the table says the order is free.
        reads that release's tag with bit 31 set. A release taken one edge
        earlier is cleared, and LATE_TAG then reads 0 until the next late
        release.
+   * - LATE_TAG cleared by a write at the edge A+L-1 at which it takes a late
+       release, with bit 30 set before
+     - The clear goes first, so LATE_TAG reads that release's tag with bit 31
+       set and bit 30 at 0. A second late release after the clearing edge
+       sets bit 30 again.
+   * - Late release one edge after the clearing edge
+     - Taken as the first late release since the clear: bit 31 set, its tag
+       in bits 15:0, bit 30 at 0.
+   * - Second late release of s, with bit 31 set and no clear at its edge
+     - Bit 30 is set at edge A+L-1 of that release. Bits 31 and 15:0 keep the
+       first release's tag, and every later late release leaves all three
+       unchanged.
    * - Late release in the drain window after core reset
      - Cannot happen. Core reset reaches LATE_TAG, every slot and every
        release in flight at the same edge, and no accept is taken
@@ -1072,13 +1101,16 @@ the outcome is fixed as follows, unless the table says the order is free.
        assertion of ``core_rst_n`` and the edge at which the reset reaches
        the registers is not kept.
    * - Late releases of two or more subchannels at one edge
-     - Each subchannel's LATE_TAG takes its own release as if it were alone.
-       A write clears the LATE_TAG of its own subchannel only.
+     - Each subchannel's LATE_TAG takes its own release as if it were alone,
+       bit 30 included. A write clears the LATE_TAG of its own subchannel only.
    * - Read of a counter, LATE_TAG, MAXLAT or STATUS while it changes
      - The value from one core edge, old or new. Which edge is free. All
        fields of a register come from the same edge, so a read of LATE_TAG
-       gives its old value or its new one in full, never bit 31 from one edge
-       and bits 15:0 from another.
+       gives its old value or its new one in full, never bit 31 or bit 30
+       from one edge and bits 15:0 from another. A read taken while a second
+       late release sets bit 30 gives bit 30 at 0 or at 1 with the same bits
+       31 and 15:0. A read and a clearing write cannot meet, because the
+       register block serves one access at a time.
    * - TRAIN set and a line updating MAXLAT
      - Cannot happen, because the write needs the subchannel idle.
    * - Read-clock reset and an issue at one edge
@@ -1107,9 +1139,9 @@ Errors
        gives. The subchannel's lines are not reliable until then, and you must
        reset the core.
    * - line missing at the release decision
-     - ``retS_late`` with the tag, LATE_COUNT rises, and LATE_TAG takes the
-       tag unless its bit 31 is set and no write clears it at that edge (see
-       `Same-cycle cases`_).
+     - ``retS_late`` with the tag, and LATE_COUNT rises. LATE_TAG takes the
+       tag, or sets bit 30 if bit 31 is already set and no write clears it at
+       that edge (see `Same-cycle cases`_).
    * - late line arriving after its release
      - DISCARD_COUNT rises.
    * - issued read lost in a read-clock reset
@@ -1154,6 +1186,13 @@ a late or lost report, and the timestamp restarts. Configuration and counters
 take their reset values. ID still answers, and every other AHB access ends
 with ERROR. A transfer handshaken between the assertion and the edge at which
 the reset reaches the port registers is dropped with the rest.
+
+The register block's core side comes up three core edges after the reset has
+reached its registers, and its fabric side sees that two ``fab_clk`` edges
+later, so an access at 0x004 or above whose address phase comes within 16
+``core_clk`` cycles after ``core_rst_n`` rises can still end with ERROR.
+Repeat such an access, or start it later. From then on, registers read their
+reset values through the drain window.
 
 A drain window of 4,096 core cycles follows the end of the reset, because DRAM
 may still return reads that were issued before it. In the window both
@@ -1252,7 +1291,8 @@ The crossing's address, data and command registers have no reset and stay
 stable until the core side has finished or cancelled the request, so a write
 cut by the reset is done in full or not at all, and which of the two is free.
 Write the register again after the reset. Configuration, status and traffic in
-the core domain are kept.
+the core domain are kept. LATE_TAG, bit 30 included, keeps its value, and a
+read after the fabric reset returns it.
 
 From the assertion, ``ahb_hreadyout`` is high, ``ahb_hresp`` and ``ahb_hrdata``
 are 0, and no address phase is taken, as AHB-Lite asks of a subordinate in
