@@ -57,6 +57,7 @@ finish: $(BUILD)/final.gds
 # the build folder are written relative to it, so a build moved to another folder keeps its keys.
 settings_sections = awk 'BEGIN { RS = "" } $$0 ~ /^\# ($(subst $(space),|,$(1)))[^\n]*\n/' $(SETTINGS)
 space := $(subst ,, )
+comma := ,
 
 define content_key
 	@mkdir -p $(@D)
@@ -231,11 +232,11 @@ units:
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# Run both levels and the top of release 1.1 side by side, each into a log of its own, and print
-# the logs in turn
-FUNCTION_CONFIGS := $(SIGNOFF_LEVELS) drb_top_eco
+# Run both levels and the tops of releases 1.1 and 1.3 side by side, each into a log of its own,
+# and print the logs in turn
+FUNCTION_CONFIGS := $(SIGNOFF_LEVELS) drb_top_eco drb_top_metal
 
-signoff-function: eco-source
+signoff-function: eco-source metal-source
 	@mkdir -p build/ci
 	@for level in $(FUNCTION_CONFIGS); do \
 	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out build/ci/$${level}_function \
@@ -478,3 +479,4 @@ netlist-sim-case:
 include handoff.mk
 include eco.mk
 include spare.mk
+include metal.mk

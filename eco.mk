@@ -37,10 +37,11 @@ eco-synth: $(ECO_BUILD)/synth.v
 release-1.1: $(ECO_BUILD)/final.gds
 
 # eco_key: write key $@ from the files $(1), the settings sections $(2) and the words $(3)
+# A key with no sections reads none of the settings file, so that a stage's settings rerun only it.
 define eco_key
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) | sed 's|  build/|  |'; \
-	  awk 'BEGIN { RS = "" } $$0 ~ /^# ($(subst $(space),|,$(2)))[^\n]*\n/' $(ECO_SETTINGS) | sha256sum; \
+	  $(if $(strip $(2)),awk 'BEGIN { RS = "" } $$0 ~ /^# ($(subst $(space),|,$(strip $(2))))[^\n]*\n/' $(ECO_SETTINGS) | sha256sum;) \
 	  printf '%s\n' "$(TOOL_VERSIONS)" $(3); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef

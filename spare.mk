@@ -97,8 +97,8 @@ run_spare_check = mkdir -p $(SPARE_ROOT)/check && tclsh scripts/spare_settings.t
 
 check-spares:
 	@test -f $(SPARE_SUBCH)/final.def -a -f $(SPARE_TOP)/final.def || { echo "no spare layouts, run make release-1.2 first"; exit 1; }
-	$(call run_spare_check,drb_subch,$(SPARE_SUBCH)/final.def,$(SPARE_SUBCH)/spares.csv) | tee $(SPARE_ROOT)/check/drb_subch.log
-	$(call run_spare_check,drb_top,$(SPARE_TOP)/final.def,$(SPARE_TOP)/spares.csv) | tee $(SPARE_ROOT)/check/drb_top.log
+	$(call run_spare_check,drb_subch,$(SPARE_SUBCH)/final.def,$(SPARE_SUBCH)/spares.csv) > $(SPARE_ROOT)/check/drb_subch.log 2>&1; status=$$?; cat $(SPARE_ROOT)/check/drb_subch.log; exit $$status
+	$(call run_spare_check,drb_top,$(SPARE_TOP)/final.def,$(SPARE_TOP)/spares.csv) > $(SPARE_ROOT)/check/drb_top.log 2>&1; status=$$?; cat $(SPARE_ROOT)/check/drb_top.log; exit $$status
 
 # Take one group out of the partition's layout, and leave one spare input floating
 check-spares-case:

@@ -509,6 +509,16 @@ of a group in the partition and within 25 um at the top. A spare inside the
 partition serves all four placed copies, and a change there changes all
 four.
 
+Release 1.3 is the first such change. The top's inventory marks each spare
+that it uses as ``used`` with the function that it now serves (the new
+register or the gate and the net that it drives), and the spare check counts
+the free spares by type and by group and gives the farthest logic cell from a
+group that still has free spares. The change routes on M1 to M7 and the vias
+between them; M8, M9 and the cuts V7 to V9 are release 1.2's (specification,
+Metal-only change). Every spare flop at the top now hangs on the ``core_clk``
+leaf whose wires pass nearest to it, or, where no leaf passes within 2.5 um,
+on the net of the tree above the leaves that passes nearer.
+
 A metal-only change uses the inventory so:
 
 1. Pick the spares from the groups nearest the logic that changes, in the
@@ -516,10 +526,11 @@ A metal-only change uses the inventory so:
 2. Disconnect each spare input that the change needs from its tie net, and
    connect it and the spare's output to the change's nets. Leave unused
    inputs on the tie net, and a tie cell on at least one load.
-3. A spare flop is already clocked from the clock net of the nearest register
-   (its ``CLK`` input in the inventory), so it takes that register's clock
-   domain; to clock it from another domain, move its clock pin to a leaf of
-   that domain's tree. Its scan input and enable are tied low, so it is on no
+3. A spare flop is already clocked from a ``core_clk`` net near it (its
+   ``CLK`` input in the inventory). Before using it, move its clock pin to the
+   leaf of a register that its cone reads, in that register's domain, as
+   release 1.3 does: a leaf near a spare can be gated, and a net above the
+   leaves comes early. Its scan input and enable are tied low, so it is on no
    scan chain; stitch it into a chain in the same change, next to the register
    whose clock it shares, or list its fan-in and fan-out as untested by scan.
 4. Route only the changed nets, with the spacing rule of the spare stage

@@ -1016,12 +1016,25 @@ partition reports "There are 30 unclocked register/latch pins", and sign-off's
 constrained check asks that check to be clean
 (``tests/cases/spare_clock_tied.tcl``). A clocked spare costs one clock pin
 on a leaf (30 flops on 21 leaves in the partition, 206 on 91 at the top),
-and the wire to it. At the top, groups that stand among buffers far from any
-register (the port strip, the SRAM channels) hang their flops on leaves whose
-registers are up to 61 um away, which adds up to 10 fF to a leaf and delays
-its registers; the effect on skew, insertion and the Gray buses stands in the
-run record of release 1.2 (``runs/017_release_1_2_spares.rst``), and a later
-spare stage should hang a flop only on a leaf with a register nearby. A spare
+and the wire to it. In release 1.2, groups at the top that stand among
+buffers far from any register (the port strip, the SRAM channels) hung their
+flops on leaves whose registers are up to 61 um away, which added up to
+10 fF to a leaf and delayed its registers (``runs/017_release_1_2_spares.rst``).
+
+Release 1.3 moves every spare flop at the top to the ``core_clk`` leaf whose
+wires pass nearest to it. The branches that release 1.2 routed to the flops
+are cut out of their leaves, and each flop gets a new branch from its clock
+pin to a tap on the nearest piece of a leaf's wire, so that the leaf's own
+wiring stays as it is. A branch of length d adds the flop's clock pin,
+0.48 fF (``SDFHx1``, TT), and 0.15 to 0.19 fF/um of M2 to M4 wire. The reach
+is the length at which the branch adds no more than the pin itself,
+0.48 / 0.19 = 2.5 um, so that a leaf's load grows by at most two pins for
+each flop. A flop with no leaf within the reach hangs on the net of the tree
+above the leaves that passes nearest, whose driver is stronger and feeds
+many leaves alike, where that net passes nearer than any leaf. A flop that a
+change uses hangs on the leaf of a register that its cone reads, never on a
+gated leaf or on the tree above the leaves, so that its clock arrives with
+its neighbours'. A spare
 flop that a later change uses is on no scan chain: scan neither loads nor
 observes it, so faults in its fan-in and fan-out are not covered by the
 chains, unless the same metal change stitches it into a chain through its
@@ -1042,6 +1055,66 @@ TT from the kit's Liberty (state-averaged). ``scripts/check_spares.py``
 measures them on each final DEF in ``make signoff``: groups by unit, cells by
 type, the farthest logic cell from a group at each level and floating spare
 inputs, and writes the spare inventory into the hand-off views.
+
+Metal-only change
+-----------------
+
+Release 1.3 adds LATE_TAG bit 30 (:doc:`interface`, Registers) to release
+1.2's top in metal and via layers alone. Every cell, fill included, keeps its
+master and place, and the partition stays release 1.2's. ``make release-1.3``
+(``metal.mk``, settings in the Metal section of ``flow/drb_top.tcl``) builds
+it in these steps.
+
+1. The RTL and testbench are copied with ``eco/late_tag.patch`` and
+   ``eco/late_tag_repeat.patch`` applied, and the new RTL is synthesized as
+   the released top was. Its registers are compared with release 1.1's
+   netlist, which gives the new registers. A register whose cone reaches a
+   new one is changed too (``rdata_q[30]``).
+2. The cones of the new and changed registers are cut at nets that the
+   released layout already has: both netlists are simulated on the same
+   1,024 random values of the cones' leaf registers, and the first net on
+   each path back from a register whose values equal a layout net's, or
+   their complement, becomes an input. Where several layout nets match, the
+   one that the released timing has arriving first is taken.
+3. The cut cones are synthesized again onto the spare masters alone, in RVT,
+   without ``AO32x1`` and ``AND4x1``, of which a group holds one each. The
+   inputs arrive as the released layout's timing at SS has them, so that late
+   inputs are placed near the registers.
+4. Each mapped register and gate takes the free spare of its master nearest
+   to its anchor, and then, pass by pass, the one nearest to the places that
+   it connects to, a changed register and a net of the layout counting eight
+   times, and a net that a register of another clock feeds, or that carries
+   such a path on, 32 times, since the AHB command crossing bounds that path
+   to 700 ps. A group gives at most six of its cells, since the router could
+   not reach every pin where a change took most of one group. A new register
+   goes by its data input alone. A net that runs farther than 80 um gets spare
+   buffers along its way, and a net of the layout whose new loads lie more
+   than 15 um from its nearest pin gets one near that pin where one is free.
+5. Spare inputs are taken off their tie nets and wired in, and
+   ``rdata_q[30]``'s data pin is cut from its old net and joined to its new
+   cone. Every spare flop's clock pin moves as `Spare cells`_ describes.
+6. Only the changed nets are routed. Every other net's wires are held as
+   special wiring, which the router cannot move; a net that gains pins keeps
+   its wires, and its new pins are routed as a branch onto a tap on its
+   nearest wire. The branches and new nets are spliced into the layout, and
+   the finishing stage writes the final views and the GDS. The changed nets
+   are routed at the default spacing, not under release 1.2's spacing rule:
+   with every other wire held, the rule left 100 shorts that the router
+   could not clear. The router's seed is 0, one of the two seeds of four that
+   left no short.
+
+The change routes on M2 to M7 and reaches M1 at the pins. The branches that
+it cuts out of the clock leaves ran up to M7. M8, M9 and the cuts V7 to V9
+keep release 1.2's masks, and ``[frozen]`` holds them with the base layers
+against release 1.2 (``signoff/drb_top_metal.toml``).
+
+The RTL of bit 30 suits the spares. Its register resets synchronously, as
+every core register does, through its next-state gates, so a spare flop
+without a reset pin serves. The read of bit 30 selects on a register,
+``late_tag_cmd_q``, that decodes a LATE_TAG access when the command is
+taken, rather than on the command's address, because the spares that build
+the read path stand some 270 um from ``rdata_q[30]`` and the address decode
+arrives too late at SS to cross that distance in RVT.
 
 Verification
 ------------

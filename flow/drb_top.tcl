@@ -252,3 +252,48 @@ set spare_reroute_nets {net17482 net17485 net17491 net17496}
 set spare_far_rows 12
 set spare_far_slack 50
 set spare_units {u_slot_ctrl* u_return_port* u_sched_if u_ahb_regs}
+
+# Metal
+# A metal-only change maps its cones, cut at nets that the layout has (1,024 random patterns tell
+# equal nets), onto the spare groups' masters and wires in free spares. metal_barred_masters stay
+# out of the mapping, because a group holds one AO32 and one AND4 and the mapping otherwise needs
+# eight groups' worth of them. The mapping takes metal_cone_timing: the core clock's insertion
+# delay at the AHB registers, a register's clock-to-output delay and the registers' required time,
+# in ps at SS from release 1.2's timing. Each mapped cell then moves between free spares for up to
+# metal_place_passes passes, towards the places that it connects to, a changed register and a net
+# of the layout counting metal_register_weight times, since a long branch on a net of the layout
+# slows its own paths, and metal_crossing_weight times more where a register of another clock
+# drives it, since the crossing bounds that path to 700 ps. A group gives at most metal_group_use cells, as the router could not reach
+# every pin where a change took most of one group. A net that runs farther than
+# metal_buffer_reach microns takes spare buffers, and a net of the layout whose new loads lie more
+# than metal_tap_reach microns from its nearest pin takes one there if a free one stands as near.
+set metal_barred_masters {AO32x1_ASAP7_75t_R AND4x1_ASAP7_75t_R}
+set metal_cone_timing {430 165 1260}
+set metal_place_passes 20
+set metal_register_weight 8
+set metal_crossing_weight 4
+set metal_group_use 6
+set metal_buffer_reach 80
+set metal_tap_reach 15
+# Every spare flop hangs on the core_clk leaf whose wires pass nearest to it, by a branch that ends
+# on a wire piece of metal_tap_length microns or more on metal_tap_layer_range: shorter pieces are
+# overlapped at their ends by the leaf's other pieces and left 7 of 163 taps with no access point,
+# and taps on M7 trunks put vias too near the trunk's own. A flop farther than metal_clock_reach
+# microns from every leaf is counted (the specification's Spare cells section derives the reach).
+set metal_clock_port core_clk
+set metal_clock_reach 2.5
+set metal_tap_length 0.5
+set metal_tap_layer_range M2-M5
+# The change routes on metal_layers. Release 1.2's branches to the spare flops ran up to M7, so
+# the cut that takes them out reaches metal_prune_layer: stopping it at M5 left lone via stacks
+# under M6 that broke the minimum area. The routed nets keep default spacing where they match no
+# metal_spaced_nets: under release 1.2's spacing rule, with every other wire held, 100 shorts were
+# left. The nets that the router's last violations name could be routed again metal_repair_passes
+# times, freeing up to metal_free_nets held nets; further passes only moved violations about. Of
+# the router's seeds 0, 1, 3 and 4, seeds 0 and 4 left no short, and metal_route_seed is the first.
+set metal_layers M2-M7
+set metal_prune_layer M7
+set metal_spaced_nets {^$}
+set metal_repair_passes 0
+set metal_free_nets 0
+set metal_route_seed 0

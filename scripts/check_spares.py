@@ -144,7 +144,18 @@ def main():
     parser.add_argument("inventory")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--lib", nargs="*", default=[])
+    parser.add_argument("--functions", help="list of used spares: instance, master and function, tab-separated")
     args = parser.parse_args()
+    functions = {}
+    if args.functions:
+        try:
+            for line in open(args.functions):
+                words = line.rstrip("\n").split("\t")
+                if len(words) != 3:
+                    fail_exit(f"unread line of {args.functions}: {line.strip()}")
+                functions[words[0]] = words[2]
+        except OSError as error:
+            fail_exit(f"cannot read {args.functions}: {error}")
 
     try:
         settings = json.load(open(args.settings))
@@ -273,6 +284,8 @@ def main():
     floating = 0
     used = 0
     rows = []
+    free_by_type = collections.Counter()
+    free_by_group = collections.Counter()
     for index, members in sorted(groups.items()):
         member_set = set(members)
         for name in sorted(members):
@@ -283,6 +296,13 @@ def main():
             is_used = any((name, pin) in pin_net and len(nets[pin_net[(name, pin)]]) > 1 for pin in outputs) \
                 and master not in ties
             used += is_used
+            if is_used and functions and name not in functions:
+                failures.append(f"spare {name} is used but not in the list of used spares")
+            if not is_used and name in functions:
+                failures.append(f"spare {name} is listed as used but drives nothing")
+            if not is_used and master not in ties:
+                free_by_type[master] += 1
+                free_by_group[index] += 1
             tie_list = []
             for pin, (direction, use) in sorted(pins.items()):
                 if direction != "INPUT" or use in ("POWER", "GROUND"):
@@ -297,7 +317,7 @@ def main():
                            if inst != "PIN" and inst in components
                            and macros[components[inst]["master"]]["pins"].get(p, ("", ""))[0] == "OUTPUT"]
                 if pin == "CLK":
-                    if not drivers:
+                    if not drivers and not any(inst == "PIN" for inst, _ in nets[net]):
                         floating += 1
                         failures.append(f"clock pin {name}/CLK is on net {net}, which nothing drives")
                     continue
@@ -308,13 +328,14 @@ def main():
                     failures.append(f"input {name}/{pin} of an unused spare is on {net}, not on a tie cell of group {index}")
             x, y = component["at"]
             rows.append([name, master, f"{x:.3f}", f"{y:.3f}", component["orient"], index, group_unit[index],
-                         "used" if is_used else ("tie" if master in ties else "spare"), " ".join(tie_list)])
+                         "used" if is_used else ("tie" if master in ties else "spare"), " ".join(tie_list),
+                         functions.get(name, "")])
 
     try:
         with open(args.inventory, "w", newline="") as handle:
             handle.write(f"# Spare cells of {settings['level']}, written by scripts/check_spares.py from {args.def_file}\n")
             writer = csv.writer(handle)
-            writer.writerow(["instance", "master", "x_um", "y_um", "orient", "group", "unit", "state", "inputs"])
+            writer.writerow(["instance", "master", "x_um", "y_um", "orient", "group", "unit", "state", "inputs", "function"])
             writer.writerows(rows)
     except OSError as error:
         fail_exit(f"cannot write {args.inventory}: {error}")
@@ -334,6 +355,22 @@ def main():
           f"of {logic_area + spare_area:.2f} um2 of standard cells (taps and fill left out)")
     print(f"Leakage: {spare_leakage:.3f} nW at the Liberty files' corner")
     print(f"Floating spare inputs: {floating}")
+    print("Free spares by type:")
+    for master, count in sorted(free_by_type.items()):
+        print(f"  {master:28s} {count:5d}")
+    print(f"Groups with free spares: {len(free_by_group)} of {len(groups)}; free spares by group: "
+          + " ".join(f"{index}:{count}" for index, count in sorted(free_by_group.items())))
+    free_centers = [centers[index] for index in free_by_group]
+    far_free = (0.0, "")
+    for name, (x, y) in logic:
+        nearest = min(math.hypot(cx - x, cy - y) for cx, cy in free_centers) if free_centers else math.inf
+        if nearest > far_free[0]:
+            far_free = (nearest, name)
+    print(f"Farthest logic cell from a group with free spares: {far_free[1]}, {far_free[0]:.2f} um")
+    if functions:
+        print("Used spares:")
+        for name in sorted(functions):
+            print(f"  {name:28s} {functions[name]}")
     print(f"Inventory: {args.inventory}, {len(rows)} rows")
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -37,7 +37,8 @@ step() {
   [ $result = PASS ]
 }
 
-# Build release 1.0 to GDS, apply the release 1.1 ECO to its top, and add release 1.2's spares
+# Build release 1.0 to GDS, apply the release 1.1 ECO to its top, add release 1.2's spares and
+# make release 1.3's metal-only change on its top
 # The top's layout reads the partition's final views, so the partition goes first. The ECO starts
 # from the released top, and leaves the partition as it is. Release 1.2's spare stage starts from
 # release 1.0's partition and release 1.1's top, the partition first, since the top reads its
@@ -52,32 +53,38 @@ step spare-except@drb_subch python3 scripts/spare_frozen_except.py build/spare/d
   signoff/drb_subch_spare.toml spare_ --check
 step spare-except@drb_top python3 scripts/spare_frozen_except.py build/spare/drb_top/spare_changes.txt \
   signoff/drb_top_spare.toml spare_ --check
+step metal@drb_top make --no-print-directory release-1.3
+step metal-except python3 scripts/metal_frozen_except.py build/metal/drb_top/metal_used.txt \
+  build/metal/drb_top/metal_nets.txt signoff/drb_top_metal.toml --check
 
-# Run sign-off of release 1.2 at both levels beside the project's own checks
-# The top's run needs the partition's whole run to have passed on the same layout, so the two go
-# one after the other. The own checks, the netlist simulation, the spare check, the checks'
-# planted faults and the hand-off views run meanwhile, on release 1.2's layouts, which build/spare
-# holds side by side, with release 1.1's patched RTL and testbench.
+# Run sign-off of release 1.3 at both levels beside the project's own checks
+# The partition is release 1.2's and keeps its configuration. The top's run needs the partition's
+# whole run to have passed on the same layout, so the two go one after the other. The own checks,
+# the netlist simulation, the spare check, the checks' planted faults and the hand-off views run
+# meanwhile, on release 1.3's layouts, which build/metal holds with the partition linked beside
+# the top, and with release 1.3's patched RTL and testbench.
 # SIGNOFF_RECORD=1 also writes each level's main figures into runs/signoff.csv, for a run
 # after a change that moves them.
+# SIGNOFF_RELEASE=1 makes both runs release runs, which add the release bars to every check.
 record=$([ "${SIGNOFF_RECORD:-0}" = 1 ] && echo --record)
-spare=(FLOW_ROOT=build/spare FLOORPLAN_ROOT=build/flow VERIFY_ROOT=build/spare/verify RTL_FOLDER=build/eco/source/rtl
-  DESIGN_FILE=designs/drb_top_eco.json NETLIST_ROOT=build/spare/netlist_sim)
+release=$([ "${SIGNOFF_RELEASE:-0}" = 1 ] && echo --release)
+metal=(FLOW_ROOT=build/metal FLOORPLAN_ROOT=build/flow VERIFY_ROOT=build/metal/verify RTL_FOLDER=build/metal/source/rtl
+  DESIGN_FILE=designs/drb_top_metal.json NETLIST_ROOT=build/metal/netlist_sim)
 (
-  step signoff@drb_subch signoff run signoff/drb_subch_spare.toml $record
-  step signoff@drb_top signoff run signoff/drb_top_spare.toml $record
+  step signoff@drb_subch signoff run signoff/drb_subch_spare.toml $record $release
+  step signoff@drb_top signoff run signoff/drb_top_metal.toml $record $release
 ) &
 (
-  step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final "${spare[@]}"
-  step gray-bus-doc python3 scripts/gray_bus_doc.py build/spare/verify/gray_bus/drb_top/gray_bus_table.txt \
+  step verify make --no-print-directory verify SUBCH_STAGE=final TOP_STAGE=final "${metal[@]}"
+  step gray-bus-doc python3 scripts/gray_bus_doc.py build/metal/verify/gray_bus/drb_top/gray_bus_table.txt \
     "$out/gray_bus_table.rst" --commit "$commit" --run "${SIGNOFF_RUN:-not numbered}"
-  step check-spares make --no-print-directory check-spares
-  step netlist-sim make --no-print-directory netlist-sim "${spare[@]}"
-  step verify-cases make --no-print-directory verify-cases SUBCH_STAGE=final TOP_STAGE=final "${spare[@]}"
+  step check-spares make --no-print-directory check-spares-metal
+  step netlist-sim make --no-print-directory netlist-sim "${metal[@]}"
+  step verify-cases make --no-print-directory verify-cases SUBCH_STAGE=final TOP_STAGE=final "${metal[@]}"
   step check-spares-case make --no-print-directory check-spares-case
-  step netlist-sim-case make --no-print-directory netlist-sim-case "${spare[@]}"
-  step handoff make --no-print-directory handoff HANDOFF_FLOW=no HANDOFF_SPARES=yes HANDOFF_ROOT=build/spare/handoff \
-    "${spare[@]}"
+  step netlist-sim-case make --no-print-directory netlist-sim-case "${metal[@]}"
+  step handoff make --no-print-directory handoff HANDOFF_FLOW=no HANDOFF_SPARES=yes HANDOFF_ROOT=build/metal/handoff \
+    "${metal[@]}"
 ) &
 wait
 

@@ -1,0 +1,767 @@
+# Metal-only change from spare cells
+#
+# Reads the released top, with its spare flops already off their clock leaves and those leaves'
+# branches to them cut, and the spare-mapped cones of the change, takes the nearest free spare of
+# each mapped gate and register, wires them in and hangs every spare flop on the core_clk leaf
+# that passes nearest to it. Writes the layout with its new connections, the wires of every net that
+# must be routed again taken out, and the list of nets for the routing stage. No cell is added,
+# removed, moved or resized.
+
+source flow/platform.tcl
+source flow/$::env(FLOW_LEVEL).tcl
+set build $::env(FLOW_BUILD)
+set start $::env(FLOW_START)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach abstract $::env(FLOW_ABSTRACTS) {
+  read_lef $abstract.lef
+}
+read_def $build/metal_pruned.def
+source $build/metal_patch.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc net_named {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return $net
+}
+
+# Collect the free spares by master
+# A spare gate is free while its output drives nothing, and a spare flop while its QN does.
+set free [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp "^${spare_prefix}(\\d+)_" $name -> group]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master in [list $spare_tie_low $spare_tie_high]} {
+    continue
+  }
+  incr spare_count
+  set output [$inst findITerm [expr {$master eq "SDFHx1_ASAP7_75t_R" ? "QN" : "Y"}]]
+  if {[$output getNet] ne "NULL"} {
+    continue
+  }
+  dict lappend free $master $inst
+}
+puts "Metal: $spare_count spare cells, [llength [concat {*}[dict values $free]]] free"
+
+# Find the layout net of each leaf
+set net_of [dict create]
+set anchor_of [dict create]
+foreach leaf $metal_leaves {
+  lassign $leaf name inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no leaf register $inst_name in the layout"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [net_named $name]
+    $iterm connect $net
+  }
+  dict set net_of $name $net
+  dict set anchor_of $name [list [center $inst]]
+}
+
+# Anchor each mapped net at the registers that it reaches
+# A net's anchor is the set of leaf registers in its fan-in and the changed registers that it
+# feeds; a spare is taken nearest to the mean of its nets' anchors.
+set changed_at [dict create]
+foreach entry $metal_changed_registers {
+  lassign $entry name data
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no changed register $name in the layout"
+  }
+  dict lappend anchor_of $data [center $inst]
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach gate $metal_gates {
+    lassign $gate name master pins
+    set points {}
+    foreach {pin net} $pins {
+      if {$pin ne "Y" && [dict exists $anchor_of $net]} {
+        lappend points {*}[dict get $anchor_of $net]
+      }
+    }
+    set output [dict get $pins Y]
+    if {[dict exists $anchor_of $output]} {
+      lappend points {*}[dict get $anchor_of $output]
+    }
+    dict set anchor_of $output [lsort -unique $points]
+  }
+  foreach entry $metal_new_registers {
+    lassign $entry name data output
+    if {[dict exists $anchor_of $data]} {
+      dict set anchor_of $output [dict get $anchor_of $data]
+    }
+  }
+}
+
+proc mean {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  set n [llength $points]
+  list [expr {$sx / $n}] [expr {$sy / $n}]
+}
+
+# Take the free spare of a master nearest to a point, from a group with room
+# A group gives at most metal_group_use of its cells to the change: the router could not reach all
+# pins where a change took most of one group's cells, which stand side by side.
+set group_use [dict create]
+proc spare_group {inst} {
+  regexp "^${::spare_prefix}(\\d+)_" [$inst getName] -> group
+  return $group
+}
+
+proc give_spare {master inst} {
+  global free group_use
+  dict lappend free $master $inst
+  dict incr group_use [spare_group $inst] -1
+}
+
+proc take_spare {master point} {
+  global free group_use metal_group_use
+  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    error "no free spare $master left"
+  }
+  set best {}
+  set index 0
+  foreach inst [dict get $free $master] {
+    set group [spare_group $inst]
+    if {[dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use} {
+      incr index
+      continue
+    }
+    lassign [center $inst] x y
+    set d [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$best eq {} || $d < [lindex $best 0]} {
+      set best [list $d $index $inst]
+    }
+    incr index
+  }
+  if {$best eq {}} {
+    error "no group with room has a free spare $master"
+  }
+  dict set free $master [lreplace [dict get $free $master] [lindex $best 1] [lindex $best 1]]
+  dict incr group_use [spare_group [lindex $best 2]]
+  return [lindex $best 2]
+}
+
+# Rewire a spare's pin onto a net, freeing it from its tie
+set rerouted [dict create]
+set stubbed [dict create]
+proc rewire {iterm net} {
+  global rerouted stubbed
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {$old eq $net} {
+      return
+    }
+    dict set rerouted [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  if {[$net getWire] ne "NULL"} {
+    dict lappend stubbed [$net getName] $iterm
+  }
+}
+
+# Take a spare for each new register and mapped gate
+# Each first takes the free spare nearest to its anchor. Then, pass by pass, each gives its spare
+# back and takes the free one nearest to the mean of the places that it connects to: the leaf
+# registers and cut drivers that its inputs come from, the changed registers that it feeds and
+# the spares that its neighbours hold, so that the change gathers along its paths. A register goes
+# by its data input alone: its output leaves at the clock edge and has the cycle to travel.
+set cells {}
+foreach entry $metal_new_registers {
+  lassign $entry name data output
+  lappend cells [list $name SDFHx1_ASAP7_75t_R [list D $data QN $output] register]
+}
+foreach gate $metal_gates {
+  lassign $gate name master pins
+  lappend cells [list $name $master $pins gate]
+}
+set fixed [dict create]
+# Find the clock port at the root of a clock net
+proc clock_root {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set next {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq {}} {
+      return {}
+    }
+    set net $next
+  }
+  return {}
+}
+
+set reach_points [dict create]
+set leaf_weight [dict create]
+foreach leaf $metal_leaves {
+  set name [lindex $leaf 0]
+  dict set fixed $name [dict get $anchor_of $name]
+  foreach iterm [[dict get $net_of $name] getITerms] {
+    dict lappend reach_points $name [pin_center $iterm]
+  }
+  set weight $metal_register_weight
+  set clock [[$block findInst [lindex $leaf 1]] findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [clock_root [$clock getNet]] ni [list $metal_clock_port {}]} {
+    set weight [expr {$weight * $metal_crossing_weight}]
+  }
+  dict set leaf_weight $name $weight
+}
+foreach entry $metal_changed_registers {
+  lassign $entry name data
+  for {set weight 0} {$weight < $metal_register_weight} {incr weight} {
+    dict lappend fixed $data [center [$block findInst $name]]
+  }
+}
+
+# Find the pin of a layout net nearest to a point
+# A cell that reads a net of the layout taps its wire where it passes, so the cell is drawn to the
+# net's nearest pin rather than to its driver.
+proc nearest_point {points point} {
+  set best {}
+  foreach candidate $points {
+    set d [expr {hypot([lindex $candidate 0] - [lindex $point 0], [lindex $candidate 1] - [lindex $point 1])}]
+    if {$best eq {} || $d < [lindex $best 0]} {
+      set best [list $d $candidate]
+    }
+  }
+  return [lindex $best 1]
+}
+set net_cells [dict create]
+foreach cell $cells {
+  foreach {pin net} [lindex $cell 2] {
+    dict lappend net_cells $net [lindex $cell 0]
+  }
+}
+set taken [dict create]
+set metal_changed_moved {}
+foreach cell $cells {
+  lassign $cell name master pins kind
+  set points {}
+  foreach {pin net} $pins {
+    if {[dict exists $anchor_of $net]} {
+      lappend points {*}[dict get $anchor_of $net]
+    }
+  }
+  dict set taken $name [take_spare $master [mean [lsort -unique $points]]]
+}
+# Weigh a net of the change that a crossing's register feeds as that register's net
+# Such a net carries the crossing's bounded path on to its register, so the cells along it are
+# drawn together.
+set driver_cell [dict create]
+foreach cell $cells {
+  foreach {pin net} [lindex $cell 2] {
+    if {$pin in {Y QN}} {
+      dict set driver_cell $net $cell
+    }
+  }
+}
+proc crossing_fed {net seen} {
+  global driver_cell leaf_weight metal_register_weight
+  if {[dict exists $leaf_weight $net]} {
+    return [expr {[dict get $leaf_weight $net] > $metal_register_weight}]
+  }
+  if {![dict exists $driver_cell $net] || $net in $seen} {
+    return 0
+  }
+  lassign [dict get $driver_cell $net] name master pins kind
+  if {$kind eq "register"} {
+    return 0
+  }
+  foreach {pin other} $pins {
+    if {$pin ni {Y QN} && [crossing_fed $other [concat $seen $net]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set net_weight [dict create]
+foreach net [dict keys $net_cells] {
+  dict set net_weight $net [expr {[crossing_fed $net {}] ? $metal_register_weight * $metal_crossing_weight : 1}]
+}
+
+for {set pass 0} {$pass < $metal_place_passes} {incr pass} {
+  set moved 0
+  foreach cell $cells {
+    lassign $cell name master pins kind
+    set points {}
+    set here [center [dict get $taken $name]]
+    foreach {pin net} $pins {
+      if {$kind eq "register" && $pin ne "D"} {
+        continue
+      }
+      if {[dict exists $reach_points $net]} {
+        for {set weight 0} {$weight < [dict get $leaf_weight $net]} {incr weight} {
+          lappend points [nearest_point [dict get $reach_points $net] $here]
+        }
+      } elseif {[dict exists $fixed $net]} {
+        lappend points {*}[dict get $fixed $net]
+      }
+      foreach other [dict get $net_cells $net] {
+        if {$other ne $name} {
+          for {set weight 0} {$weight < [dict get $net_weight $net]} {incr weight} {
+            lappend points [center [dict get $taken $other]]
+          }
+        }
+      }
+    }
+    if {$points eq {}} {
+      continue
+    }
+    set old [dict get $taken $name]
+    give_spare $master $old
+    set inst [take_spare $master [mean $points]]
+    dict set taken $name $inst
+    if {$inst ne $old} {
+      incr moved
+    }
+  }
+  puts "Metal: placement pass [expr {$pass + 1}] moves $moved cells to other spares"
+  if {$moved == 0} {
+    break
+  }
+}
+
+# Drive each long net of the change through spare buffers
+# A net whose loads lie more than metal_buffer_reach microns from its driver gets a spare BUFx4
+# next to the driver, and one more for each further metal_buffer_reach, along the line to its
+# loads; the spare gates are all x1 and cannot drive such a wire within the slew limit. A net of
+# the layout whose new loads lie more than metal_tap_reach microns from its nearest pin gets one
+# there too, so that the layout's own driver, often an x1 gate, sees one pin more and no wire,
+# where a free BUFx4 or BUFx2 stands within metal_tap_reach of that pin.
+# Find the nearest free spare buffer of either strength to a point, in a group with room
+proc nearest_buffer {point} {
+  global free group_use metal_group_use
+  set best {}
+  foreach master {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    if {![dict exists $free $master]} {
+      continue
+    }
+    foreach inst [dict get $free $master] {
+      set group [spare_group $inst]
+      if {[dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use} {
+        continue
+      }
+      lassign [center $inst] x y
+      set d [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$best eq {} || $d < [lindex $best 0]} {
+        set best [list $d $master]
+      }
+    }
+  }
+  return $best
+}
+
+proc cell_place {name} {
+  global taken fixed
+  return [center [dict get $taken $name]]
+}
+set buffer_count 0
+foreach net [lsort [dict keys $net_cells]] {
+  set driver {}
+  set loads {}
+  foreach cell $cells {
+    lassign $cell name master pins kind
+    foreach {pin other} $pins {
+      if {$other ne $net} {
+        continue
+      }
+      if {$pin in {Y QN}} {
+        set driver [cell_place $name]
+      } else {
+        lappend loads [list $name $pin]
+      }
+    }
+  }
+  if {$driver eq {} && [dict exists $fixed $net] && [dict exists $anchor_of $net] && [lsearch -index 0 $metal_leaves $net] >= 0} {
+    set driver [lindex [dict get $anchor_of $net] 0]
+  }
+  set points {}
+  foreach load $loads {
+    lappend points [cell_place [lindex $load 0]]
+  }
+  foreach entry $metal_changed_registers {
+    if {[lindex $entry 1] eq $net} {
+      lappend points [center [$block findInst [lindex $entry 0]]]
+    }
+  }
+  if {$driver eq {} || $points eq {}} {
+    continue
+  }
+  set target [mean $points]
+  if {[dict exists $reach_points $net]} {
+    set driver [nearest_point [dict get $reach_points $net] $target]
+  }
+  set reach [expr {$metal_buffer_reach * $units}]
+  set length [expr {abs([lindex $target 0] - [lindex $driver 0]) + abs([lindex $target 1] - [lindex $driver 1])}]
+  if {[dict exists $reach_points $net]} {
+    if {$length <= $metal_tap_reach * $units} {
+      continue
+    }
+    set stages [expr {int(ceil($length / $reach))}]
+  } else {
+    if {$length <= $reach} {
+      continue
+    }
+    set stages [expr {int(ceil($length / $reach)) - 1}]
+  }
+  set source $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set point [list [expr {[lindex $driver 0] + ([lindex $target 0] - [lindex $driver 0]) * $fraction}] \
+      [expr {[lindex $driver 1] + ([lindex $target 1] - [lindex $driver 1]) * $fraction}]]
+    set found [nearest_buffer $point]
+    if {$found eq {} || ($stage == 0 && [dict exists $reach_points $net]
+        && [lindex $found 0] > $metal_tap_reach * $units)} {
+      break
+    }
+    lassign $found distance master
+    set buffer "metal_buffer_[incr buffer_count]"
+    set output "${buffer}_out"
+    dict set taken $buffer [take_spare $master $point]
+    lappend cells [list $buffer $master [list A $source Y $output] gate]
+    set source $output
+  }
+  if {$source eq $net} {
+    puts "Metal: net $net, [format %.1f [expr {$length / $units}]] um from its tap to its loads, has no buffer near the tap"
+    continue
+  }
+  set rebuilt {}
+  foreach cell $cells {
+    lassign $cell name master pins kind
+    if {![string match metal_buffer_* $name] || [lindex $pins 1] ne $net} {
+      set new_pins {}
+      foreach {pin other} $pins {
+        if {$other eq $net && $pin ni {Y QN} && [lsearch -index 0 $loads $name] >= 0} {
+          set other $source
+        }
+        lappend new_pins $pin $other
+      }
+      set pins $new_pins
+    }
+    lappend rebuilt [list $name $master $pins $kind]
+  }
+  set cells $rebuilt
+  foreach entry $metal_changed_registers {
+    if {[lindex $entry 1] eq $net} {
+      lappend metal_changed_moved [list [lindex $entry 0] $source]
+    }
+  }
+  puts "Metal: net $net, [format %.1f [expr {$length / $units}]] um from driver to loads, takes\
+    [expr {[llength [lsearch -all -glob [lmap cell $cells {lindex $cell 0}] metal_buffer_*]]}] buffers so far"
+}
+
+# Wire the spares in
+set used {}
+foreach cell $cells {
+  lassign $cell name master pins kind
+  set inst [dict get $taken $name]
+  foreach {pin net_name} $pins {
+    set net [expr {[dict exists $net_of $net_name] ? [dict get $net_of $net_name] : [net_named $net_name]}]
+    dict set net_of $net_name $net
+    set iterm [$inst findITerm $pin]
+    if {$pin in {Y QN}} {
+      $iterm connect $net
+    } else {
+      rewire $iterm $net
+    }
+  }
+  if {$kind eq "register"} {
+    lappend used [list [$inst getName] $master "register $name"]
+  } else {
+    lappend used [list [$inst getName] $master "gate $name driving [dict get $pins Y]"]
+  }
+}
+
+# Cut the changed registers' data pins over to their new cones
+foreach entry $metal_changed_registers {
+  lassign $entry name data
+  foreach moved $metal_changed_moved {
+    if {[lindex $moved 0] eq $name} {
+      set data [lindex $moved 1]
+    }
+  }
+  set iterm [[$block findInst $name] findITerm D]
+  set old [$iterm getNet]
+  dict set rerouted [$old getName] 1
+  $iterm disconnect
+  $iterm connect [dict get $net_of $data]
+}
+
+# Collect the core clock's leaves and the nets of its tree above them
+set leaves {}
+set trunks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  if {[clock_root $net] eq $metal_clock_port} {
+    if {[string match clknet_leaf_* [$net getName]]} {
+      lappend leaves $net
+    } else {
+      lappend trunks $net
+    }
+  }
+}
+puts "Metal: [llength $leaves] leaves and [llength $trunks] nets above them in the tree of $metal_clock_port"
+
+# Collect the spare flops, which the cut has taken off their release 1.2 leaves
+# A used flop hangs on the leaf of one of the registers that its cone reads, so that its clock
+# arrives with theirs: some leaves are gated, and some near the tree's root come early.
+set used_flops {}
+foreach entry $used {
+  if {[lindex $entry 1] eq "SDFHx1_ASAP7_75t_R"} {
+    lappend used_flops [lindex $entry 0]
+  }
+}
+set register_leaves {}
+foreach leaf $metal_leaves {
+  set clock [[$block findInst [lindex $leaf 1]] findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"
+      && [clock_root [$clock getNet]] eq $metal_clock_port} {
+    lappend register_leaves [$clock getNet]
+  }
+}
+set register_leaves [lsort -unique $register_leaves]
+puts "Metal: [llength $register_leaves] leaves of the registers that the cones read take the used flops"
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]] && [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_R"} {
+    if {[[$inst findITerm CLK] getNet] ne "NULL"} {
+      error "spare flop [$inst getName] is still on a clock net"
+    }
+    lappend spare_flops $inst
+  }
+}
+set old_leaf [dict create]
+set listing [open $build/metal_prune.rpt]
+while {[gets $listing line] >= 0} {
+  if {[lindex $line 0] eq "flop"} {
+    dict set old_leaf [lindex $line 1] [lindex $line 2]
+  }
+}
+close $listing
+
+# Tap only the layers that the settings name
+regexp {M(\d+)-M(\d+)} $metal_tap_layer_range -> low high
+set metal_tap_layers {}
+for {set level $low} {$level <= $high} {incr level} {
+  lappend metal_tap_layers M$level
+}
+
+# Find the nearest wire of a kept net, or the nearest pin of a net without wires
+# Returns the distance and, for a wire, the layer and box of its nearest piece, on which the
+# branch ends where the router finds it best.
+proc nearest_wire {net x y} {
+  set best {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::metal_tap_layers
+        || max([$shape getDX], [$shape getDY]) < $::metal_tap_length * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      continue
+    }
+    set x1 [$shape xMin]
+    set y1 [$shape yMin]
+    set x2 [$shape xMax]
+    set y2 [$shape yMax]
+    set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+    set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+    set d [expr {hypot($dx, $dy)}]
+    if {$best eq {} || $d < [lindex $best 0]} {
+      set best [list $d [[$shape getTechLayer] getName] [list $x1 $y1 $x2 $y2]]
+    }
+  }
+  return $best
+}
+
+proc nearest_pin {net x y skip} {
+  set best {}
+  foreach other [$net getITerms] {
+    if {[string match "${::spare_prefix}*" [[$other getInst] getName]] || $other in $skip} {
+      continue
+    }
+    lassign [pin_center $other] px py
+    set d [expr {hypot($px - $x, $py - $y)}]
+    if {$best eq {} || $d < [lindex $best 0]} {
+      set best [list $d $other]
+    }
+  }
+  return $best
+}
+
+# Hang each spare flop on the core clock leaf that passes nearest to it
+# The leaf keeps its wires, and the router adds a branch from the flop to a tap on the nearest of
+# them. Where no leaf passes within metal_clock_reach, a net of the tree above the leaves that
+# passes nearer takes an unused flop: its driver is stronger, and it feeds many leaves alike.
+set taps [dict create]
+set clock_report [open $build/metal_clock.rpt w]
+puts $clock_report [format "%-24s %-34s %-34s %9s %s" Flop "Release 1.2 leaf" "New leaf" "Distance" "To"]
+set farthest 0.0
+set beyond 0
+foreach inst $spare_flops {
+  set iterm [$inst findITerm CLK]
+  lassign [pin_center $iterm] x y
+  set best {}
+  set candidates [expr {[$inst getName] in $used_flops ? $register_leaves : $leaves}]
+  foreach net $candidates {
+    if {[dict exists $rerouted [$net getName]]} {
+      set found [nearest_pin $net $x $y {}]
+      set kind pin
+    } else {
+      set found [nearest_wire $net $x $y]
+      set kind wire
+    }
+    if {$found ne {} && ($best eq {} || [lindex $found 0] < [lindex $best 0])} {
+      set best [list [lindex $found 0] $net $kind [lrange $found 1 end]]
+    }
+  }
+  if {[lindex $best 0] > $metal_clock_reach * $units && [$inst getName] ni $used_flops} {
+    foreach net $trunks {
+      set found [nearest_wire $net $x $y]
+      if {$found ne {} && [lindex $found 0] < [lindex $best 0]} {
+        set best [list [lindex $found 0] $net wire [lrange $found 1 end]]
+      }
+    }
+  }
+  lassign $best distance net kind where
+  $iterm connect $net
+  if {$kind eq "wire"} {
+    dict lappend stubbed [$net getName] $iterm
+    dict lappend taps [$net getName] [list [$inst getName]/CLK {*}$where]
+  }
+  set um [expr {$distance / $units}]
+  set farthest [expr {max($farthest, $um)}]
+  if {$um > $metal_clock_reach} {
+    incr beyond
+  }
+  puts $clock_report [format "%-24s %-34s %-34s %9.2f %s" [$inst getName] \
+    [expr {[dict exists $old_leaf [$inst getName]] ? [dict get $old_leaf [$inst getName]] : "-"}] \
+    [$net getName] $um $kind]
+}
+close $clock_report
+puts "Metal: [llength $spare_flops] spare flops on $metal_clock_port leaves, farthest [format %.2f $farthest] um from the leaf,\
+  $beyond beyond $metal_clock_reach um"
+
+# Take out the wires of every net that is routed again
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {[dict exists $stubbed $name]} {
+    dict unset stubbed $name
+  }
+}
+foreach net [$block getNets] {
+  if {[string match metal_* [$net getName]]} {
+    dict set rerouted [$net getName] 1
+  }
+}
+
+# Tap each kept net that gains pins at its nearest wire
+# Every pin that a kept net gains is joined by a branch to a tap on the net's nearest wire, or to
+# the net's nearest pin where the net has no wires.
+set listing [open $build/metal_nets.txt w]
+foreach name [lsort [dict keys $rerouted]] {
+  puts $listing "route $name"
+}
+foreach name [lsort [dict keys $stubbed]] {
+  set net [$block findNet $name]
+  set added [dict get $stubbed $name]
+  set words {}
+  foreach iterm $added {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [pin_center $iterm] x y
+    set tap {}
+    if {[dict exists $taps $name]} {
+      foreach entry [dict get $taps $name] {
+        if {[lindex $entry 0] eq $pin} {
+          set tap [lrange $entry 1 end]
+        }
+      }
+    }
+    if {$tap eq {}} {
+      set found [nearest_wire $net $x $y]
+      if {$found ne {}} {
+        set tap [lrange $found 1 end]
+      }
+    }
+    if {$tap ne {}} {
+      lassign $tap layer box
+      lappend words "pin=$pin" "tap=$layer,[join $box ,]"
+    } else {
+      set found [nearest_pin $net $x $y $added]
+      set other [lindex $found 1]
+      lappend words "pin=$pin" "pin=[[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  puts $listing "branch $name [join $words]"
+}
+close $listing
+
+# List the spares that the change uses
+set listing [open $build/metal_used.txt w]
+foreach entry $used {
+  puts $listing [join $entry "\t"]
+}
+close $listing
+puts "Metal: [llength $used] spares used, [dict size $rerouted] nets to route, [dict size $stubbed] kept nets gain branches"
+
+write_db $build/metal_edit.odb
+write_def $build/metal_edit.def

@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+# Spare flops off their clock leaves
+"""Take the spare flops' clock pins off their leaves and cut the branches that served them.
+
+Reads a routed DEF and the LEFs, removes every clock pin of a cell whose name starts with PREFIX
+from its net, and prunes that net's wiring: a wire piece or via that reaches no pin of a cell that the net
+still connects and has an end (a wire's end or a via's layer) that meets no other piece is
+dropped, again and again, so that only the branches that reach kept pins stay. A patch that the router added for minimum area counts as
+no piece, and stays while it touches a kept one. Every other line is written unchanged. Fails on a DEF
+statement of a pruned net that it cannot read.
+
+Pieces on a metal layer above TOP, and vias that reach one, stay, so that those layers keep their
+masks.
+
+Usage: metal_prune.py IN.def OUT.def PREFIX TOP LEF... > REPORT
+"""
+
+import re
+import sys
+from collections import defaultdict
+
+if len(sys.argv) < 6:
+    sys.exit(__doc__)
+in_path, out_path, prefix, top = sys.argv[1:5]
+lef_paths = sys.argv[5:]
+top_level = int(top.lstrip("M"))
+
+# Read cell sizes, layer widths and via layers from the LEFs
+sizes = {}
+widths = {}
+via_layers = {}
+for path in lef_paths:
+    macro = None
+    layer = None
+    via = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            macro = words[1]
+        elif words[0] == "SIZE" and macro:
+            sizes[macro] = (float(words[1]), float(words[3]))
+        elif words[0] == "LAYER" and len(words) == 2 and via is None and macro is None:
+            layer = words[1]
+        elif words[0] == "WIDTH" and layer and macro is None and via is None:
+            widths.setdefault(layer, float(words[1]))
+        elif words[0] == "VIA" and len(words) >= 2 and macro is None:
+            via = words[1]
+            via_layers[via] = []
+        elif words[0] == "LAYER" and via:
+            via_layers[via].append(words[1])
+        elif words[0] == "END" and len(words) > 1:
+            if words[1] == via:
+                via = None
+            elif words[1] == macro:
+                macro = None
+            elif words[1] == layer:
+                layer = None
+
+text = open(in_path).read()
+scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, flags=re.M).group(1))
+
+# Read the DEF's own vias
+vias_section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, flags=re.S | re.M)
+if vias_section:
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", vias_section.group(1), flags=re.S | re.M):
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        if layers:
+            via_layers[name] = list(layers.groups())
+        else:
+            via_layers[name] = re.findall(r"\+ RECT (\S+)", body)
+
+# Read the placed cells' boxes
+boxes = {}
+components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, flags=re.S | re.M).group(1)
+for name, master, x, y, orient in re.findall(
+        r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components, flags=re.M):
+    if master not in sizes:
+        continue
+    width, height = (value * scale for value in sizes[master])
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    boxes[name.replace("\\", "")] = (int(x), int(y), int(x) + width, int(y) + height)
+
+
+def metal_layers(via):
+    layers = [layer for layer in via_layers.get(via, []) if layer.startswith("M")]
+    if len(layers) != 2:
+        sys.exit(f"metal_prune: via {via} has metal layers {layers}")
+    return layers
+
+
+# Parse a net's routing into pieces: (layer, box) lists
+def pieces(routing, net):
+    result = []
+    for statement in re.split(r"\s(?:\+ ROUTED|NEW)\s", " " + routing):
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        layer = words[0]
+        rest = words[1:]
+        if rest and rest[0] == "TAPER":
+            rest = rest[1:]
+        points = []
+        via = None
+        rect = None
+        index = 0
+        while index < len(rest):
+            if rest[index] == "(":
+                close = rest.index(")", index)
+                points.append(rest[index + 1:close])
+                index = close + 1
+            elif rest[index] == "RECT":
+                close = rest.index(")", index)
+                rect = [int(value) for value in rest[index + 2:close]]
+                index = close + 1
+            else:
+                via = rest[index]
+                index += 1
+        coords = []
+        for point in points:
+            x = coords[-1][0] if point[0] == "*" else int(point[0])
+            y = coords[-1][1] if point[1] == "*" else int(point[1])
+            coords.append((x, y))
+        if not coords:
+            sys.exit(f"metal_prune: unread routing of {net}: {statement}")
+        half = widths.get(layer, 0.018) * scale / 2
+        shapes = []
+        if rect:
+            x, y = coords[0]
+            shapes.append((layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])))
+        elif len(coords) >= 2:
+            for (x1, y1), (x2, y2) in zip(coords, coords[1:]):
+                shapes.append((layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)))
+        if via:
+            x, y = coords[-1]
+            for via_layer in metal_layers(via):
+                shapes.append((via_layer, (x - 1, y - 1, x + 1, y + 1)))
+        if not shapes:
+            x, y = coords[0]
+            shapes.append((layer, (x - half, y - half, x + half, y + half)))
+
+        # Ends that must meet another piece: a wire's two ends, a via's two layers
+        ports = []
+        if not rect and len(coords) >= 2:
+            for x, y in (coords[0], coords[-1]):
+                ports.append((layer, (x, y, x, y)))
+        if via:
+            x, y = coords[-1]
+            ports = [port for port in ports if (port[1][0] + port[1][2]) / 2 != x or (port[1][1] + port[1][3]) / 2 != y]
+            for via_layer in metal_layers(via):
+                ports.append((via_layer, (x, y, x, y)))
+        result.append((statement, shapes, rect is not None, ports))
+    return result
+
+
+PATCH_REACH = 60
+
+
+def inside(a, cell):
+    x = (a[0] + a[2]) / 2
+    y = (a[1] + a[3]) / 2
+    return cell[0] < x < cell[2] and cell[1] < y < cell[3]
+
+
+def overlap(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def touch(a, b):
+    return a[0] <= b[2] + 1 and b[0] <= a[2] + 1 and a[1] <= b[3] + 1 and b[1] <= a[3] + 1
+
+
+# Prune each net that loses spare clock pins
+nets_section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, flags=re.S | re.M)
+out_entries = []
+pruned_nets = 0
+dropped_pieces = 0
+dropped_pins = 0
+report = []
+for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flags=re.S | re.M):
+    head, name, entry = match.group(1), match.group(2), match.group(3)
+    connections = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+    spare_clocks = [(inst, pin) for inst, pin in connections if inst.startswith(prefix) and pin == "CLK"]
+    if not spare_clocks:
+        out_entries.append(match.group(0))
+        continue
+    routed = re.search(r"\+ ROUTED (.*?)(?=\s\+ |\s*;$)", entry, flags=re.S)
+    new_entry = entry
+    for inst, pin in spare_clocks:
+        new_entry = new_entry.replace(f" ( {inst} {pin} )", "", 1)
+        dropped_pins += 1
+        report.append(f"flop {inst} {name}")
+    if routed:
+        items = pieces(routed.group(0)[len("+ ROUTED "):], name)
+        kept_cells = [boxes[inst.replace("\\", "")] for inst, pin in connections
+                      if (inst, pin) not in spare_clocks and inst != "PIN" and inst.replace("\\", "") in boxes]
+        terminal = [any(layer == "M1" and any(inside(box, cell) for cell in kept_cells) for layer, box in shapes)
+                    for _, shapes, _, _ in items]
+        patch = [is_patch for _, _, is_patch, _ in items]
+        fixed = [any(int(layer.lstrip("M")) > top_level for layer, _ in shapes) for _, shapes, _, _ in items]
+        neighbours = defaultdict(set)
+        by_layer = defaultdict(list)
+        for index, (_, shapes, _, _) in enumerate(items):
+            for layer, box in shapes:
+                by_layer[layer].append((box, index))
+        for layer, entries in by_layer.items():
+            for i in range(len(entries)):
+                for j in range(i + 1, len(entries)):
+                    if entries[i][1] != entries[j][1] and touch(entries[i][0], entries[j][0]):
+                        neighbours[entries[i][1]].add(entries[j][1])
+                        neighbours[entries[j][1]].add(entries[i][1])
+        alive = set(range(len(items)))
+        changed = True
+        while changed:
+            changed = False
+            for index in sorted(alive):
+                if terminal[index] or patch[index] or fixed[index]:
+                    continue
+                ports = items[index][3]
+                if ports:
+                    dangling = any(not any(other != index and other in alive and not patch[other] and overlap(port, box)
+                                           for box, other in by_layer[layer])
+                                   for layer, port in ports)
+                else:
+                    dangling = len([other for other in neighbours[index] & alive if not patch[other]]) <= 1
+                if dangling:
+                    alive.discard(index)
+                    changed = True
+
+        # Keep a patch while a kept piece lies near it on its layer
+        for index in range(len(items)):
+            if not patch[index]:
+                continue
+            near = False
+            for layer, box in items[index][1]:
+                grown = (box[0] - PATCH_REACH, box[1] - PATCH_REACH, box[2] + PATCH_REACH, box[3] + PATCH_REACH)
+                near = near or any(other in alive and not patch[other] and touch(grown, other_box)
+                                   for other_box, other in by_layer[layer])
+            if not near:
+                alive.discard(index)
+        statements = [items[index][0] for index in sorted(alive)]
+        dropped_pieces += len(items) - len(alive)
+        report.append(f"{name}: {len(spare_clocks)} spare clock pins, {len(items) - len(alive)} of {len(items)} wire pieces cut")
+        routing = "+ ROUTED " + "\n      NEW ".join(statements) if statements else ""
+        new_entry = new_entry.replace(routed.group(0), routing, 1)
+    pruned_nets += 1
+    out_entries.append(head + new_entry)
+
+body = "\n".join(out_entries) + "\n"
+with open(out_path, "w") as out:
+    out.write(text[:nets_section.start(1)] + body + text[nets_section.end(1):])
+print("\n".join(report))
+print(f"metal_prune: {dropped_pins} spare clock pins off {pruned_nets} nets, {dropped_pieces} wire pieces cut")

@@ -1,0 +1,291 @@
+# Read return buffer top sign-off, release 1.3 metal-only change
+include = "signoff/drb_top.limits.toml"
+name = "drb_top-metal"
+
+# The single-threaded constraint audit took 40 minutes of a 60-minute time-out on a loaded machine
+patience = 6
+design = "designs/drb_top_metal.json"
+
+[files]
+synth = "build/metal/drb_top/synth.v"
+def = "build/metal/drb_top/final.def"
+gds = "build/metal/drb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/drb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/drb_top_shift.sdc"]
+
+# Drivers, loads and the tester's timing in shift
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Memories and the hardened partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "drb_subch"
+lef = "build/spare/drb_subch/abstract/drb_subch.lef"
+gds = "build/spare/drb_subch/final.gds"
+lib = { slow = "build/spare/drb_subch/abstract/drb_subch_SS.lib", typical = "build/spare/drb_subch/abstract/drb_subch_TT.lib", fast = "build/spare/drb_subch/abstract/drb_subch_FF.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset, asynchronous, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+modes = ["func"]
+reason = "the fabric reset, asynchronous, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rd_rst*_n"]
+to = ["u_sched_if.u_rd_reset_sync*"]
+reason = "each PHY's read clock reset, asynchronous, two stages into core_clk at the scheduler interface"
+
+[[crossing]]
+scheme = "other"
+from = ["rd_rst*_n"]
+to = ["u_subch*.rd_rst_n"]
+reason = "each PHY's read clock reset into its partition, which synchronizes it into both of its clocks under its own sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["u_timestamp.gray_q*"]
+to = ["u_subch*.ts_gray"]
+reason = "the Gray timestamp copies, whose two-stage synchronizer into rd_clk lies inside each partition under its own sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["reset_subch_q"]
+to = ["u_subch*.core_rst_n"]
+modes = ["func"]
+reason = "the partitions' synchronous core reset, which each partition also takes through a reset synchronizer into rd_clk under its own sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "chain ends on scan_out, the top's own and the partitions', which no functional receiver reads while scan_en is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request_q"]
+reason = "the AHB request level, two stages into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.xfer_write_q", "u_ahb_regs.xfer_addr_q*", "u_ahb_regs.xfer_wdata_q*"]
+reason = "the AHB command, held from before the request until the core side has finished, taken on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.core_up_q", "u_ahb_regs.xfer_idle_q", "u_ahb_regs.ack_q"]
+reason = "the core side's handshake status, two stages into fab_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.rdata_q*", "u_ahb_regs.error_q"]
+reason = "the read data and response, held from before the acknowledge until the fabric side has taken them on the synchronized acknowledge"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a subordinate treats IDLE and BUSY alike as no transfer, and NONSEQ and SEQ alike as a transfer, so only HTRANS[1] is read"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[power]
+workload = "test=workload"
+
+# Release 1.3 against release 1.2
+# The start is release 1.2's routed and filled top, built by the flow from the released files.
+# The change is made in metal and via layers alone: the new registers and gates are spare cells
+# of release 1.2, wired in with their inputs taken off their ties, and every spare flop's clock
+# pin moves to a nearby core_clk leaf. Every cell, fill included, stays where it is. The change
+# routes on M2 to M7 and reaches M1 at the pins, and the branches that it cuts out of the clock
+# leaves ran up to M7, so M8, M9 and the cuts above V6 keep release 1.2's masks.
+[frozen]
+start = "build/spare/drb_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.3 wires spare cells in metal alone: the spares of the new logic change their connections, and the spare flops' clock pins move to the core_clk leaves whose wires pass nearest"
+# Begin of the cells and nets that the change uses, written by scripts/metal_frozen_except.py
+# 59 used spare cells and 81 clock leaves
+except = [
+  "spare_020_bufx2_1",
+  "spare_020_bufx4_1",
+  "spare_020_invx1_2",
+  "spare_036_oai21x1_1",
+  "spare_037_and2x2_1",
+  "spare_037_bufx2_1",
+  "spare_042_ao22x1_1",
+  "spare_042_bufx2_1",
+  "spare_042_bufx4_1",
+  "spare_042_invx1_2",
+  "spare_042_oai21x1_1",
+  "spare_042_oai22x1_1",
+  "spare_043_ao22x1_1",
+  "spare_043_bufx4_1",
+  "spare_043_invx1_1",
+  "spare_043_invx1_2",
+  "spare_043_oai21x1_1",
+  "spare_043_or2x2_1",
+  "spare_047_aoi21x1_1",
+  "spare_047_bufx4_1",
+  "spare_047_invx1_1",
+  "spare_047_invx1_2",
+  "spare_047_oai21x1_1",
+  "spare_047_sdfhx1_2",
+  "spare_048_aoi21x1_1",
+  "spare_048_invx1_1",
+  "spare_048_invx1_2",
+  "spare_048_or2x2_1",
+  "spare_048_sdfhx1_1",
+  "spare_053_and2x2_1",
+  "spare_053_bufx4_1",
+  "spare_053_invx1_2",
+  "spare_054_bufx2_1",
+  "spare_054_or2x2_1",
+  "spare_059_bufx4_1",
+  "spare_059_invx1_1",
+  "spare_059_nor2x1_1",
+  "spare_059_nor2x1_2",
+  "spare_059_sdfhx1_1",
+  "spare_059_sdfhx1_2",
+  "spare_060_bufx2_1",
+  "spare_065_bufx2_1",
+  "spare_065_bufx4_1",
+  "spare_070_bufx4_1",
+  "spare_070_invx1_2",
+  "spare_076_ao22x1_1",
+  "spare_076_sdfhx1_1",
+  "spare_077_ao22x1_1",
+  "spare_077_bufx4_1",
+  "spare_082_nor2x1_1",
+  "spare_088_and2x2_1",
+  "spare_088_bufx4_1",
+  "spare_088_oai21x1_1",
+  "spare_088_or2x2_1",
+  "spare_093_and2x2_1",
+  "spare_093_bufx2_1",
+  "spare_093_bufx4_1",
+  "spare_093_or2x2_1",
+  "spare_094_and2x2_1",
+  "clknet_leaf_0__06113_",
+  "clknet_leaf_0_core_clk_stub13015",
+  "clknet_leaf_100__06113_",
+  "clknet_leaf_102__06113_",
+  "clknet_leaf_114__06113_",
+  "clknet_leaf_116__06113_",
+  "clknet_leaf_124__06113_",
+  "clknet_leaf_125__06113_",
+  "clknet_leaf_132__06113_",
+  "clknet_leaf_134__06113_",
+  "clknet_leaf_140__06113_",
+  "clknet_leaf_160__06113_",
+  "clknet_leaf_164__06113_",
+  "clknet_leaf_16__06113_",
+  "clknet_leaf_187__06113_",
+  "clknet_leaf_192__06113_",
+  "clknet_leaf_196__06113_",
+  "clknet_leaf_1__06113_",
+  "clknet_leaf_1_core_clk_stub13015",
+  "clknet_leaf_203__06113_",
+  "clknet_leaf_208__06113_",
+  "clknet_leaf_215__06113_",
+  "clknet_leaf_218__06113_",
+  "clknet_leaf_222__06113_",
+  "clknet_leaf_232__06113_",
+  "clknet_leaf_233__06113_",
+  "clknet_leaf_234__06113_",
+  "clknet_leaf_242__06113_",
+  "clknet_leaf_266__06113_",
+  "clknet_leaf_270__06113_",
+  "clknet_leaf_279__06113_",
+  "clknet_leaf_291__06113_",
+  "clknet_leaf_29__06113_",
+  "clknet_leaf_2_core_clk_stub13015",
+  "clknet_leaf_2_u_return_port2__0023_",
+  "clknet_leaf_302__06113_",
+  "clknet_leaf_304__06113_",
+  "clknet_leaf_313__06113_",
+  "clknet_leaf_315__06113_",
+  "clknet_leaf_328__06113_",
+  "clknet_leaf_329__06113_",
+  "clknet_leaf_338__06113_",
+  "clknet_leaf_359__06113_",
+  "clknet_leaf_365__06113_",
+  "clknet_leaf_378__06113_",
+  "clknet_leaf_383__06113_",
+  "clknet_leaf_386__06113_",
+  "clknet_leaf_387__06113_",
+  "clknet_leaf_391__06113_",
+  "clknet_leaf_396__06113_",
+  "clknet_leaf_397__06113_",
+  "clknet_leaf_398__06113_",
+  "clknet_leaf_3__06113_",
+  "clknet_leaf_3_core_clk_stub13015",
+  "clknet_leaf_41__06113_",
+  "clknet_leaf_4_u_return_port1__0019_",
+  "clknet_leaf_4_u_return_port2__0021_",
+  "clknet_leaf_4_u_return_port3__0021_",
+  "clknet_leaf_5_u_return_port0__0019_",
+  "clknet_leaf_5_u_return_port1__0021_",
+  "clknet_leaf_5_u_return_port2__0019_",
+  "clknet_leaf_5_u_return_port2__0020_",
+  "clknet_leaf_5_u_return_port2__0021_",
+  "clknet_leaf_5_u_return_port2__0022_",
+  "clknet_leaf_5_u_return_port3__0019_",
+  "clknet_leaf_5_u_return_port3__0020_",
+  "clknet_leaf_5_u_return_port3__0021_",
+  "clknet_leaf_5_u_return_port3__0023_",
+  "clknet_leaf_63__06113_",
+  "clknet_leaf_6_u_return_port0__0021_",
+  "clknet_leaf_6_u_return_port1__0020_",
+  "clknet_leaf_6_u_return_port2__0020_",
+  "clknet_leaf_79__06113_",
+  "clknet_leaf_7__06113_",
+  "clknet_leaf_7_u_return_port0__0020_",
+  "clknet_leaf_7_u_return_port3__0022_",
+  "clknet_leaf_86__06113_",
+  "clknet_leaf_89__06113_",
+  "clknet_leaf_93__06113_",
+  "clknet_leaf_94__06113_",
+  "clknet_leaf_99__06113_",
+]
+# End of the written cells and nets
