@@ -184,7 +184,7 @@ check-spares-metal-case:
 	  --functions $(METAL_ROOT)/case/used_short.txt,$(METAL_ROOT)/case/used_short.log,"is used but not in the list" "SPARES FAIL")
 	cp signoff/drb_top_metal.toml $(METAL_ROOT)/case/except_short.toml
 	sed -i '0,/^  "spare_/{/^  "spare_/d}' $(METAL_ROOT)/case/except_short.toml
-	$(call expect_failure,python3 scripts/metal_frozen_except.py $(METAL_BUILD)/metal_used.txt $(METAL_BUILD)/metal_nets.txt \
+	$(call expect_failure,python3 scripts/metal_frozen_except.py $(METAL_BUILD)/metal_used.txt $(METAL_BUILD)/metal_clock.rpt $(METAL_BUILD)/metal_patch.tcl \
 	  $(METAL_ROOT)/case/except_short.toml --check,$(METAL_ROOT)/case/except_short.log,"differs")
 
 # Compare the loads of the clock leaves that the change touches with releases 1.1 and 1.2

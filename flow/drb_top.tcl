@@ -266,7 +266,8 @@ set spare_units {u_slot_ctrl* u_return_port* u_sched_if u_ahb_regs}
 # drives it, since the crossing bounds that path to 700 ps. A group gives at most metal_group_use cells, as the router could not reach
 # every pin where a change took most of one group. A net that runs farther than
 # metal_buffer_reach microns takes spare buffers, and a net of the layout whose new loads lie more
-# than metal_tap_reach microns from its nearest pin takes one there if a free one stands as near.
+# than metal_tap_reach microns from its nearest pin takes one there if a free one stands within
+# metal_tap_buffer_reach microns of it.
 set metal_barred_masters {AO32x1_ASAP7_75t_R AND4x1_ASAP7_75t_R}
 set metal_cone_timing {430 165 1260}
 set metal_place_passes 20
@@ -275,6 +276,7 @@ set metal_crossing_weight 4
 set metal_group_use 6
 set metal_buffer_reach 80
 set metal_tap_reach 15
+set metal_tap_buffer_reach 30
 # Every spare flop hangs on the core_clk leaf whose wires pass nearest to it, by a branch that ends
 # on a wire piece of metal_tap_length microns or more on metal_tap_layer_range: shorter pieces are
 # overlapped at their ends by the leaf's other pieces and left 7 of 163 taps with no access point,

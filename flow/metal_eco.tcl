@@ -461,7 +461,7 @@ foreach net [lsort [dict keys $net_cells]] {
       [expr {[lindex $driver 1] + ([lindex $target 1] - [lindex $driver 1]) * $fraction}]]
     set found [nearest_buffer $point]
     if {$found eq {} || ($stage == 0 && [dict exists $reach_points $net]
-        && [lindex $found 0] > $metal_tap_reach * $units)} {
+        && [lindex $found 0] > $metal_tap_buffer_reach * $units)} {
       break
     }
     lassign $found distance master

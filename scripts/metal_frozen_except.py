@@ -2,13 +2,19 @@
 # Frozen exceptions of a metal-only change
 """Write or check the except list of release 1.3's [frozen] table.
 
-Reads the spares that the change uses and the nets that it routes or branches, and puts into the
-generated block of the sign-off configuration the used spare cells and the clock leaves whose
-sinks change (the leaves that lost spare flops and those that took them). Nothing else may stand
-there. With --check the configuration is left as it is, and the script fails if its block differs
-from what the lists give.
+Reads the spares that the change uses and the clock report of the change, and puts into the
+generated block of the sign-off configuration the spare flops that the change uses and those whose
+clock pin moved to another net. The frozen check names a register whose clock or inputs changed,
+so these are the names under which it reports both the new registers and the moved clock pins;
+the used spare gates and the clock leaves are no registers, and an exception that matches no
+change fails. Nothing else may stand there. With --check the configuration is left as it is, and
+the script fails if its block differs from what the lists give.
 
-Usage: metal_frozen_except.py USED.txt NETS.txt CONFIG [--check]
+The registers whose data pins the change moves to a new cone (PATCH.tcl, metal_changed_registers)
+differ in logic too, and stand there under their names without synthesis's suffix, as the check
+prints them.
+
+Usage: metal_frozen_except.py USED.txt CLOCK.rpt PATCH.tcl CONFIG [--check]
 """
 
 import re
@@ -17,26 +23,34 @@ import sys
 BEGIN = "# Begin of the cells and nets that the change uses, written by scripts/metal_frozen_except.py"
 END = "# End of the written cells and nets"
 
-if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "--check"):
+if len(sys.argv) not in (5, 6) or (len(sys.argv) == 6 and sys.argv[5] != "--check"):
     sys.exit(__doc__)
-used_path, nets_path, config_path = sys.argv[1:4]
-check = len(sys.argv) == 5
+used_path, nets_path, patch_path, config_path = sys.argv[1:5]
+check = len(sys.argv) == 6
 
-spares = []
+used_flops = []
 for line in open(used_path):
     words = line.rstrip("\n").split("\t")
     if len(words) != 3:
         sys.exit(f"metal_frozen_except: unread line of {used_path}: {line.strip()}")
-    spares.append(words[0])
-leaves = set()
-for line in open(nets_path):
+    if words[1].startswith("SDFH"):
+        used_flops.append(words[0])
+moved = []
+for line in list(open(nets_path))[1:]:
     words = line.split()
-    if len(words) >= 2 and words[0] in ("route", "branch") and words[1].startswith("clknet_leaf_"):
-        leaves.add(words[1])
+    if len(words) != 5:
+        sys.exit(f"metal_frozen_except: unread line of {nets_path}: {line.strip()}")
+    if words[1] != words[2]:
+        moved.append(words[0])
+changed = [name.split("$")[0] for name in re.findall(r"^\s*\{\{(.+?)\} \S+\}$", open(patch_path).read().split(
+    "set metal_changed_registers {")[1].split("}\n\n")[0] + "}", flags=re.M)]
+if not changed:
+    sys.exit(f"metal_frozen_except: no changed register in {patch_path}")
+spares = sorted(set(used_flops) | set(moved)) + sorted(changed)
 
-lines = [BEGIN, f"# {len(spares)} used spare cells and {len(leaves)} clock leaves", "except = ["]
-lines += [f'  "{name}",' for name in sorted(spares)]
-lines += [f'  "{name}",' for name in sorted(leaves)]
+lines = [BEGIN, f"# {len(used_flops)} spare flops that the change uses, {len(moved)} whose clock pin moved and "
+         f"{len(changed)} changed registers ({len(spares)} names)", "except = ["]
+lines += [f'  "{name}",' for name in spares]
 lines += ["]", END]
 block = "\n".join(lines) + "\n"
 
@@ -49,8 +63,8 @@ if check:
     if current != block:
         print(f"metal_frozen_except: FAIL: the except list of {config_path} differs from the change's lists")
         sys.exit(1)
-    print(f"metal_frozen_except: {config_path} lists the {len(spares)} spares and {len(leaves)} leaves of the change")
+    print(f"metal_frozen_except: {config_path} lists the {len(spares)} names of the change")
 else:
     with open(config_path, "w") as out:
         out.write(pattern.sub(lambda match: block, text))
-    print(f"metal_frozen_except: wrote {len(spares)} spares and {len(leaves)} leaves into {config_path}")
+    print(f"metal_frozen_except: wrote {len(spares)} names into {config_path}")

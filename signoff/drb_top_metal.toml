@@ -143,149 +143,95 @@ workload = "test=workload"
 start = "build/spare/drb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
 layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 wires spare cells in metal alone: the spares of the new logic change their connections, and the spare flops' clock pins move to the core_clk leaves whose wires pass nearest"
+reason = "release 1.3 wires spare cells in metal alone: the spare flops that hold the new registers, the spare flops whose clock pins move to the core_clk leaves whose wires pass nearest, which the frozen check names for their clock and input changes, and rdata_q[30], whose data pin takes its new cone"
 # Begin of the cells and nets that the change uses, written by scripts/metal_frozen_except.py
-# 59 used spare cells and 81 clock leaves
+# 5 spare flops that the change uses, 84 whose clock pin moved and 1 changed registers (86 names)
 except = [
-  "spare_020_bufx2_1",
-  "spare_020_bufx4_1",
-  "spare_020_invx1_2",
-  "spare_036_oai21x1_1",
-  "spare_037_and2x2_1",
-  "spare_037_bufx2_1",
-  "spare_042_ao22x1_1",
-  "spare_042_bufx2_1",
-  "spare_042_bufx4_1",
-  "spare_042_invx1_2",
-  "spare_042_oai21x1_1",
-  "spare_042_oai22x1_1",
-  "spare_043_ao22x1_1",
-  "spare_043_bufx4_1",
-  "spare_043_invx1_1",
-  "spare_043_invx1_2",
-  "spare_043_oai21x1_1",
-  "spare_043_or2x2_1",
-  "spare_047_aoi21x1_1",
-  "spare_047_bufx4_1",
-  "spare_047_invx1_1",
-  "spare_047_invx1_2",
-  "spare_047_oai21x1_1",
+  "spare_005_sdfhx1_1",
+  "spare_005_sdfhx1_2",
+  "spare_008_sdfhx1_1",
+  "spare_008_sdfhx1_2",
+  "spare_012_sdfhx1_2",
+  "spare_017_sdfhx1_1",
+  "spare_017_sdfhx1_2",
+  "spare_019_sdfhx1_1",
+  "spare_019_sdfhx1_2",
+  "spare_020_sdfhx1_2",
+  "spare_022_sdfhx1_1",
+  "spare_022_sdfhx1_2",
+  "spare_024_sdfhx1_1",
+  "spare_024_sdfhx1_2",
+  "spare_029_sdfhx1_1",
+  "spare_029_sdfhx1_2",
+  "spare_030_sdfhx1_2",
+  "spare_031_sdfhx1_1",
+  "spare_034_sdfhx1_1",
+  "spare_034_sdfhx1_2",
+  "spare_035_sdfhx1_1",
+  "spare_035_sdfhx1_2",
+  "spare_036_sdfhx1_2",
+  "spare_038_sdfhx1_1",
+  "spare_038_sdfhx1_2",
+  "spare_039_sdfhx1_1",
   "spare_047_sdfhx1_2",
-  "spare_048_aoi21x1_1",
-  "spare_048_invx1_1",
-  "spare_048_invx1_2",
-  "spare_048_or2x2_1",
   "spare_048_sdfhx1_1",
-  "spare_053_and2x2_1",
-  "spare_053_bufx4_1",
-  "spare_053_invx1_2",
-  "spare_054_bufx2_1",
-  "spare_054_or2x2_1",
-  "spare_059_bufx4_1",
-  "spare_059_invx1_1",
-  "spare_059_nor2x1_1",
-  "spare_059_nor2x1_2",
+  "spare_049_sdfhx1_1",
+  "spare_049_sdfhx1_2",
+  "spare_050_sdfhx1_1",
+  "spare_050_sdfhx1_2",
+  "spare_051_sdfhx1_1",
+  "spare_051_sdfhx1_2",
+  "spare_054_sdfhx1_1",
+  "spare_055_sdfhx1_1",
+  "spare_055_sdfhx1_2",
+  "spare_056_sdfhx1_1",
+  "spare_056_sdfhx1_2",
+  "spare_058_sdfhx1_1",
+  "spare_058_sdfhx1_2",
   "spare_059_sdfhx1_1",
   "spare_059_sdfhx1_2",
-  "spare_060_bufx2_1",
-  "spare_065_bufx2_1",
-  "spare_065_bufx4_1",
-  "spare_070_bufx4_1",
-  "spare_070_invx1_2",
-  "spare_076_ao22x1_1",
+  "spare_061_sdfhx1_1",
+  "spare_061_sdfhx1_2",
+  "spare_062_sdfhx1_1",
+  "spare_062_sdfhx1_2",
+  "spare_064_sdfhx1_1",
+  "spare_064_sdfhx1_2",
+  "spare_069_sdfhx1_1",
+  "spare_069_sdfhx1_2",
+  "spare_073_sdfhx1_1",
+  "spare_073_sdfhx1_2",
+  "spare_075_sdfhx1_1",
+  "spare_075_sdfhx1_2",
   "spare_076_sdfhx1_1",
-  "spare_077_ao22x1_1",
-  "spare_077_bufx4_1",
-  "spare_082_nor2x1_1",
-  "spare_088_and2x2_1",
-  "spare_088_bufx4_1",
-  "spare_088_oai21x1_1",
-  "spare_088_or2x2_1",
-  "spare_093_and2x2_1",
-  "spare_093_bufx2_1",
-  "spare_093_bufx4_1",
-  "spare_093_or2x2_1",
-  "spare_094_and2x2_1",
-  "clknet_leaf_0__06113_",
-  "clknet_leaf_0_core_clk_stub13015",
-  "clknet_leaf_100__06113_",
-  "clknet_leaf_102__06113_",
-  "clknet_leaf_114__06113_",
-  "clknet_leaf_116__06113_",
-  "clknet_leaf_124__06113_",
-  "clknet_leaf_125__06113_",
-  "clknet_leaf_132__06113_",
-  "clknet_leaf_134__06113_",
-  "clknet_leaf_140__06113_",
-  "clknet_leaf_160__06113_",
-  "clknet_leaf_164__06113_",
-  "clknet_leaf_16__06113_",
-  "clknet_leaf_187__06113_",
-  "clknet_leaf_192__06113_",
-  "clknet_leaf_196__06113_",
-  "clknet_leaf_1__06113_",
-  "clknet_leaf_1_core_clk_stub13015",
-  "clknet_leaf_203__06113_",
-  "clknet_leaf_208__06113_",
-  "clknet_leaf_215__06113_",
-  "clknet_leaf_218__06113_",
-  "clknet_leaf_222__06113_",
-  "clknet_leaf_232__06113_",
-  "clknet_leaf_233__06113_",
-  "clknet_leaf_234__06113_",
-  "clknet_leaf_242__06113_",
-  "clknet_leaf_266__06113_",
-  "clknet_leaf_270__06113_",
-  "clknet_leaf_279__06113_",
-  "clknet_leaf_291__06113_",
-  "clknet_leaf_29__06113_",
-  "clknet_leaf_2_core_clk_stub13015",
-  "clknet_leaf_2_u_return_port2__0023_",
-  "clknet_leaf_302__06113_",
-  "clknet_leaf_304__06113_",
-  "clknet_leaf_313__06113_",
-  "clknet_leaf_315__06113_",
-  "clknet_leaf_328__06113_",
-  "clknet_leaf_329__06113_",
-  "clknet_leaf_338__06113_",
-  "clknet_leaf_359__06113_",
-  "clknet_leaf_365__06113_",
-  "clknet_leaf_378__06113_",
-  "clknet_leaf_383__06113_",
-  "clknet_leaf_386__06113_",
-  "clknet_leaf_387__06113_",
-  "clknet_leaf_391__06113_",
-  "clknet_leaf_396__06113_",
-  "clknet_leaf_397__06113_",
-  "clknet_leaf_398__06113_",
-  "clknet_leaf_3__06113_",
-  "clknet_leaf_3_core_clk_stub13015",
-  "clknet_leaf_41__06113_",
-  "clknet_leaf_4_u_return_port1__0019_",
-  "clknet_leaf_4_u_return_port2__0021_",
-  "clknet_leaf_4_u_return_port3__0021_",
-  "clknet_leaf_5_u_return_port0__0019_",
-  "clknet_leaf_5_u_return_port1__0021_",
-  "clknet_leaf_5_u_return_port2__0019_",
-  "clknet_leaf_5_u_return_port2__0020_",
-  "clknet_leaf_5_u_return_port2__0021_",
-  "clknet_leaf_5_u_return_port2__0022_",
-  "clknet_leaf_5_u_return_port3__0019_",
-  "clknet_leaf_5_u_return_port3__0020_",
-  "clknet_leaf_5_u_return_port3__0021_",
-  "clknet_leaf_5_u_return_port3__0023_",
-  "clknet_leaf_63__06113_",
-  "clknet_leaf_6_u_return_port0__0021_",
-  "clknet_leaf_6_u_return_port1__0020_",
-  "clknet_leaf_6_u_return_port2__0020_",
-  "clknet_leaf_79__06113_",
-  "clknet_leaf_7__06113_",
-  "clknet_leaf_7_u_return_port0__0020_",
-  "clknet_leaf_7_u_return_port3__0022_",
-  "clknet_leaf_86__06113_",
-  "clknet_leaf_89__06113_",
-  "clknet_leaf_93__06113_",
-  "clknet_leaf_94__06113_",
-  "clknet_leaf_99__06113_",
+  "spare_076_sdfhx1_2",
+  "spare_077_sdfhx1_1",
+  "spare_077_sdfhx1_2",
+  "spare_079_sdfhx1_1",
+  "spare_079_sdfhx1_2",
+  "spare_081_sdfhx1_1",
+  "spare_081_sdfhx1_2",
+  "spare_082_sdfhx1_1",
+  "spare_082_sdfhx1_2",
+  "spare_083_sdfhx1_1",
+  "spare_083_sdfhx1_2",
+  "spare_084_sdfhx1_1",
+  "spare_084_sdfhx1_2",
+  "spare_087_sdfhx1_1",
+  "spare_087_sdfhx1_2",
+  "spare_088_sdfhx1_1",
+  "spare_088_sdfhx1_2",
+  "spare_089_sdfhx1_1",
+  "spare_089_sdfhx1_2",
+  "spare_090_sdfhx1_1",
+  "spare_090_sdfhx1_2",
+  "spare_091_sdfhx1_1",
+  "spare_092_sdfhx1_1",
+  "spare_092_sdfhx1_2",
+  "spare_093_sdfhx1_1",
+  "spare_093_sdfhx1_2",
+  "spare_096_sdfhx1_1",
+  "spare_096_sdfhx1_2",
+  "spare_099_sdfhx1_1",
+  "u_ahb_regs.rdata_q[30]",
 ]
 # End of the written cells and nets

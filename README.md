@@ -26,8 +26,42 @@ Release 1.0 is **signed off** (run 026, below). Release 1.1 adds the LATE_TAG
 register by a functional ECO on release 1.0's top, and is **signed off** by one
 clean-checkout `make signoff` (run 029) and the release checks of both levels.
 Release 1.2 adds spare cells to the released layouts of both levels and is
-**signed off** by one clean-checkout `make signoff` (run 033), in the next
-section with its release checks.
+**signed off** by one clean-checkout `make signoff` (run 033), in its section
+below with its release checks. Release 1.3, a metal-only change that adds
+LATE_TAG bit 30 from release 1.2's spare cells, is built by `make
+release-1.3` and is **not signed off** (next section).
+
+## Release 1.3 (not signed off)
+
+Release 1.3 adds LATE_TAG bit 30 (a later late release than the one whose tag
+LATE_TAG holds; interface, Registers) to release 1.2's top in metal and via
+layers alone, and moves every spare flop's clock pin at the top to the
+`core_clk` leaf whose wires pass nearest to it. `make release-1.3`
+(`metal.mk`, settings in the Metal section of `flow/drb_top.tcl`;
+specification, Metal-only change) applies `eco/late_tag.patch` and
+`eco/late_tag_repeat.patch` to a copy of the RTL and testbench, synthesizes
+it, cuts the cones of the five new registers and of `rdata_q[30]` at nets
+that the released layout has, maps them onto the spare masters, wires in 59
+free spares (5 flops, 36 gates, 18 buffers), cuts release 1.2's branches to
+the spare flops out of their leaves, routes only the changed nets with every
+other wire held, and finishes the layout. Every cell, fill included, stays
+where it is; M8, M9 and the cuts above V6 keep release 1.2's masks.
+
+The release is not signed off. On the working build of the release 1.3
+flow, sign-off's checks run so far give: equivalence to the new RTL's
+netlist, the RTL check, structure, gate simulation, crossings, LVS and the
+frozen table (base layers, placement, unchanged layers, clock tree and logic
+with the exceptions that the stage writes) pass; data slew (three pins up
+to 367 ps against 320 ps), clock slew at spare flops on long branches (up to
+68.6 ps against 60 ps at TT) and hold at FF (-2.1 ps on a scan input) fail,
+and the router leaves ten spacing violations on M2
+(`runs/excerpts/release_1_3_working_checks.txt`). The function checks of the
+patched copy (bench, coverage, mutants) pass and run in CI. Neither a
+clean-checkout `make signoff` nor a `--release` run has been made. `make
+signoff` now builds releases 1.0 to 1.3 and signs off release 1.3's levels,
+so it fails until these points are mended; release 1.2's sign-off is that of
+commit 63c4e1f (below). The run record, with what failed and what went
+unchecked, is `runs/018_release_1_3_metal.rst`.
 
 ## Release 1.2
 
