@@ -109,8 +109,7 @@ arrival times, the read path still crossed 270 um on RVT x1 and x4 spares
 command is taken, and the decode of the AHB command, bound to 700 ps by the
 crossing, missed by 140 ps until the placement weighed its path more.
 
-Sign-off checks run on the working build (``runs/excerpts/release_1_3_working_checks.txt``,
-not numbered runs): equivalence, RTL, structure, gate simulation, crossings,
+Sign-off checks run on the working build (runs 037 to 039, ``runs/excerpts/release_1_3_working_checks.txt``): equivalence, RTL, structure, gate simulation, crossings,
 LVS, constraints, SDC, exceptions and, on the final build, the frozen table
 pass; slack fails on hold at FF (-2.1 ps, two scan inputs of
 ``late_tag_east_q``), electrical on three data pins over the slew limit (up to

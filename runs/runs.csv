@@ -45,3 +45,6 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 035,drb_top,final,+44.5,0,+9.4,0,0,6591.9,signoff run --release of the release 1.2 top on run 033's build (SIGNOFF PASS; 31 checks; record within the recorded figures),017_release_1_2_spares.rst
 036,drb_top,final,,,,,,,--only power of the release 1.1 top on the working build (leakage 3.1927 mW; its total leaves out the partitions' power),017_release_1_2_spares.rst
 036a,drb_top,final,,,,,,,--only parasitics of the release 1.1 top on the working build beside run 033 (stopped by hand before a verdict: not needed once release 1.1's coupling figures were taken from the run record),017_release_1_2_spares.rst
+037,drb_top,final,,,-2.0,,,,"--only frozen,equiv,rtl,structure,crossings,slack,clocks,electrical,constrained,sdc,exceptions,lvs,gatesim of release 1.3 top on the working build, first build (SIGNOFF FAIL: frozen exceptions named gates and leaves, hold -2.0 ps at FF, 9 slew and 12 clock slew pins; equiv, rtl, lvs, crossings pass)",018_release_1_3_metal.rst
+038,drb_top,final,,,,,,,"--only frozen of release 1.3 top on the working build with the exceptions naming spare flops and rdata_q[30] (PASS, 16 of 16)",018_release_1_3_metal.rst
+039,drb_top,final,,,-2.1,,10,,"--only frozen,slack,electrical of release 1.3 top on the working build, final build of 1335d6c (SIGNOFF FAIL: hold -2.1 ps at FF, 3 slew pins; frozen passes; drc column is drt::check_drc, not sign-off)",018_release_1_3_metal.rst

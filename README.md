@@ -55,7 +55,7 @@ with the exceptions that the stage writes) pass; data slew (three pins up
 to 367 ps against 320 ps), clock slew at spare flops on long branches (up to
 68.6 ps against 60 ps at TT) and hold at FF (-2.1 ps on a scan input) fail,
 and the router leaves ten spacing violations on M2
-(`runs/excerpts/release_1_3_working_checks.txt`). The function checks of the
+(runs 037 to 039, `runs/excerpts/release_1_3_working_checks.txt`); these misses stand in `signoff/pending`. The function checks of the
 patched copy (bench, coverage, mutants) pass and run in CI. Neither a
 clean-checkout `make signoff` nor a `--release` run has been made. `make
 signoff` now builds releases 1.0 to 1.3 and signs off release 1.3's levels,
