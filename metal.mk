@@ -4,8 +4,9 @@
 # exactly: every cell, fill included, stays where it is, and only metal and via layers change. The
 # stage applies eco/late_tag.patch and eco/late_tag_repeat.patch to a copy of the RTL and
 # testbench, synthesizes the new RTL, lists the registers that differ from release 1.1's netlist,
-# maps their cones onto free spare cells and wires them in, and moves the spare flops' clock pins
-# to nearby leaves. The partition stays release 1.2's. Every step is keyed on its inputs' content.
+# maps their cones onto free spare cells and wires them in, and stitches the used spare flops into
+# the scan chains. Every spare flop keeps release 1.2's clock wiring. The partition stays release
+# 1.2's. Every step is keyed on its inputs' content.
 
 METAL_ROOT := build/metal
 METAL_SOURCE := $(METAL_ROOT)/source
@@ -115,26 +116,23 @@ $(METAL_BUILD)/metal_patch.tcl: $(METAL_BUILD)/cone_mapped.v scripts/metal_gates
 	python3 scripts/metal_gates.py $(METAL_BUILD)/cones.tcl $(METAL_BUILD)/cone_cuts.txt $< \
 	  $(subst $(space),$(comma),$(filter-out $(METAL_BARRED),$(subst $(comma),$(space),$(METAL_SPARES)))) $@
 
-# Take the spare flops off their clock leaves and cut the branches that served them
-$(METAL_BUILD)/prune.key: $(METAL_START)/final.def FORCE
-	$(call metal_key,scripts/metal_prune.py $(METAL_START)/final.def,Spares Metal,)
+# Wire in the spares and stitch the used spare flops into the scan chains
+$(METAL_BUILD)/edit.key: $(METAL_BUILD)/metal_patch.tcl $(METAL_START)/final.def FORCE
+	$(call metal_key,flow/metal_eco.tcl flow/platform.tcl $(METAL_BUILD)/metal_patch.tcl $(METAL_START)/final.def \
+	  $(METAL_START)/scan_chains.txt,Spares Metal,)
 
-$(METAL_BUILD)/metal_pruned.def: $(METAL_BUILD)/prune.key
-	python3 scripts/metal_prune.py $(METAL_START)/final.def $@ $(shell tclsh <<< 'source flow/drb_top.tcl; puts $$spare_prefix') \
-	  $(shell tclsh <<< 'source flow/drb_top.tcl; puts $$metal_prune_layer') \
-	  $(shell tclsh <<< 'source flow/platform.tcl; puts $$tech_lef') $(METAL_LEFS) > $(METAL_BUILD)/metal_prune.rpt
-
-# Wire in the spares and hang the spare flops on nearby leaves
-$(METAL_BUILD)/edit.key: $(METAL_BUILD)/metal_patch.tcl $(METAL_BUILD)/metal_pruned.def FORCE
-	$(call metal_key,flow/metal_eco.tcl flow/platform.tcl $(METAL_BUILD)/metal_patch.tcl $(METAL_BUILD)/metal_pruned.def,Spares Metal,)
-
-$(METAL_BUILD)/metal_edit.def $(METAL_BUILD)/metal_nets.txt &: $(METAL_BUILD)/edit.key
-	cp $(METAL_START)/scan_chains.txt $(METAL_BUILD)/
+$(METAL_BUILD)/metal_unpruned.def $(METAL_BUILD)/metal_nets.txt $(METAL_BUILD)/scan_chains.txt &: $(METAL_BUILD)/edit.key
 	$(METAL_ENV) FLOW_START=$(METAL_START) $(PNR_CMD) -log $(METAL_BUILD)/metal_eco.log flow/metal_eco.tcl
+
+# Cut the branches that served the pins that kept nets lose
+$(METAL_BUILD)/metal_edit.def: $(METAL_BUILD)/metal_unpruned.def scripts/metal_prune.py
+	python3 scripts/metal_prune.py $< $@ $(METAL_BUILD)/metal_nets.txt $(METAL_START)/final.def \
+	  $(lastword $(subst -, ,$(shell tclsh <<< 'source flow/drb_top.tcl; puts $$metal_layers'))) \
+	  $(shell tclsh <<< 'source flow/platform.tcl; puts $$tech_lef') $(METAL_LEFS) > $(METAL_BUILD)/metal_prune.rpt
 
 # Route the listed nets with every other wire held, and splice their wiring in
 $(METAL_BUILD)/route.key: $(METAL_BUILD)/metal_edit.def FORCE
-	$(call metal_key,flow/metal_route.tcl flow/platform.tcl scripts/metal_splice.py $(METAL_BUILD)/metal_edit.def \
+	$(call metal_key,flow/metal_route.tcl flow/platform.tcl scripts/metal_splice.py scripts/metal_prune.py $(METAL_BUILD)/metal_edit.def \
 	  $(METAL_BUILD)/metal_nets.txt $(METAL_ABSTRACT).lef,Spares Metal Router,$(THREADS))
 
 $(METAL_BUILD)/eco.odb: $(METAL_BUILD)/route.key
@@ -184,13 +182,40 @@ check-spares-metal-case:
 	  --functions $(METAL_ROOT)/case/used_short.txt,$(METAL_ROOT)/case/used_short.log,"is used but not in the list" "SPARES FAIL")
 	cp signoff/drb_top_metal.toml $(METAL_ROOT)/case/except_short.toml
 	sed -i '0,/^  "spare_/{/^  "spare_/d}' $(METAL_ROOT)/case/except_short.toml
-	$(call expect_failure,python3 scripts/metal_frozen_except.py $(METAL_BUILD)/metal_used.txt $(METAL_BUILD)/metal_clock.rpt $(METAL_BUILD)/metal_patch.tcl \
+	$(call expect_failure,python3 scripts/metal_frozen_except.py $(METAL_BUILD)/metal_used.txt $(METAL_BUILD)/metal_scan.rpt $(METAL_BUILD)/metal_patch.tcl \
 	  $(METAL_ROOT)/case/except_short.toml --check,$(METAL_ROOT)/case/except_short.log,"differs")
 
 # Compare the loads of the clock leaves that the change touches with releases 1.1 and 1.2
 .PHONY: metal-leaf-loads
 metal-leaf-loads: $(METAL_BUILD)/leaf_loads.txt
 $(METAL_BUILD)/leaf_loads.txt: $(METAL_BUILD)/final.spef scripts/leaf_loads.py
-	python3 scripts/leaf_loads.py $(METAL_BUILD)/metal_prune.rpt $(METAL_BUILD)/metal_nets.txt \
+	python3 scripts/leaf_loads.py $(METAL_BUILD)/metal_clock.rpt $(METAL_BUILD)/metal_nets.txt \
 	  1.1=build/eco/drb_top/final.spef 1.2=$(METAL_START)/final.spef 1.3=$(METAL_BUILD)/final.spef > $@
 	tail -n 1 $@
+
+# Route the change by the router's own ECO method instead, to judge it against the held wires
+# The result goes to its own folder and into no release; scripts/metal_route_compare.py counts
+# the nets whose wires changed, by layer, and the router's violations.
+.PHONY: metal-route-router
+metal-route-router: $(METAL_BUILD)/metal_edit.def
+	@mkdir -p $(METAL_ROOT)/router
+	$(METAL_ENV) FLOW_THREADS=4 FLOW_OUT=$(METAL_ROOT)/router $(subst -threads $(THREADS),-threads 4,$(PNR_CMD)) -log $(METAL_ROOT)/router/route.log flow/metal_route_router.tcl
+	python3 scripts/metal_route_compare.py $(METAL_START)/final.def $(METAL_ROOT)/router/router.def $(METAL_BUILD)/metal_nets.txt \
+	  $(METAL_ROOT)/router/router_drc.rpt | tee $(METAL_ROOT)/router/compare.txt
+
+# Check the final database of release 1.3 with the router's own rule check
+# The case copies the final layout with one wire of a routed net of the change laid over another
+# net's wire, and the check must fail it.
+.PHONY: metal-drc metal-drc-case
+metal-drc:
+	@test -f $(METAL_BUILD)/final.odb || { echo "no layout of release 1.3, run make release-1.3 first"; exit 1; }
+	$(METAL_ENV) FLOW_DB=$(METAL_BUILD)/final.odb FLOW_REPORT=$(METAL_BUILD)/metal_check_drc.rpt $(PNR_CMD) \
+	  -log $(METAL_BUILD)/metal_check_drc.log flow/metal_check_drc.tcl
+
+metal-drc-case:
+	@test -f $(METAL_BUILD)/final.odb || { echo "no layout of release 1.3, run make release-1.3 first"; exit 1; }
+	@mkdir -p $(METAL_ROOT)/case
+	$(METAL_ENV) FLOW_DB=$(METAL_BUILD)/final.odb FLOW_OUT=$(METAL_ROOT)/case/drc_short.odb $(PNR_CMD) \
+	  -log $(METAL_ROOT)/case/drc_short_make.log tests/cases/metal_short.tcl
+	$(call expect_failure,$(METAL_ENV) FLOW_DB=$(METAL_ROOT)/case/drc_short.odb FLOW_REPORT=$(METAL_ROOT)/case/drc_short.rpt \
+	  $(PNR_CMD) -log $(METAL_ROOT)/case/drc_short_check.log flow/metal_check_drc.tcl,$(METAL_ROOT)/case/drc_short.log,"Metal DRC: FAIL")

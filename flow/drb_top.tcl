@@ -267,34 +267,54 @@ set spare_units {u_slot_ctrl* u_return_port* u_sched_if u_ahb_regs}
 # every pin where a change took most of one group. A net that runs farther than
 # metal_buffer_reach microns takes spare buffers, and a net of the layout whose new loads lie more
 # than metal_tap_reach microns from its nearest pin takes one there if a free one stands within
-# metal_tap_buffer_reach microns of it.
+# metal_tap_buffer_reach microns of it, or within three quarters of the way to its loads. A buffer
+# further along a net stands within metal_buffer_snap microns of its point on the line from driver
+# to loads, or the stage is left out: taken wherever the nearest free one stood, buffers ran up to
+# 55 um off the line, and back, where the change had used the groups by the AHB registers. A tap
+# 219 um from its loads with no buffer within reach broke the slew limit by 249 ps. At a
+# metal_buffer_reach of 80, an INVx1 spare driving its 80 um broke it by 113 ps.
 set metal_barred_masters {AO32x1_ASAP7_75t_R AND4x1_ASAP7_75t_R}
 set metal_cone_timing {430 165 1260}
 set metal_place_passes 20
 set metal_register_weight 8
 set metal_crossing_weight 4
 set metal_group_use 6
-set metal_buffer_reach 80
+set metal_buffer_reach 40
+set metal_buffer_snap 15
 set metal_tap_reach 15
 set metal_tap_buffer_reach 30
-# Every spare flop hangs on the core_clk leaf whose wires pass nearest to it, by a branch that ends
-# on a wire piece of metal_tap_length microns or more on metal_tap_layer_range: shorter pieces are
-# overlapped at their ends by the leaf's other pieces and left 7 of 163 taps with no access point,
-# and taps on M7 trunks put vias too near the trunk's own. A flop farther than metal_clock_reach
-# microns from every leaf is counted (the specification's Spare cells section derives the reach).
+# Every spare flop keeps release 1.2's clock wiring. A new register takes only a free spare flop
+# that already hangs on a leaf of metal_clock_port with no clock gate above it, since the mapped
+# cones hold every enable in their logic. The used flops join core_clk scan chains ahead of a chain
+# register within metal_scan_reach microns whose scan input is a net of two pins, one flop a chain.
+# A net of the layout that gains pins takes a branch onto a tap on its nearest wire piece of
+# metal_tap_length microns or more on metal_tap_layer_range: shorter pieces are overlapped at their
+# ends by the net's other pieces, and left 7 of 163 taps with no access point, and a tap at the end
+# of an M4 piece beside another net's M4 wire left a corner spacing fault there in every build,
+# and a tap on M3 under another net's M4 wire a short: a branch from an M2 tap reaches its M1 pin
+# without the layers above. A net with no such piece is joined at its nearest pin.
 set metal_clock_port core_clk
-set metal_clock_reach 2.5
+# A spare serves only if the M2 tracks of its row that no held wire crosses over it, of the
+# metal_m2_tracks at metal_m2_track_offsets (database units above the row's foot, rows
+# metal_row_height apart), number at least its signal pins and metal_m2_track_margin more: the
+# AO22 that release 1.3's first build took under five taken tracks left the ten M2 spacing faults
+# at its pins, and a BUFx4 under five, counted without the vias, a short at its output. A margin
+# of 1 took 522 spares out, and buffers on long nets then stood up to 55 um off their line.
+set metal_row_height 270
+set metal_m2_tracks 6
+set metal_m2_track_offsets {45 81 117 153 189 225}
+set metal_m2_track_margin 0
+set metal_scan_reach 60
 set metal_tap_length 0.5
-set metal_tap_layer_range M2-M5
-# The change routes on metal_layers. Release 1.2's branches to the spare flops ran up to M7, so
-# the cut that takes them out reaches metal_prune_layer: stopping it at M5 left lone via stacks
-# under M6 that broke the minimum area. The routed nets keep default spacing where they match no
-# metal_spaced_nets: under release 1.2's spacing rule, with every other wire held, 100 shorts were
-# left. The nets that the router's last violations name could be routed again metal_repair_passes
-# times, freeing up to metal_free_nets held nets; further passes only moved violations about. Of
-# the router's seeds 0, 1, 3 and 4, seeds 0 and 4 left no short, and metal_route_seed is the first.
-set metal_layers M2-M7
-set metal_prune_layer M7
+set metal_tap_layer_range M2-M2
+# The change routes on metal_layers, with every other wire held. Release 1.2's spacing rule
+# (spare_route_spacing) stands around every clock wire as a keep-out, so that no routed net runs on
+# the tracks beside one. The routed nets matching metal_spaced_nets take the rule against every
+# wire: all of them under it left 302 violations, 154 at line ends, where the change crowds the
+# AHB registers. The nets that the router's last violations name could be routed again
+# metal_repair_passes times, freeing up to metal_free_nets held nets. The router's seed is
+# metal_route_seed and its thread count the flow's.
+set metal_layers M2-M5
 set metal_spaced_nets {^$}
 set metal_repair_passes 0
 set metal_free_nets 0

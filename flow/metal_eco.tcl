@@ -1,11 +1,11 @@
 # Metal-only change from spare cells
 #
-# Reads the released top, with its spare flops already off their clock leaves and those leaves'
-# branches to them cut, and the spare-mapped cones of the change, takes the nearest free spare of
-# each mapped gate and register, wires them in and hangs every spare flop on the core_clk leaf
-# that passes nearest to it. Writes the layout with its new connections, the wires of every net that
-# must be routed again taken out, and the list of nets for the routing stage. No cell is added,
-# removed, moved or resized.
+# Reads the released top and the spare-mapped cones of the change, takes the nearest free spare of
+# each mapped gate and register, wires them in and stitches the used spare flops into the scan
+# chains. A new register takes only a spare flop that release 1.2 already hangs on an ungated leaf
+# of the core clock, so that every spare flop keeps its clock wiring. Writes the layout with its
+# new connections, the wires of every net that must be routed again taken out, the list of nets for
+# the routing stage and the new chain list. No cell is added, removed, moved or resized.
 
 source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL).tcl
@@ -22,7 +22,7 @@ foreach macro $macro_masters {
 foreach abstract $::env(FLOW_ABSTRACTS) {
   read_lef $abstract.lef
 }
-read_def $build/metal_pruned.def
+read_def $start/final.def
 source $build/metal_patch.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -45,10 +45,169 @@ proc net_named {name} {
   return $net
 }
 
+# Find the clock port at the root of a clock net
+proc clock_root {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set next {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq {}} {
+      return {}
+    }
+    set net $next
+  }
+  return {}
+}
+
+# Tell an ungated leaf of the clock port
+# A leaf serves a new register only if no clock gate stands between it and the port: the mapped
+# cones hold every enable in their logic.
+proc clock_gated {net} {
+  for {set level 0} {$level < 40} {incr level} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    if {[regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+    set next {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq {}} {
+      return 0
+    }
+    set net $next
+  }
+  return 0
+}
+
+proc leaf_ok {net} {
+  return [expr {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]]
+    && [clock_root $net] eq $::metal_clock_port && ![clock_gated $net]}]
+}
+
+# Count the M2 tracks over a spare that wires of other nets take
+# The router reaches a cell's pins on the M2 tracks of its row: a spare whose row tracks are mostly
+# taken by wires and vias that pass over it, held in place, left spacing faults at its pins. Tie
+# nets count too: a tie net that runs over a used spare on to other spares keeps that wire, and a
+# buffer under one, with tie nets left out of the count, had its input and output shorted along it.
+# A spare is used only if the free tracks over it number at least its signal pins and
+# metal_m2_track_margin more.
+set m2_segments [dict create]
+set m2_layer [[ord::get_db_tech] findLayer M2]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || ([$via getBottomLayer] ne $m2_layer && [$via getTopLayer] ne $m2_layer)} {
+        continue
+      }
+    } elseif {[$shape getTechLayer] ne $m2_layer} {
+      continue
+    }
+    set row [expr {[$shape yMin] / $metal_row_height}]
+    dict lappend m2_segments $row [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+}
+
+proc blocked_tracks {inst} {
+  global m2_segments metal_row_height metal_m2_track_offsets
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $metal_row_height}]
+  if {![dict exists $m2_segments $row]} {
+    return 0
+  }
+  set blocked 0
+  foreach offset $metal_m2_track_offsets {
+    set y [expr {[$box yMin] + $offset}]
+    foreach segment [dict get $m2_segments $row] {
+      lassign $segment x1 y1 x2 y2
+      if {$y1 <= $y && $y <= $y2 && $x1 < [$box xMax] && $x2 > [$box xMin]} {
+        incr blocked
+        break
+      }
+    }
+  }
+  return $blocked
+}
+
+proc signal_pins {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL} && [$mterm getName] ne "CLK"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Place the core_clk chain registers, so that only a spare flop that a chain can take serves
+set chain_points {}
+set listing [open $start/scan_chains.txt]
+while {[gets $listing line] >= 0} {
+  lassign $line chain index clock name
+  if {$clock eq $metal_clock_port} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend chain_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+close $listing
+
+proc near_chain {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [expr {$::metal_scan_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach point $::chain_points {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Collect the free spares by master
 # A spare gate is free while its output drives nothing, and a spare flop while its QN does.
 set free [dict create]
 set spare_count 0
+set unclocked 0
+set crowded 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp "^${spare_prefix}(\\d+)_" $name -> group]} {
@@ -63,9 +222,21 @@ foreach inst [$block getInsts] {
   if {[$output getNet] ne "NULL"} {
     continue
   }
+  if {[blocked_tracks $inst] > $metal_m2_tracks - [signal_pins $inst] - $metal_m2_track_margin} {
+    incr crowded
+    continue
+  }
+  if {$master eq "SDFHx1_ASAP7_75t_R"} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![leaf_ok $clock] || ![near_chain $inst]} {
+      incr unclocked
+      continue
+    }
+  }
   dict lappend free $master $inst
 }
-puts "Metal: $spare_count spare cells, [llength [concat {*}[dict values $free]]] free"
+puts "Metal: $spare_count spare cells, [llength [concat {*}[dict values $free]]] free,\
+  $unclocked spare flops left out as on no ungated leaf of $metal_clock_port or beyond $metal_scan_reach um of its chains, $crowded spares left out for want of M2 tracks"
 
 # Find the layout net of each leaf
 set net_of [dict create]
@@ -176,16 +347,19 @@ proc take_spare {master point} {
 }
 
 # Rewire a spare's pin onto a net, freeing it from its tie
+# A net that loses a pin keeps its wires but the branch that served the pin, which the prune step
+# cuts; a net that gains one keeps its wires and takes a branch from a tap.
 set rerouted [dict create]
+set pruned [dict create]
 set stubbed [dict create]
 proc rewire {iterm net} {
-  global rerouted stubbed
+  global pruned stubbed
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     if {$old eq $net} {
       return
     }
-    dict set rerouted [$old getName] 1
+    dict set pruned [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
@@ -199,7 +373,9 @@ proc rewire {iterm net} {
 # back and takes the free one nearest to the mean of the places that it connects to: the leaf
 # registers and cut drivers that its inputs come from, the changed registers that it feeds and
 # the spares that its neighbours hold, so that the change gathers along its paths. A register goes
-# by its data input alone: its output leaves at the clock edge and has the cycle to travel.
+# by its data input and its output, not its scan pins: by its data input alone, the flops of
+# LATE_TAG bit 30 stood by their set logic and the read path to rdata_q[30] ran back and forth
+# across the core, 114 ps short at SS.
 set cells {}
 foreach entry $metal_new_registers {
   lassign $entry name data output
@@ -210,37 +386,6 @@ foreach gate $metal_gates {
   lappend cells [list $name $master $pins gate]
 }
 set fixed [dict create]
-# Find the clock port at the root of a clock net
-proc clock_root {net} {
-  for {set level 0} {$level < 40} {incr level} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq {}} {
-      return {}
-    }
-    set next {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set next [$iterm getNet]
-      }
-    }
-    if {$next eq {}} {
-      return {}
-    }
-    set net $next
-  }
-  return {}
-}
-
 set reach_points [dict create]
 set leaf_weight [dict create]
 foreach leaf $metal_leaves {
@@ -336,7 +481,7 @@ for {set pass 0} {$pass < $metal_place_passes} {incr pass} {
     set points {}
     set here [center [dict get $taken $name]]
     foreach {pin net} $pins {
-      if {$kind eq "register" && $pin ne "D"} {
+      if {$kind eq "register" && $pin ni {D QN}} {
         continue
       }
       if {[dict exists $reach_points $net]} {
@@ -422,7 +567,7 @@ foreach net [lsort [dict keys $net_cells]] {
       }
     }
   }
-  if {$driver eq {} && [dict exists $fixed $net] && [dict exists $anchor_of $net] && [lsearch -index 0 $metal_leaves $net] >= 0} {
+  if {$driver eq {} && [dict exists $fixed $net] && [dict exists $anchor_of $net] && [lsearch -exact -index 0 $metal_leaves $net] >= 0} {
     set driver [lindex [dict get $anchor_of $net] 0]
   }
   set points {}
@@ -461,8 +606,11 @@ foreach net [lsort [dict keys $net_cells]] {
       [expr {[lindex $driver 1] + ([lindex $target 1] - [lindex $driver 1]) * $fraction}]]
     set found [nearest_buffer $point]
     if {$found eq {} || ($stage == 0 && [dict exists $reach_points $net]
-        && [lindex $found 0] > $metal_tap_buffer_reach * $units)} {
+        && [lindex $found 0] > $metal_tap_buffer_reach * $units && [lindex $found 0] > $length * 0.75)} {
       break
+    }
+    if {$stage > 0 && [lindex $found 0] > $metal_buffer_snap * $units} {
+      continue
     }
     lassign $found distance master
     set buffer "metal_buffer_[incr buffer_count]"
@@ -481,7 +629,7 @@ foreach net [lsort [dict keys $net_cells]] {
     if {![string match metal_buffer_* $name] || [lindex $pins 1] ne $net} {
       set new_pins {}
       foreach {pin other} $pins {
-        if {$other eq $net && $pin ni {Y QN} && [lsearch -index 0 $loads $name] >= 0} {
+        if {$other eq $net && $pin ni {Y QN} && [lsearch -exact -index 0 $loads $name] >= 0} {
           set other $source
         }
         lappend new_pins $pin $other
@@ -532,64 +680,12 @@ foreach entry $metal_changed_registers {
   }
   set iterm [[$block findInst $name] findITerm D]
   set old [$iterm getNet]
-  dict set rerouted [$old getName] 1
+  dict set pruned [$old getName] 1
   $iterm disconnect
   $iterm connect [dict get $net_of $data]
 }
 
-# Collect the core clock's leaves and the nets of its tree above them
-set leaves {}
-set trunks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
-    continue
-  }
-  if {[clock_root $net] eq $metal_clock_port} {
-    if {[string match clknet_leaf_* [$net getName]]} {
-      lappend leaves $net
-    } else {
-      lappend trunks $net
-    }
-  }
-}
-puts "Metal: [llength $leaves] leaves and [llength $trunks] nets above them in the tree of $metal_clock_port"
-
-# Collect the spare flops, which the cut has taken off their release 1.2 leaves
-# A used flop hangs on the leaf of one of the registers that its cone reads, so that its clock
-# arrives with theirs: some leaves are gated, and some near the tree's root come early.
-set used_flops {}
-foreach entry $used {
-  if {[lindex $entry 1] eq "SDFHx1_ASAP7_75t_R"} {
-    lappend used_flops [lindex $entry 0]
-  }
-}
-set register_leaves {}
-foreach leaf $metal_leaves {
-  set clock [[$block findInst [lindex $leaf 1]] findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"
-      && [clock_root [$clock getNet]] eq $metal_clock_port} {
-    lappend register_leaves [$clock getNet]
-  }
-}
-set register_leaves [lsort -unique $register_leaves]
-puts "Metal: [llength $register_leaves] leaves of the registers that the cones read take the used flops"
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match "${spare_prefix}*" [$inst getName]] && [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_R"} {
-    if {[[$inst findITerm CLK] getNet] ne "NULL"} {
-      error "spare flop [$inst getName] is still on a clock net"
-    }
-    lappend spare_flops $inst
-  }
-}
-set old_leaf [dict create]
-set listing [open $build/metal_prune.rpt]
-while {[gets $listing line] >= 0} {
-  if {[lindex $line 0] eq "flop"} {
-    dict set old_leaf [lindex $line 1] [lindex $line 2]
-  }
-}
-close $listing
+set taps [dict create]
 
 # Tap only the layers that the settings name
 regexp {M(\d+)-M(\d+)} $metal_tap_layer_range -> low high
@@ -644,60 +740,133 @@ proc nearest_pin {net x y skip} {
   return $best
 }
 
-# Hang each spare flop on the core clock leaf that passes nearest to it
-# The leaf keeps its wires, and the router adds a branch from the flop to a tap on the nearest of
-# them. Where no leaf passes within metal_clock_reach, a net of the tree above the leaves that
-# passes nearer takes an unused flop: its driver is stronger, and it feeds many leaves alike.
-set taps [dict create]
+# Report the clock leaf of each used flop
+# Every spare flop keeps release 1.2's clock wiring: the used ones were taken only from flops that
+# already hang on an ungated leaf of metal_clock_port, so no clock wire changes.
+set used_flops {}
+foreach entry $used {
+  if {[lindex $entry 1] eq "SDFHx1_ASAP7_75t_R"} {
+    lappend used_flops [lindex $entry 0]
+  }
+}
 set clock_report [open $build/metal_clock.rpt w]
-puts $clock_report [format "%-24s %-34s %-34s %9s %s" Flop "Release 1.2 leaf" "New leaf" "Distance" "To"]
-set farthest 0.0
-set beyond 0
-foreach inst $spare_flops {
-  set iterm [$inst findITerm CLK]
-  lassign [pin_center $iterm] x y
-  set best {}
-  set candidates [expr {[$inst getName] in $used_flops ? $register_leaves : $leaves}]
-  foreach net $candidates {
-    if {[dict exists $rerouted [$net getName]]} {
-      set found [nearest_pin $net $x $y {}]
-      set kind pin
-    } else {
-      set found [nearest_wire $net $x $y]
-      set kind wire
-    }
-    if {$found ne {} && ($best eq {} || [lindex $found 0] < [lindex $best 0])} {
-      set best [list [lindex $found 0] $net $kind [lrange $found 1 end]]
-    }
+puts $clock_report [format "%-24s %-34s %s" Flop "Release 1.2 leaf, kept" "Register"]
+foreach entry $used {
+  lassign $entry inst_name master function
+  if {$master ne "SDFHx1_ASAP7_75t_R"} {
+    continue
   }
-  if {[lindex $best 0] > $metal_clock_reach * $units && [$inst getName] ni $used_flops} {
-    foreach net $trunks {
-      set found [nearest_wire $net $x $y]
-      if {$found ne {} && [lindex $found 0] < [lindex $best 0]} {
-        set best [list [lindex $found 0] $net wire [lrange $found 1 end]]
-      }
-    }
+  set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+  if {$net eq "NULL" || ![leaf_ok $net]} {
+    error "used spare flop $inst_name is on no ungated leaf of $metal_clock_port"
   }
-  lassign $best distance net kind where
-  $iterm connect $net
-  if {$kind eq "wire"} {
-    dict lappend stubbed [$net getName] $iterm
-    dict lappend taps [$net getName] [list [$inst getName]/CLK {*}$where]
-  }
-  set um [expr {$distance / $units}]
-  set farthest [expr {max($farthest, $um)}]
-  if {$um > $metal_clock_reach} {
-    incr beyond
-  }
-  puts $clock_report [format "%-24s %-34s %-34s %9.2f %s" [$inst getName] \
-    [expr {[dict exists $old_leaf [$inst getName]] ? [dict get $old_leaf [$inst getName]] : "-"}] \
-    [$net getName] $um $kind]
+  puts $clock_report [format "%-24s %-34s %s" $inst_name [$net getName] [lindex $function 1]]
 }
 close $clock_report
-puts "Metal: [llength $spare_flops] spare flops on $metal_clock_port leaves, farthest [format %.2f $farthest] um from the leaf,\
-  $beyond beyond $metal_clock_reach um"
+
+# Stitch each used flop into a scan chain of its clock
+# A used flop goes into a core_clk chain just ahead of a neighbouring chain register whose scan
+# input is a net of two pins, its driver and that scan input: the driver then feeds the flop's scan
+# input, that net alone is routed again, and the flop's output, which the change routes anyway,
+# feeds the register's scan input. The flop takes the register's scan enable net by a branch.
+# Where no such register lies within reach, a register whose scan input net has more pins serves,
+# and that net is routed again in full.
+# A register on the flop's own leaf is preferred, within metal_scan_reach microns, so that shift
+# timing between them sees no skew; each chain takes at most one flop, so that the chains stay
+# balanced.
+set chains [dict create]
+set chain_clock [dict create]
+set chain_of [dict create]
+set listing [open $start/scan_chains.txt]
+while {[gets $listing line] >= 0} {
+  lassign $line chain index clock name
+  dict lappend chains $chain $name
+  dict set chain_clock $chain $clock
+  dict set chain_of $name $chain
+}
+close $listing
+set chain_taken [dict create]
+set net_taken [dict create]
+set scan_report [open $build/metal_scan.rpt w]
+puts $scan_report [format "%-24s %-6s %-44s %-34s %8s %s" Flop Chain "Ahead of" "Scan input net, rerouted" "Distance" "Same leaf"]
+foreach flop [lsort $used_flops] {
+  set inst [$block findInst $flop]
+  lassign [center $inst] x y
+  set leaf [[$inst findITerm CLK] getNet]
+  set best {}
+  foreach strict {1 0} {
+  if {$best ne {}} {
+    break
+  }
+  dict for {name chain} $chain_of {
+    if {[dict get $chain_clock $chain] ne $metal_clock_port || [dict exists $chain_taken $chain]} {
+      continue
+    }
+    set target [$block findInst $name]
+    if {$target eq "NULL"} {
+      error "no chain register $name in the layout"
+    }
+    lassign [center $target] tx ty
+    set d [expr {(abs($tx - $x) + abs($ty - $y)) / double($units)}]
+    if {$d > $metal_scan_reach} {
+      continue
+    }
+    set net [[$target findITerm SI] getNet]
+    if {$net eq "NULL" || ($strict && [llength [$net getITerms]] != 2) || [llength [$net getBTerms]] != 0
+        || [dict exists $net_taken [$net getName]]} {
+      continue
+    }
+    set same [expr {[[$target findITerm CLK] getNet] eq $leaf}]
+    set score [expr {$same ? $d : $d + $metal_scan_reach}]
+    if {$best eq {} || $score < [lindex $best 0]} {
+      set best [list $score $name $chain $net $d $same]
+    }
+  }
+  }
+  if {$best eq {}} {
+    error "no core_clk chain register lies within $metal_scan_reach um of $flop"
+  }
+  lassign $best score name chain net d same
+  set target [$block findInst $name]
+  dict set chain_taken $chain 1
+  dict set net_taken [$net getName] 1
+  dict set rerouted [$net getName] 1
+  set output [[$inst findITerm QN] getNet]
+  set enable [[$target findITerm SE] getNet]
+  rewire [$inst findITerm SI] $net
+  rewire [$inst findITerm SE] $enable
+  set si [$target findITerm SI]
+  $si disconnect
+  $si connect $output
+  set members [dict get $chains $chain]
+  dict set chains $chain [linsert $members [lsearch -exact $members $name] $flop]
+  puts $scan_report [format "%-24s %-6s %-44s %-34s %8.2f %s" $flop $chain $name [$net getName] $d [expr {$same ? "yes" : "no"}]]
+}
+close $scan_report
+set listing [open $build/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set index 0
+  foreach name [dict get $chains $chain] {
+    puts $listing "$chain $index [dict get $chain_clock $chain] $name"
+    incr index
+  }
+}
+close $listing
+puts "Metal: [llength $used_flops] used flops stitched into [dict size $chain_taken] core_clk chains"
 
 # Take out the wires of every net that is routed again
+# A net that both loses and gains pins is routed again in full, since its tap could lie on a
+# branch that the prune cuts.
+foreach name [dict keys $pruned] {
+  if {[dict exists $stubbed $name]} {
+    dict set rerouted $name 1
+  }
+}
+foreach name [dict keys $rerouted] {
+  if {[dict exists $pruned $name]} {
+    dict unset pruned $name
+  }
+}
 foreach name [dict keys $rerouted] {
   set net [$block findNet $name]
   set wire [$net getWire]
@@ -720,6 +889,9 @@ foreach net [$block getNets] {
 set listing [open $build/metal_nets.txt w]
 foreach name [lsort [dict keys $rerouted]] {
   puts $listing "route $name"
+}
+foreach name [lsort [dict keys $pruned]] {
+  puts $listing "prune $name"
 }
 foreach name [lsort [dict keys $stubbed]] {
   set net [$block findNet $name]
@@ -761,7 +933,8 @@ foreach entry $used {
   puts $listing [join $entry "\t"]
 }
 close $listing
-puts "Metal: [llength $used] spares used, [dict size $rerouted] nets to route, [dict size $stubbed] kept nets gain branches"
+puts "Metal: [llength $used] spares used, [dict size $rerouted] nets to route, [dict size $stubbed] kept nets gain branches,\
+  [dict size $pruned] kept nets lose branches"
 
 write_db $build/metal_edit.odb
-write_def $build/metal_edit.def
+write_def $build/metal_unpruned.def

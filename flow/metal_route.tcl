@@ -134,6 +134,45 @@ foreach name [dict keys $branches] {
 close $listing
 puts "Metal route: $tap_count taps"
 
+# Keep the routed nets off the tracks beside the clock wires
+# Release 1.2's spacing rule (spare_route_spacing, a factor of each layer's spacing) stands around
+# every held wire of a clock net as a routing obstruction that grows the wire by the rule's spacing
+# less the layer's own, so that a routed net keeps the rule's spacing from the clock wires while it
+# keeps only the layer's own from other wires. Vias are covered by the wires that they join.
+set keepout_count 0
+set tech [ord::get_db_tech]
+regexp {M(\d+)-M(\d+)} $metal_layers -> route_low route_high
+set factors [dict create]
+foreach {range factor} $spare_route_spacing {
+  regexp {M(\d+):M(\d+)} $range -> low high
+  for {set level $low} {$level <= $high} {incr level} {
+    dict set factors M$level [string trimleft $factor *]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set name [$layer getName]
+      if {![regexp {^M(\d+)$} $name -> level] || $level < $route_low || $level > $route_high
+          || ![dict exists $factors $name]} {
+        continue
+      }
+      set grow [expr {int(round(([dict get $factors $name] - 1) * [$layer getSpacing]))}]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+      incr keepout_count
+    }
+  }
+}
+puts "Metal route: $keepout_count clock wire pieces kept clear under the spacing rule"
+
 # Route the listed nets on the stage's layers, those routed in full under the stage's spacing rule
 # A branch stays on default spacing, as the wires of the net that it joins do, since under the
 # rule 7 of 163 taps had no access point.

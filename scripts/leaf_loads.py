@@ -3,11 +3,12 @@
 """Compare the total capacitance of clock leaves in the extracted parasitics of several layouts.
 
 Each SPEF gives every net's total capacitance on its *D_NET line (wire and pins). The leaves are
-the clock nets that the change's lists name: those that lost spare flops (metal_prune.py's report)
-and those that took them (metal_eco.tcl's net list). Prints one row a leaf with its load in each
-layout and the change from the first, and a summary; fails on a leaf that a SPEF lacks.
+the clock nets that the change's lists name: those of the spare flops that the change uses
+(metal_eco.tcl's clock report, which keeps each flop on its leaf) and any that take a new branch
+(metal_eco.tcl's net list). Prints one row a leaf with its load in each layout and the change from
+the first, and a summary; fails on a leaf that a SPEF lacks, or on a report line that it cannot read.
 
-Usage: leaf_loads.py PRUNE_REPORT NETS.txt LABEL=SPEF... > TABLE
+Usage: leaf_loads.py CLOCK.rpt NETS.txt LABEL=SPEF... > TABLE
 """
 
 import re
@@ -15,21 +16,23 @@ import sys
 
 if len(sys.argv) < 5:
     sys.exit(__doc__)
-prune_path, nets_path = sys.argv[1:3]
+clock_path, nets_path = sys.argv[1:3]
 layouts = [argument.split("=", 1) for argument in sys.argv[3:]]
 
-lost = {}
-for line in open(prune_path):
+used = {}
+for line in list(open(clock_path))[1:]:
     words = line.split()
-    if words and words[0] == "flop":
-        lost.setdefault(words[2], 0)
-        lost[words[2]] += 1
+    if len(words) != 3:
+        sys.exit(f"leaf_loads: unread line of {clock_path}: {line.strip()}")
+    used[words[1]] = used.get(words[1], 0) + 1
 took = {}
 for line in open(nets_path):
     words = line.split()
     if len(words) >= 2 and words[0] == "branch" and words[1].startswith("clknet_"):
         took[words[1]] = sum(1 for word in words[2:] if word.startswith("pin=") and "/CLK" in word)
-leaves = sorted(set(lost) | set(took))
+leaves = sorted(set(used) | set(took))
+if not leaves:
+    sys.exit(f"leaf_loads: no leaf in {clock_path} or {nets_path}")
 
 
 def loads(path):
@@ -61,7 +64,7 @@ def loads(path):
 
 
 tables = [(label, loads(path)) for label, path in layouts]
-print(f"{'Leaf':36s} {'lost':>4s} {'took':>4s} " + " ".join(f"{label + ' fF':>12s}" for label, _ in tables)
+print(f"{'Leaf':36s} {'used':>4s} {'took':>4s} " + " ".join(f"{label + ' fF':>12s}" for label, _ in tables)
       + f" {'change fF':>10s}")
 changes = []
 for leaf in leaves:
@@ -72,7 +75,7 @@ for leaf in leaves:
         values.append(table[leaf])
     change = values[-1] - values[0]
     changes.append((change, leaf))
-    print(f"{leaf:36s} {lost.get(leaf, 0):4d} {took.get(leaf, 0):4d} " + " ".join(f"{value:12.2f}" for value in values)
+    print(f"{leaf:36s} {used.get(leaf, 0):4d} {took.get(leaf, 0):4d} " + " ".join(f"{value:12.2f}" for value in values)
           + f" {change:10.2f}")
 changes.sort()
 print(f"{len(leaves)} leaves; change from {tables[0][0]} to {tables[-1][0]}: "

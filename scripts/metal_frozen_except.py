@@ -2,19 +2,19 @@
 # Frozen exceptions of a metal-only change
 """Write or check the except list of release 1.3's [frozen] table.
 
-Reads the spares that the change uses and the clock report of the change, and puts into the
-generated block of the sign-off configuration the spare flops that the change uses and those whose
-clock pin moved to another net. The frozen check names a register whose clock or inputs changed,
-so these are the names under which it reports both the new registers and the moved clock pins;
-the used spare gates and the clock leaves are no registers, and an exception that matches no
-change fails. Nothing else may stand there. With --check the configuration is left as it is, and
+Reads the spares that the change uses and the scan report of the change, and puts into the
+generated block of the sign-off configuration the spare flops that the change uses and the chain
+registers whose scan input now comes from one of them. The frozen check names a register whose
+clock or inputs changed, so these are the names under which it reports the new registers and the
+stitched chains; the used spare gates are no registers, and an exception that matches no change
+fails. Nothing else may stand there. With --check the configuration is left as it is, and
 the script fails if its block differs from what the lists give.
 
 The registers whose data pins the change moves to a new cone (PATCH.tcl, metal_changed_registers)
 differ in logic too, and stand there under their names without synthesis's suffix, as the check
 prints them.
 
-Usage: metal_frozen_except.py USED.txt CLOCK.rpt PATCH.tcl CONFIG [--check]
+Usage: metal_frozen_except.py USED.txt SCAN.rpt PATCH.tcl CONFIG [--check]
 """
 
 import re
@@ -35,20 +35,19 @@ for line in open(used_path):
         sys.exit(f"metal_frozen_except: unread line of {used_path}: {line.strip()}")
     if words[1].startswith("SDFH"):
         used_flops.append(words[0])
-moved = []
+stitched = []
 for line in list(open(nets_path))[1:]:
     words = line.split()
-    if len(words) != 5:
+    if len(words) != 6:
         sys.exit(f"metal_frozen_except: unread line of {nets_path}: {line.strip()}")
-    if words[1] != words[2]:
-        moved.append(words[0])
+    stitched.append(words[2].split("$")[0])
 changed = [name.split("$")[0] for name in re.findall(r"^\s*\{\{(.+?)\} \S+\}$", open(patch_path).read().split(
     "set metal_changed_registers {")[1].split("}\n\n")[0] + "}", flags=re.M)]
 if not changed:
     sys.exit(f"metal_frozen_except: no changed register in {patch_path}")
-spares = sorted(set(used_flops) | set(moved)) + sorted(changed)
+spares = sorted(set(used_flops)) + sorted(set(stitched)) + sorted(changed)
 
-lines = [BEGIN, f"# {len(used_flops)} spare flops that the change uses, {len(moved)} whose clock pin moved and "
+lines = [BEGIN, f"# {len(used_flops)} spare flops that the change uses, {len(stitched)} chain registers that they feed and "
          f"{len(changed)} changed registers ({len(spares)} names)", "except = ["]
 lines += [f'  "{name}",' for name in spares]
 lines += ["]", END]

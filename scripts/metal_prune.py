@@ -1,28 +1,37 @@
 #!/usr/bin/env python3
-# Spare flops off their clock leaves
-"""Take the spare flops' clock pins off their leaves and cut the branches that served them.
+# Branches of nets that lose pins
+"""Cut the branches that served the pins that a metal-only change takes off kept nets.
 
-Reads a routed DEF and the LEFs, removes every clock pin of a cell whose name starts with PREFIX
-from its net, and prunes that net's wiring: a wire piece or via that reaches no pin of a cell that the net
-still connects and has an end (a wire's end or a via's layer) that meets no other piece is
-dropped, again and again, so that only the branches that reach kept pins stay. A patch that the router added for minimum area counts as
+Reads an edited routed DEF, whose nets already lack the pins that the change moved, the list of
+nets to prune ("prune NAME" lines of the change's net list) and the LEFs, and prunes each listed
+net's wiring: a wire piece or via that reaches no pin of a cell that the net still connects and has
+an end (a wire's end or a via's layer) that meets no other piece is dropped, again and again, so
+that only the branches that reach kept pins stay, and a group of joined pieces left with no shape
+over a kept cell goes too. Only pieces over a cell that the net served in
+the released layout START.def and no longer serves are cut: a kept pin may be reached in ways
+that the script does not read, and cutting elsewhere opened tie nets. A patch that the router added for minimum area counts as
 no piece, and stays while it touches a kept one. Every other line is written unchanged. Fails on a DEF
 statement of a pruned net that it cannot read.
 
 Pieces on a metal layer above TOP, and vias that reach one, stay, so that those layers keep their
-masks.
+masks. Fails on a listed net that the DEF lacks.
 
-Usage: metal_prune.py IN.def OUT.def PREFIX TOP LEF... > REPORT
+Usage: metal_prune.py IN.def OUT.def NETS.txt START.def TOP LEF... > REPORT
 """
 
 import re
 import sys
 from collections import defaultdict
 
-if len(sys.argv) < 6:
+if len(sys.argv) < 7:
     sys.exit(__doc__)
-in_path, out_path, prefix, top = sys.argv[1:5]
-lef_paths = sys.argv[5:]
+in_path, out_path, nets_path, start_path, top = sys.argv[1:6]
+listed = set()
+for line in open(nets_path):
+    words = line.split()
+    if len(words) == 2 and words[0] == "prune":
+        listed.add(words[1].replace("\\", ""))
+lef_paths = sys.argv[6:]
 top_level = int(top.lstrip("M"))
 
 # Read cell sizes, layer widths and via layers from the LEFs
@@ -59,6 +68,17 @@ for path in lef_paths:
                 layer = None
 
 text = open(in_path).read()
+
+# Read each listed net's cells in the released layout
+start_text = open(start_path).read()
+start_section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", start_text, flags=re.S | re.M)
+if not start_section:
+    sys.exit(f"metal_prune: no NETS section in {start_path}")
+start_cells = {}
+for match in re.finditer(r"^\s*- (\S+)(.*?;)\s*$", start_section.group(1), flags=re.S | re.M):
+    name = match.group(1).replace("\\", "")
+    if name in listed:
+        start_cells[name] = {inst.replace("\\", "") for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])}
 scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, flags=re.M).group(1))
 
 # Read the DEF's own vias
@@ -183,20 +203,20 @@ report = []
 for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flags=re.S | re.M):
     head, name, entry = match.group(1), match.group(2), match.group(3)
     connections = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
-    spare_clocks = [(inst, pin) for inst, pin in connections if inst.startswith(prefix) and pin == "CLK"]
-    if not spare_clocks:
+    if name.replace("\\", "") not in listed:
         out_entries.append(match.group(0))
         continue
+    listed.discard(name.replace("\\", ""))
+    spare_clocks = []
     routed = re.search(r"\+ ROUTED (.*?)(?=\s\+ |\s*;$)", entry, flags=re.S)
     new_entry = entry
-    for inst, pin in spare_clocks:
-        new_entry = new_entry.replace(f" ( {inst} {pin} )", "", 1)
-        dropped_pins += 1
-        report.append(f"flop {inst} {name}")
     if routed:
         items = pieces(routed.group(0)[len("+ ROUTED "):], name)
         kept_cells = [boxes[inst.replace("\\", "")] for inst, pin in connections
                       if (inst, pin) not in spare_clocks and inst != "PIN" and inst.replace("\\", "") in boxes]
+        kept_names = {inst.replace("\\", "") for inst, pin in connections}
+        lost_cells = [boxes[inst] for inst in start_cells.get(name.replace("\\", ""), set()) - kept_names if inst in boxes]
+        over_lost = [any(inside(box, cell) for _, box in shapes for cell in lost_cells) for _, shapes, _, _ in items]
         terminal = [any(layer == "M1" and any(inside(box, cell) for cell in kept_cells) for layer, box in shapes)
                     for _, shapes, _, _ in items]
         patch = [is_patch for _, _, is_patch, _ in items]
@@ -217,7 +237,7 @@ for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flag
         while changed:
             changed = False
             for index in sorted(alive):
-                if terminal[index] or patch[index] or fixed[index]:
+                if terminal[index] or patch[index] or fixed[index] or not over_lost[index]:
                     continue
                 ports = items[index][3]
                 if ports:
@@ -232,7 +252,7 @@ for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flag
 
         # Keep a patch while a kept piece lies near it on its layer
         for index in range(len(items)):
-            if not patch[index]:
+            if not patch[index] or not over_lost[index]:
                 continue
             near = False
             for layer, box in items[index][1]:
@@ -241,16 +261,37 @@ for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flag
                                    for other_box, other in by_layer[layer])
             if not near:
                 alive.discard(index)
+        # Drop a group of joined pieces that the cut left with no shape over a kept cell
+        # Such a group can reach no pin of the net, and extraction counts it as a fault.
+        seen = set()
+        for start in sorted(alive):
+            if start in seen:
+                continue
+            group = {start}
+            stack = [start]
+            while stack:
+                index = stack.pop()
+                for other in neighbours[index] & alive:
+                    if other not in group:
+                        group.add(other)
+                        stack.append(other)
+            seen |= group
+            reaches = any(fixed[index] or any(inside(box, cell) for _, box in items[index][1] for cell in kept_cells)
+                          for index in group)
+            if not reaches:
+                alive -= group
         statements = [items[index][0] for index in sorted(alive)]
         dropped_pieces += len(items) - len(alive)
-        report.append(f"{name}: {len(spare_clocks)} spare clock pins, {len(items) - len(alive)} of {len(items)} wire pieces cut")
+        report.append(f"{name}: {len(items) - len(alive)} of {len(items)} wire pieces cut")
         routing = "+ ROUTED " + "\n      NEW ".join(statements) if statements else ""
         new_entry = new_entry.replace(routed.group(0), routing, 1)
     pruned_nets += 1
     out_entries.append(head + new_entry)
 
+if listed:
+    sys.exit(f"metal_prune: no net {sorted(listed)[0]} in {in_path}")
 body = "\n".join(out_entries) + "\n"
 with open(out_path, "w") as out:
     out.write(text[:nets_section.start(1)] + body + text[nets_section.end(1):])
 print("\n".join(report))
-print(f"metal_prune: {dropped_pins} spare clock pins off {pruned_nets} nets, {dropped_pieces} wire pieces cut")
+print(f"metal_prune: {pruned_nets} nets pruned, {dropped_pieces} wire pieces cut")

@@ -55,7 +55,7 @@ step spare-except@drb_top python3 scripts/spare_frozen_except.py build/spare/drb
   signoff/drb_top_spare.toml spare_ --check
 step metal@drb_top make --no-print-directory release-1.3
 step metal-except python3 scripts/metal_frozen_except.py build/metal/drb_top/metal_used.txt \
-  build/metal/drb_top/metal_clock.rpt build/metal/drb_top/metal_patch.tcl signoff/drb_top_metal.toml --check
+  build/metal/drb_top/metal_scan.rpt build/metal/drb_top/metal_patch.tcl signoff/drb_top_metal.toml --check
 
 # Run sign-off of release 1.3 at both levels beside the project's own checks
 # The partition is release 1.2's and keeps its configuration. The top's run needs the partition's
