@@ -785,6 +785,35 @@ while {[gets $listing line] >= 0} {
   dict set chain_of $name $chain
 }
 close $listing
+# Find the highest metal level of a net's wires and vias
+# A scan input net is routed again in full on the stage's layers, so one with wiring above them
+# would change those layers' masks: the frozen check found a VIA56 gone from one.
+regexp {M(\d+)-M(\d+)} $metal_layers -> route_bottom route_top
+proc wire_top {net} {
+  set top 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      set layer [[$via getTopLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {[regexp {^M(\d+)$} $layer -> level] && $level > $top} {
+      set top $level
+    }
+  }
+  return $top
+}
 set chain_taken [dict create]
 set net_taken [dict create]
 set scan_report [open $build/metal_scan.rpt w]
@@ -813,7 +842,7 @@ foreach flop [lsort $used_flops] {
     }
     set net [[$target findITerm SI] getNet]
     if {$net eq "NULL" || ($strict && [llength [$net getITerms]] != 2) || [llength [$net getBTerms]] != 0
-        || [dict exists $net_taken [$net getName]]} {
+        || [dict exists $net_taken [$net getName]] || [wire_top $net] > $route_top} {
       continue
     }
     set same [expr {[[$target findITerm CLK] getNet] eq $leaf}]
@@ -860,6 +889,12 @@ puts "Metal: [llength $used_flops] used flops stitched into [dict size $chain_ta
 foreach name [dict keys $pruned] {
   if {[dict exists $stubbed $name]} {
     dict set rerouted $name 1
+  }
+}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [wire_top $net] > $route_top} {
+    error "net $name, routed again in full, has wiring above M$route_top"
   }
 }
 foreach name [dict keys $rerouted] {
