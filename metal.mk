@@ -219,3 +219,12 @@ metal-drc-case:
 	  -log $(METAL_ROOT)/case/drc_short_make.log tests/cases/metal_short.tcl
 	$(call expect_failure,$(METAL_ENV) FLOW_DB=$(METAL_ROOT)/case/drc_short.odb FLOW_REPORT=$(METAL_ROOT)/case/drc_short.rpt \
 	  $(PNR_CMD) -log $(METAL_ROOT)/case/drc_short_check.log flow/metal_check_drc.tcl,$(METAL_ROOT)/case/drc_short.log,"Metal DRC: FAIL")
+
+# Draw release 1.3's top with the spares that the change uses as a group of their own
+.PHONY: metal-picture
+metal-picture:
+	@test -f $(METAL_BUILD)/final.def || { echo "no layout $(METAL_BUILD)/final.def, run make release-1.3 first"; exit 1; }
+	awk -F '\t' '{ print "added", $$1, $$2 }' $(METAL_BUILD)/metal_used.txt > $(METAL_BUILD)/metal_changes.txt
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(METAL_BUILD)/final.def $(METAL_BUILD)/final_merge.txt \
+	  doc/images/drb_top_release_1_3.png --width 1600 --changes $(METAL_BUILD)/metal_changes.txt \
+	  --changes-label "spares used by the change"
