@@ -513,11 +513,14 @@ Release 1.3 is the first such change. The top's inventory marks each spare
 that it uses as ``used`` with the function that it now serves (the new
 register or the gate and the net that it drives), and the spare check counts
 the free spares by type and by group and gives the farthest logic cell from a
-group that still has free spares. The change routes on M1 to M7 and the vias
-between them; M8, M9 and the cuts V7 to V9 are release 1.2's (specification,
-Metal-only change). Every spare flop at the top now hangs on the ``core_clk``
-leaf whose wires pass nearest to it, or, where no leaf passes within 2.5 um,
-on the net of the tree above the leaves that passes nearer.
+group that still has free spares. The change routes on M2 to M5, reaches M1
+at the pins and cuts branches on M1 to M5; its masks are M1 to M5 and V1 to
+V4, and V5 to V9, M6 to M9 and the pad layer are release 1.2's
+(specification, Metal-only change). Every spare flop keeps release 1.2's
+clock wiring; the five that the change uses already hung on ungated
+``core_clk`` leaves, and each joins a ``core_clk`` scan chain ahead of a
+neighbouring chain register, so the chain list in the views gains five
+flops (specification, Spare cells).
 
 A metal-only change uses the inventory so:
 
@@ -526,13 +529,14 @@ A metal-only change uses the inventory so:
 2. Disconnect each spare input that the change needs from its tie net, and
    connect it and the spare's output to the change's nets. Leave unused
    inputs on the tie net, and a tie cell on at least one load.
-3. A spare flop is already clocked from a ``core_clk`` net near it (its
-   ``CLK`` input in the inventory). Before using it, move its clock pin to the
-   leaf of a register that its cone reads, in that register's domain, as
-   release 1.3 does: a leaf near a spare can be gated, and a net above the
-   leaves comes early. Its scan input and enable are tied low, so it is on no
-   scan chain; stitch it into a chain in the same change, next to the register
-   whose clock it shares, or list its fan-in and fan-out as untested by scan.
+3. A spare flop is already clocked from a clock net near it (its ``CLK``
+   input in the inventory). Keep it there: use only a flop whose leaf is an
+   ungated leaf of the register's domain, as release 1.3 does, since moving
+   clock pins in metal changes the leaves' loads, and the first build of
+   release 1.3 lost 39 ps of setup and 11.5 ps of hold at the top that way.
+   Its scan input and enable are tied low, so it is on no scan chain; stitch
+   it into a chain in the same change, ahead of a neighbouring register of
+   its domain, or list its fan-in and fan-out as untested by scan.
 4. Route only the changed nets, with the spacing rule of the spare stage
    beside clock nets, and take out no cell, fill or tap: sign the change off
    with ``[frozen]`` keeping ``base_layers`` (and ports, pins, pin order,

@@ -1021,24 +1021,34 @@ buffers far from any register (the port strip, the SRAM channels) hung their
 flops on leaves whose registers are up to 61 um away, which added up to
 10 fF to a leaf and delayed its registers (``runs/017_release_1_2_spares.rst``).
 
-Release 1.3 moves every spare flop at the top to the ``core_clk`` leaf whose
-wires pass nearest to it. The branches that release 1.2 routed to the flops
-are cut out of their leaves, and each flop gets a new branch from its clock
-pin to a tap on the nearest piece of a leaf's wire, so that the leaf's own
-wiring stays as it is. A branch of length d adds the flop's clock pin,
-0.48 fF (``SDFHx1``, TT), and 0.15 to 0.19 fF/um of M2 to M4 wire. The reach
-is the length at which the branch adds no more than the pin itself,
-0.48 / 0.19 = 2.5 um, so that a leaf's load grows by at most two pins for
-each flop. A flop with no leaf within the reach hangs on the net of the tree
-above the leaves that passes nearest, whose driver is stronger and feeds
-many leaves alike, where that net passes nearer than any leaf. A flop that a
-change uses hangs on the leaf of a register that its cone reads, never on a
-gated leaf or on the tree above the leaves, so that its clock arrives with
-its neighbours'. A spare
-flop that a later change uses is on no scan chain: scan neither loads nor
-observes it, so faults in its fan-in and fan-out are not covered by the
-chains, unless the same metal change stitches it into a chain through its
-scan input and enable, which are free for that.
+Release 1.3 leaves every spare flop on the clock wiring that release 1.2 gave
+it. Its first build (``runs/018_release_1_3_metal.rst``, runs 037 to 039)
+moved every spare flop at the top to the ``core_clk`` leaf whose wires pass
+nearest to it: it cut 1,764 wire pieces off 91 leaves and routed a new branch
+to each flop. 104 of the 206 flops have no leaf within 10 um (the port strip,
+the SRAM channels), and 26 leaves gained more than 3 fF against release 1.1
+(run 037). Setup at SS on an unchanged path (``u_sched_if.flush_open_q[3]``)
+fell from +44.5 to +5.6 ps, hold at FF from +9.4 to -2.1 ps, spare flops broke
+the 60 ps clock slew limit (68.6 ps), and M6, M7, V5 and V6 changed masks.
+Moving the clock pins of unused spare flops in metal alone is therefore
+withdrawn, and release 1.2's costs stand as they are: the top's own core skew
+of 73.5 ps, fabric skew of 13.2 ps and ``timestamp1`` spread of 67.9 ps
+(run 033), all within their limits. Spare flops that hang close to their
+leaves are a matter for the spare placement of a future base layer set, not
+for a metal change.
+
+A change therefore builds its registers only from spare flops that release 1.2
+already hangs on a ``core_clk`` leaf with no clock gate above it, since the
+mapped cones hold every enable in their logic: 145 of the 206 flops at the
+top (38 hang on gated leaves of the return ports and 23 on ``fab_clk``). No
+clock wire changes. A spare flop that a change uses joins a ``core_clk`` scan
+chain in the same change, ahead of a chain register within 60 um whose scan
+input is a net of two pins (its driver and that scan input), or any chain
+register within 60 um where none has, one flop a chain: the driver then feeds the flop's scan input, the flop's output feeds
+the register's scan input, and the flop takes the register's scan enable
+net; a flop with no such register within 60 um serves no register. A spare
+flop that no change uses is on no scan chain, and scan neither loads nor
+observes it.
 
 The nets that the stage routes, the tie nets and the clock leaves that take
 spare flops, take the routing rule ``spare_space``: twice the layer's spacing
@@ -1085,28 +1095,55 @@ it in these steps.
    it connects to, a changed register and a net of the layout counting eight
    times, and a net that a register of another clock feeds, or that carries
    such a path on, 32 times, since the AHB command crossing bounds that path
-   to 700 ps. A group gives at most six of its cells, since the router could
-   not reach every pin where a change took most of one group. A new register
-   goes by its data input alone. A net that runs farther than 80 um gets spare
-   buffers along its way, and a net of the layout whose new loads lie more
-   than 15 um from its nearest pin gets one near that pin where one is free.
-5. Spare inputs are taken off their tie nets and wired in, and
-   ``rdata_q[30]``'s data pin is cut from its old net and joined to its new
-   cone. Every spare flop's clock pin moves as `Spare cells`_ describes.
+   to 700 ps. A new register goes by its data input and its output. A group
+   gives at most six of its cells, and a spare serves only where the M2
+   tracks of its row that no wire or via of the layout crosses over it number
+   at least its signal pins: the router reaches a cell's pins on those
+   tracks, and an AO22 under five taken tracks left ten M2 spacing faults at
+   its pins in the first build. A register takes only a spare flop on an
+   ungated ``core_clk`` leaf (`Spare cells`_). A net that runs farther than
+   40 um gets spare buffers along its way, each within 15 um of its point on
+   the line from driver to loads, and a net of the layout whose new loads lie
+   more than 15 um from its nearest pin gets one near that pin where one is
+   free within 30 um or three quarters of the way.
+5. Spare inputs are taken off their tie nets and wired in, ``rdata_q[30]``'s
+   data pin is cut from its old net and joined to its new cone, and the used
+   spare flops join the scan chains (`Spare cells`_). A net that loses a pin
+   keeps its wires but the pieces over the cell that it no longer serves
+   that lead nowhere else, and any group of its pieces that the cut leaves
+   over no cell that it still serves (``scripts/metal_prune.py``); a net
+   that both loses and gains pins, and each scan input net that a flop is
+   stitched into, is routed again in full.
 6. Only the changed nets are routed. Every other net's wires are held as
    special wiring, which the router cannot move; a net that gains pins keeps
    its wires, and its new pins are routed as a branch onto a tap on its
-   nearest wire. The branches and new nets are spliced into the layout, and
-   the finishing stage writes the final views and the GDS. The changed nets
-   are routed at the default spacing, not under release 1.2's spacing rule:
-   with every other wire held, the rule left 100 shorts that the router
-   could not clear. The router's seed is 0, one of the two seeds of four that
-   left no short.
+   nearest M2 wire, or onto its nearest pin where it has none. Release 1.2's spacing rule stands around every
+   clock wire as a routing keep-out that grows the wire by the rule's spacing
+   less the layer's own, so that no routed net runs on the tracks beside a
+   clock wire while it keeps the layer's own spacing from other wires: the
+   rule on the routed nets against every wire left 302 violations, 154 of
+   them at line ends where the change crowds the AHB registers. The router's
+   seed is 0 and its thread count the flow's 8. The branches and new nets are
+   spliced into the layout, and the finishing stage writes the final views
+   and the GDS.
 
-The change routes on M2 to M7 and reaches M1 at the pins. The branches that
-it cuts out of the clock leaves ran up to M7. M8, M9 and the cuts V7 to V9
-keep release 1.2's masks, and ``[frozen]`` holds them with the base layers
-against release 1.2 (``signoff/drb_top_metal.toml``).
+The router's own ECO method, an incremental global route with the wires of
+every touched net taken out and a detailed route on the whole database
+(``make metal-route-router``, ``flow/metal_route_router.tcl``), was run on the
+same edit for comparison: on the flow's layers it gave new wiring to 1,708
+nets that the change does not name, on M1 to M7, and left 3,230 violations
+after four rounds (2,091 shorts); limited to the change's layers, it would
+route 7,676 nets anew that have wires above them. The held wires
+keep every other net as it is and leave the change a handful of violations
+that the choice of spares decides: with these rules, builds of the stage left
+none, two or three (``runs/018_release_1_3_metal.rst``), so release 1.3's
+route is not yet clean.
+
+The change routes on M2 to M5 and reaches M1 at the pins; the cut branches of
+nets that lose pins lie on M1 to M5. V5 to V9, M6 to M9 and the pad layer
+keep release 1.2's masks, and ``[frozen]`` holds them with V0 and the base
+layers against release 1.2 (``signoff/drb_top_metal.toml``). The changed masks
+are M1 to M5 and V1 to V4, nine in all.
 
 The RTL of bit 30 suits the spares. Its register resets synchronously, as
 every core register does, through its next-state gates, so a spare flop

@@ -142,96 +142,21 @@ workload = "test=workload"
 [frozen]
 start = "build/spare/drb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
-layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 wires spare cells in metal alone: the spare flops that hold the new registers, the spare flops whose clock pins move to the core_clk leaves whose wires pass nearest, which the frozen check names for their clock and input changes, and rdata_q[30], whose data pin takes its new cone"
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.3 wires spare cells in metal alone and keeps every spare flop on its release 1.2 clock wiring: the spare flops that hold the new registers, the chain registers whose scan inputs they now feed, which the frozen check names for their input changes, and rdata_q[30], whose data pin takes its new cone"
 # Begin of the cells and nets that the change uses, written by scripts/metal_frozen_except.py
-# 5 spare flops that the change uses, 84 whose clock pin moved and 1 changed registers (86 names)
+# 5 spare flops that the change uses, 5 chain registers that they feed and 1 changed registers (11 names)
 except = [
-  "spare_005_sdfhx1_1",
-  "spare_005_sdfhx1_2",
-  "spare_008_sdfhx1_1",
-  "spare_008_sdfhx1_2",
-  "spare_012_sdfhx1_2",
-  "spare_017_sdfhx1_1",
-  "spare_017_sdfhx1_2",
-  "spare_019_sdfhx1_1",
-  "spare_019_sdfhx1_2",
-  "spare_020_sdfhx1_2",
-  "spare_022_sdfhx1_1",
-  "spare_022_sdfhx1_2",
-  "spare_024_sdfhx1_1",
-  "spare_024_sdfhx1_2",
-  "spare_029_sdfhx1_1",
-  "spare_029_sdfhx1_2",
-  "spare_030_sdfhx1_2",
-  "spare_031_sdfhx1_1",
-  "spare_034_sdfhx1_1",
-  "spare_034_sdfhx1_2",
-  "spare_035_sdfhx1_1",
-  "spare_035_sdfhx1_2",
-  "spare_036_sdfhx1_2",
-  "spare_038_sdfhx1_1",
-  "spare_038_sdfhx1_2",
-  "spare_039_sdfhx1_1",
-  "spare_047_sdfhx1_2",
-  "spare_048_sdfhx1_1",
-  "spare_049_sdfhx1_1",
-  "spare_049_sdfhx1_2",
-  "spare_050_sdfhx1_1",
-  "spare_050_sdfhx1_2",
-  "spare_051_sdfhx1_1",
-  "spare_051_sdfhx1_2",
-  "spare_054_sdfhx1_1",
-  "spare_055_sdfhx1_1",
-  "spare_055_sdfhx1_2",
-  "spare_056_sdfhx1_1",
-  "spare_056_sdfhx1_2",
-  "spare_058_sdfhx1_1",
-  "spare_058_sdfhx1_2",
-  "spare_059_sdfhx1_1",
-  "spare_059_sdfhx1_2",
-  "spare_061_sdfhx1_1",
-  "spare_061_sdfhx1_2",
-  "spare_062_sdfhx1_1",
-  "spare_062_sdfhx1_2",
-  "spare_064_sdfhx1_1",
-  "spare_064_sdfhx1_2",
-  "spare_069_sdfhx1_1",
+  "spare_037_sdfhx1_1",
+  "spare_041_sdfhx1_2",
+  "spare_047_sdfhx1_1",
+  "spare_054_sdfhx1_2",
   "spare_069_sdfhx1_2",
-  "spare_073_sdfhx1_1",
-  "spare_073_sdfhx1_2",
-  "spare_075_sdfhx1_1",
-  "spare_075_sdfhx1_2",
-  "spare_076_sdfhx1_1",
-  "spare_076_sdfhx1_2",
-  "spare_077_sdfhx1_1",
-  "spare_077_sdfhx1_2",
-  "spare_079_sdfhx1_1",
-  "spare_079_sdfhx1_2",
-  "spare_081_sdfhx1_1",
-  "spare_081_sdfhx1_2",
-  "spare_082_sdfhx1_1",
-  "spare_082_sdfhx1_2",
-  "spare_083_sdfhx1_1",
-  "spare_083_sdfhx1_2",
-  "spare_084_sdfhx1_1",
-  "spare_084_sdfhx1_2",
-  "spare_087_sdfhx1_1",
-  "spare_087_sdfhx1_2",
-  "spare_088_sdfhx1_1",
-  "spare_088_sdfhx1_2",
-  "spare_089_sdfhx1_1",
-  "spare_089_sdfhx1_2",
-  "spare_090_sdfhx1_1",
-  "spare_090_sdfhx1_2",
-  "spare_091_sdfhx1_1",
-  "spare_092_sdfhx1_1",
-  "spare_092_sdfhx1_2",
-  "spare_093_sdfhx1_1",
-  "spare_093_sdfhx1_2",
-  "spare_096_sdfhx1_1",
-  "spare_096_sdfhx1_2",
-  "spare_099_sdfhx1_1",
+  "maxlat_east_q[36]",
+  "u_ahb_regs.cmd_addr_q[5]",
+  "u_ahb_regs.count_q[90]",
+  "u_line_store2.held_slot_q[5]",
+  "u_slot_ctrl3.maxlat_q[14]",
   "u_ahb_regs.rdata_q[30]",
 ]
 # End of the written cells and nets

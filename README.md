@@ -35,33 +35,37 @@ release-1.3` and is **not signed off** (next section).
 
 Release 1.3 adds LATE_TAG bit 30 (a later late release than the one whose tag
 LATE_TAG holds; interface, Registers) to release 1.2's top in metal and via
-layers alone, and moves every spare flop's clock pin at the top to the
-`core_clk` leaf whose wires pass nearest to it. `make release-1.3`
-(`metal.mk`, settings in the Metal section of `flow/drb_top.tcl`;
-specification, Metal-only change) applies `eco/late_tag.patch` and
-`eco/late_tag_repeat.patch` to a copy of the RTL and testbench, synthesizes
-it, cuts the cones of the five new registers and of `rdata_q[30]` at nets
-that the released layout has, maps them onto the spare masters, wires in 59
-free spares (5 flops, 36 gates, 18 buffers), cuts release 1.2's branches to
-the spare flops out of their leaves, routes only the changed nets with every
-other wire held, and finishes the layout. Every cell, fill included, stays
-where it is; M8, M9 and the cuts above V6 keep release 1.2's masks.
+layers alone. `make release-1.3` (`metal.mk`, settings in the Metal section
+of `flow/drb_top.tcl`; specification, Spare cells and Metal-only change)
+applies `eco/late_tag.patch` and `eco/late_tag_repeat.patch` to a copy of the
+RTL and testbench, synthesizes it, cuts the cones of the five new registers
+and of `rdata_q[30]` at nets that the released layout has, maps them onto the
+spare masters, and wires in free spares: the new registers only on spare
+flops that release 1.2 already hangs on ungated `core_clk` leaves, so that
+every spare flop keeps its release 1.2 clock wiring, each used flop stitched
+into a `core_clk` scan chain. Nets that lose pins keep their wires but the
+cut branches; only the changed nets are routed, on M2 to M5, with every other
+wire held and release 1.2's spacing rule kept around the clock wires. Every
+cell, fill included, stays where it is; M6 to M9, V0 and V5 to V9 keep
+release 1.2's masks.
 
-The release is not signed off. On the working build of the release 1.3
-flow, sign-off's checks run so far give: equivalence to the new RTL's
-netlist, the RTL check, structure, gate simulation, crossings, LVS and the
-frozen table (base layers, placement, unchanged layers, clock tree and logic
-with the exceptions that the stage writes) pass; data slew (three pins up
-to 367 ps against 320 ps), clock slew at spare flops on long branches (up to
-68.6 ps against 60 ps at TT) and hold at FF (-2.1 ps on a scan input) fail,
-and the router leaves ten spacing violations on M2
-(runs 037 to 039, `runs/excerpts/release_1_3_working_checks.txt`); these misses stand in `signoff/pending`. The function checks of the
-patched copy (bench, coverage, mutants) pass and run in CI. Neither a
-clean-checkout `make signoff` nor a `--release` run has been made. `make
-signoff` now builds releases 1.0 to 1.3 and signs off release 1.3's levels,
-so it fails until these points are mended; release 1.2's sign-off is that of
-commit 63c4e1f (below). The run record, with what failed and what went
-unchecked, is `runs/018_release_1_3_metal.rst`.
+The release is not signed off, and `make signoff`, which builds releases 1.0
+to 1.3 and signs off release 1.3's levels, fails until it is. A first
+approach moved every spare flop's clock pin to a nearby leaf and cost setup,
+hold and clock slew at the top (runs 037 to 039); it is withdrawn. On the
+working build of the second approach, sign-off's frozen check passes (cells
+added, removed, resized and moved 0; 216 nets rerouted, each named by the
+stage; layers M1 to M5 and V1 to V4 changed), hold at FF is release 1.2's
++9.4 ps and unchanged paths keep release 1.2's setup, but setup at SS misses
+by 193.7 ps on the read path of bit 30 and three pins of the change break the
+slew limit (run 041, `runs/excerpts/release_1_3_041.txt`); the router's own
+check of the final database finds seven minimum-area faults where branches
+were cut. The scan shift simulation passes through the five changed chains.
+These misses stand in `signoff/pending`. No clean-checkout `make signoff` and
+no `--release` run was made. The function checks of the patched copy (bench,
+coverage, mutants) pass and run in CI. Release 1.2's sign-off is that of
+commit 63c4e1f (below). The run record, with each build, what failed and
+what is left, is `runs/018_release_1_3_metal.rst`.
 
 ## Release 1.2
 
