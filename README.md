@@ -58,10 +58,12 @@ added, removed, resized and moved 0; 216 nets rerouted, each named by the
 stage; layers M1 to M5 and V1 to V4 changed), hold at FF is release 1.2's
 +9.4 ps and unchanged paths keep release 1.2's setup, but setup at SS misses
 by 193.7 ps on the read path of bit 30 and three pins of the change break the
-slew limit (run 041, `runs/excerpts/release_1_3_041.txt`); the router's own
-check of the final database finds seven minimum-area faults where branches
-were cut. The scan shift simulation passes through the five changed chains.
-These misses stand in `signoff/pending`. No clean-checkout `make signoff` and
+slew limit (run 041 on the working build of commit bb62a6a,
+`runs/excerpts/release_1_3_041.txt`); the router's own check of that build's
+final database (`make metal-drc`) finds seven minimum-area faults where
+branches were cut. The scan shift simulation passes on that build through the
+five changed chains. The sign-off misses stand in `signoff/pending`; sign-off's DRC
+has not run on release 1.3. No clean-checkout `make signoff` and
 no `--release` run was made. The function checks of the patched copy (bench,
 coverage, mutants) pass and run in CI. Release 1.2's sign-off is that of
 commit 63c4e1f (below). The run record, with each build, what failed and
