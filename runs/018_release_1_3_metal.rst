@@ -144,7 +144,10 @@ Checks on the last build, that of the commit that adds this section:
   453.5 ps (``spare_047_and2x2_1/A``, ``spare_075_ao22x1_1/B2`` and the
   output of an INVx1 spare), all on the change's nets; the pending row keeps
   them open. Capacitance and fanout pass.
-- Not run on the second approach: sign-off's clocks, DRC, LVS, equivalence,
+- Clocks: run 042 (``--only clocks``) was stopped by hand after 40 minutes,
+  before a verdict, so the clock slew row of the first approach stays in
+  ``signoff/pending`` unjudged on this build.
+- Not run on the second approach: sign-off's DRC, LVS, equivalence,
   parasitics, IR, power and the rest, flat timing, the Gray-bus table, the
   four-state reset and netlist simulations, the hand-off views, a
   clean-checkout ``make signoff`` and ``--release`` at either level.

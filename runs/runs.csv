@@ -50,3 +50,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 039,drb_top,final,,,-2.1,,10,,"--only frozen,slack,electrical of release 1.3 top on the working build, final build of 1335d6c (SIGNOFF FAIL: hold -2.1 ps at FF, 3 slew pins; frozen passes; drc column is drt::check_drc, not sign-off)",018_release_1_3_metal.rst
 040,drb_top,final,,,,,,,"--only frozen of release 1.3 top, second approach, on the working build of dc26e2b (SIGNOFF FAIL: 18 of 20; a scan input net routed again had lost a VIA56, V5 and M6 changed; cells added/removed/resized/moved 0, nets rerouted 216)",018_release_1_3_metal.rst
 041,drb_top,final,-193.7,-263.8,+9.4,,7,,"--only frozen,slack,electrical of release 1.3 top, second approach, on the working build of bb62a6a (SIGNOFF FAIL: frozen PASS 20 of 20; setup at SS -193.7 ps on rdata_q[30] and -70.1 ps on a new register, unchanged paths +44.4 ps; hold +9.4 ps at FF; 3 slew pins up to 453.5 ps open; drc column is the router's own check of the final database, not sign-off)",018_release_1_3_metal.rst
+042,drb_top,final,,,,,,,"--only clocks of release 1.3 top, second approach, on the working build of bb62a6a (stopped by hand after 40 minutes before a verdict, at the session's end: the clock slew row of the first approach stays unjudged on the second)",018_release_1_3_metal.rst
