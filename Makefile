@@ -440,16 +440,21 @@ verify verify-cases:
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: all passed"
 
 # Sign-off of every level
-# Rebuilds releases 1.0 and 1.1 to GDS, applies release 1.2's spare stage to both levels, and runs
-# the sign-off command on each level of release 1.2 beside the project's own checks, the netlist
-# simulation, the spare check, the checks' planted faults and the hand-off views. Every step runs,
-# and the target fails if any failed. The steps' results and times are written to
-# build/signoff_all/summary.txt, and the Gray-bus table for
-# doc/gray_bus_table.rst to build/signoff_all/gray_bus_table.rst (SIGNOFF_RUN numbers the run).
-.PHONY: signoff
+# make signoff signs off the newest release that has passed in full, release 1.2: it rebuilds
+# releases 1.0 and 1.1 to GDS, applies release 1.2's spare stage to both levels, and runs the
+# sign-off command on each level of release 1.2 beside the project's own checks, the netlist
+# simulation, the spare check, the checks' planted faults and the hand-off views. make signoff-1.3
+# also makes release 1.3's metal-only change on the top and runs the same on release 1.3's
+# layouts. Every step runs, and the target fails if any failed. The steps' results and times are
+# written to build/signoff_all/summary.txt (build/signoff_all_1_3 for release 1.3), and the
+# Gray-bus table for doc/gray_bus_table.rst beside it (SIGNOFF_RUN numbers the run).
+.PHONY: signoff signoff-1.3
 
 signoff:
-	scripts/signoff_all.sh
+	scripts/signoff_all.sh 1.2
+
+signoff-1.3:
+	scripts/signoff_all.sh 1.3
 
 # Netlist simulation
 # The testbench runs on the top's netlist with its four partitions as netlists, each level at the

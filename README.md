@@ -49,8 +49,10 @@ wire held and release 1.2's spacing rule kept around the clock wires. Every
 cell, fill included, stays where it is; M6 to M9, V0 and V5 to V9 keep
 release 1.2's masks.
 
-The release is not signed off, and `make signoff`, which builds releases 1.0
-to 1.3 and signs off release 1.3's levels, fails until it is. A first
+The release is not signed off. `make signoff` signs off release 1.2, the
+newest release that has passed in full; `make signoff-1.3` builds releases
+1.0 to 1.3 and signs off release 1.3's levels, and fails until release 1.3
+meets its limits. A first
 approach moved every spare flop's clock pin to a nearby leaf and cost setup,
 hold and clock slew at the top (runs 037 to 039); it is withdrawn. On the
 working build of the second approach, sign-off's frozen check passes (cells
@@ -259,7 +261,9 @@ Yosys, Verilator and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
 | `make place LEVEL=drb_top` | synthesis, floorplan, grid, scan and placement of a level (partitions first) |
 | `make finish LEVEL=...` | clock trees, routing, ECO, fill and GDS |
 | `make signoff` | release 1.0's layouts, the release 1.1 ECO on its top, release 1.2's spare stage on both levels, the sign-off command on both levels of release 1.2, the own checks, the spare check, the netlist simulation, the checks' bad inputs and the hand-off views; `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
+| `make signoff-1.3` | the same for release 1.3: releases 1.0 to 1.2 as above, release 1.3's metal-only change on the top, and every step of `make signoff` on release 1.3's layouts (results in `build/signoff_all_1_3`); fails today, since release 1.3 is not signed off |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | release 1.0's layouts of both levels; the release 1.1 ECO on the released top, in `build/eco`; release 1.2's spares in both levels, in `build/spare` |
+| `make release-1.3`, `make check-spares-metal`, `make metal-drc`, `make metal-picture` | release 1.3's metal-only change on release 1.2's top, in `build/metal`; its spare check (with `-case`, on bad inputs); the router's rule check of its final database (with `-case`, on a planted short); its layout picture |
 | `make check-spares`, `make check-spares-case` | the spare check of release 1.2's final DEFs, with the spare inventories; the check failing on a group taken out and on a floating spare input |
 | `make spare-picture`, `make spare-clock-tied`, `make ahb-paths` | release 1.2's layout pictures with the spares marked; the timer's setup check with the spare flops' clock pins tied; the paths between the AHB registers and their pins |
 | `make eco-picture` | the ECO top's layout picture with the added cells marked |
