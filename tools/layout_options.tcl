@@ -10,3 +10,13 @@ set tree_options [list -max_skew $clock_tree_skew -max_slew $clock_sink_slew]
 if {[info exists clock_skew_on_purpose] && !$clock_skew_on_purpose} {
   lappend tree_options -no_timing
 }
+
+# Keep nets on a range of routing layers
+# laypnr's set_net_routing gives nets a layer range of their own, which its routers keep to but
+# for the ways into pins. The metal-only change puts its long runs on the upper layers of its
+# range with it (flow/metal_route.tcl).
+proc route_nets_on_layers {names layers} {
+  if {[llength $names] > 0} {
+    set_net_routing -layers $layers {*}$names
+  }
+}
