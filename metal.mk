@@ -31,7 +31,7 @@ ifeq ($(filter $(METAL_ROOT)/%,$(BUILD)),)
 
 metal-source: $(METAL_SOURCE)/applied
 metal-synth: $(METAL_BUILD)/synth.v
-release-1.3: $(METAL_BUILD)/final.gds $(METAL_BUILD)/abstract/drb_top.lef
+release-1.3: $(METAL_BUILD)/final.gds $(METAL_BUILD)/abstract/drb_top.lef $(METAL_BUILD)/metal_paths.rpt
 
 # metal_key: write key $@ from the files $(1), the settings sections $(2) and the words $(3)
 define metal_key
@@ -95,7 +95,8 @@ $(METAL_BUILD)/cones.tcl $(METAL_BUILD)/cone_cut.v $(METAL_BUILD)/cone_cuts.txt 
 	  flow/metal_arrivals.tcl
 	python3 scripts/metal_cuts.py $(METAL_BUILD)/cones.tcl $(METAL_BUILD)/cone.v $(METAL_START)/final.v $(METAL_START)/final.def \
 	  $(METAL_BUILD)/cone_cut.v $(METAL_BUILD)/cone_cuts.txt $(METAL_CUT_PATTERNS) \
-	  --arrivals $(METAL_BUILD)/cone_candidate_arrivals.txt $(METAL_LIBRARIES)
+	  --arrivals $(METAL_BUILD)/cone_candidate_arrivals.txt --wire $(shell tclsh <<< 'source flow/drb_top.tcl; puts $$metal_cut_wire') \
+	  $(METAL_LIBRARIES)
 
 # Map the cones onto the spare masters of the threshold voltage that the groups hold
 # The cones' inputs arrive as the released layout has them, so that the mapping is built for speed
@@ -132,7 +133,7 @@ $(METAL_BUILD)/metal_edit.def: $(METAL_BUILD)/metal_unpruned.def scripts/metal_p
 
 # Route the listed nets with every other wire held, and splice their wiring in
 $(METAL_BUILD)/route.key: $(METAL_BUILD)/metal_edit.def FORCE
-	$(call metal_key,flow/metal_route.tcl flow/platform.tcl scripts/metal_splice.py scripts/metal_prune.py $(METAL_BUILD)/metal_edit.def \
+	$(call metal_key,flow/metal_route.tcl flow/platform.tcl $(PNR_OPTIONS) scripts/metal_splice.py scripts/metal_prune.py $(METAL_BUILD)/metal_edit.def \
 	  $(METAL_BUILD)/metal_nets.txt $(METAL_ABSTRACT).lef,Spares Metal Router,$(THREADS))
 
 $(METAL_BUILD)/eco.odb: $(METAL_BUILD)/route.key
@@ -150,6 +151,10 @@ $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def $(METAL_BUILD)/final.spef $(ME
 	$(METAL_ENV) FLOW_MODES="$(METAL_MODES)" $(PNR_CMD) -log $(METAL_BUILD)/finish.log flow/finish.tcl
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(METAL_BUILD)/final.def -rd inputs=$(METAL_BUILD)/final_merge.txt \
 	  -rd gds_file=$(METAL_BUILD)/final.gds -r flow/merge_gds.py 2>&1 | tee $(METAL_BUILD)/merge.log
+
+# Report the worst setup path into each register of the change, with its wire against its ends' distance
+$(METAL_BUILD)/metal_paths.rpt: $(METAL_BUILD)/final.odb flow/metal_paths.tcl
+	$(METAL_ENV) $(PNR_CMD) -log $(METAL_BUILD)/metal_paths.log flow/metal_paths.tcl
 
 # Write the top's abstract, one corner a session
 $(METAL_BUILD)/abstract.key: $(METAL_BUILD)/final.odb FORCE
@@ -228,3 +233,22 @@ metal-picture:
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(METAL_BUILD)/final.def $(METAL_BUILD)/final_merge.txt \
 	  doc/images/drb_top_release_1_3.png --width 1600 --changes $(METAL_BUILD)/metal_changes.txt \
 	  --changes-label "spares used by the change"
+
+# Setup budget of LATE_TAG bit 30's read path at SS
+# The wire per micron is fitted to release 1.2's extracted top. The path is the one that the third
+# approach builds: release 1.2's cells from cmd_addr_q[5]'s clock to the cut net eco_net_1026
+# (its arrival of 657.9 ps in release 1.2's timing less that register's clock arrival of 407.9 ps),
+# then the mapped AO22, OR2 and AO22 into rdata_q[30]; the skew of 20.9 ps between the launching
+# and the capturing clock, after reconvergence, is run 041's on that path.
+METAL_BUDGET_ARGS = --period 943.4 --uncertainty 0.03 --skew 20.9 --setup-slew 40 \
+  --given "release 1.2's cells from cmd_addr_q[5]'s clock to the cut net eco_net_1026=250.0" \
+  --gate AO22x1_ASAP7_75t_R:Y:1.5 --gate OR2x2_ASAP7_75t_R:Y:1.0 --gate AO22x1_ASAP7_75t_R:Y:1.0 \
+  --repeater BUFx4_ASAP7_75t_R --capture SDFHx1_ASAP7_75t_R
+.PHONY: metal-budget
+metal-budget:
+	@mkdir -p $(METAL_BUILD)
+	@{ echo "# Setup budget of LATE_TAG bit 30's read path at SS, written by scripts/metal_budget.py (make metal-budget)"; \
+	  for layers in M4,M5 M2,M3; do python3 scripts/metal_budget.py --def $(SPARE_TOP)/final.def --spef $(SPARE_TOP)/final.spef \
+	    $(METAL_BUDGET_ARGS) --layers $$layers $(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(METAL_LIBRARIES)) \
+	    || exit 1; echo; done; } > $(METAL_BUILD)/metal_budget.txt
+	@cat $(METAL_BUILD)/metal_budget.txt

@@ -272,15 +272,42 @@ set spare_units {u_slot_ctrl* u_return_port* u_sched_if u_ahb_regs}
 # to loads, or the stage is left out: taken wherever the nearest free one stood, buffers ran up to
 # 55 um off the line, and back, where the change had used the groups by the AHB registers. A tap
 # 219 um from its loads with no buffer within reach broke the slew limit by 249 ps. At a
-# metal_buffer_reach of 80, an INVx1 spare driving its 80 um broke it by 113 ps.
+# metal_buffer_reach of 80, an INVx1 spare driving its 80 um broke it by 113 ps. The budget of
+# LATE_TAG bit 30's read path at SS (scripts/metal_budget.py, run record of release 1.3) gives a
+# spare BUFx4 driving a run on M4 and M5 8.6 ps per 10 um at 100 um a stage, against 13.7 at 40:
+# a run now takes a buffer every metal_buffer_reach microns, a BUFx4 where one stands within
+# metal_buffer_snap of its point and a BUFx2 only where none does, and the first next to its
+# driver, which any net whose pins span more than metal_drive_reach takes, so that no x1 spare
+# drives a run; where no buffer stands within metal_buffer_snap of the driver the net takes none,
+# since a far one sent the path there and back (55 um each way). After the passes, each cell
+# moves for up to metal_refine_passes passes to the free spare within metal_refine_reach microns
+# that makes its nets' half perimeters least. A buffer may take metal_buffer_room cells more of a
+# group than metal_group_use: the groups by the AHB registers were full with the change's gates,
+# and the x1 gates there drove up to 155 um with no buffer within reach. A tap 46.5 um from its
+# loads still finds none by the AHB registers, and the hold buffer that drives its net breaks the
+# slew limit; two cells more (run 27 of the working build) or the taps first (run 28) left worse
+# slews elsewhere, and are not kept. A repeater past the first
+# stands within metal_repeater_snap microns of its point: at 15 um, runs of 180 and 280 um from
+# the AHB registers to rdata_q[30] found none, and their one BUFx4 broke the slew limit (run 044);
+# it is a BUFx4 where one stands that near, since a BUFx2 driving 150 um broke it too. The cut weighs a layout net's arrival with
+# metal_cut_wire ps a micron from its nearest pin to the place of use, that budget's figure.
+# Routed nets whose pins span more than metal_long_run microns keep to metal_long_layers.
 set metal_barred_masters {AO32x1_ASAP7_75t_R AND4x1_ASAP7_75t_R}
 set metal_cone_timing {430 165 1260}
 set metal_place_passes 20
 set metal_register_weight 8
 set metal_crossing_weight 4
 set metal_group_use 6
-set metal_buffer_reach 40
+set metal_buffer_room 1
+set metal_buffer_reach 100
+set metal_drive_reach 60
+set metal_refine_passes 20
+set metal_refine_reach 120
 set metal_buffer_snap 15
+set metal_repeater_snap 25
+set metal_cut_wire 0.86
+set metal_long_run 40
+set metal_long_layers M4-M5
 set metal_tap_reach 15
 set metal_tap_buffer_reach 30
 # Every spare flop keeps release 1.2's clock wiring. A new register takes only a free spare flop
@@ -294,16 +321,15 @@ set metal_tap_buffer_reach 30
 # and a tap on M3 under another net's M4 wire a short: a branch from an M2 tap reaches its M1 pin
 # without the layers above. A net with no such piece is joined at its nearest pin.
 set metal_clock_port core_clk
-# A spare serves only if the M2 tracks of its row that no held wire crosses over it, of the
-# metal_m2_tracks at metal_m2_track_offsets (database units above the row's foot, rows
-# metal_row_height apart), number at least its signal pins and metal_m2_track_margin more: the
-# AO22 that release 1.3's first build took under five taken tracks left the ten M2 spacing faults
-# at its pins, and a BUFx4 under five, counted without the vias, a short at its output. A margin
-# of 1 took 522 spares out, and buffers on long nets then stood up to 55 um off their line.
+# A spare serves only if each of its signal pins has metal_pin_free_tracks of the M2 tracks at
+# metal_m2_track_offsets (database units above the row's foot, rows metal_row_height apart) free of
+# held wires and vias over the pin itself: the AO22 that release 1.3's first build took under five
+# taken tracks left the ten M2 spacing faults at its pins, and a BUFx4 under five, counted without
+# the vias, a short at its output. Counting the tracks over the whole cell instead, against its
+# signal pin count, left 936 of 2,369 spares out; per pin, with 3 free, 285.
 set metal_row_height 270
-set metal_m2_tracks 6
 set metal_m2_track_offsets {45 81 117 153 189 225}
-set metal_m2_track_margin 0
+set metal_pin_free_tracks 3
 set metal_scan_reach 60
 set metal_tap_length 0.5
 set metal_tap_layer_range M2-M2

@@ -112,13 +112,16 @@ proc leaf_ok {net} {
     && [clock_root $net] eq $::metal_clock_port && ![clock_gated $net]}]
 }
 
-# Count the M2 tracks over a spare that wires of other nets take
+# Count the free M2 tracks over each signal pin of a spare
 # The router reaches a cell's pins on the M2 tracks of its row: a spare whose row tracks are mostly
 # taken by wires and vias that pass over it, held in place, left spacing faults at its pins. Tie
 # nets count too: a tie net that runs over a used spare on to other spares keeps that wire, and a
 # buffer under one, with tie nets left out of the count, had its input and output shorted along it.
-# A spare is used only if the free tracks over it number at least its signal pins and
-# metal_m2_track_margin more.
+# A track is taken over a pin where a wire or via crosses the pin's own extent, and a spare is used
+# only if every signal pin has metal_pin_free_tracks free tracks over it. Counted over the whole
+# cell, a wire that crossed one end of a cell took the track from every pin, and 936 of 2,369
+# spares were left out, the scan flops by the AHB registers among them, so that the change's
+# registers went to the die's south edge.
 set m2_segments [dict create]
 set m2_layer [[ord::get_db_tech] findLayer M2]
 foreach net [$block getNets] {
@@ -143,35 +146,38 @@ foreach net [$block getNets] {
   }
 }
 
-proc blocked_tracks {inst} {
+proc pin_free_tracks {inst} {
   global m2_segments metal_row_height metal_m2_track_offsets
   set box [$inst getBBox]
   set row [expr {[$box yMin] / $metal_row_height}]
-  if {![dict exists $m2_segments $row]} {
-    return 0
-  }
-  set blocked 0
-  foreach offset $metal_m2_track_offsets {
-    set y [expr {[$box yMin] + $offset}]
-    foreach segment [dict get $m2_segments $row] {
-      lassign $segment x1 y1 x2 y2
-      if {$y1 <= $y && $y <= $y2 && $x1 < [$box xMax] && $x2 > [$box xMin]} {
-        incr blocked
-        break
+  set segments [expr {[dict exists $m2_segments $row] ? [dict get $m2_segments $row] : {}}]
+  set least {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set free 0
+    foreach offset $metal_m2_track_offsets {
+      set y [expr {[$box yMin] + $offset}]
+      set taken 0
+      foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        if {$y1 <= $y && $y <= $y2 && $x1 < [$pin xMax] && $x2 > [$pin xMin]} {
+          set taken 1
+          break
+        }
+      }
+      if {!$taken} {
+        incr free
       }
     }
-  }
-  return $blocked
-}
-
-proc signal_pins {inst} {
-  set count 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] in {SIGNAL} && [$mterm getName] ne "CLK"} {
-      incr count
+    if {$least eq {} || $free < $least} {
+      set least $free
     }
   }
-  return $count
+  return $least
 }
 
 # Place the core_clk chain registers, so that only a spare flop that a chain can take serves
@@ -222,7 +228,7 @@ foreach inst [$block getInsts] {
   if {[$output getNet] ne "NULL"} {
     continue
   }
-  if {[blocked_tracks $inst] > $metal_m2_tracks - [signal_pins $inst] - $metal_m2_track_margin} {
+  if {[pin_free_tracks $inst] < $metal_pin_free_tracks} {
     incr crowded
     continue
   }
@@ -318,7 +324,7 @@ proc give_spare {master inst} {
   dict incr group_use [spare_group $inst] -1
 }
 
-proc take_spare {master point} {
+proc take_spare {master point {room 0}} {
   global free group_use metal_group_use
   if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
     error "no free spare $master left"
@@ -327,7 +333,7 @@ proc take_spare {master point} {
   set index 0
   foreach inst [dict get $free $master] {
     set group [spare_group $inst]
-    if {[dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use} {
+    if {[dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use + $room} {
       incr index
       continue
     }
@@ -516,6 +522,86 @@ for {set pass 0} {$pass < $metal_place_passes} {incr pass} {
   }
 }
 
+# Refine the places by the wire that they take
+# The passes above move each cell towards the mean of what it connects to, which leaves a gate
+# halfway between its flop and its inputs where the free spares lie apart: the next-state gate of
+# a new register stood 64 um from it and its path crossed the same ground three times. Each cell
+# now takes, among the free spares of its master within metal_refine_reach microns, the one that
+# makes the half perimeter of its nets least, a net of the layout weighing as in the passes and
+# joining at its pin nearest to the spare, until no cell finds a better one.
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc wire_cost {name pins kind point} {
+  global reach_points leaf_weight fixed net_cells net_weight taken metal_register_weight
+  set cost 0.0
+  foreach {pin net} $pins {
+    if {$kind eq "register" && $pin ni {D QN}} {
+      continue
+    }
+    set points [list $point]
+    set weight [dict get $net_weight $net]
+    if {[dict exists $reach_points $net]} {
+      lappend points [nearest_point [dict get $reach_points $net] $point]
+      set weight [expr {max($weight, [dict get $leaf_weight $net])}]
+    } elseif {[dict exists $fixed $net]} {
+      lappend points {*}[lsort -unique [dict get $fixed $net]]
+      set weight [expr {max($weight, $metal_register_weight)}]
+    }
+    foreach other [dict get $net_cells $net] {
+      if {$other ne $name} {
+        lappend points [center [dict get $taken $other]]
+      }
+    }
+    if {[llength $points] > 1} {
+      set cost [expr {$cost + $weight * [span $points]}]
+    }
+  }
+  return $cost
+}
+
+for {set pass 0} {$pass < $metal_refine_passes} {incr pass} {
+  set moved 0
+  foreach cell $cells {
+    lassign $cell name master pins kind
+    set old [dict get $taken $name]
+    set here [center $old]
+    set best [list [wire_cost $name $pins $kind $here] $old]
+    set old_group [spare_group $old]
+    foreach inst [dict get $free $master] {
+      lassign [center $inst] x y
+      if {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]) > $metal_refine_reach * $units} {
+        continue
+      }
+      set group [spare_group $inst]
+      if {$group ne $old_group && [dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use} {
+        continue
+      }
+      set cost [wire_cost $name $pins $kind [list $x $y]]
+      if {$cost < [lindex $best 0] - $units / 10.0} {
+        set best [list $cost $inst]
+      }
+    }
+    set inst [lindex $best 1]
+    if {$inst ne $old} {
+      give_spare $master $old
+      set index [lsearch -exact [dict get $free $master] $inst]
+      dict set free $master [lreplace [dict get $free $master] $index $index]
+      dict incr group_use [spare_group $inst]
+      dict set taken $name $inst
+      incr moved
+    }
+  }
+  puts "Metal: refinement pass [expr {$pass + 1}] moves $moved cells to spares that take less wire"
+  if {$moved == 0} {
+    break
+  }
+}
+
 # Drive each long net of the change through spare buffers
 # A net whose loads lie more than metal_buffer_reach microns from its driver gets a spare BUFx4
 # next to the driver, and one more for each further metal_buffer_reach, along the line to its
@@ -523,17 +609,30 @@ for {set pass 0} {$pass < $metal_place_passes} {incr pass} {
 # the layout whose new loads lie more than metal_tap_reach microns from its nearest pin gets one
 # there too, so that the layout's own driver, often an x1 gate, sees one pin more and no wire,
 # where a free BUFx4 or BUFx2 stands within metal_tap_reach of that pin.
-# Find the nearest free spare buffer of either strength to a point, in a group with room
-proc nearest_buffer {point} {
-  global free group_use metal_group_use
+# Find the nearest free spare buffer to a point, in a group with room: a BUFx4 where one stands
+# within metal_buffer_snap microns, else the nearest of either strength
+proc nearest_buffer {point {snap {}}} {
+  global free group_use metal_group_use metal_buffer_snap units
+  if {$snap eq {}} {
+    set snap $metal_buffer_snap
+  }
+  set strong [nearest_buffer_of {BUFx4_ASAP7_75t_R} $point]
+  if {$strong ne {} && [lindex $strong 0] <= $snap * $units} {
+    return $strong
+  }
+  return [nearest_buffer_of {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} $point]
+}
+
+proc nearest_buffer_of {masters point} {
+  global free group_use metal_group_use metal_buffer_room
   set best {}
-  foreach master {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+  foreach master $masters {
     if {![dict exists $free $master]} {
       continue
     }
     foreach inst [dict get $free $master] {
       set group [spare_group $inst]
-      if {[dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use} {
+      if {[dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use + $metal_buffer_room} {
         continue
       }
       lassign [center $inst] x y
@@ -544,6 +643,39 @@ proc nearest_buffer {point} {
     }
   }
   return $best
+}
+
+# Find the free buffer nearest to a driver that lies on the line to its loads
+# A buffer serves as a net's first if it stands within reach microns of the driver and takes the
+# path at most twice metal_buffer_snap out of its way; a BUFx4 goes before a BUFx2.
+proc buffer_on_line {driver target reach} {
+  global free group_use metal_group_use metal_buffer_room metal_buffer_snap units
+  set direct [expr {abs([lindex $target 0] - [lindex $driver 0]) + abs([lindex $target 1] - [lindex $driver 1])}]
+  foreach master {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    if {![dict exists $free $master]} {
+      continue
+    }
+    set best {}
+    foreach inst [dict get $free $master] {
+      set group [spare_group $inst]
+      if {[dict exists $group_use $group] && [dict get $group_use $group] >= $metal_group_use + $metal_buffer_room} {
+        continue
+      }
+      lassign [center $inst] x y
+      set near [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+      set detour [expr {$near + abs([lindex $target 0] - $x) + abs([lindex $target 1] - $y) - $direct}]
+      if {$near > $reach || $detour > 2 * $metal_buffer_snap * $units} {
+        continue
+      }
+      if {$best eq {} || $near < [lindex $best 0]} {
+        set best [list $near $master [list $x $y]]
+      }
+    }
+    if {$best ne {}} {
+      return $best
+    }
+  }
+  return {}
 }
 
 proc cell_place {name} {
@@ -594,33 +726,73 @@ foreach net [lsort [dict keys $net_cells]] {
     }
     set stages [expr {int(ceil($length / $reach))}]
   } else {
-    if {$length <= $reach} {
+    # A spare gate drives at most metal_drive_reach microns of wire, counted as the half
+    # perimeter of its net's pins, since every spare gate is x1: with the first buffer only past
+    # metal_buffer_reach, x1 gates drove up to 130 um and broke the slew limit by up to 200 ps.
+    set xs [list [lindex $driver 0]]
+    set ys [list [lindex $driver 1]]
+    foreach point $points {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+      - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $metal_drive_reach * $units} {
       continue
     }
-    set stages [expr {int(ceil($length / $reach)) - 1}]
+    set stages [expr {max(1, int(ceil($length / $reach)) - 1)}]
   }
   set source $net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {double($stage) / $stages}]
     set point [list [expr {[lindex $driver 0] + ([lindex $target 0] - [lindex $driver 0]) * $fraction}] \
       [expr {[lindex $driver 1] + ([lindex $target 1] - [lindex $driver 1]) * $fraction}]]
-    set found [nearest_buffer $point]
-    if {$found eq {} || ($stage == 0 && [dict exists $reach_points $net]
-        && [lindex $found 0] > $metal_tap_buffer_reach * $units && [lindex $found 0] > $length * 0.75)} {
+    if {$stage == 0 && ![dict exists $reach_points $net]} {
+      # A gate's net takes its first buffer on the line to its loads, or else right by the gate
+      set found [buffer_on_line $driver $target [expr {min($reach, $length / 2.0)}]]
+      if {$found eq {}} {
+        set found [nearest_buffer $driver]
+        if {$found eq {} || [lindex $found 0] > $metal_buffer_snap * $units} {
+          break
+        }
+        set point $driver
+      } else {
+        set point [lindex $found 2]
+      }
+    } elseif {$stage == 0} {
+      # A tap takes the buffer nearest to it within metal_tap_buffer_reach or three quarters of
+      # the way, or else one on the line to its loads within three quarters of the way
+      set found [nearest_buffer $point]
+      if {$found eq {} || ([lindex $found 0] > $metal_tap_buffer_reach * $units && [lindex $found 0] > $length * 0.75)} {
+        set found [buffer_on_line $driver $target [expr {$length * 0.75}]]
+        if {$found eq {}} {
+          break
+        }
+        set point [lindex $found 2]
+      }
+    } else {
+      set found [nearest_buffer $point $metal_repeater_snap]
+    }
+    if {$found eq {}} {
       break
     }
-    if {$stage > 0 && [lindex $found 0] > $metal_buffer_snap * $units} {
+    if {$stage > 0 && [lindex $found 0] > $metal_repeater_snap * $units} {
       continue
     }
     lassign $found distance master
     set buffer "metal_buffer_[incr buffer_count]"
     set output "${buffer}_out"
-    dict set taken $buffer [take_spare $master $point]
+    dict set taken $buffer [take_spare $master $point $metal_buffer_room]
     lappend cells [list $buffer $master [list A $source Y $output] gate]
     set source $output
   }
   if {$source eq $net} {
-    puts "Metal: net $net, [format %.1f [expr {$length / $units}]] um from its tap to its loads, has no buffer near the tap"
+    if {[dict exists $reach_points $net]} {
+      puts "Metal: net $net, [format %.1f [expr {$length / $units}]] um from its tap to its loads, has no buffer near the tap"
+    } else {
+      puts "Metal: net $net, [format %.1f [expr {$length / $units}]] um from its driver to its loads, has no buffer near the\
+        driver on the line to its loads"
+    }
     continue
   }
   set rebuilt {}

@@ -189,6 +189,37 @@ foreach name [dict keys $routed] {
   }
 }
 
+# Keep the long runs on the upper layers of the stage's range
+# A net of the change whose pins span more than metal_long_run microns (half the perimeter of
+# their box) routes on metal_long_layers, where the budget's wire delay holds: on M2 and M3 the
+# wire has 42 to 44 ohm/um against 28 and 20 on M4 and M5, and the second approach's read path
+# of bit 30 ran on M2 and M3 alone. The branches onto taps stay on the stage's range.
+source $::env(FLOW_TOOL_OPTIONS)
+set long_nets {}
+foreach name [lsort [dict keys $routed]] {
+  if {[string match metal_branch_* $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span > $metal_long_run} {
+    lappend long_nets $name
+  }
+}
+route_nets_on_layers $long_nets $metal_long_layers
+puts "Metal route: [llength $long_nets] nets longer than $metal_long_run um kept to $metal_long_layers"
+
 global_route -verbose
 detailed_route -output_drc $build/metal_route_drc.rpt -droute_end_iter $detail_iterations -verbose 1 -or_seed $metal_route_seed
 

@@ -11,13 +11,19 @@ PATTERNS random patterns; the sign-off equivalence check proves the result. Writ
 the list of cuts (input, layout instance and output pin, polarity) and, beside it as
 cone_sources.txt, the layout pin that drives each input that the layout has.
 
-Where several layout nets match, the cut takes the one that the released layout's timing has
-arriving first (ARRIVALS, a pin and its latest arrival a line), and among equals the one whose
-driver stands nearest to where the net is used: the changed registers for a net that feeds only
-them, else the leaf registers behind it, as LAYOUT.def places them. Without ARRIVALS, every
-candidate's driver pin is written to cone_candidates.txt beside OUT_CUTS, for the timer.
+Where several layout nets match, the cut takes the one that would arrive first where the net is
+used: its arrival in the released layout's timing (ARRIVALS, a pin and its latest arrival a line)
+plus PS_PER_UM (--wire, the repeated wire's delay per micron from the change's budget) times the
+distance from the net's nearest pin to that place. The place is the changed registers for a net
+that feeds only them, else the leaf registers behind it, as LAYOUT.def places them. Among equals
+the nearer driver wins. Weighed by arrival alone, the cut of LATE_TAG bit 30's read path took an
+inverter by the AHB registers, 298 um from rdata_q[30], over the buffered copy of the same net
+whose last buffer stands beside that register, and the path crossed the core twice. Without
+ARRIVALS, every candidate's driver pin is written to cone_candidates.txt beside OUT_CUTS, for the
+timer.
 
-Usage: metal_cuts.py CONES.tcl CONE.v LAYOUT.v LAYOUT.def OUT_CONE.v OUT_CUTS.txt PATTERNS [--arrivals ARRIVALS] LIBERTY...
+Usage: metal_cuts.py CONES.tcl CONE.v LAYOUT.v LAYOUT.def OUT_CONE.v OUT_CUTS.txt PATTERNS
+         [--arrivals ARRIVALS --wire PS_PER_UM] LIBERTY...
 """
 
 import gzip
@@ -31,11 +37,16 @@ if len(sys.argv) < 9:
 cones_path, cone_path, layout_path, def_path, out_cone_path, out_cuts_path, patterns = sys.argv[1:8]
 liberty_paths = sys.argv[8:]
 arrival_of = None
+wire_delay = 0.0
 if liberty_paths[:1] == ["--arrivals"]:
     arrival_of = {}
     for line in open(liberty_paths[1]):
         pin, value = line.rsplit(None, 1)
         arrival_of[pin] = float(value)
+    liberty_paths = liberty_paths[2:]
+    if liberty_paths[:1] != ["--wire"]:
+        sys.exit("metal_cuts: --arrivals needs --wire PS_PER_UM")
+    wire_delay = float(liberty_paths[1])
     liberty_paths = liberty_paths[2:]
 width = int(patterns)
 mask = (1 << width) - 1
@@ -227,9 +238,14 @@ def target_place(name):
 
 
 candidates = set()
+net_cells = defaultdict(set)
+for name, master, pins in cells:
+    for pin, net in pins.items():
+        net_cells[net].add(name.lstrip("\\"))
+choices = []
 
 
-def nearest_net(nets, point):
+def nearest_net(nets, point, name):
     for net in nets:
         candidates.add(driver_of[net])
 
@@ -239,14 +255,24 @@ def nearest_net(nets, point):
             return float("inf")
         return abs(place[inst][0] - point[0]) + abs(place[inst][1] - point[1])
 
+    # The net is tapped where it passes, so its nearest pin to the place of use counts
+    def reach(net):
+        if point is None:
+            return 0.0
+        return min(abs(place[inst][0] - point[0]) + abs(place[inst][1] - point[1])
+                   for inst in net_cells[net] if inst in place)
+
     def arrival(net):
         if arrival_of is None:
             return 0.0
         pin = "/".join(driver_of[net])
         if pin not in arrival_of:
             sys.exit(f"metal_cuts: no arrival for {pin}")
-        return round(arrival_of[pin] / 10.0)
-    return min(sorted(nets), key=lambda net: (arrival(net), distance(net)))
+        return round((arrival_of[pin] + wire_delay * reach(net)) / 10.0)
+    best = min(sorted(nets), key=lambda net: (arrival(net), distance(net)))
+    if arrival_of is not None and len(nets) > 1:
+        choices.append((name, best, [(net, arrival_of["/".join(driver_of[net])], reach(net)) for net in sorted(nets)]))
+    return best
 
 
 # Walk back from the outputs and cut at the first net that the layout has
@@ -262,7 +288,7 @@ while stack:
     if name not in outputs:
         for polarity, target in (("same", value), ("inverted", value ^ mask)):
             if target in signature and target not in (0, mask):
-                net = nearest_net(signature[target], target_place(name))
+                net = nearest_net(signature[target], target_place(name), name)
                 cuts[name] = (net, driver_of[net], polarity)
                 break
         if name in cuts:
@@ -301,5 +327,13 @@ with open(out_cuts_path, "w") as out:
     out.write(f"# Cuts of the cones at layout nets, written by scripts/metal_cuts.py ({width} random patterns)\n")
     for name, (net, (inst, pin), polarity) in sorted(cuts.items()):
         out.write(f"cut_{name} {inst} {pin} {polarity} {net}\n")
+if arrival_of is not None:
+    with open(out_cuts_path.replace("cone_cuts.txt", "cone_choices.txt"), "w") as out:
+        out.write(f"# Equal layout nets of each cut: arrival ps, nearest pin's distance um to the place of use, and"
+                  f" the estimate at {wire_delay} ps/um; * marks the one taken. Written by scripts/metal_cuts.py\n")
+        for name, best, entries in sorted(choices):
+            for net, arrival, reach in sorted(entries, key=lambda e: e[1] + wire_delay * e[2]):
+                out.write(f"cut_{name} {'*' if net == best else ' '} {net} {arrival:.1f} {reach:.1f}"
+                          f" {arrival + wire_delay * reach:.1f}\n")
 print(f"metal_cuts: {len(layout_values)} layout nets simulated, {len(cuts)} cone nets cut: "
       + ", ".join(f"{name}={net}{'~' if polarity == 'inverted' else ''}" for name, (net, _, polarity) in sorted(cuts.items())))

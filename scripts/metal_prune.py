@@ -37,6 +37,7 @@ top_level = int(top.lstrip("M"))
 # Read cell sizes, layer widths and via layers from the LEFs
 sizes = {}
 widths = {}
+areas = {}
 via_layers = {}
 for path in lef_paths:
     macro = None
@@ -54,6 +55,8 @@ for path in lef_paths:
             layer = words[1]
         elif words[0] == "WIDTH" and layer and macro is None and via is None:
             widths.setdefault(layer, float(words[1]))
+        elif words[0] == "AREA" and layer and macro is None and via is None:
+            areas.setdefault(layer, float(words[1]))
         elif words[0] == "VIA" and len(words) >= 2 and macro is None:
             via = words[1]
             via_layers[via] = []
@@ -179,6 +182,22 @@ def pieces(routing, net):
 PATCH_REACH = 60
 
 
+# The via that a routing statement places, if any
+def via_name(statement):
+    words = statement.replace("(", " ( ").replace(")", " ) ").split()[1:]
+    index = 0
+    while index < len(words):
+        if words[index] == "(":
+            index = words.index(")", index) + 1
+        elif words[index] == "RECT":
+            index = words.index(")", index) + 1
+        elif words[index] == "TAPER":
+            index += 1
+        else:
+            return words[index]
+    return None
+
+
 def inside(a, cell):
     x = (a[0] + a[2]) / 2
     y = (a[1] + a[3]) / 2
@@ -220,6 +239,10 @@ for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flag
         terminal = [any(layer == "M1" and any(inside(box, cell) for cell in kept_cells) for layer, box in shapes)
                     for _, shapes, _, _ in items]
         patch = [is_patch for _, _, is_patch, _ in items]
+        is_via = [via_name(statement) is not None for statement, _, _, _ in items]
+        via_ports = [set((layer, port) for layer, port in ports
+                         if via_name(statement) and layer in metal_layers(via_name(statement)))
+                     for statement, _, _, ports in items]
         fixed = [any(int(layer.lstrip("M")) > top_level for layer, _ in shapes) for _, shapes, _, _ in items]
         neighbours = defaultdict(set)
         by_layer = defaultdict(list)
@@ -261,6 +284,30 @@ for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flag
                                    for other_box, other in by_layer[layer])
             if not near:
                 alive.discard(index)
+        # Drop a via that the cut left as a landing pad
+        # A via whose layer met only cut pieces, and meets no other piece now, stands there as a
+        # pad below the layer's minimum area (seven such pads in the second approach's build,
+        # drt::check_drc) and joins nothing on that layer: it goes, again and again, unless it
+        # reaches a layer above TOP. A layer that met no piece before the cut stays, since a via
+        # may land there on a cell's pin: taking such a via out opened a tie net.
+        cut = set(range(len(items))) - alive
+        changed = True
+        while changed:
+            changed = False
+            for index in sorted(alive):
+                if not is_via[index] or fixed[index] or not (neighbours[index] & cut):
+                    continue
+                bare = False
+                for layer, port in items[index][3]:
+                    if (layer, port) not in via_ports[index]:
+                        continue
+                    met = {other for box, other in by_layer[layer] if other != index and overlap(port, box)}
+                    if met and not (met & alive) and (met & cut):
+                        bare = True
+                if bare:
+                    alive.discard(index)
+                    cut.add(index)
+                    changed = True
         # Drop a group of joined pieces that the cut left with no shape over a kept cell
         # Such a group can reach no pin of the net, and extraction counts it as a fault.
         seen = set()
@@ -278,9 +325,53 @@ for match in re.finditer(r"^(\s*- (\S+))(.*?;)\s*$", nets_section.group(1), flag
             seen |= group
             reaches = any(fixed[index] or any(inside(box, cell) for _, box in items[index][1] for cell in kept_cells)
                           for index in group)
-            if not reaches:
+            # A patch stands apart from the wire that it pads, so a group of patches alone stays:
+            # the rule above has kept it for lying near a kept piece
+            if not reaches and not all(patch[index] for index in group):
                 alive -= group
-        statements = [items[index][0] for index in sorted(alive)]
+        # Keep a stub of a cut wire where vias stacked on it are left with no wire on its layer
+        # A via stack that reaches a kept pin through a layer whose wire the cut took keeps only
+        # the vias' own pads there, below the layer's minimum area (four such faults after the
+        # pads above went, drt::check_drc): the wire stays from the via for the length that the
+        # layer's minimum area asks, and one width more.
+        stubs = []
+        stubbed = set()
+        for index in sorted(alive):
+            if not is_via[index]:
+                continue
+            for layer, port in items[index][3]:
+                if (layer, port) not in via_ports[index] or layer == "M1" or (layer, port[:2]) in stubbed:
+                    continue
+                met = {other for box, other in by_layer[layer] if other != index and overlap(port, box)}
+                needed = areas.get(layer, 0.0) / widths.get(layer, 0.018) * scale
+                if any(not is_via[other] and (patch[other] or max(box[2] - box[0], box[3] - box[1]) >= needed)
+                       for other in met & alive for _, box in items[other][1]):
+                    continue
+                wires = sorted(other for other in met & cut if not is_via[other] and not patch[other])
+                if not wires:
+                    continue
+                statement = items[wires[0]][0]
+                words = statement.replace("(", " ( ").replace(")", " ) ").split()
+                points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", statement)
+                coords = []
+                for x, y in points:
+                    coords.append((coords[-1][0] if x == "*" else int(x), coords[-1][1] if y == "*" else int(y)))
+                x, y = port[0], port[1]
+                if len(coords) != 2 or (coords[0][0] != coords[1][0] and coords[0][1] != coords[1][1]):
+                    continue
+                other_end = max(coords, key=lambda c: abs(c[0] - x) + abs(c[1] - y))
+                width = widths.get(layer, 0.018)
+                length = int(round((areas.get(layer, 0.0) / width + width) * scale))
+                dx = (other_end[0] > x) - (other_end[0] < x)
+                dy = (other_end[1] > y) - (other_end[1] < y)
+                reach = abs(other_end[0] - x) + abs(other_end[1] - y)
+                end = (x + dx * min(length, reach), y + dy * min(length, reach))
+                prefix = layer + (" TAPER" if "TAPER" in words[:2] else "")
+                stubs.append(f"{prefix} ( {x} {y} ) ( {end[0]} {end[1]} )")
+                stubbed.add((layer, port[:2]))
+        statements = [items[index][0] for index in sorted(alive)] + stubs
+        if stubs:
+            report.append(f"{name}: {len(stubs)} stubs kept for minimum area")
         dropped_pieces += len(items) - len(alive)
         report.append(f"{name}: {len(items) - len(alive)} of {len(items)} wire pieces cut")
         routing = "+ ROUTED " + "\n      NEW ".join(statements) if statements else ""

@@ -147,16 +147,16 @@ reason = "release 1.3 wires spare cells in metal alone and keeps every spare flo
 # Begin of the cells and nets that the change uses, written by scripts/metal_frozen_except.py
 # 5 spare flops that the change uses, 5 chain registers that they feed and 1 changed registers (11 names)
 except = [
-  "spare_037_sdfhx1_1",
-  "spare_041_sdfhx1_2",
-  "spare_047_sdfhx1_1",
-  "spare_054_sdfhx1_2",
-  "spare_069_sdfhx1_2",
-  "maxlat_east_q[36]",
+  "spare_044_sdfhx1_1",
+  "spare_044_sdfhx1_2",
+  "spare_047_sdfhx1_2",
+  "spare_048_sdfhx1_2",
+  "spare_077_sdfhx1_1",
+  "late_tag_east_q[19]",
+  "late_tag_east_q[25]",
   "u_ahb_regs.cmd_addr_q[5]",
-  "u_ahb_regs.count_q[90]",
-  "u_line_store2.held_slot_q[5]",
-  "u_slot_ctrl3.maxlat_q[14]",
+  "u_slot_ctrl2.state_n_q[111][1]",
+  "u_slot_ctrl3.head_tag_q[13]",
   "u_ahb_regs.rdata_q[30]",
 ]
 # End of the written cells and nets
