@@ -54,15 +54,16 @@ stage_netlist() {
 }
 
 # Compare the level's synthesized RTL with the checkout
-# The synthesis key holds the hash of every RTL file that the netlist was built from, the ECO's
-# copies of the RTL under the build folder by their path within it.
+# The synthesis key holds the hash of every RTL file that the netlist was built from, the copies
+# of the RTL that a change patches (the release 1.1 ECO's in eco/, release 1.3's in metal/) under
+# the build folder by their path within it.
 check_rtl() {
   local level=$1
   local key=$flow_root/$level/synth.key
   local changed
   [ -f "$key" ] || fail "no synthesis key $key"
-  grep -qE "  (eco/source/)?rtl/" "$key" || fail "no RTL file in the synthesis key $key"
-  changed=$(grep -E "  (eco/source/)?rtl/" "$key" | sed 's|  eco/|  build/eco/|' | sha256sum -c 2>/dev/null | grep -v ": OK$")
+  grep -qE "  ((eco|metal)/source/)?rtl/" "$key" || fail "no RTL file in the synthesis key $key"
+  changed=$(grep -E "  ((eco|metal)/source/)?rtl/" "$key" | sed -E 's#  (eco|metal)/#  build/\1/#' | sha256sum -c 2>/dev/null | grep -v ": OK$")
   [ -z "$changed" ] || fail "the $level netlist was synthesized from other RTL: $(echo $changed)"
 }
 
