@@ -520,7 +520,10 @@ V4, and V5 to V9, M6 to M9 and the pad layer are release 1.2's
 clock wiring; the five that the change uses already hung on ungated
 ``core_clk`` leaves, and each joins a ``core_clk`` scan chain ahead of a
 neighbouring chain register, so the chain list in the views gains five
-flops (specification, Spare cells).
+flops (specification, Spare cells). Release 1.3 uses 65 spares in 20 groups,
+seven cells of each of the four groups by the AHB registers; every group
+keeps free spares, but those four have no free buffer left, so a further
+change there should take its buffers from the next groups out.
 
 A metal-only change uses the inventory so:
 
@@ -537,11 +540,16 @@ A metal-only change uses the inventory so:
    Its scan input and enable are tied low, so it is on no scan chain; stitch
    it into a chain in the same change, ahead of a neighbouring register of
    its domain, or list its fan-in and fan-out as untested by scan.
-4. Route only the changed nets, with the spacing rule of the spare stage
+4. Place the change's gates along the line from each path's source register
+   to its endpoint, and give every run of more than 60 um a spare ``BUFx4``
+   by its driver and one every 100 um (specification, Metal-only change):
+   every spare gate is x1, and release 1.3's budget gives a ``BUFx4`` 9.0 ps
+   per 10 um at that spacing on M4 and M5 at SS.
+5. Route only the changed nets, with the spacing rule of the spare stage
    beside clock nets, and take out no cell, fill or tap: sign the change off
    with ``[frozen]`` keeping ``base_layers`` (and ports, pins, pin order,
    outline, placement and clock tree) against release 1.2's final DEF.
-5. A used spare keeps its name; the spare check then lists it as ``used`` and
+6. A used spare keeps its name; the spare check then lists it as ``used`` and
    holds only that its inputs are connected.
 
 Hand-off views

@@ -1085,7 +1085,13 @@ it in these steps.
    1,024 random values of the cones' leaf registers, and the first net on
    each path back from a register whose values equal a layout net's, or
    their complement, becomes an input. Where several layout nets match, the
-   one that the released timing has arriving first is taken.
+   one that would arrive first where it is used is taken: its arrival in the
+   released timing plus 0.86 ps/um, the repeated wire's delay of the read
+   path's budget (``make metal-budget``), from its nearest pin to the
+   changed register that it feeds, or to its leaf registers. Weighed by
+   arrival alone, the cut took an inverter 298 um from ``rdata_q[30]``, and
+   the read path of bit 30 crossed the core twice; now its hold term comes
+   from the net that the register's own data driver reads, beside it.
 3. The cut cones are synthesized again onto the spare masters alone, in RVT,
    without ``AO32x1`` and ``AND4x1``, of which a group holds one each. The
    inputs arrive as the released layout's timing at SS has them, so that late
@@ -1095,23 +1101,31 @@ it in these steps.
    it connects to, a changed register and a net of the layout counting eight
    times, and a net that a register of another clock feeds, or that carries
    such a path on, 32 times, since the AHB command crossing bounds that path
-   to 700 ps. A new register goes by its data input and its output. A group
-   gives at most six of its cells, and a spare serves only where the M2
-   tracks of its row that no wire or via of the layout crosses over it number
-   at least its signal pins: the router reaches a cell's pins on those
-   tracks, and an AO22 under five taken tracks left ten M2 spacing faults at
-   its pins in the first build. A register takes only a spare flop on an
-   ungated ``core_clk`` leaf (`Spare cells`_). A net that runs farther than
-   40 um gets spare buffers along its way, each within 15 um of its point on
-   the line from driver to loads, and a net of the layout whose new loads lie
-   more than 15 um from its nearest pin gets one near that pin where one is
-   free within 30 um or three quarters of the way.
+   to 700 ps. A new register goes by its data input and its output. Then
+   each cell moves to the free spare within 120 um that makes the half
+   perimeters of its nets least. A group gives at most six of its cells to
+   gates and one more to a buffer, and a spare serves only where each of its
+   signal pins has three M2 tracks over it that no wire or via of the layout
+   crosses: the router reaches a cell's pins on those tracks, and an AO22
+   under five taken tracks left ten M2 spacing faults at its pins in the
+   first build. A register takes only a spare flop on an ungated
+   ``core_clk`` leaf (`Spare cells`_). A net whose pins span more than 60 um
+   takes a spare ``BUFx4`` on the line to its loads, or by its driver, and
+   one every 100 um further on, each within 25 um of its point on the line
+   (a ``BUFx2`` only where no ``BUFx4`` stands there): the budget gives a
+   ``BUFx4`` 9.0 ps per 10 um at that spacing on M4 and M5, and every spare
+   gate is x1. A net of the layout whose new loads lie more than 15 um from
+   its nearest pin gets one near that pin where one is free within 30 um or
+   three quarters of the way, or on the line to its loads.
 5. Spare inputs are taken off their tie nets and wired in, ``rdata_q[30]``'s
    data pin is cut from its old net and joined to its new cone, and the used
    spare flops join the scan chains (`Spare cells`_). A net that loses a pin
    keeps its wires but the pieces over the cell that it no longer serves
    that lead nowhere else, and any group of its pieces that the cut leaves
-   over no cell that it still serves (``scripts/metal_prune.py``); a net
+   over no cell that it still serves (``scripts/metal_prune.py``); a via
+   that the cut leaves as a bare landing pad goes too, and a via stack left
+   with no wire on a layer keeps a stub of the cut wire for the layer's
+   minimum area; a net
    that both loses and gains pins, and each scan input net that a flop is
    stitched into, is routed again in full.
 6. Only the changed nets are routed. Every other net's wires are held as
@@ -1122,10 +1136,15 @@ it in these steps.
    less the layer's own, so that no routed net runs on the tracks beside a
    clock wire while it keeps the layer's own spacing from other wires: the
    rule on the routed nets against every wire left 302 violations, 154 of
-   them at line ends where the change crowds the AHB registers. The router's
-   seed is 0 and its thread count the flow's 8. The branches and new nets are
-   spliced into the layout, and the finishing stage writes the final views
-   and the GDS.
+   them at line ends where the change crowds the AHB registers. Nets whose
+   pins span more than 40 um route on M4 and M5, where the wire has 28 and
+   20 ohm/um against 43 and 45 on M2 and M3. The router's seed is 0 and its
+   thread count the flow's 8. The branches and new nets are
+   spliced into the layout, each branch ordered so that every path of it
+   starts at a point of the net's wiring so far, a wire that the branch meets
+   inside split there: appended as the router wrote them, branches started at
+   points of their own, and sign-off's extraction read eleven nets as open.
+   The finishing stage writes the final views and the GDS.
 
 The router's own ECO method, an incremental global route with the wires of
 every touched net taken out and a detailed route on the whole database
@@ -1135,9 +1154,10 @@ nets that the change does not name, on M1 to M7, and left 3,230 violations
 after four rounds (2,091 shorts); limited to the change's layers, it would
 route 7,676 nets anew that have wires above them. The held wires
 keep every other net as it is and leave the change a handful of violations
-that the choice of spares decides: with these rules, builds of the stage left
-none, two or three (``runs/018_release_1_3_metal.rst``), so release 1.3's
-route is not yet clean.
+that the choice of spares decides: the second approach's builds left none,
+two or three, and the router's rule check of the final database and
+sign-off's DRC find none on the release build (run 045,
+``runs/018_release_1_3_metal.rst``).
 
 The change routes on M2 to M5 and reaches M1 at the pins; the cut branches of
 nets that lose pins lie on M1 to M5. V5 to V9, M6 to M9 and the pad layer
@@ -1151,7 +1171,14 @@ without a reset pin serves. The read of bit 30 selects on a register,
 ``late_tag_cmd_q``, that decodes a LATE_TAG access when the command is
 taken, rather than on the command's address, because the spares that build
 the read path stand some 270 um from ``rdata_q[30]`` and the address decode
-arrives too late at SS to cross that distance in RVT.
+arrives too late at SS to cross that distance in RVT. Laid along its line
+with a repeater every 100 um, the path meets setup at SS by 32.9 ps (run
+049); its budget (``make metal-budget``) leaves 477.9 ps for wire and
+repeaters, a straight run of 565 um on M4 and M5 against the 284 um that it
+spans. A later base layer set would serve such a change with more margin if
+its spare groups by the AHB registers held scan flops on ungated
+``core_clk`` leaves and kept room for buffers: the change took seven cells
+of each of the four groups there, and a tap by them found no free buffer.
 
 Verification
 ------------

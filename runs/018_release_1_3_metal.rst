@@ -7,19 +7,348 @@ alone, from the spare cells that release 1.2 put into its base layers.
 ``flow/drb_top.tcl``; specification, Spare cells and Metal-only change). The
 partition is release 1.2's.
 
-Release 1.3 is **not signed off**. Its first approach moved every spare flop's
-clock pin at the top to a nearby ``core_clk`` leaf (runs 037 to 039, kept
-below as a failed attempt); that is withdrawn. The second approach keeps every
-spare flop on release 1.2's clock wiring, builds the new registers only from
-flops that already hang on ungated ``core_clk`` leaves, stitches them into the
-scan chains, and routes the change under keep-outs that hold release 1.2's
-spacing rule around the clock wires. Its builds in the working build (below)
-have not yet given a layout that meets setup and the router's own rule check:
-the last one passes sign-off's frozen check and hold, with release 1.2's
-setup on unchanged paths, but misses setup on the read path of bit 30 by
-193.7 ps at SS and the slew limit on three pins of the change (run 041), and
-leaves seven minimum-area faults where branches were cut. No clean-checkout
-``make signoff`` and no ``--release`` run was made.
+Release 1.3 is **not signed off** yet. Its first approach moved every spare
+flop's clock pin at the top to a nearby ``core_clk`` leaf (runs 037 to 039,
+kept below as a failed attempt); that is withdrawn. The second approach kept
+every spare flop on release 1.2's clock wiring, built the new registers only
+from flops that already hang on ungated ``core_clk`` leaves, stitched them
+into the scan chains and routed the change under keep-outs that hold release
+1.2's spacing rule around the clock wires, but missed setup at SS on the read
+path of bit 30 by 193.7 ps (run 041). The third approach keeps all of that
+and lays the path along its line from a budget: on its working build,
+sign-off passes frozen, parasitics, setup and hold at every corner (least
+setup +32.9 ps at SS, on that path), the slew limits, the clock checks and
+DRC (runs 045 and 049). A clean-checkout ``make signoff-1.3`` has not yet
+passed: run 046 found a fault of the netlist simulation's script and run 047
+ran before the splice was mended (below).
+
+Third approach: the read path laid along its line
+-------------------------------------------------
+
+The second approach missed setup at SS on the read path of bit 30 because the
+cone cut took, among equal nets of the layout, the one that arrived first,
+an inverter by the AHB registers 298 um from ``rdata_q[30]``, and the spares
+of the path were drawn there, so that the path crossed the core twice. The
+third approach keeps everything of the second (spare flops on their release
+1.2 clock wiring, the scan stitch, the held-wire route with keep-outs around
+the clock wires) and lays the path along its line by a budget.
+
+Budget
+~~~~~~
+
+``make metal-budget`` (``scripts/metal_budget.py``) writes the budget of the
+path at SS into ``build/metal/drb_top/metal_budget.txt``; the excerpt is
+``runs/excerpts/release_1_3_budget.txt``. The wire's resistance and
+capacitance per micron are fitted by least squares to the 9,477 routed nets
+of release 1.2's extracted top of 20 um or more: M2 43.4 ohm/um and
+0.191 fF/um, M3 45.1 and 0.100, M4 27.8 and 0.154, M5 20.0 and 0.117. The
+path is the one that this approach builds: release 1.2's cells from
+``cmd_addr_q[5]``'s clock to the cut net ``eco_net_1026`` (its arrival in
+release 1.2's timing, 657.9 ps, less that register's clock arrival, 407.9
+ps), then the mapped AO22, OR2 and AO22 into ``rdata_q[30]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item at SS (Liberty tables; skew from run 041's report)
+     - ps
+   * - period
+     - 943.4
+   * - clock uncertainty, 3% of the period
+     - 28.3
+   * - setup of ``SDFHx1`` at 40 ps data slew
+     - 37.3
+   * - launch clock later than capture clock, after reconvergence
+     - 20.9
+   * - release 1.2's cells from the launching clock to the cut net
+     - 250.0
+   * - ``AO22x1``, ``OR2x2``, ``AO22x1``
+     - 47.2, 39.1, 42.6
+   * - left for wire and repeaters
+     - 477.9
+
+A spare ``BUFx4`` driving a run into the next ``BUFx4`` takes 8.97 ps per 10
+um at 100 um a stage on M4 and M5 (89.7 ps a stage, 61.5 ps slew), 8.46 at
+its best spacing of 150 um, and 14.0 at the second approach's 40 um; on M2
+and M3 the best spacing is 100 um, at 11.2 ps per 10 um. The longest
+straight run that fits is 565 um on M4 and M5 and 425 um on M2 and M3,
+against 284 um between ``cmd_addr_q[5]`` and ``rdata_q[30]``. The stage takes
+a repeater every 100 um, within 6% of the best on M4 and M5 and the best on
+M2 and M3, and the cut weighs wire at the 100 um figure, 0.86 ps/um.
+
+What the stage does now
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The cut weighs distance: among equal layout nets it takes the one whose
+  arrival, plus 0.86 ps/um from its nearest pin to where the net is used,
+  is least (``cone_choices.txt`` lists every candidate with both figures).
+  The hold term of ``rdata_q[30]`` now comes from ``net12957``, which
+  ``u_ahb_regs._3656_``, the register's own data driver beside it, reads,
+  and from ``u_ahb_regs._1070_``, the register's own output inverted beside
+  it, so that bit 30 joins release 1.2's read value at the east end. The
+  register's enable and synchronous reset stay in the cut cone, whose
+  equality to the new RTL the sign-off equivalence check proves on the
+  whole top (it passed on the first approach's build, run 037; it has not run
+  on this build).
+- A spare serves where each signal pin has three free M2 tracks over its own
+  extent: the count over the whole cell left 936 of 2,369 spares out, the
+  scan flops by the AHB registers among them, so that the new registers went
+  to the die's south edge; per pin 285 stay out.
+- After the passes towards the mean of each cell's connections, each cell
+  moves to the free spare within 120 um that makes its nets' half perimeters
+  least. The next-state gate of a new register had stood 64 um from it.
+- Runs take a spare ``BUFx4`` every 100 um, within 25 um of its point on the
+  line, the first one on the line to the loads within half the way or by
+  the driver; a net whose pins span more than 60 um takes one, since every
+  spare gate is x1; a buffer may take one cell of a group past the limit of
+  six, since the groups by the AHB registers were full with the change's
+  gates. Nets whose pins span more than 40 um route on M4 and M5
+  (``route_nets_on_layers``, ``tools/README.rst``).
+- The prune drops a via whose layer met only cut pieces and now meets none,
+  and keeps a stub of a cut wire under a via stack left without wire on its
+  layer, for the layer's minimum area; a group of a router's own patches
+  stays. A first version dropped a via whose layer had met no piece before
+  the cut and opened a tie net; extraction stopped on it.
+- The stage reports, for each register that it adds or changes, the worst
+  setup path, its ends' distance, the cell-to-cell hops and the routed wire
+  (``metal_paths.rpt``, ``flow/metal_paths.tcl``).
+
+Builds of this approach, in the working build, each a ``make release-1.3``
+(figures from the finishing report and ``metal_paths.rpt``, extracted wires,
+which read the change's paths 35 to 48 ps worse than sign-off did on the
+second approach):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Build (what changed)
+     - Result
+   * - 1: distance-weighed cut, per-pin tracks, buffers every 100 um, long
+       nets on M4 and M5, via pads dropped
+     - extraction stopped: a tie net opened where a via landing on a cell's
+       pin was dropped
+   * - 2: a via goes only where its layer met cut pieces
+     - 60 spares; setup met but for ``late_again_q[0]`` (-97.5 ps), 19 slew
+       pins up to 520 ps: x1 gates drove up to 130 um
+   * - 3: a net spanning 40 um takes a buffer by its driver
+     - setup -188.0 ps: with nothing free nearby, the first buffers stood up
+       to 55 um away and the paths went there and back
+   * - 4: half-perimeter refinement, first buffer only within 15 um
+     - setup met, ``rdata_q[30]`` +87.6 ps; 10 slew pins up to 502 ps, an
+       OR2 driving 283 um unbuffered
+   * - 5: first buffer on the line to the loads
+     - ``rdata_q[30]`` +10.8 ps; 12 slew pins
+   * - 6: or else by the driver, and 60 um for a gate
+     - unchanged: the groups by the AHB registers were full
+   * - 7: one cell of room for buffers
+     - setup met, ``rdata_q[30]`` +22.1 ps; 5 slew pins up to 419 ps;
+       run 044 of sign-off (below)
+   * - 8: repeaters within 25 um, the via-stack stubs, patch groups kept
+     - ``rdata_q[30]`` -9.7 ps; 4 slew pins, a BUFx2 driving 150 um
+   * - 9: a repeater is a BUFx4 where one stands within 25 um
+     - ``rdata_q[30]`` +13.4 ps, every path of the change positive; 3 slew
+       pins up to 351 ps, all on ``net17693``; the router's rule check
+       passes
+   * - 10: two cells of room for buffers
+     - 3 slew pins up to 350 ps on other nets; not kept
+   * - 11: taps on nets of the layout buffered first
+     - 7 slew pins up to 693 ps; not kept
+   * - 12: as build 9
+     - the same layout as build 9: the working build of commit ee11b3c
+   * - 13: branches spliced so that each path starts on the net's wiring
+       (commit 8d9f4b1)
+     - the same shapes and figures as build 12 (26 wires split where a
+       branch starts, 5 branches joined at a pin); sign-off's extraction
+       reads every net whole (run 049)
+
+Checks on the working build of commit ee11b3c (build 12), and on that of
+commit 8d9f4b1 (build 13), which differs only in the order of the spliced
+branches' paths:
+
+- Sign-off, run 045 (``--only frozen,slack,electrical,drc,clocks``,
+  ``runs/excerpts/release_1_3_044_045.txt``): frozen passes 20 of 20 (cells
+  added, removed, resized and moved 0; 158 nets rerouted, against 216 in the
+  second approach, each named in ``metal_nets.txt``); slack passes every
+  corner and mode: the least setup slack at SS is +43.0 ps, on the read path
+  of bit 30 from ``cmd_addr_q[5]`` into ``rdata_q[30]``, against release
+  1.2's +44.5 ps on ``u_sched_if.flush_open_q[3]``, which this build keeps;
+  hold at FF is +9.4 ps, release 1.2's; DRC passes. Electrical finds no pin
+  over a limit and fails only on its pending slew row, which names nothing
+  that fails any more, so the row comes out with this run (the stage's own
+  report, on its own extraction, reads three pins up to 351 ps on
+  ``net17693``, the net of the hold buffer ``hold17708``, which gained a
+  46.5 um branch with no buffer free near its tap). Clocks (3,877 s) finds no clock pin over a limit and fails only on
+  its pending row of the first approach, which names nothing that fails; that
+  row was taken out in commit 3a35af9 ahead of this verdict, for the
+  clean-checkout run.
+- Run 049 (``--only frozen,parasitics,slack,electrical``) on build 13: all
+  four pass; every loaded net carries its parasitics, and the least setup
+  slack at SS is +32.9 ps, on the same path into ``rdata_q[30]``, since the
+  cut net ``eco_net_1026`` now carries its branch's wire (8.1 fF against
+  6.8); hold at FF stays +9.4 ps. Runs 045 and 044 had timed the eleven
+  branched nets of the layout without their branches, as run 041 of the
+  second approach had too.
+- Run 044 on build 7 had passed frozen and every setup and hold check as
+  well (least setup +44.5 ps, on an unchanged path), with three slew pins up
+  to 347.1 ps.
+- The paths of the change (``runs/excerpts/release_1_3_paths.txt``, the
+  stage's report on its own extraction): into ``rdata_q[30]`` the worst path
+  runs from ``cmd_addr_q[5]`` through release 1.2's decode to the cut net,
+  then by the mapped AO22 and OR2 at groups 43 and 48 by the AHB registers,
+  a ``BUFx4`` at group 54 and a ``BUFx2`` at group 71 to the AO22 at group 94
+  beside ``rdata_q[30]``: its ends lie 283.9 um apart, its cell-to-cell hops
+  add up to 360.9 um and its nets' routed wire to 602.5 um (the decode's
+  nets of release 1.2 count with all their branches). Measured against the
+  budget: release 1.2's cells to the cut take 280.3 ps at sign-off (the
+  budget took 250.0 from release 1.2's timing; the change loads that net
+  with one more pin), the three mapped gates 88.0, 76.2 and 135.6 ps (the
+  last with its 127 um input wire), and the two repeaters 82.1 and 134.2 ps
+  for 222.7 um of hops, 9.7 ps per 10 um against the budget's 9.0.
+  The next-state path of ``late_again_q[0]``, the second approach's
+  ``spare_037_sdfhx1_1`` path, now runs from ``cmd_addr_q[9]`` through
+  release 1.1's LATE_TAG clear decode to the new register in
+  ``spare_048_sdfhx1_2``, its ends 58.2 um apart and its hops 121.2 um; every
+  new register's worst path has +111 ps or more by the stage's report.
+- The router's rule check of the final database (``make metal-drc``) finds
+  no violation; the seed (0) and the thread count (8) stay as they were.
+- The scan shift simulation passes through all 48 chains on this layout
+  (``make scan-shift-sim`` with the release 1.3 folders); the five used flops
+  stand 6.0 to 17.7 um from the chain registers that they precede
+  (``metal_scan.rpt``), against up to 58.9 um in the second approach, whose
+  flop at the die's south edge had no nearer register.
+- The spare check passes: 65 spares used (15 ``BUFx4``, 11 ``INVx1``, 9
+  ``BUFx2``, 5 each of ``SDFHx1``, ``OR2x2``, ``OAI21x1`` and ``AND2x2``, 4
+  ``AO22x1``, 3 ``NOR2x1``, 2 ``AOI21x1``, 1 ``OAI22x1``) in 20 groups, seven
+  each in groups 43, 44, 47 and 48 by the AHB registers; every group keeps
+  free spares.
+- The changed masks stay M1 to M5 and V1 to V4, nine layers; frozen holds
+  V0, V5 to V9, M6 to M9 and Pad.
+
+Clean-checkout runs of ``make signoff-1.3`` (``runs/excerpts/release_1_3_046.txt``,
+``runs/excerpts/release_1_3_047.txt``):
+
+- Run 046, a clean clone of 3a35af9 with an empty build folder and home,
+  rebuilt releases 1.0 to 1.2 and release 1.3's layout equal to the working
+  build's (final DEF digest 76edce3d), and passed the partition's sign-off,
+  the own checks, the Gray-bus table, the spare check and the hand-off views;
+  the netlist simulation and its planted-fault case failed at once, since
+  their RTL check knew no copy of the RTL under ``build/metal`` (mended in
+  253de31; the simulation then passes 47 runs on the working build). It was
+  stopped in the top's sign-off, which had by then failed parasitics (11
+  nets of the layout that took a branch read as open) and passed the other
+  checks run so far; run 048 showed the same on the working build, and
+  commit 8d9f4b1 mends the splice (build 13, run 049).
+- Run 047, a clean clone of 253de31, ran before that mend and exited 1 after
+  99 min 43 s: every step passed (layouts equal to the working build's, the
+  partition's SIGNOFF PASS, the own checks, the Gray-bus table, the spare
+  check, the netlist simulation with 47 runs, the planted-fault cases, the
+  hand-off views), and the top's sign-off passed 29 checks (lock, equivalence,
+  RTL, LVS, DRC, frozen, slack, clocks, IR drop, power, electrical and the
+  rest) and failed parasitics alone, on the eleven branched nets. The next
+  clean run, of 8d9f4b1 or later, is the one that can pass.
+
+Before and after, against release 1.2 (run 033); release 1.3's figures come
+from run 047's own checks (its layout differs from the release build only in
+the order of the branches' paths) and sign-off's runs named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run 033)
+     - Release 1.3
+   * - setup at SS, least (sign-off)
+     - +44.5 ps
+     - +32.9 ps, ``rdata_q[30]`` (run 049)
+   * - hold at FF, least (sign-off)
+     - +9.4 ps
+     - +9.4 ps (run 049)
+   * - flat timing, func setup / hold
+     - +37.7 / +8.1 ps
+     - +13.4 / +8.1 ps (run 047)
+   * - flat timing, shift setup / hold
+     - +4,650.7 / +8.4 ps
+     - +4,648.1 / +8.4 ps (run 047)
+   * - core skew through the hierarchy, SS / FF
+     - 73.5 / 44.4 ps
+     - 73.5 / 44.4 ps (run 047)
+   * - top's own core skew, fabric skew
+     - 73.5 ps, 13.2 ps
+     - 73.5 ps, 13.2 ps (run 047)
+   * - core_clk insertion (flat, SS)
+     - 427.3 ps
+     - 427.4 ps (run 047)
+   * - Gray buses, largest change
+     - ``doc/gray_bus_table.rst``
+     - within 0.5 ps of run 033's in every row (run 047)
+   * - IR drop, power
+     - 1.05% (VDD, run 035), 167.5 mW
+     - 1.05% (VDD), 167.5 mW (run 047)
+   * - cells
+     - 31,228 synthesized; spares all free
+     - the same cells; 65 spares used in 20 groups
+
+.. list-table:: The three approaches
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - First (runs 037 to 039)
+     - Second (runs 040 to 042)
+     - Third (runs 044 to 046)
+   * - spare flops' clock pins
+     - moved to nearby leaves
+     - release 1.2's
+     - release 1.2's
+   * - spares used
+     - 65 (85 spare flops moved or used)
+     - 95
+     - 65
+   * - setup at SS, least (sign-off)
+     - met
+     - -193.7 ps (``rdata_q[30]``; branched nets timed without their branches)
+     - +32.9 ps (``rdata_q[30]``, run 049)
+   * - hold at FF, least (sign-off)
+     - -2.1 ps
+     - +9.4 ps
+     - +9.4 ps
+   * - data slew pins over 320 ps (sign-off)
+     - 3, up to 367 ps
+     - 3, up to 453.5 ps
+     - 0
+   * - clock slew
+     - 12 pins over 60 ps
+     - not judged
+     - none over 60 ps (run 045)
+   * - router's check of the final database
+     - 10 M2 spacing faults
+     - 7 minimum-area faults
+     - none
+   * - nets rerouted (frozen)
+     - not recorded
+     - 216
+     - 158
+
+The RTL patch is unchanged from the second approach; the change lies in the
+stage alone.
+
+What is left for release 1.3:
+
+- One clean-checkout ``make signoff-1.3`` of the release commit that exits 0
+  with SIGNOFF PASS at both levels, then ``signoff run --release`` at both
+  levels on its build, and ``make signoff`` switched to release 1.3 in the
+  commit that records that run, with the README's targets table from it.
+- The margin: the read path of bit 30 leaves +32.9 ps at SS by sign-off and
+  +13.4 ps in flat timing, against release 1.2's +44.5 and +37.7 ps. Its last
+  repeater is a ``BUFx2`` driving 127 um (134 ps), because the groups by the
+  path held no free ``BUFx4`` within 25 um of its point.
+- By the stage's own extraction, ``net17693``, the net of the hold buffer
+  ``hold17708``, which feeds ``train_q[1]``'s scan input and took a 46.5 um
+  branch, has three pins up to 351 ps; sign-off's extraction finds no pin
+  over 320 ps. The groups by the AHB registers have no buffer left for it.
 
 Second approach: spare flops keep their clocks
 ----------------------------------------------
@@ -174,7 +503,8 @@ would have routed 7,676 nets anew that have wires above M5. The held-wire
 method keeps every other net and leaves a few violations that follow the
 choice of spares, so it stays the method.
 
-What is left for release 1.3:
+What was left for release 1.3 after this approach, which the third approach
+(above) takes up:
 
 - The read path of bit 30. The cone cut takes, among equal layout nets, the
   one that arrives first (``u_ahb_regs._3353_``, 270 um from ``rdata_q[30]``);

@@ -51,3 +51,12 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 040,drb_top,final,,,,,,,"--only frozen of release 1.3 top, second approach, on the working build of dc26e2b (SIGNOFF FAIL: 18 of 20; a scan input net routed again had lost a VIA56, V5 and M6 changed; cells added/removed/resized/moved 0, nets rerouted 216)",018_release_1_3_metal.rst
 041,drb_top,final,-193.7,-263.8,+9.4,,7,,"--only frozen,slack,electrical of release 1.3 top, second approach, on the working build of bb62a6a (SIGNOFF FAIL: frozen PASS 20 of 20; setup at SS -193.7 ps on rdata_q[30] and -70.1 ps on a new register, unchanged paths +44.4 ps; hold +9.4 ps at FF; 3 slew pins up to 453.5 ps open; drc column is the router's own check of the final database, not sign-off)",018_release_1_3_metal.rst
 042,drb_top,final,,,,,,,"--only clocks of release 1.3 top, second approach, on the working build of bb62a6a (stopped by hand after 40 minutes before a verdict, at the session's end: the clock slew row of the first approach stays unjudged on the second)",018_release_1_3_metal.rst
+043,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,clean-checkout make signoff of c8e5936 (make signoff now signs off release 1.2): release 1.2 partition (SIGNOFF PASS; lock not applicable: the clone stood where no locked set lies beside it; recorded figures equal run 033's; exit 0 in 96 min 44 s),017_release_1_2_spares.rst
+043,drb_top,final,+44.5,0,+9.4,0,0,6591.9,clean-checkout make signoff of c8e5936: release 1.2 top (SIGNOFF PASS; lock not applicable as above; layouts equal run 033's: partition GDS digest 373f5f55 and ECO DEF 980e5f34 as recorded),017_release_1_2_spares.rst
+044,drb_top,final,+44.5,0,+9.4,,,,"--only frozen,slack,electrical of release 1.3 top, third approach, working build 7 (SIGNOFF FAIL: frozen PASS 20 of 20; setup and hold met at every corner, so the pending setup row names nothing; 3 slew pins up to 347.1 ps open)",018_release_1_3_metal.rst
+045,drb_top,final,+43.0,0,+9.4,,0,,"--only frozen,slack,electrical,drc,clocks of release 1.3 top, third approach, working build of ee11b3c (frozen, slack, drc PASS; electrical finds no pin over a limit and fails only on its pending slew row; least setup +43.0 ps at SS on rdata_q[30]; clocks finds nothing over a limit and fails only on its pending clock slew row, taken out in 3a35af9 ahead of the verdict; exit 1 for those two rows)",018_release_1_3_metal.rst
+046,drb_top,final,,,,,,,"clean-checkout make signoff-1.3 of 3a35af9 (stopped by hand in the top's sign-off: every step had passed but the netlist simulation and its planted-fault case, which failed at once because scripts/netlist_sim.sh knew no RTL copy under build/metal; the partition's SIGNOFF PASS, the own checks, the Gray-bus table, the spare check and the hand-off views passed, and the release 1.3 layout equalled the working build's)",018_release_1_3_metal.rst
+048,drb_top,final,,,,,,,"--only parasitics of release 1.3 top on the working build of ee11b3c (FAIL: 11 of 51429 loaded nets, all nets of the layout that took a branch, with no or partial parasitics at every corner: the splice appended branches that start off the net's wiring)",018_release_1_3_metal.rst
+049,drb_top,final,+32.9,0,+9.4,,,,"--only frozen,parasitics,slack,electrical of release 1.3 top on the working build of 8d9f4b1, branches spliced from the net's wiring (all four PASS; least setup +32.9 ps at SS on rdata_q[30])",018_release_1_3_metal.rst
+047,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,clean-checkout make signoff-1.3 of 253de31: release 1.2 partition under release 1.3 (SIGNOFF PASS),018_release_1_3_metal.rst
+047,drb_top,final,+43.0,0,+9.4,0,0,6591.9,"clean-checkout make signoff-1.3 of 253de31: release 1.3 top (SIGNOFF FAIL: 29 passed, parasitics failed on the 11 branched nets that 8d9f4b1 mends; every other step passed; exit 1 in 99 min 43 s)",018_release_1_3_metal.rst

@@ -49,27 +49,35 @@ wire held and release 1.2's spacing rule kept around the clock wires. Every
 cell, fill included, stays where it is; M6 to M9, V0 and V5 to V9 keep
 release 1.2's masks.
 
-The release is not signed off. `make signoff` signs off release 1.2, the
+The release is not signed off yet. `make signoff` signs off release 1.2, the
 newest release that has passed in full; `make signoff-1.3` builds releases
-1.0 to 1.3 and signs off release 1.3's levels, and fails until release 1.3
-meets its limits. A first
-approach moved every spare flop's clock pin to a nearby leaf and cost setup,
-hold and clock slew at the top (runs 037 to 039); it is withdrawn. On the
-working build of the second approach, sign-off's frozen check passes (cells
-added, removed, resized and moved 0; 216 nets rerouted, each named by the
-stage; layers M1 to M5 and V1 to V4 changed), hold at FF is release 1.2's
-+9.4 ps and unchanged paths keep release 1.2's setup, but setup at SS misses
-by 193.7 ps on the read path of bit 30 and three pins of the change break the
-slew limit (run 041 on the working build of commit bb62a6a,
-`runs/excerpts/release_1_3_041.txt`); the router's own check of that build's
-final database (`make metal-drc`) finds seven minimum-area faults where
-branches were cut. The scan shift simulation passes on that build through the
-five changed chains. The sign-off misses stand in `signoff/pending`; sign-off's DRC
-has not run on release 1.3. No clean-checkout `make signoff` and
-no `--release` run was made. The function checks of the patched copy (bench,
-coverage, mutants) pass and run in CI. Release 1.2's sign-off is that of
-commit 63c4e1f (below). The run record, with each build, what failed and
-what is left, is `runs/018_release_1_3_metal.rst`.
+1.0 to 1.3 and signs off release 1.3's levels, and becomes `make signoff` in
+the commit of the run that passes it. A first approach moved every spare
+flop's clock pin to a nearby leaf and cost setup, hold and clock slew at the
+top (runs 037 to 039); it is withdrawn. A second kept the clock wiring but
+missed setup at SS by 193.7 ps on the read path of bit 30, which crossed the
+core twice (run 041). The third approach lays that path along its line from
+a budget (`make metal-budget`): the cone cut weighs each candidate net's
+distance to where it is used, the spares are refined to the least wire,
+every run takes a spare `BUFx4` every 100 um and long runs route on M4 and
+M5. On its working build, sign-off passes frozen (cells added, removed,
+resized and moved 0; 158 nets rerouted; M1 to M5 and V1 to V4 changed),
+parasitics, setup and hold at every corner (least setup +32.9 ps at SS on
+`rdata_q[30]`, hold +9.4 ps at FF), the slew limits and DRC (run 049 on
+commit 8d9f4b1, `runs/excerpts/release_1_3_049.txt`), and the clock checks
+(run 045 on commit ee11b3c, the same shapes,
+`runs/excerpts/release_1_3_044_045.txt`); the router's check of the final
+database (`make metal-drc`) finds no violation, the scan shift simulation
+passes through the five changed chains, the netlist simulation passes 47
+runs, and the spare check passes with 65 spares used. No clean-checkout
+`make signoff-1.3` has passed yet: run 046 stopped on a fault of the netlist
+simulation's script, and run 047 (commit 253de31), whose every other step
+and 29 of the top's sign-off checks passed (clocks, LVS, equivalence, IR drop
+1.05%, power 167.5 mW among them), failed parasitics on the branches that
+commit 8d9f4b1 mends (`runs/excerpts/release_1_3_047.txt`). No `--release`
+run was made on release 1.3. The function checks of the patched copy (bench,
+coverage, mutants) pass and run in CI. The run record, with each build, what
+failed and what is left, is `runs/018_release_1_3_metal.rst`.
 
 ## Release 1.2
 
@@ -92,7 +100,14 @@ Release 1.2 is commit 63c4e1f: the design, constraints, flow and sign-off
 files that `make signoff` reads are those of that commit; later commits
 change documents, records, the pictures, the target check's report (it now
 names the registers at both ends of each skew) and make targets outside
-`make signoff`.
+`make signoff`, and the sign-off script, which since commit c8e5936 takes the
+release to sign off. Run 043, one `SIGNOFF_RECORD=1 make signoff` from a clean
+clone of c8e5936 with an empty build folder and home, exited 0 in 96 min 44 s
+with every step passing, SIGNOFF PASS at both levels and the layouts and
+recorded figures of run 033 (partition GDS digest 373f5f55, ECO DEF 980e5f34;
+`runs/excerpts/043_signoff.txt`). Its lock check was not applicable, since
+that clone stood where no locked set lies beside it; run on the working copy,
+the lock check passes at both levels.
 
 | Step of run 033 (`make signoff`, clean clone of 63c4e1f) | Result |
 |---|---|
@@ -263,7 +278,7 @@ Yosys, Verilator and KLayout, with the ASAP7 platform under `$FLOW_HOME`.
 | `make signoff` | release 1.0's layouts, the release 1.1 ECO on its top, release 1.2's spare stage on both levels, the sign-off command on both levels of release 1.2, the own checks, the spare check, the netlist simulation, the checks' bad inputs and the hand-off views; `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
 | `make signoff-1.3` | the same for release 1.3: releases 1.0 to 1.2 as above, release 1.3's metal-only change on the top, and every step of `make signoff` on release 1.3's layouts (results in `build/signoff_all_1_3`); fails today, since release 1.3 is not signed off |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | release 1.0's layouts of both levels; the release 1.1 ECO on the released top, in `build/eco`; release 1.2's spares in both levels, in `build/spare` |
-| `make release-1.3`, `make check-spares-metal`, `make metal-drc`, `make metal-picture` | release 1.3's metal-only change on release 1.2's top, in `build/metal`; its spare check (with `-case`, on bad inputs); the router's rule check of its final database (with `-case`, on a planted short); its layout picture |
+| `make release-1.3`, `make check-spares-metal`, `make metal-drc`, `make metal-picture`, `make metal-budget` | release 1.3's metal-only change on release 1.2's top, in `build/metal`, with the worst path into each changed register in `metal_paths.rpt`; its spare check (with `-case`, on bad inputs); the router's rule check of its final database (with `-case`, on a planted short); its layout picture; the setup budget of bit 30's read path |
 | `make check-spares`, `make check-spares-case` | the spare check of release 1.2's final DEFs, with the spare inventories; the check failing on a group taken out and on a floating spare input |
 | `make spare-picture`, `make spare-clock-tied`, `make ahb-paths` | release 1.2's layout pictures with the spares marked; the timer's setup check with the spare flops' clock pins tied; the paths between the AHB registers and their pins |
 | `make eco-picture` | the ECO top's layout picture with the added cells marked |
