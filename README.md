@@ -264,6 +264,18 @@ all within their limits; the fill that gave way is not listed by name among
 the frozen exceptions; a spare flop that a change uses is on no scan chain
 until that change stitches it.
 
+Release 1.3 is open (`runs/018_release_1_3_metal.rst`, What is left): no
+clean-checkout `make signoff-1.3` has passed yet (run 047 of 253de31 failed
+only the top's parasitics check, which commit 8d9f4b1 mends, and that commit
+passes it on the working build, run 049), and no `--release` run was made;
+`signoff/pending` holds no release 1.3 row, since sign-off finds nothing that
+fails there. Its read path of bit 30 leaves +32.9 ps of setup at SS by
+sign-off (run 049) and +13.4 ps in flat timing (run 047), against release
+1.2's +44.5 and +37.7 ps, with a `BUFx2` as its last repeater; by the stage's
+own extraction, not sign-off's, one net of the layout that took a 46.5 um
+branch (`net17693`) has three pins up to 351 ps of slew; and the four spare
+groups by the AHB registers have no buffers left.
+
 ## Building
 
 You need the installed `signoff` command (the project's sign-off), the synthesis,
