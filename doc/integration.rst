@@ -311,17 +311,19 @@ specification (:doc:`interface`) gives them cycle by cycle.
   error, and so is an issue made at port edge A+L-8 or later. A retry made in
   time whose data misses the cut-off gives a late release.
 - Keep the DFI backlog within B, counted over issues in the order in which you
-  report them. Count every issue, retries and refused issues included. For any
-  two issues m < i at port edges I_m and I_i,
-  2.65 x (i - m) - (I_i - I_m) <= B in core cycles, where a refresh pause of R
-  cycles counts as R / 2.65 issues. Where DRAM timing spaces two lines further
-  apart, as tCCD_L does, count that spacing in place of 2.65. B = 130 covers a
-  burst of 200 issues at one per two cycles, and the specification
-  (:doc:`specification`, Latency margin) shows the rule as a leaky bucket.
-- Bound the delay from a read's accept to each issue of it whose line must
-  leave valid by H cycles, and train with that delay, or add the difference
-  to L (see `Training`_). An issue made later than H after its accept can
-  give a late release.
+  report them, each at the edge for which you plan it (its accept edge plus
+  the hold that you plan), not at the edge at which the issue port takes it.
+  Count every issue, retries and refused issues included. For any two issues
+  m < i planned for edges O_m and O_i, 2.65 x (i - m) - (O_i - O_m) <= B in
+  core cycles, where a refresh pause of R cycles counts as R / 2.65 issues.
+  Where DRAM timing spaces two lines further apart, as tCCD_L does, count that
+  spacing in place of 2.65. B = 130 covers a burst of 200 issues at one per
+  two cycles, and the specification (:doc:`specification`, Latency margin)
+  shows the rule as a leaky bucket.
+- Bound the delay that you plan from a read's accept to each issue of it whose
+  line must leave valid by H cycles, and train with that delay, or add the
+  difference to L (see `Training`_). An issue planned later than H after its
+  accept can give a late release.
 - After a read-clock reset, the slots reported lost can be issued again while
   they are unreleased.
 
@@ -349,9 +351,11 @@ cycle-exact, and again whenever the DRAM timing changes.
    your scheduler's issues, of an issue's accept-to-issue delay and the DFI
    backlog at it, and H_T the shortest accept-to-issue delay that it used in
    training. S is at most H + B, with H the longest accept-to-issue delay that
-   your scheduler allows and B the backlog bound of your traffic. An issue
-   that waits behind a full issue queue gains delay and loses backlog by as
-   much, so in full-rate bursts S can lie well below H + B. L must not exceed
+   your scheduler plans and B the backlog bound of your traffic, while the
+   DRAM latency, from the issue handshake to the start of the ``rd_clk`` cycle
+   that carries the burst's first phase, is at most 131 cycles. Up to that
+   latency a wait behind a full issue queue only takes the place of DFI
+   backlog, and beyond it each such wait adds to S. L must not exceed
    4,095, and a larger value ends with ERROR and leaves L unchanged. If it
    would, shorten the bursts that your scheduler allows, which lowers B, or
    the time that it may hold a read, which lowers H.

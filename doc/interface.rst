@@ -828,24 +828,39 @@ its issue. You then program L = MAXLAT + K + (S - H_T), where K = 23 is the
 block's own margin, S the largest sum that your scheduler allows, over its
 issues, of an issue's accept-to-issue delay and the DFI backlog at it, and H_T
 the shortest accept-to-issue delay that it used in training. S is at most the
-longest delay plus the backlog bound B. The specification
+longest delay that your scheduler plans plus the backlog bound B, counted over
+the edges for which it plans its issues. The specification
 (:doc:`specification`, Latency margin) derives these terms and the rule over
 issues that keeps the backlog within B.
+
+Training and this rule hold for a DRAM latency D, from the issue handshake to
+the start of the ``rd_clk`` cycle in which the PHY drives the burst's first
+phase, of 5 to 131 core cycles. The accept timestamp is that of edge A+3
+(ACCEPT_DELAY), and the stamp lags the capture of the first word by at most 4
+edges, so the stamp does not precede the accept timestamp while the first word
+is captured at edge A+7 or later. The capture comes at least one ``rd_clk``
+cycle (1.33 cycles) after the start of the first phase's cycle, and the issue
+at least one edge after the accept, so D must be at least 7 - 1.33 - 1 = 4.67
+cycles. Below that the stamp can precede the accept timestamp, and MAXLAT can
+wrap to 65,535, which no LATENCY value can follow. Above 131 cycles a wait
+behind the full issue queue adds to S (:doc:`specification`, What training
+measures).
 
 Configuration writes
 --------------------
 
-CTRL and LATENCY of subchannel s can be changed only while s is idle: no
-occupied slot, no accept or issue in flight inside the block, and an empty
-issue queue. When such a write reaches the core domain, the block lowers
+CTRL and LATENCY of subchannel s can be changed only while s is idle: every
+slot free, no accept or issue in flight inside the block, and an empty issue
+queue. When such a write reaches the core domain, the block lowers
 ``sch_acc_ready[s]`` and waits 16 core cycles, so that every accept and issue
 already in flight shows in the idle condition, before it checks the condition.
 If the check passes, the register changes, ``sch_acc_ready[s]`` stays low for
 at least 4 more cycles while the new value reaches the column, and the write
 completes with OKAY. If it fails, nothing changes and the write completes with
-ERROR. A LATENCY write with any of bits 31:12 set or with bits 11:0 below 24,
-and a CTRL write with any of bits 31:1 set, end with ERROR without a check and
-do not lower ``sch_acc_ready[s]``.
+ERROR. ``sch_acc_ready[s]`` is released before the write's response begins. A
+LATENCY write with any of bits 31:12 set or with bits 11:0 below 24, and a CTRL
+write with any of bits 31:1 set, end with ERROR without a check and do not
+lower ``sch_acc_ready[s]``.
 
 Every accept that the block takes before it lowers ``sch_acc_ready[s]`` for the
 check occupies a slot, so the write ends with ERROR. An issue of s made during
@@ -878,7 +893,7 @@ write of any value to a counter clears it.
    * - 0x004
      - BLOCK_STATUS
      - RO
-     - 0
+     - 0x0000_00F0
      - [0] core ready, [7:4] issue path held, one bit per subchannel
    * - 0x100 + 0x40*s
      - CTRL
@@ -944,9 +959,9 @@ counters saturate at 0xFFFF, and a write of any value clears one.
 After core reset, BLOCK_STATUS bit 0 reads 0 until the drain window ends. Bit
 4+s reads 1 through the drain window and the clear handshake of s that
 follows it, until the partition raises ``iss_ready``. The Reset column gives
-what the other registers read after core reset, before any traffic. A read
-returns the register's value at one core edge between the address phase and
-the response.
+what the registers read after core reset, before any traffic. A read
+returns the register's value seen at one core edge between the address phase
+and the response.
 
 LATE_TAG was added in release 1.1. It keeps the tag of the first late release
 of s since core reset or since the last write to it. While bit 31 is clear, no
@@ -1226,7 +1241,9 @@ cleared, so a reset value is never taken for an answer. With ``rd_clkN``
 stopped, step 3 waits until the clock runs again, and ``sch_iss_ready[N]`` stays
 low until then. Accepts are not held, and a read that is accepted but never
 issued is released late. If ``rd_rstN_n`` is asserted when core reset ends, no
-flush marker is sent for it, because nothing has been issued.
+flush marker is sent for it, because nothing has been issued. A read-clock
+reset first seen after core reset ends sends a marker, even before the issue
+port has opened.
 
 Read-clock reset
 ^^^^^^^^^^^^^^^^

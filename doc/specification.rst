@@ -703,9 +703,9 @@ covers the block's own delays that MAXLAT does not see. S is the largest sum,
 over the issues whose lines must leave valid, of the issue's hold I - A and
 the DFI backlog b that it meets (see `What training measures`_). H_T is the
 shortest hold of a training read. With H the longest hold that the scheduler
-allows and B its backlog bound, S is at most H + B, so L = MAXLAT + K + B +
-(H - H_T) is also safe, but it counts a wait behind a full issue queue twice.
-L must lie between 24 and 4,095.
+plans and B its backlog bound, S is at most H + B at DRAM latencies up to 131
+cycles, so L = MAXLAT + K + B + (H - H_T) is then also safe. L must lie
+between 24 and 4,095.
 
 K is counted in core edges from the accept to the edge at which the top must
 see ``line_valid``. Let the capture edge be the ``rd_clk`` edge at which the
@@ -769,12 +769,14 @@ What training measures
 
 The term line_stamp - accept timestamp has three parts. The first is the hold
 I - A, from the accept to the issue whose line leaves, counted in core edges at
-the ports. The second is the DRAM latency D from that issue, and the third the
-delay that the DFI adds while the line queues behind earlier lines. The DFI
+the ports. The second is the DRAM latency D from that issue to the start of the
+``rd_clk`` cycle in which the PHY drives the burst's first phase, and the third
+the delay that the DFI adds while the line queues behind earlier lines. The DFI
 takes lines in issue order and at most one per 2.65 cycles, so the line of an
 issue starts no later than D + b after it, where D is the longest DRAM latency
 of this issue and the ones before it, and b is the issue's backlog, the value
-that the leaky bucket of the `Backlog rule`_ holds right after it.
+that a leaky bucket as in the `Backlog rule`_, counted over the port edges I,
+holds right after it.
 
 MAXLAT is the largest of these sums over the training lines. Once trained it
 therefore contains the worst DRAM latency that training met, together with the
@@ -788,24 +790,39 @@ covers. This gives the rule above.
 
 The hold and the backlog of one issue are added before the largest is taken,
 because one wait can show in both. The partition lowers ``iss_ready`` while
-its issue queue holds 56 entries, which happens in a full-rate burst at a
-realistic DRAM latency, and ``sch_iss_ready`` then holds the issues back. An
-issue that waits there gains hold, but the gap before it grows by the same
-edges, so its backlog falls by as much and its sum does not grow. The largest
-hold and the largest backlog then come from different issues, and H + B counts
-the wait twice. In the latency_bound run a read held for 403 cycles waited 42
-more behind the full queue, and the backlog over issues stayed near 101. S was
-532.66 at the testbench's core period of 944 ps, and the rule gave L = 601,
-where H + B would have given 643.
+its issue queue holds 56 entries, which happens in a full-rate burst, and
+``sch_iss_ready`` then holds the issues back. While the DFI is busy with the
+lines ahead, an issue that waits there gains hold, but its line meets as much
+less backlog, so its sum does not grow. The sum then equals the hold that the
+scheduler planned plus the bucket of the `Backlog rule`_, which counts each
+issue at the edge for which it is planned.
+
+This holds up to a DRAM latency of 131 cycles. With the queue full and no
+issue on its way to it, the next issue is taken at the port 5 edges after the
+oldest line leaves the queue (the partition's ``iss_ready`` register, three
+stages back and the port's ready register). Its line starts D cycles later,
+its first word is captured within two ``rd_clk`` cycles (2.65 cycles) of that
+start, and the queue gives the line up at most 9 edges after the capture (the
+line lag less the top's sampling edge). The DFI spends 56 x 2.65 = 148.4
+cycles on the 56 lines ahead, so it stays busy while
+D + 5 + 2.65 + 9 <= 148.4, which holds up to D = 131. At a longer DRAM
+latency the DFI falls idle while issues wait, and every such wait adds to S.
+The issue queue, not the DFI, then limits a sustained stream, to as little as
+56 lines in D + 16.7 cycles.
+
+In the latency_bound run, at a DRAM latency of 48 cycles, a read planned with
+a hold of 403 cycles waited 42 more behind the full queue. S was 532.66 at the
+testbench's core period of 944 ps, within H + B = 533, and the rule gave
+L = 601.
 
 S counts every issue whose line must leave valid, the first issue and an
 in-time retry alike, and refused issues add to the backlog of the issues after
 them. A scheduler that offers every issue one edge after its accept and keeps
-the backlog rule has S = 1 + B at most, and waits behind the full queue do
-not raise it, so with H_T = 1 it programs L = MAXLAT + K + B, as the workload
-and training runs do. A scheduler that can hold a read longer, behind a bank
-conflict or when it reorders reads, either holds every training read as long
-or adds the difference to L. An issue whose hold and backlog
+the backlog rule has S = 1 + B at most up to that DRAM latency, so with
+H_T = 1 it programs L = MAXLAT + K + B, as the workload and training runs do.
+A scheduler that can hold a read longer, behind a bank conflict or when it
+reorders reads, either holds every training read as long or adds the
+difference to L. An issue whose hold and backlog
 together pass S can give a late release.
 
 Backlog rule
@@ -814,18 +831,22 @@ Backlog rule
 B is the backlog bound. Number the issues of one subchannel in the order in
 which the issue port takes them, and count every issue, retries and issues
 refused as errors included, because DRAM returns a line on the DFI for each of
-them. For any two issues m < i, at port edges I_m and I_i, the scheduler must
-keep
+them. Let O_i be the edge for which the scheduler plans issue i, its accept
+edge plus the hold that it plans, or the edge that it plans for a retry,
+whether or not ``sch_iss_ready`` takes the issue there. For any two issues
+m < i the scheduler must keep
 
-   2.65 x (i - m) - (I_i - I_m) <= B
+   2.65 x (i - m) - (O_i - O_m) <= B
 
 in core cycles, where a refresh pause of R cycles that stops the DFI counts as
 R / 2.65 issues. The line of issue i can arrive no earlier than 2.65 x (i - m)
 cycles after the line of issue m, so the left side is the delay that the DFI
-adds to line i beyond its own DRAM latency. The figure 2.65 is the DFI's
-shortest spacing of two lines. Where DRAM timing spaces two consecutive lines
-further apart, as tCCD_L does within one bank group, count that spacing in
-place of 2.65 for the pair.
+and the full issue queue together add to line i beyond its own DRAM latency
+and planned hold. Counted at the edges at which the port takes the issues, the
+rule would take the waits behind the full queue for gaps. The figure 2.65 is
+the DFI's shortest spacing of two lines. Where DRAM timing spaces two
+consecutive lines further apart, as tCCD_L does within one bank group, count
+that spacing in place of 2.65 for the pair.
 
 The rule runs over issues, not accepts, because DRAM returns one line per
 issue in issue order. A retry or a refused issue adds a line that has no
@@ -834,9 +855,10 @@ waits for its issue, and its hold counts that wait, not its backlog.
 
 In the scheduler the rule is a leaky bucket. Keep a backlog b in cycles, and
 at each issue set b = max(0, b + 2.65 - g), where g is the number of cycles
-since the previous issue, and add R at each refresh pause. The value of b
-right after an issue is that issue's backlog. The scheduler must make no issue
-that would take b above B.
+from the previous issue's planned edge to this one's, and add R at each
+refresh pause. The value of b right after an issue covers that issue's wait
+behind the full queue and its backlog together. The scheduler must plan no
+issue that would take b above B.
 
 The system's longest full-rate burst is 200 issues at one per two cycles,
 which gives 0.65 x 199 = 129.35 cycles, so B = 130. Issued one edge after each
@@ -864,7 +886,8 @@ lines, with DFI at its full rate and L set by the rule above. The figure is the
 worst subchannel's cycles per line over the burst, at the accept end and at the
 return end, counting valid releases only, and it must be 2.0 or less. A late
 release in the window fails the run. Beyond a burst, valid lines are limited by
-the DFI to one per 2.65 cycles.
+the DFI to one per 2.65 cycles at DRAM latencies up to 131 cycles, and by the
+issue queue at longer ones (see `What training measures`_).
 
 Functional ECO
 --------------

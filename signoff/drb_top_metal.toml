@@ -135,10 +135,10 @@ workload = "test=workload"
 # Release 1.3 against release 1.2
 # The start is release 1.2's routed and filled top, built by the flow from the released files.
 # The change is made in metal and via layers alone: the new registers and gates are spare cells
-# of release 1.2, wired in with their inputs taken off their ties, and every spare flop's clock
-# pin moves to a nearby core_clk leaf. Every cell, fill included, stays where it is. The change
-# routes on M2 to M7 and reaches M1 at the pins, and the branches that it cuts out of the clock
-# leaves ran up to M7, so M8, M9 and the cuts above V6 keep release 1.2's masks.
+# of release 1.2, wired in with their inputs taken off their ties, and every spare flop keeps its
+# release 1.2 clock wiring. Every cell, fill included, stays where it is. The change routes on M2
+# to M5 and reaches M1 at the pins, and the pieces that it cuts off lie on M1 to M5. V0, V5 to V9,
+# M6 to M9 and the pad layer keep release 1.2's masks.
 [frozen]
 start = "build/spare/drb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
