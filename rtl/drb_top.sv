@@ -139,6 +139,7 @@ module drb_top (
   logic [63:0]           maxlat_east_q;
   logic [3:0]            issue_error_east_q;
   logic [3:0]            late_release_east_q;
+  logic [3:0][15:0]      late_tag_east_q;
   logic [3:0]            lost_east_q;
   logic [3:0]            discard_east_q;
   logic [3:0]            orphan_east_q;
@@ -258,6 +259,7 @@ module drb_top (
       maxlat_east_q <= '0;
       issue_error_east_q <= '0;
       late_release_east_q <= '0;
+      late_tag_east_q <= '0;
       lost_east_q <= '0;
       discard_east_q <= '0;
       orphan_east_q <= '0;
@@ -271,6 +273,7 @@ module drb_top (
       maxlat_east_q <= maxlat;
       issue_error_east_q <= issue_error;
       late_release_east_q <= late_release;
+      late_tag_east_q <= release_tag;
       lost_east_q <= lost;
       discard_east_q <= discard;
       orphan_east_q <= orphan;
@@ -345,6 +348,7 @@ module drb_top (
     .queue_empty    (queue_empty_east_q),
     .ev_issue_error (issue_error_east_q),
     .ev_late        (late_release_east_q),
+    .ev_late_tag    (late_tag_east_q),
     .ev_lost        (lost_east_q),
     .ev_orphan      (orphan_east_q),
     .ev_discard     (discard_east_q)

@@ -72,6 +72,11 @@ package drb_ref_model_pkg;
     return (a < b) ? a : b;
   endfunction
 
+  // LATE_TAG holding the tag of a first late release, with bit 30 set by a later one
+  function automatic logic [31:0] late_tag_word(logic [15:0] tag, bit again);
+    return {1'b1, again, 14'd0, tag};
+  endfunction
+
   // Deterministic generator, independent of the simulator's own
   class drb_random;
     longint unsigned state;
@@ -291,6 +296,13 @@ package drb_ref_model_pkg;
     bit overrun_possible[SUBCHANNELS];
     int counter_base[SUBCHANNELS][5];
 
+    // LATE_TAG: the late releases as the register takes them, one edge ahead of the port, and the window of the
+    // edge W of the last clear, at or after which a release is kept
+    longint late_take_edge[SUBCHANNELS][$];
+    logic [15:0] late_take_tag[SUBCHANNELS][$];
+    longint late_clear_low[SUBCHANNELS];
+    longint late_clear_high[SUBCHANNELS];
+
     longint core_window_end;
     longint core_release_cycle;
     int error_count;
@@ -333,6 +345,10 @@ package drb_ref_model_pkg;
         overrun_possible[s] = 0;
         for (int c = 0; c < 5; c++)
           counter_base[s][c] = 0;
+        late_take_edge[s].delete();
+        late_take_tag[s].delete();
+        late_clear_low[s] = -NEVER;
+        late_clear_high[s] = -NEVER;
       end
     endfunction
 
@@ -674,10 +690,98 @@ package drb_ref_model_pkg;
                           s, cycle, a.number, a.slot, data[639:576]));
       end
       a.released_valid = valid;
-      if (valid)
+      if (valid) begin
         valid_seen[s]++;
-      else
+      end else begin
         late_seen[s]++;
+        late_taken(s, cycle - 1, a.tag[15:0]);
+      end
+    endfunction
+
+    // A late release reaches LATE_TAG. Every one is kept until a clear passes it, because the bench reports a clear
+    // only once its transfer has ended.
+    function void late_taken(int s, longint taken_edge, logic [15:0] tag);
+      late_take_edge[s].push_back(taken_edge);
+      late_take_tag[s].push_back(tag);
+    endfunction
+
+    // LATE_TAG after edge E for a clear at edge W: the first release taken from W to E, and bit 30 for a second
+    function logic [31:0] late_tag_at(int s, longint read_edge, longint clear_edge);
+      int first;
+      first = -1;
+      for (int i = 0; i < late_take_edge[s].size(); i++)
+        if (late_take_edge[s][i] >= clear_edge && late_take_edge[s][i] <= read_edge) begin
+          if (first >= 0)
+            return late_tag_word(late_take_tag[s][first], 1);
+          first = i;
+        end
+      return (first < 0) ? 32'd0 : late_tag_word(late_take_tag[s][first], 0);
+    endfunction
+
+    // Values that a read may return when it samples LATE_TAG after one of the edges low to high. Only the edges
+    // at which a release is taken, and the ends of the two windows, can change the value.
+    function void late_tag_values(int s, longint low, longint high, ref logic [31:0] values[$]);
+      longint edges[$];
+      longint clears[$];
+      values.delete();
+      edges.push_back(low);
+      edges.push_back(high);
+      clears.push_back(late_clear_low[s]);
+      clears.push_back(late_clear_high[s]);
+      for (int i = 0; i < late_take_edge[s].size(); i++) begin
+        if (late_take_edge[s][i] > low && late_take_edge[s][i] < high)
+          edges.push_back(late_take_edge[s][i]);
+        if (late_take_edge[s][i] + 1 > late_clear_low[s] && late_take_edge[s][i] + 1 < late_clear_high[s])
+          clears.push_back(late_take_edge[s][i] + 1);
+      end
+      foreach (edges[i])
+        foreach (clears[j]) begin
+          logic [31:0] value;
+          bit known;
+          value = late_tag_at(s, edges[i], clears[j]);
+          known = 0;
+          foreach (values[k])
+            if (values[k] == value)
+              known = 1;
+          if (!known)
+            values.push_back(value);
+        end
+    endfunction
+
+    function bit late_tag_holds(int s, longint low, longint high, logic [31:0] observed);
+      logic [31:0] values[$];
+      late_tag_values(s, low, high, values);
+      foreach (values[i])
+        if (values[i] === observed)
+          return 1;
+      return 0;
+    endfunction
+
+    function string late_tag_image(int s, longint low, longint high);
+      logic [31:0] values[$];
+      string text;
+      late_tag_values(s, low, high, values);
+      text = "";
+      foreach (values[i])
+        text = {text, (i == 0) ? "" : " or ", $sformatf("%08h", values[i])};
+      return text;
+    endfunction
+
+    // A write to LATE_TAG whose clearing edge lies from low to high; releases taken before low are gone
+    function void late_tag_cleared(int s, longint low, longint high);
+      late_clear_low[s] = low;
+      late_clear_high[s] = high;
+      while (late_take_edge[s].size() > 0 && late_take_edge[s][0] < low) begin
+        void'(late_take_edge[s].pop_front());
+        void'(late_take_tag[s].pop_front());
+      end
+    endfunction
+
+    // Set a counter's base so that the model shows a value that the bench has observed, where only a clear at an
+    // edge that the bench does not know decides between values
+    function void counter_observed(int s, int index, int observed);
+      counter_base[s][index] = 0;
+      counter_base[s][index] = counter_events(s, index).low - observed;
     endfunction
 
     // Credit check, every cycle: count = 256 - accepts up to n-4 + slots freed up to n-F
