@@ -1329,7 +1329,9 @@ side has finished or dropped that request, and then completes normally.
 
 A transfer in progress when core reset is asserted completes with OKAY or
 ERROR, and which of the two is free. A write that it made is undone by the
-reset.
+reset. A read that completes with OKAY returns the register's value seen at
+one core edge between its address phase and the reset, and the transfers
+after it are answered as usual.
 
 Scan
 ----

@@ -258,8 +258,9 @@ The clocks are asynchronous to each other, and the four read clocks are
 asynchronous among themselves. Every signal that crosses goes through
 ``drb_sync`` or ``drb_reset_sync``, or travels as a Gray-coded bus with a
 bounded spread, or is held stable while the other side reads it. The buffer's
-entries are stable behind its write pointer, and the AHB crossing registers
-behind their request.
+entries are stable behind its write pointer, the AHB command registers
+behind their request, and the AHB read data and response behind their
+acknowledge.
 
 There are two modes. In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` mode both are 1, and a ``drb_clock_mux`` at the root of each domain
@@ -280,6 +281,10 @@ asynchronous reset. The listed exceptions are these:
 - the address, data and command registers of the AHB crossing, which must stay
   stable through a fabric reset until the core side has finished or cancelled
   the request
+- the AHB read data and response registers (``rdata_q``, ``error_q``), which
+  must stay stable through a core reset until the fabric side has taken them
+  on the synchronized acknowledge, since several fabric registers read them at
+  that edge
 
 Each reset port is asserted asynchronously. ``core_rst_n`` and ``fab_rst_n``
 enter through a ``drb_reset_sync`` and are released synchronously.

@@ -402,8 +402,6 @@ module drb_ahb_regs (
     if (!core_rst_n) begin
       core_state_q <= C_IDLE;
       ack_q <= 1'b0;
-      rdata_q <= '0;
-      error_q <= 1'b0;
       wait_q <= '0;
       hold_q <= '0;
       latency_q <= {4{LATENCY_RESET}};
@@ -416,12 +414,8 @@ module drb_ahb_regs (
           end
         end
         C_DECODE: begin
-          rdata_q <= '0;
-          error_q <= 1'b0;
           core_state_q <= C_ACK;
-          if (!cmd_write_q) begin
-            rdata_q <= read_value;
-          end else if (cmd_config) begin
+          if (cmd_write_q && cmd_config) begin
             hold_q[cmd_sub] <= 1'b1;
             wait_q <= CHECK_WAIT;
             core_state_q <= C_CHECK;
@@ -440,7 +434,6 @@ module drb_ahb_regs (
             core_state_q <= C_SETTLE;
           end else begin
             hold_q[cmd_sub] <= 1'b0;
-            error_q <= 1'b1;
             core_state_q <= C_ACK;
           end
         end
@@ -463,6 +456,19 @@ module drb_ahb_regs (
           core_state_q <= C_IDLE;
         end
       endcase
+    end
+  end
+
+  // Load the response without a core reset
+  // The fabric side takes error_q and rdata_q into several registers at the edge at which it first
+  // sees the synchronized acknowledge, up to two fabric edges after a core reset has cleared ack_q.
+  // A core reset therefore holds them, so that every one of those registers takes the same value.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && core_state_q == C_DECODE) begin
+      error_q <= 1'b0;
+      rdata_q <= cmd_write_q ? '0 : read_value;
+    end else if (core_rst_n && core_state_q == C_CHECK && wait_q == '0 && !sub_idle_q[cmd_sub]) begin
+      error_q <= 1'b1;
     end
   end
 

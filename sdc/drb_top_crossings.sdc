@@ -48,8 +48,8 @@ set_max_delay 700 -ignore_clock_latency -from $status -to [get_pins ${ahb}u_core
 set_false_path -hold -from $status -to [get_pins ${ahb}u_core_status_sync.stage_q\[0\]*/D]
 
 # Bound the read data and response to the fabric side
-# Both are loaded before the acknowledge rises and held until the fabric side has taken them on
-# the synchronized acknowledge.
+# Both are loaded before the acknowledge rises and held, through a core reset too, until the
+# fabric side has taken them on the synchronized acknowledge.
 set response [get_pins [list ${ahb}rdata_q*/CLK ${ahb}error_q*/CLK]]
 set_max_delay 700 -ignore_clock_latency -from $response -to [get_clocks fab_clk]
 set_false_path -hold -from $response -to [get_clocks fab_clk]

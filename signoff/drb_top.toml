@@ -113,7 +113,7 @@ reason = "the core side's handshake status, two stages into fab_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.rdata_q*", "u_ahb_regs.error_q"]
-reason = "the read data and response, held from before the acknowledge until the fabric side has taken them on the synchronized acknowledge"
+reason = "the read data and response, loaded before the acknowledge rises and held, through a core reset too, until the fabric side has taken them on the synchronized acknowledge"
 
 # Unread inputs
 [[allow]]

@@ -57,6 +57,7 @@ module drb_ahb_regs_tb;
   logic [3:0]  queue_empty = '1;
   logic [3:0]  ev_issue_error = '0;
   logic [3:0]  ev_late = '0;
+  logic [63:0] ev_late_tag = '0;
   logic [3:0]  ev_lost = '0;
   logic [3:0]  ev_orphan = '0;
   logic [3:0]  ev_discard = '0;
@@ -88,6 +89,7 @@ module drb_ahb_regs_tb;
     .queue_empty    (queue_empty),
     .ev_issue_error (ev_issue_error),
     .ev_late        (ev_late),
+    .ev_late_tag    (ev_late_tag),
     .ev_lost        (ev_lost),
     .ev_orphan      (ev_orphan),
     .ev_discard     (ev_discard)
@@ -217,6 +219,123 @@ module drb_ahb_regs_tb;
     end
     clear_seen = u_dut.clear;
     event_seen = u_dut.event_q;
+  end
+
+  // Note the core edge at which a core reset reaches the block
+  logic core_reset_seen = 1'b0;
+  time  core_reset_time = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0 && !core_reset_seen) begin
+      core_reset_seen = 1'b1;
+      core_reset_time = $time;
+    end else if (core_rst_n === 1'b1) begin
+      core_reset_seen = 1'b0;
+    end
+  end
+
+  // Keep the response as it stood before that edge
+  logic        error_before;
+  logic [31:0] rdata_before;
+
+  always @(negedge core_clk) begin
+    if (!core_reset_seen) begin
+      error_before = u_dut.error_q;
+      rdata_before = u_dut.rdata_q;
+    end
+  end
+
+  // Registers that the fabric side loads from error_q and rdata_q when it acts on the acknowledge
+  typedef struct packed {
+    logic        to_error;
+    logic        hresp;
+    logic        hreadyout;
+    logic [31:0] hrdata;
+  } response_t;
+
+  function automatic response_t response_next(input logic error, input logic [31:0] rdata, input logic hresp,
+                                              input logic hreadyout);
+    response_t next;
+
+    next.to_error = error;
+    next.hresp = error ? 1'b1 : hresp;
+    next.hreadyout = error ? hreadyout : 1'b1;
+    next.hrdata = error ? 32'h0 : rdata;
+    return next;
+  endfunction
+
+  // Bits of the race mix: the state, HRESP and HREADYOUT registers take the value from before the
+  // core reset when their bit is set, and the data register by one of four bit patterns
+  function automatic logic [31:0] data_pattern(input int mix);
+    case (mix / 8)
+      0: return 32'h0000_0000;
+      1: return 32'hFFFF_FFFF;
+      2: return 32'h5555_5555;
+      default: return 32'hAAAA_AAAA;
+    endcase
+  endfunction
+
+  // Model the race at the edge at which the fabric side acts on the acknowledge. Zero-delay simulation
+  // loads every register with the value after a core reset that came before the edge, so each register
+  // chosen by race_mix is then loaded with the value that it would have taken from before the reset,
+  // as wire delays of up to the crossing's bound can make it do.
+  int          race_mix = -1;
+  logic        race_acted;
+  logic        race_cut;
+  logic        race_changed;
+  time         race_time;
+
+  always @(negedge fab_clk) begin
+    logic        hresp_now;
+    logic        hreadyout_now;
+    logic        error_after;
+    logic [31:0] rdata_after;
+    response_t   response_after;
+    response_t   response_before;
+    response_t   seen;
+    logic [31:0] mask;
+
+    if (race_mix >= 0 && int'(u_dut.fab_state_q) == 3 && u_dut.ack_fab === 1'b1) begin
+      hresp_now = u_dut.hresp_q;
+      hreadyout_now = u_dut.hreadyout_q;
+      @(posedge fab_clk);
+      race_time = $time;
+      race_cut = core_reset_seen;
+      error_after = u_dut.error_q;
+      rdata_after = u_dut.rdata_q;
+      response_after = response_next(error_after, rdata_after, hresp_now, hreadyout_now);
+      response_before = response_after;
+      if (race_cut) begin
+        response_before = response_next(error_before, rdata_before, hresp_now, hreadyout_now);
+      end
+      race_changed = response_before !== response_after;
+      #10;
+
+      // Check that the model matches what the block loaded
+      seen.to_error = int'(u_dut.fab_state_q) == 4;
+      seen.hresp = u_dut.hresp_q;
+      seen.hreadyout = u_dut.hreadyout_q;
+      seen.hrdata = u_dut.hrdata_q;
+      checks++;
+      if (seen !== response_after || !(int'(u_dut.fab_state_q) inside {0, 4})) begin
+        fail($sformatf("race model gives %h, the block loaded %h in state %0d", response_after, seen,
+                       int'(u_dut.fab_state_q)));
+      end
+
+      // Load the chosen registers with their values from before the reset
+      if (race_mix % 2 == 1) begin
+        u_dut.fab_state_q = response_before.to_error ? u_dut.F_ERROR : u_dut.F_IDLE;
+      end
+      if ((race_mix / 2) % 2 == 1) begin
+        u_dut.hresp_q = response_before.hresp;
+      end
+      if ((race_mix / 4) % 2 == 1) begin
+        u_dut.hreadyout_q = response_before.hreadyout;
+      end
+      mask = data_pattern(race_mix);
+      u_dut.hrdata_q = (response_before.hrdata & mask) | (response_after.hrdata & ~mask);
+      race_acted = 1'b1;
+    end
   end
 
   // Run a list of transfers as a pipelined AHB-Lite manager
@@ -391,6 +510,7 @@ module drb_ahb_regs_tb;
       for (int k = 0; k < 5; k++) begin
         expect_read(sub_addr(s, 'h10 + 4 * k), 32'h0, 1'b0);
       end
+      expect_read(sub_addr(s, 'h24), 32'h0, 1'b0);
     end
 
     // Read status fields
@@ -413,7 +533,7 @@ module drb_ahb_regs_tb;
     // Reject unmapped and read-only targets
     expect_read(12'h008, 32'h0, 1'b1);
     expect_read(12'h0FC, 32'h0, 1'b1);
-    expect_read(12'h124, 32'h0, 1'b1);
+    expect_read(12'h128, 32'h0, 1'b1);
     expect_read(12'h13C, 32'h0, 1'b1);
     expect_read(12'h200, 32'h0, 1'b1);
     expect_read(12'hFFC, 32'h0, 1'b1);
@@ -668,6 +788,157 @@ module drb_ahb_regs_tb;
     $display("phase core_reset: writes against a short core reset: %0d ERROR and unchanged, %0d OKAY and done", outcome_error, outcome_okay);
   endtask
 
+  // Core reset against the acknowledge of a LATENCY access to RACE_SUB
+  localparam int          RACE_SUB = 1;
+  localparam int          RACE_OTHER = 3;
+  localparam logic [31:0] RACE_LATENCY = 32'h0000_0A5C;
+
+  int race_window = 0;
+  int race_after = 0;
+  int race_changes = 0;
+  int race_okay = 0;
+  int race_error = 0;
+
+  // Cut a refused LATENCY write or a LATENCY read by a core reset that reaches the block at the given
+  // core edge after the fabric edge at which the acknowledge enters its synchronizer
+  task automatic race_trial(input logic write, input int placement, input int mix);
+    transfer_t list[$];
+    transfer_t one;
+    time       stage_time;
+    string     kind;
+
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+
+    // Make the subchannel busy for a write, or give LATENCY a known value for a read
+    if (write) begin
+      sub_idle[RACE_SUB] = 1'b0;
+      repeat (4) @(posedge core_clk);
+    end else begin
+      expect_write(sub_addr(RACE_SUB, 'h04), RACE_LATENCY, 1'b0);
+    end
+    wait (u_dut.ack_q === 1'b0);
+
+    // Queue the access, an ID read and a read of another subchannel back to back
+    one.size = 3'b010;
+    one.gap = 0;
+    one.write = write;
+    one.addr = sub_addr(RACE_SUB, 'h04);
+    one.wdata = 32'd300;
+    list.push_back(one);
+    one.write = 1'b0;
+    one.addr = 12'h000;
+    one.wdata = 32'h0;
+    list.push_back(one);
+    one.addr = sub_addr(RACE_OTHER, 'h04);
+    list.push_back(one);
+
+    race_acted = 1'b0;
+    race_cut = 1'b0;
+    race_changed = 1'b0;
+    race_mix = mix;
+    fork
+      run_transfers(list);
+      begin
+        wait (u_dut.ack_q === 1'b1);
+        @(posedge fab_clk);
+        stage_time = $time;
+        #1;
+        if (u_dut.u_core_status_sync.stage_q[0][0] !== 1'b1) begin
+          fail("acknowledge not taken by the first synchronizer stage");
+        end
+        repeat (placement - 1) @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+      end
+    join
+    race_mix = -1;
+
+    // Check the cut access, then the ID read and the read in core reset behind it
+    checks += 4;
+    if (!race_acted) begin
+      fail("the fabric side never acted on the acknowledge");
+    end else if (race_cut) begin
+      race_window++;
+      race_changes += int'(race_changed);
+      if (core_reset_time <= stage_time) begin
+        fail("core reset placed before the acknowledge entered the synchronizer");
+      end
+    end else begin
+      race_after++;
+    end
+    if (list[0].error === 1'b1) begin
+      race_error++;
+    end else if (list[0].error === 1'b0) begin
+      race_okay++;
+    end
+    if (list[0].error !== 1'b1 && list[0].error !== 1'b0) begin
+      fail($sformatf("cut %s, mix %0d: response %b", kind, mix, list[0].error));
+    end else if (!write && !list[0].error && list[0].rdata !== RACE_LATENCY) begin
+      fail($sformatf("cut read, mix %0d: OKAY with %h, expected %h", mix, list[0].rdata, RACE_LATENCY));
+    end
+    if (list[1].error !== 1'b0 || list[1].rdata !== ID_VALUE) begin
+      fail($sformatf("ID read after the cut %s, mix %0d: %h error %b", kind, mix, list[1].rdata, list[1].error));
+    end
+    if (list[2].error !== 1'b1) begin
+      fail($sformatf("read of %h in core reset, mix %0d: %h error %b", list[2].addr, mix, list[2].rdata,
+                     list[2].error));
+    end
+
+    // End the reset and read the reset value
+    repeat (8) @(posedge core_clk);
+    #100;
+    core_rst_n = 1'b1;
+    sub_idle[RACE_SUB] = 1'b1;
+    repeat (20) @(posedge core_clk);
+    expect_read(sub_addr(RACE_SUB, 'h04), 32'd256, 1'b0);
+  endtask
+
+  task automatic run_core_reset_race();
+    int window_start;
+    int after_start;
+    int changes_start;
+    int okay_start;
+    int error_start;
+    string kind;
+
+    phase_name = "core_reset_race";
+    for (int write = 1; write >= 0; write--) begin
+      kind = "read";
+      if (write == 1) begin
+        kind = "refused write";
+      end
+      for (int placement = 1; placement <= 7; placement++) begin
+        window_start = race_window;
+        after_start = race_after;
+        changes_start = race_changes;
+        okay_start = race_okay;
+        error_start = race_error;
+        for (int mix = 0; mix < 32; mix++) begin
+          race_trial(write[0], placement, mix);
+        end
+
+        // Check that the first five core edges after the first stage all come before the acting edge
+        checks++;
+        if (placement <= 5 && race_after != after_start) begin
+          fail($sformatf("core edge %0d after the first stage came after the acting edge", placement));
+        end
+        $display("phase core_reset_race: %s, reset at core edge %0d after the first stage: %s", kind, placement,
+                 $sformatf("%0d before the acting edge (%0d changed the response), %0d after, %0d OKAY, %0d ERROR",
+                           race_window - window_start, race_changes - changes_start, race_after - after_start,
+                           race_okay - okay_start, race_error - error_start));
+      end
+    end
+    checks++;
+    if (race_after == 0 || race_window < 2 * 5 * 32) begin
+      fail($sformatf("%0d cuts before the acting edge, %0d after", race_window, race_after));
+    end
+    $display("phase core_reset_race: %0d cuts before the acting edge, %0d of them with a changed response, %0d after",
+             race_window, race_changes, race_after);
+  endtask
+
   // Reset the fabric side while the core side checks a LATENCY write of subchannel 2
   task automatic cut_write(input logic [31:0] value);
     logic [31:0] rdata;
@@ -841,6 +1112,7 @@ module drb_ahb_regs_tb;
     run_pipelined();
     run_counters();
     run_core_reset();
+    run_core_reset_race();
     run_fab_reset();
     run_config();
     checks++;

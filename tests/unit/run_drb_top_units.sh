@@ -3,13 +3,13 @@
 #
 # Runs the unit testbenches of drb_sched_if and drb_ahb_regs in Verilator and, four-state, in the
 # simulator named by tools/tools.mk, over several seeds.
-# Usage: tests/unit/run_drb_top_units.sh [SEEDS]   (default 1 2 3)
+# Usage: [UNIT_ROOT=FOLDER] tests/unit/run_drb_top_units.sh [SEEDS]   (default build/unit, seeds 1 2 3)
 
 set -u
 cd "$(dirname "$0")/../.."
 
 seeds=${1:-"1 2 3"}
-out=build/unit/drb_top_units
+out=${UNIT_ROOT:-build/unit}/drb_top_units
 failures=0
 mkdir -p "$out"
 
