@@ -158,14 +158,21 @@ check-floorplan: $(BUILD)/place.odb
 FLOORPLAN_CASE_drb_top := tests/cases/floorplan_bad_top.tcl
 FLOORPLAN_CASE := $(or $(FLOORPLAN_CASE_$(LEVEL)),tests/cases/floorplan_bad.tcl)
 
+# Verdicts that the bad layout must fail, beside the check's failure as a whole
+FLOORPLAN_CASE_FAILS_drb_subch := "^FAIL  scan/ends: .*u_rd_rst_sync" "^FAIL  scan/ends: .*u_stamp"
+
 check-floorplan-case: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/case
 	$(call run_check,$(FLOORPLAN_CASE),$(BUILD)/scan.def $(BUILD)/place.def $(BUILD)/scan_chains.txt $(BUILD)/case/floorplan.def $(BUILD)/case/place.def $(BUILD)/case/settings.tcl)
-	@if $(call run_check,scripts/check_floorplan.tcl,$(LEVEL) $(BUILD)/case/floorplan.def $(BUILD)/case/place.def $(BUILD)/case/settings.tcl); then \
-	  echo "check_floorplan passed a bad layout"; exit 1; \
-	else \
-	  echo "check_floorplan failed the bad layout, as it must"; \
+	@if $(call run_check,scripts/check_floorplan.tcl,$(LEVEL) $(BUILD)/case/floorplan.def $(BUILD)/case/place.def $(BUILD)/case/settings.tcl) \
+	    > $(BUILD)/case/check.log 2>&1; then \
+	  cat $(BUILD)/case/check.log; echo "check_floorplan passed a bad layout"; exit 1; \
 	fi
+	@cat $(BUILD)/case/check.log
+	@for pattern in $(FLOORPLAN_CASE_FAILS_$(LEVEL)); do \
+	  grep -qE "$$pattern" $(BUILD)/case/check.log || { echo "check_floorplan did not fail $$pattern"; exit 1; }; \
+	done
+	@echo "check_floorplan failed the bad layout, as it must"
 
 clean-flow:
 	rm -rf $(BUILD)

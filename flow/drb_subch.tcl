@@ -50,7 +50,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_enable_buffer BUFx4_ASAP7_75t_R
-set crossing_inputs {ts_gray*}
+set crossing_inputs {ts_gray* rd_rst_n}
 
 # Placement
 set place_density 0.66

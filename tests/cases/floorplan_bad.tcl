@@ -122,13 +122,13 @@ $core_si connect $read_net
 $read_si connect $core_net
 puts "Swapped scan inputs between chains $first_chain and $second_chain"
 
-# End a chain on a synchronizer's first stage
-# The first flop found whose data comes from a crossing input through a few cells takes the
-# chain's scan output, and the rest of that chain is cut off.
-proc from_crossing {net depth} {
-  global crossing_inputs
+# End two chains on synchronizers' first stages
+# The first flop found whose data comes through a few cells from the given inputs takes the
+# chain's scan output, and the rest of that chain is cut off: one chain ends on a stage behind
+# the asynchronous reset rd_rst_n, another on a stage behind the timestamp's Gray copy.
+proc from_inputs {net patterns depth} {
   foreach bterm [$net getBTerms] {
-    foreach pattern $crossing_inputs {
+    foreach pattern $patterns {
       if {[string match $pattern [$bterm getName]]} {
         return 1
       }
@@ -139,36 +139,40 @@ proc from_crossing {net depth} {
     return 0
   }
   foreach input [[$driver getInst] getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [from_crossing [$input getNet] [expr {$depth - 1}]]} {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [from_inputs [$input getNet] $patterns [expr {$depth - 1}]]} {
       return 1
     }
   }
   return 0
 }
-set stage ""
-dict for {chain members} $chains {
-  if {$chain == $first_chain || $chain == $second_chain} {
-    continue
-  }
-  for {set position 0} {$position < [llength $members] - 1} {incr position} {
-    set inst [flop $chain $position]
-    if {[from_crossing [[$inst findITerm D] getNet] 3]} {
-      set stage [list $chain $position $inst]
+set ended [list $first_chain $second_chain]
+foreach patterns {rd_rst_n ts_gray*} {
+  set stage ""
+  dict for {chain members} $chains {
+    if {$chain in $ended} {
+      continue
+    }
+    for {set position 0} {$position < [llength $members] - 1} {incr position} {
+      set inst [flop $chain $position]
+      if {[from_inputs [[$inst findITerm D] getNet] $patterns 3]} {
+        set stage [list $chain $position $inst]
+        break
+      }
+    }
+    if {$stage ne ""} {
       break
     }
   }
-  if {$stage ne ""} {
-    break
+  if {$stage eq ""} {
+    error "no synchronizer first stage behind $patterns found on a chain"
   }
+  lassign $stage chain position inst
+  [[flop $chain [expr {$position + 1}]] findITerm SI] disconnect
+  set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
+  $out_port disconnect
+  $out_port connect [[$inst findITerm QN] getNet]
+  lappend ended $chain
+  puts "Ended chain $chain on [$inst getName], a first stage behind $patterns"
 }
-if {$stage eq ""} {
-  error "no synchronizer first stage found on a chain"
-}
-lassign $stage chain position inst
-[[flop $chain [expr {$position + 1}]] findITerm SI] disconnect
-set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
-$out_port disconnect
-$out_port connect [[$inst findITerm QN] getNet]
-puts "Ended chain $chain on [$inst getName]"
 
 write_def $bad_placed_def
