@@ -239,11 +239,10 @@ units:
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# Run both levels and the tops of releases 1.1 and 1.3 side by side, each into a log of its own,
-# and print the logs in turn
-FUNCTION_CONFIGS := $(SIGNOFF_LEVELS) drb_top_eco drb_top_metal
+# Run both levels side by side, each into a log of its own, and print the logs in turn
+FUNCTION_CONFIGS := $(SIGNOFF_LEVELS)
 
-signoff-function: eco-source metal-source
+signoff-function:
 	@mkdir -p build/ci
 	@for level in $(FUNCTION_CONFIGS); do \
 	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out build/ci/$${level}_function \
@@ -261,10 +260,10 @@ signoff-early:
 	signoff run signoff/drb_top.toml --early build/flow/drb_top/place.def --out build/ci/drb_top_early
 
 # Continuous integration
-# The testbench and its checks at both levels, the partition through global placement with its
-# gates and its equivalence proof, and the early sign-off of both levels. Every step runs, and
-# the target fails at the end if any step failed.
-CI_STEPS := lock signoff-function place@drb_subch check-place@drb_subch check-place-case@drb_subch \
+# The testbench and its checks at both levels, the unit testbenches, the partition through global
+# placement with its gates and its equivalence proof, and the early sign-off of both levels.
+# Every step runs, and the target fails at the end if any step failed.
+CI_STEPS := lock signoff-function units place@drb_subch check-place@drb_subch check-place-case@drb_subch \
   check-floorplan@drb_subch check-floorplan-case@drb_subch lec@drb_subch lec-case@drb_subch signoff-early
 
 ci:
@@ -447,21 +446,16 @@ verify verify-cases:
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; echo "$@: all passed"
 
 # Sign-off of every level
-# make signoff signs off the newest release that has passed in full, release 1.2: it rebuilds
-# releases 1.0 and 1.1 to GDS, applies release 1.2's spare stage to both levels, and runs the
-# sign-off command on each level of release 1.2 beside the project's own checks, the netlist
-# simulation, the spare check, the checks' planted faults and the hand-off views. make signoff-1.3
-# also makes release 1.3's metal-only change on the top and runs the same on release 1.3's
-# layouts. Every step runs, and the target fails if any failed. The steps' results and times are
-# written to build/signoff_all/summary.txt (build/signoff_all_1_3 for release 1.3), and the
-# Gray-bus table for doc/gray_bus_table.rst beside it (SIGNOFF_RUN numbers the run).
-.PHONY: signoff signoff-1.3
+# make signoff builds both levels to GDS, adds the spare cells to both, and runs the sign-off
+# command on each level of the release beside the project's own checks, the netlist simulation,
+# the spare check, the checks' planted faults and the hand-off views. Every step runs, and the
+# target fails if any failed. The steps' results and times are written to
+# build/signoff_all/summary.txt, and the Gray-bus table for doc/gray_bus_table.rst beside it
+# (SIGNOFF_RUN numbers the run).
+.PHONY: signoff
 
 signoff:
-	scripts/signoff_all.sh 1.2
-
-signoff-1.3:
-	scripts/signoff_all.sh 1.3
+	scripts/signoff_all.sh
 
 # Netlist simulation
 # The testbench runs on the top's netlist with its four partitions as netlists, each level at the
@@ -489,6 +483,4 @@ netlist-sim-case:
 	@echo "netlist simulation failed the inverted register, as it must"
 
 include handoff.mk
-include eco.mk
 include spare.mk
-include metal.mk

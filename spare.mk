@@ -1,20 +1,19 @@
-# Release 1.2: spare cells in the released layouts of both levels
+# Spare cells in the layouts of both levels
 #
-# The starts are the released layouts as the flow builds them from the release commits' files:
-# release 1.0's partition (make release-1.0) and release 1.1's ECO top (make release-1.1). The
-# spare stage (flow/spare_eco.tcl, settings in each level's Spares section) places groups of
-# spare cells in their fill, ties their inputs, routes the new nets and the named nets under a
-# spacing rule and refills. The finishing stage then writes the final views and the GDS, and the
-# abstract stage the partition's views, which the top's spare stage and its GDS merge read.
-# Neither level is synthesized, placed or routed again: each stage folder takes its start's scan
-# chain list and synthesis key, which the checks read. Every step is keyed on its inputs' content,
-# as the flow's stages are.
+# The starts are the levels' finished layouts as the flow builds them (make finish). The spare
+# stage (flow/spare_eco.tcl, settings in each level's Spares section) places groups of spare
+# cells in their fill, ties their inputs, routes the new nets under a spacing rule and refills.
+# The finishing stage then writes the final views and the GDS, and the abstract stage the
+# partition's views, which the top's spare stage and its GDS merge read. Neither level is
+# synthesized, placed or routed again: each stage folder takes its start's scan chain list and
+# synthesis key, which the checks read. Every step is keyed on its inputs' content, as the
+# flow's stages are.
 
 SPARE_ROOT := build/spare
 SPARE_SUBCH := $(SPARE_ROOT)/drb_subch
 SPARE_TOP := $(SPARE_ROOT)/drb_top
 SPARE_SUBCH_START := build/flow/drb_subch
-SPARE_TOP_START := build/eco/drb_top
+SPARE_TOP_START := build/flow/drb_top
 SPARE_ABSTRACT := $(SPARE_SUBCH)/abstract/drb_subch
 SPARE_SECTIONS := Design Macros Routing Router Finishing Spares
 SPARE_SUBCH_SDC := sdc/drb_subch_func.sdc sdc/drb_subch_shift.sdc sdc/drb_subch_views.sdc
@@ -30,9 +29,9 @@ SPARE_MODES_drb_top := func sdc/drb_top_func.sdc shift sdc/drb_top_shift.sdc
 # when the checks run with FLOW_ROOT set to build/spare.
 ifeq ($(filter $(SPARE_ROOT)/%,$(BUILD)),)
 
-.PHONY: release-1.2 spare-subch spare-top spare-abstract
+.PHONY: release spare-subch spare-top spare-abstract
 
-release-1.2: $(SPARE_TOP)/final.gds $(SPARE_TOP)/abstract/drb_top.lef
+release: $(SPARE_TOP)/final.gds $(SPARE_TOP)/abstract/drb_top.lef
 spare-subch: $(SPARE_SUBCH)/final.gds $(SPARE_ABSTRACT).lef
 spare-top: $(SPARE_TOP)/final.gds
 spare-abstract: $(SPARE_TOP)/abstract/drb_top.lef
@@ -51,11 +50,11 @@ endef
 define spare_rules
 $(2)/spare.key: $(3)/final.odb $(foreach abstract,$(4),$(abstract)_SS.lib $(abstract)_FF.lib) FORCE
 	$$(call spare_key,$(1),flow/spare_eco.tcl flow/scenes.tcl flow/platform.tcl $(3)/final.odb $(3)/scan_chains.txt \
-	  $(5) $(foreach abstract,$(4),$(abstract)_SS.lib $(abstract)_FF.lib) $$(SPARE_FAR_$(1)),$(THREADS))
+	  $(5) $(foreach abstract,$(4),$(abstract)_SS.lib $(abstract)_FF.lib),$(THREADS))
 
 $(2)/eco.odb: $(2)/spare.key
 	cp $(3)/scan_chains.txt $(3)/synth.key $(2)/
-	$(SPARE_ENV_$(1)) FLOW_START=$(3) FLOW_FAR_CHANGES=$(SPARE_FAR_$(1)) FLOW_MODES="$(SPARE_MODES_$(1))" $(PNR_CMD) -log $(2)/spare_eco.log flow/spare_eco.tcl
+	$(SPARE_ENV_$(1)) FLOW_START=$(3) FLOW_MODES="$(SPARE_MODES_$(1))" $(PNR_CMD) -log $(2)/spare_eco.log flow/spare_eco.tcl
 
 $(2)/finish.key: $(2)/eco.odb $(foreach abstract,$(4),$(dir $(abstract))../final.gds) FORCE
 	$$(call spare_key,$(1),flow/finish.tcl flow/scenes.tcl flow/merge_gds.py flow/platform.tcl $(2)/eco.odb \
@@ -73,9 +72,6 @@ $(2)/abstract/$(1).lef $(2)/abstract/$(1)_SS.lib $(2)/abstract/$(1)_TT.lib $(2)/
 	$(foreach corner,SS TT FF,$(SPARE_ENV_$(1)) FLOW_CORNER=$(corner) FLOW_SDC=sdc/$(1)_views.sdc FLOW_FROM=$(2)/final.odb \
 	  $(PNR_CMD) -log $(2)/abstract_$(corner).log flow/abstract.tcl &&) true
 endef
-
-# The top lists the cells that release 1.1 added far from their connections with their slack
-SPARE_FAR_drb_top := $(SPARE_TOP_START)/eco_changes.txt
 
 $(eval $(call spare_rules,drb_subch,$(SPARE_SUBCH),$(SPARE_SUBCH_START),,$(SPARE_SUBCH_SDC)))
 $(eval $(call spare_rules,drb_top,$(SPARE_TOP),$(SPARE_TOP_START),$(SPARE_ABSTRACT),$(SPARE_TOP_SDC)))
@@ -96,7 +92,7 @@ run_spare_check = mkdir -p $(SPARE_ROOT)/check && tclsh scripts/spare_settings.t
   python3 scripts/check_spares.py $(SPARE_ROOT)/check/$(1).json $(2) $(3) $(call SPARE_LEFS,$(1)) --lib $(SPARE_LIBS)
 
 check-spares:
-	@test -f $(SPARE_SUBCH)/final.def -a -f $(SPARE_TOP)/final.def || { echo "no spare layouts, run make release-1.2 first"; exit 1; }
+	@test -f $(SPARE_SUBCH)/final.def -a -f $(SPARE_TOP)/final.def || { echo "no spare layouts, run make release first"; exit 1; }
 	$(call run_spare_check,drb_subch,$(SPARE_SUBCH)/final.def,$(SPARE_SUBCH)/spares.csv) > $(SPARE_ROOT)/check/drb_subch.log 2>&1; status=$$?; cat $(SPARE_ROOT)/check/drb_subch.log; exit $$status
 	$(call run_spare_check,drb_top,$(SPARE_TOP)/final.def,$(SPARE_TOP)/spares.csv) > $(SPARE_ROOT)/check/drb_top.log 2>&1; status=$$?; cat $(SPARE_ROOT)/check/drb_top.log; exit $$status
 
@@ -126,18 +122,18 @@ spare-clock-tied:
 
 # Report the fabric-clock paths between the AHB registers and their pins on the top's east edge
 ahb-paths:
-	@test -f $(SPARE_TOP)/final.odb || { echo "no spare layout $(SPARE_TOP)/final.odb, run make release-1.2 first"; exit 1; }
+	@test -f $(SPARE_TOP)/final.odb || { echo "no spare layout $(SPARE_TOP)/final.odb, run make release first"; exit 1; }
 	$(SPARE_ENV_drb_top) FLOW_ARGS="ahb_* u_ahb_regs $(SPARE_TOP)/ahb_paths.rpt" $(PNR_CMD) scripts/report_port_paths.tcl \
 	  > $(SPARE_TOP)/ahb_paths.log 2>&1
 	@head -n 1 $(SPARE_TOP)/ahb_paths.rpt; grep -E "^==|slack \(" $(SPARE_TOP)/ahb_paths.rpt | paste - -
 
-# Draw release 1.2's levels with the spare and tie cells as a group of their own
+# Draw the released levels with the spare and tie cells as a group of their own
 .PHONY: spare-picture
 spare-picture:
-	@test -f $(SPARE_TOP)/final.def || { echo "no layout $(SPARE_TOP)/final.def, run make release-1.2 first"; exit 1; }
+	@test -f $(SPARE_TOP)/final.def || { echo "no layout $(SPARE_TOP)/final.def, run make release first"; exit 1; }
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(SPARE_SUBCH)/final.def $(SPARE_SUBCH)/final_merge.txt \
-	  doc/images/drb_subch_release_1_2.png --width 1000 --changes $(SPARE_SUBCH)/spare_changes.txt \
+	  doc/images/drb_subch_release_2_0.png --width 1000 --changes $(SPARE_SUBCH)/spare_changes.txt \
 	  --changes-label "spare and tie cells"
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(SPARE_TOP)/final.def $(SPARE_TOP)/final_merge.txt \
-	  doc/images/drb_top_release_1_2.png --width 1600 --changes $(SPARE_TOP)/spare_changes.txt \
+	  doc/images/drb_top_release_2_0.png --width 1600 --changes $(SPARE_TOP)/spare_changes.txt \
 	  --changes-label "spare and tie cells"

@@ -153,6 +153,4 @@ set spare_search 10.0
 set spare_route_rule spare_space
 set spare_route_spacing {M1:M3 *2 M4:M7 *4}
 set spare_reroute_nets {}
-set spare_far_rows 12
-set spare_far_slack 50
 set spare_units {u_capture u_buffer u_assembler u_queue}

@@ -215,9 +215,7 @@ set eco_patch_hold_margin 10
 # spare_snap microns in hand for the group's spread; spare_search bounds how far a cell looks for
 # free sites. Every spare input is tied through a tie cell of its group driving at most
 # spare_tie_fanout inputs. The nets that this stage routes take the spacing rule
-# spare_route_rule, spare_route_spacing times the layer's own spacing. The four nets that release
-# 1.1's repair routed on M6 beside the core clock trunk clknet_2_0_0__06113_, whose coupling cost
-# 1.8 ps of hold at FF, are routed again under the same rule.
+# spare_route_rule, spare_route_spacing times the layer's own spacing.
 set spare_prefix spare_
 set spare_group {
   SDFHx1_ASAP7_75t_R 2
@@ -248,9 +246,7 @@ set spare_snap 2.0
 set spare_search 10.0
 set spare_route_rule spare_space
 set spare_route_spacing {M1:M3 *2 M4:M7 *4}
-set spare_reroute_nets {net17482 net17485 net17491 net17496}
-set spare_far_rows 12
-set spare_far_slack 50
+set spare_reroute_nets {}
 set spare_units {u_slot_ctrl* u_return_port* u_sched_if u_ahb_regs}
 
 # Metal

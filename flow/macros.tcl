@@ -197,8 +197,9 @@ puts [format "Partitions: %d x %.3f um with channels of %.3f um, %.3f um from %.
 # Size the bands and the die height
 # The control band holds each column's share of the control logic at the band utilization,
 # beside its tag SRAM and halo, and is at least as high as the tag SRAM and one halo. The output
-# band holds the return registers. The SRAM row starts where its M4 pins fall on the M4 tracks,
-# every 2.16 um.
+# band holds the return registers in the height left under the core's top, which must hold them
+# at the band utilization. The SRAM row starts where its M4 pins fall on the M4 tracks, every
+# 2.16 um.
 set control_area [expr {[dict get $band_area control] / $columns / $band_utilization + \
   ($tag_width + 2 * $macro_halo) * ($tag_height + 2 * $macro_halo)}]
 set control_band [snap_up [expr {max($control_area / $column_pitch, $tag_height + $macro_halo)}] $row_height]
@@ -208,10 +209,10 @@ set sram_grid 2.16
 set sram_y [expr {[snap_up [expr {$control_start + $control_band + $macro_halo - 1.08}] $sram_grid] + 1.08}]
 set control_band [expr {$sram_y - $macro_halo - $control_start}]
 set output_start [expr {$sram_y + $line_height + $macro_halo}]
-set output_band [snap_up [expr {[dict get $band_area output] / $band_utilization / ($die_width - 2 * $core_margin)}] $row_height]
+set output_need [expr {[dict get $band_area output] / $band_utilization / ($die_width - 2 * $core_margin)}]
 set core_top [expr {$die_height - $core_margin}]
-if {$output_start + $output_band > $core_top + 1e-6} {
-  error [format "the bands need %.3f um more than the frozen die height" [expr {$output_start + $output_band - $core_top}]]
+if {$output_start + $output_need > $core_top + 1e-6} {
+  error [format "the bands need %.3f um more than the frozen die height" [expr {$output_start + $output_need - $core_top}]]
 }
 set output_band [expr {$core_top - $output_start}]
 puts [format "Control band: %.0f um2 a column over %.3f um, at least %.3f um for the tag SRAM, %.3f um" \

@@ -10,7 +10,6 @@ source flow/platform.tcl
 source flow/$::env(FLOW_LEVEL).tcl
 set build $::env(FLOW_BUILD)
 set start $::env(FLOW_START)
-set spare_far_changes [expr {[info exists ::env(FLOW_FAR_CHANGES)] ? $::env(FLOW_FAR_CHANGES) : ""}]
 
 read_db $start/final.odb
 source flow/scenes.tcl
@@ -446,78 +445,6 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_setup -verbose
-
-# Cells far from their connections
-# The cells that an earlier change listed as added (FLOW_FAR_CHANGES names its list), with the mean of the pins that each connects
-# to, its distance from that mean in rows and the least setup slack through any of its pins at
-# the slow corner. Those more than spare_far_rows rows away are listed.
-if {$spare_far_changes ne ""} {
-  set listing [open $spare_far_changes]
-  set far [open $build/far_cells.rpt w]
-  puts $far [format "%-28s %-24s %8s %10s" Cell Master Rows "Slack ps"]
-  set count 0
-  set near_period 0
-  set_mode func
-  while {[gets $listing line] >= 0} {
-    lassign $line kind name master
-    if {$kind ne "added" || [string match ECO_FILL_* $name]} {
-      continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set sx 0.0
-    set sy 0.0
-    set n 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm getMTerm] eq "NULL"
-          || [[$iterm getMTerm] getName] eq "CLK"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lassign [center [$other getInst]] x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-          incr n
-        }
-      }
-      foreach port [$net getBTerms] {
-        set box [$port getBBox]
-        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr n
-      }
-    }
-    if {$n == 0} {
-      continue
-    }
-    lassign [center $inst] x y
-    set rows [expr {hypot($x - $sx / $n, $y - $sy / $n) / $row_height}]
-    if {$rows <= $spare_far_rows} {
-      continue
-    }
-    set slack 1e30
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $name]] {
-      set value [get_property $pin slack_max]
-      if {$value ne "" && $value ne "INF" && $value < $slack} {
-        set slack $value
-      }
-    }
-    incr count
-    if {$slack < $spare_far_slack} {
-      incr near_period
-    }
-    puts $far [format "%-28s %-24s %8.1f %10s" $name $master $rows \
-      [expr {$slack < 1e29 ? [format %.1f $slack] : "unconstrained"}]]
-  }
-  close $listing
-  puts $far "$count cells more than $spare_far_rows rows from their connections, $near_period with less than $spare_far_slack ps of setup slack"
-  close $far
-  puts "Far cells: $count more than $spare_far_rows rows from their connections, $near_period with less than $spare_far_slack ps of setup slack"
-}
 
 # List what the stage changed for the frozen comparison
 set changes [open $build/spare_changes.txt w]

@@ -1,4 +1,4 @@
-# Subchannel partition sign-off, release 1.2 spare cells
+# Subchannel partition sign-off, release 2.0 with spare cells
 include = "signoff/drb_subch.limits.toml"
 name = "drb_subch-spare"
 design = "designs/drb_subch.json"
@@ -130,14 +130,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [power]
 workload = "test=workload"
 
-# Release 1.2 against release 1.0
-# The start is the routed and filled partition of release 1.0, built by the flow from the released
-# files. The spare stage adds groups of spare cells and their tie cells in the fill, hangs each
+# Release 2.0 against the flow's layout
+# The start is the routed and filled partition that the flow builds. The spare stage adds groups of spare cells and their tie cells in the fill, hangs each
 # spare flop on the clock net of the nearest register, and takes out the fill under the new cells.
 [frozen]
 start = "build/flow/drb_subch/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "release 1.2 adds spare cells for metal-only changes: spare gates and flops with their inputs tied low, spare flops clocked from the nearest register's clock net and off the scan chains, and the fill that gave way to them"
+reason = "release 2.0 adds spare cells for metal-only changes: spare gates and flops with their inputs tied low, spare flops clocked from the nearest register's clock net and off the scan chains, and the fill that gave way to them"
 # Begin of the cells that the spare stage adds or takes out, written by scripts/spare_frozen_except.py
 # 450 spare and tie cells; 1811 fill cells gave way, which placement leaves out
 except = [

@@ -1,13 +1,13 @@
-# Read return buffer top sign-off, release 1.2 spare cells
+# Read return buffer top sign-off, release 2.0 with spare cells
 include = "signoff/drb_top.limits.toml"
 name = "drb_top-spare"
 
 # The single-threaded constraint audit took 40 minutes of a 60-minute time-out on a loaded machine
 patience = 6
-design = "designs/drb_top_eco.json"
+design = "designs/drb_top.json"
 
 [files]
-synth = "build/eco/drb_top/synth.v"
+synth = "build/flow/drb_top/synth.v"
 def = "build/spare/drb_top/final.def"
 gds = "build/spare/drb_top/final.gds"
 
@@ -114,7 +114,7 @@ reason = "the core side's handshake status, two stages into fab_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.rdata_q*", "u_ahb_regs.error_q"]
-reason = "the read data and response, held from before the acknowledge until the fabric side has taken them on the synchronized acknowledge"
+reason = "the read data and response, loaded before the acknowledge rises and held, through a core reset too, until the fabric side has taken them on the synchronized acknowledge"
 
 # Unread inputs
 [[allow]]
@@ -132,17 +132,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [power]
 workload = "test=workload"
 
-# Release 1.2 against release 1.1
-# The start is the routed and filled ECO top of release 1.1, built by the flow from the released
-# files. The spare stage adds groups of spare cells and their tie cells in the fill, hangs each
-# spare flop on the clock net of the nearest register, takes out the fill under the new cells and
-# routes four nets of release 1.1 again under its spacing rule; those keep their cells.
+# Release 2.0 against the flow's layout
+# The start is the routed and filled top that the flow builds. The spare stage adds groups of spare
+# cells and their tie cells in the fill, hangs each spare flop on the clock net of the nearest
+# register, and takes out the fill under the new cells.
 [frozen]
-start = "build/eco/drb_top/final.def"
+start = "build/flow/drb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-reason = "release 1.2 adds spare cells for metal-only changes: spare gates and flops with their inputs tied low, spare flops clocked from the nearest register's clock net and off the scan chains, and the fill that gave way to them"
+reason = "release 2.0 adds spare cells for metal-only changes: spare gates and flops with their inputs tied low, spare flops clocked from the nearest register's clock net and off the scan chains, and the fill that gave way to them"
 # Begin of the cells that the spare stage adds or takes out, written by scripts/spare_frozen_except.py
-# 3090 spare and tie cells; 12138 fill cells gave way, which placement leaves out
+# 3090 spare and tie cells; 12155 fill cells gave way, which placement leaves out
 except = [
   "spare_*",
 ]
