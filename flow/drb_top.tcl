@@ -214,8 +214,9 @@ set eco_patch_hold_margin 10
 # at a pitch that keeps every logic cell within spare_distance microns of a group with
 # spare_snap microns in hand for the group's spread; spare_search bounds how far a cell looks for
 # free sites. Every spare input is tied through a tie cell of its group driving at most
-# spare_tie_fanout inputs. The nets that this stage routes take the spacing rule
-# spare_route_rule, spare_route_spacing times the layer's own spacing.
+# spare_tie_fanout inputs, and each clock net takes at most spare_leaf_flops spare flops. The
+# nets that this stage routes take the spacing rule spare_route_rule, spare_route_spacing times
+# the layer's own spacing.
 set spare_prefix spare_
 set spare_group {
   SDFHx1_ASAP7_75t_R 2
@@ -246,6 +247,7 @@ set spare_snap 2.0
 set spare_search 10.0
 set spare_route_rule spare_space
 set spare_route_spacing {M1:M3 *2 M4:M7 *4}
+set spare_leaf_flops 4
 set spare_reroute_nets {}
 set spare_units {u_slot_ctrl* u_return_port* u_sched_if u_ahb_regs}
 

@@ -323,8 +323,11 @@ puts "Spares: [llength $fill_taken] fill cells gave way"
 
 # Tie the inputs
 # Each input takes the nearest tie cell of its group that has room left. A spare flop's clock pin
-# joins the clock net of the nearest register of the layout, so that the timer sees it clocked,
-# and its scan input and enable are tied low like its data input: it stays off the scan chains.
+# joins the clock net of the nearest register of the layout whose net has taken fewer than
+# spare_leaf_flops spare flops, so that the timer sees it clocked, and its scan input and enable
+# are tied low like its data input: it stays off the scan chains. The bound keeps one leaf from
+# gathering the flops of groups far along an edge whose only registers sit on that leaf, whose
+# clock slew the added branches would break.
 set registers {}
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]] && [$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
@@ -335,6 +338,7 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_nets [dict create]
+set clock_flops [dict create]
 set tie_nets {}
 dict for {index cells} $group_cells {
   set tie_list {}
@@ -361,13 +365,22 @@ dict for {index cells} $group_cells {
         set best {}
         foreach entry $registers {
           lassign $entry reg net rx ry
+          set name [$net getName]
+          if {[dict exists $clock_flops $name] && [dict get $clock_flops $name] >= $::spare_leaf_flops} {
+            continue
+          }
           set d [expr {hypot($rx - $x, $ry - $y)}]
           if {$best eq {} || $d < [lindex $best 0]} {
             set best [list $d $net]
           }
         }
-        $iterm connect [lindex $best 1]
-        dict set clock_nets [[lindex $best 1] getName] [lindex $best 1]
+        if {$best eq {}} {
+          error "no clock net has room left for [$inst getName]/CLK"
+        }
+        set net [lindex $best 1]
+        $iterm connect $net
+        dict set clock_nets [$net getName] $net
+        dict incr clock_flops [$net getName]
         continue
       }
       set best {}
