@@ -248,6 +248,23 @@ Clean-checkout runs of ``make signoff-1.3`` (``runs/excerpts/release_1_3_046.txt
   RTL, LVS, DRC, frozen, slack, clocks, IR drop, power, electrical and the
   rest) and failed parasitics alone, on the eleven branched nets. The next
   clean run, of 8d9f4b1 or later, is the one that can pass.
+- Run 050, a clean clone of cdf7b3e with an empty build folder and home
+  (``SIGNOFF_RECORD=1 make signoff-1.3``), exited 1 after 104 min: every step
+  passed (the layouts, the ECO and spare stages and their frozen lists, the
+  metal-only change, the partition's SIGNOFF PASS with 28 checks, the own
+  checks, the Gray-bus table, the spare check, the netlist simulation with 47
+  runs, the planted-fault cases and the hand-off views) but the top's
+  sign-off, whose process the kernel killed for memory after 20 minutes
+  ("Out of memory: Killed process ... anon-rss:21218648kB"), while the run's
+  own netlist simulation, a CI run, the partition's release run below and a
+  start of release 2.0's layout ran beside it. Of the
+  top's checks, lock, size, structure, design, bench, equivalence,
+  placement, crossings, coverage, gate simulation, frozen (20 of 20) and
+  mutants had passed by then; the rest gave no verdict. The step failed by a
+  fault of the run, not of the design.
+- Run 053, ``signoff run signoff/drb_subch_spare.toml --release`` on run
+  050's build: SIGNOFF PASS, 29 checks, the record 16 of 16
+  (``runs/excerpts/053_partition_release_1_3.txt``).
 
 Before and after, against release 1.2 (run 033); release 1.3's figures come
 from run 047's own checks (its layout differs from the release build only in
