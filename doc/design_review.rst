@@ -480,9 +480,9 @@ neither, case by case through the RTL and in a simulation of the register
 block with the top's reset pipeline. No fault was found in the RTL. The
 faults below are in the interface text. After the review, the patch gained
 ``late_tag_cmd_q``, a register that decodes a LATE_TAG access when the
-command is taken, on which the read of bit 30 selects (specification,
-Metal-only change); it holds the same value as the address decode whenever a
-command is served, and the review's cases were not worked again on it. The
+command is taken, on which the read of bit 30 selects; it holds the same
+value as the address decode whenever a command is served, and the review's
+cases were not worked again on it. The
 testbench runs and the mutant check of the release 1.3 sign-off cover it.
 
 .. list-table::
@@ -542,3 +542,41 @@ them; a write to another subchannel's LATE_TAG and to every other register;
 LATE_TAG writes that end with ERROR; a read whose capture edge takes a
 second release; core reset in mid-traffic; a fabric reset alone and one that
 cuts a LATE_TAG write; and that bit 30 never reads 1 with bit 31 at 0.
+
+Two faults of the released design were found after release 1.3 by probing the
+register block's crossings and the partition's scan settings. They are mended
+in release 2.0 and listed here with their cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 39
+     - A LATENCY write fails its idle check, so the core side sets
+       ``error_q`` and then ``ack_q``. Core reset reaches the register block
+       at a core edge after the acknowledge synchronizer's first stage took
+       ``ack_q`` and before the fabric side acts on it. That edge cleared
+       ``error_q`` and ``rdata_q`` while ``fab_state_q``, ``hresp_q``,
+       ``hreadyout_q`` and ``hrdata_q`` each read them with up to 700 ps
+       between their paths: an ERROR without its second cycle, or an OKAY
+       that left the state machine in F_ERROR so that the next address
+       phase was ignored and answered OKAY with 0, or read data mixing the
+       register's bits with zeros.
+     - major
+     - ``rdata_q`` and ``error_q`` are held through a core reset, so every
+       fabric register takes the same value (:doc:`interface`, Fabric reset).
+     - ``make units``: the register block bench's ``core_reset_race`` phase
+       (247 errors on the former RTL, none now)
+   * - 40
+     - The partition's ``crossing_inputs`` named ``ts_gray*`` alone, so the
+       stitcher could end a chain on the first stage behind ``rd_rst_n``
+       (``u_rd_rst_sync_rd`` or ``u_rd_rst_sync_core``) and ``scan/ends``
+       would pass it. The released chains did not end there.
+     - minor
+     - ``crossing_inputs`` names ``rd_rst_n`` too; the chains are unchanged.
+     - ``make check-floorplan-case`` (a chain ended behind ``rd_rst_n``)

@@ -7,46 +7,34 @@ and the four PHYs, which feed its south edge. Returned lines leave on the north
 edge, and the AHB-Lite registers and scan ports are on the east edge. The block
 contains four copies of one hardened partition, ``drb_subch``, and 24 SRAMs.
 
-This guide describes release 1.0. Figures below name the run that measured
-them. Run 026 is the release run, one ``make signoff`` from a clean checkout of
-the release commit, with the sign-off command's whole runs at both levels, and
-"flat, run 026" is the project's flat timing check on the same layouts
-(``runs/015_release_signoff.rst``, ``runs/excerpts``).
+This guide describes release 2.0. Both levels are laid out from the RTL,
+which holds the LATE_TAG register (:doc:`interface`, Registers), and both
+carry groups of spare cells for a later change in metal alone (see
+`Spare cells`_). The partition's layout is release 1.2's, unchanged. The top
+is a new layout with the same outline, pins and macro places as earlier
+releases, but its cells, wiring, clock tree and timing differ, so replace
+every view that you took from releases 1.0 to 1.3 with release 2.0's. The
+hand-off views come from ``build/spare/handoff`` after ``make signoff``,
+with a spare inventory for each level. The specification
+(:doc:`specification`, Earlier releases) says what releases 1.1 to 1.3 were.
 
-Release 1.1 adds LATE_TAG (:doc:`interface`, Registers) by a functional ECO on
-the same top. Its outline, pins, macros, power grid and clock tree are those of
-release 1.0, and the partition is unchanged, so everything below holds for
-release 1.1 too. Its timing, power and clock figures differ by a few
-picoseconds and tenths of a percent: setup +46.0 ps at SS, hold +7.8 ps at FF,
-the top's own core clock skew 70.2 ps at SS, IR drop 1.01% and power
-167.2 mW (run 029, one clean-checkout ``make signoff`` of commit 18a42e9,
-``runs/016_release_1_1_eco.rst``). The least hold, +7.8 ps against +9.6 ps in
-release 1.0, is on the same scheduler input path; the ECO's new nets added
-coupling to a core clock trunk. Its hand-off views come from
-``build/eco/handoff`` after ``make signoff``.
-
-Release 1.2 adds groups of spare cells to both levels, in the fill of release
-1.0's partition and of release 1.1's top, so that a later change can be made
-in metal alone (see `Spare cells`_). Outline, pins, macros, power grid, clock
-tree and every released cell stay where they are, so everything above and
-below holds for release 1.2 too: setup +44.5 ps at SS, hold +9.4 ps at FF,
-the top's own core clock skew 73.5 ps at SS, IR drop 1.05% and power
-167.5 mW (run 033, one clean-checkout ``make signoff`` of commit 63c4e1f, and
-run 035, the top's release check on its build;
-``runs/017_release_1_2_spares.rst``). Its hand-off views come from
-``build/spare/handoff`` after ``make signoff``, with a spare inventory for each
-level.
+Figures below name the run that measured them. Run 055 is release 2.0's
+release run, one ``make signoff`` from a clean checkout with the sign-off
+command's whole runs at both levels, and "flat, run 055" is the project's
+flat timing check on the same layouts (``runs/019_release_2_0.rst``,
+``runs/excerpts``). A figure from an earlier release's layout says so.
 
 Floorplan
 ---------
 
 The block is four columns, one per subchannel, each following its data from
 the DFI at the south edge to the return port at the north edge. The picture
-shows the routed top with its partitions, SRAMs, placed cells by unit and pins
-by edge. The partition is drawn alike in ``doc/images/drb_subch.png``.
+shows the top of release 2.0 with its partitions, SRAMs, placed cells by unit,
+spare and tie cells, and pins by edge, routing left out. The partition is
+drawn alike in ``doc/images/drb_subch_release_2_0.png``.
 
-.. image:: images/drb_top.png
-   :alt: Routed top with partitions, SRAMs, cells by unit and pins by edge
+.. image:: images/drb_top_release_2_0.png
+   :alt: Top of release 2.0 with partitions, SRAMs, cells by unit, spare cells and pins by edge
 
 Coordinates below are in um from the block's lower left corner.
 
@@ -68,7 +56,8 @@ Coordinates below are in um from the block's lower left corner.
    * - control band
      - y 51.41 to 96.28
      - slot control, the line store's command registers and one tag SRAM
-       (256x32, 8.36 x 42.00) per column at x 54.49 + 125.93N, y 54.00
+       (256x32, 8.36 x 42.00) per column at x 54.49 + 125.93N, y 54.00, and
+       the AHB-Lite registers at the centre of the die
    * - SRAM row
      - y 98.28 to 182.28
      - five line SRAMs (256x128, 16.72 x 84.00) per column, column N from
@@ -81,7 +70,8 @@ Coordinates below are in um from the block's lower left corner.
      - scheduler interface
    * - east strip
      - x 514.84 to 524.88
-     - AHB-Lite registers, the fabric clock tree and the scan port fan-out
+     - AHB-Lite port buffers, the fabric clock's root and the scan port
+       fan-out
 
 The block's LEF blocks every layer from M1 to M7 over the whole die, so your
 routing crosses the block on M8 and above. The top routes its own signals on
@@ -187,37 +177,39 @@ every core register and 80 ps of skew in each domain, with 100 ps for
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Clock, registers (flat, run 026)
+   * - Clock, registers (flat, run 055)
      - Insertion SS / FF
      - Skew SS / FF
      - Limit
-   * - ``core_clk``, all 15,936
-     - 416.9 / 272.2 ps
-     - 65.7 / 43.9 ps
+   * - ``core_clk``, all 16,320
+     - 383.9 / 255.7 ps
+     - 44.2 / 35.3 ps
      - 600 / 100 ps
-   * - ``core_clk``, the top's 7,564
-     - 416.9 / 272.2 ps
-     - 65.7 / 43.9 ps
+   * - ``core_clk``, the top's 7,884
+     - 383.9 / 255.7 ps
+     - 44.2 / 35.3 ps
      - 600 / 80 ps
-   * - ``core_clk``, each partition's 2,093
-     - 396.5 to 408.1 / 256.7 to 263.6 ps
-     - 9.1 / 8.4 ps
+   * - ``core_clk``, each partition's 2,109
+     - 376.0 to 380.5 / 236.6 to 241.6 ps
+     - 8.9 / 8.4 ps
      - 600 / 80 ps
-   * - ``rd_clkN``, 2,400 each
-     - 230.4 / 144.6 ps
+   * - ``rd_clkN``, 2,414 each
+     - 230.5 / 144.6 ps
      - 9.4 / 7.3 ps
      - 350 / 80 ps
-   * - ``fab_clk``, 96
-     - 169.6 / 106.5 ps
-     - 2.0 / 2.4 ps
+   * - ``fab_clk``, 119
+     - 211.2 / 138.5 ps
+     - 22.2 / 13.7 ps
      - none / 80 ps
 
+The counts include the spare flops, which hang on the trees' leaves.
 Insertion is the latest register's arrival from the pin. Sign-off measured the
 ``core_clk`` port registers within 28.4 ps of their mean at SS (limit 47.2 ps)
-and a clock pin slew of 26.4 ps at TT (limit 60 ps) in run 020. The
-partitions' core registers fall inside the spread of the top's own registers
-at both corners, because the balance stage sets each partition pin's delay on
-the routed layout, so the skew through the hierarchy equals the top's own.
+and a clock pin slew of 26.4 ps at TT (limit 60 ps) on release 1.0's top in
+run 020. The partitions' core registers fall inside the spread of the top's
+own registers at both corners, because the balance stage sets each partition
+pin's delay on the routed layout, so the skew through the hierarchy equals the
+top's own.
 
 Port budgets
 ------------
@@ -242,9 +234,9 @@ from the ``rd_clkN`` pin because the PHY launches them with that clock.
      - 1.25 ns input and output delay
 
 Every scheduler and return port output comes straight from a register. With
-these budgets the top's functional setup slack was +43.6 ps at SS and its hold
-slack +9.6 ps at FF (run 026), and flat timing of the whole block gave
-+37.8 ps of setup at SS and +7.9 ps of hold at FF (flat, run 026).
+these budgets the top's functional setup slack is +39.0 ps at SS and its least
+hold slack +10.9 ps (run 055), and flat timing of the whole block gives
++34.2 ps of setup at SS and +7.1 ps of hold at FF (flat, run 055).
 
 Resets
 ------
@@ -362,10 +354,10 @@ cycle-exact, and again whenever the DRAM timing changes.
 
 LATE_COUNT should then stay at 0 in operation. A rising LATE_COUNT means that
 the traffic broke the backlog rule, that an issue's delay and backlog together
-passed S, or that the DRAM latency grew beyond the training.
-From release 1.1, LATE_TAG holds the tag of the first late release since
-core reset or since you last wrote it, so you can find the read that missed.
-Write it to arm it for the next one.
+passed S, or that the DRAM latency grew beyond the training. LATE_TAG holds
+the tag of the first late release since core reset or since you last wrote
+it, so you can find the read that missed, and its bit 30 shows that a later
+one followed. Write it to arm it for the next one.
 
 Scan
 ----
@@ -401,9 +393,10 @@ The shift constraints assume that the tester changes every input between 1 ns
 and 4 ns after the ``scan_clk`` edge at the pin and strobes every output from
 4 ns before the next edge. Drive ``scan_en`` and ``test_mode`` as static
 levels, since they are held by case analysis in both modes. In shift, flat
-timing gave +4,651.9 ps of setup at SS and +8.4 ps of hold at FF (flat, run
-026). Every chain shifted through in the project's scan shift simulation of
-the same layouts, and held its last bit on its output outside shift.
+timing gives +4,616.3 ps of setup at SS and +8.4 ps of hold at FF (flat, run
+055). Every chain shifted through in the project's scan shift
+simulation of the same layouts, and held its last bit on its output outside
+shift.
 
 The RTL ties every scan output to 0. What a stitched netlist shows on them in
 each mode is given in :doc:`interface` (Scan).
@@ -434,14 +427,14 @@ these figures, so your chip budget must add it.
    * - partition
      - 0.18%
      - 1.0%
-     - 026
+     - 055
    * - top
-     - 1.05%
+     - 0.75%
      - 2.0%
-     - 026
+     - 055
 
 Sign-off computed these drops from its own power figures on the workload run,
-4.63 mW for one partition (run 026) and 166.9 mW for the top (run 026,
+4.61 mW for one partition and 167.7 mW for the top (run 055,
 ``runs/signoff.csv``). The plan assumed 3 mW for each 256x128 SRAM and 1 mW
 for each 256x32 SRAM, 64 mW in all.
 
@@ -455,8 +448,8 @@ the first synchronizer stage with a ``set_max_delay`` of 700 ps that ignores
 clock latency, and cut its hold check. The Gray buses (the timestamp copy of
 each partition and the elastic buffer's write pointer) must also keep the bits
 of one bus within 150 ps of each other. The project's Gray-bus table measured
-the worst bus at 561.8 ps of delay and 69.1 ps of spread at SS on the routed
-layouts of run 026 (:doc:`gray_bus_table`).
+the worst bus at 466.0 ps of delay and 60.4 ps of spread at SS (run 055,
+:doc:`gray_bus_table`).
 
 When you time the chip with the block's netlists and parasitics, keep these
 rules:
@@ -488,9 +481,9 @@ every corner, with a further derate of 10% early and late. The kit also ships
 no SRAM layout. These figures rest on those views and are therefore estimates:
 
 - the slacks of every path into or out of an SRAM pin, at SS and FF, in the
-  top's sign-off (run 026) and in flat timing (flat, run 026)
-- the top's power (166.9 mW) and its IR drop (1.05%), both from run 026, since
-  the SRAMs' share of the power comes from their views
+  top's sign-off and in flat timing
+- the top's power and its IR drop (`Power grid and IR drop`_), since the
+  SRAMs' share of the power comes from their views
 - the plan's SRAM power of 3 mW and 1 mW per macro
 - the SRAMs' input hold of 50 ps, which the top's tree meets by clocking the
   SRAMs 50 to 100 ps ahead of the registers around them
@@ -513,21 +506,14 @@ of a group in the partition and within 25 um at the top. A spare inside the
 partition serves all four placed copies, and a change there changes all
 four.
 
-Release 1.3 is the first such change. The top's inventory marks each spare
-that it uses as ``used`` with the function that it now serves (the new
-register or the gate and the net that it drives), and the spare check counts
-the free spares by type and by group and gives the farthest logic cell from a
-group that still has free spares. The change routes on M2 to M5, reaches M1
-at the pins and cuts branches on M1 to M5; its masks are M1 to M5 and V1 to
-V4, and V5 to V9, M6 to M9 and the pad layer are release 1.2's
-(specification, Metal-only change). Every spare flop keeps release 1.2's
-clock wiring; the five that the change uses already hung on ungated
-``core_clk`` leaves, and each joins a ``core_clk`` scan chain ahead of a
-neighbouring chain register, so the chain list in the views gains five
-flops (specification, Spare cells). Release 1.3 uses 65 spares in 20 groups,
-seven cells of each of the four groups by the AHB registers; every group
-keeps free spares, but those four have no free buffer left, so a further
-change there should take its buffers from the next groups out.
+Release 2.0 uses no spare: the inventory lists every spare as ``spare`` and
+every tie cell as ``tie``. A later change marks each spare that it uses as
+``used``, with the function that it then serves (the new register, or the
+gate and the net that it drives), and the spare check counts the free spares
+by type and by group and gives the farthest logic cell from a group that
+still has free spares. Of the 206 spare flops at the top, 146 hang on ungated
+``core_clk`` leaves, and only these can take a new core register
+(specification, Spare cells).
 
 A metal-only change uses the inventory so:
 
@@ -538,35 +524,36 @@ A metal-only change uses the inventory so:
    inputs on the tie net, and a tie cell on at least one load.
 3. A spare flop is already clocked from a clock net near it (its ``CLK``
    input in the inventory). Keep it there: use only a flop whose leaf is an
-   ungated leaf of the register's domain, as release 1.3 does, since moving
-   clock pins in metal changes the leaves' loads, and the first build of
-   release 1.3 lost 39 ps of setup and 11.5 ps of hold at the top that way.
+   ungated leaf of the register's domain, since moving clock pins in metal
+   changes the leaves' loads, and with them setup and hold across the level.
    Its scan input and enable are tied low, so it is on no scan chain; stitch
    it into a chain in the same change, ahead of a neighbouring register of
    its domain, or list its fan-in and fan-out as untested by scan.
 4. Place the change's gates along the line from each path's source register
    to its endpoint, and give every run of more than 60 um a spare ``BUFx4``
-   by its driver and one every 100 um (specification, Metal-only change):
-   every spare gate is x1, and release 1.3's budget gives a ``BUFx4`` 9.0 ps
-   per 10 um at that spacing on M4 and M5 at SS.
+   by its driver and one every 100 um: every spare gate is x1, and release
+   1.3's budget gave a ``BUFx4`` 9.0 ps per 10 um at that spacing on M4 and
+   M5 at SS (``runs/018_release_1_3_metal.rst``).
 5. Route only the changed nets, with the spacing rule of the spare stage
    beside clock nets, and take out no cell, fill or tap: sign the change off
    with ``[frozen]`` keeping ``base_layers`` (and ports, pins, pin order,
-   outline, placement and clock tree) against release 1.2's final DEF.
+   outline, placement and clock tree) against release 2.0's final DEF.
 6. A used spare keeps its name; the spare check then lists it as ``used`` and
    holds only that its inputs are connected.
 
 Hand-off views
 --------------
 
-``make handoff`` builds each level to its final layout and abstract, then
-writes its views into ``build/handoff/drb_subch`` and ``build/handoff/drb_top``
-with a ``manifest.txt`` that lists every file with its size, its SHA-256 and
-what it holds. The target fails if any view is missing or empty, if a view
-names another design, or if a flat SDC file reads differently from the
-sign-off constraints that it came from. ``make handoff HANDOFF_FLOW=no`` writes
-the views from the layouts that the build folder holds, without running any
-flow stage, and ``make handoff-case`` shows each check failing on a planted
+``make signoff`` writes release 2.0's views from the layouts with spare
+cells into ``build/spare/handoff/drb_subch`` and
+``build/spare/handoff/drb_top``, each with a ``manifest.txt`` that lists every
+file with its size, its SHA-256 and what it holds. The step fails if any view
+is missing or empty, if a view names another design, or if a flat SDC file
+reads differently from the sign-off constraints that it came from. ``make
+handoff`` writes the same views, without the spare inventory, of the flow's
+layouts into ``build/handoff``. It builds each level to its final layout and
+abstract first, or with ``HANDOFF_FLOW=no`` takes the layouts that the build
+folder holds, and ``make handoff-case`` shows each check failing on a planted
 fault.
 
 .. list-table::
@@ -592,7 +579,7 @@ fault.
      - Sign-off constraints of the ``func`` and ``shift`` modes, one
        self-contained file each.
    * - ``LEVEL_spares.csv``
-     - From release 1.2: the spare cell inventory (`Spare cells`_).
+     - The spare cell inventory (`Spare cells`_).
 
 GDS
    Merge ``drb_top.gds`` into your layout as one cell. It already holds four

@@ -352,28 +352,27 @@ outline.
        fan-out.
 
 ``drb_ahb_regs`` has no region of its own, and placement puts it at the
-centre of the die, in the control band between columns 1 and 2: its 2,983
-cells have their mean at (266.2, 61.8) um, 259.9 um from the mean of its 86
-AHB pins at x = 525.9 um. It lies there because its registers meet every
-subchannel's: each subchannel's configuration registers (:doc:`interface`,
-Registers) drive that column's slot controller and return port, and each
-status and counter read gathers from all four columns and the scheduler
-interface, whose pull outweighs the 86 pins of one bus. The cost falls on the
-fabric clock's paths to the east pins, which cross the east half of the die:
-on release 1.2's top (``make ahb-paths`` on the layout of run 033,
-``runs/excerpts/033_spare_clock_and_ahb.txt``) the least setup
-slack from an AHB input is +476.8 ps at SS of the 2.5 ns fabric period,
-whose input budget takes 1.25 ns after the fabric clock's 173 ps arrival at
-its reference register, and to an AHB output +668.4 ps; hold is
-+35.8 ps at SS and +9.6 ps at FF from the inputs, +181.0 and +80.8 ps to the
-outputs. The fabric clock's long root to the centre is in its insertion
-(182.4 ps at SS), which the port budgets follow.
+centre of the die, in the control band between columns 1 and 2. In release
+2.0's top (run 055's layout, ``make ahb-paths``) its 3,554 cells have their
+mean at (265.4, 65.6) um, 260.6 um from the mean of its 86 AHB pins at
+x = 525.9 um. It lies there because its registers meet every subchannel's:
+each subchannel's configuration registers (:doc:`interface`, Registers) drive
+that column's slot controller and return port, and each status and counter
+read gathers from all four columns and the scheduler interface, whose pull
+outweighs the 86 pins of one bus. The cost falls on the fabric clock's paths
+to the east pins, which cross the east half of the die. On the same layout the
+least setup slack from an AHB input is +445.8 ps at SS of the 2.5 ns fabric
+period, whose input budget takes 1.25 ns after the fabric clock's arrival at
+its reference register, and to an AHB output +630.1 ps. Hold is +32.8 ps at
+SS and +3.2 ps at FF from the inputs, and +193.8 and +88.5 ps to the outputs.
+The fabric clock's long root to the centre is part of that arrival, which the
+port budgets follow.
 
-``drb_timestamp``'s counter sits between columns 1 and 2, and each Gray launch
-register sits at its partition's ``ts_gray`` pins. The accept and issue stages
-of ``drb_sched_if`` and the configuration and status registers between
-``drb_ahb_regs`` and the columns are spread along their way, so that no stage
-takes a long hop in one cycle.
+``drb_timestamp``'s counter sits between the launch registers of columns 1
+and 2, and each Gray launch register sits at its partition's ``ts_gray``
+pins. The accept and issue stages of ``drb_sched_if`` and the configuration
+and status registers between ``drb_ahb_regs`` and the columns are spread
+along their way, so that no stage takes a long hop in one cycle.
 
 The partition is a 2:1 rectangle, wide side horizontal, sized from its
 synthesized area for 58% utilization, with the DFI on its south edge and the
@@ -489,12 +488,13 @@ within 20 ps.
 
 The tree builder balances the partition pins by the insertion that the
 partition's view gives, on estimated wires, and routing moves the top's
-registers and the partition pins by different amounts (some 45 ps at SS). A
-run of clock buffers at each partition pin therefore sets its delay twice:
-once in the clock tree stage, and again in a balance stage on the routed top,
-which measures each partition's lead against the top's mean arrival on the
-extracted wires and rebuilds the run to bring it to zero at SS. The buffers are
-of the trees' own kind, so that the delay scales from FF to SS as the trees do.
+registers and the partition pins by different amounts (up to 15.7 ps at SS in
+run 055's top). A run of clock buffers at each partition pin therefore sets
+its delay twice: once in the clock tree stage, and again in a balance stage on
+the routed top, which measures each partition's lead against the top's mean
+arrival on the extracted wires and rebuilds the run to bring it to zero at SS.
+The buffers are of the trees' own kind, so that the delay scales from FF to SS
+as the trees do.
 The project's flat timing check measures the result with both levels'
 netlists and parasitics.
 
@@ -676,6 +676,11 @@ here, with its reason.
      - 31,012
      - 17,000
      - about 31,000
+   * - top
+     - release 2.0, 24 SRAMs included
+     - 31,422
+     - about 31,000
+     -
 
 By area the partition is mostly registers: the buffer's entries, the
 capture's phase and hold registers, the assembler's half-line and line
@@ -691,9 +696,10 @@ registers, which brought the top to 31,012 cells with its SRAMs. What the
 plan's count left out is mostly registers that the function needs: 2,632
 return port registers, 848 flip-flops in each of the four slot controllers
 (512 of them slot states), and the buffers on the ports. The planned size
-changes to about 31,000 cells. Both levels stay well under the size check's
-ceilings, and the block has about 75,000 cells in all with the four
-partitions.
+changes to about 31,000 cells. Release 2.0's synthesis, with LATE_TAG and
+the register block's held response, gives the top 31,422 cells and the
+partition 10,931. Both levels stay well under the size check's ceilings, and
+the block has about 75,000 cells in all with the four partitions.
 
 Latency margin
 ^^^^^^^^^^^^^^
@@ -894,68 +900,16 @@ release in the window fails the run. Beyond a burst, valid lines are limited by
 the DFI to one per 2.65 cycles at DRAM latencies up to 131 cycles, and by the
 issue queue at longer ones (see `What training measures`_).
 
-Functional ECO
---------------
-
-Release 1.1 adds LATE_TAG (:doc:`interface`, Registers) to the released top
-as a functional ECO. The partition does not change, and the top keeps its
-outline, pins, macros, power grid, clock tree and every unchanged cell where
-it is. The frozen RTL and testbench stay as they are, so that ``make
-release-1.0`` still builds release 1.0. The change is the patch
-``eco/late_tag.patch``, which ``make release-1.1`` applies to a copy of the RTL
-and testbench under ``build/eco/source`` before it changes the layout in
-these steps:
-
-1. The new RTL is synthesized with the released top's script and settings.
-2. The equivalence checker compares the new netlist with the released one,
-   register by register, and lists the registers that differ and the new
-   ones. A register whose fan-in reaches a new register differs too.
-3. ``scripts/eco_cones.py`` takes the fan-in cone of each such register from
-   the new netlist, from the registers, macros and input ports where it
-   starts. Those starts keep their names through the flow, and an input port's
-   cone starts behind its port buffer.
-4. ``flow/functional_eco.tcl`` reads the released top's final database, adds
-   the new registers and the cones' gates, moves the changed registers' data
-   pins to their new cones, and removes the gates that then drive nothing.
-   The new cells are placed at the mean of what they connect to, fill is taken
-   out around them, and they are legalized with every released cell locked.
-5. The new flops join the scan chains and hang on nearby leaves of the core
-   clock tree (see below).
-6. Repair sizes and buffers only the new cells and the nets whose pins
-   changed, since every released cell and net is held. The changed nets are
-   routed again, extracted, and hold is repaired where it misses on them.
-7. Fill that no new cell covers is put back as it was, the gaps left get fill
-   of their own name, and the flow's finishing stage writes the final views
-   and the GDS.
-
-The new flops join the core clock's scan chains. Each goes into a chain just
-ahead of the nearest flop of that chain, and a chain takes new flops only up
-to the mean length of the core chains after the change, so that the chains
-stay within the 10% balance of the floorplan check. The chain list in
-``build/eco/drb_top/scan_chains.txt`` follows the ECO layout, and the scan
-shift simulation reads it. A new flop is clocked from the nearest leaf of the
-core clock tree that has taken fewer than four new flops, so that no leaf's
-load grows by more than a few pins.
-
-Sign-off of release 1.1 uses ``signoff/drb_top_eco.toml``. It includes the
-locked limits, takes the new RTL's netlist as the synthesized netlist, so that
-equivalence is proved against the new function, and its ``[frozen]`` table
-compares the ECO layout with release 1.0's final DEF for ports, pins, pin
-order, outline, placement and clock tree. Its exceptions are the new
-registers, which join the clock tree, and the cells that the change removes,
-written by ``scripts/eco_frozen_except.py`` from the ECO's list of changes.
-``make signoff`` checks that the committed list equals the one that the run
-gives.
-
 Spare cells
 -----------
 
-Release 1.2 puts groups of spare cells into the released layouts of both
-levels, so that a change after tape-out can be made in metal alone. The next
-change is then signed off with ``[frozen]`` keeping ``base_layers`` against
-release 1.2. The groups go into the fill of release 1.0's partition and of
-release 1.1's top by ``make release-1.2``; neither level is synthesized,
-placed or routed again, and no released cell moves or changes size.
+Both levels carry groups of spare cells, so that a change after tape-out can
+be made in metal alone and signed off with ``[frozen]`` keeping
+``base_layers`` against release 2.0. ``make release`` (``spare.mk``, settings
+in the Spares section of each level's flow script) puts the groups into the
+fill of each level's finished layout in ``build/flow`` and writes the result
+to ``build/spare``. Neither level is placed or routed again, and no cell of
+the layout moves or changes size.
 
 A group holds the cells below, all RVT.
 
@@ -1005,13 +959,13 @@ A group holds the cells below, all RVT.
 A group is 30 cells, 23 spares and 7 tie cells, of 3.295 um\ :sup:`2` (as the
 spare stage reports it).
 RVT is the threshold voltage of 4,492 of the partition's 4,493 flops and
-9,772 of its 10,240 other cells, and of 7,631 of the top's 7,792 flops and
-26,842 of its 35,811 other cells (the released final DEFs, taps and fill left
-out), so a spare sits among cells of its own implant and has their speed; a metal-only change cannot
-swap it to another threshold voltage, since the implant is a base layer. LVT
-or SLVT spares would leak several times more for their whole life, and SLVT
-counts against the 25% share of `Power`_. Release 1.1's cones met timing in
-RVT.
+9,772 of its 10,240 other cells, and of 7,562 of the top's 7,797 flops and
+25,787 of its 35,391 other cells (the flow's final DEFs of release 2.0, taps
+and fill left out), so a spare sits among cells of its own implant and has
+their speed. A metal-only change cannot swap it to another threshold voltage,
+since the implant is a base layer. LVT or SLVT spares would leak several
+times more for their whole life, and SLVT counts against the 25% share of
+`Power`_. Release 1.1's cones met timing in RVT.
 
 Each level's core is cut into square tiles whose half diagonal is the
 distance limit less 2 um, the room that a group's cells may spread off its
@@ -1026,187 +980,80 @@ Where a group had to move off its tile's centre, groups are added at the
 farthest logic cell left more than the limit away, until none is. The
 partition takes 15 groups (4 among the line assembler's cells, 5 among the
 elastic buffer's, 4 among the capture's and 2 among the issue queue's), and
-the top 103 (97 on tiles and 6 added; 6, 6, 5 and 9 among the slot
-controllers', 5, 6, 5 and 6 among the return ports', 10 among the scheduler
-interface's, 11 among the AHB registers', 1 among the fabric reset
-synchronizer's and 33 among the top module's own port, repair and clock
-buffers). The farthest logic cell lies 12.06 um from a
-group in the partition and 23.98 um at the top (run 033's spare check).
+the top 103 (98 on tiles and 5 added; 7, 8, 5 and 9 among the slot
+controllers', 8, 6, 5 and 5 among the return ports', 12 among the scheduler
+interface's, 14 among the AHB registers' and 24 among the top module's own
+port, repair and clock buffers). At the top 12,155 fill cells give way. The
+farthest logic cell lies 12.06 um from a group in the partition and 23.60 um
+at the top (the spare check on run 055's layouts).
 
 Every spare input but a flop's clock is tied low through a tie cell of its
-group, and outputs are left open. A spare flop's scan input and scan enable
-are tied low like its data input, so it stays off the scan chains. Its clock
-pin joins the clock net of the nearest register of the layout, which is a
-leaf of that register's clock tree (``core_clk`` or ``rd_clk`` in the
-partition). A tied clock pin leaves the flop unclocked: with every spare
-flop's clock pin moved to its group's tie net, the timer's setup check on the
-partition reports "There are 30 unclocked register/latch pins", and sign-off's
-constrained check asks that check to be clean
+group, and outputs are left open. The top has 618 tie nets. A spare flop's
+scan input and scan enable are tied low like its data input, so it stays off
+the scan chains. Its clock pin joins the clock net of the nearest register of
+the layout, which is a leaf of that register's clock tree (``core_clk`` or
+``rd_clk`` in the partition). A tied clock pin leaves the flop unclocked:
+with every spare flop's clock pin moved to its group's tie net, the timer's
+setup check on the partition reports "There are 30 unclocked register/latch
+pins", and sign-off's constrained check asks that check to be clean
 (``tests/cases/spare_clock_tied.tcl``). A clocked spare costs one clock pin
-on a leaf (30 flops on 21 leaves in the partition, 206 on 91 at the top),
-and the wire to it. In release 1.2, groups at the top that stand among
-buffers far from any register (the port strip, the SRAM channels) hung their
-flops on leaves whose registers are up to 61 um away, which added up to
-10 fF to a leaf and delayed its registers (``runs/017_release_1_2_spares.rst``).
+on a leaf (30 flops on 21 leaves in the partition, 206 on 91 at the top), and
+the wire to it. A leaf takes at most four spare flops (``spare_leaf_flops``),
+so that the groups along an edge whose only nearby registers share one leaf
+do not gather their branches there and break its clock slew. At the top,
+groups that stand among buffers far from any register (the port strip, the
+SRAM channels) hang their flops on leaves whose nearest register is up to
+61.2 um away (run 055's layout).
 
-Release 1.3 leaves every spare flop on the clock wiring that release 1.2 gave
-it. Its first build (``runs/018_release_1_3_metal.rst``, runs 037 to 039)
-moved every spare flop at the top to the ``core_clk`` leaf whose wires pass
-nearest to it: it cut 1,764 wire pieces off 91 leaves and routed a new branch
-to each flop. 104 of the 206 flops have no leaf within 10 um (the port strip,
-the SRAM channels), and 26 leaves gained more than 3 fF against release 1.1
-(run 037). Setup at SS on an unchanged path (``u_sched_if.flush_open_q[3]``)
-fell from +44.5 to +5.6 ps, hold at FF from +9.4 to -2.1 ps, spare flops broke
-the 60 ps clock slew limit (68.6 ps), and M6, M7, V5 and V6 changed masks.
-Moving the clock pins of unused spare flops in metal alone is therefore
-withdrawn, and release 1.2's costs stand as they are: the top's own core skew
-of 73.5 ps, fabric skew of 13.2 ps and ``timestamp1`` spread of 67.9 ps
-(run 033), all within their limits. Spare flops that hang close to their
-leaves are a matter for the spare placement of a future base layer set, not
-for a metal change.
-
-A change therefore builds its registers only from spare flops that release 1.2
-already hangs on a ``core_clk`` leaf with no clock gate above it, since the
-mapped cones hold every enable in their logic: 145 of the 206 flops at the
-top (38 hang on gated leaves of the return ports and 23 on ``fab_clk``). No
-clock wire changes. A spare flop that a change uses joins a ``core_clk`` scan
-chain in the same change, ahead of a chain register within 60 um whose scan
-input is a net of two pins (its driver and that scan input), or any chain
-register within 60 um where none has, one flop a chain: the driver then feeds the flop's scan input, the flop's output feeds
-the register's scan input, and the flop takes the register's scan enable
-net; a flop with no such register within 60 um serves no register. A spare
-flop that no change uses is on no scan chain, and scan neither loads nor
-observes it.
+A metal-only change leaves every spare flop on this clock wiring, because
+moving clock pins in metal changes the loads of the leaves and, with them,
+setup, hold and clock slew across the level
+(``runs/018_release_1_3_metal.rst``). A change therefore builds its registers
+only from spare flops that already hang on a ``core_clk`` leaf with no clock
+gate above it, since the change's logic holds every enable itself: 146 of the
+206 flops at the top (37 hang on gated leaves of the return ports and 23 on
+``fab_clk``). A spare flop that a change uses joins a scan chain of its domain
+in the same change. A spare flop that no change uses is on no scan chain, and
+scan neither loads nor observes it.
 
 The nets that the stage routes, the tie nets and the clock leaves that take
 spare flops, take the routing rule ``spare_space``: twice the layer's spacing
 on M1 to M3 and four times on M4 to M7, so that none runs on the tracks beside
-another wire, a clock trunk's among them. The four nets of release 1.1's
-repair that ran on M6 beside the core clock trunk ``clknet_2_0_0__06113_``
-are routed again under the same rule (``runs/017_release_1_2_spares.rst``,
-Hold at the top).
+another wire, a clock trunk's among them.
 
 Per level, the spares add 450 cells and 49.43 um\ :sup:`2` in the partition
 (1.86% of its standard-cell area, taps and fill left out) and 3,090 cells and
-339.39 um\ :sup:`2` at the top (5.15%), with 25.9 and 177.5 nW of leakage at
+339.39 um\ :sup:`2` at the top (5.20%), with 25.9 and 177.5 nW of leakage at
 TT from the kit's Liberty (state-averaged). ``scripts/check_spares.py``
 measures them on each final DEF in ``make signoff``: groups by unit, cells by
 type, the farthest logic cell from a group at each level and floating spare
 inputs, and writes the spare inventory into the hand-off views.
 
-Metal-only change
------------------
+Earlier releases
+----------------
 
-Release 1.3 adds LATE_TAG bit 30 (:doc:`interface`, Registers) to release
-1.2's top in metal and via layers alone. Every cell, fill included, keeps its
-master and place, and the partition stays release 1.2's. ``make release-1.3``
-(``metal.mk``, settings in the Metal section of ``flow/drb_top.tcl``) builds
-it in these steps.
+Releases 1.1 to 1.3 changed release 1.0's layouts in place. Release 1.1 added
+LATE_TAG (:doc:`interface`, Registers) to release 1.0's top by a functional
+ECO, release 1.2 added the spare cells to both levels, and release 1.3 added
+LATE_TAG bit 30 to release 1.2's top from its spare cells, in metal and via
+layers alone. Both LATE_TAG changes now stand in the RTL. Release 2.0 lays
+them out and adds the spare cells with release 1.2's stage, so its partition
+is release 1.2's, unchanged, and its top is a new layout. The ECO and
+metal-only stages (``eco.mk``, ``metal.mk``, the patches in ``eco/``,
+``flow/functional_eco.tcl``, ``flow/metal_*.tcl``, ``scripts/eco_*`` and
+``scripts/metal_*``) and their sign-off configurations
+(``signoff/drb_top_eco.toml``, ``signoff/drb_top_metal.toml``) stay in the
+tree outside the build and CI. They run at commit b4900f0, whose Makefile
+includes them and whose RTL their patches apply to. The records of the three
+releases are ``runs/016_release_1_1_eco.rst``,
+``runs/017_release_1_2_spares.rst`` and ``runs/018_release_1_3_metal.rst``.
 
-1. The RTL and testbench are copied with ``eco/late_tag.patch`` and
-   ``eco/late_tag_repeat.patch`` applied, and the new RTL is synthesized as
-   the released top was. Its registers are compared with release 1.1's
-   netlist, which gives the new registers. A register whose cone reaches a
-   new one is changed too (``rdata_q[30]``).
-2. The cones of the new and changed registers are cut at nets that the
-   released layout already has: both netlists are simulated on the same
-   1,024 random values of the cones' leaf registers, and the first net on
-   each path back from a register whose values equal a layout net's, or
-   their complement, becomes an input. Where several layout nets match, the
-   one that would arrive first where it is used is taken: its arrival in the
-   released timing plus 0.86 ps/um, the repeated wire's delay of the read
-   path's budget (``make metal-budget``), from its nearest pin to the
-   changed register that it feeds, or to its leaf registers. Weighed by
-   arrival alone, the cut took an inverter 298 um from ``rdata_q[30]``, and
-   the read path of bit 30 crossed the core twice; now its hold term comes
-   from the net that the register's own data driver reads, beside it.
-3. The cut cones are synthesized again onto the spare masters alone, in RVT,
-   without ``AO32x1`` and ``AND4x1``, of which a group holds one each. The
-   inputs arrive as the released layout's timing at SS has them, so that late
-   inputs are placed near the registers.
-4. Each mapped register and gate takes the free spare of its master nearest
-   to its anchor, and then, pass by pass, the one nearest to the places that
-   it connects to, a changed register and a net of the layout counting eight
-   times, and a net that a register of another clock feeds, or that carries
-   such a path on, 32 times, since the AHB command crossing bounds that path
-   to 700 ps. A new register goes by its data input and its output. Then
-   each cell moves to the free spare within 120 um that makes the half
-   perimeters of its nets least. A group gives at most six of its cells to
-   gates and one more to a buffer, and a spare serves only where each of its
-   signal pins has three M2 tracks over it that no wire or via of the layout
-   crosses: the router reaches a cell's pins on those tracks, and an AO22
-   under five taken tracks left ten M2 spacing faults at its pins in the
-   first build. A register takes only a spare flop on an ungated
-   ``core_clk`` leaf (`Spare cells`_). A net whose pins span more than 60 um
-   takes a spare ``BUFx4`` on the line to its loads, or by its driver, and
-   one every 100 um further on, each within 25 um of its point on the line
-   (a ``BUFx2`` only where no ``BUFx4`` stands there): the budget gives a
-   ``BUFx4`` 9.0 ps per 10 um at that spacing on M4 and M5, and every spare
-   gate is x1. A net of the layout whose new loads lie more than 15 um from
-   its nearest pin gets one near that pin where one is free within 30 um or
-   three quarters of the way, or on the line to its loads.
-5. Spare inputs are taken off their tie nets and wired in, ``rdata_q[30]``'s
-   data pin is cut from its old net and joined to its new cone, and the used
-   spare flops join the scan chains (`Spare cells`_). A net that loses a pin
-   keeps its wires but the pieces over the cell that it no longer serves
-   that lead nowhere else, and any group of its pieces that the cut leaves
-   over no cell that it still serves (``scripts/metal_prune.py``); a via
-   that the cut leaves as a bare landing pad goes too, and a via stack left
-   with no wire on a layer keeps a stub of the cut wire for the layer's
-   minimum area; a net
-   that both loses and gains pins, and each scan input net that a flop is
-   stitched into, is routed again in full.
-6. Only the changed nets are routed. Every other net's wires are held as
-   special wiring, which the router cannot move; a net that gains pins keeps
-   its wires, and its new pins are routed as a branch onto a tap on its
-   nearest M2 wire, or onto its nearest pin where it has none. Release 1.2's spacing rule stands around every
-   clock wire as a routing keep-out that grows the wire by the rule's spacing
-   less the layer's own, so that no routed net runs on the tracks beside a
-   clock wire while it keeps the layer's own spacing from other wires: the
-   rule on the routed nets against every wire left 302 violations, 154 of
-   them at line ends where the change crowds the AHB registers. Nets whose
-   pins span more than 40 um route on M4 and M5, where the wire has 28 and
-   20 ohm/um against 43 and 45 on M2 and M3. The router's seed is 0 and its
-   thread count the flow's 8. The branches and new nets are
-   spliced into the layout, each branch ordered so that every path of it
-   starts at a point of the net's wiring so far, a wire that the branch meets
-   inside split there: appended as the router wrote them, branches started at
-   points of their own, and sign-off's extraction read eleven nets as open.
-   The finishing stage writes the final views and the GDS.
-
-The router's own ECO method, an incremental global route with the wires of
-every touched net taken out and a detailed route on the whole database
-(``make metal-route-router``, ``flow/metal_route_router.tcl``), was run on the
-same edit for comparison: on the flow's layers it gave new wiring to 1,708
-nets that the change does not name, on M1 to M7, and left 3,230 violations
-after four rounds (2,091 shorts); limited to the change's layers, it would
-route 7,676 nets anew that have wires above them. The held wires
-keep every other net as it is and leave the change a handful of violations
-that the choice of spares decides: the second approach's builds left none,
-two or three, and the router's rule check of the final database and
-sign-off's DRC find none on the release build (run 045,
-``runs/018_release_1_3_metal.rst``).
-
-The change routes on M2 to M5 and reaches M1 at the pins; the cut branches of
-nets that lose pins lie on M1 to M5. V5 to V9, M6 to M9 and the pad layer
-keep release 1.2's masks, and ``[frozen]`` holds them with V0 and the base
-layers against release 1.2 (``signoff/drb_top_metal.toml``). The changed masks
-are M1 to M5 and V1 to V4, nine in all.
-
-The RTL of bit 30 suits the spares. Its register resets synchronously, as
-every core register does, through its next-state gates, so a spare flop
-without a reset pin serves. The read of bit 30 selects on a register,
-``late_tag_cmd_q``, that decodes a LATE_TAG access when the command is
-taken, rather than on the command's address, because the spares that build
-the read path stand some 270 um from ``rdata_q[30]`` and the address decode
-arrives too late at SS to cross that distance in RVT. Laid along its line
-with a repeater every 100 um, the path meets setup at SS by 32.9 ps (run
-049); its budget (``make metal-budget``) leaves 477.9 ps for wire and
-repeaters, a straight run of 565 um on M4 and M5 against the 284 um that it
-spans. A later base layer set would serve such a change with more margin if
-its spare groups by the AHB registers held scan flops on ungated
-``core_clk`` leaves and kept room for buffers: the change took seven cells
-of each of the four groups there, and a tap by them found no free buffer.
+A metal-only change of release 2.0 uses its spares as :doc:`integration`
+(Spare cells) describes. Release 1.3's stage shows the method: the new logic
+is cut at nets that the layout already has, mapped onto the spare masters in
+RVT, and wired into free spares near its anchors, with a spare ``BUFx4`` every
+100 um of a long run, and only the changed nets are routed, with every other
+wire held.
 
 Verification
 ------------
@@ -1220,12 +1067,12 @@ counterexample becomes a testbench case, and the design review
 (:doc:`design_review`) lists what the models found.
 
 The top-level testbench is written from this specification, apart from the
-RTL, and checks every release cycle against the
-reference model. Its runs are selected with ``+test=NAME``. Every run ends by
-reading STATUS of each subchannel whose read clock kept its period, and bit 16
-must be clear. From release 1.1, wherever a run compares the event counters
-with the model it also compares LATE_TAG of that subchannel, allowing every
-value that the edges of the read and of the last clear can give.
+RTL, and checks every release cycle against the reference model. Its runs are
+selected with ``+test=NAME``. Every run ends by reading STATUS of each
+subchannel whose read clock kept its period, and bit 16 must be clear.
+Wherever a run compares the event counters with the model it also compares
+LATE_TAG of that subchannel, allowing every value that the edges of the read
+and of the last clear can give.
 
 .. list-table::
    :header-rows: 1
@@ -1309,10 +1156,10 @@ value that the edges of the read and of the last clear can give.
      - L below the latency across a ring wrap, lines around the cut-off, late
        lines out of ring order, checking data, tags, credits and that the
        cut-off is applied consistently. LATE_TAG is cleared between the
-       phases. Then the LATE_TAG cases of release 1.1: a late release at the
-       edge at which a write clears LATE_TAG, a read of LATE_TAG swept across
-       the edge at which it takes a release, and late releases of all four
-       subchannels at one edge (see `LATE_TAG sweeps`_).
+       phases. Then the LATE_TAG cases: a late release at the edge at which
+       a write clears LATE_TAG, a read of LATE_TAG swept across the edge at
+       which it takes a release, and late releases of all four subchannels at
+       one edge (see `LATE_TAG sweeps`_).
    * - burst
      - Back-to-back bursts at full DFI rate, a second burst after 20 idle
        cycles at the backlog bound, a burst at the bound with five in-time
@@ -1328,6 +1175,20 @@ value that the edges of the read and of the last clear can give.
        bit 16 clear until the first write that may raise it, and set in a
        read that starts eight core edges after the first write over an unread
        word.
+
+``make units`` runs the unit testbenches in ``tests/unit``: the partition,
+one column, the scheduler interface and the register block. The register
+block's testbench (``tests/unit/drb_ahb_regs_tb.sv``) has a phase,
+core_reset_race, for a core reset that meets an acknowledge on its way to the
+fabric side. Core reset lands at each core edge of the last two fabric cycles
+before the fabric side acts on the acknowledge, and after it, for a LATENCY
+write that fails its idle check and for a LATENCY read. At the acting edge
+each fabric register that reads ``error_q`` or ``rdata_q`` takes the value
+from before or after the reset independently, in 32 mixes, 448 cut transfers
+in all. Each must end with one well-formed OKAY or ERROR, a cut read with
+ERROR or its value from before the reset, and the ID read that follows must
+return 0x4452_4231. On a register block whose core reset clears ``error_q``
+and ``rdata_q`` the testbench reports 247 errors.
 
 LATE_TAG sweeps
 ^^^^^^^^^^^^^^^
@@ -1413,6 +1274,13 @@ chains, on one whose core clock multiplexer also passes ``core_clk`` in test
 mode, on one whose ``scan_out[0]`` is gated by ``scan_en``, and on a copy of
 the RTL with one scan output tied high.
 
+``make check-floorplan-case`` shows the floorplan and scan check failing on a
+placed partition whose settings, outline, rows, pins, routing layers and scan
+inputs are off their targets, and in which one chain ends on the first stage
+of the synchronizer behind ``rd_rst_n`` and another on one behind ``ts_gray``.
+A scan output would load a first stage there, so the case passes only when
+the chain-end check names both.
+
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
 
@@ -1433,12 +1301,11 @@ these ten, with the partition's numbers 30, 98, 101, 102 and 105 in place of
 names the partition that carries it. The numbers below are those of runs 018
 and 020.
 
-On the sources of release 1.1, with the LATE_TAG patch applied, the top's
-mutant check (``signoff run signoff/drb_top.toml --only
-lock,design,bench,coverage,mutants``) caught 28 of 30 and 17 of 20 and left
-the top's five survivors below (14, 27, 94, 103 and 109) and no other. None
-of its mutants lies in the LATE_TAG logic. The partition, which the patch
-does not change, was not run again.
+On release 2.0's sources, with LATE_TAG and the held response, the top's
+mutant check (``make ci`` on commit 7fe3ce0) caught 28 of 30 and 17 of 20 and
+left five survivors, numbered 14, 28, 94, 102 and 108 there: the same
+mutations as the top's 14, 27, 94, 103 and 109 below, and no other. None of
+its mutants lies in the LATE_TAG logic or the response registers.
 
 .. list-table::
    :header-rows: 1

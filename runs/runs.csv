@@ -60,3 +60,11 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,sour
 049,drb_top,final,+32.9,0,+9.4,,,,"--only frozen,parasitics,slack,electrical of release 1.3 top on the working build of 8d9f4b1, branches spliced from the net's wiring (all four PASS; least setup +32.9 ps at SS on rdata_q[30])",018_release_1_3_metal.rst
 047,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,clean-checkout make signoff-1.3 of 253de31: release 1.2 partition under release 1.3 (SIGNOFF PASS),018_release_1_3_metal.rst
 047,drb_top,final,+43.0,0,+9.4,0,0,6591.9,"clean-checkout make signoff-1.3 of 253de31: release 1.3 top (SIGNOFF FAIL: 29 passed, parasitics failed on the 11 branched nets that 8d9f4b1 mends; every other step passed; exit 1 in 99 min 43 s)",018_release_1_3_metal.rst
+051,drb_top,final,+38.8,0,+11.5,,,,"--only frozen,slack,electrical,crossings,equiv of release 2.0's top on the working build of cb8ba5e (all five PASS; frozen against the flow's top: spare and tie cells and the fill that gave way alone)",019_release_2_0.rst
+050,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,clean-checkout make signoff-1.3 of cdf7b3e: release 1.2's partition under release 1.3 (SIGNOFF PASS),018_release_1_3_metal.rst
+050,drb_top,final,,,,,,,"clean-checkout make signoff-1.3 of cdf7b3e: release 1.3 top (exit 1 after 104 min: every other step passed; the top's sign-off process was killed by the kernel for memory after 20 minutes, with no verdict, while other runs shared the machine)",018_release_1_3_metal.rst
+053,drb_subch,final,+71.9,0,+8.5,,,,"signoff --release of release 1.3's partition on run 050's build (SIGNOFF PASS, 29 checks, record 16 of 16)",018_release_1_3_metal.rst
+052,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,clean-checkout make signoff of 7fe3ce0: release 2.0 partition (SIGNOFF PASS; layout equal to release 1.2's),019_release_2_0.rst
+052,drb_top,final,+38.8,0,+11.5,0,0,6524.8,"clean-checkout make signoff of 7fe3ce0: release 2.0 top (exit 1 in 122 min: every other step passed; SIGNOFF FAIL on clocks alone, 18 of 8003 clock pins over the 60 ps slew limit at TT, worst 72.53 ps at spare_088_sdfhx1_2/CLK, spare flops gathered on one fabric clock leaf; e506d8d mends)",019_release_2_0.rst
+055,drb_subch,final,+71.9,0,+8.5,0,0,2651.9,clean-checkout make signoff of e506d8d: release 2.0 partition (SIGNOFF PASS; layout equal to release 1.2's; exit 0 in 108 min),019_release_2_0.rst
+055,drb_top,final,+39.0,0,+10.9,0,0,6524.8,"clean-checkout make signoff of e506d8d: release 2.0 top (SIGNOFF PASS, 30 checks; IR drop 0.75%, power 167.7 mW; every step of make signoff passed)",019_release_2_0.rst

@@ -22,7 +22,7 @@ drb_subch-spare,exceptions,22
 drb_subch-spare,hold_slack_ns,0.008503
 drb_subch-spare,max_delays_ns,0.7
 drb_subch-spare,period_ns,0.9434
-drb_subch-spare,power_mw,4.6457
+drb_subch-spare,power_mw,4.61011
 drb_subch-spare,setup_slack_ns,0.07193
 drb_subch-spare,synth_cells,10931
 drb_subch-spare,timed_endpoints,19358
@@ -56,16 +56,16 @@ drb_top-eco,synth_cells,31228
 drb_top-eco,timed_endpoints,45367
 drb_top-eco,wire_length_um,708473
 drb_top-spare,bench_cycles_per_line,2
-drb_top-spare,cell_area_um2,6591.92
+drb_top-spare,cell_area_um2,6524.83
 drb_top-spare,core_area_um2,98998.2
 drb_top-spare,die_area_um2,99974.5
-drb_top-spare,excepted_endpoints,332
+drb_top-spare,excepted_endpoints,334
 drb_top-spare,exceptions,26
-drb_top-spare,hold_slack_ns,0.009351
+drb_top-spare,hold_slack_ns,0.010919
 drb_top-spare,max_delays_ns,0.7
 drb_top-spare,period_ns,0.9434
-drb_top-spare,power_mw,167.528
-drb_top-spare,setup_slack_ns,0.044459
-drb_top-spare,synth_cells,31228
-drb_top-spare,timed_endpoints,45367
-drb_top-spare,wire_length_um,712628
+drb_top-spare,power_mw,167.712
+drb_top-spare,setup_slack_ns,0.038958
+drb_top-spare,synth_cells,31398
+drb_top-spare,timed_endpoints,45387
+drb_top-spare,wire_length_um,711699
