@@ -61,7 +61,7 @@ The first clean-checkout run of release 2.0 (run 052, commit 7fe3ce0) passed
 every step but the top's clocks check: 18 clock pins over the 60 ps slew
 limit at TT, spare flops that six groups along the east edge had hung on one
 fabric clock leaf. Commit e506d8d lets one clock net take at most four spare
-flops, and run 055 passes. The unit testbenches pass in CI (`make units`), the
+flops, and run 055 passes. The unit testbenches pass in CI (`make units`; `.ci/run` on a clean clone of 7fe3ce0), the
 register block's core-reset phase among them.
 
 ## Earlier releases
